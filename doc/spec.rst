@@ -1,0 +1,415 @@
+Hoiho-RQT lane specification
+============================
+
+The lane ``rqt_lane`` decides the residual quadtree of one 32x32 luma coding
+unit (CU). It takes the CU's residual with its QP and lambda, runs the HEVC
+core transform at 32, 16, 8 and 4 points, quantizes every coefficient,
+measures distortion in the transform domain, estimates rate from programmed
+tables and merges the costs bottom-up. It returns 21 split flags with the best
+cost, and the levels of the chosen transform units (TUs). One CU is finished
+every 2,048 cycles of a 1.0 GHz clock, and sixteen lanes serve an 8K60
+encoder at four candidates per CU.
+
+The ports, registers and the outcome of every collision are given in the
+interface specification (Hoiho-RQT lane interface). This document fixes the
+arithmetic, the schedule, the structure and the physical plan. The Python
+reference model in ``model/`` implements the arithmetic exactly, and the RTL
+must match it bit for bit.
+
+Arithmetic
+----------
+
+Residual and transform
+~~~~~~~~~~~~~~~~~~~~~~
+
+A residual sample is 9-bit two's complement (-256 to 255). The CU is a 32x32
+array ``r[y][x]``, row ``y`` and column ``x``.
+
+The transform of an N-point TU (N = 4, 8, 16, 32) is the HEVC forward core
+transform. Its matrix row ``k`` and column ``n`` is ``T32[(32/N)k][n]``, where
+``T32`` is the 32-point HEVC matrix. Every entry of ``T32`` comes from the
+table ``c[j]``, ``j = 0..31``::
+
+    c = 64 90 90 90 89 88 87 85 83 82 80 78 75 73 70 67
+        64 61 57 54 50 46 43 38 36 31 25 22 18 13  9  4
+
+    T32[0][n] = 64
+    T32[k][n] = c[j]       for j = k(2n+1) mod 128 <= 32
+              = -c[64-j]   for 32 < j <= 64
+              = -c[j-64]   for 64 < j <= 96
+              = c[128-j]   for j > 96
+
+For example the 4-point matrix is ``[64 64 64 64; 83 36 -36 -83; 64 -64 -64 64;
+36 -83 83 -36]``.
+
+The first stage transforms each row of the TU (horizontal), the second each
+column of the result (vertical)::
+
+    t[y][u] = clip16((sum_n T[u][n] r[y][n] + 2^(s1-1)) >> s1),  s1 = log2(N) - 1
+    C[v][u] = clip16((sum_n T[v][n] t[n][u] + 2^(s2-1)) >> s2),  s2 = log2(N) + 6
+
+``>>`` is an arithmetic shift (floor) and ``clip16`` limits to -32,768..32,767.
+With 9-bit input neither stage ever clips, but the clip is part of the format.
+``C[v][u]`` is the coefficient at vertical frequency ``v`` (row) and horizontal
+frequency ``u`` (column).
+
+Quantization and dequantization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The CU's QP is ``min(res_qp, 51)``. With ``q6 = QP mod 6``, ``qd = QP div 6``
+and ``L = log2(N)``::
+
+    f  = 26214 23302 20560 18396 16384 14564     (by q6)
+    g  = 40 45 51 57 64 72                       (by q6)
+
+    qbits  = 21 + qd - L
+    mag    = (|C| * f[q6] + (ROUND << (qbits - 9))) >> qbits
+    level  = clip16(sign(C) * mag)
+    shift  = L + 3
+    dq     = clip16((level * 16 * g[q6] * 2^qd + 2^(shift-1)) >> shift)
+
+``ROUND`` is a 9-bit register (default 171, one third). ``sign(0)`` is 0, so a
+zero coefficient gives a zero level. ``level`` is what leaves on the level
+port.
+
+Distortion
+~~~~~~~~~~
+
+The distortion of a TU is the sum of ``(C - dq)^2`` over its N x N
+coefficients, accumulated in 40 bits that saturate at ``2^40 - 1``. We call it
+``D``, in coefficient units.
+
+A coefficient of an N-point TU is ``2^(7-L)`` times the orthonormal one, so a
+squared error in coefficient units is ``2^(14-2L)`` times the squared error in
+sample units. The cost works in squared sample error with 13 fraction bits, so
+each TU's ``D`` is shifted left by ``2L - 1`` (3, 5, 7 and 9 for 4, 8, 16 and
+32 points). The 13 fraction bits are the 8 of lambda and the 5 of rate, so
+``D << (2L-1)`` and ``lambda * R`` add without further scaling.
+
+As an example, take lambda 10 and a 32x32 TU whose sample-domain squared
+error is 100 and whose rate is 10 bits. Then ``D = 1,600``,
+``D << 9 = 819,200``, lambda is 2,560 and R is 320, so the cost is
+``819,200 + 819,200 = 1,638,400``, which is 200 in sample units.
+
+Rate
+~~~~
+
+Rate ``R`` is in 1/32 bit. It uses three programmed tables of 12-bit entries:
+``LEVEL_RATE[m]`` for a level magnitude ``m`` (index ``min(m, 15)``),
+``CBF_COST[s]`` for each size, and ``LAST_COST[s][g]`` for each size and
+position group. The position group of a coefficient at column ``u`` and row
+``v`` of its TU is ``GROUP[max(u, v)]``::
+
+    GROUP = 0 1 2 3 4 4 5 5 6 6 6 6 7 7 7 7 8 8 8 8 8 8 8 8 9 9 9 9 9 9 9 9
+
+The group of a TU is the largest group of its nonzero levels, so groups run
+0..3, 0..5, 0..7 and 0..9 for 4, 8, 16 and 32 points. Then::
+
+    R = CBF_COST[s]                                       if every level is 0
+    R = CBF_COST[s] + LAST_COST[s][group]
+        + sum over all N x N levels of LEVEL_RATE[min(|level|, 15)]   otherwise
+
+``R`` fits in 24 bits (at most 4,201,470) and never saturates. Note that the
+group does not depend on a scan order, so the hardware keeps a running
+maximum.
+
+Cost and split decision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Lambda is the CU's 24-bit ``res_lambda``, unsigned with 8 fraction bits. The
+cost of a TU is::
+
+    cost = sat48((D << (2L - 1)) + lambda * R)
+
+where ``sat48`` limits to ``2^48 - 1``. Costs are merged bottom-up. An 8x8 node
+compares its own TU's cost with ``sat48`` of the sum of its four 4x4 TUs'
+costs, a 16x16 node its own cost with the sum of its four 8x8 nodes' best
+costs, and the root likewise with its four 16x16 nodes. A node splits only when
+the sum of its children is strictly lower, so ties resolve to no split. Its best
+cost is the lower of the two. The root's best cost is ``dec_cost``.
+
+``dec_split`` bit 0 is the root, bits 1 to 4 the 16x16 nodes and bits 5 to 20
+the 8x8 nodes, each group in z-order (top left, top right, bottom left, bottom
+right, applied recursively). The 8x8 node with z-index ``m`` in the CU is bit
+``5 + m``, so the children of 16x16 node ``q`` are bits ``5 + 4q`` to
+``8 + 4q``. A flag under a node that does not split is 0.
+
+Level order
+~~~~~~~~~~~
+
+A CU's levels leave as 256 beats of four levels. The TUs of the chosen tree
+leave in z-order, and within a TU the levels leave in raster order (row 0
+first, column 0 first in a row). A beat holds four levels of one row at
+columns ``4j`` to ``4j+3``, with column ``4j`` in bits 15:0. So a 32x32 TU
+gives 8 beats a row, a 16x16 TU 4, an 8x8 TU 2 and a 4x4 TU 1.
+
+Every level store uses the same address map, which is also the beat order of a
+uniform tree. The word of the level at row ``v`` and column ``u`` of TU ``t``
+(z-index among TUs of its size) is::
+
+    address = t * N*N/4 + v * N/4 + u/4
+
+A region of the CU occupies the same addresses in every store. For example the
+16x16 node 2 occupies words 128 to 191 in the 16-point store, and its 8x8
+children occupy 128 to 143, 144 to 159 and so on in the 8-point store. The
+copy of chosen levels (see the schedule below) therefore moves words address
+for address.
+
+Schedule
+--------
+
+Slots
+~~~~~
+
+A CU gives 1,024 coefficients at each of the four sizes, and the two quantize
+pipes take two a cycle, so a CU needs exactly 2,048 cycles of quantization.
+The sequencer runs four slots of 512 cycles, each quantizing one size, and a
+row pass runs one slot ahead of the column pass that reads it.
+
+=====  ==========  ===========================================================  ===========
+Slot   Quantized   Transform work                                               Multiplies
+=====  ==========  ===========================================================  ===========
+S1     4x4         4-point rows and columns in registers; 16-point rows to TB0  7,424
+S2     16x16       16-point columns from TB0; 8-point rows to TB1               7,936
+S3     8x8         8-point columns from TB1; 32-point rows to TB0, unpaced      13,440
+S4     32x32       32-point columns from TB0                                    10,880
+=====  ==========  ===========================================================  ===========
+
+The counts assume the partial butterfly (4, 20, 84 and 340 multiplies for one
+4, 8, 16 and 32-point transform). Multipliers work in groups of eight
+(``N_MULT`` = 24, 32, 40 or 48), and a group serves one pass at a time. In S3
+the 8-point columns are paced by the quantize pipes and take one group. With
+``N_MULT`` = 32 the 32-point rows get three groups (24 multiplies a cycle) and
+finish 10,880 / 24, about 453 cycles after the slot starts. Every 32-point
+column needs all 32 rows, so the rows must finish, and pass through the
+transpose buffer, before S4 starts. That leaves about 45 cycles of margin, and
+it is why the 32-point rows read the residual buffer at up to a word a cycle
+instead of half a word.
+
+With ``N_MULT`` = 24 the 32-point rows get two groups and take about 680 cycles,
+so a CU takes about 2,230 cycles, and the chip's lane count scales with it.
+
+Memory use
+~~~~~~~~~~
+
+Each residual buffer word is read once in each of S1, S2 and S3. A transpose
+buffer has one writer or one reader in a slot, except at a slot hand-over,
+where the two alternate. The input unit writes a residual buffer only before
+its CU's S1. The level store of a size is written in the slot that quantizes
+that size. So no single-port memory has two users in one cycle.
+
+During S4 the 8x8 and 16x16 decisions are already known, and the lane copies
+the chosen 8x8 and 4x4 levels of every split 16x16 node into the 16-point
+store (at most 256 words), while the 16, 8 and 4-point stores are otherwise
+idle. After the root decision the level port reads the 32-point store if the
+root does not split and the 16-point store if it does.
+
+Hold rules
+~~~~~~~~~~
+
+The next CU overwrites the 4-point store in its S1, the 16-point store in its
+S2, the 8-point store in its S3 and the 32-point store in its S4. The readout
+therefore has 512 cycles before its source is reused. The sequencer starts a
+slot only when its resources are free:
+
+- S2 waits while the 16-point store holds levels that have not all left.
+- S4 waits while the 32-point store holds levels that have not all left, and
+  while a decision word has not been taken.
+
+A decision word that has not been taken therefore holds the next CU before
+it latches its own decision, and the k-th decision always belongs with the
+k-th block of 256 level beats. Throughput is lost under back-pressure, but no
+level or decision is.
+
+Admission window
+~~~~~~~~~~~~~~~~
+
+The residual port takes the first beat of a CU only when that CU's S1 can
+start within ``W`` cycles. With ``T_dec`` the number of cycles from the start
+of S1 to ``dec_valid``::
+
+    W = 2,560 - T_dec - 40
+
+``T_dec`` is 2,048 plus the pipeline latency of the transform, quantize and
+merge units, and the RTL sets ``W`` from it as the sequencer parameter
+``ADMIT_WINDOW``. W must never fall below 256, the cycles that a CU takes to
+arrive at full rate. With a latency of about 25 cycles, W is about 447.
+
+A CU that arrives at an idle lane at full rate starts S1 after its last beat,
+so its decision leaves about ``256 + T_dec``, roughly 2,330 cycles, after its
+first beat. A CU that arrives while another is in flight is admitted no
+earlier than ``W`` cycles before its S1, so its latency is at most
+``W + T_dec = 2,520`` cycles when it arrives at full rate and meets no
+back-pressure. S1 of one CU follows S4 of the one before without a gap.
+
+Structure
+---------
+
+Units
+~~~~~
+
+==============  =============================================================  ===========
+Instance        Function                                                       Cells (est.)
+==============  =============================================================  ===========
+``u_in``        ``rqt_in``: residual port, header registers, ``u_rb0``,        1,500
+                ``u_rb1``
+``u_xform``     ``rqt_xform``: shared transform core with ``N_MULT``           24,000
+                multipliers, row and column passes, ``u_tb0``, ``u_tb1``
+``u_quant``     ``rqt_quant``: two quantize, dequantize and distortion pipes   7,000
+``u_rate``      ``rqt_rate``: rate estimator                                   3,000
+``u_merge``     ``rqt_merge``: per-TU cost, merge, split comparator,           4,000
+                ``u_drs``, decision port
+``u_out``       ``rqt_out``: ``u_ls0`` to ``u_ls3``, the S4 copy, level port   2,500
+``u_seq``       ``rqt_seq``: sequencer, register file, register port,          4,000
+                crossing, reset synchronizers
+==============  =============================================================  ===========
+
+The level stores are ``u_ls0`` (32-point), ``u_ls1`` (16), ``u_ls2`` (8) and
+``u_ls3`` (4). ``u_drs`` holds the 40-bit distortion and the 24-bit rate of
+each of the 85 TUs.
+
+Memories sit behind ``rqt_sram_256x64`` and ``rqt_sram_128x64``, clock gates
+behind ``rqt_icg`` (the kit's ``ICGx1_ASAP7_75t_L``, test enable on
+``scan_en``), and synchronizers behind ``rqt_sync`` and ``rqt_reset_sync``.
+An SRAM wrapper holds the macro and its clock gate. Its ``ce``, ``we``,
+``addr`` and ``wdata`` come straight from flip-flops in the using unit, and
+``ce`` is also the gate's enable. The macro samples them at the next clock
+edge, and its read data must be registered at the following edge with no
+logic in front of the flip-flop.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All internal signals are on ``clk`` and active high, and ``rst`` is the core
+domain's synchronous reset.
+
+Sequencer to units. ``slot_go`` is a one-cycle pulse that starts a slot;
+``slot_num`` (0 to 3 for S1 to S4) and ``slot_buf`` (the residual buffer of
+the slot's CU) are valid with it. Slots last exactly 512 cycles, so the next
+``slot_go`` comes 512 or more cycles later. ``admit`` tells the input unit
+that it may take the first beat of a CU. The register file drives
+``cfg_round``, ``cfg_level_rate`` (16 x 12 bits), ``cfg_cbf_cost`` (4 x 12)
+and ``cfg_last_cost`` (4 x 10 x 12, unused groups 0), which change only while
+the lane is idle.
+
+Input unit. ``in_cu_done`` pulses when the 256th beat of a CU is written, with
+``in_cu_buf``. ``in_cu_open`` is high while a CU is partly received. The
+header registers ``hdr_qp_0/1`` (QP already limited to 51) and
+``hdr_lambda_0/1`` hold each buffer's header until the buffer is written
+again. The transform reads a residual buffer through ``rb_rd_en``,
+``rb_rd_buf`` and ``rb_rd_addr`` and receives ``rb_rd_data`` (36 bits)
+exactly three cycles later. The word at address ``8y + x/4`` holds row ``y``,
+columns ``x`` to ``x+3``, sample ``x`` in bits 8:0.
+
+Coefficient stream, transform to quantize. One pair of horizontally adjacent
+coefficients per cycle:
+
+==============  =====  ========================================================
+Signal          Width  Meaning
+==============  =====  ========================================================
+``cf_valid``    1      a pair in this cycle
+``cf_size``     2      0, 1, 2, 3 for 4, 8, 16, 32 points
+``cf_buf``      1      residual buffer of the pair's CU (selects the header)
+``cf_tu``       6      z-index of the TU among TUs of its size
+``cf_row``      5      row ``v`` within the TU
+``cf_col``      5      column ``u`` of the first coefficient (even)
+``cf_first``    1      first pair of the TU
+``cf_last``     1      last pair of the TU
+``cf_data0``    16     ``C[v][u]``, signed
+``cf_data1``    16     ``C[v][u+1]``, signed
+==============  =====  ========================================================
+
+The pairs of a TU are contiguous, and the pair at ``u mod 4 = 2`` follows the
+pair at ``u mod 4 = 0`` of the same row in the next cycle, so the quantizer
+writes one level word every two cycles. Apart from that the order within a TU,
+and the order of TUs within a slot, are free. A slot's 512 pairs leave in 512
+consecutive cycles that start a fixed latency after its ``slot_go``, the same
+latency for every size.
+
+Quantize to output. ``lw_en``, ``lw_size``, ``lw_addr`` (8 bits, the address
+map above) and ``lw_data`` (64 bits) write one level word.
+
+Output and merge to sequencer. ``out_busy_ls0`` and ``out_busy_ls1`` are high
+while the 32 or 16-point store holds levels that have not all left, from the
+root decision until the last beat is taken. ``dec_full`` is high while a
+decision word waits on the decision port. ``lane_busy_out`` is high from the
+root decision of a CU until its decision and last level beat are taken.
+
+Clocks and gating
+-----------------
+
+Every register group with an idle phase is behind one integrated clock gate,
+with its test enable on ``scan_en``, and there is a single level of gates. The
+groups are each multiplier group, the operand and butterfly registers of each
+pass, each quantize pipe, the rate estimator, the merge, the level port, the
+residual port's buffer-write side, the core-side register file and the clock
+pin of each SRAM. A gate's enable comes straight from a flip-flop that is set
+one cycle ahead, because the gate's clock arrives earlier than the flip-flops'.
+Gated registers hold their value, so idle multipliers and pipes see no
+toggling operands.
+
+The residual port's header, beat and address registers are clocked whenever
+``res_ready`` is high, because a beat can arrive in any cycle and a gate
+opened by ``res_valid`` would open one edge too late. Every enable flip-flop
+resets to 1, so every group is clocked while its reset is asserted, and the
+units close their gates once the reset ends. At idle only the sequencer, the
+synchronizers, the residual port's capture registers and the port handshake
+flip-flops are clocked, which should be under 3% of all flip-flops.
+
+The clock tree is built from the ``clk`` pin at the middle of the south edge,
+with the SRAM clock pins on the register tree. We aim at 300 ps of insertion
+delay and 60 ps of skew at SS, against limits of 350 and 80 ps.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins. Each
+feeds a two-flop synchronizer in its own domain, and the synchronizer's output
+is that domain's synchronous reset. Every flip-flop has a synchronous reset or
+none. The interface specification gives what each reset does alone, its
+minimum length and the first cycle in which each port takes a transfer again.
+
+Scan
+----
+
+All flip-flops become the kit's scan flip-flops after floorplan. The scan
+flip-flop has only an inverted output, so chains invert. Eight chains are
+stitched by location after global placement, with the ``cfg_clk`` flip-flops
+on a chain of their own. ``scan_en`` is also the clock gates' test enable.
+The RTL carries ``scan_in`` and ``scan_out`` with the outputs tied low, and the
+functional netlist is compared with ``scan_en`` at 0.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall, and data flows west to east along
+its long side. The core area is the standard-cell area of the first synthesis,
+with scan flip-flops, plus the 5,979 um2 of SRAM (eight 16.72 x 42.0 um macros
+and one 16.72 x 21.6 um), divided by 0.52. For about 7,500 um2 of cells that
+gives about 25,900 um2, a core of about 198 x 132 um.
+
+The residual buffers sit at the north-west and south-west corners with their
+pins facing east, and the residual pins lie on the west edge between them.
+The transform core fills the west half, with its two transpose buffers on the
+north and south edges near its middle. The quantize, rate and merge logic lies
+east of it. The level stores sit two on the north edge and two on the south
+edge in the east third, pins facing the quantize pipes, and ``u_drs`` sits
+beside the merge. Level and decision pins are on the east edge between the
+stores. The register, clock, reset and scan pins are on the south edge. Every
+macro is flush with a core edge and has a channel of at least 10 um on its
+pin side for the hold buffers that its 50 ps hold time needs.
+
+Signals route on M1 to M7. The supply mesh is on M8 and M9 and reaches the
+cell rails and the SRAMs' M4 supply pins by via stacks. The block's supply
+pins are its M9 straps. Static drop is limited to 2% per rail, with 2.0 mW in
+each 256x64 macro and 1.2 mW in the 128x64.
+
+Power
+-----
+
+Standard-cell power is measured at TT on the final netlist with activity from
+three testbench runs: CUs back to back (full load), one CU every 8,192 cycles
+(quarter load), and the clock running with no CU (idle). Quarter load costs
+about ``0.25 + 0.75 x idle`` of full load, so an idle ratio of 0.15 gives
+about 0.36, inside the limit of 0.40. LVT is the base flavour, and SLVT is used
+only on paths that need it, up to 25% of cells.
