@@ -34,12 +34,13 @@ table ``c[j]``, ``j = 0..31``::
         64 61 57 54 50 46 43 38 36 31 25 22 18 13  9  4
 
     T32[0][n] = 64
-    T32[k][n] = c[j]       for j = k(2n+1) mod 128 <= 32
-              = -c[64-j]   for 32 < j <= 64
-              = -c[j-64]   for 64 < j <= 96
+    T32[k][n] = c[j]       for j = k(2n+1) mod 128 < 32
+              = -c[64-j]   for 32 < j < 64
+              = -c[j-64]   for 64 < j < 96
               = c[128-j]   for j > 96
 
-For example the 4-point matrix is ``[64 64 64 64; 83 36 -36 -83; 64 -64 -64 64;
+For ``k`` from 1 to 31, ``j`` is never a multiple of 32. For example the
+4-point matrix is ``[64 64 64 64; 83 36 -36 -83; 64 -64 -64 64;
 36 -83 83 -36]``.
 
 The first stage transforms each row of the TU (horizontal), the second each
@@ -127,6 +128,13 @@ costs, a 16x16 node its own cost with the sum of its four 8x8 nodes' best
 costs, and the root likewise with its four 16x16 nodes. A node splits only when
 the sum of its children is strictly lower, so ties resolve to no split. Its best
 cost is the lower of the two. The root's best cost is ``dec_cost``.
+
+With 9-bit residual, ``D`` stays below about 2^30 and the cost below about
+2^47, so neither saturation is reached from the ports. They are part of the
+format all the same. Likewise the level clip never acts (the largest
+magnitude is 13,107), while the dequantizer's clip does, for example a level
+of -36 at QP 51 in a 32x32 TU dequantizes to -32,832 and is clipped to
+-32,768.
 
 ``dec_split`` bit 0 is the root, bits 1 to 4 the 16x16 nodes and bits 5 to 20
 the 8x8 nodes, each group in z-order (top left, top right, bottom left, bottom
@@ -288,9 +296,10 @@ Sequencer to units. ``slot_go`` is a one-cycle pulse that starts a slot;
 the slot's CU) are valid with it. Slots last exactly 512 cycles, so the next
 ``slot_go`` comes 512 or more cycles later. ``admit`` tells the input unit
 that it may take the first beat of a CU. The register file drives
-``cfg_round``, ``cfg_level_rate`` (16 x 12 bits), ``cfg_cbf_cost`` (4 x 12)
-and ``cfg_last_cost`` (4 x 10 x 12, unused groups 0), which change only while
-the lane is idle.
+``tbl_round``, ``tbl_level_rate`` (16 x 12 bits, entry ``m`` in bits
+``12m+11:12m``), ``tbl_cbf_cost`` (4 x 12, size ``s`` in ``12s+11:12s``) and
+``tbl_last_cost`` (4 x 10 x 12, size ``s`` and group ``g`` in entry
+``10s+g``, unused groups 0), which change only while the lane is idle.
 
 Input unit. ``in_cu_done`` pulses when the 256th beat of a CU is written, with
 ``in_cu_buf``. ``in_cu_open`` is high while a CU is partly received. The
@@ -332,8 +341,9 @@ map above) and ``lw_data`` (64 bits) write one level word.
 Output and merge to sequencer. ``out_busy_ls0`` and ``out_busy_ls1`` are high
 while the 32 or 16-point store holds levels that have not all left, from the
 root decision until the last beat is taken. ``dec_full`` is high while a
-decision word waits on the decision port. ``lane_busy_out`` is high from the
-root decision of a CU until its decision and last level beat are taken.
+decision word waits on the decision port, and ``dec_taken`` pulses when one is
+taken. ``lane_busy_out`` is high from the S4 ``slot_go`` of a CU until its
+decision word and its last level beat are taken.
 
 Clocks and gating
 -----------------

@@ -1,0 +1,40 @@
+{
+  "top": "rqt_lane",
+  "files": [
+    "rtl/rqt_icg.sv",
+    "rtl/rqt_sync.sv",
+    "rtl/rqt_reset_sync.sv",
+    "rtl/rqt_sram_256x64.sv",
+    "rtl/rqt_sram_128x64.sv",
+    "rtl/rqt_in.sv",
+    "rtl/rqt_xform.sv",
+    "rtl/rqt_quant.sv",
+    "rtl/rqt_rate.sv",
+    "rtl/rqt_merge.sv",
+    "rtl/rqt_out.sv",
+    "rtl/rqt_seq.sv",
+    "rtl/rqt_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rqt_lane_tb",
+    "files": ["tb/rqt_lane_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=full"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rqt_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rqt_lane.func.sdc", "constraints/rqt_lane.shift.sdc"]},
+  "goal": {"figure": "bench_max_cu_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,149 @@
+Design review of the lane plan
+==============================
+
+The plan was reviewed twice before RTL by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each row
+below is a fault that was shown with a failing case, the fix that the plan or
+the specification took, and the test or run that covers it. The status column
+says whether that test has run on the design and passed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The lane is idle with ``res_ready`` high and the residual port's gate
+       shut. A first beat arrives in cycle t, the gate's enable sees
+       ``res_valid`` only at edge t, so the header and beat 0 are lost and
+       beat 1 overwrites beat 0. Every CU after an idle gap is wrong.
+     - high
+     - The header, beat and address registers of the residual port are
+       clocked whenever ``res_ready`` is high.
+     - Bench runs ``quarter`` and ``reset_*`` (first CU after idle, and a beat
+       in the first cycle after each reset), compared bit for bit.
+   * - R2
+     - Reset sends the sequencer to idle, every gate enable resets to 0, so
+       gated registers with synchronous resets see no edge during reset.
+       ``lvl_last`` and the register file start unknown.
+     - high
+     - Every enable flip-flop resets to 1, so every group is clocked during
+       reset, and the minimum reset length counts the synchronizer, the
+       enable flip-flop and one clocked edge.
+     - Four-state simulation of the RTL with no unknown control output after
+       either reset (not yet written); register reads right after each reset
+       in bench run ``regs``.
+   * - R3
+     - At half a word a cycle, the 32-point rows of S3 read row 31 in the
+       slot's last cycles, so S4 waits about 15 cycles on every CU and the
+       period becomes about 2,063 cycles.
+     - high
+     - The 32-point rows are not paced to the slot. They read the residual
+       buffer at up to a word a cycle on every free group and finish about 45
+       cycles before S4 at ``N_MULT`` 32.
+     - Bench run ``full``, whose ``cu_cycles`` figure is held to 2,048 by the
+       specification's limits.
+   * - R4
+     - Multipliers serve passes in whole groups of eight, so at ``N_MULT`` 24
+       the 32-point rows get two groups and a CU takes about 2,230 cycles.
+       With a fixed 400-cycle admission window the decision then leaves
+       about 2,650 cycles after the first beat.
+     - medium
+     - ``N_MULT`` is 24, 32, 40 or 48, chosen among the values that keep 2,048
+       cycles. The admission window is derived from the measured latency
+       (lane specification, section Admission window) and never falls below
+       256.
+     - ``decision_latency`` of every run without back-pressure, held to 2,560
+       by the specification's limits; the cell count against ``N_MULT`` in a
+       run record.
+   * - R5
+     - ``dec_ready`` is low for 2,200 cycles while levels flow. The next CU
+       reaches its own decision while the first still waits, so a decision
+       is lost or the flags pair with the wrong levels.
+     - medium
+     - A decision word that has not been taken holds the next CU before it
+       latches its own decision (S4 waits while ``dec_full``).
+     - Bench runs ``decbp`` and ``lvlbp``, compared with the model.
+   * - R6
+     - The SRAM clock pins sit on the ungated tree, and the 256x64 view
+       charges 1.345 pJ on every edge, so each macro draws about 2.8 mW at
+       idle against the 2.0 mW in the drop budget.
+     - medium
+     - Each SRAM's clock pin is behind its own gate, opened by the access's
+       chip enable.
+     - The sign-off power and drop checks, and the macro part of the three
+       power reports (not yet run).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan never named the unit of distortion or the cost's binary
+       point. With lambda 10, a 32x32 parent of squared sample error 100 and
+       10 bits, and children of 80 and 20 bits, sample units give 200 against
+       280 (no split) and 32-point coefficient units give 1,700 against 1,480
+       (split). RTL and model can agree and both choose wrong trees.
+     - high
+     - Cost is squared sample error with 13 fraction bits: each TU's
+       coefficient distortion shifted left by ``2 log2(N) - 1``, plus lambda
+       (8 fraction bits) times rate (5 fraction bits).
+     - Model tests on the cost example and on this case; every decision word
+       of the bench compared with the model.
+   * - S2
+     - A rate table written during S3 of back-to-back traffic leaves sizes 4
+       and 16 on the old table, 8 on both and 32 on the new one, so the
+       flags match no single table. Software has no safe moment to write.
+     - medium
+     - ROUND and the rate tables take writes only while ``CTRL.HOLD`` and
+       ``STATUS.IDLE`` are both 1. Other writes are dropped and set
+       ``STATUS.DROPPED``.
+     - Bench run ``regs`` (a dropped write while a CU is in flight, then
+       HOLD, IDLE and a taken write).
+   * - S3
+     - A core reset clears the acknowledge while the requester still holds
+       ``cfg_req`` after a completed read A. The core repeats A, and its late
+       acknowledge is taken as the acknowledge of the next read B.
+     - high
+     - The completed state is kept in the configuration domain. ``cfg_ack``
+       is held until ``cfg_req`` falls, each request is presented to the core
+       only until its acknowledge returns, and the next starts only after the
+       core's acknowledge is low.
+     - Bench run ``reset_core`` (core reset with ``cfg_req`` held after an
+       acknowledge), and the sequencer's unit bench.
+   * - S4
+     - A core reset after 100 of 256 beats leaves 156 beats without
+       ``res_first``. A port that counts 256 beats joins them to the next CU,
+       and every later CU is shifted until the next reset. The level
+       receiver has the same problem with a cut block.
+     - high
+     - After a reset the residual port discards beats until one has
+       ``res_first``. The level receiver discards a partial block and any
+       unpaired decision when it resets the lane.
+     - Bench run ``reset_core`` (reset mid-CU and mid-readout, following CUs
+       compared bit for bit).
+   * - S5
+     - The order of levels on the level port was undefined. With 8x8 TUs,
+       raster order over the CU and TU-after-TU order put different levels in
+       beat 2, and both sides could pass their own tests.
+     - high
+     - TUs of the chosen tree leave in z-order, levels within a TU in raster
+       order, four to a beat with the lowest column in bits 15:0. All level
+       stores share one address map, which is also the beat order.
+     - Every level beat of every bench run compared with the model; model
+       tests on the beat order.
