@@ -63,7 +63,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=full"
+      "+test=full",
+      "+test=quarter",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=holds",
+      "+test=late_start",
+      "+test=extremes",
+      "+test=registers",
+      "+test=core_reset +seed=3",
+      "+test=cfg_reset +seed=4",
+      "+test=both_resets +seed=5"
     ]
   },
   "spec": "doc/spec.rst",
