@@ -35,7 +35,11 @@ module rqt_lane (
 );
 
   localparam int N_MULT = 32;
-  localparam int ADMIT_WINDOW = 447;
+
+  // Admission window: 2,560 cycles less the 2,113 measured from the S1 slot_go
+  // to dec_valid at N_MULT 32, less 40 cycles of margin
+  localparam int DECISION_CYCLES = 2113;
+  localparam int ADMIT_WINDOW = 2560 - DECISION_CYCLES - 40;
 
   logic         rst;
 

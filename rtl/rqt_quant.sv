@@ -47,7 +47,9 @@ module rqt_quant (
   logic gclk0;
   logic gclk1;
   logic pipe_en;
-  logic pending;
+  logic [8:0] pair_count;
+  logic [1:0] open_slots;
+  logic stream_end;
 
   // Stage a
   logic        valid_a;
@@ -149,18 +151,25 @@ module rqt_quant (
     .gclk    (gclk1)
   );
 
-  // The first pair of a slot comes at least one cycle after slot_go, so
-  // pending opens the gates in time for it.
+  // The gates stay open from each slot_go to the 512th pair of that slot. The
+  // previous slot's last pairs can still pass after a slot_go, and the gap to
+  // the new slot's first pair can outlast the pipe, so we count pairs instead
+  // of waiting for the next one.
   assign pipe_busy = valid_a | valid_b | valid_c | valid_d | valid_e | valid_f | valid_g
                    | valid_h | lw_en;
+  assign stream_end = cf_valid & (pair_count == 9'd511);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending <= 1'b0;
+      pair_count <= 9'd0;
+      open_slots <= 2'd0;
       pipe_en <= 1'b1;
     end else begin
-      pending <= (pending | slot_go) & ~cf_valid;
-      pipe_en <= slot_go | pending | cf_valid | pipe_busy;
+      if (cf_valid) begin
+        pair_count <= pair_count + 9'd1;
+      end
+      open_slots <= open_slots + 2'(slot_go) - 2'(stream_end);
+      pipe_en <= slot_go | (open_slots != 2'd0) | cf_valid | pipe_busy;
     end
   end
 

@@ -1,7 +1,7 @@
 // Column job sequencer and coefficient output. Every slot runs 128 steps of four
 // cycles from JOB_START; a step computes two rows of one block of four columns
 // (an odd row and an even row, or two rows of a 4x4 TU) and sends them as four
-// pairs seven cycles after the step starts. Group A takes the odd rows, group B
+// pairs eight cycles after the step starts. Group A takes the odd rows, group B
 // the second half of the 32-point odd rows and group C the even rows of the 16 and
 // 32-point passes, two cycles behind the others so that its rows leave last.
 module rqt_xform_jobs
@@ -63,7 +63,7 @@ module rqt_xform_jobs
     logic [1:0] cycle;
     logic [4:0] row_a;
     logic [4:0] row_b;
-    logic [2:0] group;
+    logic [2:0] block;
     logic [5:0] tu;
     logic       first;
     logic       last;
@@ -77,21 +77,26 @@ module rqt_xform_jobs
   logic [8:0]  run;
   logic [1:0]  run_size;
   logic        run_buf;
-  step_t       desc_next;
-  step_t       desc0;
-  step_t       desc1;
-  step_t       desc2;
-  step_t       desc3;
-  step_t       desc4;
-  step_t       desc5;
-  step_t       desc6;
-  step_t       desc7;
+  step_t       step_next;
+  step_t       step0;
+  step_t       step1;
+  step_t       step2;
+  step_t       step3;
+  step_t       step4;
+  step_t       step5;
+  step_t       step6;
+  step_t       step7;
+  step_t       step8;
 
+  logic        en_part;
   logic        en_sum;
   logic        en_row;
+  logic        part_clk;
   logic        sum_clk;
   logic        row_clk;
 
+  logic [3:0][29:0] a_part;
+  logic [3:0][29:0] c_part;
   logic [3:0][29:0] a_value;
   logic [3:0]       a_write;
   logic             a_to_b;
@@ -158,54 +163,54 @@ module rqt_xform_jobs
 
   // Step descriptor of the next cycle
   always_comb begin
-    logic [6:0] step;
-    step = run[8:2];
-    desc_next = '0;
-    desc_next.valid = running;
-    desc_next.size = run_size;
-    desc_next.buffer = run_buf;
-    desc_next.cycle = run[1:0];
+    logic [6:0] index;
+    index = run[8:2];
+    step_next = '0;
+    step_next.valid = running;
+    step_next.size = run_size;
+    step_next.buffer = run_buf;
+    step_next.cycle = run[1:0];
     case (run_size)
       2'd3: begin
         // Even row 0 closes each block: group C's four-job rows would run past the bank load
-        desc_next.row_a = {step[3:0], 1'b1};
-        desc_next.row_b = {step[3:0] + 4'd1, 1'b0};
-        desc_next.group = step[6:4];
-        desc_next.first = (step[6:0] == 7'd0);
-        desc_next.last = (step[6:0] == 7'd127);
+        step_next.row_a = {index[3:0], 1'b1};
+        step_next.row_b = {index[3:0] + 4'd1, 1'b0};
+        step_next.block = index[6:4];
+        step_next.first = (index[6:0] == 7'd0);
+        step_next.last = (index[6:0] == 7'd127);
       end
       2'd2: begin
-        desc_next.row_a = {1'b0, step[2:0], 1'b1};
-        desc_next.row_b = {1'b0, step[2:0], 1'b0};
-        desc_next.group = {1'b0, step[4:3]};
-        desc_next.tu = {4'd0, step[6:5]};
-        desc_next.first = (step[4:0] == 5'd0);
-        desc_next.last = (step[4:0] == 5'd31);
+        step_next.row_a = {1'b0, index[2:0], 1'b1};
+        step_next.row_b = {1'b0, index[2:0], 1'b0};
+        step_next.block = {1'b0, index[4:3]};
+        step_next.tu = {4'd0, index[6:5]};
+        step_next.first = (index[4:0] == 5'd0);
+        step_next.last = (index[4:0] == 5'd31);
       end
       2'd1: begin
-        desc_next.row_a = {2'b00, step[1:0], 1'b1};
-        desc_next.row_b = {2'b00, step[1:0], 1'b0};
-        desc_next.group = {2'b00, step[2]};
-        desc_next.tu = {2'd0, step[6:3]};
-        desc_next.first = (step[2:0] == 3'd0);
-        desc_next.last = (step[2:0] == 3'd7);
+        step_next.row_a = {2'b00, index[1:0], 1'b1};
+        step_next.row_b = {2'b00, index[1:0], 1'b0};
+        step_next.block = {2'b00, index[2]};
+        step_next.tu = {2'd0, index[6:3]};
+        step_next.first = (index[2:0] == 3'd0);
+        step_next.last = (index[2:0] == 3'd7);
       end
       default: begin
-        desc_next.row_a = {3'b000, step[0], 1'b0};
-        desc_next.row_b = {3'b000, step[0], 1'b1};
-        desc_next.tu = {step[6], step[5], step[4], step[2], step[3], step[1]};
-        desc_next.first = ~step[0];
-        desc_next.last = step[0];
+        step_next.row_a = {3'b000, index[0], 1'b0};
+        step_next.row_b = {3'b000, index[0], 1'b1};
+        step_next.tu = {index[6], index[5], index[4], index[2], index[3], index[1]};
+        step_next.first = ~index[0];
+        step_next.last = index[0];
       end
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      {desc0, desc1, desc2, desc3, desc4, desc5, desc6, desc7} <= '0;
+      {step0, step1, step2, step3, step4, step5, step6, step7, step8} <= '0;
     end else begin
-      {desc0, desc1, desc2, desc3, desc4, desc5, desc6, desc7}
-        <= {desc_next, desc0, desc1, desc2, desc3, desc4, desc5, desc6};
+      {step0, step1, step2, step3, step4, step5, step6, step7, step8}
+        <= {step_next, step0, step1, step2, step3, step4, step5, step6, step7};
     end
   end
 
@@ -234,12 +239,12 @@ module rqt_xform_jobs
     return 1'b0;
   endfunction
 
-  assign a_next = a_works(desc_next);
-  assign b_next = desc_next.valid & (desc_next.size == 2'd3);
-  assign c_next = c_works(desc1);
-  assign a_job = a_works(desc0);
-  assign b_job = desc0.valid & (desc0.size == 2'd3);
-  assign c_job = c_works(desc2);
+  assign a_next = a_works(step_next);
+  assign b_next = step_next.valid & (step_next.size == 2'd3);
+  assign c_next = c_works(step1);
+  assign a_job = a_works(step0);
+  assign b_job = step0.valid & (step0.size == 2'd3);
+  assign c_job = c_works(step2);
 
   // Group A operands
   step_t      a_step;
@@ -251,14 +256,22 @@ module rqt_xform_jobs
   logic [63:0] c_coef_row;
   logic [63:0] b_coef_row;
 
-  assign a_step = desc0;
-  assign a_row = (a_step.cycle[1] & ~a_step.size[1]) ? a_step.row_b : a_step.row_a;
+  // Coefficient rows are looked up a cycle ahead, from the descriptor of the next cycle
+  function automatic logic [4:0] a_row_of(input step_t d);
+    return (d.cycle[1] & ~d.size[1]) ? d.row_b : d.row_a;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    a_coef_row <= T32_LOW[64 * scaled_row(step_next.size, a_row_of(step_next)) +: 64];
+    b_coef_row <= T32_HIGH[64 * step_next.row_a +: 64];
+    c_coef_row <= T32_LOW[64 * scaled_row(step1.size, step1.row_b) +: 64];
+  end
+
+  assign a_step = step0;
+  assign a_row = a_row_of(a_step);
   assign a_odd = core_odd(a_step.size, a_row);
-  assign a_coef_row = T32_LOW[64 * scaled_row(a_step.size, a_row) +: 64];
-  assign b_coef_row = T32_HIGH[64 * desc0.row_a +: 64];
-  assign c_step = desc2;
+  assign c_step = step2;
   assign c_odd = core_odd(c_step.size, c_step.row_b);
-  assign c_coef_row = T32_LOW[64 * scaled_row(c_step.size, c_step.row_b) +: 64];
 
   for (genvar p = 0; p < 8; p++) begin : g_operand
     localparam int LOW = POS_LOW[3 * p +: 3];
@@ -296,7 +309,7 @@ module rqt_xform_jobs
     end
 
     // Group B
-    assign b_data[p] = work_high[HIGH][desc0.cycle];
+    assign b_data[p] = work_high[HIGH][step0.cycle];
     assign b_coef[p] = b_coef_row[8 * p +: 8];
 
     // Group C
@@ -324,17 +337,21 @@ module rqt_xform_jobs
     end
   end
 
-  // Sums and rounding, then the shift into the row registers
+  // Partial sums, final sums with rounding, then the shift into the row registers.
+  // The 16 products of a 32-point odd output take two stages to add at 1 GHz.
   always_ff @(posedge clk) begin
     if (rst) begin
+      en_part <= 1'b1;
       en_sum <= 1'b1;
       en_row <= 1'b1;
     end else begin
-      en_sum <= a_works(desc2) | c_works(desc4);
-      en_row <= a_works(desc3) | c_works(desc5);
+      en_part <= a_works(step2) | c_works(step4);
+      en_sum <= a_works(step3) | c_works(step5);
+      en_row <= a_works(step4) | c_works(step6);
     end
   end
 
+  rqt_icg u_icg_part (.clk(clk), .en(en_part), .scan_en(scan_en), .gclk(part_clk));
   rqt_icg u_icg_sum (.clk(clk), .en(en_sum), .scan_en(scan_en), .gclk(sum_clk));
   rqt_icg u_icg_row (.clk(clk), .en(en_row), .scan_en(scan_en), .gclk(row_clk));
 
@@ -347,66 +364,90 @@ module rqt_xform_jobs
       c_write <= '0;
       c_size <= '0;
     end else begin
-      a_to_b <= ~desc3.size[1] & desc3.cycle[1];
-      a_size <= desc3.size;
-      c_size <= desc5.size;
-      if (~a_works(desc3))
+      a_to_b <= ~step4.size[1] & step4.cycle[1];
+      a_size <= step4.size;
+      c_size <= step6.size;
+      if (~a_works(step4))
         a_write <= '0;
-      else if (desc3.size[1])
-        a_write <= 4'(1 << desc3.cycle);
-      else if ((desc3.size == 2'd1) & ~desc3.cycle[1])
-        a_write <= desc3.cycle[0] ? 4'b1100 : 4'b0011;
+      else if (step4.size[1])
+        a_write <= 4'(1 << step4.cycle);
+      else if ((step4.size == 2'd1) & ~step4.cycle[1])
+        a_write <= step4.cycle[0] ? 4'b1100 : 4'b0011;
       else
         a_write <= 4'b1111;
-      if (~c_works(desc5))
+      if (~c_works(step6))
         c_write <= '0;
-      else if ((desc5.size == 2'd3) & desc5.row_b[1])
-        c_write <= 4'(1 << desc5.cycle);
-      else if (desc5.row_b[1] | ((desc5.size == 2'd3) & desc5.row_b[2]))
-        c_write <= desc5.cycle[0] ? 4'b1100 : 4'b0011;
+      else if ((step6.size == 2'd3) & step6.row_b[1])
+        c_write <= 4'(1 << step6.cycle);
+      else if (step6.row_b[1] | ((step6.size == 2'd3) & step6.row_b[2]))
+        c_write <= step6.cycle[0] ? 4'b1100 : 4'b0011;
       else
         c_write <= 4'b1111;
+    end
+  end
+
+  // Partial sums: the products of one output in part 0, or of two outputs in parts 0
+  // and 1, or one pair sum for each column
+  always_ff @(posedge part_clk) begin
+    if (a_works(step3)) begin
+      if (step3.size[1]) begin
+        a_part[0] <= 30'($signed(a_pair[0])) + 30'($signed(a_pair[1]))
+                   + 30'($signed(a_pair[2])) + 30'($signed(a_pair[3]));
+        if (step3.size[0])
+          a_part[1] <= 30'($signed(b_pair[0])) + 30'($signed(b_pair[1]))
+                     + 30'($signed(b_pair[2])) + 30'($signed(b_pair[3]));
+        else
+          a_part[1] <= '0;
+      end else if ((step3.size == 2'd1) & ~step3.cycle[1]) begin
+        a_part[0] <= 30'($signed(a_pair[0])) + 30'($signed(a_pair[1]));
+        a_part[1] <= 30'($signed(a_pair[2])) + 30'($signed(a_pair[3]));
+      end else begin
+        for (int c = 0; c < 4; c++)
+          a_part[c] <= 30'($signed(a_pair[c]));
+      end
+    end
+    if (c_works(step5)) begin
+      if (step5.row_b[1] | ((step5.size == 2'd3) & step5.row_b[2])) begin
+        c_part[0] <= 30'($signed(c_pair[0])) + 30'($signed(c_pair[1]));
+        c_part[1] <= 30'($signed(c_pair[2])) + 30'($signed(c_pair[3]));
+      end else begin
+        for (int c = 0; c < 4; c++)
+          c_part[c] <= 30'($signed(c_pair[c]));
+      end
     end
   end
 
   always_ff @(posedge sum_clk) begin
     step_t d;
     logic signed [29:0] round;
-    logic signed [29:0] total;
 
     // Groups A and B
-    d = desc3;
+    d = step4;
     round = 30'sd1 <<< (7 + d.size);
     if (a_works(d)) begin
-      total = 30'($signed(a_pair[0])) + 30'($signed(a_pair[1]))
-            + 30'($signed(a_pair[2])) + 30'($signed(a_pair[3])) + round;
-      if (d.size == 2'd3)
-        total = total + 30'($signed(b_pair[0])) + 30'($signed(b_pair[1]))
-              + 30'($signed(b_pair[2])) + 30'($signed(b_pair[3]));
       if (d.size[1]) begin
-        a_value[d.cycle] <= total;
+        a_value[d.cycle] <= $signed(a_part[0]) + $signed(a_part[1]) + round;
       end else if ((d.size == 2'd1) & ~d.cycle[1]) begin
-        a_value[2 * d.cycle[0]] <= 30'($signed(a_pair[0])) + 30'($signed(a_pair[1])) + round;
-        a_value[2 * d.cycle[0] + 1] <= 30'($signed(a_pair[2])) + 30'($signed(a_pair[3])) + round;
+        a_value[2 * d.cycle[0]] <= $signed(a_part[0]) + round;
+        a_value[2 * d.cycle[0] + 1] <= $signed(a_part[1]) + round;
       end else begin
         for (int c = 0; c < 4; c++)
-          a_value[c] <= 30'($signed(a_pair[c])) + round;
+          a_value[c] <= $signed(a_part[c]) + round;
       end
     end
 
     // Group C
-    d = desc5;
+    d = step6;
     round = 30'sd1 <<< (7 + d.size);
     if (c_works(d)) begin
       if ((d.size == 2'd3) & d.row_b[1]) begin
-        c_value[d.cycle] <= 30'($signed(c_pair[0])) + 30'($signed(c_pair[1]))
-                          + 30'($signed(c_pair[2])) + 30'($signed(c_pair[3])) + round;
+        c_value[d.cycle] <= $signed(c_part[0]) + $signed(c_part[1]) + round;
       end else if (d.row_b[1] | ((d.size == 2'd3) & d.row_b[2])) begin
-        c_value[2 * d.cycle[0]] <= 30'($signed(c_pair[0])) + 30'($signed(c_pair[1])) + round;
-        c_value[2 * d.cycle[0] + 1] <= 30'($signed(c_pair[2])) + 30'($signed(c_pair[3])) + round;
+        c_value[2 * d.cycle[0]] <= $signed(c_part[0]) + round;
+        c_value[2 * d.cycle[0] + 1] <= $signed(c_part[1]) + round;
       end else begin
         for (int c = 0; c < 4; c++)
-          c_value[c] <= 30'($signed(c_pair[c])) + round;
+          c_value[c] <= $signed(c_part[c]) + round;
       end
     end
   end
@@ -428,18 +469,18 @@ module rqt_xform_jobs
     if (rst)
       cf_valid <= 1'b0;
     else
-      cf_valid <= desc7.valid;
+      cf_valid <= step8.valid;
   end
 
   always_ff @(posedge clk) begin
     step_t d;
-    d = desc7;
+    d = step8;
     if (d.valid) begin
       cf_size <= d.size;
       cf_buf <= d.buffer;
       cf_tu <= d.tu;
       cf_row <= d.cycle[1] ? d.row_b : d.row_a;
-      cf_col <= {d.group, d.cycle[0], 1'b0};
+      cf_col <= {d.block, d.cycle[0], 1'b0};
       cf_first <= d.first & (d.cycle == 2'd0);
       cf_last <= d.last & (d.cycle == 2'd3);
       if (d.cycle[1]) begin

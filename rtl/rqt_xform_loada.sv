@@ -32,8 +32,8 @@ module rqt_xform_loada
 
   logic        active;
   logic        size32;
-  logic [9:0]  tau;
-  logic [9:0]  tau_next;
+  logic [9:0]  slot_cycle;
+  logic [9:0]  slot_cycle_next;
   logic [9:0]  read_pos;
   logic [9:0]  work_pos;
   logic        read_issue;
@@ -94,29 +94,29 @@ module rqt_xform_loada
   logic [1:0][3:0][1:0][19:0] core_chain;
 
   // Slot timeline, only for S2 and S4
-  assign tau_next = tau + 10'd1;
+  assign slot_cycle_next = slot_cycle + 10'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
       size32 <= 1'b0;
-      tau <= '0;
+      slot_cycle <= '0;
     end else if (slot_go & slot_num[0]) begin
       active <= 1'b1;
       size32 <= slot_num[1];
-      tau <= '0;
+      slot_cycle <= '0;
     end else if (active) begin
-      tau <= tau_next;
-      if (tau_next == 10'(LIMIT))
+      slot_cycle <= slot_cycle_next;
+      if (slot_cycle_next == 10'(LIMIT))
         active <= 1'b0;
     end
   end
 
   // Reads of each 64-cycle block of 32 points: 32 words, then 32 idle cycles.
   // Reads of each 32-cycle block of 16 points: 16 words in alternate cycles.
-  assign read_pos = tau_next - (size32 ? 10'(READ_START_32) : 10'(READ_START_16));
+  assign read_pos = slot_cycle_next - (size32 ? 10'(READ_START_32) : 10'(READ_START_16));
   assign read_issue = active & ~read_pos[9]
-                    & (tau_next >= (size32 ? 10'(READ_START_32) : 10'(READ_START_16)))
+                    & (slot_cycle_next >= (size32 ? 10'(READ_START_32) : 10'(READ_START_16)))
                     & (size32 ? ~read_pos[5] : ~read_pos[0]);
   assign index = size32 ? read_pos[4:0] : {1'b0, read_pos[4:1]};
   assign group = size32 ? GROUP32[3 * index[4:2] +: 3] : {1'b0, GROUP16[2 * index[3:2] +: 2]};
@@ -141,8 +141,8 @@ module rqt_xform_loada
   assign tb_next_addr = size32 ? {row32, read_pos[8:6]} : {read_pos[8:7], row16, read_pos[6:5]};
 
   // Working bank loads, in the cycle before each block's first job
-  assign work_pos = tau + 10'd2 - 10'(JOB_START);
-  assign work_issue = active & (tau + 10'd2 >= 10'(JOB_START)) & ~work_pos[9]
+  assign work_pos = slot_cycle + 10'd2 - 10'(JOB_START);
+  assign work_issue = active & (slot_cycle + 10'd2 >= 10'(JOB_START)) & ~work_pos[9]
                     & (size32 ? (work_pos[5:0] == 6'd0) : (work_pos[4:0] == 5'd0));
 
   // Read descriptors, one stage per cycle after the read

@@ -34,8 +34,8 @@ module rqt_xform_loadb
 
   logic        active;
   logic        first_pass;
-  logic [9:0]  tau;
-  logic [9:0]  tau_next;
+  logic [9:0]  slot_cycle;
+  logic [9:0]  slot_cycle_next;
   logic [9:0]  rb_pos;
   logic [9:0]  tb_pos;
   logic [9:0]  work_pos;
@@ -79,39 +79,39 @@ module rqt_xform_loadb
   logic [3:0][35:0] core_in;
 
   // Slot timeline, only for S1 and S3
-  assign tau_next = tau + 10'd1;
+  assign slot_cycle_next = slot_cycle + 10'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
       first_pass <= 1'b0;
-      tau <= '0;
+      slot_cycle <= '0;
     end else if (slot_go & ~slot_num[0]) begin
       active <= 1'b1;
       first_pass <= (slot_num == 2'd0);
-      tau <= '0;
+      slot_cycle <= '0;
     end else if (active) begin
-      tau <= tau_next;
-      if (tau_next == 10'(LIMIT))
+      slot_cycle <= slot_cycle_next;
+      if (slot_cycle_next == 10'(LIMIT))
         active <= 1'b0;
     end
   end
 
   // Residual reads of S1, two cycles apart
-  assign rb_pos = tau_next - 10'(READ_START_4);
-  assign rb_issue = active & first_pass & (tau_next >= 10'(READ_START_4)) & ~rb_pos[9] & ~rb_pos[0];
+  assign rb_pos = slot_cycle_next - 10'(READ_START_4);
+  assign rb_issue = active & first_pass & (slot_cycle_next >= 10'(READ_START_4)) & ~rb_pos[9] & ~rb_pos[0];
   assign rb_next = rb_issue;
   assign rb_next_addr = {rb_pos[8], rb_pos[6:5], ROW4[2 * rb_pos[2:1] +: 2], rb_pos[7], rb_pos[4:3]};
 
   // Transpose buffer reads of S3, eight in every sixteen cycles
-  assign tb_pos = tau_next - 10'(READ_START_8);
-  assign tb_issue = active & ~first_pass & (tau_next >= 10'(READ_START_8)) & ~tb_pos[9] & ~tb_pos[3];
+  assign tb_pos = slot_cycle_next - 10'(READ_START_8);
+  assign tb_issue = active & ~first_pass & (slot_cycle_next >= 10'(READ_START_8)) & ~tb_pos[9] & ~tb_pos[3];
   assign tb_next = tb_issue;
   assign tb_next_addr = {tb_pos[8:5], ROW8[3 * tb_pos[2:0] +: 3], tb_pos[4]};
 
   // Working bank loads, in the cycle before each block's first job
-  assign work_pos = tau + 10'd2 - 10'(JOB_START);
-  assign work_issue = active & (tau + 10'd2 >= 10'(JOB_START)) & ~work_pos[9]
+  assign work_pos = slot_cycle + 10'd2 - 10'(JOB_START);
+  assign work_issue = active & (slot_cycle + 10'd2 >= 10'(JOB_START)) & ~work_pos[9]
                     & (first_pass ? (work_pos[2:0] == 3'd0) : (work_pos[3:0] == 4'd0));
 
   // Descriptor pipelines

@@ -40,11 +40,11 @@ module rqt_xform_rowload
   // Pass sequencing
   logic        pending;
   logic [1:0]  pending_size;
-  logic [9:0]  pending_tau;
+  logic [9:0]  pending_cycle;
   logic        active;
   logic [1:0]  pass_size;
-  logic [9:0]  tau;
-  logic [9:0]  tau_next;
+  logic [9:0]  slot_cycle;
+  logic [9:0]  slot_cycle_next;
   logic [7:0]  rows_total;
   logic [7:0]  rows_started;
   logic        done;
@@ -70,68 +70,68 @@ module rqt_xform_rowload
   logic [2:0]  fetch_word_q [4];
 
   // Butterfly unit
-  logic        bf_busy;
-  logic [2:0]  bf_cycle;
-  logic [2:0]  bf_last;
-  logic [1:0]  bf_base;
-  logic [1:0]  bf_slot;
-  logic        bf_target;
-  logic [7:0]  bf_tag;
-  logic        bf_start;
+  logic        butterfly_busy;
+  logic [2:0]  butterfly_cycle;
+  logic [2:0]  butterfly_last;
+  logic [1:0]  butterfly_base;
+  logic [1:0]  butterfly_slot;
+  logic        butterfly_bank;
+  logic [7:0]  butterfly_tag;
+  logic        butterfly_start;
   logic [1:0]  start_base;
   logic [3:0]  slot_base;
   logic [7:0]  start_tag;
   logic [1:0]  start_row;
   logic        start_from_row;
-  logic        fill_ptr;
-  logic        take_ptr;
+  logic        fill_bank;
+  logic        take_bank;
   logic [1:0]  full;
   logic [7:0][12:0] operand_a;
   logic [7:0][12:0] operand_b;
-  logic [7:0][12:0] bf_sum;
-  logic [7:0][12:0] bf_diff;
+  logic [7:0][12:0] butterfly_sum;
+  logic [7:0][12:0] butterfly_difference;
   logic [15:0][9:0] even1;
   logic [7:0][10:0] even2;
   logic [3:0][11:0] even3;
 
   logic [LANES-1:0] eligible;
   logic        en_raw;
-  logic        en_bf;
+  logic        en_butterfly;
   logic        raw_clk;
-  logic        bf_clk;
+  logic        butterfly_clk;
 
   assign size = pass_size;
   assign target = (pass_size == 2'd1);
   assign busy = active;
-  assign tau_next = (tau == 10'd1023) ? tau : tau + 10'd1;
+  assign slot_cycle_next = (slot_cycle == 10'd1023) ? slot_cycle : slot_cycle + 10'd1;
 
   // Pass sequencing: a pass waits for the one before it to finish
-  assign done = active & (rows_started == rows_total) & ~bf_busy & (full == 2'b00) & (&lane_idle)
+  assign done = active & (rows_started == rows_total) & ~butterfly_busy & (full == 2'b00) & (&lane_idle)
               & ~(|grant_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
       pending_size <= '0;
-      pending_tau <= '0;
+      pending_cycle <= '0;
       active <= 1'b0;
       pass_size <= '0;
-      tau <= '0;
+      slot_cycle <= '0;
     end else begin
       if (slot_go & (slot_num != 2'd3)) begin
         pending <= 1'b1;
         pending_size <= (slot_num == 2'd0) ? 2'd2 : (slot_num == 2'd1) ? 2'd1 : 2'd3;
-        pending_tau <= '0;
+        pending_cycle <= '0;
       end else if (pending & ~active) begin
         pending <= 1'b0;
         active <= 1'b1;
         pass_size <= pending_size;
-        tau <= pending_tau + 10'd1;
-      end else if (pending_tau != 10'd1023) begin
-        pending_tau <= pending_tau + 10'd1;
+        slot_cycle <= pending_cycle + 10'd1;
+      end else if (pending_cycle != 10'd1023) begin
+        pending_cycle <= pending_cycle + 10'd1;
       end
       if (active) begin
-        tau <= tau_next;
+        slot_cycle <= slot_cycle_next;
         if (done)
           active <= 1'b0;
       end
@@ -163,7 +163,7 @@ module rqt_xform_rowload
   assign fetch_start = active & ~fetching & (pass_size != 2'd2)
                      & (fetch_row != ((pass_size == 2'd3) ? 8'd32 : 8'd128))
                      & ~slot_ready[fetch_slot] & ~slot_busy[fetch_slot]
-                     & ((pass_size == 2'd3) | (tau_next >= 10'(JOB_START)));
+                     & ((pass_size == 2'd3) | (slot_cycle_next >= 10'(JOB_START)));
   assign fetch_issue = fetch_start | fetching;
   assign fetch_last = fetch_issue & (fetch_word == fetch_words);
   assign rb_next = fetch_issue;
@@ -224,21 +224,21 @@ module rqt_xform_rowload
       else
         start_row = 2'd2;
     end
-    slot_base = raw_index(bf_slot, 3'd0, pass_size);
+    slot_base = raw_index(butterfly_slot, 3'd0, pass_size);
     start_base = start_from_row ? start_row : slot_base[3:2];
-    start_tag = start_from_row ? {ready_index[start_row], start_row, 2'b00} : slot_tag[bf_slot];
+    start_tag = start_from_row ? {ready_index[start_row], start_row, 2'b00} : slot_tag[butterfly_slot];
   end
 
-  assign bf_start = active & (~bf_busy | (bf_cycle == bf_last)) & ~full[fill_ptr]
-                  & (start_from_row ? (ready != 4'd0) : slot_ready[bf_slot]);
+  assign butterfly_start = active & (~butterfly_busy | (butterfly_cycle == butterfly_last)) & ~full[fill_bank]
+                  & (start_from_row ? (ready != 4'd0) : slot_ready[butterfly_slot]);
 
   always_ff @(posedge clk) begin
     if (rst | ~active) begin
-      bf_busy <= 1'b0;
-      bf_cycle <= '0;
-      bf_slot <= '0;
-      fill_ptr <= 1'b0;
-      take_ptr <= 1'b0;
+      butterfly_busy <= 1'b0;
+      butterfly_cycle <= '0;
+      butterfly_slot <= '0;
+      fill_bank <= 1'b0;
+      take_bank <= 1'b0;
       full <= '0;
       ready <= '0;
       slot_ready <= '0;
@@ -249,31 +249,31 @@ module rqt_xform_rowload
       if (fetch_valid[3] & fetch_last_q[3])
         slot_ready[fetch_slot_q[3]] <= 1'b1;
 
-      if (bf_busy) begin
-        bf_cycle <= bf_cycle + 3'd1;
-        if (bf_cycle == bf_last) begin
-          bf_busy <= 1'b0;
-          full[bf_target] <= 1'b1;
+      if (butterfly_busy) begin
+        butterfly_cycle <= butterfly_cycle + 3'd1;
+        if (butterfly_cycle == butterfly_last) begin
+          butterfly_busy <= 1'b0;
+          full[butterfly_bank] <= 1'b1;
         end
       end
 
       // A new row may start in the last cycle of the one before, into the other bank
-      if (bf_start) begin
-        bf_busy <= 1'b1;
-        bf_cycle <= '0;
+      if (butterfly_start) begin
+        butterfly_busy <= 1'b1;
+        butterfly_cycle <= '0;
         rows_started <= rows_started + 8'd1;
-        fill_ptr <= ~fill_ptr;
+        fill_bank <= ~fill_bank;
         if (start_from_row)
           ready[start_row] <= 1'b0;
         else begin
-          slot_ready[bf_slot] <= 1'b0;
-          bf_slot <= slot_after(bf_slot, pass_size);
+          slot_ready[butterfly_slot] <= 1'b0;
+          butterfly_slot <= slot_after(butterfly_slot, pass_size);
         end
       end
 
       if (grant_next != '0) begin
-        full[take_ptr] <= 1'b0;
-        take_ptr <= ~take_ptr;
+        full[take_bank] <= 1'b0;
+        take_bank <= ~take_bank;
       end
     end
   end
@@ -281,11 +281,11 @@ module rqt_xform_rowload
   always_ff @(posedge clk) begin
     if (strip_write & (strip_col == 2'd3))
       ready_index[strip_row] <= strip_index;
-    if (bf_start) begin
-      bf_base <= start_base;
-      bf_tag <= start_tag;
-      bf_target <= fill_ptr;
-      bf_last <= (pass_size == 2'd3) ? 3'd4 : (pass_size == 2'd2) ? 3'd2 : 3'd1;
+    if (butterfly_start) begin
+      butterfly_base <= start_base;
+      butterfly_tag <= start_tag;
+      butterfly_bank <= fill_bank;
+      butterfly_last <= (pass_size == 2'd3) ? 3'd4 : (pass_size == 2'd2) ? 3'd2 : 3'd1;
     end
   end
 
@@ -293,15 +293,15 @@ module rqt_xform_rowload
   always_ff @(posedge clk) begin
     if (rst) begin
       en_raw <= 1'b1;
-      en_bf <= 1'b1;
+      en_butterfly <= 1'b1;
     end else begin
       en_raw <= strip_soon | fetch_valid[2];
-      en_bf <= bf_start | (bf_busy & (bf_cycle != bf_last));
+      en_butterfly <= butterfly_start | (butterfly_busy & (butterfly_cycle != butterfly_last));
     end
   end
 
   rqt_icg u_icg_raw (.clk(clk), .en(en_raw), .scan_en(scan_en), .gclk(raw_clk));
-  rqt_icg u_icg_bf (.clk(clk), .en(en_bf), .scan_en(scan_en), .gclk(bf_clk));
+  rqt_icg u_icg_butterfly (.clk(clk), .en(en_butterfly), .scan_en(scan_en), .gclk(butterfly_clk));
 
   always_ff @(posedge raw_clk) begin
     if (strip_write)
@@ -324,14 +324,14 @@ module rqt_xform_rowload
     for (int p = 0; p < 8; p++) begin
       operand_a[p] = '0;
       operand_b[p] = '0;
-      case ({pass_size, bf_cycle})
+      case ({pass_size, butterfly_cycle})
         {2'd3, 3'd0}: begin
-          operand_a[p] = sample(raw, bf_base, p);
-          operand_b[p] = sample(raw, bf_base, 31 - p);
+          operand_a[p] = sample(raw, butterfly_base, p);
+          operand_b[p] = sample(raw, butterfly_base, 31 - p);
         end
         {2'd3, 3'd1}: begin
-          operand_a[p] = sample(raw, bf_base, 8 + p);
-          operand_b[p] = sample(raw, bf_base, 23 - p);
+          operand_a[p] = sample(raw, butterfly_base, 8 + p);
+          operand_b[p] = sample(raw, butterfly_base, 23 - p);
         end
         {2'd3, 3'd2}: begin
           operand_a[p] = 13'($signed(even1[p]));
@@ -346,8 +346,8 @@ module rqt_xform_rowload
           operand_b[p] = 13'($signed(even3[3 - p % 2]));
         end
         {2'd2, 3'd0}: begin
-          operand_a[p] = sample(raw, bf_base, p);
-          operand_b[p] = sample(raw, bf_base, 15 - p);
+          operand_a[p] = sample(raw, butterfly_base, p);
+          operand_b[p] = sample(raw, butterfly_base, 15 - p);
         end
         {2'd2, 3'd1}: begin
           operand_a[p] = 13'($signed(even1[p % 4]));
@@ -358,35 +358,35 @@ module rqt_xform_rowload
           operand_b[p] = 13'($signed(even2[3 - p % 2]));
         end
         {2'd1, 3'd0}: begin
-          operand_a[p] = sample(raw, bf_base, p % 4);
-          operand_b[p] = sample(raw, bf_base, 7 - p % 4);
+          operand_a[p] = sample(raw, butterfly_base, p % 4);
+          operand_b[p] = sample(raw, butterfly_base, 7 - p % 4);
         end
         default: begin
           operand_a[p] = 13'($signed(even1[p % 2]));
           operand_b[p] = 13'($signed(even1[3 - p % 2]));
         end
       endcase
-      bf_sum[p] = operand_a[p] + operand_b[p];
-      bf_diff[p] = operand_a[p] - operand_b[p];
+      butterfly_sum[p] = operand_a[p] + operand_b[p];
+      butterfly_difference[p] = operand_a[p] - operand_b[p];
     end
   end
 
   // Butterfly results into the temporaries
-  always_ff @(posedge bf_clk) begin
-    if (bf_busy) begin
-      case ({pass_size, bf_cycle})
+  always_ff @(posedge butterfly_clk) begin
+    if (butterfly_busy) begin
+      case ({pass_size, butterfly_cycle})
         {2'd3, 3'd0}, {2'd2, 3'd0}, {2'd1, 3'd0}:
           for (int p = 0; p < 8; p++)
-            even1[p] <= 10'(bf_sum[p]);
+            even1[p] <= 10'(butterfly_sum[p]);
         {2'd3, 3'd1}:
           for (int p = 0; p < 8; p++)
-            even1[8 + p] <= 10'(bf_sum[p]);
+            even1[8 + p] <= 10'(butterfly_sum[p]);
         {2'd3, 3'd2}, {2'd2, 3'd1}:
           for (int p = 0; p < 8; p++)
-            even2[p] <= 11'(bf_sum[p]);
+            even2[p] <= 11'(butterfly_sum[p]);
         {2'd3, 3'd3}:
           for (int p = 0; p < 4; p++)
-            even3[p] <= 12'(bf_sum[p]);
+            even3[p] <= 12'(butterfly_sum[p]);
         default: ;
       endcase
     end
@@ -400,24 +400,24 @@ module rqt_xform_rowload
     logic [3:0][12:0] core;
     logic [7:0]       tag;
 
-    always_ff @(posedge bf_clk) begin
-      if (bf_busy & (bf_target == b[0])) begin
-        case ({pass_size, bf_cycle})
+    always_ff @(posedge butterfly_clk) begin
+      if (butterfly_busy & (butterfly_bank == b[0])) begin
+        case ({pass_size, butterfly_cycle})
           {2'd3, 3'd0}, {2'd2, 3'd0}, {2'd1, 3'd0}:
             for (int p = 0; p < 8; p++)
-              odd[p] <= 10'(bf_diff[p]);
+              odd[p] <= 10'(butterfly_difference[p]);
           {2'd3, 3'd1}:
             for (int p = 0; p < 8; p++)
-              odd[8 + p] <= 10'(bf_diff[p]);
+              odd[8 + p] <= 10'(butterfly_difference[p]);
           {2'd3, 3'd2}, {2'd2, 3'd1}:
             for (int p = 0; p < 8; p++)
-              eo[p] <= 11'(bf_diff[p]);
+              eo[p] <= 11'(butterfly_difference[p]);
           {2'd3, 3'd3}:
             for (int p = 0; p < 4; p++)
-              eeo[p] <= 12'(bf_diff[p]);
+              eeo[p] <= 12'(butterfly_difference[p]);
           default: begin
-            core <= {bf_diff[1], bf_diff[0], bf_sum[1], bf_sum[0]};
-            tag <= bf_tag;
+            core <= {butterfly_difference[1], butterfly_difference[0], butterfly_sum[1], butterfly_sum[0]};
+            tag <= butterfly_tag;
           end
         endcase
       end
@@ -437,10 +437,10 @@ module rqt_xform_rowload
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       case (pass_size)
-        2'd2: eligible[l] = (tau_next >= 10'(JOB_START + 3))
-                          & ((l != LAST_LANE) | (tau_next <= 10'(JOB_START + 502)));
+        2'd2: eligible[l] = (slot_cycle_next >= 10'(JOB_START + 3))
+                          & ((l != LAST_LANE) | (slot_cycle_next <= 10'(JOB_START + 502)));
         2'd1: eligible[l] = (l != LAST_LANE);
-        default: eligible[l] = (l != LAST_LANE) | (tau_next >= 10'(JOB_START + 3));
+        default: eligible[l] = (l != LAST_LANE) | (slot_cycle_next >= 10'(JOB_START + 3));
       endcase
     end
   end
@@ -450,14 +450,14 @@ module rqt_xform_rowload
     grant_next = '0;
     found = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      if (~found & active & full[take_ptr] & lane_free_next[l] & eligible[l]) begin
+      if (~found & active & full[take_bank] & lane_free_next[l] & eligible[l]) begin
         grant_next[l] = 1'b1;
         found = 1'b1;
       end
     end
   end
 
-  assign grant_sel = take_ptr;
+  assign grant_sel = take_bank;
 
   // S1 words arrive on their own schedule, so the pass must be running and each row
   // must reach the butterfly before the next strip overwrites it

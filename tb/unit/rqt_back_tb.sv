@@ -204,6 +204,7 @@ module rqt_back_tb;
   int    hold_cycles = 3000;
   int    cu_count = CU_COUNT;
   int    reset_at = -1;
+  int    s1_gap_step = 0;
   int    restart_cu = 0;
   string vectors = "build/back/vec";
 
@@ -240,6 +241,11 @@ module rqt_back_tb;
   int  copy_margin = 1 << 30;
   bit  copy_active_prev = 1'b0;
 
+  // Idle cycles between an S4 and the next S1, 0 to 63
+  function automatic int s1_gap(input int cu);
+    return (s1_gap_step * cu) % 64;
+  endfunction
+
   function automatic bit slot_allowed(input int slot);
     int cu;
     int kind;
@@ -250,6 +256,7 @@ module rqt_back_tb;
     case (kind)
       0: begin
         if (int'(hdr_mem[cu][31:30]) != table_set) return 1'b0;
+        if (since_go < SLOT_CYCLES + s1_gap(cu)) return 1'b0;
         return 1'b1;
       end
       1: return !out_busy_ls1;
@@ -263,16 +270,10 @@ module rqt_back_tb;
            && stream_index < 0 && !stream_armed;
   endfunction
 
-  // Reset in mid-traffic: the CUs in flight are lost, and the next CU starts
-  // in the first cycle after the reset ends.
+  // Reset in mid-traffic
   always @(posedge clk) begin
     if (reset_at > 0 && cycle == longint'(reset_at)) begin
       rst <= 1'b1;
-      next_slot = (next_slot + 3) / 4 * 4;
-      restart_cu = next_slot / 4;
-      stream_armed = 1'b0;
-      stream_index = -1;
-      since_go = SLOT_CYCLES;
     end
     if (reset_at > 0 && cycle == longint'(reset_at) + 16) begin
       rst <= 1'b0;
@@ -283,7 +284,16 @@ module rqt_back_tb;
     cycle <= cycle + 1;
     slot_go <= 1'b0;
     if (rst) begin
+      // The CUs in flight are lost, with any slot whose slot_go fell on the
+      // reset edge, and the next CU starts in the first cycle after the reset
+      // ends. This is done where rst is seen, so that no stream follows a
+      // slot_go that the units took in reset.
       cf_valid <= 1'b0;
+      next_slot = (next_slot + 3) / 4 * 4;
+      restart_cu = next_slot / 4;
+      stream_armed = 1'b0;
+      stream_index = -1;
+      since_go = SLOT_CYCLES;
     end else begin
       since_go = since_go + 1;
 
@@ -518,6 +528,9 @@ module rqt_back_tb;
       end
       if (dec_valid && dec_ready && dec_split[0]) root_splits++;
 
+      // A pair must meet an open quantizer gate, whatever the gap between slots
+      if (cf_valid && !u_quant.pipe_en) fail("a pair arrives with the quantizer gate shut");
+
       // Single-port memories have one user a cycle
       if (u_merge.rate_valid && u_merge.issue) fail("u_drs write meets an engine read");
       if (u_out.write2 && u_out.copy_issue && !u_out.copy_from4) fail("u_ls2 write meets a copy read");
@@ -548,6 +561,7 @@ module rqt_back_tb;
     void'($value$plusargs("hold=%d", hold_cycles));
     void'($value$plusargs("cus=%d", cu_count));
     void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("s1_gap_step=%d", s1_gap_step));
     if (xform_latency < 1) begin
       $display("BENCH FAIL +xlat must be at least 1");
       $finish;

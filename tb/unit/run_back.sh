@@ -59,6 +59,7 @@ run stall +vec="$build/vec" +lvl_duty=60 +dec_duty=30 +xlat=37
 run hold_dec +vec="$build/vec" +dec_hold_cu=2 +hold=2600
 run hold_lvl +vec="$build/vec" +lvl_hold_cu=3 +hold=2600 +dec_duty=50
 run hold_lvl0 +vec="$build/vec" +lvl_hold_cu=9 +dec_hold_cu=12 +hold=2600
+run late_s1 +vec="$build/vec" +xlat=48 +s1_gap_step=2
 run reset_mid +vec="$build/vec" +reset_at=5300
 run reset_readout +vec="$build/vec" +reset_at=12480 +lvl_duty=50
 run four_state +vec="$build/vec"
