@@ -241,10 +241,12 @@ of S1 to ``dec_valid``::
 ``T_dec`` is 2,048 plus the pipeline latency of the transform, quantize and
 merge units, and the RTL sets ``W`` from it as the sequencer parameter
 ``ADMIT_WINDOW``. W must never fall below 256, the cycles that a CU takes to
-arrive at full rate. With a latency of about 25 cycles, W is about 447.
+arrive at full rate. The pipeline latency is 65 cycles (49 from ``slot_go`` to
+the first pair in the transform, 16 more through quantize, rate and merge), so
+``T_dec`` is 2,113 and W is 407.
 
 A CU that arrives at an idle lane at full rate starts S1 after its last beat,
-so its decision leaves about ``256 + T_dec``, roughly 2,330 cycles, after its
+so its decision leaves about ``256 + T_dec``, roughly 2,370 cycles, after its
 first beat. A CU that arrives while another is in flight is admitted no
 earlier than ``W`` cycles before its S1, so its latency is at most
 ``W + T_dec = 2,520`` cycles when it arrives at full rate and meets no

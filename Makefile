@@ -1,0 +1,119 @@
+# rqt_lane build: OpenROAD-flow-scripts stage by stage into build/flow
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+WORK := $(CURDIR)/build/flow
+RESULTS := $(WORK)/results/asap7/rqt_lane/base
+STAMPS := $(WORK)/stamps
+CONFIG := $(CURDIR)/flow/config.mk
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4 has no scan twin,
+# and the RVT cells are read only for the port drivers.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_R
+# Synthesis maps to LVT only, and timing repair swaps in SLVT where a path needs it. Scan
+# flip-flops and clock gates are barred from mapping only, so that repair can size them.
+SYNTH_DONT_USE = $(DONT_USE) SDF* ICG* *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+ORFS_PNR = $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)'
+ORFS_SYNTH = $(ORFS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
+OPENROAD_PY = $(OPENROAD) -python -no_splash -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: all synth floorplan place detailed_place cts route final check_floorplan early bench ci clean_flow FORCE
+all: place
+
+# Stage inputs by content
+# A stage reruns when the hash of its inputs changes. Each .hash file is rewritten only when its
+# content differs, so make sees a new date exactly then.
+define inputs_hash
+	@mkdir -p $(STAMPS)
+	@( sha256sum $(1); echo '$(2)' ) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON = $(CONFIG) flow/stage.tcl constraints/rqt_lane.func.sdc
+
+$(STAMPS)/synth.hash: FORCE
+	$(call inputs_hash,$(RTL_FILES) $(FLOW_COMMON) flow/scan_free.tcl,$(SYNTH_DONT_USE))
+
+$(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
+	$(call inputs_hash,$< $(FLOW_COMMON) flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl,$(DONT_USE))
+
+$(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
+	$(call inputs_hash,$< $(FLOW_COMMON) flow/scan_stitch.tcl,$(DONT_USE))
+
+$(STAMPS)/detailed_place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call inputs_hash,$< $(FLOW_COMMON),$(DONT_USE))
+
+$(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
+	$(call inputs_hash,$< $(FLOW_COMMON) flow/cts_post.tcl,$(DONT_USE))
+
+$(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
+	$(call inputs_hash,$< $(FLOW_COMMON),$(DONT_USE))
+
+$(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
+	$(call inputs_hash,$< $(FLOW_COMMON),$(DONT_USE))
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan
+# The outline comes from the synthesized cell area, then the scan swap runs at the end of the
+# floorplan step, and the macros, pins and supply grid follow.
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(OPENROAD_PY) flow/floorplan.py outline $(RESULTS)/1_synth.odb $(WORK)/outline.txt
+	$(ORFS_PNR) "DIE_AREA=$$(sed -n 1p $(WORK)/outline.txt)" "CORE_AREA=$$(sed -n 2p $(WORK)/outline.txt)" do-2_1_floorplan
+	$(OPENROAD_PY) flow/floorplan.py place $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS_PNR) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Global placement, which CI runs
+# Pins are fixed by the floorplan, so the pin placement step is a copy. The chains are stitched
+# at the end of global placement.
+place: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.hash
+	$(ORFS_PNR) do-3_1_place_gp_skip_io
+	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS_PNR) do-3_3_place_gp
+
+# Repair and legal placement
+detailed_place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/detailed_place.hash
+	$(ORFS_PNR) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, routing and the final views (drafts)
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	$(ORFS_PNR) do-cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash
+	$(ORFS_PNR) do-route
+
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/final.hash
+	$(ORFS_PNR) do-finish
+
+# Checks on the placed design
+check_floorplan: place
+	$(OPENROAD_PY) scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb $(CONFIG)
+
+early: place
+	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --out build/signoff/rqt_lane.early --early $(RESULTS)/3_3_place_gp.odb
+
+bench:
+	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --only lock,design,bench
+
+ci: bench check_floorplan early
+
+clean_flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS) $(WORK)/outline.txt

@@ -1,0 +1,77 @@
+# rqt_lane functional mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Configuration clock
+create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so the macros get twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+
+# Functional mode keeps the shift enable low, which also leaves the clock gates to their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 2 [get_ports res_ready]
+set_load 10 [get_ports {lvl_valid lvl_data[*] lvl_last dec_valid dec_split[*] dec_cost[*]}]
+
+source /opt/signoff/sdc.tcl
+
+# Residual port, west
+set core [at_mean_arrival clk]
+set residual_inputs [get_ports {res_valid res_first res_data[*] res_qp[*] res_lambda[*]}]
+set_input_delay {*}$core -max 400 $residual_inputs
+set_input_delay {*}$core -min 0 $residual_inputs
+set_output_delay {*}$core -max 400 [get_ports res_ready]
+set_output_delay {*}$core -min 0 [get_ports res_ready]
+
+# Level and decision ports, east
+set east_inputs [get_ports {lvl_ready dec_ready}]
+set east_outputs [get_ports {lvl_valid lvl_data[*] lvl_last dec_valid dec_split[*] dec_cost[*]}]
+set_input_delay {*}$core -max 500 $east_inputs
+set_input_delay {*}$core -min 0 $east_inputs
+set_output_delay {*}$core -max 500 $east_outputs
+set_output_delay {*}$core -min 0 $east_outputs
+
+# Register port, south
+set config [at_mean_arrival cfg_clk]
+set register_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set register_outputs [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$config -max 2250 $register_inputs
+set_input_delay {*}$config -min 0 $register_inputs
+set_output_delay {*}$config -max 2250 $register_outputs
+set_output_delay {*}$config -min 0 $register_outputs
+
+# The register port crosses between the clocks through two-flop synchronizers on the request and
+# the acknowledge, while the handshake holds its address and data. Bound every crossing path to
+# one configuration cycle, so that held data settles before the synchronized request can use it.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Hold has no meaning between asynchronous clocks, the bound above stands for it.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# Both resets are asynchronous at the pins and reach only their two-flop synchronizers.
+# Bound them to one cycle of their own clock, and drop hold, which the synchronizer covers.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# The scan ports carry nothing in functional mode, yet their paths stay in the netlist. Bound
+# them to one core cycle to keep them timed, and drop hold, which matters only in shift mode.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
