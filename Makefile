@@ -26,7 +26,7 @@ ORFS_PNR = $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)'
 ORFS_SYNTH = $(ORFS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
 OPENROAD_PY = $(OPENROAD) -python -no_splash -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan place detailed_place cts route final check_floorplan early bench ci clean_flow FORCE
+.PHONY: all model synth floorplan place detailed_place cts route final check_floorplan early bench ci clean_flow FORCE
 all: place
 
 # Stage inputs by content
@@ -110,10 +110,13 @@ check_floorplan: place
 early: place
 	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --out build/signoff/rqt_lane.early --early $(RESULTS)/3_3_place_gp.odb
 
-bench:
-	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --only lock,design,bench
+model:
+	$(PYTHON) -m pytest -q model
 
-ci: bench check_floorplan early
+bench:
+	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --out build/signoff/rqt_lane.function --only lock,design,bench,mutants
+
+ci: model bench check_floorplan early
 
 clean_flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS) $(WORK)/outline.txt
