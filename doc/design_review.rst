@@ -4,8 +4,9 @@ Design review of the lane plan
 The plan was reviewed twice before RTL by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each row
 below is a fault that was shown with a failing case, the fix that the plan or
-the specification took, and the test or run that covers it. The status column
-says whether that test has run on the design and passed.
+the specification took, and the test or run that covers it. The last column also
+says whether that test has run on the design and passed. The bench
+results are those of run ``bench-2`` (commit 44c2b16).
 
 First review
 ------------
@@ -27,8 +28,9 @@ First review
      - high
      - The header, beat and address registers of the residual port are
        clocked whenever ``res_ready`` is high.
-     - Bench runs ``quarter`` and ``reset_*`` (first CU after idle, and a beat
-       in the first cycle after each reset), compared bit for bit.
+     - Bench runs ``quarter``, ``core_reset``, ``cfg_reset`` and ``both_resets``
+       (first CU after idle, and a beat in the first cycle after each reset),
+       compared bit for bit. Passing.
    * - R2
      - Reset sends the sequencer to idle, every gate enable resets to 0, so
        gated registers with synchronous resets see no edge during reset.
@@ -39,7 +41,7 @@ First review
        enable flip-flop and one clocked edge.
      - Four-state simulation of the RTL with no unknown control output after
        either reset (not yet written); register reads right after each reset
-       in bench run ``regs``.
+       in bench run ``registers`` (passing).
    * - R3
      - At half a word a cycle, the 32-point rows of S3 read row 31 in the
        slot's last cycles, so S4 waits about 15 cycles on every CU and the
@@ -49,7 +51,7 @@ First review
        buffer at up to a word a cycle on every free group and finish about 45
        cycles before S4 at ``N_MULT`` 32.
      - Bench run ``full``, whose ``cu_cycles`` figure is held to 2,048 by the
-       specification's limits.
+       specification's limits. Passing at 2,048.
    * - R4
      - Multipliers serve passes in whole groups of eight, so at ``N_MULT`` 24
        the 32-point rows get two groups and a CU takes about 2,230 cycles.
@@ -62,7 +64,7 @@ First review
        256.
      - ``decision_latency`` of every run without back-pressure, held to 2,560
        by the specification's limits; the cell count against ``N_MULT`` in a
-       run record.
+       run record. Passing at 2,519.
    * - R5
      - ``dec_ready`` is low for 2,200 cycles while levels flow. The next CU
        reaches its own decision while the first still waits, so a decision
@@ -70,7 +72,8 @@ First review
      - medium
      - A decision word that has not been taken holds the next CU before it
        latches its own decision (S4 waits while ``dec_full``).
-     - Bench runs ``decbp`` and ``lvlbp``, compared with the model.
+     - Bench run ``holds`` (each port held for over 2,200 cycles alone),
+       compared with the model. Passing.
    * - R6
      - The SRAM clock pins sit on the ungated tree, and the 256x64 view
        charges 1.345 pJ on every edge, so each macro draws about 2.8 mW at
@@ -104,7 +107,7 @@ Second review
        coefficient distortion shifted left by ``2 log2(N) - 1``, plus lambda
        (8 fraction bits) times rate (5 fraction bits).
      - Model tests on the cost example and on this case; every decision word
-       of the bench compared with the model.
+       of the bench compared with the model. Passing.
    * - S2
      - A rate table written during S3 of back-to-back traffic leaves sizes 4
        and 16 on the old table, 8 on both and 32 on the new one, so the
@@ -113,8 +116,8 @@ Second review
      - ROUND and the rate tables take writes only while ``CTRL.HOLD`` and
        ``STATUS.IDLE`` are both 1. Other writes are dropped and set
        ``STATUS.DROPPED``.
-     - Bench run ``regs`` (a dropped write while a CU is in flight, then
-       HOLD, IDLE and a taken write).
+     - Bench run ``registers`` (a dropped write while a CU is in flight, then
+       HOLD, IDLE and a taken write). Passing.
    * - S3
      - A core reset clears the acknowledge while the requester still holds
        ``cfg_req`` after a completed read A. The core repeats A, and its late
@@ -124,8 +127,9 @@ Second review
        is held until ``cfg_req`` falls, each request is presented to the core
        only until its acknowledge returns, and the next starts only after the
        core's acknowledge is low.
-     - Bench run ``reset_core`` (core reset with ``cfg_req`` held after an
-       acknowledge), and the sequencer's unit bench.
+     - Bench run ``core_reset`` (core resets during register accesses) and
+       the sequencer's unit bench (core reset with ``cfg_req`` held after an
+       acknowledge, at 40 offsets). Passing.
    * - S4
      - A core reset after 100 of 256 beats leaves 156 beats without
        ``res_first``. A port that counts 256 beats joins them to the next CU,
@@ -135,8 +139,8 @@ Second review
      - After a reset the residual port discards beats until one has
        ``res_first``. The level receiver discards a partial block and any
        unpaired decision when it resets the lane.
-     - Bench run ``reset_core`` (reset mid-CU and mid-readout, following CUs
-       compared bit for bit).
+     - Bench run ``core_reset`` (reset mid-CU and mid-readout, following CUs
+       compared bit for bit). Passing.
    * - S5
      - The order of levels on the level port was undefined. With 8x8 TUs,
        raster order over the CU and TU-after-TU order put different levels in
@@ -146,4 +150,4 @@ Second review
        order, four to a beat with the lowest column in bits 15:0. All level
        stores share one address map, which is also the beat order.
      - Every level beat of every bench run compared with the model; model
-       tests on the beat order.
+       tests on the beat order. Passing.

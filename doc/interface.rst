@@ -95,9 +95,9 @@ request is presented to the core only until the core's acknowledge returns,
 and the lane takes the next request only after the core's acknowledge has
 fallen again. So a late acknowledge can never answer a later access.
 
-An access takes about two ``cfg_clk`` cycles plus four ``clk`` cycles from
-``cfg_req`` to ``cfg_ack``, and ``cfg_ack`` falls one to two ``cfg_clk`` cycles
-after ``cfg_req``.
+An access takes 3 to 4 ``cfg_clk`` cycles from the edge that samples
+``cfg_req`` high to ``cfg_ack``, and ``cfg_ack`` falls at the first edge that
+samples ``cfg_req`` low.
 
 Registers
 ---------
@@ -204,4 +204,5 @@ shift       both 10 ns                    1
 ==========  ============================  ==========================
 
 In shift mode every flip-flop is on one of the eight chains, and the clock
-gates are open. The ``cfg_clk`` flip-flops are on a chain of their own.
+gates are open. The ``cfg_clk`` flip-flops are on chain 7 (``scan_in[7]`` to
+``scan_out[7]``), a chain of their own.

@@ -188,14 +188,18 @@ The counts assume the partial butterfly (4, 20, 84 and 340 multiplies for one
 (``N_MULT`` = 24, 32, 40 or 48), and a group serves one pass at a time. In S3
 the 8-point columns are paced by the quantize pipes and take one group. With
 ``N_MULT`` = 32 the 32-point rows get three groups (24 multiplies a cycle) and
-finish 10,880 / 24, about 453 cycles after the slot starts. Every 32-point
-column needs all 32 rows, so the rows must finish, and pass through the
-transpose buffer, before S4 starts. That leaves about 45 cycles of margin, and
-it is why the 32-point rows read the residual buffer at up to a word a cycle
-instead of half a word.
+would finish 10,880 / 24, about 453 cycles after the slot starts. Every
+32-point column needs all 32 rows, so the rows must finish, and pass through
+the transpose buffer, before S4 starts, and this is why the 32-point rows read
+the residual buffer at up to a word a cycle instead of half a word. In the RTL
+the rows start 42 cycles into the slot and their last word is written 509
+cycles after S3's ``slot_go``, which leaves about 5 cycles before S4's first
+read.
 
-With ``N_MULT`` = 24 the 32-point rows get two groups and take about 680 cycles,
-so a CU takes about 2,230 cycles, and the chip's lane count scales with it.
+With ``N_MULT`` = 24 the 32-point rows get two groups and their last word is
+written about 738 cycles after S3 starts, so S3 would have to last about 740
+cycles and a CU about 2,280, and the chip's lane count scales with it. The
+sequencer runs fixed 512-cycle slots, so that size is not supported yet.
 
 Memory use
 ~~~~~~~~~~
@@ -273,6 +277,10 @@ Instance        Function                                                       C
 ``u_seq``       ``rqt_seq``: sequencer, register file, register port,          4,000
                 crossing, reset synchronizers
 ==============  =============================================================  ===========
+
+The estimates are the plan's. The first synthesis counted 79,440 cells in
+``u_xform`` and about 104,000 in all by unit (run ``place-1``), so the planned
+size of about 48,000 cells no longer holds.
 
 The level stores are ``u_ls0`` (32-point), ``u_ls1`` (16), ``u_ls2`` (8) and
 ``u_ls3`` (4). ``u_drs`` holds the 40-bit distortion and the 24-bit rate of
@@ -387,7 +395,7 @@ Scan
 All flip-flops become the kit's scan flip-flops after floorplan. The scan
 flip-flop has only an inverted output, so chains invert. Eight chains are
 stitched by location after global placement, with the ``cfg_clk`` flip-flops
-on a chain of their own. ``scan_en`` is also the clock gates' test enable.
+on chain 7, a chain of their own. ``scan_en`` is also the clock gates' test enable.
 The RTL carries ``scan_in`` and ``scan_out`` with the outputs tied low, and the
 functional netlist is compared with ``scan_en`` at 0.
 
@@ -397,16 +405,18 @@ Floorplan
 The die is a 3:2 rectangle, wider than tall, and data flows west to east along
 its long side. The core area is the standard-cell area of the first synthesis,
 with scan flip-flops, plus the 5,979 um2 of SRAM (eight 16.72 x 42.0 um macros
-and one 16.72 x 21.6 um), divided by 0.52. For about 7,500 um2 of cells that
-gives about 25,900 um2, a core of about 198 x 132 um.
+and one 16.72 x 21.6 um), divided by 0.52. The plan assumed about 7,500 um2
+of cells. The first synthesis (run ``place-1``) gave 17,046 um2 with scan
+flip-flops and 5,844 um2 of SRAM by their Liberty areas, so the core is
+257.5 x 172.0 um and the die 261.1 x 174.2 um.
 
 The residual buffers sit at the north-west and south-west corners with their
 pins facing east, and the residual pins lie on the west edge between them.
 The transform core fills the west half, with its two transpose buffers on the
 north and south edges near its middle. The quantize, rate and merge logic lies
 east of it. The level stores sit two on the north edge and two on the south
-edge in the east third, pins facing the quantize pipes, and ``u_drs`` sits
-beside the merge. Level and decision pins are on the east edge between the
+edge in the east third (``u_ls0`` and ``u_ls1`` north), pins facing the
+quantize pipes, and ``u_drs`` sits on the north edge beside the merge. Level and decision pins are on the east edge between the
 stores. The register, clock, reset and scan pins are on the south edge. Every
 macro is flush with a core edge and has a channel of at least 10 um on its
 pin side for the hold buffers that its 50 ps hold time needs.
