@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/rqt_lane.func.sdc",
-      "constraints/rqt_lane.shift.sdc"
+      "constraints/rqt_lane.func.sdc"
     ]
   },
   "goal": {
