@@ -45,3 +45,29 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "active-low pins, each into the two-flop reset synchronizer of its own clock"
+
+# Saturations and guards that no input reaches
+[[coverage.exclude]]
+module = "rqt_quant"
+text = ["dist_value <= dist_sum[40]"]
+reason = "from 9-bit residual a TU's distortion stays below 2^31 at every size, QP and ROUND, far under the 40-bit saturation"
+
+[[coverage.exclude]]
+module = "rqt_quant_pipe"
+text = ["mag_d <= (level_full > 17'(level_limit_c))"]
+reason = "the largest level magnitude is 13,107 (any 16-bit coefficient, QP 0, 32 points), so the 16-bit level clip never acts"
+
+[[coverage.exclude]]
+module = "rqt_merge_cost"
+text = ["cost <= (total[49:48] != 2'd0)"]
+reason = "with lambda and every table entry at their maxima a TU cost stays below 2^46.1, under the 48-bit saturation"
+
+[[coverage.exclude]]
+module = "rqt_merge"
+text = ["sum4 <= sum4_next[48]", "sum8 <= sum8_next[48]", "sum16 <= sum16_next[48]"]
+reason = "four child costs add to less than 2^46.1 even for 16x16 children at the largest lambda and table entries, under the 48-bit saturation"
+
+[[coverage.exclude]]
+module = "rqt_xform_rowload"
+text = ["slot_cycle_next = (slot_cycle == 10'd1023)"]
+reason = "the transform has no input that stalls a row pass, and every pass ends inside its slot (the 32-point rows by cycle 509), so the count never reaches 1023"

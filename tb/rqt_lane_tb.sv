@@ -1325,9 +1325,10 @@ module rqt_lane_tb;
     end
   endtask
 
+  // CU 24 (res_qp 63) goes twice in a row, so the header of each residual buffer limits a QP above 51.
   task automatic test_extremes();
-    send_queue = '{16, 17, 18, 20, 21, 22, 23, 24, 19};
-    wait_checked(9);
+    send_queue = '{16, 17, 18, 20, 21, 22, 23, 24, 24, 19};
+    wait_checked(10);
     drain();
   endtask
 
