@@ -1,6 +1,8 @@
 # rqt_lane build: OpenROAD-flow-scripts stage by stage into build/flow
 
 NUM_CORES ?= 8
+# Detailed routing alone runs wider. Results repeat only at the same thread counts.
+ROUTE_CORES ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -26,7 +28,7 @@ ORFS_PNR = $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)'
 ORFS_SYNTH = $(ORFS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
 OPENROAD_PY = $(OPENROAD) -python -no_splash -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all model synth floorplan place detailed_place cts route final check_floorplan early bench ci clean_flow FORCE
+.PHONY: all model synth floorplan place detailed_place cts grt route final check_floorplan early bench ci clean_flow FORCE
 all: place
 
 # Stage inputs by content
@@ -55,8 +57,11 @@ $(STAMPS)/detailed_place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 	$(call inputs_hash,$< $(FLOW_COMMON) flow/cts_post.tcl,$(DONT_USE))
 
-$(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
+$(STAMPS)/grt.hash: $(RESULTS)/4_cts.odb FORCE
 	$(call inputs_hash,$< $(FLOW_COMMON),$(DONT_USE))
+
+$(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb FORCE
+	$(call inputs_hash,$< $(FLOW_COMMON),$(DONT_USE) $(ROUTE_CORES))
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	$(call inputs_hash,$< $(FLOW_COMMON),$(DONT_USE))
@@ -90,18 +95,25 @@ detailed_place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/detailed_place.hash
 	$(ORFS_PNR) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Clock tree, routing and the final views (drafts)
+# Clock tree, with port budgets and timing repair against it
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 	$(ORFS_PNR) do-cts
 
+# Global route and its repairs, judged before detailed routing starts
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
+	$(ORFS_PNR) do-5_1_grt
+
+# Detailed route and filler cells
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
-	$(ORFS_PNR) do-route
+	$(ORFS_PNR) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final: $(RESULTS)/6_final.odb
-$(RESULTS)/6_final.odb: $(STAMPS)/final.hash
-	$(ORFS_PNR) do-finish
+# Final database, netlist and GDS
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash
+	$(ORFS_PNR) do-finish do-gds
 
 # Checks on the placed design
 check_floorplan: place
@@ -114,9 +126,51 @@ model:
 	$(PYTHON) -m pytest -q model
 
 bench:
-	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --out build/signoff/rqt_lane.function --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --out build/signoff/rqt_lane.function --only lock,design,bench,mutants,coverage
 
-ci: model bench check_floorplan early
+ci: model bench check_xstate check_floorplan early
+
+# Sign-off, outside CI
+# One whole run of the sign-off command, the quarter and idle power workloads, and the project's
+# own checks. Run it as make -k signoff, so that every check runs past a failing one. RECORD=--record
+# renews runs/signoff.csv.
+SIGNOFF_OUT := build/signoff
+RECORD ?=
+
+signoff: signoff_run power_quarter power_idle own_checks
+
+signoff_run: final
+	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) $(RECORD) --out $(SIGNOFF_OUT)/rqt_lane
+
+power_quarter power_idle: power_%: final
+	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --only power -D workload=test=$* --out $(SIGNOFF_OUT)/rqt_lane.power_$*
+
+# The project's own checks
+OWN_CHECKS = check_outline check_vt check_layers check_clock_tree check_power_ratio check_scan check_xstate
+own_checks: $(OWN_CHECKS)
+.PHONY: signoff signoff_run power_quarter power_idle own_checks $(OWN_CHECKS)
+
+check_outline: floorplan
+	$(OPENROAD_PY) scripts/check_outline.py $(RESULTS)/2_floorplan.odb
+
+check_vt: final
+	$(OPENROAD_PY) scripts/check_vt.py $(RESULTS)/6_final.odb
+
+check_layers: final
+	$(OPENROAD_PY) scripts/check_layers.py $(RESULTS)/6_final.odb
+
+# The slow corner's parasitics come from the whole sign-off run
+check_clock_tree: final
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD_PY) scripts/check_clock_tree.py $(RESULTS)/6_final.odb --spef $(SIGNOFF_OUT)/rqt_lane/parasitics/SS.spef
+
+check_scan: final
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v --work build/scan_shift
+
+check_xstate:
+	sh scripts/xcheck.sh --out build/xcheck
+
+check_power_ratio:
+	$(PYTHON) scripts/check_power_ratio.py $(SIGNOFF_OUT)/rqt_lane/report.json $(SIGNOFF_OUT)/rqt_lane.power_quarter/report.json $(SIGNOFF_OUT)/rqt_lane.power_idle/report.json
 
 clean_flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS) $(WORK)/outline.txt

@@ -48,7 +48,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(RQT_FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RQT_FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
