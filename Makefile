@@ -3,6 +3,7 @@
 NUM_CORES ?= 8
 # Detailed routing alone runs wider. Results repeat only at the same thread counts.
 ROUTE_CORES ?= 12
+ECO_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -28,7 +29,7 @@ ORFS_PNR = $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)'
 ORFS_SYNTH = $(ORFS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
 OPENROAD_PY = $(OPENROAD) -python -no_splash -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all model synth floorplan place detailed_place cts grt route final check_floorplan early bench ci clean_flow FORCE
+.PHONY: all model synth floorplan place detailed_place cts grt route final eco check_floorplan early bench ci clean_flow FORCE
 all: place
 
 # Stage inputs by content
@@ -65,6 +66,9 @@ $(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb FORCE
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	$(call inputs_hash,$< $(FLOW_COMMON),$(DONT_USE))
+
+$(STAMPS)/eco.hash: $(RESULTS)/6_final.gds FORCE
+	$(call inputs_hash,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_COMMON) flow/eco.tcl constraints/rqt_lane.shift.sdc,$(DONT_USE) $(ECO_CORES))
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -114,6 +118,17 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 	$(ORFS_PNR) do-finish do-gds
+
+# Repair of the routed block
+# Port buffers, slew, setup and hold are repaired on the routed database against its extraction,
+# and only the nets that changed are routed again. The final views are then written afresh in
+# the flow variant eco.
+ECO_RESULTS := $(WORK)/results/asap7/rqt_lane/eco
+eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
+	RQT_ECO_RESULTS=$(ECO_RESULTS) RQT_SHIFT_SDC=$(CURDIR)/constraints/rqt_lane.shift.sdc \
+	  $(ORFS_PNR) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(ORFS_PNR) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
 
 # Checks on the placed design
 check_floorplan: place

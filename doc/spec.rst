@@ -405,10 +405,9 @@ Floorplan
 The die is a 3:2 rectangle, wider than tall, and data flows west to east along
 its long side. The core area is the standard-cell area of the first synthesis,
 with scan flip-flops, plus the 5,979 um2 of SRAM (eight 16.72 x 42.0 um macros
-and one 16.72 x 21.6 um), divided by 0.52. The plan assumed about 7,500 um2
-of cells. The first synthesis (run ``place-1``) gave 17,046 um2 with scan
-flip-flops and 5,844 um2 of SRAM by their Liberty areas, so the core is
-257.5 x 172.0 um and the die 261.1 x 174.2 um.
+and one 16.72 x 21.6 um, by their LEF outlines), divided by 0.52. The plan
+assumed about 7,500 um2 of cells. The first synthesis gave 17,049 um2 with
+scan flip-flops, which sets the outline given under RTL freeze below.
 
 The residual buffers sit at the north-west and south-west corners with their
 pins facing east, and the residual pins lie on the west edge between them.
@@ -435,3 +434,23 @@ three testbench runs: CUs back to back (full load), one CU every 8,192 cycles
 about ``0.25 + 0.75 x idle`` of full load, so an idle ratio of 0.15 gives
 about 0.36, inside the limit of 0.40. LVT is the base flavour, and SLVT is used
 only on paths that need it, up to 25% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 44c2b16. Every figure of the first full pass comes
+from it, and a later change to the RTL is made as an ECO on the routed
+database, with its own reason from a report or a failing test. The floorplan
+that this RTL gives (``scripts/check_outline.py`` on the floorplan database)
+joins the limits:
+
+========  ==========  ===========  ==========  ===============
+Outline   Width (um)  Height (um)  Area (um2)  Width to height
+========  ==========  ===========  ==========  ===============
+Die       261.144     174.150      45,478.2    1.4995
+Core      257.472     171.990      44,282.6    1.4970
+========  ==========  ===========  ==========  ===============
+
+The starting utilization is 52.0%: 17,048.8 um2 of standard cells (with scan
+flip-flops, taps left out) and 5,979.1 um2 of SRAM over the core.
+

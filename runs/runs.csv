@@ -2,3 +2,7 @@ run,date,rtl_commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cel
 bench-1,2026-12-23,b3ddb9e,RTL bench,,,,,,,,bench_late_start.rst
 bench-2,2026-12-23,44c2b16,RTL bench,,,,,,,,bench_late_start.rst
 place-1,2026-12-23,44c2b16,detailed placement (3_5),-0.026,-0.158,0.024,not routed,not routed,17046,125066,first_placement.rst
+route-1,2026-12-24,44c2b16,clock tree and repair (4_cts),0.001,0,-0.022,not routed,not routed,,,clock_tree_first.rst
+route-1,2026-12-24,44c2b16,global route and repair (5_1),-0.001,-0.001,0.010,0,not routed,18755,141579,clock_tree_first.rst
+route-1,2026-12-24,44c2b16,detailed route (5_2 to 6_final),-0.0003,-0.0003,,0,0 (router),18755,141579,first_signoff.rst
+signoff-1,2026-12-24,44c2b16,sign-off of 6_final (both modes; SS TT FF),-0.0003,-0.0003,-0.073,0,464,18755,141579,first_signoff.rst

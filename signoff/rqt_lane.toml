@@ -2,6 +2,18 @@
 include = "signoff/rqt_lane.limits.toml"
 design = "design.json"
 
+# Each check's time-out is stretched, since the block has about 125,000 cells
+patience = 4
+
+# The power workload is one bench run; quarter and idle load come from -D workload=...
+[vars]
+workload = "test=full"
+
+[power]
+workload = "$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [files]
 synth = "build/flow/results/asap7/rqt_lane/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/rqt_lane/base/6_final.odb"
@@ -27,6 +39,12 @@ model = ["tb/models/fakeram7_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "flip-flops become scan flip-flops after floorplan, and the chains are stitched after global placement"
+
+# Register write data above bit 11
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register defines a bit above 11, and undefined bits ignore writes, as the interface specification's register table says"
 
 # Register port crossing
 [[crossing]]

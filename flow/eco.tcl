@@ -1,0 +1,116 @@
+# Repair of the routed block against its extracted parasitics
+
+# Sign-off's slew, hold and port-buffer misses are repaired here on the routed database, against
+# the flow's own extraction, which matches sign-off's to within a picosecond of setup. The
+# shift constraints go first, since the functional ones put the scan ports' hold out of reach.
+# Run through the flow's 'run' target, so that its variables are set.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
+source $::env(RQT_SHIFT_SDC)
+
+set block [ord::get_db_block]
+set eco_results $::env(RQT_ECO_RESULTS)
+file mkdir $eco_results
+
+# Net signatures
+# A net's signature is the master, place and orientation of every instance on it. A net whose
+# signature changes has lost or gained a pin, or a pin has moved, so its wires must go.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+remove_fillers
+set before [net_signatures $block]
+log_cmd global_route -start_incremental
+
+# Port buffers
+# The scan ports were stitched after the flow buffered its ports, so they reach flip-flops
+# directly. Each gets a buffer next to its pin.
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set port [$bterm getName]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
+      -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+  } else {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+  }
+  puts "port buffer eco_port_buffer_$index on $port"
+  incr index
+}
+
+# Shift mode hold
+log_cmd repair_timing -hold -hold_margin 15 -verbose
+
+# Functional mode
+# The functional constraints are read over the shift ones, and the shift enable is then left
+# free, as in the flow's own repairs.
+source $::env(RQT_FUNC_SDC)
+source $::env(RQT_FLOW_DIR)/scan_free.tcl
+log_cmd repair_design -slew_margin 5 -verbose
+log_cmd repair_timing -setup -setup_margin 3 -verbose
+log_cmd repair_timing -hold -hold_margin 15 -verbose
+log_cmd detailed_placement
+check_placement -verbose
+
+# Wires of changed nets
+set after [net_signatures $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "nets to reroute: $rerouted"
+
+log_cmd global_route -end_incremental
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $eco_results/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_results/5_route.sdc

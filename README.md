@@ -10,58 +10,104 @@ the best cost and the levels of the chosen transform units, one coding unit
 every 2,048 cycles. Nine SRAMs hold the residual, the transposes, the levels
 and the per-TU distortion and rate.
 
-![placed lane](runs/placed_dp.png)
+![routed lane](runs/routed.png)
 
-The picture is the design after detailed placement (run `place-1`). The block
-is not routed and not signed off.
+The picture is the routed block (run `route-1`). The block is routed and has
+a GDS, and it is not signed off: the whole sign-off run `signoff-1` ends in
+SIGNOFF FAIL, with every failing item listed in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 44c2b16, and every figure below comes from it.
+The floorplan that it gives is a die of 261.144 x 174.150 um (45,478.2 um2)
+and a core of 257.472 x 171.990 um (44,282.6 um2), with a starting
+utilization of 52.0% (cells with scan flip-flops and SRAMs over the core).
+The specification gives the same figures under RTL freeze.
 
 ## Targets and results
 
-Figures come from the RTL of commit 44c2b16 (bench `bench-2`, placement
-`place-1`); the run records are in `runs/`.
+Runs are recorded in `runs/` (`runs/runs.csv` and one record each). Sign-off
+figures are those of run `signoff-1`, recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cycles per CU, back to back | 2,048 | 2,048 | bench-2 | met |
-| Decision latency, no back-pressure | 2,560 | 2,519 | bench-2 | met |
-| Bench on the RTL | every run passes | 12 of 12 | bench-2 | met |
-| Mutants, general draw | 26 of 30 | 24 of 30 | bench-2 | open |
-| Mutants, control draw | 14 of 20 | passed | bench-2 | met |
-| Cells | about 48,000 planned | 125,066 | place-1 | open |
-| Setup at SS, placed, ideal clock | WNS 0 | -25.6 ps | place-1 | open |
-| Hold at SS, placed, ideal clock | WNS 0 | +24.4 ps | place-1 | met at placement |
-| Outline | 3:2 | 261.14 x 174.15 um | place-1 | met |
-| Starting utilization | 52% | 51.8% | place-1 | met |
-| SLVT share | 25% of cells | 0.2% | place-1 | met at placement |
-| Clock insertion and skew at SS | 350 ps, 80 ps | not built | | open |
-| Setup and hold in both modes, all corners | 0 | not routed | | open |
-| Static IR drop per rail | 2% | not run | | open |
-| Idle and quarter-load power ratios | 0.15, 0.40 | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| Cycles per CU, back to back | 2,048 | 2,048 | signoff-1 | met |
+| Decision latency, no back-pressure | 2,560 | 2,519 | signoff-1 | met |
+| Bench on the RTL | every run passes | 12 of 12 | signoff-1 | met |
+| Coverage, lines and branches | 90% | 100%, 100% | signoff-1 | met |
+| Mutants, general draw | 26 of 30 | 24 of 30 | signoff-1 | open |
+| Mutants, control draw | 14 of 20 | 17 of 20 | signoff-1 | met |
+| Bench on both netlists (gatesim) | every run passes | 24 of 24 | signoff-1 | met |
+| Equivalence, netlist to RTL | proved | proved | signoff-1 | met |
+| Cells | about 48,000 planned (sign-off bar 144,000) | 125,057 synthesized, 141,579 placed | signoff-1 | open |
+| Outline | 3:2 | 1.4995 | route-1 | met |
+| Starting utilization | 52% | 52.0% | route-1 | met |
+| SLVT share | 25% of cells | 0.71% | route-1 | met |
+| Clock insertion, clk, SS | 350 ps | 475.4 ps | route-1 | open |
+| Clock skew, clk, SS | 80 ps | 119.9 ps | route-1 | open |
+| Clock insertion and skew, cfg_clk, SS | 350 ps, 80 ps | 110.0 ps, 5.1 ps | route-1 | met |
+| Setup, func, SS | 0 | -0.3 ps | signoff-1 | open |
+| Hold, func, worst corner | 0 | -11.2 ps | signoff-1 | open |
+| Hold, shift, worst corner | 0 | -73.4 ps | signoff-1 | open |
+| Port skew, clk, SS | 50 ps | 59.1 ps | signoff-1 | open |
+| Slew | 320 ps | 466 pins over at SS | signoff-1 | open |
+| Routing, LVS (traced) | clean | clean | signoff-1 | met |
+| DRC | clean | 464 markers of M8.S.1 | signoff-1 | open |
+| Static IR drop per rail | 2% | 0.42% VDD, 0.71% VSS | signoff-1 | met |
+| Signal and supply layers | M1 to M7, M8 and M9 | as required | route-1 | met |
+| Scan shift through all eight chains | passes | passes | route-1 | met |
+| No unknown control output after reset | passes | passes | RTL | met |
+| Power at TT, full load | figure only | 61.68 mW (37.59 mW cells) | signoff-1 | measured |
+| Power ratios, quarter and idle to full | 0.40, 0.15 | see `runs/first_signoff.rst` | signoff-1 | open |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface specification, the review table, the
 bit-exact reference model with its tests, all seven units at full size with
-the nine SRAMs, the top-level testbench (all twelve runs pass on the RTL),
-constraints for both modes, the flow through detailed placement with the
-designed floorplan, scan swap and eight stitched chains, and CI.
+the nine SRAMs, the top-level testbench (all twelve runs pass on the RTL and
+on both netlists, with full line and branch coverage), constraints for both
+modes, and the flow from RTL to GDS with the designed floorplan, scan swap,
+eight stitched chains, clock tree, routing on M2 to M7 and the supply mesh on
+M8 and M9. The project's own checks (outline, SLVT share, layers, clock tree,
+power ratios, scan shift, four-state reset check) run from `make signoff`.
 
-Open: six general mutants survive (listed in `signoff/pending`), the design
-is about 2.6 times its planned size, placed setup misses by 26 ps, and the
-clock tree, routing, GDS, power and every sign-off check after placement have
-not been run. `N_MULT` is 32; 24 would need a slot length that the sequencer
-does not yet support. Coverage and gate-level simulation have not been run.
+Open, each with its figure and cause in `signoff/pending`: six general
+mutants survive; setup misses by 0.3 ps and hold by up to 73 ps (mostly scan
+paths); 466 pins miss the slew limit on the scan-enable tree; 14 scan ports
+have no buffer; the port skew of two ungated flip-flops is 59 ps; the supply
+grid's M8 straps break the M8 spacing rule at 464 places; the clk tree misses
+its insertion and skew targets. The design is about 2.6 times its planned
+size, and `N_MULT` = 24 would need a slot length that the sequencer does not
+support.
+
+Known weaknesses, not failing any check: for about 17 cycles of the power-up
+reset five SRAMs are enabled for reading at an unknown address (the stores are
+written before they are read, so nothing uses the data), and a few immediate
+assertions in the transform are not guarded against unknown state before the
+first reset. The SRAMs are the kit's abstract views with typical timing only,
+so every SRAM path, the SRAM power and LVS at the macros are estimates.
 
 ## Test command
 
     make ci
 
 `.ci/run` installs pytest if it is missing and calls it. It runs the model's
-tests, `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants`,
-the flow through global placement with `scripts/check_floorplan.py`, and
-`signoff run --early` on the placed database. It takes about 25 minutes on 8
-threads.
+tests, `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants,coverage`,
+the four-state reset check, the flow through global placement with
+`scripts/check_floorplan.py`, and `signoff run --early` on the placed
+database. It takes about 25 minutes on 8 threads.
+
+## Building and signing off
+
+`make -k signoff` rebuilds every result from a clean checkout: synthesis,
+floorplan, placement, clock tree, global and detailed route and the final
+database and GDS (`make final`), then one whole `signoff run`, the quarter and
+idle power workloads, and the project's own checks. It takes about three hours
+on 15 cores and up to 44 GB of memory in detailed routing. Run one make at a
+time in a checkout, since the stages share their input stamps. Each stage
+reruns only when the content of its inputs changes. `make eco` repairs the
+routed block against its own extraction into the flow variant `eco`; it is
+not yet part of `make signoff`.
 
 ## Tools
 
@@ -82,5 +128,5 @@ module (for the layout picture) and Python 3 with pytest.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings, floorplan, supply grid and scan scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `scripts/` | floorplan check and layout picture |
+| `scripts/` | the project's own checks and the layout picture |
 | `runs/` | run table and records |
