@@ -61,6 +61,32 @@ electrical   fail     466 slew misses at SS, 814 at FF; 14 unbuffered ports
 Setup at TT and FF has 160 and 237 ps to spare, and the shift mode over 890
 ps at every corner.
 
+Worst paths
+-----------
+
+.. image:: routed_worst_path.png
+
+The picture is the flow's own view of its worst setup path in the final
+report. Sign-off's worst paths at SS are these:
+
+=====================  =======================================================  ========
+Check                  Path                                                     Slack
+=====================  =======================================================  ========
+setup, func            ``u_xform.u_jobs.c_step[24]`` to ``u_group_c.data_q[12]``  -0.3 ps
+hold, func             ``u_group_a.product[152]`` to ``u_jobs.a_coef_row[9]`` SI   -11.2 ps
+hold, shift            ``scan_in[5]`` to ``u_seq.u_regs.port_rdata[12]`` SI       -73.4 ps
+=====================  =======================================================  ========
+
+The setup path starts on the register tree, behind the five delay buffers
+(clock at the flip-flop 405 ps after the pin), and ends behind a gate. Its
+data fans out from one job-step flip-flop through an inverter driving 24 loads
+and three placement buffers to the operand multiplexer::
+
+     9   18.6689    0.1156    0.1164    0.5215 v u_xform.u_jobs.c_step[24]$_SDFF_PP0_/QN (SDFHx2_ASAP7_75t_L)
+    24   29.7917    0.1163    0.0709    0.8961 v _161475_/Y (INVx4_ASAP7_75t_L)
+    32   40.9711    0.0557    0.0739    0.9700 v place7123/Y (BUFx10_ASAP7_75t_L)
+                                        1.2711   data arrival time
+
 Causes
 ------
 
