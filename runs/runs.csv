@@ -6,3 +6,6 @@ route-1,2026-12-24,44c2b16,clock tree and repair (4_cts),0.001,0,-0.022,not rout
 route-1,2026-12-24,44c2b16,global route and repair (5_1),-0.001,-0.001,0.010,0,not routed,18755,141579,clock_tree_first.rst
 route-1,2026-12-24,44c2b16,detailed route (5_2 to 6_final),-0.0003,-0.0003,,0,0 (router),18755,141579,first_signoff.rst
 signoff-1,2026-12-24,44c2b16,sign-off of 6_final (both modes; SS TT FF),-0.0003,-0.0003,-0.073,0,464,18755,141579,first_signoff.rst
+power-quarter-1,2026-12-24,44c2b16,power at TT on 6_final (test=quarter),,,,,,18755,141579,power_first.rst
+power-idle-1,2026-12-24,44c2b16,power at TT on 6_final (test=idle),,,,,,18755,141579,power_first.rst
+eco-1,2026-12-24,44c2b16,repair of the routed block (stopped in detailed route),,,,,,,,eco_first.rst

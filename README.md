@@ -26,8 +26,10 @@ The specification gives the same figures under RTL freeze.
 
 ## Targets and results
 
-Runs are recorded in `runs/` (`runs/runs.csv` and one record each). Sign-off
-figures are those of run `signoff-1`, recorded in `runs/signoff.csv`.
+Runs are recorded in `runs/` (`runs/runs.csv` and one record each). Every
+figure comes from the RTL of commit 44c2b16 built with the flow and sign-off
+configuration of commit 8aaa670. Sign-off figures are those of run
+`signoff-1`, recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -43,9 +45,9 @@ figures are those of run `signoff-1`, recorded in `runs/signoff.csv`.
 | Outline | 3:2 | 1.4995 | route-1 | met |
 | Starting utilization | 52% | 52.0% | route-1 | met |
 | SLVT share | 25% of cells | 0.71% | route-1 | met |
-| Clock insertion, clk, SS | 350 ps | 475.4 ps | route-1 | open |
-| Clock skew, clk, SS | 80 ps | 119.9 ps | route-1 | open |
-| Clock insertion and skew, cfg_clk, SS | 350 ps, 80 ps | 110.0 ps, 5.1 ps | route-1 | met |
+| Clock insertion, clk, SS | 350 ps | 441.3 ps routed (475.4 ps at the tree stage) | signoff-1 | open |
+| Clock skew, clk, SS | 80 ps | 110.6 ps routed (119.9 ps at the tree stage) | signoff-1 | open |
+| Clock insertion and skew, cfg_clk, SS | 350 ps, 80 ps | 100.5 ps, 5.2 ps | signoff-1 | met |
 | Setup, func, SS | 0 | -0.3 ps | signoff-1 | open |
 | Hold, func, worst corner | 0 | -11.2 ps | signoff-1 | open |
 | Hold, shift, worst corner | 0 | -73.4 ps | signoff-1 | open |
@@ -58,7 +60,8 @@ figures are those of run `signoff-1`, recorded in `runs/signoff.csv`.
 | Scan shift through all eight chains | passes | passes | route-1 | met |
 | No unknown control output after reset | passes | passes | RTL | met |
 | Power at TT, full load | figure only | 61.68 mW (37.59 mW cells) | signoff-1 | measured |
-| Power ratios, quarter and idle to full | 0.40, 0.15 | see `runs/first_signoff.rst` | signoff-1 | open |
+| Power ratio, quarter to full (cells, TT) | 0.40 | 0.401 | power-quarter-1 | open |
+| Power ratio, idle to full (cells, TT) | 0.15 | 0.199 | power-idle-1 | open |
 
 ## What is closed and what is open
 
@@ -76,7 +79,8 @@ mutants survive; setup misses by 0.3 ps and hold by up to 73 ps (mostly scan
 paths); 466 pins miss the slew limit on the scan-enable tree; 14 scan ports
 have no buffer; the port skew of two ungated flip-flops is 59 ps; the supply
 grid's M8 straps break the M8 spacing rule at 464 places; the clk tree misses
-its insertion and skew targets. The design is about 2.6 times its planned
+its insertion and skew targets; idle and quarter-load power are 0.199 and
+0.401 of full load, over their limits of 0.15 and 0.40. The design is about 2.6 times its planned
 size, and `N_MULT` = 24 would need a slot length that the sequencer does not
 support.
 
@@ -106,8 +110,9 @@ idle power workloads, and the project's own checks. It takes about three hours
 on 15 cores and up to 44 GB of memory in detailed routing. Run one make at a
 time in a checkout, since the stages share their input stamps. Each stage
 reruns only when the content of its inputs changes. `make eco` repairs the
-routed block against its own extraction into the flow variant `eco`; it is
-not yet part of `make signoff`.
+routed block against its own extraction into the flow variant `eco`. Its
+first run stopped in detailed routing (run `eco-1`), so it is not part of
+`make signoff` yet.
 
 ## Tools
 
