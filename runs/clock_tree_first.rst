@@ -38,7 +38,10 @@ the gated branches by about 100 ps, and the gated branches alone already take
 The fix that follows from this is to hang the ungated flip-flops behind an
 always-enabled gate of their own, so that every register sits at the same
 depth, and to cluster the 2,288 sinks of the largest gate in more, shorter
-branches. Neither is in this run.
+branches. Neither is in this run. A trial from the same placed database with
+``-delay_buffer_derate 0.25`` added to the tree builder's arguments (run
+``cts-trial-1``, stopped after the tree) still reported ``Total number of delay
+buffers: 42``, so that setting does not trim the balance here.
 
 Timing repair after the tree
 ----------------------------

@@ -9,3 +9,4 @@ signoff-1,2026-12-24,44c2b16,sign-off of 6_final (both modes; SS TT FF),-0.0003,
 power-quarter-1,2026-12-24,44c2b16,power at TT on 6_final (test=quarter),,,,,,18755,141579,power_first.rst
 power-idle-1,2026-12-24,44c2b16,power at TT on 6_final (test=idle),,,,,,18755,141579,power_first.rst
 eco-1,2026-12-24,44c2b16,repair of the routed block (stopped in detailed route),,,,,,,,eco_first.rst
+cts-trial-1,2026-12-24,44c2b16,clock tree only (delay_buffer_derate 0.25),,,,,,,,clock_tree_first.rst
