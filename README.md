@@ -54,7 +54,7 @@ configuration of commit 8aaa670. Sign-off figures are those of run
 | Port skew, clk, SS | 50 ps | 59.1 ps | signoff-1 | open |
 | Slew | 320 ps | 466 pins over at SS | signoff-1 | open |
 | Routing, LVS (traced) | clean | clean | signoff-1 | met |
-| DRC | clean | 464 markers of M8.S.1 | signoff-1 | open |
+| DRC | clean | 464 markers of M8.S.1 in the 98 of 486 windows drawn | signoff-1 | open |
 | Static IR drop per rail | 2% | 0.42% VDD, 0.71% VSS | signoff-1 | met |
 | Signal and supply layers | M1 to M7, M8 and M9 | as required | route-1 | met |
 | Scan shift through all eight chains | passes | passes | route-1 | met |
