@@ -99,7 +99,7 @@ so every SRAM path, the SRAM power and LVS at the macros are estimates.
 tests, `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants,coverage`,
 the four-state reset check, the flow through global placement with
 `scripts/check_floorplan.py`, and `signoff run --early` on the placed
-database. It takes about 25 minutes on 8 threads.
+database. A clean clone took 16 minutes on 8 threads (commit 062fbba).
 
 ## Building and signing off
 
