@@ -60,7 +60,7 @@ $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 	$(call inputs_hash,$< $(FLOW_COMMON) flow/clock_trunk.tcl flow/cts_post.tcl,$(DONT_USE))
 
 $(STAMPS)/grt.hash: $(RESULTS)/4_cts.odb FORCE
-	$(call inputs_hash,$< $(FLOW_COMMON),$(DONT_USE))
+	$(call inputs_hash,$< $(FLOW_COMMON) flow/grt_layers.tcl,$(DONT_USE))
 
 $(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb FORCE
 	$(call inputs_hash,$< $(FLOW_COMMON),$(DONT_USE) $(ROUTE_CORES))

@@ -61,5 +61,6 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(RQT_FLOW_DIR)/grt_layers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
