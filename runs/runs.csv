@@ -17,3 +17,5 @@ route-2,2026-12-24,f464d98,detailed route (5_2) stopped in the 2nd iteration,,,,
 route-3,2026-12-24,f464d98,clock tree and repair (4_cts) with the trunk nets renamed,,,,not routed,not routed,17935,132764,closure_second.rst
 route-3,2026-12-24,f464d98,global route and repair (5_1),0.010,0,0.010,0,not routed,18395,139052,closure_second.rst
 grt-trial-1,2026-12-24,f464d98,global route only (M2 0.55 and M3 0.35 adjustment) on the route-3 tree,,,,0,not routed,,,closure_second.rst
+route-4,2026-12-24,f464d98,global route and repair (5_1) with M2 and M3 capacity cut to 45% and 65%,0.009,0,0.009,0,not routed,18394,139040,closure_third.rst
+route-4,2026-12-24,f464d98,detailed route (5_2) stopped after the 12th iteration,,,,0,187 (router; 186 on clock trunk nets),18394,139040,closure_third.rst
