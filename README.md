@@ -17,9 +17,14 @@ latest block that was routed to the end. The block is not signed off. Its
 only whole sign-off run, `signoff-1`, judged that block and ended in SIGNOFF
 FAIL. Since then the RTL gates every idle register group (commit f464d98),
 and the flow has a designed clock tree, a scan-enable tree and buffered scan
-ports. That design has been taken to global routing (runs `route-2` and
-`route-3`); its detailed route, sign-off and power runs have not been run yet.
-Every open item stands in `signoff/pending`.
+ports. That design has been taken to global routing (runs `route-2` to
+`route-5`), and two detailed routes of it were stopped: `route-2` after two
+hours at 5,132 router markers, and `route-4`, with less M2 demand, after its
+12th iteration at 187 markers, 186 of them on the clock trunk's double-width
+wires, which the rectangle-only M4 and M5 do not allow. The trunk now has
+double width only on M6 and M7 (run `route-5`). Sign-off and power runs of
+the gated design have not been run yet. Every open item stands in
+`signoff/pending`.
 
 ## Outline
 
@@ -36,7 +41,8 @@ run `signoff-1` and its power runs come from the RTL of commit 44c2b16 and the
 flow of commit 8aaa670, and are recorded in `runs/signoff.csv`; they have not
 been measured again on the gated RTL. Rows of runs `route-2` and the function
 checks come from the RTL of commit f464d98 and the flow of commit a915d78
-(clock tree at the tree stage, placement parasitics).
+(clock tree at the tree stage, placement parasitics); rows of run `route-4`
+come from the same RTL and the flow of commit fa1af0d.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -55,6 +61,8 @@ checks come from the RTL of commit f464d98 and the flow of commit a915d78
 | Setup and hold at global route, flow's estimate | 10 ps margins | +10.1 ps setup, +9.9 ps hold | route-2 | met |
 | Global-route overflow | none | none | route-2 | met |
 | Detailed route | clean | stopped in the 2nd iteration (5,132 violations) | route-2 | open |
+| Global-route M2 demand | lower than route-3 (422,378) | 285,773, no overflow, +9.2 ps setup | route-4 | met |
+| Detailed route | clean | stopped after the 12th iteration (187 violations, 186 on the clock trunk) | route-4 | open, cause fixed in route-5 |
 | Setup, func, SS | 0 | -0.3 ps | signoff-1 | open, old RTL |
 | Hold, func, worst corner | 0 | -11.2 ps | signoff-1 | open, old RTL |
 | Hold, shift, worst corner | 0 | -73.4 ps | signoff-1 | open, old RTL |
@@ -91,8 +99,9 @@ still the figures of the old RTL. The fixes for each of them are in the flow
 (the M8 strap offset, the scan-enable tree, the scan port buffers, scan-port
 hold in the flow, the designed tree, the gates on the lanes and job
 registers), and their effect is unmeasured. Detailed routing of the gated
-design took over two hours on 8 threads and was stopped; the next run should
-lower the M2 demand first. `N_MULT` = 24 would need a slot length that the
+design has not finished: `route-4` cut the M2 demand by a third and reached
+187 router markers, all but two on the clock trunk's wide wires on M4 and
+M5, whose rule is now changed (see `runs/closure_third.rst`). `N_MULT` = 24 would need a slot length that the
 sequencer does not support.
 
 Known weaknesses, not failing any check: for about 17 cycles of the power-up
@@ -130,8 +139,9 @@ with the figures of `signoff-1`.
 tests, `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants,coverage`,
 the four-state reset check, the flow through global placement with
 `scripts/check_floorplan.py`, and `signoff run --early` on the placed
-database. A clean clone of commit 2ddc6d6 took 27 minutes, with detailed
-routing running beside it (16 minutes alone at commit 062fbba).
+database. A clean clone of commit 6900828 took 18 minutes, with the tree
+stage and global routing running beside it (27 minutes at commit 2ddc6d6
+beside detailed routing).
 
 ## Building and signing off
 
@@ -142,7 +152,8 @@ against its own extraction into the flow variant `eco`. It then runs one whole
 `signoff run` on the ECO result, the quarter and idle power workloads, and the
 project's own checks. `VARIANT=base` reads the routed block before its ECO
 stage instead. `make handoff` follows it. Detailed routing runs on 8 threads
-and peaked at 40.5 GB of the machine's 47 (run `route-2`). Run one make at a
+and peaked at 42.0 GB of the machine's 47 (run `route-4`; 40.5 GB in
+`route-2`), so nothing large should run beside it. Run one make at a
 time in a checkout, since the stages share their input stamps. Each stage
 reruns only when the content of its inputs changes. The ECO stage has not
 run to the end yet: its first run (`eco-1`) stopped in detailed routing, and
