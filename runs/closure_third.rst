@@ -69,3 +69,24 @@ The trunk's rule now keeps double width only on M6 and M7 and double
 spacing on all four layers (``flow/clock_trunk.tcl``). Since that script
 builds the trunk ahead of the tree builder, the tree stage, global routing
 and detailed routing run again from the placed database (run ``route-5``).
+
+Tree and global route with the narrower trunk rule
+--------------------------------------------------
+
+Run ``route-5`` reran the tree stage from the placed database of ``route-2``
+with the changed trunk rule. The tree is the same as before, since the
+clock wires are estimated on M5 at its own width (``scripts/check_clock_tree.py``
+on ``4_cts.odb``, SS, placement parasitics)::
+
+    clk: 18,210 register and 9 SRAM clock pins, 2342 buffers, 1518 inverters and 333 clock gates, largest fanout 20
+    PASS clk/insertion: 320.4 ps, limit 350 ps
+    PASS clk/skew: 45.8 ps, limit 80 ps
+    PASS cfg_clk/insertion: 134.6 ps, limit 350 ps
+    PASS cfg_clk/skew: 12.7 ps, limit 80 ps
+
+with 6,019 hold buffers from the tree stage's repair, as in ``route-2``.
+Global routing (14.7 minutes) gave the same demand as ``route-4`` to the
+track (M2 285,773, 950,792 um, no overflow). The repair after it left setup
+at +10.2 ps and hold at +6.7 ps by the flow's estimate (worst of both
+corners), with 7 setup and 551 hold buffers; 139,362 cells with 18,417.8 um2
+of standard cells.
