@@ -93,7 +93,7 @@ scan, shift mode  south        4.0 ns                              both at 10 ns
 Inputs are timed against a ``BUFx4_ASAP7_75t_R`` driver. Output loads are 2 fF
 on the west, 10 fF on the east and 4 fF elsewhere.
 
-We compared the SS timing model with the lane's own timing at its ports. The
+The SS timing model is compared with the lane's own timing at its ports. The
 block's figures come from OpenSTA on the final database with sign-off's SS
 parasitics, and the model's from OpenSTA on a top that holds one instance of
 the model. Both use the loads above, ideal input slews, no derate and no

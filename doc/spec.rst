@@ -77,7 +77,7 @@ Distortion
 ~~~~~~~~~~
 
 The distortion of a TU is the sum of ``(C - dq)^2`` over its N x N
-coefficients, accumulated in 40 bits that saturate at ``2^40 - 1``. We call it
+coefficients, accumulated in 40 bits that saturate at ``2^40 - 1``. It is called
 ``D``, in coefficient units.
 
 A coefficient of an N-point TU is ``2^(7-L)`` times the orthonormal one, so a
@@ -482,7 +482,7 @@ Every register and SRAM clock pin sits behind exactly one clock gate, so the
 way from the ``clk`` pin at the middle of the south edge to every sink has the
 same three parts: a trunk from the pin to the gates, the gate, and a short
 tree below the gate. The limits are 350 ps of insertion delay and 80 ps of
-skew at SS, and we aim at 320 and 60 ps before routing.
+skew at SS, and the tree stage aims at 320 and 60 ps before routing.
 
 Right after global placement, the sinks of each gate are grouped by location
 into clusters of about 75 and at most 100 sinks, no more than 40 um across,
