@@ -90,3 +90,22 @@ track (M2 285,773, 950,792 um, no overflow). The repair after it left setup
 at +10.2 ps and hold at +6.7 ps by the flow's estimate (worst of both
 corners), with 7 setup and 551 hold buffers; 139,362 cells with 18,417.8 um2
 of standard cells.
+
+Detailed route of ``route-5``
+-----------------------------
+
+The detailed route (8 threads) ended clean after seven iterations, in
+1 hour 51 minutes in all (6,644 s), with a peak of 42.2 GB of the machine's
+47 and nothing large beside it::
+
+    iteration   0      1      2      3    4    5    6
+    violations  31088  3894   2561   121  5    3    0
+    minutes     28.0   36.8   24.1   13.3 1.7  0.1  0.1
+
+    Total wire length = 738951 um   (M2 149,654; M3 236,332; M4 223,165;
+                                     M5 67,649; M6 56,182; M7 5,965)
+    Total number of vias = 1285911
+
+Against ``route-4``, whose trunk wires were wide on M4 and M5, the first
+iteration found 2,203 fewer markers and the route converged instead of
+standing at 187. This is the first gated block routed to the end.

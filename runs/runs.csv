@@ -20,3 +20,4 @@ grt-trial-1,2026-12-24,f464d98,global route only (M2 0.55 and M3 0.35 adjustment
 route-4,2026-12-24,f464d98,global route and repair (5_1) with M2 and M3 capacity cut to 45% and 65%,0.009,0,0.009,0,not routed,18394,139040,closure_third.rst
 route-4,2026-12-24,f464d98,detailed route (5_2) stopped after the 12th iteration,,,,0,187 (router; 186 on clock trunk nets),18394,139040,closure_third.rst
 route-5,2026-12-24,f464d98,global route and repair (5_1) with the trunk at double width on M6 and M7 only,0.010,0,0.007,0,not routed,18418,139362,closure_third.rst
+route-5,2026-12-24,f464d98,detailed route (5_2) and fill,,,,0,0 (router),18418,139362,closure_third.rst
