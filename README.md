@@ -12,18 +12,15 @@ and the per-TU distortion and rate.
 
 ![routed lane](runs/routed.png)
 
-The picture is the routed block of run `route-1` (RTL of commit 44c2b16), the
-latest block that was routed to the end. The block is not signed off. Its
-only whole sign-off run, `signoff-1`, judged that block and ended in SIGNOFF
-FAIL. Since then the RTL gates every idle register group (commit f464d98),
-and the flow has a designed clock tree, a scan-enable tree and buffered scan
-ports. That design has been taken to global routing (runs `route-2` to
-`route-5`), and two detailed routes of it were stopped: `route-2` after two
-hours at 5,132 router markers, and `route-4`, with less M2 demand, after its
-12th iteration at 187 markers, 186 of them on the clock trunk's double-width
-wires, which the rectangle-only M4 and M5 do not allow. The trunk now has
-double width only on M6 and M7 (run `route-5`). Sign-off and power runs of
-the gated design have not been run yet. Every open item stands in
+The picture is the routed block of run `route-5` (RTL of commit f464d98,
+flow of commit 6900828), the first block of the gated RTL that was routed to
+the end (no router violation). Its sign-off run has not finished at this
+commit, so nothing here is signed off yet. The only whole sign-off run so far,
+`signoff-1`, judged the ungated block of `route-1` (RTL of commit 44c2b16) and
+ended in SIGNOFF FAIL. Since then the RTL gates every idle register group
+(commit f464d98), and the flow has a designed clock tree, a scan-enable tree,
+buffered scan ports, less M2 demand at global route and a trunk rule that
+the rectangle-only layers allow. Every open item stands in
 `signoff/pending`.
 
 ## Outline
@@ -63,6 +60,7 @@ come from the same RTL and the flow of commit fa1af0d.
 | Detailed route | clean | stopped in the 2nd iteration (5,132 violations) | route-2 | open |
 | Global-route M2 demand | lower than route-3 (422,378) | 285,773, no overflow, +9.2 ps setup | route-4 | met |
 | Detailed route | clean | stopped after the 12th iteration (187 violations, 186 on the clock trunk) | route-4 | open, cause fixed in route-5 |
+| Detailed route | clean | 0 violations after 7 iterations, 1 h 51 min, 42.2 GB | route-5 | met |
 | Setup, func, SS | 0 | -0.3 ps | signoff-1 | open, old RTL |
 | Hold, func, worst corner | 0 | -11.2 ps | signoff-1 | open, old RTL |
 | Hold, shift, worst corner | 0 | -73.4 ps | signoff-1 | open, old RTL |
@@ -98,10 +96,10 @@ DRC, clock insertion and skew on the routed block, and both power ratios are
 still the figures of the old RTL. The fixes for each of them are in the flow
 (the M8 strap offset, the scan-enable tree, the scan port buffers, scan-port
 hold in the flow, the designed tree, the gates on the lanes and job
-registers), and their effect is unmeasured. Detailed routing of the gated
-design has not finished: `route-4` cut the M2 demand by a third and reached
-187 router markers, all but two on the clock trunk's wide wires on M4 and
-M5, whose rule is now changed (see `runs/closure_third.rst`). `N_MULT` = 24 would need a slot length that the
+registers), and their effect is not yet measured at sign-off. The gated
+design is routed clean (`route-5`, after `route-4` stood at 187 router
+markers on the clock trunk's wide wires on M4 and M5; see
+`runs/closure_third.rst`). `N_MULT` = 24 would need a slot length that the
 sequencer does not support.
 
 Known weaknesses, not failing any check: for about 17 cycles of the power-up
