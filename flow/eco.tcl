@@ -168,6 +168,31 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Port net names
+# Each port's net must carry the port's name, or the netlist that is written from the database
+# names the port after a core net: a port buffer added after the chains were stitched left each
+# scan port on a net of another name, so the netlist showed every scan input driven by its own
+# buffer and the port's real net undriven (run signoff-2). The wiring is unchanged by this.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    set core_name "[string map {\[ _ \] {}} $name]_core"
+    if {![$other rename $core_name]} {
+      utl::error FLW 931 "cannot rename net $name to $core_name"
+    }
+  }
+  set old_name [$net getName]
+  if {![$net rename $name]} {
+    utl::error FLW 932 "cannot rename net $old_name to the port name $name"
+  }
+  puts "port net $old_name renamed to $name"
+}
+
 write_db $eco_results/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $eco_results/5_route.sdc
