@@ -83,7 +83,12 @@ First review
      - Each SRAM's clock pin is behind its own gate, opened by the access's
        chip enable.
      - The sign-off power and drop checks, and the macro part of the three
-       power reports (not yet run).
+       power reports: run ``signoff-2`` passes both checks (drop 1.15%), with
+       the SRAMs at 24.09 mW at full load, 19.80 mW at quarter load and
+       18.36 mW at idle (``power-quarter-2``, ``power-idle-2``), from the
+       kit's typical-only views and the fixed power per SRAM that the
+       specification's limits give for the drop analysis, which sign-off adds
+       in every run. These SRAM figures are estimates.
 
 Second review
 -------------
@@ -204,8 +209,9 @@ flip-flops, and found them sound. These rows are what it showed.
        within 40 um, builds the trunk to the gates itself, and gives the
        specification's clocking section a stage budget.
      - The clock-tree check at the tree stage: 320.4 ps of insertion and
-       45.8 ps of skew at SS in run ``route-2``. The routed block has not
-       been measured yet.
+       45.8 ps of skew at SS in run ``route-2``; on the routed block with
+       sign-off's SS parasitics, 288.0 ps and 41.6 ps (run ``signoff-2``,
+       ``make own_checks``). Passing.
    * - G4
      - The reason given for the ``~scan_en`` enable of the always-enabled
        gates held equally for a constant 1 in functional mode.

@@ -109,3 +109,92 @@ The detailed route (8 threads) ended clean after seven iterations, in
 Against ``route-4``, whose trunk wires were wide on M4 and M5, the first
 iteration found 2,203 fewer markers and the route converged instead of
 standing at 187. This is the first gated block routed to the end.
+
+Sign-off of the routed block (``signoff-2``)
+--------------------------------------------
+
+The final database of ``route-5`` (flow variant ``base``, no ECO stage) went
+through one whole ``signoff run`` (8 jobs, 38 minutes, with a CI run beside
+it) and the quarter and idle power workloads, from commit 1ffd0e9's
+configuration. The verdict is SIGNOFF FAIL: 23 checks pass, and five fail::
+
+    FAIL  structure    undriven: 8 ... hold10018.A, hold10162.A, hold10561.A, hold15276.A, hold15346.A and 3 more
+                       drivers: 8 nets with drivers that can fight ...: scan_in[0], scan_in[1], ... and 3 more
+    FAIL  drc          rule/M6.W.3: 6 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (115.29, 66.96) ...
+                       rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (115.22, 66.93) ...
+                       pending/rule/M8.S.1: nothing fails under the pending row ...: remove the row
+    FAIL  slack        pending/setup/func/SS, hold/func/*, hold/shift/*: nothing fails under the pending row ...: remove the row
+    FAIL  clocks       pending/port_skew/func/SS/clk: nothing fails under the pending row ...: remove the row
+    FAIL  electrical   slew/func/SS, slew/shift/SS: 82 pins over; worst u_out.ls1_wdata[10]$_DFFE_PP_/SI 0.372 ns (at most 0.32)
+                       pending/port_buffers: nothing fails under the pending row ...: remove the row
+
+So every miss of ``signoff-1`` is gone at its cause: setup, hold in both
+modes, port skew, the unbuffered scan ports, the M8 spacing and the slew on
+the scan-enable tree. Three new ones came with the fixes:
+
+* ``structure``: the scan port buffers that the flow adds after stitching
+  move each scan port onto a new net (``scan_in_0_port``) and leave the
+  port's name on the core-side net. The wiring is right, but a netlist
+  written from the database names the port after the core net, so each
+  scan input shows two drivers and the port's own net none. The ECO stage
+  now renames the nets (commit 7e5112a); the stitching script should name
+  them right in the first place.
+* ``drc``: the trunk rule of ``route-5`` draws M6 and M7 at twice the
+  minimum width, an even multiple, which the deck forbids (M6.W.3, M7.W.3).
+  The 8 markers lie in one spot of the 98 windows that the deck ran on.
+  The rule should keep each layer's own width with double spacing, which
+  needs the tree stage and both routes again.
+* ``electrical``: 82 scan-chain hops (SI pins) reach 358 to 372 ps of slew
+  at SS against 320; none at TT or FF. The flow's last slew repair reads
+  global-route estimates, and the routed hop wires came out longer. This is
+  the ECO stage's work.
+
+Main figures (``report.json`` of the run)::
+
+    setup slack   func SS +18.1 ps, TT +155.8, FF +222.2; shift SS +756.2
+    hold slack    func SS +20.8 ps, TT +14.4, FF +2.2; shift the same
+    clk           latency 251.8 ps, skew 38.1 ps, port skew 11.2 ps, clock slew 27.2 ps
+    clock arrival clk func SS 251.7 ps, TT 203.1, FF 177.8; cfg_clk SS 97.9, TT 74.2, FF 61.9
+    cells         134,112 placed, 18,264.9 um2, 55.09% of the core with the SRAMs
+    wire          738,951 um, 1,285,911 vias, 0 router violations
+    power (TT)    62.25 mW at full load, 24.09 mW of it the SRAMs, clock 12.21 mW
+    IR drop       1.15% (8.05 mV), worst rail
+    mutants       86.7% general, 90.0% control (bench and the extra bench)
+
+The project's own checks on the same database (``make own_checks``):
+
+====================  ======================================================  ======
+Check                 Result                                                  Status
+====================  ======================================================  ======
+clock tree, ``clk``   288.0 ps insertion, 41.6 ps skew at SS with sign-off's  pass
+                      SPEF (limits 350 and 80; signoff-1 441.3 and 110.6)
+clock tree, cfg_clk   111.7 ps, 11.1 ps                                       pass
+idle ratio            0.099 of full-load standard-cell power (limit 0.15)     pass
+quarter ratio         0.328 (limit 0.40)                                      pass
+SLVT share            2.72% of logic cells (limit 25%)                        pass
+layers and supply     signal and clock on M1 to M7, supply pins on M9 only    pass
+outline               frozen die and core, 1.4995 and 1.4970 wide to tall     pass
+====================  ======================================================  ======
+
+Standard-cell power at TT (``power_mw`` less ``macro_power_mw``): full load
+38.16 mW (``signoff-2``), quarter load 12.53 mW (``power-quarter-2``, total
+32.33 mW), idle 3.78 mW (``power-idle-2``, total 22.14 mW), against 37.59,
+15.07 and 7.47 mW on the ungated RTL. Gating took the idle clock power from
+3.99 mW of free-running buffers to 3.19 mW in all.
+
+ECO stage on ``route-5`` (``eco-2``), stopped by memory
+-------------------------------------------------------
+
+``make eco`` (8 threads) ran on the final database of ``route-5`` with the
+port-net renaming of commit 7e5112a. Its repairs, against the flow's own
+extraction, added no port buffer (every port already had one), found 30
+slew nets and fixed them with 52 buffers and 7 resized cells, found no setup
+miss within its 3 ps margin, and added 2 hold buffers; 112 nets lost their
+wires for rerouting. The detailed router then loaded the whole block and
+grew to 39.0 GB at 20% of its first pass (7.4 minutes), and the kernel's
+out-of-memory killer stopped it at 42.6 GB, with three hand-off sessions of
+about 1 GB each beside it. The ECO's router needs at least the memory of
+the full route (42.2 GB), however few nets it routes, so on this machine it
+must run alone, or with fewer threads, or route only the changed nets'
+region; none of these has been tried. No ``eco`` database exists, so the
+structure and slew fixes are not measured.

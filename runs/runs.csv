@@ -21,3 +21,7 @@ route-4,2026-12-24,f464d98,global route and repair (5_1) with M2 and M3 capacity
 route-4,2026-12-24,f464d98,detailed route (5_2) stopped after the 12th iteration,,,,0,187 (router; 186 on clock trunk nets),18394,139040,closure_third.rst
 route-5,2026-12-24,f464d98,global route and repair (5_1) with the trunk at double width on M6 and M7 only,0.010,0,0.007,0,not routed,18418,139362,closure_third.rst
 route-5,2026-12-24,f464d98,detailed route (5_2) and fill,,,,0,0 (router),18418,139362,closure_third.rst
+signoff-2,2026-12-24,f464d98,sign-off of route-5's 6_final (both modes; SS TT FF),0.0181,0,0.0022,0,8,18265,134112,closure_third.rst
+power-quarter-2,2026-12-24,f464d98,power at TT on route-5's 6_final (test=quarter),,,,,,18265,134112,closure_third.rst
+power-idle-2,2026-12-24,f464d98,power at TT on route-5's 6_final (test=idle),,,,,,18265,134112,closure_third.rst
+eco-2,2026-12-24,f464d98,ECO stage on route-5 (repairs done; detailed route killed out of memory at 42.6 GB),,,,,not routed,,,closure_third.rst

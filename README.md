@@ -13,15 +13,16 @@ and the per-TU distortion and rate.
 ![routed lane](runs/routed.png)
 
 The picture is the routed block of run `route-5` (RTL of commit f464d98,
-flow of commit 6900828), the first block of the gated RTL that was routed to
-the end (no router violation). Its sign-off run has not finished at this
-commit, so nothing here is signed off yet. The only whole sign-off run so far,
-`signoff-1`, judged the ungated block of `route-1` (RTL of commit 44c2b16) and
-ended in SIGNOFF FAIL. Since then the RTL gates every idle register group
-(commit f464d98), and the flow has a designed clock tree, a scan-enable tree,
-buffered scan ports, less M2 demand at global route and a trunk rule that
-the rectangle-only layers allow. Every open item stands in
-`signoff/pending`.
+flow of commit 6900828), the first block of the gated RTL routed to the end
+(no router violation). Its whole sign-off run, `signoff-2`, ends in SIGNOFF
+FAIL on three kinds of miss, each listed in `signoff/pending`: the names of
+the scan ports' nets in the written netlist, slew on 82 scan-chain hops at
+SS, and 8 DRC markers where the clock trunk is drawn at twice the minimum
+width on M6 and M7. Every miss of the earlier run `signoff-1` (setup, hold,
+port skew, scan port buffers, M8 spacing, scan-enable slew) is gone, and the
+project's own checks pass: clock insertion 288.0 ps and skew 41.6 ps at SS,
+and power ratios of 0.099 at idle and 0.328 at quarter load. The block is
+not signed off.
 
 ## Outline
 
@@ -33,47 +34,40 @@ utilization (cells with scan flip-flops and SRAMs over the core), against
 
 ## Targets and results
 
-Runs are recorded in `runs/` (`runs/runs.csv` and one record each). Rows of
-run `signoff-1` and its power runs come from the RTL of commit 44c2b16 and the
-flow of commit 8aaa670, and are recorded in `runs/signoff.csv`; they have not
-been measured again on the gated RTL. Rows of runs `route-2` and the function
-checks come from the RTL of commit f464d98 and the flow of commit a915d78
-(clock tree at the tree stage, placement parasitics); rows of run `route-4`
-come from the same RTL and the flow of commit fa1af0d.
+Runs are recorded in `runs/` (`runs/runs.csv` and one record each). Every
+figure below comes from the RTL of commit f464d98. The routed figures come
+from run `route-5` (flow of commit 6900828) and its whole sign-off run
+`signoff-2` with the power runs `power-quarter-2` and `power-idle-2`
+(configuration of commit 1ffd0e9, figures in `runs/signoff.csv`); the
+function rows from the bench run of CI at the same RTL.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cycles per CU, back to back | 2,048 | 2,048 | bench, f464d98 | met |
-| Decision latency, no back-pressure | 2,560 | 2,519 | bench, f464d98 | met |
-| Bench on the RTL | every run passes | 16 of 16 | bench, f464d98 | met |
-| Coverage, lines and branches | 90% | 100%, 100% | bench, f464d98 | met |
-| Mutants, general draw | 26 of 30 | 26 of 30 (24 by the design's own bench) | bench, f464d98 | met, see below |
-| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | bench, f464d98 | met |
-| No unknown control output after reset | passes | passes | RTL, f464d98 | met |
-| Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | route-2 | met |
-| Cells | about 125,000 (sign-off bar 144,000) | 125,360 synthesized | route-2 | met |
-| Clock insertion, clk, SS | 350 ps (320 ps at the tree stage) | 320.4 ps at the tree stage | route-2 | not routed yet |
-| Clock skew, clk, SS | 80 ps (60 ps at the tree stage) | 45.8 ps at the tree stage | route-2 | not routed yet |
-| Hold buffers after the tree | as few as the tree allows | 6,019 (14,664 in route-1) | route-2 | measured |
-| Setup and hold at global route, flow's estimate | 10 ps margins | +10.1 ps setup, +9.9 ps hold | route-2 | met |
-| Global-route overflow | none | none | route-2 | met |
-| Detailed route | clean | stopped in the 2nd iteration (5,132 violations) | route-2 | open |
-| Global-route M2 demand | lower than route-3 (422,378) | 285,773, no overflow, +9.2 ps setup | route-4 | met |
-| Detailed route | clean | stopped after the 12th iteration (187 violations, 186 on the clock trunk) | route-4 | open, cause fixed in route-5 |
-| Detailed route | clean | 0 violations after 7 iterations, 1 h 51 min, 42.2 GB | route-5 | met |
-| Setup, func, SS | 0 | -0.3 ps | signoff-1 | open, old RTL |
-| Hold, func, worst corner | 0 | -11.2 ps | signoff-1 | open, old RTL |
-| Hold, shift, worst corner | 0 | -73.4 ps | signoff-1 | open, old RTL |
-| Port skew, clk, SS | 50 ps | 59.1 ps | signoff-1 | open, old RTL |
-| Slew | 320 ps | 466 pins over at SS | signoff-1 | open, old RTL |
-| Routing, LVS (traced) | clean | clean | signoff-1 | met, old RTL |
-| DRC | clean | 464 markers of M8.S.1 | signoff-1 | open, old RTL |
-| Static IR drop per rail | 2% | 0.42% VDD, 0.71% VSS | signoff-1 | met, old RTL |
-| SLVT share | 25% of cells | 0.71% | route-1 | met, old RTL |
-| Scan shift through all eight chains | passes | passes | route-1 | met, old RTL |
-| Power at TT, full load | figure only | 61.68 mW (37.59 mW cells) | signoff-1 | old RTL |
-| Power ratio, quarter to full (cells, TT) | 0.40 | 0.401 | power-quarter-1 | open, old RTL |
-| Power ratio, idle to full (cells, TT) | 0.15 | 0.199 | power-idle-1 | open, old RTL |
+| Cycles per CU, back to back | 2,048 | 2,048 | signoff-2 | met |
+| Decision latency, no back-pressure | 2,560 | 2,519 | signoff-2 | met |
+| Bench on the RTL and gate-level runs | every run passes | 16 of 16; gatesim 24 of 24 | signoff-2 | met |
+| Coverage, lines and branches | 90% | 100%, 100% | signoff-2 | met |
+| Mutants, general draw | 26 of 30 | 26 of 30 (24 by the design's own bench) | signoff-2 | met, see below |
+| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | signoff-2 | met |
+| No unknown control output after reset | passes | passes | CI, f464d98 | met |
+| Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | signoff-2 | met |
+| Cells | about 125,000 (sign-off bar 144,000) | 125,360 synthesized, 134,112 placed | signoff-2 | met |
+| Setup, worst corner and mode | 0 | +18.1 ps (func, SS) | signoff-2 | met |
+| Hold, worst corner and mode | 0 | +2.2 ps (FF) | signoff-2 | met |
+| Clock insertion, clk, SS, own check | 350 ps | 288.0 ps | signoff-2 | met |
+| Clock skew, clk, SS, own check | 80 ps | 41.6 ps | signoff-2 | met |
+| Port skew, clk | 50 ps | 11.2 ps | signoff-2 | met |
+| Hold buffers after the tree | as few as the tree allows | 6,019 (14,664 in route-1) | route-5 | measured |
+| Detailed route | clean | 0 violations, 7 iterations, 1 h 51 min, 42.2 GB | route-5 | met |
+| Routing, LVS (traced) | clean | clean | signoff-2 | met |
+| Netlist structure | no undriven net, no fighting drivers | 8 undriven hold-buffer inputs and 8 scan inputs with two drivers (net naming of the scan port buffers) | signoff-2 | open, fix in the ECO stage |
+| Slew | 320 ps | 82 pins over at SS (scan-chain SI pins, worst 372 ps), none at TT and FF | signoff-2 | open, fix in the ECO stage |
+| DRC | clean | 8 markers of M6.W.3 and M7.W.3 on the clock trunk | signoff-2 | open |
+| Static IR drop per rail | 2% | 1.15% | signoff-2 | met |
+| SLVT share | 25% of cells | 2.72% | signoff-2 | met |
+| Power at TT, full load | figure only | 62.25 mW (38.16 mW cells, 24.09 mW SRAMs) | signoff-2 | figure |
+| Power ratio, quarter to full (cells, TT) | 0.40 | 0.328 | power-quarter-2 | met |
+| Power ratio, idle to full (cells, TT) | 0.15 | 0.099 | power-idle-2 | met |
 
 ## What is closed and what is open
 
@@ -90,17 +84,26 @@ pin sits behind exactly one gate. The register-port crossing is bounded to
 1.5 ns, as the specification derives. The planned size is corrected in the
 specification.
 
-Open, each in `signoff/pending` with its figure and cause: the gated design
-has not been routed to the end or signed off, so timing, slew, port skew,
-DRC, clock insertion and skew on the routed block, and both power ratios are
-still the figures of the old RTL. The fixes for each of them are in the flow
-(the M8 strap offset, the scan-enable tree, the scan port buffers, scan-port
-hold in the flow, the designed tree, the gates on the lanes and job
-registers), and their effect is not yet measured at sign-off. The gated
-design is routed clean (`route-5`, after `route-4` stood at 187 router
-markers on the clock trunk's wide wires on M4 and M5; see
-`runs/closure_third.rst`). `N_MULT` = 24 would need a slot length that the
-sequencer does not support.
+Closed on the routed block of the gated RTL (`route-5`, `signoff-2`): setup
+and hold in both modes at SS, TT and FF, port skew, clock insertion and skew
+(own check), port buffers, the M8 spacing of signoff-1, static drop, LVS,
+gate-level simulation, equivalence, and both power ratios (own check).
+
+Open, each in `signoff/pending` with its figure and cause, so `signoff-2`
+ends in SIGNOFF FAIL:
+
+* Netlist structure: the scan port buffers leave each scan port on a net of
+  another name, so the netlist written from the database shows the scan
+  inputs with two drivers and 8 hold-buffer inputs undriven. The wiring is
+  right. The ECO stage renames the nets (commit 7e5112a); not yet measured.
+* Slew: 82 scan-chain SI pins at 358 to 372 ps at SS against 320. The ECO
+  stage repairs slew on the routed block; not yet measured.
+* DRC: 8 markers of M6.W.3 and M7.W.3, where the clock trunk's rule draws M6
+  and M7 at twice the minimum width, an even multiple that the deck forbids.
+  The fix (each layer's own width, double spacing) needs the tree stage and
+  both routes again.
+* `N_MULT` = 24 would need a slot length that the sequencer does not
+  support.
 
 Known weaknesses, not failing any check: for about 17 cycles of the power-up
 reset five SRAMs are enabled for reading at an unknown address (the stores are
@@ -154,9 +157,11 @@ and peaked at 42.0 GB of the machine's 47 (run `route-4`; 40.5 GB in
 `route-2`), so nothing large should run beside it. Run one make at a
 time in a checkout, since the stages share their input stamps. Each stage
 reruns only when the content of its inputs changes. The ECO stage has not
-run to the end yet: its first run (`eco-1`) stopped in detailed routing, and
-the script has since been changed to hold unchanged cells in place and to
-route again after a pin without access.
+run to the end yet: `eco-1` stopped in detailed routing, and `eco-2` (on
+`route-5`) made its repairs and was then killed out of memory in detailed
+routing at 42.6 GB, with hand-off sessions of about 3 GB beside it. Its
+router needs the memory of the full route, so nothing may run beside it.
+`signoff-2` was therefore run with `VARIANT=base`.
 
 ## Tools
 
