@@ -8,10 +8,11 @@ east. This note collects what the chip has to provide and what it can rely on.
 Ports, registers and protocols are in the interface specification (Hoiho-RQT
 lane interface).
 
-Figures measured on the layout name their run. Run ``signoff-1`` is the whole
-sign-off run of the present routed database, built from the RTL of commit
-44c2b16, and ``power-quarter-1`` and ``power-idle-1`` are its two extra power
-workloads. Each figure gives the command that produces it, so that it can be
+Figures measured on the layout name their run. Run ``signoff-2`` is the whole
+sign-off run of the present routed database (run ``route-5``, RTL of commit
+f464d98, flow variant ``base``), and ``power-quarter-2`` and ``power-idle-2``
+are its two extra power workloads. The block is not signed off: the open
+items are in the README and the project's pending list. Each figure gives the command that produces it, so that it can be
 refreshed on the next routed run (see Refreshing the figures at the end).
 
 Pins
@@ -56,24 +57,23 @@ port budgets count from the mean clock arrival at its port registers, so the
 chip's tree must deliver ``clk`` to each lane's pin earlier, by that mean, than
 to the registers of its neighbours. The mean arrivals below were measured by
 sign-off with the extracted tree and a ``BUFx4_ASAP7_75t_R`` driving each
-clock pin (``signoff-1``, figures ``clock_arrival_*_func_*_ns``).
+clock pin (``signoff-2``, figures ``clock_arrival_*_func_*_ns``).
 
 ======  =========================  =============================
 Corner  ``clk`` mean arrival (ps)  ``cfg_clk`` mean arrival (ps)
 ======  =========================  =============================
-SS      356.1                      90.8
-TT      262.3                      66.1
-FF      210.5                      52.8
+SS      251.7                      97.9
+TT      203.1                      74.2
+FF      177.8                      61.9
 ======  =========================  =============================
 
 The timing models also carry the earliest and latest clock arrival inside the
 lane as clock tree paths, without the pin's driver, for the chip's tree
-builder. At SS they are 269.1 and 383.7 ps for a rising ``clk`` and 63.4 and
-72.3 ps for ``cfg_clk``. Note that the lane's own tree misses its targets at
-SS (441.3 ps of insertion and 110.6 ps of skew against 350 and 80 ps,
-``signoff-1``), and that two ungated port registers (``u_in.we[0]`` and
-``u_in.ce[0]``) arrive 59.1 ps after the mean, against a port skew of 50 ps.
-Both are open items of the block.
+builder (``clk`` and ``cfg_clk`` pins of ``rqt_lane_SS.lib``). The lane's own
+tree meets its targets at SS: 288.0 ps of insertion and 41.6 ps of skew
+against 350 and 80 ps (``make check_clock_tree`` on ``signoff-2``'s SS
+parasitics), and the port registers lie within 11.2 ps of the mean arrival
+against a port skew of 50 ps.
 
 Port timing
 -----------
@@ -101,7 +101,11 @@ uncertainty, as ``write_timing_model`` does. Setup and hold are the margins
 that an input needs against the clock edge at the lane's ``clk`` pin, and
 clock to output is the delay from that edge to the output pin. The table
 gives the worst port of each interface and arc (``make handoff``, run
-``signoff-1``).
+``signoff-1``, the ungated RTL of commit 44c2b16). On the database of
+``signoff-2``, ``make handoff`` wrote every view but stopped at the netlist
+read-back (``scan_in[0] drives 2 pins without parasitics``, at each corner:
+the scan port net naming of the open items) before this comparison, so the
+table has not been measured again.
 
 ===============  ====================  =================  ==========  ==========  ==========
 Interface        Arc                   Port               Block (ps)  Model (ps)  Difference
@@ -148,13 +152,13 @@ since the block's drop was analysed with each strap held at the supply along
 its whole length.
 
 The static drop inside the block is held to 2% per rail. With full-load
-activity at TT it is 0.42% on ``VDD`` (2.91 mV, at ``delaybuf_18_clk``) and
-0.71% on ``VSS`` (4.96 mV, at ``clkbuf_leaf_5_u_quant.gclk0``), ``signoff-1``.
+activity at TT it is 1.05% on ``VDD`` (7.36 mV, at ``clk_trunk_3_3_3``) and
+1.15% on ``VSS`` (8.05 mV, at ``clk_trunk_2_2_2``), ``signoff-2``.
 These are estimates, because the SRAMs' share comes from the kit's
-typical-only SRAM views with the full-load activity: 2.5 to 3.5 mW in each
-256x64 macro and 1.6 mW in the 128x64, 24.1 mW in all. That is above the
-planning figures of 2.0 and 1.2 mW (17.2 mW), so the drop would be lower with
-those. The chip's drop to the straps adds to the block's. On M9, which is
+typical-only SRAM views with the full-load activity and the fixed figures
+of 2.0 mW for each 256x64 macro and 1.2 mW for the 128x64 that the
+specification's limits give for the drop analysis: 24.09 mW in all at full
+load. The chip's drop to the straps adds to the block's. On M9, which is
 thin, a bump's width and pitch count, so the chip's share of the budget must
 be checked with its real bumps.
 
@@ -165,9 +169,9 @@ kit's SRAM views and is an estimate.
 =======  ===================  ===============  ==========  ==========  ==========
 Load     Run                  Window (ns)      Total (mW)  Cells (mW)  SRAMs (mW)
 =======  ===================  ===============  ==========  ==========  ==========
-full     ``signoff-1``        4,459 to 14,699  61.68       37.59       24.09
-quarter  ``power-quarter-1``  8,297 to 24,681  34.87       15.07       19.80
-idle     ``power-idle-1``     2,939 to 11,131  25.83       7.47        18.36
+full     ``signoff-2``        4,459 to 14,699  62.25       38.16       24.09
+quarter  ``power-quarter-2``  8,297 to 24,681  32.33       12.53       19.80
+idle     ``power-idle-2``     2,939 to 11,131  22.14       3.78        18.36
 =======  ===================  ===============  ==========  ==========  ==========
 
 The window is the part of each bench run that the activity was counted over.
@@ -213,26 +217,26 @@ clock gate. The ``cfg_clk`` flip-flops are on chain 7, a chain of their own.
 The kit's scan flip-flop has only an inverted output, so a chain of odd
 length gives its pattern back inverted. The lengths below were traced on the
 final netlist by ``make check_scan``, which then shifted a pattern through
-every chain in simulation (``signoff-1``).
+every chain in simulation (run ``route-5``, the database of ``signoff-2``).
 
 =====  ===========  ======  =========
 Chain  Clock        Length  Inverting
 =====  ===========  ======  =========
-0      ``clk``      2,598   no
-1      ``clk``      2,599   yes
-2      ``clk``      2,597   yes
-3      ``clk``      2,598   no
-4      ``clk``      2,599   yes
-5      ``clk``      2,597   yes
-6      ``clk``      2,599   yes
+0      ``clk``      2,602   no
+1      ``clk``      2,600   no
+2      ``clk``      2,602   no
+3      ``clk``      2,601   yes
+4      ``clk``      2,602   no
+5      ``clk``      2,601   yes
+6      ``clk``      2,602   no
 7      ``cfg_clk``  59      yes
 =====  ===========  ======  =========
 
-Shift-mode hold at the scan inputs is still open. A scan input that changes
-at the mean clock arrival reaches its first flip-flop up to 73.4 ps too early
-at SS (``scan_in[5]``, ``signoff-1``), so until the block is repaired the
-tester side must hold each scan input at least that long after the lane's
-mean ``clk`` arrival.
+Shift-mode hold at the scan inputs is met at every corner (``signoff-2``,
++2.2 ps at FF in both modes). In the netlist written from the present
+database each scan port carries the name of its buffer's core-side net, so
+a netlist-level tool sees the scan inputs with two drivers; the wiring is
+right, and the ECO stage renames the nets. This is an open item of the block.
 
 Hand-off views
 --------------
@@ -273,7 +277,7 @@ fails if one cannot be read. The netlist is read into OpenROAD with each
 corner's cell views, parasitics and constraints. There every net with a load
 must have parasitics, both modes' constraints must find every object that
 they name, and the functional setup and hold slack must equal sign-off's
-(-0.3 and -11.2 ps at SS on ``signoff-1``). The netlist for LVS is linked
+(+18.1 and +20.8 ps at SS on ``signoff-2``). The netlist for LVS is linked
 against the kit's LEF, and both netlists must hold the database's instances.
 The abstract is read into OpenROAD and must match the database's outline and
 ports, with both supply pins on M9 alone. Each timing model is read into

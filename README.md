@@ -126,11 +126,16 @@ one back: the GDS with the SRAM views merged, an abstract LEF, Liberty timing
 models at SS, TT and FF (each written with only its corner loaded), the
 netlist with and without physical cells, sign-off's SPEF at each corner, the
 resolved SDC of each mode, and the power reports at full, quarter and idle
-load with the window of each bench run. None of them is committed. It has run
-on the database of `signoff-1` only. The integration notes
-(`doc/integration.rst`) list the pins, clock arrivals, port budgets, supply
-pins, reset and programming order, the scan chains and how each view is made,
-with the figures of `signoff-1`.
+load with the window of each bench run. None of them is committed. On the
+database of `signoff-2` it wrote every view, and the GDS, the abstract, the
+three timing models, the physical netlist and the power reports read back,
+but the netlist read-back with parasitics failed at every corner
+(`scan_in[0] drives 2 pins without parasitics`), which is the scan port net
+naming of the open items; so `make handoff` fails on this database. The
+integration notes (`doc/integration.rst`) list the pins, clock arrivals,
+port budgets, supply pins, reset and programming order, the scan chains and
+how each view is made, with the figures of `signoff-2`; the comparison of the
+timing model with the block's port timing is still that of `signoff-1`.
 
 ## Test command
 
