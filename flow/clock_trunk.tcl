@@ -114,19 +114,18 @@ foreach group $quarters {
 }
 global_connect
 
-# Trunk wires at double spacing on the upper layers, where they run long, and at double width on
-# M6 and M7. M2 to M5 allow only rectangles (RECTONLY in the technology LEF): a double-width wire
-# there joins its vias' narrower landing pads in an L or T shape, which the router cannot mend.
-# In run route-4, 168 such markers on the trunk nets of M4 and M5 stayed from the 10th iteration
-# on, so those layers keep their own width.
+# Trunk wires at double spacing on the upper layers, where they run long, at each layer's own
+# width. M2 to M5 allow only rectangles (RECTONLY in the technology LEF): a double-width wire
+# there joins its vias' narrower landing pads in an L or T shape, which the router cannot mend
+# (run route-4, 168 markers from the 10th iteration on). On M6 and M7 a wire of twice the minimum
+# width is an even multiple of it, which the rules forbid (M6.W.3 and M7.W.3, run signoff-2).
 set tech [ord::get_db_tech]
 set units [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  set factor [expr {$name in {M6 M7} ? 2.0 : 1.0}]
-  lappend widths $name [expr {$factor * [$layer getWidth] / $units}]
+  lappend widths $name [expr {[$layer getWidth] / double($units)}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $units}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

@@ -270,8 +270,15 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $port_buffer "scan_${direction}_${chain}_port_buffer"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # The port's net keeps the port's name, so that a netlist written from the database connects
+  # the port to the buffer; the core side gets a name of its own (run signoff-2 found the names
+  # the other way round).
   set inner [$bterm getNet]
-  set outer [odb::dbNet_create $block "scan_${direction}_${chain}_port"]
+  set port_name [$bterm getName]
+  if {![$inner rename "scan_${direction}_${chain}_core"]} {
+    utl::error FLW 914 "cannot rename the net of $port_name"
+  }
+  set outer [odb::dbNet_create $block $port_name]
   $bterm disconnect
   $bterm connect $outer
   if {$direction eq "in"} {
