@@ -22,7 +22,9 @@ width on M6 and M7. Every miss of the earlier run `signoff-1` (setup, hold,
 port skew, scan port buffers, M8 spacing, scan-enable slew) is gone, and the
 project's own checks pass: clock insertion 288.0 ps and skew 41.6 ps at SS,
 and power ratios of 0.099 at idle and 0.328 at quarter load. The block is
-not signed off.
+not signed off. The flow at commit f35c27b carries the fixes for the net
+names and the trunk width, which have not been built: the next `make
+signoff` reruns the flow from placement.
 
 ## Outline
 
@@ -95,13 +97,15 @@ ends in SIGNOFF FAIL:
 * Netlist structure: the scan port buffers leave each scan port on a net of
   another name, so the netlist written from the database shows the scan
   inputs with two drivers and 8 hold-buffer inputs undriven. The wiring is
-  right. The ECO stage renames the nets (commit 7e5112a); not yet measured.
+  right. The stitching now keeps the ports' names on their nets (commit
+  f35c27b), and the ECO stage renames such nets (commit 7e5112a); neither is
+  built yet, and the stitching change reruns the flow from placement.
 * Slew: 82 scan-chain SI pins at 358 to 372 ps at SS against 320. The ECO
   stage repairs slew on the routed block; not yet measured.
 * DRC: 8 markers of M6.W.3 and M7.W.3, where the clock trunk's rule draws M6
   and M7 at twice the minimum width, an even multiple that the deck forbids.
-  The fix (each layer's own width, double spacing) needs the tree stage and
-  both routes again.
+  The fix (each layer's own width, double spacing) is in the flow (commit
+  f35c27b) and needs the tree stage and both routes again.
 * `N_MULT` = 24 would need a slot length that the sequencer does not
   support.
 
