@@ -198,3 +198,26 @@ the full route (42.2 GB), however few nets it routes, so on this machine it
 must run alone, or with fewer threads, or route only the changed nets'
 region; none of these has been tried. No ``eco`` database exists, so the
 structure and slew fixes are not measured.
+
+Hand-off views of ``signoff-2``
+-------------------------------
+
+``make handoff VARIANT=base`` ran on the database and sign-off runs of
+``signoff-2``. It wrote every view (GDS, abstract LEF, Liberty at SS, TT and
+FF, both netlists, SPEF, the resolved SDC of both modes at each corner, the
+pin map and the three power reports with their activity). Read back: the GDS
+in KLayout (159 cells, 261.144 x 174.15 um, the 9 SRAM instances), the
+abstract in OpenROAD (305 pins, supply pins on M9 only), each timing model
+inside a top (282 ports timed), the physical netlist (308,451 instances) and
+the power reports. The netlist read-back with parasitics failed at each
+corner::
+
+    Error: read_netlist.tcl, 72 scan_in[0] drives 2 pins without parasitics
+
+which is the scan port net naming that sign-off's ``structure`` check found,
+so the target fails and the comparison of the timing model with the block's
+port timing did not run. The fix is in the flow (commit f35c27b), not built.
+
+The project's own checks on the same database passed in full, including the
+scan shift through all eight chains (lengths 2,602, 2,600, 2,602, 2,601,
+2,602, 2,601, 2,602 and 59) and the four-state reset check.

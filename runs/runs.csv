@@ -25,3 +25,4 @@ signoff-2,2026-12-24,f464d98,sign-off of route-5's 6_final (both modes; SS TT FF
 power-quarter-2,2026-12-24,f464d98,power at TT on route-5's 6_final (test=quarter),,,,,,18265,134112,closure_third.rst
 power-idle-2,2026-12-24,f464d98,power at TT on route-5's 6_final (test=idle),,,,,,18265,134112,closure_third.rst
 eco-2,2026-12-24,f464d98,ECO stage on route-5 (repairs done; detailed route killed out of memory at 42.6 GB),,,,,not routed,,,closure_third.rst
+handoff-2,2026-12-24,f464d98,make handoff on route-5 (every view written; netlist read-back failed on the scan port net names),,,,,,18265,134112,closure_third.rst
