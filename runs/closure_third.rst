@@ -221,3 +221,12 @@ port timing did not run. The fix is in the flow (commit f35c27b), not built.
 The project's own checks on the same database passed in full, including the
 scan shift through all eight chains (lengths 2,602, 2,600, 2,602, 2,601,
 2,602, 2,601, 2,602 and 59) and the four-state reset check.
+
+The stitching fix at placement
+------------------------------
+
+The CI run on a clean clone of commit fd5a076 ran the flow through global
+placement with the changed stitching script. On its ``3_3_place_gp.odb``
+no port's net has another name than the port (0 of 305), and the net
+``scan_in[0]`` reaches only ``scan_in_0_port_buffer/A``. The rest of the
+flow has not run with it.
