@@ -149,7 +149,7 @@ timing model with the block's port timing is still that of `signoff-1`.
 tests, `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants,coverage`,
 the four-state reset check, the flow through global placement with
 `scripts/check_floorplan.py`, and `signoff run --early` on the placed
-database. A clean clone of commit fd5a076 took 23 minutes with nothing
+database. A clean clone of commit c7bc88e took 20 minutes with nothing
 large beside it (18 minutes at commit 6900828 beside the tree stage and
 global routing).
 
