@@ -60,7 +60,7 @@ $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 	$(call inputs_hash,$< $(FLOW_COMMON) flow/clock_trunk.tcl flow/cts_post.tcl,$(DONT_USE))
 
 $(STAMPS)/grt.hash: $(RESULTS)/4_cts.odb FORCE
-	$(call inputs_hash,$< $(FLOW_COMMON) flow/grt_layers.tcl,$(DONT_USE))
+	$(call inputs_hash,$< $(FLOW_COMMON) flow/grt_layers.tcl,$(DONT_USE) $(GRT_SLEW_MARGIN))
 
 $(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb FORCE
 	$(call inputs_hash,$< $(FLOW_COMMON),$(DONT_USE) $(ROUTE_CORES))
@@ -106,9 +106,13 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 	$(ORFS_PNR) do-cts
 
 # Global route and its repairs, judged before detailed routing starts
+# The last slew repair before routing reads global-route estimates, and the routed scan-chain hops
+# came out up to 16% slower than the library's 320 ps limit allows (run signoff-2: 82 SI pins at
+# 358 to 372 ps at SS). The repair here therefore aims 20% below the limit.
+GRT_SLEW_MARGIN ?= 20
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
-	$(ORFS_PNR) do-5_1_grt
+	$(ORFS_PNR) SLEW_MARGIN=$(GRT_SLEW_MARGIN) do-5_1_grt
 
 # Detailed route and filler cells
 route: $(RESULTS)/5_route.odb

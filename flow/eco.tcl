@@ -84,11 +84,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repairs
-# Sign-off's extraction and the flow's agree to about a picosecond, so a small margin serves. A
-# wide one only adds buffers that move their neighbours.
+# Sign-off's extraction and the flow's agree to about a picosecond, so a picosecond of margin
+# serves. A wider one repairs paths that sign-off passes, and any repair at all sends the router
+# over the whole block again.
 log_cmd repair_design -slew_margin 5 -verbose
-log_cmd repair_timing -setup -setup_margin 3 -verbose
-log_cmd repair_timing -hold -hold_margin 3 -verbose
+log_cmd repair_timing -setup -setup_margin 1 -verbose
+log_cmd repair_timing -hold -hold_margin 1 -verbose
 
 # Only new and resized cells move
 set held {}
@@ -141,26 +142,32 @@ proc nets_of_cell {block pin_name} {
   return $nets
 }
 
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]
-  if {$attempt == 4 || [llength $pins] == 0} {
-    error $message
-  }
-  foreach pin $pins {
-    foreach net [nets_of_cell $block $pin] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# With no net changed, the routed wires stand as they are and the router is not started, because
+# it would take the full route's time and memory to confirm them.
+if {$rerouted == 0} {
+  puts "no net changed, detailed route skipped"
+} else {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]
+    if {$attempt == 4 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach pin $pins {
+      foreach net [nets_of_cell $block $pin] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
       }
     }
+    puts "detailed route attempt $attempt stopped at [llength $pins] pins without access; their cells' wires removed"
   }
-  puts "detailed route attempt $attempt stopped at [llength $pins] pins without access; their cells' wires removed"
 }
 
 # Fill and supplies
