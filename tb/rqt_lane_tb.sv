@@ -10,6 +10,9 @@ module rqt_lane_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CFG_RESET_CYCLES = 4;
 
+  // T_dec, from the start of S1 to dec_valid
+  localparam int DECISION_CYCLES = 2113;
+
   // An access takes up to four cfg_clk cycles to cfg_ack and about as long again until the
   // core's acknowledge has fallen, so ten cycles cover a whole transfer between the clocks.
   localparam int TRANSFER_CFG_CYCLES = 10;
@@ -133,6 +136,7 @@ module rqt_lane_tb;
   longint input_first_edge = 0;
   longint input_last_edge = 0;
   bit input_full_rate = 1'b0;
+  bit input_idle_start = 1'b0;
   int first_beats_taken = 0;
   int stray_beats_taken = 0;
   int received_total = 0;
@@ -140,6 +144,7 @@ module rqt_lane_tb;
   int cu_list [$];
   longint cu_first_edge [$];
   bit cu_full_rate [$];
+  bit cu_idle_start [$];
   int dec_count = 0;
   int block_count = 0;
   int block_beat = 0;
@@ -161,6 +166,7 @@ module rqt_lane_tb;
   real dec_offer_ns [$];
   int latency_max = -1;
   int latency_count = 0;
+  int idle_start_checks = 0;
   int cu_cycles_max = -1;
   int first_cycle_checks = 0;
   int first_cycle_state = 0;
@@ -418,6 +424,7 @@ module rqt_lane_tb;
     cu_list.delete();
     cu_first_edge.delete();
     cu_full_rate.delete();
+    cu_idle_start.delete();
     dec_count = 0;
     block_count = 0;
     block_beat = 0;
@@ -438,6 +445,7 @@ module rqt_lane_tb;
         input_first_edge = cycle;
         input_last_edge = cycle;
         input_full_rate = 1'b1;
+        input_idle_start = cu_list.size() == pairs_done;
         first_beats_taken++;
         if (source_beat_tag != 0)
           fail("testbench fault: the residual source and the scoreboard are out of step");
@@ -458,6 +466,7 @@ module rqt_lane_tb;
       cu_list.push_back(input_cu);
       cu_first_edge.push_back(input_first_edge);
       cu_full_rate.push_back(input_full_rate);
+      cu_idle_start.push_back(input_idle_start);
       input_open = 1'b0;
       received_total++;
     end
@@ -475,6 +484,17 @@ module rqt_lane_tb;
       return;
     end
     latency = int'(cycle - cu_first_edge[dec_count]);
+
+    // At an idle lane, S1 starts at the edge after the last beat and dec_valid rises T_dec edges
+    // later. Nothing of an earlier CU is left to hold a slot, so back-pressure does not matter.
+    // The monitor sees dec_valid one edge after it rises.
+    if (cu_full_rate[dec_count] && cu_idle_start[dec_count]) begin
+      idle_start_checks++;
+      if (latency != BEATS + DECISION_CYCLES + 1)
+        fail($sformatf("decision %0d of a CU that arrived at full rate at an idle lane came %0d cycles after its first beat, expected %0d",
+                       dec_count, latency - 1, BEATS + DECISION_CYCLES));
+    end
+
     if (cu_full_rate[dec_count] && last_backpressure_edge < cu_first_edge[dec_count]) begin
       latency_count++;
       if (latency > latency_max) latency_max = latency;
@@ -2046,6 +2066,7 @@ module rqt_lane_tb;
     $display("checked %0d CUs (%0d level beats), %0d discarded by resets, %0d register accesses, %0d core and %0d configuration resets",
              checked_cus, level_beats_total, discarded_cus, accesses_done, core_resets - power_up_core_resets,
              cfg_resets - power_up_cfg_resets);
+    $display("%0d decisions of CUs that arrived at an idle lane were timed", idle_start_checks);
     if (checked_cus == 0) fail("no CU was checked");
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
