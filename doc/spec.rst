@@ -249,9 +249,9 @@ arrive at full rate. The pipeline latency is 65 cycles (49 from ``slot_go`` to
 the first pair in the transform, 16 more through quantize, rate and merge), so
 ``T_dec`` is 2,113 and W is 407.
 
-A CU that arrives at an idle lane at full rate starts S1 after its last beat,
-so its decision leaves about ``256 + T_dec``, roughly 2,370 cycles, after its
-first beat. A CU that arrives while another is in flight is admitted no
+A CU that arrives at an idle lane at full rate starts S1 at the edge after its
+last beat, so ``dec_valid`` rises exactly ``256 + T_dec`` = 2,369 cycles after
+its first beat. The testbench holds every such CU to that figure. A CU that arrives while another is in flight is admitted no
 earlier than ``W`` cycles before its S1, so its latency is at most
 ``W + T_dec = 2,520`` cycles when it arrives at full rate and meets no
 back-pressure. S1 of one CU follows S4 of the one before without a gap.
