@@ -84,10 +84,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repairs
-# Sign-off's extraction and the flow's agree to about a picosecond, so a picosecond of margin
-# serves. A wider one repairs paths that sign-off passes, and any repair at all sends the router
-# over the whole block again.
-log_cmd repair_design -slew_margin 5 -verbose
+# Sign-off's extraction and the flow's agree to about a picosecond of slack, and give the same
+# worst slew (304.3 ps at SS in both, run signoff-3), so a picosecond and 1% of slew serve. A wider
+# margin repairs what sign-off passes, and any repair at all sends the router over the whole block
+# again.
+log_cmd repair_design -slew_margin 1 -verbose
 log_cmd repair_timing -setup -setup_margin 1 -verbose
 log_cmd repair_timing -hold -hold_margin 1 -verbose
 
