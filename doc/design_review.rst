@@ -6,7 +6,9 @@ requirements and the plan, and who worked concrete cases through it. Each row
 below is a fault that was shown with a failing case, the fix that the plan or
 the specification took, and the test or run that covers it. The last column also
 says whether that test has run on the design and passed. The bench
-results are those of run ``bench-2`` (commit 44c2b16).
+results are those of the release run ``signoff-4`` (RTL of commit f464d98,
+testbench of commit a46b426), in which every bench run passed on the RTL and
+on both netlists.
 
 First review
 ------------
@@ -83,9 +85,9 @@ First review
      - Each SRAM's clock pin is behind its own gate, opened by the access's
        chip enable.
      - The sign-off power and drop checks, and the macro part of the three
-       power reports: run ``signoff-2`` passes both checks (drop 1.15%), with
+       power reports: run ``signoff-4`` passes both checks (drop 1.16%), with
        the SRAMs at 24.09 mW at full load, 19.80 mW at quarter load and
-       18.36 mW at idle (``power-quarter-2``, ``power-idle-2``), from the
+       18.36 mW at idle (``power-quarter-4``, ``power-idle-4``), from the
        kit's typical-only views and the fixed power per SRAM that the
        specification's limits give for the drop analysis, which sign-off adds
        in every run. These SRAM figures are estimates.
@@ -210,7 +212,7 @@ flip-flops, and found them sound. These rows are what it showed.
        specification's clocking section a stage budget.
      - The clock-tree check at the tree stage: 320.4 ps of insertion and
        45.8 ps of skew at SS in run ``route-2``; on the routed block with
-       sign-off's SS parasitics, 288.0 ps and 41.6 ps (run ``signoff-2``,
+       sign-off's SS parasitics, 287.8 ps and 40.9 ps (run ``signoff-4``,
        ``make own_checks``). Passing.
    * - G4
      - The reason given for the ``~scan_en`` enable of the always-enabled

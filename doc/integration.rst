@@ -8,11 +8,11 @@ east. This note collects what the chip has to provide and what it can rely on.
 Ports, registers and protocols are in the interface specification (Hoiho-RQT
 lane interface).
 
-Figures measured on the layout name their run. Run ``signoff-2`` is the whole
-sign-off run of the present routed database (run ``route-5``, RTL of commit
-f464d98, flow variant ``base``), and ``power-quarter-2`` and ``power-idle-2``
-are its two extra power workloads. The block is not signed off: the open
-items are in the README and the project's pending list. Each figure gives the command that produces it, so that it can be
+Figures measured on the layout name their run. Run ``signoff-4`` is the whole
+sign-off run of the released database (run ``route-6`` after its ECO stage
+``eco-3``, RTL of commit f464d98, flow variant ``eco``), which ends in SIGNOFF
+PASS, and ``power-quarter-4`` and ``power-idle-4`` are its two extra power
+workloads. Each figure gives the command that produces it, so that it can be
 refreshed on the next routed run (see Refreshing the figures at the end).
 
 Pins
@@ -57,22 +57,22 @@ port budgets count from the mean clock arrival at its port registers, so the
 chip's tree must deliver ``clk`` to each lane's pin earlier, by that mean, than
 to the registers of its neighbours. The mean arrivals below were measured by
 sign-off with the extracted tree and a ``BUFx4_ASAP7_75t_R`` driving each
-clock pin (``signoff-2``, figures ``clock_arrival_*_func_*_ns``).
+clock pin (``signoff-4``, figures ``clock_arrival_*_func_*_ns``).
 
 ======  =========================  =============================
 Corner  ``clk`` mean arrival (ps)  ``cfg_clk`` mean arrival (ps)
 ======  =========================  =============================
-SS      251.7                      97.9
-TT      203.1                      74.2
-FF      177.8                      61.9
+SS      251.6                      98.5
+TT      203.0                      74.7
+FF      177.8                      62.3
 ======  =========================  =============================
 
 The timing models also carry the earliest and latest clock arrival inside the
 lane as clock tree paths, without the pin's driver, for the chip's tree
 builder (``clk`` and ``cfg_clk`` pins of ``rqt_lane_SS.lib``). The lane's own
-tree meets its targets at SS: 288.0 ps of insertion and 41.6 ps of skew
-against 350 and 80 ps (``make check_clock_tree`` on ``signoff-2``'s SS
-parasitics), and the port registers lie within 11.2 ps of the mean arrival
+tree meets its targets at SS: 287.8 ps of insertion and 40.9 ps of skew
+against 350 and 80 ps (``make check_clock_tree`` on ``signoff-4``'s SS
+parasitics), and the port registers lie within 11.3 ps of the mean arrival
 against a port skew of 50 ps.
 
 Port timing
@@ -152,8 +152,8 @@ since the block's drop was analysed with each strap held at the supply along
 its whole length.
 
 The static drop inside the block is held to 2% per rail. With full-load
-activity at TT it is 1.05% on ``VDD`` (7.36 mV, at ``clk_trunk_3_3_3``) and
-1.15% on ``VSS`` (8.05 mV, at ``clk_trunk_2_2_2``), ``signoff-2``.
+activity at TT it is 1.05% on ``VDD`` (7.32 mV, at ``clk_trunk_3_3_3``) and
+1.16% on ``VSS`` (8.09 mV, at ``clk_trunk_2_2_2``), ``signoff-4``.
 These are estimates, because the SRAMs' share comes from the kit's
 typical-only SRAM views with the full-load activity and the fixed figures
 of 2.0 mW for each 256x64 macro and 1.2 mW for the 128x64 that the
@@ -169,9 +169,9 @@ kit's SRAM views and is an estimate.
 =======  ===================  ===============  ==========  ==========  ==========
 Load     Run                  Window (ns)      Total (mW)  Cells (mW)  SRAMs (mW)
 =======  ===================  ===============  ==========  ==========  ==========
-full     ``signoff-2``        4,459 to 14,699  62.25       38.16       24.09
-quarter  ``power-quarter-2``  8,297 to 24,681  32.33       12.53       19.80
-idle     ``power-idle-2``     2,939 to 11,131  22.14       3.78        18.36
+full     ``signoff-4``        4,459 to 14,699  62.26       38.17       24.09
+quarter  ``power-quarter-4``  8,297 to 24,681  32.33       12.53       19.80
+idle     ``power-idle-4``     2,939 to 11,131  22.14       3.78        18.36
 =======  ===================  ===============  ==========  ==========  ==========
 
 The window is the part of each bench run that the activity was counted over.
@@ -217,7 +217,7 @@ clock gate. The ``cfg_clk`` flip-flops are on chain 7, a chain of their own.
 The kit's scan flip-flop has only an inverted output, so a chain of odd
 length gives its pattern back inverted. The lengths below were traced on the
 final netlist by ``make check_scan``, which then shifted a pattern through
-every chain in simulation (run ``route-5``, the database of ``signoff-2``).
+every chain in simulation (the database of ``signoff-4``).
 
 =====  ===========  ======  =========
 Chain  Clock        Length  Inverting
@@ -232,11 +232,9 @@ Chain  Clock        Length  Inverting
 7      ``cfg_clk``  59      yes
 =====  ===========  ======  =========
 
-Shift-mode hold at the scan inputs is met at every corner (``signoff-2``,
-+2.2 ps at FF in both modes). In the netlist written from the present
-database each scan port carries the name of its buffer's core-side net, so
-a netlist-level tool sees the scan inputs with two drivers; the wiring is
-right, and the ECO stage renames the nets. This is an open item of the block.
+Shift-mode hold at the scan inputs is met at every corner (``signoff-4``,
++2.9 ps at FF in both modes). Each scan port is on a net of its own name,
+and the core side of its buffer is ``scan_in_N_core`` or ``scan_out_N_core``.
 
 Hand-off views
 --------------
@@ -277,7 +275,7 @@ fails if one cannot be read. The netlist is read into OpenROAD with each
 corner's cell views, parasitics and constraints. There every net with a load
 must have parasitics, both modes' constraints must find every object that
 they name, and the functional setup and hold slack must equal sign-off's
-(+18.1 and +20.8 ps at SS on ``signoff-2``). The netlist for LVS is linked
+(+22.0 and +20.8 ps at SS on ``signoff-4``). The netlist for LVS is linked
 against the kit's LEF, and both netlists must hold the database's instances.
 The abstract is read into OpenROAD and must match the database's outline and
 ports, with both supply pins on M9 alone. Each timing model is read into

@@ -501,12 +501,11 @@ group, three times over. This gives 4 quadrant buffers, 16 branch buffers and
 64 taps of five or six gates each, so every gate is five buffers from the pin.
 Each buffer sits at the point whose longest wire to its children is shortest
 and is sized for its load (``BUFx16f`` or ``BUFx24``). The trunk nets are
-routed at double spacing on M4 to M7, and at double width on M6 and M7 only:
-M2 to M5 allow only rectangles, and a double-width wire there joins its vias
-in shapes that the router cannot mend (run ``route-4``). Double width on M6
-and M7 is itself an even multiple of the minimum width, which the rules
-forbid (8 markers in run ``signoff-2``), so the rule should keep every
-layer's own width; that change is not yet built. The tree builder works only
+routed at double spacing on M4 to M7, each layer at its own width. A
+double-width wire on M2 to M5, which allow only rectangles, joins its vias in
+shapes that the router cannot mend (run ``route-4``), and double width on M6
+and M7 is an even multiple of the minimum width, which the rules forbid
+(8 markers in run ``signoff-2``, none in ``signoff-4``). The tree builder works only
 below the gates and does not balance one gate against another, because the
 equal structure already does that. Its own balance of gated branches
 overshot by about 100 ps in run ``route-1``. The trunk buffers, the tree
@@ -528,10 +527,10 @@ Gate tree                       two buffer levels             275 to 320    46
 
 So the tree stage leaves 30 ps to the 350 ps limit and 34 ps to the 80 ps skew
 limit. In run ``route-1`` the routed insertion delay came out 34 ps lower than
-its placement estimate. On the routed block of run ``route-5``, with
-sign-off's SS parasitics, the insertion delay is 288.0 ps and the skew 41.6 ps
-(run ``signoff-2``), so the routed tree leaves 62 ps to the insertion limit
-and 38 ps to the skew limit. The SRAM clock pins arrive between 294 and 313 ps
+its placement estimate. On the routed block of run ``route-6``, with
+sign-off's SS parasitics, the insertion delay is 287.8 ps and the skew 40.9 ps
+(run ``signoff-4``), so the routed tree leaves 62 ps to the insertion limit
+and 39 ps to the skew limit. The SRAM clock pins arrive between 294 and 313 ps
 at the tree stage. A
 gate's clock arrives about 60 ps ahead of its registers' clock, which is why
 every enable comes straight from a flip-flop that is set one cycle ahead.

@@ -26,3 +26,13 @@ power-quarter-2,2026-12-24,f464d98,power at TT on route-5's 6_final (test=quarte
 power-idle-2,2026-12-24,f464d98,power at TT on route-5's 6_final (test=idle),,,,,,18265,134112,closure_third.rst
 eco-2,2026-12-24,f464d98,ECO stage on route-5 (repairs done; detailed route killed out of memory at 42.6 GB),,,,,not routed,,,closure_third.rst
 handoff-2,2026-12-24,f464d98,make handoff on route-5 (every view written; netlist read-back failed on the scan port net names),,,,,,18265,134112,closure_third.rst
+route-6,2026-12-24,f464d98,global route and repair (5_1) with the scan port names kept and the repair 20% under the slew limit,0.0096,0,0.0100,0,not routed,18442,139533,closure_fourth.rst
+route-6,2026-12-24,f464d98,detailed route (5_2) and fill,,,,0,0 (router),18442,139533,closure_fourth.rst
+function-3,2026-12-24,f464d98,RTL bench with the idle-lane latency check (lock design bench coverage mutants),,,,,,,,closure_fourth.rst
+signoff-3,2026-12-24,f464d98,sign-off of route-6's 6_final (base; both modes; SS TT FF),0.0220,0,0.0029,0,0,18289,134292,closure_fourth.rst
+power-quarter-3,2026-12-24,f464d98,power at TT on route-6's 6_final (test=quarter),,,,,,18289,134292,closure_fourth.rst
+power-idle-3,2026-12-24,f464d98,power at TT on route-6's 6_final (test=idle),,,,,,18289,134292,closure_fourth.rst
+eco-3,2026-12-24,f464d98,ECO stage on route-6 (no violation within 1 ps and 1% of slew; no net changed; router not started),,,,,0,18289,134292,closure_fourth.rst
+signoff-4,2026-12-24,f464d98,sign-off of eco-3's 6_final (eco; both modes; SS TT FF): SIGNOFF PASS,0.0220,0,0.0029,0,0,18289,134292,closure_fourth.rst
+power-quarter-4,2026-12-24,f464d98,power at TT on eco-3's 6_final (test=quarter),,,,,,18289,134292,closure_fourth.rst
+power-idle-4,2026-12-24,f464d98,power at TT on eco-3's 6_final (test=idle),,,,,,18289,134292,closure_fourth.rst

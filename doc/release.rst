@@ -1,0 +1,82 @@
+Release 1.0
+===========
+
+Release 1.0 of ``rqt_lane`` is the routed block of run ``route-6`` after its
+ECO stage (flow variant ``eco``), built from the RTL of commit f464d98 with
+the flow and configuration of commit 760a5d0. The release notes and records
+land in the commit that follows it, which changes no source, flow script or
+sign-off setting.
+
+@@VERDICT@@
+
+Runs behind the release
+-----------------------
+
+==================  ==================================================================
+Run                 What it is
+==================  ==================================================================
+``route-6``         placement, clock tree, global and detailed route, final views
+``eco-3``           the ECO stage on the routed block (no net changed)
+``signoff-4``       the whole sign-off run on the ECO result, with its record in
+                    ``runs/signoff.csv``
+``power-quarter-4``  quarter-load power at TT on the same database
+``power-idle-4``    idle power at TT on the same database
+``handoff-3``       ``make handoff`` on the same database and sign-off runs
+``release-1``       ``signoff run signoff/rqt_lane.toml --release`` on the same database
+``function-3``      the function checks of CI (bench, coverage, mutants)
+==================  ==================================================================
+
+The runs come from one ``make -k signoff`` and one ``make handoff`` in a
+build folder whose synthesis and floorplan databases were kept from earlier
+runs of the same RTL, since their inputs matched by content. Placement and
+every later stage ran afresh. A build from an empty folder was not made for
+this release.
+
+What is delivered
+-----------------
+
+* The RTL, the reference model, the top-level testbench with its bound
+  checkers, unit benches and vectors.
+* Constraints for the functional and shift modes, and the sign-off
+  configuration with the locked limits.
+* The flow from synthesis to the ECO stage: the frozen floorplan, supply
+  grid, scan swap and stitching, scan-enable tree, clock-gate splitting, the
+  clock trunk, routing and the ECO stage.
+* The hand-off views that ``make handoff`` builds from the released database
+  (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, and the
+  three power reports with their activity), and the integration notes.
+  None of the views is committed.
+
+@@SIGNED@@
+
+What is open
+------------
+
+* ``N_MULT`` 24 is not supported. It would need S3 to last about 740 cycles,
+  and the sequencer runs fixed 512-cycle slots.
+@@OPEN@@
+
+Known weaknesses
+----------------
+
+* At a release only the design's own testbench counts for mutants, and it
+  catches 25 of the 30 general mutants against a bar of 26 (83.3%). The
+  checkers bound into the clock gates and ``u_drs`` catch two more, but they
+  run as a second testbench. Each of the other five survivors was studied
+  and reaches no output under any input that was found (one only changes
+  power, one rewrites entries that are never read again, two are redundant
+  terms of busy signals, one adds loads that are overwritten or repeat what
+  a bank holds). The record of the fourth closure pass lists them.
+* The SRAMs are the kit's abstract views with typical timing only, so every
+  SRAM path, the SRAM power, the IR drop's SRAM share and LVS at the macros
+  are estimates.
+* For about 17 cycles of the power-up reset five SRAMs are enabled for
+  reading at an unknown address. The stores are written before they are
+  read, so nothing uses the data.
+* A few immediate assertions in the transform are not guarded against
+  unknown state before the first reset. Two in ``rqt_xform_rowload`` fire
+  from a random start before the reset synchronizer asserts.
+* Hold at FF is met by 2.9 ps, the smallest margin of the block.
+* Detailed routing needs 41.6 GB of the machine's 47 at 8 threads, and the
+  ECO stage's router would need as much if a repair changed a net. Nothing
+  large may run beside either.

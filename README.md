@@ -12,19 +12,16 @@ and the per-TU distortion and rate.
 
 ![routed lane](runs/routed.png)
 
-The picture is the routed block of run `route-5` (RTL of commit f464d98,
-flow of commit 6900828), the first block of the gated RTL routed to the end
-(no router violation). Its whole sign-off run, `signoff-2`, ends in SIGNOFF
-FAIL on three kinds of miss, each listed in `signoff/pending`: the names of
-the scan ports' nets in the written netlist, slew on 82 scan-chain hops at
-SS, and 8 DRC markers where the clock trunk is drawn at twice the minimum
-width on M6 and M7. Every miss of the earlier run `signoff-1` (setup, hold,
-port skew, scan port buffers, M8 spacing, scan-enable slew) is gone, and the
-project's own checks pass: clock insertion 288.0 ps and skew 41.6 ps at SS,
-and power ratios of 0.099 at idle and 0.328 at quarter load. The block is
-not signed off. The flow at commit f35c27b carries the fixes for the net
-names and the trunk width, which have not been built: the next `make
-signoff` reruns the flow from placement.
+The picture is the routed block of run `route-6` (RTL of commit f464d98,
+flow and configuration of commit b4d59a2). Its ECO stage (`eco-3`) found
+nothing to repair, and its whole sign-off run `signoff-4` ends in **SIGNOFF
+PASS** (28 checks passed, none open). The project's own checks pass on the
+same database: clock insertion 287.8 ps and skew 40.9 ps at SS, power ratios
+of 0.099 at idle and 0.328 at quarter load, the frozen outline, scan shift
+through all eight chains and the four-state reset check. Release 1.0 is this
+block (see `doc/release.rst`). The sign-off command's release bars fail on
+one item: the design's own testbench catches 25 of the 30 general mutants,
+one short of the 26 that a release asks of it.
 
 ## Outline
 
@@ -38,38 +35,37 @@ utilization (cells with scan flip-flops and SRAMs over the core), against
 
 Runs are recorded in `runs/` (`runs/runs.csv` and one record each). Every
 figure below comes from the RTL of commit f464d98. The routed figures come
-from run `route-5` (flow of commit 6900828) and its whole sign-off run
-`signoff-2` with the power runs `power-quarter-2` and `power-idle-2`
-(configuration of commit 1ffd0e9, figures in `runs/signoff.csv`); the
-function rows from the bench run of CI at the same RTL.
+from run `route-6` with its ECO stage `eco-3` and its whole sign-off run
+`signoff-4`, with the power runs `power-quarter-4` and `power-idle-4` (flow
+and configuration of commit b4d59a2, figures in `runs/signoff.csv`).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cycles per CU, back to back | 2,048 | 2,048 | signoff-2 | met |
-| Decision latency, no back-pressure | 2,560 | 2,519 | signoff-2 | met |
-| Bench on the RTL and gate-level runs | every run passes | 16 of 16; gatesim 24 of 24 | signoff-2 | met |
-| Coverage, lines and branches | 90% | 100%, 100% | signoff-2 | met |
-| Mutants, general draw | 26 of 30 | 26 of 30 (24 by the design's own bench) | signoff-2 | met, see below |
-| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | signoff-2 | met |
-| No unknown control output after reset | passes | passes | CI, f464d98 | met |
-| Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | signoff-2 | met |
-| Cells | about 125,000 (sign-off bar 144,000) | 125,360 synthesized, 134,112 placed | signoff-2 | met |
-| Setup, worst corner and mode | 0 | +18.1 ps (func, SS) | signoff-2 | met |
-| Hold, worst corner and mode | 0 | +2.2 ps (FF) | signoff-2 | met |
-| Clock insertion, clk, SS, own check | 350 ps | 288.0 ps | signoff-2 | met |
-| Clock skew, clk, SS, own check | 80 ps | 41.6 ps | signoff-2 | met |
-| Port skew, clk | 50 ps | 11.2 ps | signoff-2 | met |
-| Hold buffers after the tree | as few as the tree allows | 6,019 (14,664 in route-1) | route-5 | measured |
-| Detailed route | clean | 0 violations, 7 iterations, 1 h 51 min, 42.2 GB | route-5 | met |
-| Routing, LVS (traced) | clean | clean | signoff-2 | met |
-| Netlist structure | no undriven net, no fighting drivers | 8 undriven hold-buffer inputs and 8 scan inputs with two drivers (net naming of the scan port buffers) | signoff-2 | open, fix in the ECO stage |
-| Slew | 320 ps | 82 pins over at SS (scan-chain SI pins, worst 372 ps), none at TT and FF | signoff-2 | open, fix in the ECO stage |
-| DRC | clean | 8 markers of M6.W.3 and M7.W.3 on the clock trunk | signoff-2 | open |
-| Static IR drop per rail | 2% | 1.15% | signoff-2 | met |
-| SLVT share | 25% of cells | 2.72% | signoff-2 | met |
-| Power at TT, full load | figure only | 62.25 mW (38.16 mW cells, 24.09 mW SRAMs) | signoff-2 | figure |
-| Power ratio, quarter to full (cells, TT) | 0.40 | 0.328 | power-quarter-2 | met |
-| Power ratio, idle to full (cells, TT) | 0.15 | 0.099 | power-idle-2 | met |
+| Cycles per CU, back to back | 2,048 | 2,048 | signoff-4 | met |
+| Decision latency, no back-pressure | 2,560 | 2,519 | signoff-4 | met |
+| Bench on the RTL and gate-level runs | every run passes | 16 of 16; gatesim 24 of 24 | signoff-4 | met |
+| Coverage, lines and branches | 90% | 100%, 100% | signoff-4 | met |
+| Mutants, general draw | 26 of 30 | 27 of 30 (25 by the design's own bench) | signoff-4 | met; release bar missed by one |
+| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | signoff-4 | met |
+| No unknown control output after reset | passes | passes | signoff-4 (own check) | met |
+| Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | signoff-4 | met |
+| Cells | about 125,000 (sign-off bar 144,000) | 125,360 synthesized, 134,292 placed | signoff-4 | met |
+| Setup, worst corner and mode | 0 | +22.0 ps (func, SS) | signoff-4 | met |
+| Hold, worst corner and mode | 0 | +2.9 ps (FF) | signoff-4 | met |
+| Clock insertion, clk, SS, own check | 350 ps | 287.8 ps | signoff-4 | met |
+| Clock skew, clk, SS, own check | 80 ps | 40.9 ps | signoff-4 | met |
+| Port skew, clk | 50 ps | 11.3 ps | signoff-4 | met |
+| Hold buffers after the tree | as few as the tree allows | 6,019 (14,664 in route-1) | route-6 | measured |
+| Detailed route | clean | 0 violations, 8 iterations, 2 h 11 min, 41.6 GB | route-6 | met |
+| Routing, LVS (traced) | clean | clean | signoff-4 | met |
+| Netlist structure | no undriven net, no fighting drivers | none | signoff-4 | met |
+| Slew | 320 ps | worst 304.3 ps (SS) | signoff-4 | met |
+| DRC | no class beyond a stock block's | 0 markers | signoff-4 | met |
+| Static IR drop per rail | 2% | 1.16% | signoff-4 | met |
+| SLVT share | 25% of cells | 2.74% | signoff-4 (own check) | met |
+| Power at TT, full load | figure only | 62.26 mW (38.17 mW cells, 24.09 mW SRAMs) | signoff-4 | figure |
+| Power ratio, quarter to full (cells, TT) | 0.40 | 0.328 | power-quarter-4 | met |
+| Power ratio, idle to full (cells, TT) | 0.15 | 0.099 | power-idle-4 | met |
 
 ## What is closed and what is open
 
@@ -86,28 +82,32 @@ pin sits behind exactly one gate. The register-port crossing is bounded to
 1.5 ns, as the specification derives. The planned size is corrected in the
 specification.
 
-Closed on the routed block of the gated RTL (`route-5`, `signoff-2`): setup
-and hold in both modes at SS, TT and FF, port skew, clock insertion and skew
-(own check), port buffers, the M8 spacing of signoff-1, static drop, LVS,
-gate-level simulation, equivalence, and both power ratios (own check).
+Closed on the routed block (`route-6`, `eco-3`, `signoff-4`): every check of
+the sign-off command (SIGNOFF PASS, nothing pending), among them setup and
+hold in both modes at SS, TT and FF, port skew, port buffers, slew,
+capacitance and fanout, netlist structure, DRC, LVS, static drop, gate-level
+simulation and equivalence; and the project's own checks on the same
+database: clock insertion and skew, both power ratios, the outline, the SLVT
+share, routing layers and supply pins, scan shift through every chain and
+the four-state reset check.
 
-Open, each in `signoff/pending` with its figure and cause, so `signoff-2`
-ends in SIGNOFF FAIL:
+Open:
 
-* Netlist structure: the scan port buffers leave each scan port on a net of
-  another name, so the netlist written from the database shows the scan
-  inputs with two drivers and 8 hold-buffer inputs undriven. The wiring is
-  right. The stitching now keeps the ports' names on their nets (commit
-  f35c27b), and the ECO stage renames such nets (commit 7e5112a); neither is
-  built yet, and the stitching change reruns the flow from placement.
-* Slew: 82 scan-chain SI pins at 358 to 372 ps at SS against 320. The ECO
-  stage repairs slew on the routed block; not yet measured.
-* DRC: 8 markers of M6.W.3 and M7.W.3, where the clock trunk's rule draws M6
-  and M7 at twice the minimum width, an even multiple that the deck forbids.
-  The fix (each layer's own width, double spacing) is in the flow (commit
-  f35c27b) and needs the tree stage and both routes again.
 * `N_MULT` = 24 would need a slot length that the sequencer does not
-  support.
+  support. It stays in `signoff/pending` as the only row.
+* The release bar for mutants: at a release only the design's own testbench
+  counts, and it catches 25 of the 30 general mutants against 26. The
+  checkers bound into the clock gates and `u_drs` catch two more, but they
+  run as a second testbench, which a release does not count. The other five
+  survivors reach no output under any input that was found (one only
+  changes power, one rewrites entries that are never read again, two are
+  redundant terms of busy signals, one adds bank loads that are overwritten
+  or repeat what the bank holds); `runs/closure_fourth.rst` gives each.
+  The design and the draw stay as they are.
+* The block was built from placement on in a build folder that kept the
+  synthesis and floorplan databases of the same RTL (their inputs matched
+  by content). A `make signoff` from an empty build folder has not been run
+  on this commit.
 
 Known weaknesses, not failing any check: for about 17 cycles of the power-up
 reset five SRAMs are enabled for reading at an unknown address (the stores are
@@ -116,11 +116,8 @@ assertions in the transform are not guarded against unknown state before the
 first reset (two in `rqt_xform_rowload` fire from a random start before the
 reset synchronizer asserts). The SRAMs are the kit's abstract views with
 typical timing only, so every SRAM path, the SRAM power and LVS at the macros
-are estimates. Four general and two control mutants survive; each changes
-only internal timing or is redundant (the records list them), and the design's
-own bench alone catches 80% of each draw, which is below the bar that binds
-at a release. Two of the mutants that count are caught only by the checkers
-bound into the clock gates and `u_drs`.
+are estimates. Hold at FF is met by 2.9 ps. Detailed routing needs 41.6 GB
+of the machine's 47.
 
 ## Hand-off views
 
@@ -162,15 +159,16 @@ against its own extraction into the flow variant `eco`. It then runs one whole
 `signoff run` on the ECO result, the quarter and idle power workloads, and the
 project's own checks. `VARIANT=base` reads the routed block before its ECO
 stage instead. `make handoff` follows it. Detailed routing runs on 8 threads
-and peaked at 42.0 GB of the machine's 47 (run `route-4`; 40.5 GB in
-`route-2`), so nothing large should run beside it. Run one make at a
-time in a checkout, since the stages share their input stamps. Each stage
-reruns only when the content of its inputs changes. The ECO stage has not
-run to the end yet: `eco-1` stopped in detailed routing, and `eco-2` (on
-`route-5`) made its repairs and was then killed out of memory in detailed
-routing at 42.6 GB, with hand-off sessions of about 3 GB beside it. Its
-router needs the memory of the full route, so nothing may run beside it.
-`signoff-2` was therefore run with `VARIANT=base`.
+and peaked at 41.6 GB of the machine's 47 (run `route-6`), so nothing large
+should run beside it. The ECO stage starts its router only when a repair
+changed a net, and that router needs as much memory as the full route, so
+nothing large may run beside it either (`eco-2` was killed out of memory at
+42.6 GB with about 3 GB of other work beside it). Run one make at a time in
+a checkout, since the stages share their input stamps. Each stage reruns
+only when the content of its inputs changes. From placement on, the stages
+took about 4 hours 20 minutes for `route-6`, `eco-3` and `signoff-4`
+(placement and tree 25 minutes, global route 23, detailed route 2 hours 20,
+final views 10, ECO 15, sign-off with its power runs 38, own checks 8).
 
 ## Tools
 
