@@ -100,40 +100,36 @@ the model. Both use the loads above, ideal input slews, no derate and no
 uncertainty, as ``write_timing_model`` does. Setup and hold are the margins
 that an input needs against the clock edge at the lane's ``clk`` pin, and
 clock to output is the delay from that edge to the output pin. The table
-gives the worst port of each interface and arc (``make handoff``, run
-``signoff-1``, the ungated RTL of commit 44c2b16). On the database of
-``signoff-2``, ``make handoff`` wrote every view but stopped at the netlist
-read-back (``scan_in[0] drives 2 pins without parasitics``, at each corner:
-the scan port net naming of the open items) before this comparison, so the
-table has not been measured again.
+gives the worst port of each interface and arc (``make handoff`` on the
+database and sign-off runs of ``signoff-4``, run ``handoff-3``).
 
 ===============  ====================  =================  ==========  ==========  ==========
 Interface        Arc                   Port               Block (ps)  Model (ps)  Difference
 ===============  ====================  =================  ==========  ==========  ==========
-residual         setup                 ``res_valid``      94.0        94.0        0.0
-residual         hold                  ``res_qp[4]``      255.1       255.1       0.0
-residual         clock to output, max  ``res_ready``      592.7       597.9       5.2
-residual         clock to output, min  ``res_ready``      566.7       587.3       20.6
-level, decision  setup                 ``lvl_ready``      66.1        66.1        0.0
-level, decision  hold                  ``lvl_ready``      233.3       233.3       0.0
-level, decision  clock to output, max  ``dec_split[0]``   575.8       603.6       27.8
-level, decision  clock to output, min  ``dec_split[12]``  421.2       465.1       43.9
-register port    setup                 ``cfg_req``        219.9       219.9       0.0
-register port    hold                  ``cfg_we``         28.5        28.5        0.0
-register port    clock to output, max  ``cfg_rdata[5]``   310.6       321.3       10.7
-register port    clock to output, min  ``cfg_rdata[27]``  172.4       192.7       20.3
+residual         setup                 ``res_valid``      177.5       177.5       0.0
+residual         hold                  ``res_qp[5]``      165.6       165.6       0.0
+residual         clock to output, max  ``res_ready``      424.5       429.8       5.3
+residual         clock to output, min  ``res_ready``      394.8       420.5       25.7
+level, decision  setup                 ``lvl_ready``      135.5       135.5       0.0
+level, decision  hold                  ``dec_ready``      168.6       168.6       0.0
+level, decision  clock to output, max  ``dec_split[0]``   489.0       516.8       27.8
+level, decision  clock to output, min  ``dec_split[10]``  347.4       387.1       39.7
+register port    setup                 ``cfg_req``        234.3       234.3       0.0
+register port    hold                  ``cfg_wdata[9]``   12.6        12.6        0.0
+register port    clock to output, max  ``cfg_rdata[8]``   247.9       259.0       11.1
+register port    clock to output, min  ``cfg_rdata[22]``  182.7       201.7       19.0
 ===============  ====================  =================  ==========  ==========  ==========
 
 Setup and hold agree to the tenth of a picosecond at every input. The hold
-margins are large because they count from the clock at the lane's pin, while
-the registers behind it see the clock some 350 ps later at SS. The model
-carries one clock-to-output arc for each output, the latest, and its delay
-tables over load come out 5 to 28 ps late at the loads above. That is safe for
-setup at the receiver but not for hold, where the model's earliest output
-change is up to 45.7 ps later than the lane's (``lvl_data[57]``). Time hold at
-the mode-decision block and the entropy coder flat, with the netlist and SPEF,
-or allow 46 ps more hold margin on paths from the lane's outputs when timing
-with the model.
+margins of the ``clk`` interfaces are large because they count from the
+clock at the lane's pin, while the registers behind it see the clock some
+250 ps later at SS. The model carries one clock-to-output arc for each output,
+the latest, and its delay tables over load come out 5 to 28 ps late at the
+loads above. That is safe for setup at the receiver but not for hold, where
+the model's earliest output change is up to 42.4 ps later than the lane's
+(524 arcs compared). Time hold at the mode-decision block and the entropy
+coder flat, with the netlist and SPEF, or allow 43 ps more hold margin on
+paths from the lane's outputs when timing with the model.
 
 No port arc passes through an SRAM (every output but ``scan_out`` comes
 straight from a flip-flop, and every input reaches flip-flops first), so none

@@ -7,7 +7,19 @@ the flow and configuration of commit 760a5d0. The release notes and records
 land in the commit that follows it, which changes no source, flow script or
 sign-off setting.
 
-@@VERDICT@@
+The block is signed off: its whole sign-off run ``signoff-4`` ends in
+SIGNOFF PASS with nothing pending, and the project's own checks pass on the
+same database. The sign-off command's release bars were then run on the same
+database (``signoff run signoff/rqt_lane.toml --release``, run
+``release-1``) and end in SIGNOFF FAIL on one check::
+
+    FAIL  mutants      1 of 2 items passed, 2071 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL rqt_lane (not signed off): 28 passed; failed: mutants
+
+At a release only the design's own testbench counts for mutants, and it
+catches 25 of the 30 general mutants against 26 (control: 16 of 20, which
+meets the bar). Release 1.0 goes out with that bar missed, as listed below.
 
 Runs behind the release
 -----------------------
@@ -47,14 +59,30 @@ What is delivered
   three power reports with their activity), and the integration notes.
   None of the views is committed.
 
-@@SIGNED@@
+What is signed off
+------------------
+
+Run ``signoff-4`` ends in SIGNOFF PASS with nothing pending: all 28 checks
+that apply to the block pass, among them the testbench on the RTL and both
+netlists, coverage, mutants at the normal bars, equivalence, crossings, setup
+and hold in both modes at SS, TT and FF (worst +22.0 ps setup at SS and
++2.9 ps hold at FF), port skew, slew, capacitance and fanout, netlist
+structure, DRC, LVS, the supply grid and static drop (1.16%). The project's
+own checks pass on the same database: clock insertion 287.8 ps and skew
+40.9 ps at SS, idle and quarter-load power ratios of 0.099 and 0.328, the
+frozen outline, the SLVT share, routing layers and supply pins, scan shift
+through all eight chains and the four-state reset check. ``make handoff``
+(``handoff-3``) wrote every view and read each one back.
 
 What is open
 ------------
 
 * ``N_MULT`` 24 is not supported. It would need S3 to last about 740 cycles,
   and the sequencer runs fixed 512-cycle slots.
-@@OPEN@@
+* The release bar for mutants, missed by one (above, and the first known
+  weakness).
+* A ``make signoff`` from an empty build folder has not been run on this
+  commit.
 
 Known weaknesses
 ----------------

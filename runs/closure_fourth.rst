@@ -208,6 +208,27 @@ differ only in their filler cells. The project's own checks passed on it
 with the same figures, so the block is signed off. The run took 35 minutes
 at 8 threads beside its two power runs.
 
-@@RELEASE@@
+Hand-off and the release bars
+-----------------------------
+
+Run ``handoff-3`` (``make handoff`` on the same database and sign-off runs)
+wrote all 28 views and read each back, including the netlist at each corner
+with its SPEF, which failed on the scan port names in ``handoff-2``::
+
+    parasitics SS: 1599 drivers without a load have none, every other net has them
+    func SS setup 22.0 ps, hold 20.8 ps
+    524 arcs compared, 0 missing from the model, 0 through an SRAM (estimates)
+    handoff: 28 views in build/handoff, each read back
+
+Run ``release-1`` is ``signoff run signoff/rqt_lane.toml --release`` on the
+same database. Every check passes but mutants, where the release counts only
+the design's own testbench::
+
+    FAIL  mutants      1 of 2 items passed, 2071 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL rqt_lane (not signed off): 28 passed; failed: mutants
+
+Not run: a ``make signoff`` from an empty build folder (synthesis and the
+floorplan were kept, since their inputs matched by content).
 
 

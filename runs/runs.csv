@@ -36,3 +36,5 @@ eco-3,2026-12-24,f464d98,ECO stage on route-6 (no violation within 1 ps and 1% o
 signoff-4,2026-12-24,f464d98,sign-off of eco-3's 6_final (eco; both modes; SS TT FF): SIGNOFF PASS,0.0220,0,0.0029,0,0,18289,134292,closure_fourth.rst
 power-quarter-4,2026-12-24,f464d98,power at TT on eco-3's 6_final (test=quarter),,,,,,18289,134292,closure_fourth.rst
 power-idle-4,2026-12-24,f464d98,power at TT on eco-3's 6_final (test=idle),,,,,,18289,134292,closure_fourth.rst
+handoff-3,2026-12-24,f464d98,make handoff on eco-3's 6_final and signoff-4 (28 views; each read back),,,,,,18289,134292,closure_fourth.rst
+release-1,2026-12-24,f464d98,signoff run --release on eco-3's 6_final: SIGNOFF FAIL on mutants only (own testbench 25 of 30),0.0220,0,0.0029,0,0,18289,134292,closure_fourth.rst

@@ -19,9 +19,9 @@ PASS** (28 checks passed, none open). The project's own checks pass on the
 same database: clock insertion 287.8 ps and skew 40.9 ps at SS, power ratios
 of 0.099 at idle and 0.328 at quarter load, the frozen outline, scan shift
 through all eight chains and the four-state reset check. Release 1.0 is this
-block (see `doc/release.rst`). The sign-off command's release bars fail on
-one item: the design's own testbench catches 25 of the 30 general mutants,
-one short of the 26 that a release asks of it.
+block (see `doc/release.rst`). The sign-off command's release bars (run
+`release-1`) fail on one item only: the design's own testbench catches 25 of
+the 30 general mutants, one short of the 26 that a release asks of it.
 
 ## Outline
 
@@ -128,15 +128,18 @@ models at SS, TT and FF (each written with only its corner loaded), the
 netlist with and without physical cells, sign-off's SPEF at each corner, the
 resolved SDC of each mode, and the power reports at full, quarter and idle
 load with the window of each bench run. None of them is committed. On the
-database of `signoff-2` it wrote every view, and the GDS, the abstract, the
-three timing models, the physical netlist and the power reports read back,
-but the netlist read-back with parasitics failed at every corner
-(`scan_in[0] drives 2 pins without parasitics`), which is the scan port net
-naming of the open items; so `make handoff` fails on this database. The
-integration notes (`doc/integration.rst`) list the pins, clock arrivals,
-port budgets, supply pins, reset and programming order, the scan chains and
-how each view is made, with the figures of `signoff-2`; the comparison of the
-timing model with the block's port timing is still that of `signoff-1`.
+released database (`signoff-4`, run `handoff-3`) it wrote all 28 views and
+read each one back: the GDS in KLayout (261.144 x 174.15 um, the nine SRAM
+instances), the abstract in OpenROAD (305 pins, supply pins on M9 only),
+each timing model inside a top, the netlist at each corner with its
+parasitics and constraints (functional setup and hold equal to sign-off's,
++22.0 and +20.8 ps at SS), the physical netlist and the power reports. The
+SS model's setup and hold arcs equal the block's at every input, and its
+clock-to-output arcs are up to 27.8 ps late (latest) and 42.4 ps late
+(earliest) against the block's. The integration notes
+(`doc/integration.rst`) give the pins, clock arrivals, port budgets and the
+model comparison, supply pins and drop, reset and programming order, the
+scan chains and how each view is made, with the figures of `signoff-4`.
 
 ## Test command
 
@@ -146,9 +149,8 @@ timing model with the block's port timing is still that of `signoff-1`.
 tests, `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants,coverage`,
 the four-state reset check, the flow through global placement with
 `scripts/check_floorplan.py`, and `signoff run --early` on the placed
-database. A clean clone of commit c7bc88e took 20 minutes with nothing
-large beside it (18 minutes at commit 6900828 beside the tree stage and
-global routing).
+database. A clean clone of commit e0dbb44 passed in 23 minutes beside a
+whole sign-off run (20 minutes for commit c7bc88e with nothing beside it).
 
 ## Building and signing off
 
