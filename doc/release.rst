@@ -3,9 +3,9 @@ Release 1.0
 
 Release 1.0 of ``rqt_lane`` is the routed block of run ``route-6`` after its
 ECO stage (flow variant ``eco``), built from the RTL of commit f464d98 with
-the flow and configuration of commit 760a5d0. The release notes and records
-land in the commit that follows it, which changes no source, flow script or
-sign-off setting.
+the testbench, flow and sign-off configuration of commit b4d59a2. The
+release notes and records land in the commits that follow it, which change
+no source, testbench, flow script or sign-off setting.
 
 The block is signed off: its whole sign-off run ``signoff-4`` ends in
 SIGNOFF PASS with nothing pending, and the project's own checks pass on the
@@ -24,19 +24,19 @@ meets the bar). Release 1.0 goes out with that bar missed, as listed below.
 Runs behind the release
 -----------------------
 
-==================  ==================================================================
-Run                 What it is
-==================  ==================================================================
-``route-6``         placement, clock tree, global and detailed route, final views
-``eco-3``           the ECO stage on the routed block (no net changed)
-``signoff-4``       the whole sign-off run on the ECO result, with its record in
-                    ``runs/signoff.csv``
+===================  ==================================================================
+Run                  What it is
+===================  ==================================================================
+``route-6``          placement, clock tree, global and detailed route, final views
+``eco-3``            the ECO stage on the routed block (no net changed)
+``signoff-4``        the whole sign-off run on the ECO result, with its record in
+                     ``runs/signoff.csv``
 ``power-quarter-4``  quarter-load power at TT on the same database
-``power-idle-4``    idle power at TT on the same database
-``handoff-3``       ``make handoff`` on the same database and sign-off runs
-``release-1``       ``signoff run signoff/rqt_lane.toml --release`` on the same database
-``function-3``      the function checks of CI (bench, coverage, mutants)
-==================  ==================================================================
+``power-idle-4``     idle power at TT on the same database
+``handoff-3``        ``make handoff`` on the same database and sign-off runs
+``release-1``        ``signoff run signoff/rqt_lane.toml --release`` on the same database
+``function-3``       the function checks of CI (bench, coverage, mutants)
+===================  ==================================================================
 
 The runs come from one ``make -k signoff`` and one ``make handoff`` in a
 build folder whose synthesis and floorplan databases were kept from earlier
