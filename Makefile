@@ -149,6 +149,11 @@ bench:
 
 ci: model bench check_xstate check_floorplan early
 
+# The bound checkers, each shown to fail on one injected fault
+check_checkers:
+	sh tb/checker_faults.sh --out build/checker_faults
+.PHONY: check_checkers
+
 # Sign-off, outside CI
 # One whole run of the sign-off command, the quarter and idle power workloads, and the project's
 # own checks. Run it as make -k signoff, so that every check runs past a failing one. RECORD=--record

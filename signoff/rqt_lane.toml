@@ -74,12 +74,15 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "active-low pins, each into the two-flop reset synchronizer of its own clock"
 
-# Clock-gate and u_drs checkers, bound into the kit's clock gate and the SRAM model, which
-# stand in the RTL and in the flattened netlist alike. The design's own bench stays at the ports.
+# Clock-gate and u_drs checkers, bound into the RTL's clock-gate cell and the SRAM model. The
+# design's own bench may not reach inside the design, so they run as a second bench, in every run
+# of the first and in the quiet stretches of the gates run.
 [[extra_bench]]
 top = "rqt_lane_tb"
 files = ["tb/rqt_lane_probes.sv", "tb/rqt_lane_tb.sv"]
-plusargs = ["+test=gates +seed=6", "+test=quarter"]
+plusargs = ["+test=gates +seed=6", "+test=quarter", "+test=full", "+test=idle", "+test=random +seed=1",
+            "+test=random +seed=2", "+test=holds", "+test=late_start", "+test=extremes", "+test=registers",
+            "+test=core_reset +seed=3", "+test=cfg_reset +seed=4", "+test=both_resets +seed=5"]
 
 # Saturations and guards that no input reaches
 [[coverage.exclude]]
