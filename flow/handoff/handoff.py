@@ -18,6 +18,7 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 WORKLOADS = {"full": "rqt_lane", "quarter": "rqt_lane.power_quarter", "idle": "rqt_lane.power_idle"}
 SRAMS = ("fakeram_256x64", "fakeram7_128x64")
+SCAN_CORNERS = ("SS", "FF")
 
 
 class HandoffError(Exception):
@@ -160,6 +161,21 @@ def power_report(signoff, workload, run_name, out):
             shutil.copyfileobj(reading, writing)
 
 
+def scan_enable_report(corner, log, table, out):
+    """Summary of the enable's timing in shift mode, beside the table of every test pin."""
+    lines = [line for line in log.read_text(errors="replace").splitlines() if line.startswith(f"scan_enable {corner}: ")]
+    if len(lines) != 3 or not table.is_file():
+        raise HandoffError(f"{log.name}: no scan-enable summary or table")
+    rows = table.read_text().splitlines()[1:]
+    header = [f"rqt_lane scan_en in shift mode at {corner}, from each clock's edge at its port",
+              f"{len(rows)} test pins timed, table in scan_enable_{corner}.tsv.gz", ""]
+    (out / f"scan_enable_{corner}.rpt").write_text("\n".join(header + lines) + "\n")
+    with open(table, "rb") as reading, gzip.open(out / f"scan_enable_{corner}.tsv.gz", "wb", compresslevel=6) as writing:
+        shutil.copyfileobj(reading, writing)
+    for line in lines:
+        print(line)
+
+
 def compare_arcs(block, model, out):
     """SS arcs of the model against the block's own timing, worst port of each interface and arc."""
     def table(path):
@@ -246,6 +262,12 @@ def main():
                 sessions.append((openroad + [str(HERE / "sdc.tcl")], logs / f"sdc_{mode}_{corner}.log",
                                  {**common, "HANDOFF_SDC": str(PROJECT / "constraints" / f"rqt_lane.{mode}.sdc"),
                                   "HANDOFF_OUT": str(out / f"rqt_lane.{mode}_{corner}.sdc")}))
+        for corner in SCAN_CORNERS:
+            sessions.append((openroad + [str(HERE / "scan_enable.tcl")], logs / f"scan_enable_{corner}.log",
+                             {"HANDOFF_LIBS": libraries[corner], "HANDOFF_ODB": odb, "HANDOFF_CORNER": corner,
+                              "HANDOFF_SPEF": str(out / f"rqt_lane_{corner}.spef"),
+                              "HANDOFF_SDC": str(PROJECT / "constraints" / "rqt_lane.shift.sdc"),
+                              "HANDOFF_OUT": str(work / f"scan_enable_{corner}.tsv")}))
         sessions.append((openroad + [str(HERE / "block_ports.tcl")], logs / "block_ports_SS.log",
                          {"HANDOFF_LIBS": libraries["SS"], "HANDOFF_ODB": odb,
                           "HANDOFF_SPEF": str(out / "rqt_lane_SS.spef"), "HANDOFF_PORTS": str(work / "block_ports_SS.tsv")}))
@@ -258,6 +280,10 @@ def main():
                 theirs = reference_pins(signoff / "rqt_lane" / "timing" / mode / corner / "effective.sdc")
                 if ours != theirs:
                     raise HandoffError(f"{mode} at {corner}: reference pins {ours}, sign-off read {theirs}")
+
+        # Scan enable's arrival at every test pin
+        for corner in SCAN_CORNERS:
+            scan_enable_report(corner, logs / f"scan_enable_{corner}.log", work / f"scan_enable_{corner}.tsv", out)
 
         # Power
         for workload, run_name in WORKLOADS.items():

@@ -1,0 +1,103 @@
+# Scan enable at every scan flip-flop and clock gate, for the tester's timing
+
+foreach library $::env(HANDOFF_LIBS) {
+  read_liberty $library
+}
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+
+# Shift mode with the enable free
+# The sign-off constraints hold scan_en by case analysis, so nothing times its change. Here it
+# changes at the edge of each clock in turn, and the test pins of that clock's registers are read.
+set ::clock_tree_built 1
+source $::env(HANDOFF_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# Test pins
+set test_pins {}
+set flops 0
+set gates 0
+foreach inst [get_cells *] {
+  set cell [get_property $inst ref_name]
+  if {[string match SDF* $cell]} {
+    incr flops
+  } elseif {[string match ICG* $cell]} {
+    incr gates
+  } else {
+    continue
+  }
+  set pin [get_pins -of_objects $inst -filter "lib_pin_name == SE"]
+  lappend test_pins $pin
+  set cell_of([get_full_name $pin]) $cell
+}
+set wanted [expr {$flops + $gates}]
+if {[llength $test_pins] != $wanted} {
+  error "found [llength $test_pins] SE pins on $wanted scan flip-flops and clock gates"
+}
+
+# Arrival and slack at each pin, from its own clock's edge at the port
+array set rows {}
+foreach clock {clk cfg_clk} {
+  set_input_delay 0 -clock $clock [get_ports scan_en]
+  foreach side {max min} {
+    set ends [find_timing_paths -from [get_ports scan_en] -to $test_pins -path_delay $side \
+                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end $ends {
+      if {[$end is_unconstrained] || [get_name [$end target_clk]] ne $clock} {
+        continue
+      }
+      set pin [get_full_name [[$end path] pin]]
+      set arrival [sta::time_sta_ui [$end data_arrival_time]]
+      set slack [sta::time_sta_ui [$end slack]]
+      set clock_arrival [sta::time_sta_ui [$end target_clk_delay]]
+      set rows($pin,$clock,$side) [list $arrival $slack $clock_arrival]
+    }
+  }
+  unset_input_delay -clock $clock [get_ports scan_en]
+}
+
+# Table, a row for each pin
+set period [get_property [get_clocks clk] period]
+set table [open $::env(HANDOFF_OUT) w]
+puts $table [join {pin cell clock earliest_ps latest_ps clock_hold_ps clock_setup_ps hold_slack_ps setup_slack_ps} \t]
+set unreached {}
+set earliest {}
+set latest {}
+set hold {}
+set setup {}
+foreach pin $test_pins {
+  set name [get_full_name $pin]
+  set cell $cell_of($name)
+  set found ""
+  foreach clock {clk cfg_clk} {
+    if {[info exists rows($name,$clock,max)] && [info exists rows($name,$clock,min)]} {
+      set found $clock
+    }
+  }
+  if {$found eq ""} {
+    lappend unreached $name
+    continue
+  }
+  lassign $rows($name,$found,max) late setup_slack clock_late
+  lassign $rows($name,$found,min) early hold_slack clock_early
+  puts $table [join [list $name $cell $found [format %.1f $early] [format %.1f $late] \
+                       [format %.1f $clock_early] [format %.1f $clock_late] [format %.1f $hold_slack] \
+                       [format %.1f $setup_slack]] \t]
+  lappend earliest $early
+  lappend latest $late
+  lappend hold $hold_slack
+  lappend setup $setup_slack
+}
+close $table
+
+if {[llength $unreached] > 0} {
+  error "[llength $unreached] test pins have no timed path from scan_en, first [lindex $unreached 0]"
+}
+set worst_setup [tcl::mathfunc::min {*}$setup]
+set worst_hold [tcl::mathfunc::min {*}$hold]
+puts [format "scan_enable %s: %d pins (%d scan flip-flops, %d clock gates), arrival %.1f to %.1f ps" \
+        $::env(HANDOFF_CORNER) $wanted $flops $gates [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]]
+puts [format "scan_enable %s: setup slack %.1f ps in a %.0f ps period, so scan_en must change %.1f ps before the capture edge" \
+        $::env(HANDOFF_CORNER) $worst_setup $period [expr {$period - $worst_setup}]]
+puts [format "scan_enable %s: hold slack %.1f ps, so scan_en may change %.1f ps after the last shift edge at the earliest" \
+        $::env(HANDOFF_CORNER) $worst_hold [expr {$worst_hold < 0 ? -$worst_hold : 0.0}]]
