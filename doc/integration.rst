@@ -101,7 +101,8 @@ uncertainty, as ``write_timing_model`` does. Setup and hold are the margins
 that an input needs against the clock edge at the lane's ``clk`` pin, and
 clock to output is the delay from that edge to the output pin. The table
 gives the worst port of each interface and arc (``make handoff`` on the
-database and sign-off runs of ``signoff-4``, run ``handoff-3``).
+database and sign-off runs of ``signoff-4``, run ``handoff-4``, which gave
+the same figures as ``handoff-3``).
 
 ===============  ====================  =================  ==========  ==========  ==========
 Interface        Arc                   Port               Block (ps)  Model (ps)  Difference
@@ -232,6 +233,33 @@ Shift-mode hold at the scan inputs is met at every corner (``signoff-4``,
 +2.9 ps at FF in both modes). Each scan port is on a net of its own name,
 and the core side of its buffer is ``scan_in_N_core`` or ``scan_out_N_core``.
 
+The tester changes ``scan_en`` between the last shift edge and the capture
+edge. Sign-off holds the enable constant in each mode, so ``make handoff``
+times its change on its own: it reads the shift constraints with ``scan_en``
+free, launches the enable from the edge of each clock at the lane's pin, and
+reads every test pin, the SE pins of the 18,269 scan flip-flops and the 333
+clock gates. The derates and the 30 ps setup and 8 ps hold uncertainty of
+the shift constraints are included (run ``handoff-4`` on the database of
+``signoff-4``).
+
+======  ===========================  ==============================  ==============================
+Corner  Arrival at the test pins     Latest change before capture    Earliest change after the last
+                                                                     shift edge
+======  ===========================  ==============================  ==============================
+SS      262.8 to 753.0 ps            650.1 ps                        29.9 ps
+FF      158.3 to 492.3 ps            422.8 ps                        47.1 ps
+======  ===========================  ==============================  ==============================
+
+So ``scan_en`` must be stable at the lane's pin from 50 ps after the last
+shift edge until 650 ps before the capture edge, which leaves about 9.3 ns
+of the 10 ns shift period for the change. The latest arrivals are at the
+clock gates of the output port (``u_out.u_icg_port``), whose check comes
+before the flip-flops'. The earliest are at flip-flops of the transform's
+multiplier groups close to the enable's root, where an enable that changed
+exactly at the edge would reach SE before the clock. Times count from the
+edge at the lane's ``clk`` and ``cfg_clk`` pins, so the chip adds the skew
+between its ``scan_en`` driver and its clock.
+
 Hand-off views
 --------------
 
@@ -260,6 +288,9 @@ View                                    How it is made
                                         and written out by ``write_sdc`` in ps and fF. They stand
                                         alone and need none of the project's scripts.
 ``rqt_lane.pins.tsv``                   Every pin shape with its edge, layer and centre.
+``scan_enable_SS.rpt``, ``_FF``         The enable's timing in shift mode (see Scan), with the arrival
+                                        and slack at every test pin (``scan_enable_SS.tsv.gz``,
+                                        ``_FF``), one OpenROAD session per corner.
 ``power/full.rpt`` and the rest         The power of each workload at TT with its bench run and
                                         window, beside the activity (``.activity.tcl.gz``) and the
                                         power of every instance (``.instances.tsv.gz``).
@@ -298,5 +329,6 @@ model against block                  ``build/handoff/arcs_SS.txt``
 static drop                          ``ir`` check in ``build/signoff/rqt_lane/report.json``
 power                                ``build/handoff/power/*.rpt``
 chain lengths                        ``make check_scan``
+scan enable timing                   ``build/handoff/scan_enable_SS.rpt``, ``_FF``
 read-back results                    ``build/handoff/readback.txt``
 ===================================  ===============================================================

@@ -1,3 +1,60 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 is the same routed block as release 1.0 (run ``route-6`` after
+its ECO stage, RTL of commit f464d98), with the testbench, flow and sign-off
+configuration of commit 2ccafbb. It changes no RTL, layout, constraint or
+sign-off limit. The notes and records land in the commits that follow.
+What changed:
+
+* The checkers bound into the clock gates and ``u_drs`` run in every run of
+  the testbench as its second bench, and ``make check_checkers`` shows each
+  one failing on an injected fault (run ``checker-faults-1``). They could not
+  join the design's own testbench, because sign-off's design check refuses a
+  testbench that reaches inside the design.
+* ``make handoff`` times the scan enable at every scan flip-flop and
+  clock-gate test pin at SS and FF, and the integration notes give the tester
+  its window: ``scan_en`` must change no earlier than 47.1 ps after the last
+  shift edge and no later than 650.1 ps before the capture edge (run
+  ``handoff-4``).
+* Run ``rebuild-1`` built the release 1.0 commit (a170ce1) from a clean clone
+  with an empty build folder, and reproduced every figure of the README's
+  table of targets with SIGNOFF PASS.
+
+The release bars were run again from commit 2ccafbb on the released
+database (run ``release-2``). Every check passes with the figures of
+``signoff-4`` but mutants, as in ``release-1``::
+
+    FAIL  mutants      1 of 2 items passed, 1895 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL rqt_lane (not signed off): 28 passed; failed: mutants
+
+The design's own testbench still catches 25 of the 30 general mutants
+against 26 (control: 17 of 20, which meets its bar). The two that the
+checkers catch change no output, one only power and one entries that are
+never read again, and sign-off's proof stopped without an answer on them and
+on the other three survivors. Release 1.0.1 goes out with the bar missed by
+one. The run record "Release 1.0.1: the checkers, the scan enable's timing
+and a clean build" gives each survivor and the attempts made.
+
+======================  ==============================================================
+Run                     What it is
+======================  ==============================================================
+``rebuild-1``           ``make -k signoff`` and ``make handoff`` from a clean clone of
+                        a170ce1 with an empty build folder
+``function-4``          the function checks of CI (bench, coverage, mutants) with the
+                        second bench in every run
+``checker-faults-1``    ``make check_checkers``
+``release-2``           ``signoff run signoff/rqt_lane.toml --release`` on the released
+                        database
+``handoff-4``           ``make handoff`` after ``release-2``, with the scan enable's
+                        timing
+======================  ==============================================================
+
+What stays open: the release bar for mutants (above), and ``N_MULT`` 24,
+which is not supported. The known weaknesses of release 1.0 below still
+hold; detailed routing took 42.4 GB in ``rebuild-1``.
+
 Release 1.0
 ===========
 
@@ -41,8 +98,9 @@ Run                  What it is
 The runs come from one ``make -k signoff`` and one ``make handoff`` in a
 build folder whose synthesis and floorplan databases were kept from earlier
 runs of the same RTL, since their inputs matched by content. Placement and
-every later stage ran afresh. A build from an empty folder was not made for
-this release.
+every later stage ran afresh. Run ``rebuild-1`` later built the release
+commit from an empty build folder and gave the same figures (see Release
+1.0.1).
 
 What is delivered
 -----------------
@@ -81,8 +139,8 @@ What is open
   and the sequencer runs fixed 512-cycle slots.
 * The release bar for mutants, missed by one (above, and the first known
   weakness).
-* A ``make signoff`` from an empty build folder has not been run on this
-  commit.
+* A ``make signoff`` from an empty build folder had not been run on this
+  commit at its release. Run ``rebuild-1`` has since closed that.
 
 Known weaknesses
 ----------------

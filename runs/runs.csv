@@ -38,3 +38,8 @@ power-quarter-4,2026-12-24,f464d98,power at TT on eco-3's 6_final (test=quarter)
 power-idle-4,2026-12-24,f464d98,power at TT on eco-3's 6_final (test=idle),,,,,,18289,134292,closure_fourth.rst
 handoff-3,2026-12-24,f464d98,make handoff on eco-3's 6_final and signoff-4 (28 views; each read back),,,,,,18289,134292,closure_fourth.rst
 release-1,2026-12-24,f464d98,signoff run --release on eco-3's 6_final: SIGNOFF FAIL on mutants only (own testbench 25 of 30),0.0220,0,0.0029,0,0,18289,134292,closure_fourth.rst
+rebuild-1,,f464d98,make -k signoff and make handoff from a clean clone of a170ce1 with an empty build folder (15 cores; 47 GB): SIGNOFF PASS; 28 views read back,0.0220,0,0.0029,,0,,134292,release_1_0_1.rst
+function-4,2026-12-25,f464d98,function checks of 2ccafbb (bench; coverage; mutants 27 of 30 and 18 of 20 with the second bench in every run),,,,,,,,release_1_0_1.rst
+checker-faults-1,2026-12-25,f464d98,make check_checkers on 2ccafbb (each bound checker fails on its injected fault),,,,,,,,release_1_0_1.rst
+release-2,2026-12-25,f464d98,signoff run --release from 2ccafbb on eco-3's 6_final: SIGNOFF FAIL on mutants only (own testbench 25 of 30),0.0220,0,0.0029,0,0,18289,134292,release_1_0_1.rst
+handoff-4,2026-12-25,f464d98,make handoff from 2ccafbb on eco-3's 6_final and signoff-4 after release-2 (32 views with the scan enable's timing; each read back),,,,,,18289,134292,release_1_0_1.rst

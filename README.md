@@ -18,10 +18,13 @@ nothing to repair, and its whole sign-off run `signoff-4` ends in **SIGNOFF
 PASS** (28 checks passed, none open). The project's own checks pass on the
 same database: clock insertion 287.8 ps and skew 40.9 ps at SS, power ratios
 of 0.099 at idle and 0.328 at quarter load, the frozen outline, scan shift
-through all eight chains and the four-state reset check. Release 1.0 is this
-block (see `doc/release.rst`). The sign-off command's release bars (run
-`release-1`) fail on one item only: the design's own testbench catches 25 of
-the 30 general mutants, one short of the 26 that a release asks of it.
+through all eight chains and the four-state reset check. Release 1.0.1 is
+this block, with the testbench, flow and configuration of commit 2ccafbb (see
+`doc/release.rst`). Its release bars (run `release-2`) fail on one item only:
+the design's own testbench catches 25 of the 30 general mutants, one short of
+the 26 that a release asks of it. Run `rebuild-1` built release 1.0 (commit
+a170ce1, the same RTL, flow and configuration) from an empty build folder and
+reproduced every figure below.
 
 ## Outline
 
@@ -37,7 +40,10 @@ Runs are recorded in `runs/` (`runs/runs.csv` and one record each). Every
 figure below comes from the RTL of commit f464d98. The routed figures come
 from run `route-6` with its ECO stage `eco-3` and its whole sign-off run
 `signoff-4`, with the power runs `power-quarter-4` and `power-idle-4` (flow
-and configuration of commit b4d59a2, figures in `runs/signoff.csv`).
+and configuration of commit b4d59a2, figures in `runs/signoff.csv`), and
+`rebuild-1` gave each of them again from an empty build folder. The mutant
+figures come from the function checks of commit 2ccafbb (`function-4`) and
+the scan enable's from `make handoff` on the same database (`handoff-4`).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -45,8 +51,8 @@ and configuration of commit b4d59a2, figures in `runs/signoff.csv`).
 | Decision latency, no back-pressure | 2,560 | 2,519 | signoff-4 | met |
 | Bench on the RTL and gate-level runs | every run passes | 16 of 16; gatesim 24 of 24 | signoff-4 | met |
 | Coverage, lines and branches | 90% | 100%, 100% | signoff-4 | met |
-| Mutants, general draw | 26 of 30 | 27 of 30 (25 by the design's own bench) | signoff-4 | met; release bar missed by one |
-| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | signoff-4 | met |
+| Mutants, general draw | 26 of 30 | 27 of 30 (25 by the design's own bench) | function-4 | met; release bar missed by one |
+| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | function-4 | met |
 | No unknown control output after reset | passes | passes | signoff-4 (own check) | met |
 | Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | signoff-4 | met |
 | Cells | about 125,000 (sign-off bar 144,000) | 125,360 synthesized, 134,292 placed | signoff-4 | met |
@@ -55,8 +61,9 @@ and configuration of commit b4d59a2, figures in `runs/signoff.csv`).
 | Clock insertion, clk, SS, own check | 350 ps | 287.8 ps | signoff-4 | met |
 | Clock skew, clk, SS, own check | 80 ps | 40.9 ps | signoff-4 | met |
 | Port skew, clk | 50 ps | 11.3 ps | signoff-4 | met |
+| Scan enable, shift mode, tester's window | figure only | change 47.1 ps (FF) after the last shift edge to 650.1 ps (SS) before capture | handoff-4 | figure |
 | Hold buffers after the tree | as few as the tree allows | 6,019 (14,664 in route-1) | route-6 | measured |
-| Detailed route | clean | 0 violations, 8 iterations, 2 h 11 min, 41.6 GB | route-6 | met |
+| Detailed route | clean | 0 violations, 8 iterations, 2 h 11 min, 41.6 GB (2 h 25 min, 42.4 GB in rebuild-1) | route-6 | met |
 | Routing, LVS (traced) | clean | clean | signoff-4 | met |
 | Netlist structure | no undriven net, no fighting drivers | none | signoff-4 | met |
 | Slew | 320 ps | worst 304.3 ps (SS) | signoff-4 | met |
@@ -89,25 +96,27 @@ capacitance and fanout, netlist structure, DRC, LVS, static drop, gate-level
 simulation and equivalence; and the project's own checks on the same
 database: clock insertion and skew, both power ratios, the outline, the SLVT
 share, routing layers and supply pins, scan shift through every chain and
-the four-state reset check.
+the four-state reset check. A build of the same commit from an empty build
+folder (`rebuild-1`) gave SIGNOFF PASS with the same figures, and the hand-off
+views now give the tester the scan enable's timing (`handoff-4`).
 
 Open:
 
 * `N_MULT` = 24 would need a slot length that the sequencer does not
   support. It stays in `signoff/pending` as the only row.
-* The release bar for mutants: at a release only the design's own testbench
-  counts, and it catches 25 of the 30 general mutants against 26. The
-  checkers bound into the clock gates and `u_drs` catch two more, but they
-  run as a second testbench, which a release does not count. The other five
-  survivors reach no output under any input that was found (one only
-  changes power, one rewrites entries that are never read again, two are
-  redundant terms of busy signals, one adds bank loads that are overwritten
-  or repeat what the bank holds); `runs/closure_fourth.rst` gives each.
+* The release bar for mutants (run `release-2`): at a release only the
+  design's own testbench counts, and it catches 25 of the 30 general
+  mutants against 26. The checkers bound into the clock gates and `u_drs`
+  catch two more (one only changes power, one rewrites entries that are
+  never read again), but the design's own testbench may not reach inside
+  the design, as sign-off's design check holds, so they run as a second
+  testbench, which a release does not count. The other three survivors
+  reach no output under any input that was found (two are redundant terms
+  of busy signals, one adds bank loads that are overwritten or repeat what
+  the bank holds), and sign-off's proof stopped without an answer on all
+  five. The run records of the fourth closure pass and of release 1.0.1
+  give each.
   The design and the draw stay as they are.
-* The block was built from placement on in a build folder that kept the
-  synthesis and floorplan databases of the same RTL (their inputs matched
-  by content). A `make signoff` from an empty build folder has not been run
-  on this commit.
 
 Known weaknesses, not failing any check: for about 17 cycles of the power-up
 reset five SRAMs are enabled for reading at an unknown address (the stores are
@@ -116,8 +125,10 @@ assertions in the transform are not guarded against unknown state before the
 first reset (two in `rqt_xform_rowload` fire from a random start before the
 reset synchronizer asserts). The SRAMs are the kit's abstract views with
 typical timing only, so every SRAM path, the SRAM power and LVS at the macros
-are estimates. Hold at FF is met by 2.9 ps. Detailed routing needs 41.6 GB
-of the machine's 47.
+are estimates. Hold at FF is met by 2.9 ps. Detailed routing needs 41.6 to
+42.4 GB of the machine's 47. The gate checker binds to the RTL's clock-gate
+cell only, since the netlists hold its SLVT twin, so the second testbench
+runs on the RTL alone.
 
 ## Hand-off views
 
@@ -127,8 +138,9 @@ one back: the GDS with the SRAM views merged, an abstract LEF, Liberty timing
 models at SS, TT and FF (each written with only its corner loaded), the
 netlist with and without physical cells, sign-off's SPEF at each corner, the
 resolved SDC of each mode, and the power reports at full, quarter and idle
-load with the window of each bench run. None of them is committed. On the
-released database (`signoff-4`, run `handoff-3`) it wrote all 28 views and
+load with the window of each bench run, and the scan enable's arrival and
+slack at every test pin at SS and FF. None of them is committed. On the
+released database (`signoff-4`, run `handoff-4`) it wrote all 32 views and
 read each one back: the GDS in KLayout (261.144 x 174.15 um, the nine SRAM
 instances), the abstract in OpenROAD (305 pins, supply pins on M9 only),
 each timing model inside a top, the netlist at each corner with its
@@ -139,7 +151,8 @@ clock-to-output arcs are up to 27.8 ps late (latest) and 42.4 ps late
 (earliest) against the block's. The integration notes
 (`doc/integration.rst`) give the pins, clock arrivals, port budgets and the
 model comparison, supply pins and drop, reset and programming order, the
-scan chains and how each view is made, with the figures of `signoff-4`.
+scan chains with the scan enable's timing, and how each view is made, with
+the figures of `signoff-4` and `handoff-4`.
 
 ## Test command
 
@@ -170,7 +183,11 @@ a checkout, since the stages share their input stamps. Each stage reruns
 only when the content of its inputs changes. From placement on, the stages
 took about 4 hours 20 minutes for `route-6`, `eco-3` and `signoff-4`
 (placement and tree 25 minutes, global route 23, detailed route 2 hours 20,
-final views 10, ECO 15, sign-off with its power runs 38, own checks 8).
+final views 10, ECO 15, sign-off with its power runs 38, own checks 8). From
+an empty build folder, synthesis included, `make -k signoff` took 4 hours 20
+minutes in all and `make handoff` 6 minutes (run `rebuild-1`).
+`make check_checkers` builds the testbench with two injected faults and shows
+each bound checker failing on its own (about 5 minutes).
 
 ## Tools
 
