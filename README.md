@@ -96,9 +96,10 @@ capacitance and fanout, netlist structure, DRC, LVS, static drop, gate-level
 simulation and equivalence; and the project's own checks on the same
 database: clock insertion and skew, both power ratios, the outline, the SLVT
 share, routing layers and supply pins, scan shift through every chain and
-the four-state reset check. A build of the same commit from an empty build
-folder (`rebuild-1`) gave SIGNOFF PASS with the same figures, and the hand-off
-views now give the tester the scan enable's timing (`handoff-4`).
+the four-state reset check. A build of release 1.0's commit (a170ce1, the
+same RTL, flow and configuration) from an empty build folder (`rebuild-1`)
+gave SIGNOFF PASS with the same figures, and the hand-off views now give the
+tester the scan enable's timing (`handoff-4`).
 
 Open:
 
@@ -115,8 +116,7 @@ Open:
   of busy signals, one adds bank loads that are overwritten or repeat what
   the bank holds), and sign-off's proof stopped without an answer on all
   five. The run records of the fourth closure pass and of release 1.0.1
-  give each.
-  The design and the draw stay as they are.
+  give each. The design and the draw stay as they are.
 
 Known weaknesses, not failing any check: for about 17 cycles of the power-up
 reset five SRAMs are enabled for reading at an unknown address (the stores are
@@ -126,9 +126,9 @@ first reset (two in `rqt_xform_rowload` fire from a random start before the
 reset synchronizer asserts). The SRAMs are the kit's abstract views with
 typical timing only, so every SRAM path, the SRAM power and LVS at the macros
 are estimates. Hold at FF is met by 2.9 ps. Detailed routing needs 41.6 to
-42.4 GB of the machine's 47. The gate checker binds to the RTL's clock-gate
-cell only, since the netlists hold its SLVT twin, so the second testbench
-runs on the RTL alone.
+42.4 GB of the machine's 47. The second testbench runs on the RTL only, and
+its gate checker binds to the RTL's clock-gate cell, which the netlists
+replace with its SLVT twin.
 
 ## Hand-off views
 
@@ -162,8 +162,9 @@ the figures of `signoff-4` and `handoff-4`.
 tests, `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants,coverage`,
 the four-state reset check, the flow through global placement with
 `scripts/check_floorplan.py`, and `signoff run --early` on the placed
-database. A clean clone of commit e0dbb44 passed in 23 minutes beside a
-whole sign-off run (20 minutes for commit c7bc88e with nothing beside it).
+database. A clean clone of commit f0de4e2 passed in 19 minutes with
+nothing beside it (23 minutes for commit e0dbb44 beside a whole sign-off
+run).
 
 ## Building and signing off
 
