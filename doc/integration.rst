@@ -250,15 +250,16 @@ SS      262.8 to 753.0 ps            650.1 ps                        29.9 ps
 FF      158.3 to 492.3 ps            422.8 ps                        47.1 ps
 ======  ===========================  ==============================  ==============================
 
-So ``scan_en`` must be stable at the lane's pin from 50 ps after the last
-shift edge until 650 ps before the capture edge, which leaves about 9.3 ns
-of the 10 ns shift period for the change. The latest arrivals are at the
-clock gates of the output port (``u_out.u_icg_port``), whose check comes
-before the flip-flops'. The earliest are at flip-flops of the transform's
-multiplier groups close to the enable's root, where an enable that changed
-exactly at the edge would reach SE before the clock. Times count from the
-edge at the lane's ``clk`` and ``cfg_clk`` pins, so the chip adds the skew
-between its ``scan_en`` driver and its clock.
+So the tester must change ``scan_en`` at the lane's pin no earlier than
+47.1 ps after the last shift edge and no later than 650.1 ps before the
+capture edge, which leaves about 9.3 ns of the 10 ns shift period for the
+change. The latest arrivals and the least setup slack are at clock gates,
+those of the output port (``u_out.u_icg_port``) and of the quantizer's pipes
+among them, at 740 to 753 ps at SS. The least hold slack is at flip-flops of
+the transform's multiplier groups, which the enable reaches before their
+clock, so an enable that changed exactly at the edge would reach SE too
+early. Times count from the edge at the lane's ``clk`` and ``cfg_clk`` pins,
+so the chip adds the skew between its ``scan_en`` driver and its clock.
 
 Hand-off views
 --------------

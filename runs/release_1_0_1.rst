@@ -102,10 +102,11 @@ at every test pin (``flow/handoff/scan_enable.tcl``). Run ``handoff-4``:
     scan_enable FF: setup slack 9577.2 ps in a 10000 ps period, so scan_en must change 422.8 ps before the capture edge
     scan_enable FF: hold slack -47.1 ps, so scan_en may change 47.1 ps after the last shift edge at the earliest
 
-The latest arrivals are at the four clock gates of the output port
-(``u_out.u_icg_port``), about 750 ps at SS, and the worst hold at SE pins
-of the transform's multiplier groups (``u_group_b.product[55]`` at FF), which
-the enable reaches 160 ps after the edge and the clock 204 ps after it. The
+The latest arrivals are at clock gates, those of the output port
+(``u_out.u_icg_port``) and of the quantizer's pipes among them, 740 to
+753 ps at SS, and the worst hold at SE pins of the transform's multiplier
+groups (``u_group_b.product[55]`` at FF), which the enable reaches 161.5 ps
+after the edge and the clock 204.1 ps after it. The
 tester's window is therefore from 47.1 ps after the last shift edge to
 650.1 ps before the capture edge, 9.3 ns of the 10 ns period. The
 integration notes give it.
