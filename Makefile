@@ -10,7 +10,10 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-WORK := $(CURDIR)/build/flow
+# Trial builds of other transform sizes take their own WORK and N_MULT. The released lane is
+# synthesized with the RTL's default, 32, and gets no parameter on the command line.
+WORK ?= $(CURDIR)/build/flow
+N_MULT ?= 32
 RESULTS := $(WORK)/results/asap7/rqt_lane/base
 STAMPS := $(WORK)/stamps
 CONFIG := $(CURDIR)/flow/config.mk
@@ -27,7 +30,7 @@ SYNTH_DONT_USE = $(DONT_USE) SDF* ICG* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 ORFS_PNR = $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)'
-ORFS_SYNTH = $(ORFS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
+ORFS_SYNTH = $(ORFS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' $(if $(filter-out 32,$(N_MULT)),'VERILOG_TOP_PARAMS=N_MULT $(N_MULT)')
 OPENROAD_PY = $(OPENROAD) -python -no_splash -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all model synth floorplan place detailed_place cts grt route final eco check_floorplan early bench ci clean_flow FORCE
@@ -45,7 +48,7 @@ endef
 FLOW_COMMON = $(CONFIG) flow/stage.tcl constraints/rqt_lane.func.sdc
 
 $(STAMPS)/synth.hash: FORCE
-	$(call inputs_hash,$(RTL_FILES) $(FLOW_COMMON) flow/scan_free.tcl,$(SYNTH_DONT_USE))
+	$(call inputs_hash,$(RTL_FILES) $(FLOW_COMMON) flow/scan_free.tcl,$(SYNTH_DONT_USE) $(filter-out 32,$(N_MULT)))
 
 $(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
 	$(call inputs_hash,$< $(FLOW_COMMON) flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl,$(DONT_USE))

@@ -196,10 +196,13 @@ the rows start 42 cycles into the slot and their last word is written 509
 cycles after S3's ``slot_go``, which leaves about 5 cycles before S4's first
 read.
 
-With ``N_MULT`` = 24 the 32-point rows get two groups and their last word is
-written about 738 cycles after S3 starts, so S3 would have to last about 740
-cycles and a CU about 2,280, and the chip's lane count scales with it. The
-sequencer runs fixed 512-cycle slots, so that size is not supported yet.
+With ``N_MULT`` = 24 the 32-point rows get two groups, and their last word is
+written 738 cycles after S3's ``slot_go``. S3 then lasts 741 cycles, so that
+S4 starts 3 cycles after that word as it does at 32, and the other three
+slots keep 512 cycles. At 40 and 48 the rows get four and five groups and end
+396 and 337 cycles into S3, so the quantize pipes set the pace as at 32. The
+figures come from the transform's unit testbench at each size, and the
+sequencer takes S3's length as the parameter ``S3_CYCLES``.
 
 Memory use
 ~~~~~~~~~~
@@ -242,19 +245,51 @@ of S1 to ``dec_valid``::
 
     W = 2,560 - T_dec - 40
 
-``T_dec`` is 2,048 plus the pipeline latency of the transform, quantize and
-merge units, and the RTL sets ``W`` from it as the sequencer parameter
-``ADMIT_WINDOW``. W must never fall below 256, the cycles that a CU takes to
-arrive at full rate. The pipeline latency is 65 cycles (49 from ``slot_go`` to
-the first pair in the transform, 16 more through quantize, rate and merge), so
-``T_dec`` is 2,113 and W is 407.
+``T_dec`` is the four slots plus the pipeline latency of the transform,
+quantize and merge units, and the RTL sets ``W`` from it as the sequencer
+parameter ``ADMIT_WINDOW``. The pipeline latency is 65 cycles at every size
+(49 from ``slot_go`` to the first pair in the transform, 16 more through
+quantize, rate and merge), so ``T_dec`` is 2,113 with 512-cycle slots and W
+is 407.
+
+W must never fall below 258 cycles. A CU at full rate takes 256 beats, and
+one cycle each is lost to the ``res_ready`` register after the window opens
+and to the ``in_cu_done`` register after the last beat. With a smaller W,
+back-to-back CUs would leave a gap before S1.
 
 A CU that arrives at an idle lane at full rate starts S1 at the edge after its
-last beat, so ``dec_valid`` rises exactly ``256 + T_dec`` = 2,369 cycles after
-its first beat. The testbench holds every such CU to that figure. A CU that arrives while another is in flight is admitted no
-earlier than ``W`` cycles before its S1, so its latency is at most
-``W + T_dec = 2,520`` cycles when it arrives at full rate and meets no
-back-pressure. S1 of one CU follows S4 of the one before without a gap.
+last beat, so ``dec_valid`` rises exactly ``256 + T_dec`` cycles after its
+first beat (2,369 at 32). The testbench holds every such CU to that figure. A
+CU that arrives while another is in flight is admitted no earlier than ``W``
+cycles before its S1, so its latency is at most ``W + T_dec`` (2,520 at 32)
+when it arrives at full rate and meets no back-pressure. S1 of one CU follows
+S4 of the one before without a gap.
+
+Transform sizes
+~~~~~~~~~~~~~~~
+
+``N_MULT`` is a parameter of ``rqt_lane``, 32 by default, and any value other
+than 24, 32, 40 or 48 stops elaboration. The released lane is built at 32.
+The table gives the schedule at each size. Cycles per CU are those between
+decisions of back-to-back CUs at full rate. The lane count is what 8K60 luma
+at four candidates per CU needs at 1.0 GHz, which is 16 lanes at 2,048 cycles
+a CU, scaled and rounded up.
+
+======  =========  ==========  ==========  =====  ============  ==========  =====
+N_MULT  32-point   S3 cycles   Cycles per  W      Latency,      Latency     Lanes
+        row groups             CU                 idle lane     bound
+======  =========  ==========  ==========  =====  ============  ==========  =====
+24      2          741         2,277       258    2,598         2,600       18
+32      3          512         2,048       407    2,369         2,520       16
+40      4          512         2,048       407    2,369         2,520       16
+48      5          512         2,048       407    2,369         2,520       16
+======  =========  ==========  ==========  =====  ============  ==========  =====
+
+``T_dec`` is 2,342 at 24 and 2,113 at the other sizes. The latency bound is
+``W + T_dec``. At 24 even a CU at an idle lane waits 2,598 cycles for its
+decision, which is above the 2,560 of the requirements, because the longer S3
+adds 229 cycles to ``T_dec``. That size therefore trades both throughput and
+latency for area.
 
 Structure
 ---------

@@ -1,5 +1,7 @@
 // Residual-quadtree split-decision lane
-module rqt_lane (
+module rqt_lane #(
+  parameter int N_MULT = 32
+) (
   input  logic        clk,
   input  logic        cfg_clk,
   input  logic        rst_n,
@@ -34,12 +36,24 @@ module rqt_lane (
   output logic [7:0]  scan_out
 );
 
-  localparam int N_MULT = 32;
+  if (N_MULT != 24 && N_MULT != 32 && N_MULT != 40 && N_MULT != 48) begin : g_size_check
+    $error("rqt_lane: N_MULT is %0d, and must be 24, 32, 40 or 48", N_MULT);
+  end
 
-  // Admission window: 2,560 cycles less the 2,113 measured from the S1 slot_go
-  // to dec_valid at N_MULT 32, less 40 cycles of margin
-  localparam int DECISION_CYCLES = 2113;
-  localparam int ADMIT_WINDOW = 2560 - DECISION_CYCLES - 40;
+  // S3 length
+  // The 32-point rows of S3 run on every multiplier group but one. At N_MULT 24 that is two
+  // groups, and the last row word is written 738 cycles after S3's slot_go (509 at 32), so S3
+  // is stretched to 741 cycles to keep the 3 cycles that 32 leaves before S4. From 32 up the
+  // rows end inside 512 cycles and the quantize pipes set the pace.
+  localparam int S3_CYCLES = (N_MULT == 24) ? 741 : 512;
+
+  // Admission window: 2,560 cycles less T_dec, from the S1 slot_go to dec_valid, less 40
+  // cycles of margin. T_dec is 2,113 with 512-cycle slots and grows with S3. The window never
+  // falls below 258 cycles, the 256 beats of a CU at full rate plus the res_ready and
+  // in_cu_done registers, or back-to-back CUs would leave a gap before S1.
+  localparam int DECISION_CYCLES = 2113 + S3_CYCLES - 512;
+  localparam int ADMIT_FORMULA = 2560 - DECISION_CYCLES - 40;
+  localparam int ADMIT_WINDOW = (ADMIT_FORMULA < 258) ? 258 : ADMIT_FORMULA;
 
   logic         rst;
 
@@ -122,7 +136,8 @@ module rqt_lane (
   assign scan_out = 8'b0;
 
   rqt_seq #(
-    .ADMIT_WINDOW (ADMIT_WINDOW)
+    .ADMIT_WINDOW (ADMIT_WINDOW),
+    .S3_CYCLES    (S3_CYCLES)
   ) u_seq (
     .clk            (clk),
     .cfg_clk        (cfg_clk),

@@ -1,12 +1,7 @@
-// Depth sequencer of the lane. We run each CU through four slots of 512 cycles
-// (S1 to S4) and track the CU in processing and the next one by residual buffer,
-// so S1 starts as soon as a received CU waits and the S4 before it has ended.
-// S2 and S4 wait while the previous CU still holds their level store or its
-// decision word. The module also opens the residual port in the admission
-// window and contains the reset synchronizers, register file and register port.
-module rqt_seq #(
-  parameter int ADMIT_WINDOW = 447
-) (
+// Depth sequencer of the lane. Each CU runs through slots S1 to S4 of 512 cycles, S3 of
+// S3_CYCLES, and a slot starts only when the CU, its level store and the decision port are
+// free. It also contains the admission window, reset synchronizers and register port.
+module rqt_seq #(parameter int ADMIT_WINDOW = 407, parameter int S3_CYCLES = 512) (
   input  logic         clk,
   input  logic         cfg_clk,
   input  logic         rst_n,
@@ -38,8 +33,9 @@ module rqt_seq #(
 );
 
   localparam int SLOT_CYCLES = 512;
-  localparam logic [8:0] SLOT_LAST = 9'(SLOT_CYCLES - 1);
-  localparam logic [8:0] ADMIT_START = 9'(SLOT_CYCLES - ADMIT_WINDOW);
+  localparam int COUNT_BITS = $clog2(S3_CYCLES);
+  localparam logic [COUNT_BITS-1:0] SLOT_LAST = COUNT_BITS'(SLOT_CYCLES - 1);
+  localparam logic [COUNT_BITS-1:0] ADMIT_START = COUNT_BITS'(SLOT_CYCLES - ADMIT_WINDOW);
 
   // One-hot states
   localparam int IDLE = 0;
@@ -53,8 +49,8 @@ module rqt_seq #(
   logic        cfg_rst;
   logic [6:0]  state;
   logic [6:0]  state_next;
-  logic [8:0]  slot_count;
-  logic [8:0]  count_next;
+  logic [COUNT_BITS-1:0] slot_count;
+  logic [COUNT_BITS-1:0] count_next;
   logic        in_slot;
   logic        slot_end;
   logic        waiting;
@@ -104,7 +100,11 @@ module rqt_seq #(
 
   // Slot transitions
   assign in_slot = state[S1] | state[S2] | state[S3] | state[S4];
-  assign slot_end = (slot_count == SLOT_LAST);
+  if (S3_CYCLES == SLOT_CYCLES) begin : g_even_slots
+    assign slot_end = (slot_count == SLOT_LAST);
+  end else begin : g_long_s3
+    assign slot_end = (slot_count == (state[S3] ? COUNT_BITS'(S3_CYCLES - 1) : SLOT_LAST));
+  end
 
   assign go_s1 = cu_ready & (state[IDLE] | (state[S4] & slot_end));
   assign go_s2 = ((state[S1] & slot_end) | state[WAIT2]) & ~out_busy_ls1;
