@@ -221,3 +221,85 @@ flip-flops, and found them sound. These rows are what it showed.
      - The text now gives the real reason: the flow leaves ``scan_en`` free,
        so there the enable is not a constant and the registers are timed.
      - Text only.
+
+Review of the transform-size change
+-----------------------------------
+
+Making ``N_MULT`` a parameter, with S3 stretched to 741 cycles at 24 and the
+admission window derived for each size, changed the schedule after RTL
+freeze. The changed sections of the specification went through the same
+review, by a reviewer who had only the requirements and the two
+specifications. It recomputed the multiply counts, the row finish times
+against their lower bound of ``42 + 10,880 / (8 x row lanes)``, the use of
+every single-port memory in a 741-cycle S3, the level-store reuse windows,
+the admission window after an idle gap and back to back, and the lane
+counts (7.776 million CUs a second, 16 lanes at 2,048 cycles and 18 at
+2,277), and found them sound. These rows are what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At ``N_MULT`` 24 a CU at an idle lane gets its decision 256 + 2,342
+       = 2,598 cycles after its first beat, over the 2,560 of the
+       requirements. Meeting 2,560 would need S3 to end by cycle 703, and
+       the 32-point rows write their last word at 738.
+     - high
+     - None at this size. The specification says plainly that only 32, 40
+       and 48 meet every figure of the requirements, and the released lane
+       stays at 32.
+     - The lane testbench at 24 holds the latency to 2,598 at an idle lane
+       and 2,600 back to back (``make bench_sizes``).
+   * - T2
+     - The window's formula gives 2,560 - 2,342 - 40 = 178 at 24 while the
+       table gives 258. Built from the formula, back-to-back CUs would lose
+       80 cycles each (2,357 a CU, 19 lanes).
+     - medium
+     - The specification now writes W as the larger of the formula and
+       258, which is what the RTL builds.
+     - The lane testbench at 24 holds back-to-back CUs to 2,277 cycles.
+   * - T3
+     - At 24, S4's 32-point columns hold all three groups until their last
+       pair, while S1's 4x4 columns and 16-point rows need multipliers from
+       its start, so the hand-over seemed to need four groups.
+     - medium
+     - Not a fault of the design: the three groups' column duties are fixed
+       at every size, and only the row lanes change, so the columns hand
+       over as at 32 and S1's rows start later (ending at S1 + 592, not
+       582). The specification now gives the groups' duties and this
+       hand-over.
+     - The lane testbench at 24, every level of back-to-back CUs against
+       the model; the transform's unit testbench at 24.
+   * - T4
+     - Three statements still assumed 512-cycle slots everywhere (Slots,
+       Unit interfaces, and the quarter-load estimate, which is 0.386 at 24
+       instead of 0.36).
+     - low
+     - Corrected in the specification.
+     - Text only.
+   * - T5
+     - The outline is frozen from the 32-multiplier synthesis, and nothing
+       said what utilization the other sizes would start at.
+     - low
+     - Trial placements of 24 and 48 on outlines scaled to 52% starting
+       utilization, with their figures in the specification.
+     - Run record "Trial netlists and placements at other transform sizes".
+   * - T6
+     - The single-port argument said that a level store is written in the
+       slot that quantizes its size, while pairs leave until 49 cycles into
+       the next slot.
+     - low
+     - The argument now covers those 49 cycles. No conflict was found.
+     - Text only.
+   * - T7
+     - The 32-point rows were said to finish about 453 cycles after the slot
+       starts, while they start at cycle 42 and end at 509.
+     - low
+     - The 453 cycles are now given as the multiplies' duration.
+     - Text only.

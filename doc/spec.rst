@@ -171,8 +171,9 @@ Slots
 
 A CU gives 1,024 coefficients at each of the four sizes, and the two quantize
 pipes take two a cycle, so a CU needs exactly 2,048 cycles of quantization.
-The sequencer runs four slots of 512 cycles, each quantizing one size, and a
-row pass runs one slot ahead of the column pass that reads it.
+The sequencer runs four slots, each quantizing one size, and a row pass runs
+one slot ahead of the column pass that reads it. Every slot lasts 512 cycles,
+except S3 at ``N_MULT`` = 24 (see below).
 
 =====  ==========  ===========================================================  ===========
 Slot   Quantized   Transform work                                               Multiplies
@@ -185,10 +186,18 @@ S4     32x32       32-point columns from TB0                                    
 
 The counts assume the partial butterfly (4, 20, 84 and 340 multiplies for one
 4, 8, 16 and 32-point transform). Multipliers work in groups of eight
-(``N_MULT`` = 24, 32, 40 or 48), and a group serves one pass at a time. In S3
-the 8-point columns are paced by the quantize pipes and take one group. With
-``N_MULT`` = 32 the 32-point rows get three groups (24 multiplies a cycle) and
-would finish 10,880 / 24, about 453 cycles after the slot starts. Every
+(``N_MULT`` = 24, 32, 40 or 48), and a group serves one pass at a time. Three
+groups have fixed column duties at every size. Group A serves the column
+passes and the 4x4 columns, group B the 32-point columns, and group C the even
+rows of the 16 and 32-point columns. Every group but A is also a row lane,
+which takes row work whenever its column duty leaves it free, so ``N_MULT``
+changes only the number of row lanes (2, 3, 4 or 5). The column passes run
+on fixed schedules from ``slot_go`` and hand over from slot to slot the same
+way at every size.
+
+In S3 the 8-point columns are paced by the quantize pipes and take group A.
+With ``N_MULT`` = 32 the 32-point rows get the three row lanes (24
+multiplies a cycle), so their 10,880 multiplies take about 453 cycles. Every
 32-point column needs all 32 rows, so the rows must finish, and pass through
 the transpose buffer, before S4 starts, and this is why the 32-point rows read
 the residual buffer at up to a word a cycle instead of half a word. In the RTL
@@ -204,14 +213,24 @@ slots keep 512 cycles. At 40 and 48 the rows get four and five groups and end
 figures come from the transform's unit testbench at each size, and the
 sequencer takes S3's length as the parameter ``S3_CYCLES``.
 
+With two row lanes, the 16-point rows of S1 also start later, since groups B
+and C finish S4's 32-point columns first. They end 592 cycles after S1's
+``slot_go`` instead of 582, and S2's 16-point columns, which read TB0 one TU
+after another, still find every word written. The lane testbench at 24
+compares every level of back-to-back CUs with the model across this
+hand-over.
+
 Memory use
 ~~~~~~~~~~
 
 Each residual buffer word is read once in each of S1, S2 and S3. A transpose
 buffer has one writer or one reader in a slot, except at a slot hand-over,
 where the two alternate. The input unit writes a residual buffer only before
-its CU's S1. The level store of a size is written in the slot that quantizes
-that size. So no single-port memory has two users in one cycle.
+its CU's S1. The level store of a size is written by the pairs of the slot
+that quantizes that size, which leave until 49 cycles into the next slot. In
+those cycles the next slot writes another store, the S4 copy has not started
+(it waits for the 8x8 decisions) and the level port reads only after the root
+decision. So no single-port memory has two users in one cycle.
 
 During S4 the 8x8 and 16x16 decisions are already known, and the lane copies
 the chosen 8x8 and 4x4 levels of every split 16x16 node into the 16-point
@@ -243,7 +262,7 @@ The residual port takes the first beat of a CU only when that CU's S1 can
 start within ``W`` cycles. With ``T_dec`` the number of cycles from the start
 of S1 to ``dec_valid``::
 
-    W = 2,560 - T_dec - 40
+    W = max(2,560 - T_dec - 40, 258)
 
 ``T_dec`` is the four slots plus the pipeline latency of the transform,
 quantize and merge units, and the RTL sets ``W`` from it as the sequencer
@@ -252,10 +271,11 @@ parameter ``ADMIT_WINDOW``. The pipeline latency is 65 cycles at every size
 quantize, rate and merge), so ``T_dec`` is 2,113 with 512-cycle slots and W
 is 407.
 
-W must never fall below 258 cycles. A CU at full rate takes 256 beats, and
-one cycle each is lost to the ``res_ready`` register after the window opens
-and to the ``in_cu_done`` register after the last beat. With a smaller W,
-back-to-back CUs would leave a gap before S1.
+The floor of 258 cycles holds only at ``N_MULT`` = 24, where the first term
+is 178. A CU at full rate takes 256 beats, and one cycle each is lost to the
+``res_ready`` register after the window opens and to the ``in_cu_done``
+register after the last beat. With a smaller W, back-to-back CUs would leave
+a gap before S1 (80 cycles at W = 178, or 2,357 cycles a CU).
 
 A CU that arrives at an idle lane at full rate starts S1 at the edge after its
 last beat, so ``dec_valid`` rises exactly ``256 + T_dec`` cycles after its
@@ -287,9 +307,14 @@ N_MULT  32-point   S3 cycles   Cycles per  W      Latency,      Latency     Lane
 
 ``T_dec`` is 2,342 at 24 and 2,113 at the other sizes. The latency bound is
 ``W + T_dec``. At 24 even a CU at an idle lane waits 2,598 cycles for its
-decision, which is above the 2,560 of the requirements, because the longer S3
-adds 229 cycles to ``T_dec``. That size therefore trades both throughput and
-latency for area.
+decision, so that size does not meet the requirements' 2,560 cycles. The
+longer S3 adds 229 cycles to ``T_dec``, and no slot length can help, since
+2,560 at an idle lane would need S3 to end by cycle 703 and the 32-point rows
+write their last word at 738. The 24-multiplier lane therefore trades latency
+as well as throughput for area, and only 32, 40 and 48 meet every figure of
+the requirements. Quarter-load power also has less margin at 24: a CU
+occupies 2,277 of the 8,192 cycles, so the estimate of the Power section
+becomes about ``0.278 + 0.722 x idle``, or 0.386 at an idle ratio of 0.15.
 
 Structure
 ---------
@@ -360,8 +385,8 @@ domain's synchronous reset.
 
 Sequencer to units. ``slot_go`` is a one-cycle pulse that starts a slot;
 ``slot_num`` (0 to 3 for S1 to S4) and ``slot_buf`` (the residual buffer of
-the slot's CU) are valid with it. Slots last exactly 512 cycles, so the next
-``slot_go`` comes 512 or more cycles later. ``admit`` tells the input unit
+the slot's CU) are valid with it. A slot lasts 512 cycles, or ``S3_CYCLES``
+for S3, so the next ``slot_go`` comes at least that many cycles later. ``admit`` tells the input unit
 that it may take the first beat of a CU. The register file drives
 ``tbl_round``, ``tbl_level_rate`` (16 x 12 bits, entry ``m`` in bits
 ``12m+11:12m``), ``tbl_cbf_cost`` (4 x 12, size ``s`` in ``12s+11:12s``) and
@@ -662,8 +687,8 @@ Power
 
 Standard-cell power is measured at TT on the final netlist with activity from
 three testbench runs: CUs back to back (full load), one CU every 8,192 cycles
-(quarter load), and the clock running with no CU (idle). Quarter load costs
-about ``0.25 + 0.75 x idle`` of full load, so an idle ratio of 0.15 gives
+(quarter load), and the clock running with no CU (idle). At 2,048 cycles a
+CU, quarter load costs about ``0.25 + 0.75 x idle`` of full load, so an idle ratio of 0.15 gives
 about 0.36, inside the limit of 0.40. LVT is the base flavour, and SLVT is used
 only on paths that need it, up to 25% of cells.
 
