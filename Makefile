@@ -150,12 +150,22 @@ model:
 bench:
 	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --out build/signoff/rqt_lane.function --only lock,design,bench,mutants,coverage
 
-ci: model bench check_xstate check_floorplan early
+# The testbench at the other transform sizes, 24, 40 and 48, on six threads
+bench_sizes:
+	sh tb/sizes.sh --out build/sizes
+.PHONY: bench_sizes
+
+ci: model bench bench_sizes check_xstate check_floorplan early
 
 # The bound checkers, each shown to fail on one injected fault
 check_checkers:
 	sh tb/checker_faults.sh --out build/checker_faults
 .PHONY: check_checkers
+
+# Formal equivalence with release 1.0's RTL at the default N_MULT. --fault shows it failing.
+equiv_release:
+	$(PYTHON) scripts/equiv_release.py --out build/equiv
+.PHONY: equiv_release
 
 # Sign-off, outside CI
 # One whole run of the sign-off command, the quarter and idle power workloads, and the project's

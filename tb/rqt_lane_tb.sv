@@ -1,6 +1,8 @@
 // Self-checking top-level testbench of rqt_lane, run once per +test=NAME
 
-module rqt_lane_tb;
+module rqt_lane_tb #(
+  parameter int N_MULT = 32
+);
 
   localparam int CUS = 32;
   localparam int BEATS = 256;
@@ -9,9 +11,6 @@ module rqt_lane_tb;
   localparam int QUIET_SETTLE = 64;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CFG_RESET_CYCLES = 4;
-
-  // T_dec, from the start of S1 to dec_valid
-  localparam int DECISION_CYCLES = 2113;
 
   // An access takes up to four cfg_clk cycles to cfg_ack and about as long again until the
   // core's acknowledge has fallen, so ten cycles cover a whole transfer between the clocks.
@@ -52,6 +51,21 @@ module rqt_lane_tb;
   longint watchdog_cycles = 100000;
   int unsigned random_state [4] = '{1, 2, 3, 4};
 
+  // Schedule figures of each size
+  // Only S3 depends on the size. At 24 it takes 741 cycles instead of 512, which adds 229
+  // cycles to a CU and to T_dec, and raises the admission window to its floor of 258.
+  // +figures_of=N holds a run to another size's figures, to see the checks fail.
+  int figures_of = N_MULT;
+  int cu_cycles_figure;
+  int decision_cycles;
+  int latency_bound;
+
+  function automatic void take_figures(input int size);
+    cu_cycles_figure = size == 24 ? 2277 : 2048;
+    decision_cycles = size == 24 ? 2342 : 2113;
+    latency_bound = size == 24 ? 2600 : 2520;
+  endfunction
+
   // Clocks and pins
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -88,7 +102,15 @@ module rqt_lane_tb;
   logic [31:0] cfg_wdata = 32'h0;
   logic [31:0] cfg_rdata;
 
+  // Sign-off builds this bench without RQT_SIZED, because its bench may not override the
+  // design's parameters. tb/sizes.sh builds the other sizes with it.
+`ifdef RQT_SIZED
+  rqt_lane #(
+    .N_MULT (N_MULT)
+  ) dut (
+`else
   rqt_lane dut (
+`endif
     .clk        (clk),
     .cfg_clk    (cfg_clk),
     .rst_n      (rst_n),
@@ -490,9 +512,9 @@ module rqt_lane_tb;
     // The monitor sees dec_valid one edge after it rises.
     if (cu_full_rate[dec_count] && cu_idle_start[dec_count]) begin
       idle_start_checks++;
-      if (latency != BEATS + DECISION_CYCLES + 1)
+      if (latency != BEATS + decision_cycles + 1)
         fail($sformatf("decision %0d of a CU that arrived at full rate at an idle lane came %0d cycles after its first beat, expected %0d",
-                       dec_count, latency - 1, BEATS + DECISION_CYCLES));
+                       dec_count, latency - 1, BEATS + decision_cycles));
     end
 
     if (cu_full_rate[dec_count] && last_backpressure_edge < cu_first_edge[dec_count]) begin
@@ -1323,16 +1345,35 @@ module rqt_lane_tb;
     return longint'(value + 0.5);
   endfunction
 
+  // Figures of the other sizes get names of their own, so that none can pass for the released
+  // lane's
+  function automatic string figure_name(input string name);
+    return N_MULT == 32 ? name : $sformatf("%s_n%0d", name, N_MULT);
+  endfunction
+
+  // The locked limits hold the released lane's figures, and its runs keep exactly the checks
+  // that sign-off has passed, so the schedule is held here only at the other sizes. The latency
+  // figure counts to the edge at which the monitor sees dec_valid, one after it rises.
+  function automatic void check_schedule();
+    if (N_MULT == 32) return;
+    if (test_name == "full" && cu_cycles_max != cu_cycles_figure)
+      fail($sformatf("CUs back to back came %0d cycles apart, expected %0d at N_MULT %0d",
+                     cu_cycles_max, cu_cycles_figure, figures_of));
+    if (latency_count > 0 && latency_max - 1 > latency_bound)
+      fail($sformatf("a decision came %0d cycles after its first beat, above the bound of %0d at N_MULT %0d",
+                     latency_max - 1, latency_bound, figures_of));
+  endfunction
+
   // Tests
   task automatic test_full();
     queue_cus(0, 8);
     wait_checked(8);
     drain();
-    $display("FIGURE cu_cycles %0d", cu_cycles_max);
+    $display("FIGURE %s %0d", figure_name("cu_cycles"), cu_cycles_max);
     if (dec_offer_ns.size() < 7) fail("too few decisions for the power window");
     else begin
-      $display("FIGURE power_from_ns %0d", round_ns(dec_offer_ns[1]));
-      $display("FIGURE power_to_ns %0d", round_ns(dec_offer_ns[6]));
+      $display("FIGURE %s %0d", figure_name("power_from_ns"), round_ns(dec_offer_ns[1]));
+      $display("FIGURE %s %0d", figure_name("power_to_ns"), round_ns(dec_offer_ns[6]));
     end
   endtask
 
@@ -1347,8 +1388,8 @@ module rqt_lane_tb;
     from_ns = clk_rise_time / 1.0ns;
     while (cycle < start + 3 * 8192) step();
     if (checked_cus != 3) fail($sformatf("%0d of 3 CUs came out in the quarter-load window", checked_cus));
-    $display("FIGURE power_from_ns %0d", round_ns(from_ns));
-    $display("FIGURE power_to_ns %0d", round_ns(clk_rise_time / 1.0ns));
+    $display("FIGURE %s %0d", figure_name("power_from_ns"), round_ns(from_ns));
+    $display("FIGURE %s %0d", figure_name("power_to_ns"), round_ns(clk_rise_time / 1.0ns));
     drain();
   endtask
 
@@ -1359,8 +1400,8 @@ module rqt_lane_tb;
     from_ns = clk_rise_time / 1.0ns;
     step(8192);
     if (received_total != 0 || lvl_valid === 1'b1 || dec_valid === 1'b1) fail("activity in the idle window");
-    $display("FIGURE power_from_ns %0d", round_ns(from_ns));
-    $display("FIGURE power_to_ns %0d", round_ns(clk_rise_time / 1.0ns));
+    $display("FIGURE %s %0d", figure_name("power_from_ns"), round_ns(from_ns));
+    $display("FIGURE %s %0d", figure_name("power_to_ns"), round_ns(clk_rise_time / 1.0ns));
     send_queue.push_back(9);
     wait_checked(1);
     drain();
@@ -1460,7 +1501,7 @@ module rqt_lane_tb;
       for (int k = 0; k < 8; k++) begin
         send_queue.push_back(pass == 0 ? 8 + k : k);
         send_at.push_back(offer);
-        offer += 2048 + 8 * (k + 1) + 4 * pass;
+        offer += cu_cycles_figure + 8 * (k + 1) + 4 * pass;
       end
       wait_checked(checked_cus + 8);
       drain();
@@ -1995,6 +2036,12 @@ module rqt_lane_tb;
       $finish;
     end
     if ($value$plusargs("seed=%d", seed_value)) seed = seed_value;
+    void'($value$plusargs("figures_of=%d", figures_of));
+    if (!(figures_of inside {24, 32, 40, 48})) begin
+      $display("BENCH FAIL: no schedule figures for N_MULT %0d", figures_of);
+      $finish;
+    end
+    take_figures(figures_of);
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       $display("BENCH FAIL: no +period_ns given");
       $finish;
@@ -2061,8 +2108,9 @@ module rqt_lane_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    if (latency_count > 0) $display("FIGURE decision_latency %0d", latency_max);
-    $display("FIGURE cycles %0d", cycle);
+    check_schedule();
+    if (latency_count > 0) $display("FIGURE %s %0d", figure_name("decision_latency"), latency_max);
+    $display("FIGURE %s %0d", figure_name("cycles"), cycle);
     $display("checked %0d CUs (%0d level beats), %0d discarded by resets, %0d register accesses, %0d core and %0d configuration resets",
              checked_cus, level_beats_total, discarded_cus, accesses_done, core_resets - power_up_core_resets,
              cfg_resets - power_up_cfg_resets);
