@@ -14,6 +14,8 @@ SIGNOFF ?= signoff
 # synthesized with the RTL's default, 32, and gets no parameter on the command line.
 WORK ?= $(CURDIR)/build/flow
 N_MULT ?= 32
+TRIAL := $(if $(filter-out 32,$(N_MULT)),flow/trial_outline.py)
+OUTLINE_SCRIPT := $(if $(TRIAL),$(TRIAL),flow/floorplan.py)
 RESULTS := $(WORK)/results/asap7/rqt_lane/base
 STAMPS := $(WORK)/stamps
 CONFIG := $(CURDIR)/flow/config.mk
@@ -51,7 +53,7 @@ $(STAMPS)/synth.hash: FORCE
 	$(call inputs_hash,$(RTL_FILES) $(FLOW_COMMON) flow/scan_free.tcl,$(SYNTH_DONT_USE) $(filter-out 32,$(N_MULT)))
 
 $(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
-	$(call inputs_hash,$< $(FLOW_COMMON) flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl,$(DONT_USE))
+	$(call inputs_hash,$< $(FLOW_COMMON) flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl $(TRIAL),$(DONT_USE))
 
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
 	$(call inputs_hash,$< $(FLOW_COMMON) flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/clock_gates.tcl,$(DONT_USE))
@@ -80,11 +82,12 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan
-# The outline comes from the synthesized cell area, then the scan swap runs at the end of the
-# floorplan step, and the macros, pins and supply grid follow.
+# The released lane keeps the outline frozen at RTL freeze. A trial size gets one scaled from its
+# own synthesis by the same rule. The scan swap runs at the end of the floorplan step, and the
+# macros, pins and supply grid follow.
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
-	$(OPENROAD_PY) flow/floorplan.py outline $(RESULTS)/1_synth.odb $(WORK)/outline.txt
+	$(OPENROAD_PY) $(OUTLINE_SCRIPT) $(if $(TRIAL),,outline )$(RESULTS)/1_synth.odb $(WORK)/outline.txt
 	$(ORFS_PNR) "DIE_AREA=$$(sed -n 1p $(WORK)/outline.txt)" "CORE_AREA=$$(sed -n 2p $(WORK)/outline.txt)" do-2_1_floorplan
 	$(OPENROAD_PY) flow/floorplan.py place $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS_PNR) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc

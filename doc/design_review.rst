@@ -289,7 +289,7 @@ counts (7.776 million CUs a second, 16 lanes at 2,048 cycles and 18 at
      - low
      - Trial placements of 24 and 48 on outlines scaled to 52% starting
        utilization, with their figures in the specification.
-     - Run record "Trial netlists and placements at other transform sizes".
+     - Run record "Trial builds at other transform sizes".
    * - T6
      - The single-port argument said that a level store is written in the
        slot that quantizes its size, while pairs leave until 49 cycles into

@@ -295,15 +295,15 @@ decisions of back-to-back CUs at full rate. The lane count is what 8K60 luma
 at four candidates per CU needs at 1.0 GHz, which is 16 lanes at 2,048 cycles
 a CU, scaled and rounded up.
 
-======  =========  ==========  ==========  =====  ============  ==========  =====
-N_MULT  32-point   S3 cycles   Cycles per  W      Latency,      Latency     Lanes
-        row groups             CU                 idle lane     bound
-======  =========  ==========  ==========  =====  ============  ==========  =====
-24      2          741         2,277       258    2,598         2,600       18
-32      3          512         2,048       407    2,369         2,520       16
-40      4          512         2,048       407    2,369         2,520       16
-48      5          512         2,048       407    2,369         2,520       16
-======  =========  ==========  ==========  =====  ============  ==========  =====
+======  ==========  ======  ==========  =====  =========  =======  =====
+N_MULT  Row lanes   S3      Cycles      W      Latency,   Latency  Lanes
+        in S3       cycles  per CU             idle lane  bound
+======  ==========  ======  ==========  =====  =========  =======  =====
+24      2           741     2,277       258    2,598      2,600    18
+32      3           512     2,048       407    2,369      2,520    16
+40      4           512     2,048       407    2,369      2,520    16
+48      5           512     2,048       407    2,369      2,520    16
+======  ==========  ======  ==========  =====  =========  =======  =====
 
 ``T_dec`` is 2,342 at 24 and 2,113 at the other sizes. The latency bound is
 ``W + T_dec``. At 24 even a CU at an idle lane waits 2,598 cycles for its
@@ -315,6 +315,33 @@ as well as throughput for area, and only 32, 40 and 48 meet every figure of
 the requirements. Quarter-load power also has less margin at 24: a CU
 occupies 2,277 of the 8,192 cycles, so the estimate of the Power section
 becomes about ``0.278 + 0.722 x idle``, or 0.386 at an idle ratio of 0.15.
+
+The cost of each size comes from trial builds with the released synthesis
+settings and flow (runs ``synth-n24``, ``synth-n40``, ``synth-n48``,
+``place-n24`` and ``place-n48``; the 32 column is the released lane, whose
+synthesis the new RTL gives again byte for byte). A trial outline is scaled
+from its own synthesis by the rule of the frozen one: 52% starting
+utilization, a 3:2 die and the same margins. Setup is the worst at SS after
+the clock-tree stage and its repair, from placement parasitics. These are
+trial figures, and no size but 32 has been routed.
+
+======  ========  ==========  =====  ==========  =================  ======  ========
+N_MULT  Cells     Flip-flops  Clock  Cell area   Die (um)           Setup   Placed
+        (synth.)              gates  (um2)                          at SS   cells
+======  ========  ==========  =====  ==========  =================  ======  ========
+24      111,190   16,924      82     14,053      251.100 x 167.400  +15.5   119,466
+32      125,360   18,269      91     15,705      261.144 x 174.150  +11.4   133,534
+40      138,755   19,760      100    17,353      270.864 x 180.630  \-      \-
+48      151,277   21,253      109    18,919      279.828 x 186.570  +10.1   160,193
+======  ========  ==========  =====  ==========  =================  ======  ========
+
+Each group of eight multipliers adds 12,500 to 14,200 cells, about 1,490
+flip-flops and nine clock gates, all in the transform. The 40-multiplier
+lane was synthesized and its outline computed, but it was not placed. At 48
+the larger die lengthens the clock trunk, and the insertion estimate after
+the tree stage is 339.2 ps at SS, inside the 350 ps limit but 19 ps over
+what the tree aims at before routing, so that size would need its tree
+checked first if it were ever routed.
 
 Structure
 ---------

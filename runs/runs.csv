@@ -43,3 +43,10 @@ function-4,2026-12-25,f464d98,function checks of 2ccafbb (bench; coverage; mutan
 checker-faults-1,2026-12-25,f464d98,make check_checkers on 2ccafbb (each bound checker fails on its injected fault),,,,,,,,release_1_0_1.rst
 release-2,2026-12-25,f464d98,signoff run --release from 2ccafbb on eco-3's 6_final: SIGNOFF FAIL on mutants only (own testbench 25 of 30),0.0220,0,0.0029,0,0,18289,134292,release_1_0_1.rst
 handoff-4,2026-12-25,f464d98,make handoff from 2ccafbb on eco-3's 6_final and signoff-4 after release-2 (32 views with the scan enable's timing; each read back),,,,,,18289,134292,release_1_0_1.rst
+synth-n24,2026-12-25,1104ca2,synthesis at N_MULT 24 (trial; 16924 flip-flops and 82 clock gates; area before the scan swap),,,,,,14053,111190,trial_sizes.rst
+synth-n40,2026-12-25,1104ca2,synthesis at N_MULT 40 (trial; 19760 flip-flops and 100 clock gates; area before the scan swap),,,,,,17353,138755,trial_sizes.rst
+synth-n48,2026-12-25,1104ca2,synthesis at N_MULT 48 (trial; 21253 flip-flops and 109 clock gates; area before the scan swap),,,,,,18919,151277,trial_sizes.rst
+place-n24,2026-12-25,1104ca2,detailed placement (3_place) at N_MULT 24 on its scaled outline 251.100 x 167.400 um (trial; taps apart),0.0021,0,,not routed,not routed,15340,109750,trial_sizes.rst
+place-n24,2026-12-25,1104ca2,clock tree and repair (4_cts) at N_MULT 24 (trial; hold at FF; taps apart),0.0155,0,0.0098,not routed,not routed,16443,119466,trial_sizes.rst
+place-n48,2026-12-25,1104ca2,detailed placement (3_place) at N_MULT 48 on its scaled outline 279.828 x 186.570 um (trial; taps apart),-0.0549,-2.6374,,not routed,not routed,20555,149117,trial_sizes.rst
+place-n48,2026-12-25,1104ca2,clock tree and repair (4_cts) at N_MULT 48 (trial; hold at FF; taps apart),0.0101,0,0.0097,not routed,not routed,21856,160193,trial_sizes.rst
