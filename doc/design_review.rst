@@ -8,7 +8,8 @@ the specification took, and the test or run that covers it. The last column also
 says whether that test has run on the design and passed. The bench
 results are those of the release run ``signoff-4`` (RTL of commit f464d98,
 testbench of commit a46b426), in which every bench run passed on the RTL and
-on both netlists.
+on both netlists, as it did again in ``signoff-5`` (RTL with ``N_MULT`` as a
+parameter, commit 744c2ef).
 
 First review
 ------------
@@ -255,7 +256,8 @@ counts (7.776 million CUs a second, 16 lanes at 2,048 cycles and 18 at
        and 48 meet every figure of the requirements, and the released lane
        stays at 32.
      - The lane testbench at 24 holds the latency to 2,598 at an idle lane
-       and 2,600 back to back (``make bench_sizes``).
+       and 2,600 back to back (``make bench_sizes``). Passing in
+       ``sizes-1``.
    * - T2
      - The window's formula gives 2,560 - 2,342 - 40 = 178 at 24 while the
        table gives 258. Built from the formula, back-to-back CUs would lose
@@ -264,6 +266,7 @@ counts (7.776 million CUs a second, 16 lanes at 2,048 cycles and 18 at
      - The specification now writes W as the larger of the formula and
        258, which is what the RTL builds.
      - The lane testbench at 24 holds back-to-back CUs to 2,277 cycles.
+       Passing in ``sizes-1``.
    * - T3
      - At 24, S4's 32-point columns hold all three groups until their last
        pair, while S1's 4x4 columns and 16-point rows need multipliers from
@@ -275,7 +278,8 @@ counts (7.776 million CUs a second, 16 lanes at 2,048 cycles and 18 at
        582). The specification now gives the groups' duties and this
        hand-over.
      - The lane testbench at 24, every level of back-to-back CUs against
-       the model; the transform's unit testbench at 24.
+       the model, passing in ``sizes-1``; the transform's unit testbench at
+       24 on Icarus, passing.
    * - T4
      - Three statements still assumed 512-cycle slots everywhere (Slots,
        Unit interfaces, and the quarter-load estimate, which is 0.386 at 24

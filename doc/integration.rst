@@ -8,11 +8,16 @@ east. This note collects what the chip has to provide and what it can rely on.
 Ports, registers and protocols are in the interface specification (Hoiho-RQT
 lane interface).
 
+The block is the lane at its default transform size, ``N_MULT`` = 32. The
+other sizes of the RTL are not hardened.
+
 Figures measured on the layout name their run. Run ``signoff-4`` is the whole
 sign-off run of the released database (run ``route-6`` after its ECO stage
 ``eco-3``, RTL of commit f464d98, flow variant ``eco``), which ends in SIGNOFF
 PASS, and ``power-quarter-4`` and ``power-idle-4`` are its two extra power
-workloads. Each figure gives the command that produces it, so that it can be
+workloads. Release 1.1 keeps that database, since its RTL synthesizes to the
+same netlist, and its sign-off runs from commit 744c2ef (``signoff-5``,
+``power-quarter-5`` and ``power-idle-5``) gave every figure below again. Each figure gives the command that produces it, so that it can be
 refreshed on the next routed run (see Refreshing the figures at the end).
 
 Pins

@@ -1,3 +1,72 @@
+Release 1.1
+===========
+
+Release 1.1 makes the transform's multiplier count ``N_MULT`` a parameter of
+``rqt_lane`` (24, 32, 40 or 48, with 32 the default) and keeps the released
+32-multiplier block. Its RTL is that of commit 1104ca2, and its testbench,
+flow and sign-off configuration those of commit d701104. The notes and
+records land in the commits that follow. What changed:
+
+* RTL: ``N_MULT`` is a parameter, and any other value stops elaboration. The
+  sequencer takes S3's length as a parameter, 741 cycles at 24 and 512 at
+  the other sizes, and the admission window follows from it with a floor of
+  258 cycles. Nothing else in the RTL changed.
+* Testbench: the lane testbench holds each size to the specification's
+  cycles and latency, and ``make bench_sizes`` runs it at 24, 40 and 48 in
+  CI (run ``sizes-1``). The design's own runs at 32 are unchanged.
+* Specification: each size's schedule, latency, lane count and cost, the
+  multiplier groups' duties, and a review of the change (rows T1 to T7 of
+  the design review).
+* Flow: trial builds of other sizes in their own build folders, on outlines
+  scaled from their own synthesis (runs ``synth-n24`` to ``place-n48``).
+* ``make equiv_release`` proves the RTL at 32 equal to release 1.0's.
+
+What did not change: the netlist, the layout and every hand-off view of the
+block, the constraints, the sign-off configuration and the locked limits.
+At 32 the new RTL synthesizes to the released netlist byte for byte (run
+``synth-32``) and is formally equal to the RTL of commit f464d98 (run
+``equiv-1``, 43,478 of 43,478 points). The routed database of release 1.0
+therefore stands and was not rebuilt, and it was signed off again from commit
+744c2ef: ``signoff-5`` ends in SIGNOFF PASS with every figure of
+``signoff-4``, the project's own checks pass with the same figures, and
+``signoff/pending`` is empty now that 24 is supported.
+
+The release bars (run ``release-3``, from commit d701104 on the same
+database) end as in release 1.0.1, with every check passing but mutants::
+
+    FAIL  mutants      1 of 2 items passed, 1600 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL rqt_lane (not signed off): 28 passed; failed: mutants
+
+The draw and its survivors are those of ``release-2``, since the RTL change
+touched none of their lines, and the control draw meets its bar with 17 of
+20. ``make handoff`` (``handoff-5``) wrote the 32 views again, each equal to
+``handoff-4``'s.
+
+======================  ==============================================================
+Run                     What it is
+======================  ==============================================================
+``synth-32``            synthesis of the new RTL at 32, compared with the released
+                        netlist
+``equiv-1``             ``make equiv_release``, and ``equiv-fault-1`` its fault run
+``sizes-1``             ``make bench_sizes``
+``synth-n24`` to        trial synthesis at 24, 40 and 48, and placement with the clock
+``place-n48``           tree at 24 and 48
+``signoff-5``           ``make -k signoff`` on the standing database: the whole sign-off
+                        run, ``power-quarter-5``, ``power-idle-5`` and the own checks
+``release-3``           ``signoff run signoff/rqt_lane.toml --release`` on the same
+                        database
+``handoff-5``           ``make handoff`` after ``release-3``
+======================  ==============================================================
+
+What stays open: the release bar for mutants, as in release 1.0.1. At
+``N_MULT`` 24 the lane does not meet the requirements' latency of 2,560
+cycles (2,598 at an idle lane), and no slot length can mend that, so only
+32, 40 and 48 meet every figure of the requirements. The sizes other than 32
+are trial builds, not routed or signed off. The known weaknesses of release
+1.0 below still hold. The run record "Release 1.1: the lane at every
+transform size" gives the runs' lines.
+
 Release 1.0.1
 =============
 

@@ -289,7 +289,9 @@ Transform sizes
 ~~~~~~~~~~~~~~~
 
 ``N_MULT`` is a parameter of ``rqt_lane``, 32 by default, and any value other
-than 24, 32, 40 or 48 stops elaboration. The released lane is built at 32.
+than 24, 32, 40 or 48 stops elaboration with an error. Verilator reports it
+as a warning (USERERROR), which stops the build unless warnings are made
+non-fatal, as the testbench builds do. The released lane is built at 32.
 The table gives the schedule at each size. Cycles per CU are those between
 decisions of back-to-back CUs at full rate. The lane count is what 8K60 luma
 at four candidates per CU needs at 1.0 GHz, which is 16 lanes at 2,048 cycles

@@ -50,3 +50,12 @@ place-n24,2026-12-25,1104ca2,detailed placement (3_place) at N_MULT 24 on its sc
 place-n24,2026-12-25,1104ca2,clock tree and repair (4_cts) at N_MULT 24 (trial; hold at FF; taps apart),0.0155,0,0.0098,not routed,not routed,16443,119466,trial_sizes.rst
 place-n48,2026-12-25,1104ca2,detailed placement (3_place) at N_MULT 48 on its scaled outline 279.828 x 186.570 um (trial; taps apart),-0.0549,-2.6374,,not routed,not routed,20555,149117,trial_sizes.rst
 place-n48,2026-12-25,1104ca2,clock tree and repair (4_cts) at N_MULT 48 (trial; hold at FF; taps apart),0.0101,0,0.0097,not routed,not routed,21856,160193,trial_sizes.rst
+synth-32,2026-12-25,1104ca2,synthesis of the parameterized RTL at N_MULT 32 with the released settings: 1_2_yosys.v and 1_synth.odb byte-identical to route-6's,,,,,,15705,125360,release_1_1.rst
+equiv-1,2026-12-25,1104ca2,make equiv_release: RTL at 32 against f464d98's (EQUIV PASS; 18252 register bits paired; 43478 of 43478 points; 47 s),,,,,,,,release_1_1.rst
+equiv-fault-1,2026-12-25,1104ca2,scripts/equiv_release.py --fault: one bit of the quantizer's scale table changed (EQUIV FAIL; 1 point unproven),,,,,,,,release_1_1.rst
+sizes-1,2026-12-25,1104ca2,make bench_sizes: testbench at N_MULT 24 40 48 (12 of 12 runs pass; 2277 and 2048 cycles a CU; the run held to other figures fails as expected),,,,,,,,release_1_1.rst
+signoff-5,2026-12-25,1104ca2,make -k signoff from 744c2ef on eco-3's 6_final (database standing): SIGNOFF PASS; every figure of signoff-4,0.0220,0,0.0029,0,0,18289,134292,release_1_1.rst
+power-quarter-5,2026-12-25,1104ca2,power at TT on eco-3's 6_final (test=quarter; ratio 0.328),,,,,,18289,134292,release_1_1.rst
+power-idle-5,2026-12-25,1104ca2,power at TT on eco-3's 6_final (test=idle; ratio 0.099),,,,,,18289,134292,release_1_1.rst
+release-3,2026-12-25,1104ca2,signoff run --release from d701104 on eco-3's 6_final: SIGNOFF FAIL on mutants only (own testbench 25 of 30),0.0220,0,0.0029,0,0,18289,134292,release_1_1.rst
+handoff-5,2026-12-25,1104ca2,make handoff on eco-3's 6_final and signoff-5 after release-3 (32 views; each read back; equal to handoff-4),,,,,,18289,134292,release_1_1.rst

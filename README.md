@@ -8,23 +8,28 @@ and measures distortion two coefficients a cycle, estimates rate from
 programmed tables and merges costs bottom-up. It returns 21 split flags with
 the best cost and the levels of the chosen transform units, one coding unit
 every 2,048 cycles. Nine SRAMs hold the residual, the transposes, the levels
-and the per-TU distortion and rate.
+and the per-TU distortion and rate. The transform's multiplier count
+`N_MULT` is a parameter (24, 32, 40 or 48), and the block is built and
+signed off at 32.
 
 ![routed lane](runs/routed.png)
 
 The picture is the routed block of run `route-6` (RTL of commit f464d98,
-flow and configuration of commit b4d59a2). Its ECO stage (`eco-3`) found
-nothing to repair, and its whole sign-off run `signoff-4` ends in **SIGNOFF
-PASS** (28 checks passed, none open). The project's own checks pass on the
-same database: clock insertion 287.8 ps and skew 40.9 ps at SS, power ratios
-of 0.099 at idle and 0.328 at quarter load, the frozen outline, scan shift
-through all eight chains and the four-state reset check. Release 1.0.1 is
-this block, with the testbench, flow and configuration of commit 2ccafbb (see
-`doc/release.rst`). Its release bars (run `release-2`) fail on one item only:
-the design's own testbench catches 25 of the 30 general mutants, one short of
-the 26 that a release asks of it. Run `rebuild-1` built release 1.0 (commit
-a170ce1, the same RTL, flow and configuration) from an empty build folder and
-reproduced every figure below.
+flow and configuration of commit b4d59a2), after its ECO stage (`eco-3`),
+which found nothing to repair. Release 1.1 keeps this block: the RTL of
+commit 1104ca2, which makes `N_MULT` a parameter, synthesizes at 32 to the
+same netlist byte for byte (run `synth-32`) and is proven equal in function
+to release 1.0's RTL (run `equiv-1`). Its whole sign-off run from commit
+744c2ef, `signoff-5`, ends in **SIGNOFF PASS** (29 checks passed, nothing
+pending) with every figure of `signoff-4`, and the project's own checks pass
+on the same database: clock insertion 287.8 ps and skew 40.9 ps at SS, power
+ratios of 0.099 at idle and 0.328 at quarter load, the frozen outline, scan
+shift through all eight chains and the four-state reset check. Its release bars (run
+`release-3`) fail on one item only, as in release 1.0.1: the design's own
+testbench catches 25 of the 30 general mutants, one short of the 26 that a
+release asks of it.
+Run `rebuild-1` built release 1.0 (commit a170ce1) from an empty build
+folder and reproduced every figure below. See `doc/release.rst`.
 
 ## Outline
 
@@ -36,48 +41,54 @@ utilization (cells with scan flip-flops and SRAMs over the core), against
 
 ## Targets and results
 
-Runs are recorded in `runs/` (`runs/runs.csv` and one record each). Every
-figure below comes from the RTL of commit f464d98. The routed figures come
-from run `route-6` with its ECO stage `eco-3` and its whole sign-off run
-`signoff-4`, with the power runs `power-quarter-4` and `power-idle-4` (flow
-and configuration of commit b4d59a2, figures in `runs/signoff.csv`), and
-`rebuild-1` gave each of them again from an empty build folder. The mutant
-figures come from the function checks of commit 2ccafbb (`function-4`) and
-the scan enable's from `make handoff` on the same database (`handoff-4`).
+Runs are recorded in `runs/` (`runs/runs.csv` and one record each). The
+routed figures come from run `route-6` (RTL of commit f464d98) with its ECO
+stage `eco-3`, signed off again from commit 744c2ef in run `signoff-5` with
+the power runs `power-quarter-5` and `power-idle-5`. Every figure of
+`signoff-5` equals that of `signoff-4` (figures in `runs/signoff.csv`), and
+`rebuild-1` gave each of them from an empty build folder. The bench, coverage
+and mutant figures are those of `signoff-5`, and the scan enable's come from
+`make handoff` on the same database (`handoff-5`). The other transform sizes
+are in the specification (Transform sizes), from runs `sizes-1` and the trial
+builds.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cycles per CU, back to back | 2,048 | 2,048 | signoff-4 | met |
-| Decision latency, no back-pressure | 2,560 | 2,519 | signoff-4 | met |
-| Bench on the RTL and gate-level runs | every run passes | 16 of 16; gatesim 24 of 24 | signoff-4 | met |
-| Coverage, lines and branches | 90% | 100%, 100% | signoff-4 | met |
-| Mutants, general draw | 26 of 30 | 27 of 30 (25 by the design's own bench) | function-4 | met; release bar missed by one |
-| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | function-4 | met |
-| No unknown control output after reset | passes | passes | signoff-4 (own check) | met |
-| Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | signoff-4 | met |
-| Cells | about 125,000 (sign-off bar 144,000) | 125,360 synthesized, 134,292 placed | signoff-4 | met |
-| Setup, worst corner and mode | 0 | +22.0 ps (func, SS) | signoff-4 | met |
-| Hold, worst corner and mode | 0 | +2.9 ps (FF) | signoff-4 | met |
-| Clock insertion, clk, SS, own check | 350 ps | 287.8 ps | signoff-4 | met |
-| Clock skew, clk, SS, own check | 80 ps | 40.9 ps | signoff-4 | met |
-| Port skew, clk | 50 ps | 11.3 ps | signoff-4 | met |
-| Scan enable, shift mode, tester's window | figure only | change 47.1 ps (FF) after the last shift edge to 650.1 ps (SS) before capture | handoff-4 | figure |
+| Cycles per CU, back to back | 2,048 | 2,048 | signoff-5 | met |
+| Decision latency, no back-pressure | 2,560 | 2,519 | signoff-5 | met |
+| Bench on the RTL and gate-level runs | every run passes | 16 of 16; gatesim 24 of 24 | signoff-5 | met |
+| Bench at `N_MULT` 24, 40 and 48 | each size's figures | 12 of 12 runs; 2,277 cycles a CU at 24, 2,048 at 40 and 48 | sizes-1 | met |
+| RTL at 32 against release 1.0's | equal | 43,478 of 43,478 points proven | equiv-1 | met |
+| Synthesis at 32 against release 1.0's netlist | byte-identical | byte-identical | synth-32 | met |
+| Coverage, lines and branches | 90% | 100%, 100% | signoff-5 | met |
+| Mutants, general draw | 26 of 30 | 27 of 30 (25 by the design's own bench) | signoff-5, release-3 | met; release bar missed by one |
+| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | signoff-5 | met |
+| No unknown control output after reset | passes | passes | signoff-5 (own check) | met |
+| Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | signoff-5 | met |
+| Cells | about 125,000 (sign-off bar 144,000) | 125,360 synthesized, 134,292 placed | signoff-5 | met |
+| Setup, worst corner and mode | 0 | +22.0 ps (func, SS) | signoff-5 | met |
+| Hold, worst corner and mode | 0 | +2.9 ps (FF) | signoff-5 | met |
+| Clock insertion, clk, SS, own check | 350 ps | 287.8 ps | signoff-5 | met |
+| Clock skew, clk, SS, own check | 80 ps | 40.9 ps | signoff-5 | met |
+| Port skew, clk | 50 ps | 11.3 ps | signoff-5 | met |
+| Scan enable, shift mode, tester's window | figure only | change 47.1 ps (FF) after the last shift edge to 650.1 ps (SS) before capture | handoff-5 | figure |
 | Hold buffers after the tree | as few as the tree allows | 6,019 (14,664 in route-1) | route-6 | measured |
 | Detailed route | clean | 0 violations, 8 iterations, 2 h 11 min, 41.6 GB (2 h 25 min, 42.4 GB in rebuild-1) | route-6 | met |
-| Routing, LVS (traced) | clean | clean | signoff-4 | met |
-| Netlist structure | no undriven net, no fighting drivers | none | signoff-4 | met |
-| Slew | 320 ps | worst 304.3 ps (SS) | signoff-4 | met |
-| DRC | no class beyond a stock block's | 0 markers | signoff-4 | met |
-| Static IR drop per rail | 2% | 1.16% | signoff-4 | met |
-| SLVT share | 25% of cells | 2.74% | signoff-4 (own check) | met |
-| Power at TT, full load | figure only | 62.26 mW (38.17 mW cells, 24.09 mW SRAMs) | signoff-4 | figure |
-| Power ratio, quarter to full (cells, TT) | 0.40 | 0.328 | power-quarter-4 | met |
-| Power ratio, idle to full (cells, TT) | 0.15 | 0.099 | power-idle-4 | met |
+| Routing, LVS (traced) | clean | clean | signoff-5 | met |
+| Netlist structure | no undriven net, no fighting drivers | none | signoff-5 | met |
+| Slew | 320 ps | worst 304.3 ps (SS) | signoff-5 | met |
+| DRC | no class beyond a stock block's | 0 markers | signoff-5 | met |
+| Static IR drop per rail | 2% | 1.16% | signoff-5 | met |
+| SLVT share | 25% of cells | 2.74% | signoff-5 (own check) | met |
+| Power at TT, full load | figure only | 62.26 mW (38.17 mW cells, 24.09 mW SRAMs) | signoff-5 | figure |
+| Power ratio, quarter to full (cells, TT) | 0.40 | 0.328 | power-quarter-5 | met |
+| Power ratio, idle to full (cells, TT) | 0.15 | 0.099 | power-idle-5 | met |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface specification, the review tables
-(with a review of the gating change), the bit-exact reference model with its
+(with reviews of the gating change and of the transform-size change), the
+bit-exact reference model with its
 tests, all seven units at full size with the nine SRAMs, the top-level
 testbench and its checkers (all runs pass on the RTL, with full line and
 branch coverage), constraints for both modes, and the flow from RTL to GDS
@@ -87,9 +98,13 @@ the supply mesh on M8 and M9. The RTL gates every register group with an
 idle phase, as the specification says, and every `clk` register and SRAM clock
 pin sits behind exactly one gate. The register-port crossing is bounded to
 1.5 ns, as the specification derives. The planned size is corrected in the
-specification.
+specification. The lane builds and passes its testbench at every `N_MULT`
+of its range (24, 32, 40 and 48) in CI, each size held to the
+specification's cycles and latency (`make bench_sizes`, run `sizes-1`), and
+the specification gives each size's cost from trial synthesis and placement.
 
-Closed on the routed block (`route-6`, `eco-3`, `signoff-4`): every check of
+Closed on the routed block (`route-6`, `eco-3`, signed off again from the
+parameterized RTL in `signoff-5`): every check of
 the sign-off command (SIGNOFF PASS, nothing pending), among them setup and
 hold in both modes at SS, TT and FF, port skew, port buffers, slew,
 capacitance and fanout, netlist structure, DRC, LVS, static drop, gate-level
@@ -103,9 +118,7 @@ tester the scan enable's timing (`handoff-4`).
 
 Open:
 
-* `N_MULT` = 24 would need a slot length that the sequencer does not
-  support. It stays in `signoff/pending` as the only row.
-* The release bar for mutants (run `release-2`): at a release only the
+* The release bar for mutants (runs `release-2` and `release-3`): at a release only the
   design's own testbench counts, and it catches 25 of the 30 general
   mutants against 26. The checkers bound into the clock gates and `u_drs`
   catch two more (one only changes power, one rewrites entries that are
@@ -117,6 +130,12 @@ Open:
   the bank holds), and sign-off's proof stopped without an answer on all
   five. The run records of the fourth closure pass and of release 1.0.1
   give each. The design and the draw stay as they are.
+* At `N_MULT` = 24 a decision leaves 2,598 to 2,600 cycles after the first
+  beat, above the requirements' 2,560, and no slot length can mend it (the
+  specification's Transform sizes section). Only 32, 40 and 48 meet every
+  figure of the requirements. The sizes other than 32 are trial builds: not
+  routed, not signed off, and not simulated as netlists or with the second
+  testbench.
 
 Known weaknesses, not failing any check: for about 17 cycles of the power-up
 reset five SRAMs are enabled for reading at an unknown address (the stores are
@@ -128,7 +147,10 @@ typical timing only, so every SRAM path, the SRAM power and LVS at the macros
 are estimates. Hold at FF is met by 2.9 ps. Detailed routing needs 41.6 to
 42.4 GB of the machine's 47. The second testbench runs on the RTL only, and
 its gate checker binds to the RTL's clock-gate cell, which the netlists
-replace with its SLVT twin.
+replace with its SLVT twin. The transform's unit testbench passes at every
+size on Icarus but fails on Verilator at every size, 32 included, while the
+lane testbench passes on both; it is not part of CI and the cause is not
+known.
 
 ## Hand-off views
 
@@ -140,7 +162,8 @@ netlist with and without physical cells, sign-off's SPEF at each corner, the
 resolved SDC of each mode, and the power reports at full, quarter and idle
 load with the window of each bench run, and the scan enable's arrival and
 slack at every test pin at SS and FF. None of them is committed. On the
-released database (`signoff-4`, run `handoff-4`) it wrote all 32 views and
+released database (run `handoff-4` after `signoff-4`, and again `handoff-5`
+after `signoff-5`, line for line the same) it wrote all 32 views and
 read each one back: the GDS in KLayout (261.144 x 174.15 um, the nine SRAM
 instances), the abstract in OpenROAD (305 pins, supply pins on M9 only),
 each timing model inside a top, the netlist at each corner with its
@@ -160,11 +183,11 @@ the figures of `signoff-4` and `handoff-4`.
 
 `.ci/run` installs pytest if it is missing and calls it. It runs the model's
 tests, `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants,coverage`,
-the four-state reset check, the flow through global placement with
+the testbench at `N_MULT` 24, 40 and 48 (`make bench_sizes`, about a
+minute), the four-state reset check, the flow through global placement with
 `scripts/check_floorplan.py`, and `signoff run --early` on the placed
-database. A clean clone of commit f0de4e2 passed in 19 minutes with
-nothing beside it (23 minutes for commit e0dbb44 beside a whole sign-off
-run).
+database. A clean clone of commit d701104 passed in 19 minutes, with a
+release run beside it for most of that time (run `release-3`).
 
 ## Building and signing off
 
@@ -188,7 +211,16 @@ final views 10, ECO 15, sign-off with its power runs 38, own checks 8). From
 an empty build folder, synthesis included, `make -k signoff` took 4 hours 20
 minutes in all and `make handoff` 6 minutes (run `rebuild-1`).
 `make check_checkers` builds the testbench with two injected faults and shows
-each bound checker failing on its own (about 5 minutes).
+each bound checker failing on its own (about 5 minutes). `make equiv_release`
+proves the RTL at the default `N_MULT` equal to release 1.0's (commit
+f464d98, read from the repository's history) in about a minute, and
+`scripts/equiv_release.py --fault` shows it failing on one changed bit.
+
+A trial build of another size takes its own build folder and the size, for
+example `make cts WORK=$PWD/build/trial/n24 N_MULT=24` (synthesis,
+placement on an outline scaled from its synthesis, and the clock tree with
+its repair, about 20 minutes at 24). The released lane is always built at
+the RTL's default of 32.
 
 ## Tools
 
