@@ -62,13 +62,17 @@ First review
        With a fixed 400-cycle admission window the decision then leaves
        about 2,650 cycles after the first beat.
      - medium
-     - ``N_MULT`` is 24, 32, 40 or 48, chosen among the values that keep 2,048
-       cycles. The admission window is derived from the measured latency
-       (lane specification, section Admission window) and never falls below
-       256.
+     - ``N_MULT`` is a parameter, 24, 32, 40 or 48, and the lane is built at
+       32, the smallest size that keeps 2,048 cycles. At 24 S3 lasts 741
+       cycles, so a CU takes 2,277. The admission window is derived from
+       ``T_dec`` for each size (lane specification, sections Admission window
+       and Transform sizes) and never falls below 258. At 24 the latency is
+       2,598 at an idle lane, over 2,560 (row T1).
      - ``decision_latency`` of every run without back-pressure, held to 2,560
-       by the specification's limits; the cell count against ``N_MULT`` in a
-       run record. Passing at 2,519.
+       by the specification's limits at 32 (passing at 2,519 in
+       ``signoff-5``); each size's cycles and latency held by the testbench
+       at 24, 40 and 48 (passing in ``sizes-1``); the cost of each size in
+       the record "Trial builds at other transform sizes".
    * - R5
      - ``dec_ready`` is low for 2,200 cycles while levels flow. The next CU
        reaches its own decision while the first still waits, so a decision
