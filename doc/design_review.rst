@@ -283,7 +283,7 @@ counts (7.776 million CUs a second, 16 lanes at 2,048 cycles and 18 at
        hand-over.
      - The lane testbench at 24, every level of back-to-back CUs against
        the model, passing in ``sizes-1``; the transform's unit testbench at
-       24 on Icarus, passing.
+       24 on Verilator and Icarus, passing in ``xform-unit-1``.
    * - T4
      - Three statements still assumed 512-cycle slots everywhere (Slots,
        Unit interfaces, and the quarter-load estimate, which is 0.386 at 24

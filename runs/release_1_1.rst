@@ -99,11 +99,28 @@ and does, on all three checks::
 At 24 the lane misses the requirements' 2,560 cycles of latency by 38 to
 40, which no slot length can mend (the specification's Transform sizes
 section). The second testbench (the bound checkers) and the gate-level runs
-are not run at the other sizes. The transform's own unit testbench passes at
-24, 40 and 48 on Icarus, but its Verilator runs fail at every size, 32
-included, on the 4x4 path of the first CU (``ERROR cycle 559: CU 0 size 4
-TU 27``), while the lane testbench passes on Verilator. That unit testbench
-is not part of CI, and the cause was not looked into.
+are not run at the other sizes.
+
+The transform's own unit testbench (``tb/unit/run_xform.sh``, not in CI)
+first passed at every size on Icarus and failed at every size on Verilator,
+32 included, on the 4x4 path of the first CU::
+
+    ERROR cycle 559: CU 0 size 4 TU 27 row 0 col 0: -96 -337, expected -632 -72
+
+The cause was in that testbench. It left ``rb_rd_next`` unconnected on both
+units, and ``-Wno-lint`` hid Verilator's warning. Verilator tied the input
+low, so the residual buffer's address gate closed once the port stopped
+taking beats and the address register froze at 0x74. Icarus saw ``z``, the
+gate's enable went unknown, the gate model's output went from 0 to ``x``,
+and Icarus counted that as a rising edge, so the register loaded every cycle
+and the testbench passed by accident. The testbench also drove the slot
+signals with nonblocking writes in an initial block, which Verilator runs as
+blocking ones, so the two simulators saw ``slot_go`` a cycle apart. Both
+units now get the pin, the slot signals and the reset are driven on falling
+edges, and a missing pin or a nonblocking write in an initial block stops
+the Verilator build. Run ``xform-unit-1`` (``sh tb/unit/run_xform.sh 24 32 40
+48``, 68 s) then passed on both simulators at every size, and each corrupt
+run still fails (221 errors). The RTL was not changed.
 
 Trial builds
 ------------

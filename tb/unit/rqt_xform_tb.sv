@@ -26,6 +26,7 @@ module rqt_xform_tb;
   logic [5:0]  hdr_qp_1;
   logic [23:0] hdr_lambda_0;
   logic [23:0] hdr_lambda_1;
+  logic        rb_rd_next;
   logic        rb_rd_en;
   logic        rb_rd_buf;
   logic [7:0]  rb_rd_addr;
@@ -62,6 +63,7 @@ module rqt_xform_tb;
     .hdr_qp_1     (hdr_qp_1),
     .hdr_lambda_0 (hdr_lambda_0),
     .hdr_lambda_1 (hdr_lambda_1),
+    .rb_rd_next   (rb_rd_next),
     .rb_rd_en     (rb_rd_en),
     .rb_rd_buf    (rb_rd_buf),
     .rb_rd_addr   (rb_rd_addr),
@@ -77,6 +79,7 @@ module rqt_xform_tb;
     .slot_go    (slot_go),
     .slot_num   (slot_num),
     .slot_buf   (slot_buf),
+    .rb_rd_next (rb_rd_next),
     .rb_rd_en   (rb_rd_en),
     .rb_rd_buf  (rb_rd_buf),
     .rb_rd_addr (rb_rd_addr),
@@ -196,6 +199,8 @@ module rqt_xform_tb;
     if (slot_go)
       slots.push_back({slot_cu, 32'(slot_num), cycle});
 
+  // The sequencer and the reset drive on falling edges, where no clocked process reads,
+  // because Verilator runs a nonblocking assignment in an initial block as a blocking one.
   initial begin : sequencer
     int last_go;
     int gap;
@@ -218,15 +223,16 @@ module rqt_xform_tb;
           if ((cu % 2 ? hdr_lambda_1 : hdr_lambda_0) !== header[cu][23:0])
             fail($sformatf("CU %0d lambda header %h, expected %h", cu, cu % 2 ? hdr_lambda_1 : hdr_lambda_0, header[cu][23:0]));
         end
-        slot_go <= 1'b1;
-        slot_num <= 2'(num);
-        slot_buf <= cu[0];
-        slot_cu <= cu;
         last_go = cycle;
+        @(negedge clk);
+        slot_go = 1'b1;
+        slot_num = 2'(num);
+        slot_buf = cu[0];
+        slot_cu = cu;
         if (num == 3)
-          s4_started <= cu + 1;
-        @(posedge clk);
-        slot_go <= 1'b0;
+          s4_started = cu + 1;
+        @(negedge clk);
+        slot_go = 1'b0;
       end
     end
   end
@@ -382,7 +388,8 @@ module rqt_xform_tb;
     if (cus == 0)
       cus = 40;
     repeat (20) @(posedge clk);
-    rst <= 1'b0;
+    @(negedge clk);
+    rst = 1'b0;
 
     limit = cus * (3 * 512 + s3_gap + 4 * slot_gap + 600) + 4000;
     while (slots_done < 4 * cus && cycle < limit)

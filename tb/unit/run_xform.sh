@@ -46,7 +46,10 @@ run() {
 for size in $sizes; do
   s3_gap=512
   [ "$size" -eq 24 ] && s3_gap=760
+  # A missing pin (which -Wno-lint would hide) or a nonblocking write in an initial block
+  # stops the build, because Verilator and Icarus simulate each of them differently
   if ! verilator --binary --timing --assert -j $threads --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+      -Wwarn-PINMISSING -Werror-PINMISSING -Werror-INITIALDLY \
       --top-module rqt_xform_tb -GN_MULT="$size" -GDATA="\"$out\"" -Mdir "$out/vl_$size" \
       $rtl > "$out/vl_$size.build.log" 2>&1; then
     echo "FAIL build at N_MULT $size (see $out/vl_$size.build.log)"

@@ -147,10 +147,7 @@ typical timing only, so every SRAM path, the SRAM power and LVS at the macros
 are estimates. Hold at FF is met by 2.9 ps. Detailed routing needs 41.6 to
 42.4 GB of the machine's 47. The second testbench runs on the RTL only, and
 its gate checker binds to the RTL's clock-gate cell, which the netlists
-replace with its SLVT twin. The transform's unit testbench passes at every
-size on Icarus but fails on Verilator at every size, 32 included, while the
-lane testbench passes on both; it is not part of CI and the cause is not
-known.
+replace with its SLVT twin.
 
 ## Hand-off views
 
