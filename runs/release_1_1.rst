@@ -215,7 +215,11 @@ Not run
 
 The flow was not run again on the released lane, by design, since its
 netlist did not change. No size but 32 was routed, signed off or simulated
-as a netlist, and the second testbench runs at 32 only. ``make
-check_checkers`` was not run again, since neither the checkers nor the RTL
-lines they bind to changed.
+as a netlist, and the second testbench runs at 32 only.
+
+``make check_checkers`` ran again on commit e0cffec, since the testbench
+changed (run ``checker-faults-2``), with the result of ``checker-faults-1``:
+both clean runs pass, the gate fault fails with "open with the lane idle for
+569 cycles", the ``u_drs`` fault with "u_drs after CU 1 lacks TU 0", and the
+script ends in CHECKER FAULTS PASS.
 

@@ -60,3 +60,4 @@ power-idle-5,2026-12-25,1104ca2,power at TT on eco-3's 6_final (test=idle; ratio
 release-3,2026-12-25,1104ca2,signoff run --release from d701104 on eco-3's 6_final: SIGNOFF FAIL on mutants only (own testbench 25 of 30),0.0220,0,0.0029,0,0,18289,134292,release_1_1.rst
 handoff-5,2026-12-25,1104ca2,make handoff on eco-3's 6_final and signoff-5 after release-3 (32 views; each read back; equal to handoff-4),,,,,,18289,134292,release_1_1.rst
 xform-unit-1,2026-12-25,1104ca2,sh tb/unit/run_xform.sh 24 32 40 48 after the unit testbench's unconnected rb_rd_next was fixed (every run passes on Verilator and Icarus; each corrupt run fails),,,,,,,,release_1_1.rst
+checker-faults-2,2026-12-25,1104ca2,make check_checkers on e0cffec (each bound checker fails on its injected fault; CHECKER FAULTS PASS),,,,,,,,release_1_1.rst
