@@ -208,7 +208,7 @@ arcs and the same scan enable window::
 
 CI (``.ci/run``) passed on a clean clone of commit d701104 in 19 minutes,
 with ``release-3`` and ``handoff-5`` running beside it for most of that
-time.
+time, and on commit e0cffec in 17 minutes with nothing beside it.
 
 Not run
 -------

@@ -183,8 +183,8 @@ tests, `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants,cover
 the testbench at `N_MULT` 24, 40 and 48 (`make bench_sizes`, about a
 minute), the four-state reset check, the flow through global placement with
 `scripts/check_floorplan.py`, and `signoff run --early` on the placed
-database. A clean clone of commit d701104 passed in 19 minutes, with a
-release run beside it for most of that time (run `release-3`).
+database. A clean clone of commit e0cffec passed in 17 minutes with
+nothing beside it (19 minutes for commit d701104 beside a release run).
 
 ## Building and signing off
 
