@@ -148,7 +148,7 @@ early: place
 	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --out build/signoff/rqt_lane.early --early $(RESULTS)/3_3_place_gp.odb
 
 model:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model flow/handoff
 
 bench:
 	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --out build/signoff/rqt_lane.function --only lock,design,bench,mutants,coverage
@@ -221,13 +221,21 @@ check_power_ratio:
 # Written from the flow variant that sign-off read (VARIANT) and from the sign-off runs of that
 # same database, so run make signoff first. Nothing here runs the flow
 # or sign-off, and a missing or stale input stops the target.
-HANDOFF_JOBS ?= 3
+HANDOFF_JOBS ?= 8
 
 handoff:
 	$(PYTHON) flow/handoff/handoff.py --signoff $(SIGNOFF_OUT) --out build/handoff \
 	  --final $(FINAL) \
 	  --platform $(FLOW_HOME)/platforms/asap7 --openroad $(OPENROAD) --jobs $(HANDOFF_JOBS)
 .PHONY: handoff
+
+# The check of model against block, shown failing: release 1.1's latest-only timing model taken as
+# the early view at SS in functional mode. Run it after make handoff; it passes if the check fails.
+model_check_fault:
+	$(PYTHON) flow/handoff/handoff.py --signoff $(SIGNOFF_OUT) --out build/handoff \
+	  --final $(FINAL) --fault-latest-only build/model_check_fault \
+	  --platform $(FLOW_HOME)/platforms/asap7 --openroad $(OPENROAD)
+.PHONY: model_check_fault
 
 clean_flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS) $(WORK)/outline.txt

@@ -14,11 +14,22 @@ import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
 PROJECT = HERE.parent.parent
+sys.path.insert(0, str(HERE))
+import liberty  # noqa: E402
+import model_check  # noqa: E402
+
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 WORKLOADS = {"full": "rqt_lane", "quarter": "rqt_lane.power_quarter", "idle": "rqt_lane.power_idle"}
 SRAMS = ("fakeram_256x64", "fakeram7_128x64")
 SCAN_CORNERS = ("SS", "FF")
+# The timing models' tables: clock slew at the clock port (ps), input slew (ps), output load (fF)
+GRID = {"HANDOFF_CLOCK_SLEWS": "5 10 20 30 40 60 80 120", "HANDOFF_DATA_SLEWS": "5 10 20 40 80",
+        "HANDOFF_LOADS": "0.5 1 2 4 6 8 10 12 16 24 32 48"}
+# The check of model against block: loads across the integration notes' 2 to 10 fF, and clock and
+# input slews, off the tables' index points and their midpoints where they lie inside the tables
+CHECK_POINTS = {"HANDOFF_CLOCK_SLEWS": "12 33 55", "HANDOFF_DATA_SLEWS": "13 27", "HANDOFF_LOADS": "2 4 7.3 10",
+                "HANDOFF_DRIVER": "BUFx4_ASAP7_75t_R"}
 
 
 class HandoffError(Exception):
@@ -176,48 +187,93 @@ def scan_enable_report(corner, log, table, out):
         print(line)
 
 
-def compare_arcs(block, model, out):
-    """SS arcs of the model against the block's own timing, worst port of each interface and arc."""
-    def table(path):
-        rows = [line.split("\t") for line in path.read_text().splitlines()[1:]]
-        return {(row[0], row[2]): float(row[3]) for row in rows}, {(row[0], row[2]): row[5] for row in rows}
+def model_views(out, mode, corner):
+    return out / f"rqt_lane_{mode}_{corner}_early.lib", out / f"rqt_lane_{mode}_{corner}_late.lib"
 
-    (measured, cells), (modelled, _) = table(block), table(model)
-    # An arc whose far register is an SRAM rests on its typical-only view
-    estimates = sorted(key for key, cell in cells.items() if cell in SRAMS)
-    interfaces = {"residual": ("res_",), "level and decision": ("lvl_", "dec_"), "register port": ("cfg_",)}
-    arcs = ("setup", "hold", "clock_to_output_max", "clock_to_output_min")
-    lines = [f"{'interface':<20}{'arc':<22}{'port':<16}{'block ps':>10}{'model ps':>10}{'model-block':>12}"]
-    worst_difference, earliest_difference = 0.0, 0.0
-    for interface, prefixes in interfaces.items():
-        for arc in arcs:
-            keys = [key for key in measured if key[1] == arc and key[0].startswith(prefixes)]
-            if not keys:
-                continue
-            pick = min if arc == "clock_to_output_min" else max
-            port = pick(keys, key=lambda key: measured[key])[0]
-            value = modelled.get((port, arc))
-            if value is None:
-                raise HandoffError(f"the model gives no {arc} at {port}")
-            lines.append(f"{interface:<20}{arc:<22}{port:<16}{measured[(port, arc)]:>10.1f}{value:>10.1f}"
-                         f"{value - measured[(port, arc)]:>12.1f}" + ("  estimate" if (port, arc) in estimates else ""))
-    for key in measured:
-        if key not in modelled:
-            continue
-        difference = modelled[key] - measured[key]
-        if key[1] == "clock_to_output_min":
-            earliest_difference = max(earliest_difference, difference)
-        else:
-            worst_difference = max(worst_difference, abs(difference))
-    missing = sorted(key for key in measured if key not in modelled)
-    lines.append(f"largest difference in setup, hold and latest clock to output: {worst_difference:.1f} ps")
-    lines.append(f"earliest clock to output, model later by up to {earliest_difference:.1f} ps")
-    lines.append(f"{len(measured)} arcs compared, {len(missing)} missing from the model, "
-                 f"{len(estimates)} through an SRAM (estimates)")
-    (out / "arcs_SS.txt").write_text("\n".join(lines) + "\n")
-    if missing:
-        raise HandoffError(f"the SS model lacks {len(missing)} arcs, first {missing[0]}")
-    return lines
+
+def driver_view(platform, corner):
+    """The kit's view of the integration notes' input driver at one corner."""
+    found = sorted((platform / "lib" / "NLDM").glob(f"asap7sc7p5t_INVBUF_RVT_{corner}_nldm_*.lib*"))
+    if len(found) != 1:
+        raise HandoffError(f"expected one INVBUF RVT view at {corner}, found {len(found)}")
+    return found[0]
+
+
+def model_check_sessions(sta, out, work, logs, platform, early_override=None):
+    """OpenSTA sessions that time a top around each mode's and corner's model at the check's points."""
+    sessions = []
+    for mode in MODES:
+        for corner in CORNERS:
+            early, late = model_views(out, mode, corner)
+            sessions.append((sta + [str(HERE / "check_ports.tcl")], logs / f"check_model_{mode}_{corner}.log",
+                             {**CHECK_POINTS, "HANDOFF_TARGET": "model", "HANDOFF_MODE": mode,
+                              "HANDOFF_DRIVER_LIB": str(driver_view(platform, corner)),
+                              "HANDOFF_EARLY": str(early_override or early), "HANDOFF_LATE": str(late),
+                              "HANDOFF_WRAPPER": str(work / "wrapper.v"),
+                              "HANDOFF_OUT": str(work / f"check_model_{mode}_{corner}.tsv")}))
+    return sessions
+
+
+def compare_models(out, work, early_override=None, pairs=None):
+    """Each model against the block; returns the printed lines and the modes and corners that missed."""
+    lines, failed = [], []
+    for mode, corner in pairs or [(mode, corner) for mode in MODES for corner in CORNERS]:
+        early, late = model_views(out, mode, corner)
+        try:
+            result, passed = model_check.compare(work / f"check_block_{mode}_{corner}.tsv",
+                                                 work / f"check_model_{mode}_{corner}.tsv", early_override or early,
+                                                 late, mode, corner, out / f"model_check_{mode}_{corner}.tsv")
+        except (model_check.CheckError, OSError) as error:
+            raise HandoffError(f"model check {mode} {corner}: {error}")
+        lines += result
+        if not passed:
+            failed.append(f"{mode} {corner}")
+    return lines, failed
+
+
+def fault_latest_only(arguments, final):
+    """The check of model against block with release 1.1's latest-only model as the early view.
+
+    Reads the views, the block's rows and the late view of a finished make handoff, writes the
+    1.1 model at SS, times a top around it, and compares. It must fail."""
+    handoff, out = arguments.out, arguments.fault_out
+    manifest = handoff / "MANIFEST"
+    database = sha256(final / "6_final.odb")
+    if not manifest.is_file() or f"sha256 {database}" not in manifest.read_text().splitlines()[0]:
+        raise HandoffError(f"{handoff} holds no finished hand-off of {final / '6_final.odb'}: run make handoff first")
+    if out.exists():
+        shutil.rmtree(out)
+    work, logs = out / "work", out / "logs"
+    for folder in (work, logs):
+        folder.mkdir(parents=True)
+    libraries = liberty_lists(arguments.platform, work / "liberty")
+    openroad = [arguments.openroad, "-no_splash", "-no_init", "-exit", "-threads", "1"]
+    sta = [arguments.sta, "-no_splash", "-no_init", "-exit", "-threads", "1"]
+    latest_only = out / "rqt_lane_SS_latest_only.lib"
+    run(openroad + [str(HERE / "latest_only.tcl")], logs / "latest_only_SS.log",
+        {"HANDOFF_LIBS": libraries["SS"], "HANDOFF_ODB": str(final / "6_final.odb"), "HANDOFF_CORNER": "SS",
+         "HANDOFF_SPEF": str(handoff / "rqt_lane_SS.spef"),
+         "HANDOFF_SDC": str(PROJECT / "constraints" / "rqt_lane.func.sdc"), "HANDOFF_OUT": str(latest_only)})
+    shutil.copy(handoff / "work" / "wrapper.v", work / "wrapper.v")
+    shutil.copy(handoff / "work" / "check_block_func_SS.tsv", work / "check_block_func_SS.tsv")
+    session = [entry for entry in model_check_sessions(sta, handoff, work, logs, arguments.platform,
+                                                       early_override=latest_only)
+               if entry[1].name == "check_model_func_SS.log"]
+    in_parallel(1, session)
+    late = model_views(handoff, "func", "SS")[1]
+    try:
+        lines, passed = model_check.compare(work / "check_block_func_SS.tsv", work / "check_model_func_SS.tsv",
+                                            latest_only, late, "func", "SS", out / "model_check_func_SS.tsv")
+    except model_check.CheckError as error:
+        raise HandoffError(f"model check func SS: {error}")
+    (out / "model_check.txt").write_text("\n".join(lines) + "\n")
+    for line in lines:
+        print(line)
+    if passed:
+        print("model check fault: FAIL, the check passed with release 1.1's latest-only model as the early view")
+        return 1
+    print("model check fault: PASS, the check failed with release 1.1's latest-only model as the early view")
+    return 0
 
 
 def main():
@@ -230,9 +286,19 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--klayout-python", default=os.environ.get("PYTHON_EXE", "python3"))
     parser.add_argument("--jobs", type=int, default=2, help="tool sessions at once, one thread each")
+    parser.add_argument("--fault-latest-only", type=pathlib.Path, dest="fault_out", metavar="DIR",
+                        help="instead: check release 1.1's latest-only model as the early view against the "
+                             "hand-off in --out, writing into DIR; passes only if the check fails")
     arguments = parser.parse_args()
 
     final, signoff, out = arguments.final.resolve(), arguments.signoff.resolve(), arguments.out.resolve()
+    if arguments.fault_out:
+        arguments.out, arguments.fault_out = out, arguments.fault_out.resolve()
+        try:
+            return fault_latest_only(arguments, final)
+        except HandoffError as error:
+            print(f"model check fault: FAIL {error}", file=sys.stderr)
+            return 1
     try:
         database = check_inputs(final, signoff)
         if out.exists():
@@ -255,10 +321,15 @@ def main():
         for corner in CORNERS:
             common = {"HANDOFF_LIBS": libraries[corner], "HANDOFF_ODB": odb, "HANDOFF_CORNER": corner,
                       "HANDOFF_SPEF": str(out / f"rqt_lane_{corner}.spef")}
-            sessions.append((openroad + [str(HERE / "model.tcl")], logs / f"model_{corner}.log",
-                             {**common, "HANDOFF_SDC": str(PROJECT / "constraints" / "rqt_lane.func.sdc"),
-                              "HANDOFF_OUT": str(out / f"rqt_lane_{corner}.lib")}))
             for mode in MODES:
+                # The longest sessions go first
+                sessions.insert(0, (openroad + [str(HERE / "characterize.tcl")], logs / f"characterize_{mode}_{corner}.log",
+                                    {**common, **GRID, "HANDOFF_MODE": mode,
+                                     "HANDOFF_SKELETON": str(work / f"skeleton_{mode}_{corner}.lib"),
+                                     "HANDOFF_OUT": str(work / f"characterize_{mode}_{corner}.tsv")}))
+                sessions.append((openroad + [str(HERE / "check_ports.tcl")], logs / f"check_block_{mode}_{corner}.log",
+                                 {**common, **CHECK_POINTS, "HANDOFF_TARGET": "block", "HANDOFF_MODE": mode,
+                                  "HANDOFF_OUT": str(work / f"check_block_{mode}_{corner}.tsv")}))
                 sessions.append((openroad + [str(HERE / "sdc.tcl")], logs / f"sdc_{mode}_{corner}.log",
                                  {**common, "HANDOFF_SDC": str(PROJECT / "constraints" / f"rqt_lane.{mode}.sdc"),
                                   "HANDOFF_OUT": str(out / f"rqt_lane.{mode}_{corner}.sdc")}))
@@ -268,10 +339,25 @@ def main():
                               "HANDOFF_SPEF": str(out / f"rqt_lane_{corner}.spef"),
                               "HANDOFF_SDC": str(PROJECT / "constraints" / "rqt_lane.shift.sdc"),
                               "HANDOFF_OUT": str(work / f"scan_enable_{corner}.tsv")}))
-        sessions.append((openroad + [str(HERE / "block_ports.tcl")], logs / "block_ports_SS.log",
-                         {"HANDOFF_LIBS": libraries["SS"], "HANDOFF_ODB": odb,
-                          "HANDOFF_SPEF": str(out / "rqt_lane_SS.spef"), "HANDOFF_PORTS": str(work / "block_ports_SS.tsv")}))
         in_parallel(arguments.jobs, sessions)
+
+        # Timing models, early and late, of each mode at each corner
+        for mode in MODES:
+            for corner in CORNERS:
+                rows = work / f"characterize_{mode}_{corner}.tsv"
+                if not re.search(rf"^characterization {mode} {corner}: ", (logs / f"characterize_{mode}_{corner}.log").read_text(), re.M):
+                    raise HandoffError(f"characterize_{mode}_{corner}.log: no closing line")
+                try:
+                    grids, rows_read = liberty.read_rows(rows)
+                    header, types, ports = liberty.read_skeleton(work / f"skeleton_{mode}_{corner}.lib")
+                    arcs, moves = liberty.build(grids, rows_read, mode, corner)
+                    for view, path in zip(("early", "late"), model_views(out, mode, corner)):
+                        liberty.write_view(path, view, mode, corner, header, types, ports, arcs, moves, grids, rows.name)
+                except liberty.LibertyError as error:
+                    raise HandoffError(f"models {mode} {corner}: {error}")
+                print(f"models {mode} {corner}: {sum(len(value) for value in arcs.values())} arcs on {len(arcs)} ports, "
+                      "largest moves to bound the midpoints (ps): "
+                      + "; ".join(f"{name} {value:.2f}" for name, value in sorted(moves.items())))
 
         # The resolved constraints must name the registers that sign-off chose
         for mode in MODES:
@@ -303,16 +389,15 @@ def main():
                              {"HANDOFF_DIR": str(out), "HANDOFF_PLATFORM": str(arguments.platform),
                               "HANDOFF_NETLIST": str(out / "rqt_lane.v"), "HANDOFF_CORNER": corner,
                               "HANDOFF_LIBS": libraries[corner]}))
-            sessions.append(([arguments.sta, "-no_splash", "-no_init", "-exit", "-threads", "1",
-                              str(HERE / "model_ports.tcl")], logs / f"read_model_{corner}.log",
-                             {"HANDOFF_LIB": str(out / f"rqt_lane_{corner}.lib"), "HANDOFF_WRAPPER": str(work / "wrapper.v"),
-                              "HANDOFF_PORTS": str(work / f"model_ports_{corner}.tsv")}))
+        # Each timing view is read back in OpenSTA by the check of model against block
+        sta = [arguments.sta, "-no_splash", "-no_init", "-exit", "-threads", "1"]
+        sessions += model_check_sessions(sta, out, work, logs, arguments.platform)
         in_parallel(arguments.jobs, sessions)
 
         # The netlist, parasitics and constraints must give sign-off's functional slack
         figures = json.loads((signoff / "rqt_lane" / "report.json").read_text())["figures"]
         summary = []
-        for log in sorted(logs.glob("read_*.log")):
+        for log in sorted(logs.glob("read_*.log")) + sorted(logs.glob("check_model_*.log")):
             summary += [line for line in log.read_text().splitlines()
                         if re.match(r"(netlist|parasitics|func|abstract|model) |rqt_lane\.gds:", line)]
         for corner in CORNERS:
@@ -323,13 +408,22 @@ def main():
                 signed_off = 1000 * figures[f"{side}_slack_func_{corner}_ns"]
                 if abs(float(value) - signed_off) > 0.5:
                     raise HandoffError(f"{side} at {corner} reads {value} ps back, sign-off had {signed_off:.1f} ps")
+        for mode in MODES:
+            for corner in CORNERS:
+                early, late = (path.name for path in model_views(out, mode, corner))
+                if not any(line.startswith(f"model {early} (min) and {late} (max): ") for line in summary):
+                    raise HandoffError(f"the views {early} and {late} were not read back")
         (out / "readback.txt").write_text("\n".join(summary) + "\n")
         for line in summary:
             print(line)
 
-        # Model against block at SS
-        for line in compare_arcs(work / "block_ports_SS.tsv", work / "model_ports_SS.tsv", out):
+        # Each model against the block
+        lines, failed = compare_models(out, work)
+        (out / "model_check.txt").write_text("\n".join(lines) + "\n")
+        for line in lines:
             print(line)
+        if failed:
+            raise HandoffError(f"the models are not bounded by the block in {', '.join(failed)}")
 
         # Manifest
         views = sorted(path for path in out.rglob("*") if path.is_file() and work not in path.parents and logs not in path.parents)
