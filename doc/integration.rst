@@ -17,8 +17,12 @@ sign-off run of the released database (run ``route-6`` after its ECO stage
 PASS, and ``power-quarter-4`` and ``power-idle-4`` are its two extra power
 workloads. Release 1.1 keeps that database, since its RTL synthesizes to the
 same netlist, and its sign-off runs from commit 744c2ef (``signoff-5``,
-``power-quarter-5`` and ``power-idle-5``) gave every figure below again. Each figure gives the command that produces it, so that it can be
-refreshed on the next routed run (see Refreshing the figures at the end).
+``power-quarter-5`` and ``power-idle-5``) gave every figure below again.
+Release 1.1.1 keeps the same database and sign-off runs and changes only the
+timing models, their check and this note: run ``handoff-6`` is ``make
+handoff`` on them. Each figure gives the command that produces it, so that it
+can be refreshed on the next routed run (see Refreshing the figures at the
+end).
 
 Pins
 ----
@@ -72,13 +76,17 @@ TT      203.0                      74.7
 FF      177.8                      62.3
 ======  =========================  =============================
 
-The timing models also carry the earliest and latest clock arrival inside the
-lane as clock tree paths, without the pin's driver, for the chip's tree
-builder (``clk`` and ``cfg_clk`` pins of ``rqt_lane_SS.lib``). The lane's own
+The timing models (see Port timing) also carry the earliest and latest clock
+arrival at the lane's registers and SRAMs as clock tree paths, for the chip's
+tree builder: ``min_clock_tree_path`` and ``max_clock_tree_path`` on the
+``clk`` and ``cfg_clk`` pins, as tables over the clock's slew at the pin and
+without the pin's driver. At SS in functional mode and a 12 ps clock slew
+they give 218.1 to 267.8 ps for a rising ``clk`` and 76.7 to 89.7 ps for a
+rising ``cfg_clk``, the tables' guard included (``handoff-6``). The lane's own
 tree meets its targets at SS: 287.8 ps of insertion and 40.9 ps of skew
 against 350 and 80 ps (``make check_clock_tree`` on ``signoff-4``'s SS
-parasitics), and the port registers lie within 11.3 ps of the mean arrival
-against a port skew of 50 ps.
+parasitics, with a ``BUFx4_ASAP7_75t_R`` driving the pin), and the port
+registers lie within 11.3 ps of the mean arrival against a port skew of 50 ps.
 
 Port timing
 -----------
@@ -98,51 +106,151 @@ scan, shift mode  south        4.0 ns                              both at 10 ns
 Inputs are timed against a ``BUFx4_ASAP7_75t_R`` driver. Output loads are 2 fF
 on the west, 10 fF on the east and 4 fF elsewhere.
 
-The SS timing model is compared with the lane's own timing at its ports. The
-block's figures come from OpenSTA on the final database with sign-off's SS
-parasitics, and the model's from OpenSTA on a top that holds one instance of
-the model. Both use the loads above, ideal input slews, no derate and no
-uncertainty, as ``write_timing_model`` does. Setup and hold are the margins
-that an input needs against the clock edge at the lane's ``clk`` pin, and
-clock to output is the delay from that edge to the output pin. The table
-gives the worst port of each interface and arc (``make handoff`` on the
-database and sign-off runs of ``signoff-4``, run ``handoff-4``, which gave
-the same figures as ``handoff-3``).
+Timing models
+~~~~~~~~~~~~~
 
-===============  ====================  =================  ==========  ==========  ==========
-Interface        Arc                   Port               Block (ps)  Model (ps)  Difference
-===============  ====================  =================  ==========  ==========  ==========
-residual         setup                 ``res_valid``      177.5       177.5       0.0
-residual         hold                  ``res_qp[5]``      165.6       165.6       0.0
-residual         clock to output, max  ``res_ready``      424.5       429.8       5.3
-residual         clock to output, min  ``res_ready``      394.8       420.5       25.7
-level, decision  setup                 ``lvl_ready``      135.5       135.5       0.0
-level, decision  hold                  ``dec_ready``      168.6       168.6       0.0
-level, decision  clock to output, max  ``dec_split[0]``   489.0       516.8       27.8
-level, decision  clock to output, min  ``dec_split[10]``  347.4       387.1       39.7
-register port    setup                 ``cfg_req``        234.3       234.3       0.0
-register port    hold                  ``cfg_wdata[9]``   12.6        12.6        0.0
-register port    clock to output, max  ``cfg_rdata[8]``   247.9       259.0       11.1
-register port    clock to output, min  ``cfg_rdata[22]``  182.7       201.7       19.0
-===============  ====================  =================  ==========  ==========  ==========
+The lane has a timing model for each mode (``func``, and ``shift`` with
+``scan_en`` high and both clocks at 100 MHz) and each corner (SS, TT and
+FF), each in two views. Read the early view for min analysis (hold) and the
+late view for max analysis (setup): in OpenSTA, ``read_liberty -min
+rqt_lane_func_SS_early.lib`` and ``read_liberty -max
+rqt_lane_func_SS_late.lib``, or ``define_scene`` with ``-liberty_min`` and
+``-liberty_max``.
 
-Setup and hold agree to the tenth of a picosecond at every input. The hold
-margins of the ``clk`` interfaces are large because they count from the
-clock at the lane's pin, while the registers behind it see the clock some
-250 ps later at SS. The model carries one clock-to-output arc for each output,
-the latest, and its delay tables over load come out 5 to 28 ps late at the
-loads above. That is safe for setup at the receiver but not for hold, where
-the model's earliest output change is up to 42.4 ps later than the lane's
-(524 arcs compared). Time hold at the mode-decision block and the entropy
-coder flat, with the netlist and SPEF, or allow 43 ps more hold margin on
-paths from the lane's outputs when timing with the model.
+==================================  ===========  ==========================================
+View                                Analysis     Clock to output of each output
+==================================  ===========  ==========================================
+``rqt_lane_MODE_CORNER_early.lib``  min (hold)   the earliest over all of the output's paths
+``rqt_lane_MODE_CORNER_late.lib``   max (setup)  the latest over all of them
+==================================  ===========  ==========================================
+
+Both views of a mode and corner carry the same setup and hold arcs and the
+same clock tree paths. An input's setup arc is the largest margin that it
+needs before the edge at the lane's clock pin, from the latest data against
+the earliest capture clock, and its hold arc the largest margin that it needs
+after that edge, from the earliest data against the latest capture clock,
+each the worst over every register and clock gate that the input reaches.
+Every arc is a table:
+
+* clock to output, with the output's transition, over the clock's slew at
+  the lane's pin (5 to 120 ps) and the load on the output (0.5 to 48 fF);
+* setup and hold over the clock's slew (5 to 120 ps) and the input's slew
+  (5 to 80 ps);
+* the clock tree paths over the clock's slew.
+
+An input pin's capacitance is that of the cell pins on the lane's net behind
+it in the early view, and that with the net's wire in the late view. A
+driver in the chip sees the wire through its resistance, so its delay lies
+between the two: the early view makes the chip's data and clock reach the
+lane's pins no later than they do, and the late view no earlier. (With the
+whole net in the early view too, a ``BUFx4_ASAP7_75t_R`` driver made the
+model's hold margin up to 1.2 ps smaller than the block's at SS, at
+``rst_n``, whose net carries 5.5 fF of wire: run ``driver-probe-1``.) An output pin's capacitance is
+0, since the lane's own net is inside its tables. The models carry no derate
+and no uncertainty, which the chip applies itself.
+
+The arcs are the project's own characterization of the block, because
+``write_timing_model`` cannot give them: it writes one clock-to-output arc for
+each output, the latest, as a table over load alone, and scalar setup and
+hold at one clock slew (ideal, as release 1.1 wrote them, where the hold
+margin is at its smallest).
+``flow/handoff/characterize.tcl`` runs one OpenROAD session for each mode and
+corner, with only that corner's cell views and sign-off's parasitics of that
+corner loaded, and measures every port arc of the final database in OpenSTA
+at each index point of the tables and at the midpoints between them. The
+clocks are ideal at the lane's pins and propagated inside, and the data ports
+have no input or output delay and no exception. ``flow/handoff/liberty.py``
+then writes the tables. Where linear interpolation between index points falls
+on the unsafe side of a measured midpoint (above the block for an early arc,
+below it for a late arc or a margin), it moves the index points around it out
+by the difference, by at most 2.7 ps in ``handoff-6`` (an early
+clock-to-output table at ``res_ready``, where OpenSTA's delay of the port's
+driver steps down between 4 and 6 fF). Every value then moves out by 0.25 ps more, for the bends of the
+block's timing between measured points: the check below found up to 0.03 ps
+there before that guard was added (run ``model-check-0``). ``write_timing_model`` runs in the same
+session for the ports, their bus types and the library's units.
+
+Release 1.1's model was 5 to 28 ps late at the loads above for two reasons,
+both in how it was written. ``write_timing_model`` read the functional
+constraints with their output loads, counted each load into the block's
+delay to the output, and then added the output driver's delay over the load
+again in its table: written without the loads, its latest arc at
+``dec_split[0]`` falls by 28.4 ps at 10 fF, at ``cfg_rdata[8]`` by 11.6 ps at
+4 fF and at ``res_ready`` by 6.4 ps at 2 fF (run ``wtm-loads-1``). And it gave each output pin the
+capacitance of the lane's own net behind it (4.9 fF at ``res_ready``), which
+a reader adds to the load. Both are gone from the new views. What remains
+between the views and the block is the guard, the moves above and, for hold
+behind a driver, the wire that the early view leaves out (below).
+
+The check of model against block runs in ``make handoff`` for every port of
+each mode at each corner. OpenSTA times the block (the final database with
+sign-off's parasitics of the corner) and a top that holds one instance of
+the model (early view for min, late view for max) in the same way, at clock
+slews of 12, 33 and 55 ps, loads of 2, 4, 7.3 and 10 fF and input slews of
+13 and 27 ps, most of them off the tables' index points and midpoints, and
+then once more with each input driven by a ``BUFx4_ASAP7_75t_R`` whose input
+gets those slews, as the port budgets assume. It fails unless every early arc is at most the block's earliest, every late arc
+at least the block's latest, every setup and hold margin at least the
+block's, and the clock tree paths bound the block's earliest and latest
+insertion, and it fails on an arc that either side lacks. Every difference
+is in ``model_check_MODE_CORNER.tsv``. The table gives the closest port of
+each interface and arc at SS in functional mode, where margin is how far the
+model lies on the safe side (run ``handoff-6`` on the database and sign-off
+runs of ``signoff-5``):
+
+==================  ======================  ================  ===============  ==================  ==========  ==========  ===========
+Interface           Arc                     Port              Clock slew (ps)  Load or input slew  Block (ps)  Model (ps)  Margin (ps)
+==================  ======================  ================  ===============  ==================  ==========  ==========  ===========
+clocks              insertion, early        ``cfg_clk``       33               -                   81.353      81.103      0.250
+clocks              insertion, late         ``clk``           12               -                   290.577     290.827     0.250
+level and decision  clock to output, early  ``dec_cost[0]``   55               2 fF                356.065     355.815     0.250
+level and decision  clock to output, late   ``dec_valid``     12               2 fF                415.219     415.472     0.253
+level and decision  hold                    ``lvl_ready``     12               13 ps               143.057     143.334     0.277
+level and decision  setup                   ``lvl_ready``     55               27 ps               131.104     131.377     0.273
+register port       clock to output, early  ``cfg_ack``       33               10 fF               205.427     205.177     0.250
+register port       clock to output, late   ``cfg_ack``       12               2 fF                195.575     195.863     0.288
+register port       hold                    ``cfg_addr[7]``   12               BUFx4, 13 ps        -66.000     -65.852     0.148
+register port       setup                   ``cfg_addr[0]``   33               27 ps               59.947      60.169      0.222
+resets              hold                    ``cfg_rst_n``     12               BUFx4, 27 ps        44.542      44.788      0.246
+resets              setup                   ``cfg_rst_n``     33               27 ps               -37.509     -37.262     0.247
+residual            clock to output, early  ``res_ready``     12               2 fF                392.540     392.290     0.250
+residual            clock to output, late   ``res_ready``     12               2 fF                413.868     414.121     0.253
+residual            hold                    ``res_data[30]``  12               BUFx4, 27 ps        147.354     147.561     0.207
+residual            setup                   ``res_data[10]``  12               13 ps               -111.451    -111.200    0.251
+scan                clock to output, early  ``scan_out[1]``   55               2 fF                427.424     427.174     0.250
+scan                clock to output, late   ``scan_out[1]``   12               2 fF                441.845     442.098     0.253
+scan                hold                    ``scan_in[6]``    12               BUFx4, 13 ps        156.022     156.128     0.106
+scan                setup                   ``scan_in[1]``    12               13 ps               -114.192    -113.941    0.251
+==================  ======================  ================  ===============  ==================  ==========  ==========  ===========
+
+Every mode and corner passes: 80,064 arcs in all. The closest margin is
+0.106 ps (the hold of ``scan_in[6]`` behind the driver, at SS), and the
+largest are 2.9 ps on an early clock-to-output arc, 1.1 ps on a late one,
+1.6 ps on a setup margin and 14.6 ps on a hold margin behind the driver (at
+``rst_n``, where the early view leaves out 5.5 fF of wire).
+
+Shown once on a bad input, the check fails with release 1.1's latest-only
+model taken as the early view at SS (``make model_check_fault``, run
+``model-check-fault-1``): all 4,272 early clock-to-output arcs there lie above the block's, by up to
+66.1 ps (``dec_valid`` at 7.3 fF), 1,516 hold margins lie below it, by up to
+8.2 ps, since that model took hold at an ideal clock slew, and 48 hold arcs
+of the resets are missing, 5,836 misses in all.
+
+Some ports have no arc in a mode, in the block or the model:
+``cfg_wdata[31:12]`` in both modes, since no register defines a bit above
+11 (interface specification, Registers), the lane keeps bits 11:0 of a write
+and those inputs reach nothing; and in shift mode
+``res_ready``, ``dec_valid``, ``lvl_valid``, ``dec_ready`` and ``rst_n``,
+which are held or blocked there. The hold margins of the ``clk`` interfaces
+are large because they count from the clock at the lane's pin, while the
+registers behind it see the clock some 220 to 290 ps later at SS. The
+resets are asynchronous at the pins and reach only their synchronizers' first
+stage, so the chip may leave them untimed. Their setup and hold arcs are
+given for a chip that times them.
 
 No port arc passes through an SRAM (every output but ``scan_out`` comes
 straight from a flip-flop, and every input reaches flip-flops first), so none
-of these figures rests on the SRAMs' typical-only views. The model has no
-derate, because ``write_timing_model`` sets the constraints' derates aside,
-and the chip applies its own. It covers functional mode only, and shift mode
-is timed flat.
+of these figures rests on the SRAMs' typical-only views.
 
 Supply
 ------
@@ -282,9 +390,13 @@ View                                    How it is made
                                         SRAMs, so their cells are empty and the chip's merge must
                                         supply them.
 ``rqt_lane.lef``                        ``write_abstract_lef -bloat_occupied_layers`` on the database.
-``rqt_lane_SS.lib``, ``_TT``, ``_FF``   ``write_timing_model`` in one OpenROAD session per corner, with
-                                        only that corner's cell views, its parasitics, and the
-                                        functional constraints read without ``set_driving_cell``.
+``rqt_lane_func_SS_early.lib``,         The timing models: for each mode (``func``, ``shift``) and
+``rqt_lane_func_SS_late.lib`` and the   corner (SS, TT, FF) an early and a late view (see Port
+rest                                    timing), from the project's characterization of the block in
+                                        one OpenROAD session per mode and corner with only that
+                                        corner's cell views and parasitics.
+``model_check_func_SS.tsv`` and the     Every arc of each model against the block's at the check's
+rest, ``model_check.txt``               points, and the worst of each interface and arc.
 ``rqt_lane.v``                          ``write_verilog`` without fill, tap and decap cells.
 ``rqt_lane.phys.v``                     ``write_verilog -include_pwr_gnd`` with every cell, for LVS.
 ``rqt_lane_SS.spef``, ``_TT``, ``_FF``  Sign-off's extraction, copied. The kit has one set of
@@ -308,12 +420,14 @@ fails if one cannot be read. The netlist is read into OpenROAD with each
 corner's cell views, parasitics and constraints. There every net with a load
 must have parasitics, both modes' constraints must find every object that
 they name, and the functional setup and hold slack must equal sign-off's
-(+22.0 and +20.8 ps at SS on ``signoff-4``). The netlist for LVS is linked
-against the kit's LEF, and both netlists must hold the database's instances.
-The abstract is read into OpenROAD and must match the database's outline and
-ports, with both supply pins on M9 alone. Each timing model is read into
-OpenSTA inside a top that instantiates it, and the GDS into KLayout, where its
-outline must match the abstract's and only the two SRAM cells may be empty.
+(+22.0 and +20.8 ps at SS on ``signoff-4`` and ``signoff-5``). The netlist
+for LVS is linked against the kit's LEF, and both netlists must hold the
+database's instances. The abstract is read into OpenROAD and must match the
+database's outline and ports, with both supply pins on M9 alone. Each pair of
+timing views is read into OpenSTA inside a top that instantiates the model,
+early for min and late for max, where the check of model against block times
+every port (see Port timing), and the GDS into KLayout, where its outline
+must match the abstract's and only the two SRAM cells may be empty.
 The resolved constraints must name the same reference registers that sign-off
 chose.
 
@@ -329,9 +443,12 @@ Figures                              Source
 pin map                              ``build/handoff/rqt_lane.pins.tsv``
 mean clock arrival                   ``clock_arrival_*`` figures in
                                      ``build/signoff/rqt_lane/report.json``
-clock tree paths                     ``clk`` and ``cfg_clk`` pins of ``build/handoff/rqt_lane_SS.lib``
+clock tree paths                     ``clk`` and ``cfg_clk`` pins of
+                                     ``build/handoff/rqt_lane_func_SS_early.lib`` and ``_late``
 insertion, skew                      ``make check_clock_tree``
-model against block                  ``build/handoff/arcs_SS.txt``
+model against block                  ``build/handoff/model_check.txt`` (worst of each interface and
+                                     arc) and ``model_check_*.tsv`` (every arc)
+failing model check                  ``make model_check_fault``, after ``make handoff``
 static drop                          ``ir`` check in ``build/signoff/rqt_lane/report.json``
 power                                ``build/handoff/power/*.rpt``
 chain lengths                        ``make check_scan``

@@ -1,3 +1,79 @@
+Release 1.1.1
+=============
+
+Release 1.1.1 replaces the lane's timing models. Release 1.1's models had one
+clock-to-output arc for each output, the latest, so a chip that timed hold
+with them could miss a hold violation at the receiver, and they covered
+functional mode only. The routed block, its RTL, constraints, sign-off
+configuration and locked limits do not change, and neither does anything that
+sign-off reads. The flow scripts of the hand-off (commit a0e5dbc), the
+integration notes and these notes do; the notes and records land in the
+commits that follow. What changed:
+
+* ``make handoff`` writes an early and a late view of the model for each mode
+  (functional, and scan shift at 100 MHz) and each corner (SS, TT, FF): 12
+  Liberty files in place of three. The early view gives each output's
+  earliest clock-to-output arc and is read for min analysis, the late view
+  the latest and is read for max analysis. Both carry the same setup and hold
+  arcs and clock tree paths. Every arc is a table over the clock's slew at the
+  lane's pin and the output load or the input's slew.
+* The arcs come from the project's own characterization of the final
+  database (``flow/handoff/characterize.tcl`` and ``flow/handoff/liberty.py``),
+  one OpenROAD session for each mode and corner with only that corner loaded,
+  since ``write_timing_model`` gives neither an earliest arc nor tables over
+  the clock's slew. ``write_timing_model`` still gives the ports'
+  capacitance and the library's units.
+* The cause of release 1.1's 5 to 28 ps of pessimism is found and removed:
+  ``write_timing_model`` read the constraints' output loads and counted them
+  twice, and gave each output pin the capacitance of the lane's own net, which
+  a reader adds to the load. The new views carry neither.
+* ``make handoff`` checks each model against the block at every port of
+  each mode and corner, at three clock slews, four loads from 2 to 10 fF and
+  two input slews, and fails unless the model bounds the block on the safe
+  side of every arc. ``make model_check_fault`` shows the check failing with
+  release 1.1's latest-only model as the early view. Unit tests of the table
+  bounds and of the check run in CI.
+* The integration notes' Port timing section says which view to read for
+  which analysis, gives the check's table, and no longer asks for flat timing
+  or 43 ps of added hold margin.
+
+Run ``handoff-6`` is ``make handoff`` from the new flow scripts on the
+database and sign-off runs of ``signoff-5``. It wrote 47 views and read each
+back, and every model passed its check at every port of both modes at SS, TT
+and FF: 80,064 arcs, each on the safe side of the block, the closest by
+0.106 ps (the hold of ``scan_in[6]`` behind a ``BUFx4_ASAP7_75t_R`` at SS),
+the largest by 14.6 ps (the hold of ``rst_n`` behind that driver, where the
+early view leaves the net's wire out). The 19 other views that it writes
+uncompressed are byte for byte those of ``handoff-5``. Run
+``model-check-fault-1`` (``make model_check_fault``) took release 1.1's model
+as the early view at SS, and the check failed with 5,836 misses::
+
+    level and decision  clock to output, early  dec_valid    12   7.3   394.155   460.265   -66.110
+    scan                hold                    scan_in[0]   55   BUFx4_ASAP7_75t_R/13   158.436   150.198    -8.238
+    model check func SS: FAIL (5836 misses)
+    model check fault: PASS, the check failed with release 1.1's latest-only model as the early view
+
+Nothing that sign-off reads changed (the RTL, testbench, constraints,
+sign-off configuration and the database), so ``signoff-5`` stands and sign-off
+was not run again.
+
+=======================  =============================================================
+Run                      What it is
+=======================  =============================================================
+``handoff-6``            ``make handoff`` on the database and sign-off runs of
+                         ``signoff-5``, with the new timing models and their check
+``model-check-fault-1``  ``make model_check_fault`` after ``handoff-6``
+=======================  =============================================================
+
+What stays open: the release bar for mutants, as in release 1.1. At
+``N_MULT`` 24 the lane does not meet the requirements' latency of 2,560
+cycles, so only 32, 40 and 48 meet every figure of the requirements, and the
+sizes other than 32 are trial builds. A ``make signoff`` from an empty build
+folder has not been run on this release's commit; the sign-off runs are those
+of release 1.1 on the same database, since nothing that sign-off reads
+changed. The known weaknesses of release 1.0 below still hold. The run record
+"Release 1.1.1: timing models for min and max analysis" gives the runs' lines.
+
 Release 1.1
 ===========
 

@@ -61,3 +61,8 @@ release-3,2026-12-25,1104ca2,signoff run --release from d701104 on eco-3's 6_fin
 handoff-5,2026-12-25,1104ca2,make handoff on eco-3's 6_final and signoff-5 after release-3 (32 views; each read back; equal to handoff-4),,,,,,18289,134292,release_1_1.rst
 xform-unit-1,2026-12-25,1104ca2,sh tb/unit/run_xform.sh 24 32 40 48 after the unit testbench's unconnected rb_rd_next was fixed (every run passes on Verilator and Icarus; each corrupt run fails),,,,,,,,release_1_1.rst
 checker-faults-2,2026-12-25,1104ca2,make check_checkers on e0cffec (each bound checker fails on its injected fault; CHECKER FAULTS PASS),,,,,,,,release_1_1.rst
+wtm-loads-1,2026-12-25,1104ca2,flow/handoff/latest_only.tcl at SS with and without the constraints' output loads (dec_split[0] rise at 10 fF: 516.1 and 487.7 ps),,,,,,18289,134292,release_1_1_1.rst
+model-check-0,2026-12-25,1104ca2,first check of the new SS models against the block in both modes with the midpoint bound alone (17 setup misses of up to 0.028 ps in each mode),,,,,,18289,134292,release_1_1_1.rst
+driver-probe-1,2026-12-25,1104ca2,inputs of the block and of the SS model behind a BUFx4 (hold with the whole net in the early view: up to 1.16 ps short; with none: 1.5 to 16.1 ps over),,,,,,18289,134292,release_1_1_1.rst
+handoff-6,2026-12-25,1104ca2,make handoff on eco-3's 6_final and signoff-5 with early and late timing models for func and shift at SS TT FF (47 views; each read back; every model bounds the block at all 80064 arcs; closest 0.106 ps),,,,,,18289,134292,release_1_1_1.rst
+model-check-fault-1,2026-12-25,1104ca2,make model_check_fault after handoff-6 (release 1.1's model as the early view at SS: 5836 misses; the check fails as it must),,,,,,18289,134292,release_1_1_1.rst

@@ -28,6 +28,14 @@ shift through all eight chains and the four-state reset check. Its release bars 
 `release-3`) fail on one item only, as in release 1.0.1: the design's own
 testbench catches 25 of the 30 general mutants, one short of the 26 that a
 release asks of it.
+Release 1.1.1 keeps the same block and sign-off runs and replaces its
+timing models: an early view for min analysis and a late view for max
+analysis at SS, TT and FF, in functional and in scan shift mode, made by the
+project's own characterization of the block and checked against it at every
+port in `make handoff` (run `handoff-6`, from the hand-off scripts of commit
+a0e5dbc: 80,064 arcs, each on the safe side of the block, the closest by 0.106 ps). Release 1.1's
+model, which had only the latest clock-to-output arc, fails that check (run
+`model-check-fault-1`).
 Run `rebuild-1` built release 1.0 (commit a170ce1) from an empty build
 folder and reproduced every figure below. See `doc/release.rst`.
 
@@ -47,8 +55,8 @@ stage `eco-3`, signed off again from commit 744c2ef in run `signoff-5` with
 the power runs `power-quarter-5` and `power-idle-5`. Every figure of
 `signoff-5` equals that of `signoff-4` (figures in `runs/signoff.csv`), and
 `rebuild-1` gave each of them from an empty build folder. The bench, coverage
-and mutant figures are those of `signoff-5`, and the scan enable's come from
-`make handoff` on the same database (`handoff-5`). The other transform sizes
+and mutant figures are those of `signoff-5`, and the scan enable's and the
+timing models' come from `make handoff` on the same database (`handoff-6`). The other transform sizes
 are in the specification (Transform sizes), from runs `sizes-1` and the trial
 builds.
 
@@ -71,7 +79,9 @@ builds.
 | Clock insertion, clk, SS, own check | 350 ps | 287.8 ps | signoff-5 | met |
 | Clock skew, clk, SS, own check | 80 ps | 40.9 ps | signoff-5 | met |
 | Port skew, clk | 50 ps | 11.3 ps | signoff-5 | met |
-| Scan enable, shift mode, tester's window | figure only | change 47.1 ps (FF) after the last shift edge to 650.1 ps (SS) before capture | handoff-5 | figure |
+| Scan enable, shift mode, tester's window | figure only | change 47.1 ps (FF) after the last shift edge to 650.1 ps (SS) before capture | handoff-6 | figure |
+| Timing models bound the block, both modes, SS, TT, FF | every arc on the safe side | 80,064 arcs at 27 points, every one on the safe side; closest 0.106 ps (hold of `scan_in[6]` behind a BUFx4, SS), largest 14.6 ps (hold of `rst_n`) | handoff-6 | met |
+| Check of the models seen failing | fails on release 1.1's model as the early view | fails: 5,836 misses, early arcs up to 66.1 ps late, hold margins up to 8.2 ps short | model-check-fault-1 | met |
 | Hold buffers after the tree | as few as the tree allows | 6,019 (14,664 in route-1) | route-6 | measured |
 | Detailed route | clean | 0 violations, 8 iterations, 2 h 11 min, 41.6 GB (2 h 25 min, 42.4 GB in rebuild-1) | route-6 | met |
 | Routing, LVS (traced) | clean | clean | signoff-5 | met |
@@ -113,8 +123,10 @@ database: clock insertion and skew, both power ratios, the outline, the SLVT
 share, routing layers and supply pins, scan shift through every chain and
 the four-state reset check. A build of release 1.0's commit (a170ce1, the
 same RTL, flow and configuration) from an empty build folder (`rebuild-1`)
-gave SIGNOFF PASS with the same figures, and the hand-off views now give the
-tester the scan enable's timing (`handoff-4`).
+gave SIGNOFF PASS with the same figures, and the hand-off views give the
+tester the scan enable's timing (`handoff-4`). The timing models have an
+early and a late view for each mode and corner, and `make handoff` checks
+each against the block at every port (`handoff-6`).
 
 Open:
 
@@ -147,39 +159,62 @@ typical timing only, so every SRAM path, the SRAM power and LVS at the macros
 are estimates. Hold at FF is met by 2.9 ps. Detailed routing needs 41.6 to
 42.4 GB of the machine's 47. The second testbench runs on the RTL only, and
 its gate checker binds to the RTL's clock-gate cell, which the netlists
-replace with its SLVT twin.
+replace with its SLVT twin. The timing models are checked by OpenSTA, which
+also measured the block for them: a reader that interpolates Liberty tables
+otherwise, or takes an input's capacitance from the late view in min
+analysis, is not covered. Between the check's points the models rest on the
+measured midpoints and a 0.25 ps guard, not on a proof. The early views leave
+the wire of each input net out of its capacitance, which makes hold behind a
+driver up to 14.6 ps pessimistic (`rst_n`, SS).
 
 ## Hand-off views
 
 `make handoff` builds the views for chip integration under `build/handoff/`
 from the database that sign-off read and from its sign-off runs, and reads each
-one back: the GDS with the SRAM views merged, an abstract LEF, Liberty timing
-models at SS, TT and FF (each written with only its corner loaded), the
-netlist with and without physical cells, sign-off's SPEF at each corner, the
-resolved SDC of each mode, and the power reports at full, quarter and idle
-load with the window of each bench run, and the scan enable's arrival and
-slack at every test pin at SS and FF. None of them is committed. On the
-released database (run `handoff-4` after `signoff-4`, and again `handoff-5`
-after `signoff-5`, line for line the same) it wrote all 32 views and
-read each one back: the GDS in KLayout (261.144 x 174.15 um, the nine SRAM
-instances), the abstract in OpenROAD (305 pins, supply pins on M9 only),
-each timing model inside a top, the netlist at each corner with its
-parasitics and constraints (functional setup and hold equal to sign-off's,
-+22.0 and +20.8 ps at SS), the physical netlist and the power reports. The
-SS model's setup and hold arcs equal the block's at every input, and its
-clock-to-output arcs are up to 27.8 ps late (latest) and 42.4 ps late
-(earliest) against the block's. The integration notes
-(`doc/integration.rst`) give the pins, clock arrivals, port budgets and the
-model comparison, supply pins and drop, reset and programming order, the
-scan chains with the scan enable's timing, and how each view is made, with
-the figures of `signoff-4` and `handoff-4`.
+one back: the GDS with the SRAM views merged, an abstract LEF, the timing
+models, the netlist with and without physical cells, sign-off's SPEF at each
+corner, the resolved SDC of each mode, the power reports at full, quarter and
+idle load with the window of each bench run, and the scan enable's arrival and
+slack at every test pin at SS and FF. None of them is committed.
+
+The timing models come in two views for each mode (functional, and scan
+shift at 100 MHz) and corner (SS, TT, FF): `rqt_lane_func_SS_early.lib` for
+min analysis, whose clock-to-output arcs are each output's earliest, and
+`rqt_lane_func_SS_late.lib` for max analysis, with the latest; both carry
+the lane's worst setup and hold margins and its clock tree paths, as tables
+over the clock's slew and the load or input slew. The project characterizes
+the block for them (`flow/handoff/characterize.tcl`, `flow/handoff/liberty.py`),
+one OpenROAD session a mode and corner with only that corner loaded. Then
+`make handoff` times the block and a top holding each model at 3 clock
+slews, 4 loads from 2 to 10 fF and 2 input slews, and fails unless every
+arc of the model lies on the safe side of the block's; every difference is
+in `model_check_*.tsv`. The check also drives every
+input with a `BUFx4_ASAP7_75t_R`, since an input pin's capacitance is the
+cell pins' alone in the early view and the whole net's in the late view.
+On the released database (run `handoff-6`, after `signoff-5`) it wrote 47
+views and read each one back: the GDS in KLayout (261.144 x 174.15 um, the
+nine SRAM instances), the abstract in OpenROAD (305 pins, supply pins on M9
+only), each pair of timing views inside a top, the netlist at each corner
+with its parasitics and constraints (functional setup and hold equal to
+sign-off's, +22.0 and +20.8 ps at SS), the physical netlist and the power
+reports. Every model passed its check at every port of each mode and corner.
+The 19 other views that it writes uncompressed are byte for byte those of
+`handoff-5`; its compressed tables carry new time stamps, and the six power
+tables decompress to their sign-off sources.
+
+The integration notes (`doc/integration.rst`) give the pins, clock arrivals,
+port budgets, the views to read for each analysis and the check of model
+against block, supply pins and drop, reset and programming order, the scan
+chains with the scan enable's timing, and how each view is made, with the
+figures of `signoff-4`, `signoff-5` and `handoff-6`.
 
 ## Test command
 
     make ci
 
 `.ci/run` installs pytest if it is missing and calls it. It runs the model's
-tests, `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants,coverage`,
+tests and those of the timing models' table bounds and check (on made-up
+inputs), `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants,coverage`,
 the testbench at `N_MULT` 24, 40 and 48 (`make bench_sizes`, about a
 minute), the four-state reset check, the flow through global placement with
 `scripts/check_floorplan.py`, and `signoff run --early` on the placed
@@ -207,6 +242,9 @@ took about 4 hours 20 minutes for `route-6`, `eco-3` and `signoff-4`
 final views 10, ECO 15, sign-off with its power runs 38, own checks 8). From
 an empty build folder, synthesis included, `make -k signoff` took 4 hours 20
 minutes in all and `make handoff` 6 minutes (run `rebuild-1`).
+`make handoff` took 16 minutes on 8 sessions at once (run `handoff-6`), most of it
+in the characterization of the timing models, and `make model_check_fault`
+about a minute and a half after it.
 `make check_checkers` builds the testbench with two injected faults and shows
 each bound checker failing on its own (about 5 minutes). `make equiv_release`
 proves the RTL at the default `N_MULT` equal to release 1.0's (commit
