@@ -45,7 +45,7 @@ puts $out "# area_um2 [format %.3f [expr {[ord::dbu_to_microns [$die dx]] * [ord
 # net's wire from sign-off's parasitics, for the late view. A driver outside sees the wire through
 # its resistance, so its delay lies between the two: the smaller makes the chip's data and clock
 # at the lane's pins earlier in min analysis, the larger later in max analysis.
-foreach name [concat $::port_timing_clocks scan_en $::port_timing_inputs] {
+foreach name [concat $::port_timing_clocks $::port_timing_inputs] {
   set net [get_nets -quiet $name]
   if {$net eq ""} {
     error "no net of the port $name's name"

@@ -45,7 +45,8 @@ proc port_timing_setup {mode} {
   set ::port_timing_outputs {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name in {clk cfg_clk scan_en}} {
+    # scan_en stays among the inputs: each mode holds it by case analysis, so it has no arc
+    if {$name in {clk cfg_clk}} {
       continue
     }
     switch [get_property $port direction] {
