@@ -19,8 +19,9 @@ workloads. Release 1.1 keeps that database, since its RTL synthesizes to the
 same netlist, and its sign-off runs from commit 744c2ef (``signoff-5``,
 ``power-quarter-5`` and ``power-idle-5``) gave every figure below again.
 Release 1.1.1 keeps the same database and sign-off runs and changes only the
-timing models, their check and this note: run ``handoff-6`` is ``make
-handoff`` on them. Each figure gives the command that produces it, so that it
+timing models, their check and this note: runs ``handoff-6`` and
+``handoff-7`` are ``make handoff`` on them, with the same figures, and the
+figures below name ``handoff-7``. Each figure gives the command that produces it, so that it
 can be refreshed on the next routed run (see Refreshing the figures at the
 end).
 
@@ -82,7 +83,7 @@ tree builder: ``min_clock_tree_path`` and ``max_clock_tree_path`` on the
 ``clk`` and ``cfg_clk`` pins, as tables over the clock's slew at the pin and
 without the pin's driver. At SS in functional mode and a 12 ps clock slew
 they give 218.1 to 267.8 ps for a rising ``clk`` and 76.7 to 89.7 ps for a
-rising ``cfg_clk``, the tables' guard included (``handoff-6``). The lane's own
+rising ``cfg_clk``, the tables' guard included (``handoff-7``). The lane's own
 tree meets its targets at SS: 287.8 ps of insertion and 40.9 ps of skew
 against 350 and 80 ps (``make check_clock_tree`` on ``signoff-4``'s SS
 parasitics, with a ``BUFx4_ASAP7_75t_R`` driving the pin), and the port
@@ -163,7 +164,7 @@ have no input or output delay and no exception. ``flow/handoff/liberty.py``
 then writes the tables. Where linear interpolation between index points falls
 on the unsafe side of a measured midpoint (above the block for an early arc,
 below it for a late arc or a margin), it moves the index points around it out
-by the difference, by at most 2.7 ps in ``handoff-6`` (an early
+by the difference, by at most 2.7 ps in ``handoff-7`` (an early
 clock-to-output table at ``res_ready``, where OpenSTA's delay of the port's
 driver steps down between 4 and 6 fF). Every value then moves out by 0.25 ps more, for the bends of the
 block's timing between measured points: the check below found up to 0.03 ps
@@ -195,7 +196,7 @@ block's, and the clock tree paths bound the block's earliest and latest
 insertion, and it fails on an arc that either side lacks. Every difference
 is in ``model_check_MODE_CORNER.tsv``. The table gives the closest port of
 each interface and arc at SS in functional mode, where margin is how far the
-model lies on the safe side (run ``handoff-6`` on the database and sign-off
+model lies on the safe side (run ``handoff-7`` on the database and sign-off
 runs of ``signoff-5``):
 
 ==================  ======================  ================  ===============  ==================  ==========  ==========  ===========
@@ -230,14 +231,15 @@ largest are 2.9 ps on an early clock-to-output arc, 1.1 ps on a late one,
 ``rst_n``, where the early view leaves out 5.5 fF of wire).
 
 Shown once on a bad input, the check fails with release 1.1's latest-only
-model taken as the early view at SS (``make model_check_fault``, run
-``model-check-fault-1``): all 4,272 early clock-to-output arcs there lie above the block's, by up to
+model taken as the early view at SS (``make model_check_fault``, runs
+``model-check-fault-1`` and ``-2``): all 4,272 early clock-to-output arcs there lie above the block's, by up to
 66.1 ps (``dec_valid`` at 7.3 fF), 1,516 hold margins lie below it, by up to
 8.2 ps, since that model took hold at an ideal clock slew, and 48 hold arcs
 of the resets are missing, 5,836 misses in all.
 
-Some ports have no arc in a mode, in the block or the model:
-``cfg_wdata[31:12]`` in both modes, since no register defines a bit above
+Some ports have no arc in a mode, in the block or the model: ``scan_en`` in
+both modes, which each mode holds constant (its change between the modes is
+timed on its own, see Scan); ``cfg_wdata[31:12]`` in both modes, since no register defines a bit above
 11 (interface specification, Registers), the lane keeps bits 11:0 of a write
 and those inputs reach nothing; and in shift mode
 ``res_ready``, ``dec_valid``, ``lvl_valid``, ``dec_ready`` and ``rst_n``,

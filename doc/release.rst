@@ -6,7 +6,7 @@ clock-to-output arc for each output, the latest, so a chip that timed hold
 with them could miss a hold violation at the receiver, and they covered
 functional mode only. The routed block, its RTL, constraints, sign-off
 configuration and locked limits do not change, and neither does anything that
-sign-off reads. The flow scripts of the hand-off (commit a0e5dbc), the
+sign-off reads. The flow scripts of the hand-off (commits a0e5dbc and fb943ff), the
 integration notes and these notes do; the notes and records land in the
 commits that follow. What changed:
 
@@ -37,16 +37,19 @@ commits that follow. What changed:
   which analysis, gives the check's table, and no longer asks for flat timing
   or 43 ps of added hold margin.
 
-Run ``handoff-6`` is ``make handoff`` from the new flow scripts on the
-database and sign-off runs of ``signoff-5``. It wrote 47 views and read each
+Run ``handoff-6`` is ``make handoff`` from the new flow scripts (commit
+a0e5dbc) on the database and sign-off runs of ``signoff-5``, and run
+``handoff-7`` the same from commit fb943ff, which also lists ``scan_en``
+among the ports without an arc; both gave the figures below. Each wrote 47 views and read each
 back, and every model passed its check at every port of both modes at SS, TT
 and FF: 80,064 arcs, each on the safe side of the block, the closest by
 0.106 ps (the hold of ``scan_in[6]`` behind a ``BUFx4_ASAP7_75t_R`` at SS),
 the largest by 14.6 ps (the hold of ``rst_n`` behind that driver, where the
 early view leaves the net's wire out). The 19 other views that it writes
-uncompressed are byte for byte those of ``handoff-5``. Run
-``model-check-fault-1`` (``make model_check_fault``) took release 1.1's model
-as the early view at SS, and the check failed with 5,836 misses::
+uncompressed are byte for byte those of ``handoff-5``. Runs
+``model-check-fault-1`` and ``-2`` (``make model_check_fault``, after each)
+took release 1.1's model as the early view at SS, and the check failed with
+5,836 misses::
 
     level and decision  clock to output, early  dec_valid    12   7.3   394.155   460.265   -66.110
     scan                hold                    scan_in[0]   55   BUFx4_ASAP7_75t_R/13   158.436   150.198    -8.238
@@ -63,6 +66,8 @@ Run                      What it is
 ``handoff-6``            ``make handoff`` on the database and sign-off runs of
                          ``signoff-5``, with the new timing models and their check
 ``model-check-fault-1``  ``make model_check_fault`` after ``handoff-6``
+``handoff-7``            the same from commit fb943ff
+``model-check-fault-2``  ``make model_check_fault`` after ``handoff-7``
 =======================  =============================================================
 
 What stays open: the release bar for mutants, as in release 1.1. At

@@ -111,6 +111,9 @@ Run                           What it is
 ``handoff-6``                 ``make handoff`` on the database and sign-off runs of
                               ``signoff-5``
 ``model-check-fault-1``       ``make model_check_fault`` after ``handoff-6``
+``handoff-7``                 ``make handoff`` from commit fb943ff, which also times
+                              ``scan_en`` in the check
+``model-check-fault-2``       ``make model_check_fault`` after ``handoff-7``
 ============================  ==========================================================
 
 Run ``handoff-6`` ran the hand-off scripts of commit a0e5dbc (``make
@@ -176,6 +179,15 @@ missing::
     scan                hold                    scan_in[0]               55  BUFx4_ASAP7_75t_R/13   158.436   150.198    -8.238
     model check func SS: FAIL (5836 misses)
     model check fault: PASS, the check failed with release 1.1's latest-only model as the early view
+
+Run ``handoff-7`` repeated ``handoff-6`` with the scripts of commit fb943ff,
+which keep ``scan_en`` among the inputs of the port checks, so that the
+check lists it with the ports that have no arc in either mode (each mode
+holds it constant) rather than leaving it out. It took 16 minutes 17
+seconds and gave every figure above again: 80,064 arcs, the closest margin
+0.106 ps and the largest 14.591 ps, in the same files. Run
+``model-check-fault-2`` after it failed with the same 5,836 misses, in 1
+minute 58 seconds.
 
 Nothing that sign-off reads changed, so ``signoff-5`` stands for the
 release. The unit tests of the table bounds and of the check

@@ -66,3 +66,5 @@ model-check-0,2026-12-25,1104ca2,first check of the new SS models against the bl
 driver-probe-1,2026-12-25,1104ca2,inputs of the block and of the SS model behind a BUFx4 (hold with the whole net in the early view: up to 1.16 ps short; with none: 1.5 to 16.1 ps over),,,,,,18289,134292,release_1_1_1.rst
 handoff-6,2026-12-25,1104ca2,make handoff on eco-3's 6_final and signoff-5 with early and late timing models for func and shift at SS TT FF (47 views; each read back; every model bounds the block at all 80064 arcs; closest 0.106 ps),,,,,,18289,134292,release_1_1_1.rst
 model-check-fault-1,2026-12-25,1104ca2,make model_check_fault after handoff-6 (release 1.1's model as the early view at SS: 5836 misses; the check fails as it must),,,,,,18289,134292,release_1_1_1.rst
+handoff-7,2026-12-25,1104ca2,make handoff from fb943ff (scan_en listed among the ports without an arc; every figure of handoff-6: 47 views; 80064 arcs bounded; closest 0.106 ps),,,,,,18289,134292,release_1_1_1.rst
+model-check-fault-2,2026-12-25,1104ca2,make model_check_fault after handoff-7 (5836 misses; the check fails as it must),,,,,,18289,134292,release_1_1_1.rst

@@ -32,10 +32,10 @@ Release 1.1.1 keeps the same block and sign-off runs and replaces its
 timing models: an early view for min analysis and a late view for max
 analysis at SS, TT and FF, in functional and in scan shift mode, made by the
 project's own characterization of the block and checked against it at every
-port in `make handoff` (run `handoff-6`, from the hand-off scripts of commit
-a0e5dbc: 80,064 arcs, each on the safe side of the block, the closest by 0.106 ps). Release 1.1's
-model, which had only the latest clock-to-output arc, fails that check (run
-`model-check-fault-1`).
+port in `make handoff` (run `handoff-7`, from the hand-off scripts of commit
+fb943ff, with every figure of `handoff-6` before it: 80,064 arcs, each on the safe side of the block, the closest by 0.106 ps). Release 1.1's
+model, which had only the latest clock-to-output arc, fails that check (runs
+`model-check-fault-1` and `-2`).
 Run `rebuild-1` built release 1.0 (commit a170ce1) from an empty build
 folder and reproduced every figure below. See `doc/release.rst`.
 
@@ -56,7 +56,7 @@ the power runs `power-quarter-5` and `power-idle-5`. Every figure of
 `signoff-5` equals that of `signoff-4` (figures in `runs/signoff.csv`), and
 `rebuild-1` gave each of them from an empty build folder. The bench, coverage
 and mutant figures are those of `signoff-5`, and the scan enable's and the
-timing models' come from `make handoff` on the same database (`handoff-6`). The other transform sizes
+timing models' come from `make handoff` on the same database (`handoff-7`). The other transform sizes
 are in the specification (Transform sizes), from runs `sizes-1` and the trial
 builds.
 
@@ -79,9 +79,9 @@ builds.
 | Clock insertion, clk, SS, own check | 350 ps | 287.8 ps | signoff-5 | met |
 | Clock skew, clk, SS, own check | 80 ps | 40.9 ps | signoff-5 | met |
 | Port skew, clk | 50 ps | 11.3 ps | signoff-5 | met |
-| Scan enable, shift mode, tester's window | figure only | change 47.1 ps (FF) after the last shift edge to 650.1 ps (SS) before capture | handoff-6 | figure |
-| Timing models bound the block, both modes, SS, TT, FF | every arc on the safe side | 80,064 arcs at 27 points, every one on the safe side; closest 0.106 ps (hold of `scan_in[6]` behind a BUFx4, SS), largest 14.6 ps (hold of `rst_n`) | handoff-6 | met |
-| Check of the models seen failing | fails on release 1.1's model as the early view | fails: 5,836 misses, early arcs up to 66.1 ps late, hold margins up to 8.2 ps short | model-check-fault-1 | met |
+| Scan enable, shift mode, tester's window | figure only | change 47.1 ps (FF) after the last shift edge to 650.1 ps (SS) before capture | handoff-7 | figure |
+| Timing models bound the block, both modes, SS, TT, FF | every arc on the safe side | 80,064 arcs at 27 points, every one on the safe side; closest 0.106 ps (hold of `scan_in[6]` behind a BUFx4, SS), largest 14.6 ps (hold of `rst_n`) | handoff-7 | met |
+| Check of the models seen failing | fails on release 1.1's model as the early view | fails: 5,836 misses, early arcs up to 66.1 ps late, hold margins up to 8.2 ps short | model-check-fault-2 | met |
 | Hold buffers after the tree | as few as the tree allows | 6,019 (14,664 in route-1) | route-6 | measured |
 | Detailed route | clean | 0 violations, 8 iterations, 2 h 11 min, 41.6 GB (2 h 25 min, 42.4 GB in rebuild-1) | route-6 | met |
 | Routing, LVS (traced) | clean | clean | signoff-5 | met |
@@ -126,9 +126,9 @@ same RTL, flow and configuration) from an empty build folder (`rebuild-1`)
 gave SIGNOFF PASS with the same figures, and the hand-off views give the
 tester the scan enable's timing (`handoff-4`). The timing models have an
 early and a late view for each mode and corner, and `make handoff` checks
-each against the block at every port (`handoff-6`).
+each against the block at every port (`handoff-7`).
 
-Open:
+Open in release 1.1.1 (the same items as in release 1.1):
 
 * The release bar for mutants (runs `release-2` and `release-3`): at a release only the
   design's own testbench counts, and it catches 25 of the 30 general
@@ -191,7 +191,7 @@ arc of the model lies on the safe side of the block's; every difference is
 in `model_check_*.tsv`. The check also drives every
 input with a `BUFx4_ASAP7_75t_R`, since an input pin's capacitance is the
 cell pins' alone in the early view and the whole net's in the late view.
-On the released database (run `handoff-6`, after `signoff-5`) it wrote 47
+On the released database (run `handoff-7`, after `signoff-5`) it wrote 47
 views and read each one back: the GDS in KLayout (261.144 x 174.15 um, the
 nine SRAM instances), the abstract in OpenROAD (305 pins, supply pins on M9
 only), each pair of timing views inside a top, the netlist at each corner
@@ -206,7 +206,7 @@ The integration notes (`doc/integration.rst`) give the pins, clock arrivals,
 port budgets, the views to read for each analysis and the check of model
 against block, supply pins and drop, reset and programming order, the scan
 chains with the scan enable's timing, and how each view is made, with the
-figures of `signoff-4`, `signoff-5` and `handoff-6`.
+figures of `signoff-4`, `signoff-5` and `handoff-7`.
 
 ## Test command
 
@@ -242,9 +242,9 @@ took about 4 hours 20 minutes for `route-6`, `eco-3` and `signoff-4`
 final views 10, ECO 15, sign-off with its power runs 38, own checks 8). From
 an empty build folder, synthesis included, `make -k signoff` took 4 hours 20
 minutes in all and `make handoff` 6 minutes (run `rebuild-1`).
-`make handoff` took 16 minutes on 8 sessions at once (run `handoff-6`), most of it
+`make handoff` took 16 minutes on 8 sessions at once (runs `handoff-6` and `-7`), most of it
 in the characterization of the timing models, and `make model_check_fault`
-about a minute and a half after it.
+one and a half to two minutes after it.
 `make check_checkers` builds the testbench with two injected faults and shows
 each bound checker failing on its own (about 5 minutes). `make equiv_release`
 proves the RTL at the default `N_MULT` equal to release 1.0's (commit
