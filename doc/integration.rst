@@ -239,20 +239,20 @@ of the resets are missing, 5,836 misses in all.
 
 Some ports have no arc in a mode, in the block or the model: ``scan_en`` in
 both modes, which each mode holds constant (its change between the modes is
-timed on its own, see Scan); ``cfg_wdata[31:12]`` in both modes, since no register defines a bit above
-11 (interface specification, Registers), the lane keeps bits 11:0 of a write
-and those inputs reach nothing; and in shift mode
-``res_ready``, ``dec_valid``, ``lvl_valid``, ``dec_ready`` and ``rst_n``,
-which are held or blocked there. The hold margins of the ``clk`` interfaces
-are large because they count from the clock at the lane's pin, while the
-registers behind it see the clock some 220 to 290 ps later at SS. The
-resets are asynchronous at the pins and reach only their synchronizers' first
-stage, so the chip may leave them untimed. Their setup and hold arcs are
-given for a chip that times them.
+timed on its own, see Scan); ``cfg_wdata[31:12]`` in both modes, since no
+register defines a bit above 11 (interface specification, Registers), the
+lane keeps bits 11:0 of a write and those inputs reach nothing; and in shift
+mode ``res_ready``, ``dec_valid``, ``lvl_valid``, ``dec_ready`` and
+``rst_n``, which are held or blocked there. The hold margins of the ``clk``
+interfaces are large because they count from the clock at the lane's pin,
+while the registers behind it see the clock some 220 to 290 ps later at SS.
+The resets are asynchronous at the pins and reach only their synchronizers'
+first stage, so the chip may leave them untimed. Their setup and hold arcs
+are given for a chip that times them.
 
-No port arc passes through an SRAM (every output but ``scan_out`` comes
-straight from a flip-flop, and every input reaches flip-flops first), so none
-of these figures rests on the SRAMs' typical-only views.
+Every port arc that the characterization measured starts or ends at a scan
+flip-flop, none at an SRAM (``handoff-7``), so none of these figures rests on
+the SRAMs' typical-only views.
 
 Supply
 ------
