@@ -24,7 +24,8 @@ esac
 
 command -v strace > /dev/null || { echo "BLOCK FILES FAIL: strace is not installed"; exit 1; }
 status=0
-strace -f -qq -s 4096 -e trace=%file,%process -o "$out/trace" make -C "$root" BLOCK="$block" "$@" \
+# --seccomp-bpf stops the traced tools only at the calls traced, so a whole sign-off run keeps its pace
+strace -f -qq --seccomp-bpf -s 4096 -e trace=%file,%process -o "$out/trace" make -C "$root" BLOCK="$block" "$@" \
   > "$out/make.log" 2>&1 || status=$?
 if [ "$status" -ne 0 ]; then
   echo "BLOCK FILES FAIL: make BLOCK=$block $* stopped with status $status (see $out/make.log)"
