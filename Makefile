@@ -20,10 +20,12 @@ ifeq ($(BLOCK),1.1.1)
 BLOCK_CONFIG :=
 BLOCK_HOOKS :=
 BLOCK_SUFFIX :=
+ECO_TCL := flow/eco.tcl
 else ifeq ($(BLOCK),1.2)
 BLOCK_CONFIG := $(CURDIR)/flow/config_1_2.mk
 BLOCK_HOOKS := $(sort $(wildcard flow/recovery/*.tcl))
 BLOCK_SUFFIX := -1.2
+ECO_TCL := flow/eco_1_2.tcl
 else
 $(error BLOCK is 1.1.1 or 1.2, not $(BLOCK))
 endif
@@ -99,7 +101,7 @@ $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	$(call inputs_hash,$< $(FLOW_COMMON),$(DONT_USE))
 
 $(STAMPS)/eco.hash: $(RESULTS)/6_final.gds FORCE
-	$(call inputs_hash,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_COMMON) flow/eco.tcl,$(DONT_USE) $(ECO_CORES))
+	$(call inputs_hash,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_COMMON) $(ECO_TCL),$(DONT_USE) $(ECO_CORES))
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -162,7 +164,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 ECO_RESULTS := $(WORK)/results/asap7/rqt_lane/eco
 eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
-	RQT_ECO_RESULTS=$(ECO_RESULTS) $(ORFS_PNR) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	RQT_ECO_RESULTS=$(ECO_RESULTS) $(ORFS_PNR) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/$(ECO_TCL) RUN_LOG_NAME_STEM=7_eco
 	$(ORFS_PNR) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
 
 # Checks on the placed design
