@@ -1,6 +1,7 @@
 # Repair of the routed block against its extracted parasitics, release 1.2
 
-# Release 1.1.1 keeps flow/eco.tcl as it was signed off. This copy differs in two places. The
+# Release 1.1.1 keeps flow/eco.tcl as it was signed off. This copy differs in three places.
+# Hold misses are first mended by swapping cells in place, so that no net changes (below). The
 # hold repair of release 1.2 uses the kit's hold cells, so the first cell behind 73 inputs is an
 # HB4xp67 where release 1.1.1 had a BUFx2, and a port counts as buffered when it drives any cell
 # that Liberty gives a buffer's function. Port buffers that are added here are new cells, so they
@@ -50,6 +51,145 @@ proc net_signatures {block} {
   return $signatures
 }
 
+# Hold by swapping pin-compatible delay cells
+# A hold buffer that the repair inserts changes nets, and the router then goes over the whole
+# block again. In this block's first ECO run it did so for two missing SRAM data inputs, held
+# 1,330 spacing markers on M1 and M2 through two passes at 43 GB, and was stopped. The kit's
+# HB2xp67 has BUFx2's outline and more delay, and every M1 shape of BUFx2's pins is either also a
+# shape of HB2xp67's pins or lies inside one. So a BUFx2 on a path that misses hold becomes an
+# HB2xp67 where each routed via on its pins lands on a pin shape that both cells have, and the
+# wiring stays as it is. Only what this leaves goes to the hold repair below.
+set hold_margin 1
+set swap_from BUFx2_ASAP7_75t_L
+set swap_to HB2xp67_ASAP7_75t_L
+
+proc pin_boxes {master} {
+  set boxes [dict create]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M1"} {
+          dict lappend boxes [$mterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Via landings on an instance's pins, in the master's coordinates
+proc pin_vias {inst} {
+  set bbox [$inst getBBox]
+  set width [expr {[$bbox xMax] - [$bbox xMin]}]
+  set height [expr {[$bbox yMax] - [$bbox yMin]}]
+  set orient [$inst getOrient]
+  set landings {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+      } else {
+        continue
+      }
+      if {[[$via getBottomLayer] getName] ne "M1"} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      set dx [expr {$x - [$bbox xMin]}]
+      set dy [expr {$y - [$bbox yMin]}]
+      if {$dx < 0 || $dy < 0 || $dx > $width || $dy > $height} {
+        continue
+      }
+      switch $orient {
+        R0 {}
+        MX {set dy [expr {$height - $dy}]}
+        MY {set dx [expr {$width - $dx}]}
+        R180 {set dx [expr {$width - $dx}]; set dy [expr {$height - $dy}]}
+        default {utl::error FLW 933 "[$inst getName] has orientation $orient"}
+      }
+      lappend landings [list [[$iterm getMTerm] getName] $dx $dy]
+    }
+  }
+  return $landings
+}
+
+proc lands_on_shared_shape {landing old_boxes new_boxes} {
+  lassign $landing pin x y
+  foreach box [dict get $old_boxes $pin] {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && [lsearch -exact [dict get $new_boxes $pin] $box] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set db [ord::get_db]
+set old_master [$db findMaster $swap_from]
+set new_master [$db findMaster $swap_to]
+if {[$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
+  utl::error FLW 934 "$swap_to and $swap_from differ in outline"
+}
+set old_boxes [pin_boxes $old_master]
+set new_boxes [pin_boxes $new_master]
+
+set swapped {}
+for {set round 1} {$round <= 20} {incr round} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    # The BUFx2 nearest the endpoint
+    foreach point [lreverse [get_property $path_end points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [[$inst getMaster] getName] eq $swap_from} {
+        lappend candidates [list $inst [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+        break
+      }
+    }
+  }
+  if {[llength $candidates] == 0} {
+    break
+  }
+  set changed 0
+  foreach candidate $candidates {
+    lassign $candidate inst endpoint slack
+    if {[[$inst getMaster] getName] ne $swap_from} {
+      continue
+    }
+    set shared 1
+    foreach landing [pin_vias $inst] {
+      if {![lands_on_shared_shape $landing $old_boxes $new_boxes]} {
+        set shared 0
+      }
+    }
+    if {!$shared} {
+      puts "hold swap: [$inst getName] kept, a via lands off the shapes that both cells share"
+      continue
+    }
+    $inst swapMaster $new_master
+    lappend swapped [$inst getName]
+    set changed 1
+    puts "hold swap: [$inst getName] $swap_from to $swap_to for $endpoint at [format %.3f $slack] ps"
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts "hold swaps: [llength $swapped]"
+report_worst_slack -min
+report_worst_slack -max
+
 remove_fillers
 set before [net_signatures $block]
 log_cmd global_route -start_incremental
@@ -98,7 +238,7 @@ foreach bterm [$block getBTerms] {
 # again.
 log_cmd repair_design -slew_margin 1 -verbose
 log_cmd repair_timing -setup -setup_margin 1 -verbose
-log_cmd repair_timing -hold -hold_margin 1 -verbose
+log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Only new and resized cells move
 set held {}
