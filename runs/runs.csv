@@ -84,3 +84,15 @@ trial-recover,2026-12-25,1104ca2,trial-clock-power with repair_timing -recover_p
 block-1.2-grt,2026-12-25,1104ca2,make BLOCK=1.2 grt with flow/config_1_2.mk at 8 threads (instances; locations and connections equal to trial-clock-power's at the tree and global route; 33.10 / 10.75 / 3.11 mW at full / quarter / idle load; clock network 7.78 / 2.52 mW at full / idle),0.0100,,0.0100,0,not routed,17584,127599,release_1_2_trials.rst
 block-files-1,2026-12-25,1104ca2,scripts/check_block_files.sh 1.2 check_synth check_outline check_floorplan early (PASS; none of release 1.1.1's build files); fails on WORK=build/flow as it must,,,,,,,,release_1_2_trials.rst
 scan-1.2-grt,2026-12-25,1104ca2,scripts/scan_shift.py on the netlist of block-1.2-grt's 5_1_grt.odb (SCAN SHIFT PASS: 18269 flip-flops on 8 chains; 0 mismatches),,,,,,17584,127599,release_1_2_trials.rst
+route-7,2026-12-25,1104ca2,make BLOCK=1.2 eco: detailed route (5_2) and fill of block-1.2-grt at 8 threads (7 iterations; 0 violations; 1 h 49 min; 41.2 GB),,,,0,0 (router),17584,127599,release_1_2.rst
+eco-4,2026-12-25,1104ca2,ECO stage with flow/eco.tcl on route-7 (stopped in the placement check: 73 port buffers added in front of HB4xp67 hold cells and held off the site grid),,,,,not routed,,,release_1_2.rst
+probe-electrical-1,2026-12-25,1104ca2,signoff run --only electrical on route-7's 6_final (base): port buffers pass with the HB4xp67 hold cells behind 73 inputs,,,,,,17584,127599,release_1_2.rst
+eco-5,2026-12-25,1104ca2,ECO stage with flow/eco_1_2.tcl (two hold buffers at SRAM data inputs; router over the whole block held 1330 M1/M2 spacing markers through two passes at 43.8 GB; stopped),,,,,not routed,,,release_1_2.rst
+probe-slack-1,2026-12-25,1104ca2,signoff run --only slack on route-7's 6_final (base): hold at FF -1.649 and -0.378 ps at two SRAM data inputs; setup +28.9 ps,0.0289,,-0.0016,,,17584,127599,release_1_2.rst
+eco-6,2026-12-25,1104ca2,ECO stage with flow/eco_1_2.tcl of commit 88541ee: two BUFx2 swapped for HB2xp67 in place; no net changed; router not started,0.0289,0,0.0018,0,0,17584,127599,release_1_2.rst
+swap-check-1,2026-12-25,1104ca2,scripts/hold_swap_landings.tcl on place8131; place8119 (swapped) and place8125 (kept: output via off the shared pin shapes),,,,,,,,release_1_2.rst
+signoff-6,2026-12-25,1104ca2,make BLOCK=1.2 -k signoff RECORD=--record from 88541ee on eco-6's 6_final (eco; both modes; SS TT FF): SIGNOFF PASS (28 passed); own checks pass (insertion 275.1 ps; skew 45.0 ps; SLVT 2.25%); 32.62 mW cells at full load,0.0289,0,0.0018,0,0,17584,127599,release_1_2.rst
+power-quarter-6,2026-12-25,1104ca2,power at TT on eco-6's 6_final (test=quarter; 10.50 mW cells; ratio 0.322),,,,,,17584,127599,release_1_2.rst
+power-idle-6,2026-12-25,1104ca2,power at TT on eco-6's 6_final (test=idle; 2.93 mW cells; ratio 0.090),,,,,,17584,127599,release_1_2.rst
+block-files-2,2026-12-25,1104ca2,scripts/check_block_files.sh 1.2 -k signoff RECORD=--record (the run signoff-6 with its power runs and own checks): PASS; 4313 paths of its own folders and none of release 1.1.1's,,,,,,17584,127599,release_1_2.rst
+breakdown-2,2026-12-25,1104ca2,power and area by class from signoff-6's instance power at full; quarter and idle load (clock network 7.46 / 3.65 / 2.35 mW; hold buffers 1709),,,0.0018,,,17584,127599,release_1_2.rst
