@@ -44,13 +44,17 @@ puts $out "# area_um2 [format %.3f [expr {[ord::dbu_to_microns [$die dx]] * [ord
 # Each input's capacitance: the pins on the lane's net alone, for the early view, and with the
 # net's wire from sign-off's parasitics, for the late view. A driver outside sees the wire through
 # its resistance, so its delay lies between the two: the smaller makes the chip's data and clock
-# at the lane's pins earlier in min analysis, the larger later in max analysis.
+# at the lane's pins earlier in min analysis, the larger later in max analysis. The early view
+# takes each pin's capacitance as min analysis reads it, the low end of the pin's range in the
+# cell views. The kit's hold cell HB4xp67, which sits behind some inputs, ranges from 0.43 to
+# 0.71 fF, and with the high end the model's hold margin behind a driver came out up to 0.36 ps
+# short of the block's.
 foreach name [concat $::port_timing_clocks $::port_timing_inputs] {
   set net [get_nets -quiet $name]
   if {$net eq ""} {
     error "no net of the port $name's name"
   }
-  puts $out [format "# capacitance %s %.4f %.4f" $name [sta::capacitance_sta_ui [$net pin_capacitance [sta::cmd_scene] max]] \
+  puts $out [format "# capacitance %s %.4f %.4f" $name [sta::capacitance_sta_ui [$net pin_capacitance [sta::cmd_scene] min]] \
     [sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] max]]]
 }
 puts $out [join {clock_slew x kind port clock edge side value slew pin cell} \t]
