@@ -10,12 +10,13 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# The block that the stages, sign-off, the own checks and the hand-off work on. Release 1.1.1's
-# block is built by flow/config.mk into build/flow. Release 1.2's recovers power and area from
-# the same synthesized netlist and floorplan, with its placement and clock-tree settings in
-# flow/config_1_2.mk, and has flow, sign-off, check and hand-off folders of its own, so that
-# nothing of release 1.1.1's is read or rebuilt for it.
-BLOCK ?= 1.1.1
+# The block that the stages, sign-off, the own checks and the hand-off work on. Release 1.2's
+# block, the default, recovers power and area from release 1.1.1's synthesized netlist and
+# floorplan, with its placement and clock-tree settings in flow/config_1_2.mk, and has flow,
+# sign-off, check and hand-off folders of its own (build/flow-1.2 and so on). BLOCK=1.1.1 builds
+# release 1.1.1's block from flow/config.mk into build/flow exactly as released, and nothing of
+# either block is read or rebuilt for the other.
+BLOCK ?= 1.2
 ifeq ($(BLOCK),1.1.1)
 BLOCK_CONFIG :=
 BLOCK_HOOKS :=

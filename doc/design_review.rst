@@ -337,14 +337,18 @@ the project's own checks before any full run. These rows are what it showed.
        hand-off folders, and sign-off's configuration takes the flow folder
        as a variable.
      - A check run on the variant with file access traced, which must read
-       none of release 1.1.1's build files (run record "Release 1.2 trials").
+       none of release 1.1.1's build files: runs ``block-files-1`` (the early
+       checks) and ``block-files-2`` (the whole ``make -k signoff`` of the
+       recovered block, 4,313 paths of its own folders and none of release
+       1.1.1's).
    * - P2
      - Activity from one netlist mapped onto another gives new hold and clock
        cells wrong toggle rates, since the tools reuse instance names.
      - high
      - Each trial and its baseline are simulated as their own netlists with
        the locked testbench (``scripts/trial_power.py``).
-     - Run record "Release 1.2 trials".
+     - Run record "Release 1.2 trials". The final figures come from
+       sign-off's own power runs of the recovered block (``signoff-6``).
    * - P3
      - The hold repair margin covers the gap between the flow's estimate and
        sign-off's extraction (+2.9 ps left at FF), so cutting it is not a
@@ -352,7 +356,9 @@ the project's own checks before any full run. These rows are what it showed.
      - high
      - The margins stay at 10 ps after the tree and at global route, on top
        of the 8 ps uncertainty.
-     - The flow configuration, and hold at sign-off of the recovered block.
+     - The flow configuration, and hold at sign-off of the recovered block:
+       +1.8 ps at FF in ``signoff-6``, after the ECO stage swapped two
+       drivers of SRAM data inputs in place (``eco-6``).
    * - P4
      - A count of clock cells can be met by swapping inverter pairs for
        buffers with no power gained, or by moving drive into gate copies.
@@ -360,7 +366,8 @@ the project's own checks before any full run. These rows are what it showed.
      - The target is the clock network's power at full load and at idle,
        gates included.
      - Run record "Release 1.2 trials", and sign-off's power runs of the
-       recovered block.
+       recovered block: the clock network at 7.46 against 12.21 mW at full
+       load and 2.35 against 3.19 mW at idle (``breakdown-2``).
    * - P5
      - Chains ordered after the stitching step escape CI's chain checks.
      - medium
@@ -368,4 +375,5 @@ the project's own checks before any full run. These rows are what it showed.
        stitches them, after the gates are copied, so every later check sees
        the final chains.
      - The floorplan check's chain items on each trial's placed database
-       (run record "Release 1.2 trials").
+       (run record "Release 1.2 trials"), and the scan shift check on the
+       signed-off netlist (``signoff-6``).

@@ -11,19 +11,16 @@ lane interface).
 The block is the lane at its default transform size, ``N_MULT`` = 32. The
 other sizes of the RTL are not hardened.
 
-Figures measured on the layout name their run. Run ``signoff-4`` is the whole
-sign-off run of the released database (run ``route-6`` after its ECO stage
-``eco-3``, RTL of commit f464d98, flow variant ``eco``), which ends in SIGNOFF
-PASS, and ``power-quarter-4`` and ``power-idle-4`` are its two extra power
-workloads. Release 1.1 keeps that database, since its RTL synthesizes to the
-same netlist, and its sign-off runs from commit 744c2ef (``signoff-5``,
-``power-quarter-5`` and ``power-idle-5``) gave every figure below again.
-Release 1.1.1 keeps the same database and sign-off runs and changes only the
-timing models, their check and this note: runs ``handoff-6`` and
-``handoff-7`` are ``make handoff`` on them, with the same figures, and the
-figures below name ``handoff-7``. Each figure gives the command that produces it, so that it
-can be refreshed on the next routed run (see Refreshing the figures at the
-end).
+Figures measured on the layout name their run. The block is release 1.2's:
+run ``route-7`` after its ECO stage ``eco-6`` (RTL of commit 1104ca2, flow
+and settings of commit 88541ee, flow variant ``eco`` of ``build/flow-1.2``).
+Run ``signoff-6`` is its whole sign-off run, which ends in SIGNOFF PASS, and
+``power-quarter-6`` and ``power-idle-6`` are its two extra power workloads.
+Run ``handoff-8`` is ``make handoff`` on that database and those runs. Release
+1.2 keeps release 1.1.1's RTL, netlist, outline, pins and constraints, so
+only the figures measured on the layout changed. Each figure gives the
+command that produces it, so that it can be refreshed on the next routed run
+(see Refreshing the figures at the end).
 
 Pins
 ----
@@ -67,14 +64,14 @@ port budgets count from the mean clock arrival at its port registers, so the
 chip's tree must deliver ``clk`` to each lane's pin earlier, by that mean, than
 to the registers of its neighbours. The mean arrivals below were measured by
 sign-off with the extracted tree and a ``BUFx4_ASAP7_75t_R`` driving each
-clock pin (``signoff-4``, figures ``clock_arrival_*_func_*_ns``).
+clock pin (``signoff-6``, figures ``clock_arrival_*_func_*_ns``).
 
 ======  =========================  =============================
 Corner  ``clk`` mean arrival (ps)  ``cfg_clk`` mean arrival (ps)
 ======  =========================  =============================
-SS      251.6                      98.5
-TT      203.0                      74.7
-FF      177.8                      62.3
+SS      236.2                      83.8
+TT      187.3                      61.8
+FF      161.6                      50.3
 ======  =========================  =============================
 
 The timing models (see Port timing) also carry the earliest and latest clock
@@ -82,12 +79,12 @@ arrival at the lane's registers and SRAMs as clock tree paths, for the chip's
 tree builder: ``min_clock_tree_path`` and ``max_clock_tree_path`` on the
 ``clk`` and ``cfg_clk`` pins, as tables over the clock's slew at the pin and
 without the pin's driver. At SS in functional mode and a 12 ps clock slew
-they give 218.1 to 267.8 ps for a rising ``clk`` and 76.7 to 89.7 ps for a
-rising ``cfg_clk``, the tables' guard included (``handoff-7``). The lane's own
-tree meets its targets at SS: 287.8 ps of insertion and 40.9 ps of skew
-against 350 and 80 ps (``make check_clock_tree`` on ``signoff-4``'s SS
+they give 202.4 to 255.6 ps for a rising ``clk`` and 63.2 to 74.7 ps for a
+rising ``cfg_clk``, the tables' guard included (``handoff-8``). The lane's own
+tree meets its targets at SS: 275.1 ps of insertion and 45.0 ps of skew
+against 350 and 80 ps (``make check_clock_tree`` on ``signoff-6``'s SS
 parasitics, with a ``BUFx4_ASAP7_75t_R`` driving the pin), and the port
-registers lie within 11.3 ps of the mean arrival against a port skew of 50 ps.
+registers lie within 12.9 ps of the mean arrival against a port skew of 50 ps.
 
 Port timing
 -----------
@@ -140,7 +137,8 @@ Every arc is a table:
 * the clock tree paths over the clock's slew.
 
 An input pin's capacitance is that of the cell pins on the lane's net behind
-it in the early view, and that with the net's wire in the late view. A
+it in the early view, each at the low end of its range as min analysis reads
+it, and that with the net's wire in the late view. A
 driver in the chip sees the wire through its resistance, so its delay lies
 between the two: the early view makes the chip's data and clock reach the
 lane's pins no later than they do, and the late view no earlier. (With the
@@ -164,9 +162,9 @@ have no input or output delay and no exception. ``flow/handoff/liberty.py``
 then writes the tables. Where linear interpolation between index points falls
 on the unsafe side of a measured midpoint (above the block for an early arc,
 below it for a late arc or a margin), it moves the index points around it out
-by the difference, by at most 2.7 ps in ``handoff-7`` (an early
-clock-to-output table at ``res_ready``, where OpenSTA's delay of the port's
-driver steps down between 4 and 6 fF). Every value then moves out by 0.25 ps more, for the bends of the
+by the difference, by at most 2.7 ps in ``handoff-7`` on release 1.1.1's
+block (an early clock-to-output table at ``res_ready``, where OpenSTA's delay
+of the port's driver steps down between 4 and 6 fF). Every value then moves out by 0.25 ps more, for the bends of the
 block's timing between measured points: the check below found up to 0.03 ps
 there before that guard was added (run ``model-check-0``). ``write_timing_model`` runs in the same
 session for the ports, their bus types and the library's units.
@@ -196,46 +194,53 @@ block's, and the clock tree paths bound the block's earliest and latest
 insertion, and it fails on an arc that either side lacks. Every difference
 is in ``model_check_MODE_CORNER.tsv``. The table gives the closest port of
 each interface and arc at SS in functional mode, where margin is how far the
-model lies on the safe side (run ``handoff-7`` on the database and sign-off
-runs of ``signoff-5``):
+model lies on the safe side (run ``handoff-8`` on the database and sign-off
+runs of ``signoff-6``):
 
 ==================  ======================  ================  ===============  ==================  ==========  ==========  ===========
 Interface           Arc                     Port              Clock slew (ps)  Load or input slew  Block (ps)  Model (ps)  Margin (ps)
 ==================  ======================  ================  ===============  ==================  ==========  ==========  ===========
-clocks              insertion, early        ``cfg_clk``       33               -                   81.353      81.103      0.250
-clocks              insertion, late         ``clk``           12               -                   290.577     290.827     0.250
-level and decision  clock to output, early  ``dec_cost[0]``   55               2 fF                356.065     355.815     0.250
-level and decision  clock to output, late   ``dec_valid``     12               2 fF                415.219     415.472     0.253
-level and decision  hold                    ``lvl_ready``     12               13 ps               143.057     143.334     0.277
-level and decision  setup                   ``lvl_ready``     55               27 ps               131.104     131.377     0.273
-register port       clock to output, early  ``cfg_ack``       33               10 fF               205.427     205.177     0.250
-register port       clock to output, late   ``cfg_ack``       12               2 fF                195.575     195.863     0.288
-register port       hold                    ``cfg_addr[7]``   12               BUFx4, 13 ps        -66.000     -65.852     0.148
-register port       setup                   ``cfg_addr[0]``   33               27 ps               59.947      60.169      0.222
-resets              hold                    ``cfg_rst_n``     12               BUFx4, 27 ps        44.542      44.788      0.246
-resets              setup                   ``cfg_rst_n``     33               27 ps               -37.509     -37.262     0.247
-residual            clock to output, early  ``res_ready``     12               2 fF                392.540     392.290     0.250
-residual            clock to output, late   ``res_ready``     12               2 fF                413.868     414.121     0.253
-residual            hold                    ``res_data[30]``  12               BUFx4, 27 ps        147.354     147.561     0.207
-residual            setup                   ``res_data[10]``  12               13 ps               -111.451    -111.200    0.251
-scan                clock to output, early  ``scan_out[1]``   55               2 fF                427.424     427.174     0.250
-scan                clock to output, late   ``scan_out[1]``   12               2 fF                441.845     442.098     0.253
-scan                hold                    ``scan_in[6]``    12               BUFx4, 13 ps        156.022     156.128     0.106
-scan                setup                   ``scan_in[1]``    12               13 ps               -114.192    -113.941    0.251
+clocks              insertion, early        ``cfg_clk``       55               -                   68.340      68.093      0.247
+clocks              insertion, late         ``clk``           12               -                   270.503     270.755     0.252
+level and decision  clock to output, early  ``dec_cost[38]``  55               4 fF                340.457     340.208     0.249
+level and decision  clock to output, late   ``lvl_last``      33               2 fF                367.838     368.090     0.252
+level and decision  hold                    ``dec_ready``     33               13 ps               91.233      91.495      0.262
+level and decision  setup                   ``dec_ready``     55               13 ps               -46.286     -46.018     0.268
+register port       clock to output, early  ``cfg_rdata[0]``  55               7.3 fF              197.136     196.888     0.248
+register port       clock to output, late   ``cfg_ack``       33               2 fF                188.857     189.158     0.301
+register port       hold                    ``cfg_addr[7]``   33               27 ps               -87.438     -87.269     0.169
+register port       setup                   ``cfg_addr[7]``   55               27 ps               105.409     105.599     0.190
+resets              hold                    ``rst_n``         33               13 ps               177.631     177.908     0.277
+resets              setup                   ``cfg_rst_n``     55               27 ps               -17.053     -16.805     0.248
+residual            clock to output, early  ``res_ready``     55               2 fF                375.202     374.952     0.250
+residual            clock to output, late   ``res_ready``     33               2 fF                392.524     392.776     0.252
+residual            hold                    ``res_data[12]``  33               13 ps               130.387     130.640     0.253
+residual            setup                   ``res_data[22]``  55               13 ps               -110.167    -109.916    0.251
+scan                clock to output, early  ``scan_out[7]``   55               10 fF               285.832     285.583     0.249
+scan                clock to output, late   ``scan_out[6]``   33               2 fF                375.031     375.283     0.252
+scan                hold                    ``scan_in[2]``    33               27 ps               111.759     112.011     0.252
+scan                setup                   ``scan_in[0]``    55               13 ps               -117.584    -117.383    0.201
 ==================  ======================  ================  ===============  ==================  ==========  ==========  ===========
 
 Every mode and corner passes: 80,064 arcs in all. The closest margin is
-0.106 ps (the hold of ``scan_in[6]`` behind the driver, at SS), and the
-largest are 2.9 ps on an early clock-to-output arc, 1.1 ps on a late one,
-1.6 ps on a setup margin and 14.6 ps on a hold margin behind the driver (at
-``rst_n``, where the early view leaves out 5.5 fF of wire).
+0.163 ps (the hold of ``cfg_wdata[10]`` at FF), and the largest are 1.7 ps
+on an early clock-to-output arc, 1.2 ps on a late one, 1.8 ps on a setup
+margin behind the driver and 11.4 ps on a hold margin behind the driver
+(where the early view leaves out the wire of the input's net). The first
+run of the check on this block (``handoff-8`` before its fix) failed at 42
+inputs behind the driver, by up to 0.36 ps of hold at SS: each input's first
+cell is now the kit's hold cell ``HB4xp67``, whose input capacitance ranges
+from 0.43 to 0.71 fF, and the early view had taken the high end while min
+analysis reads the low one. The early view now takes the low end.
 
 Shown once on a bad input, the check fails with release 1.1's latest-only
 model taken as the early view at SS (``make model_check_fault``, runs
-``model-check-fault-1`` and ``-2``): all 4,272 early clock-to-output arcs there lie above the block's, by up to
-66.1 ps (``dec_valid`` at 7.3 fF), 1,516 hold margins lie below it, by up to
-8.2 ps, since that model took hold at an ideal clock slew, and 48 hold arcs
-of the resets are missing, 5,836 misses in all.
+``model-check-fault-1`` and ``-2`` on release 1.1.1's block): all 4,272
+early clock-to-output arcs there lie above the block's, by up to 66.1 ps
+(``dec_valid`` at 7.3 fF), 1,516 hold margins lie below it, by up to 8.2 ps,
+since that model took hold at an ideal clock slew, and 48 hold arcs of the
+resets are missing, 5,836 misses in all. On release 1.2's block it fails
+with 5,934 misses (``model-check-fault-3``).
 
 Some ports have no arc in a mode, in the block or the model: ``scan_en`` in
 both modes, which each mode holds constant (its change between the modes is
@@ -251,7 +256,8 @@ first stage, so the chip may leave them untimed. Their setup and hold arcs
 are given for a chip that times them.
 
 Every port arc that the characterization measured starts or ends at a scan
-flip-flop, none at an SRAM (``handoff-7``), so none of these figures rests on
+flip-flop, none at an SRAM (``handoff-7``; not counted again on release
+1.2's block), so none of these figures rests on
 the SRAMs' typical-only views.
 
 Supply
@@ -264,8 +270,8 @@ since the block's drop was analysed with each strap held at the supply along
 its whole length.
 
 The static drop inside the block is held to 2% per rail. With full-load
-activity at TT it is 1.05% on ``VDD`` (7.32 mV, at ``clk_trunk_3_3_3``) and
-1.16% on ``VSS`` (8.09 mV, at ``clk_trunk_2_2_2``), ``signoff-4``.
+activity at TT it is 0.85% on ``VDD`` (5.96 mV, at ``clk_trunk_3_3_3``) and
+0.61% on ``VSS`` (4.27 mV, at ``clk_trunk_3_3``), ``signoff-6``.
 These are estimates, because the SRAMs' share comes from the kit's
 typical-only SRAM views with the full-load activity and the fixed figures
 of 2.0 mW for each 256x64 macro and 1.2 mW for the 128x64 that the
@@ -281,9 +287,9 @@ kit's SRAM views and is an estimate.
 =======  ===================  ===============  ==========  ==========  ==========
 Load     Run                  Window (ns)      Total (mW)  Cells (mW)  SRAMs (mW)
 =======  ===================  ===============  ==========  ==========  ==========
-full     ``signoff-4``        4,459 to 14,699  62.26       38.17       24.09
-quarter  ``power-quarter-4``  8,297 to 24,681  32.33       12.53       19.80
-idle     ``power-idle-4``     2,939 to 11,131  22.14       3.78        18.36
+full     ``signoff-6``        4,459 to 14,699  56.71       32.62       24.09
+quarter  ``power-quarter-6``  8,297 to 24,681  30.30       10.50       19.80
+idle     ``power-idle-6``     2,939 to 11,131  21.29       2.93        18.36
 =======  ===================  ===============  ==========  ==========  ==========
 
 The window is the part of each bench run that the activity was counted over.
@@ -329,7 +335,7 @@ clock gate. The ``cfg_clk`` flip-flops are on chain 7, a chain of their own.
 The kit's scan flip-flop has only an inverted output, so a chain of odd
 length gives its pattern back inverted. The lengths below were traced on the
 final netlist by ``make check_scan``, which then shifted a pattern through
-every chain in simulation (the database of ``signoff-4``).
+every chain in simulation (the database of ``signoff-6``).
 
 =====  ===========  ======  =========
 Chain  Clock        Length  Inverting
@@ -344,8 +350,10 @@ Chain  Clock        Length  Inverting
 7      ``cfg_clk``  59      yes
 =====  ===========  ======  =========
 
-Shift-mode hold at the scan inputs is met at every corner (``signoff-4``,
-+2.9 ps at FF in both modes). Each scan port is on a net of its own name,
+Shift-mode hold is met at every corner (``signoff-6``, +1.8 ps at FF in both
+modes, at an SRAM data input). No path from a scan input is among the five
+closest of either clock in sign-off's shift-mode report at FF, whose fifth
+is +4.4 ps on ``clk``. Each scan port is on a net of its own name,
 and the core side of its buffer is ``scan_in_N_core`` or ``scan_out_N_core``.
 
 The tester changes ``scan_en`` between the last shift edge and the capture
@@ -354,25 +362,25 @@ times its change on its own: it reads the shift constraints with ``scan_en``
 free, launches the enable from the edge of each clock at the lane's pin, and
 reads every test pin, the SE pins of the 18,269 scan flip-flops and the 333
 clock gates. The derates and the 30 ps setup and 8 ps hold uncertainty of
-the shift constraints are included (run ``handoff-4`` on the database of
-``signoff-4``).
+the shift constraints are included (run ``handoff-8`` on the database of
+``signoff-6``).
 
 ======  ===========================  ==============================  ==============================
 Corner  Arrival at the test pins     Latest change before capture    Earliest change after the last
                                                                      shift edge
 ======  ===========================  ==============================  ==============================
-SS      262.8 to 753.0 ps            650.1 ps                        29.9 ps
-FF      158.3 to 492.3 ps            422.8 ps                        47.1 ps
+SS      243.0 to 709.0 ps            616.9 ps                        29.3 ps
+FF      146.9 to 452.8 ps            395.0 ps                        38.0 ps
 ======  ===========================  ==============================  ==============================
 
 So the tester must change ``scan_en`` at the lane's pin no earlier than
-47.1 ps after the last shift edge and no later than 650.1 ps before the
+38.0 ps after the last shift edge and no later than 616.9 ps before the
 capture edge, which leaves about 9.3 ns of the 10 ns shift period for the
 change. The latest arrivals and the least setup slack are at clock gates,
 those of the output port (``u_out.u_icg_port``) and of the quantizer's pipes
-among them, at 740 to 753 ps at SS. The least hold slack is at flip-flops of
-the transform's multiplier groups, which the enable reaches before their
-clock, so an enable that changed exactly at the edge would reach SE too
+among them, at 706 to 709 ps at SS. The least hold slack is at flip-flops of
+the transform's load stage (``u_xform.u_loada``), which the enable reaches
+before their clock, so an enable that changed exactly at the edge would reach SE too
 early. Times count from the edge at the lane's ``clk`` and ``cfg_clk`` pins,
 so the chip adds the skew between its ``scan_en`` driver and its clock.
 
@@ -422,7 +430,7 @@ fails if one cannot be read. The netlist is read into OpenROAD with each
 corner's cell views, parasitics and constraints. There every net with a load
 must have parasitics, both modes' constraints must find every object that
 they name, and the functional setup and hold slack must equal sign-off's
-(+22.0 and +20.8 ps at SS on ``signoff-4`` and ``signoff-5``). The netlist
+(+28.9 and +25.6 ps at SS on ``signoff-6``). The netlist
 for LVS is linked against the kit's LEF, and both netlists must hold the
 database's instances. The abstract is read into OpenROAD and must match the
 database's outline and ports, with both supply pins on M9 alone. Each pair of
@@ -437,23 +445,24 @@ Refreshing the figures
 ----------------------
 
 After the next routed run, ``make signoff`` and then ``make handoff`` give
-every figure in this note:
+every figure in this note. The folders below are release 1.2's, the default
+block; with ``BLOCK=1.1.1`` they lose the ``-1.2``.
 
 ===================================  ===============================================================
 Figures                              Source
 ===================================  ===============================================================
-pin map                              ``build/handoff/rqt_lane.pins.tsv``
+pin map                              ``build/handoff-1.2/rqt_lane.pins.tsv``
 mean clock arrival                   ``clock_arrival_*`` figures in
-                                     ``build/signoff/rqt_lane/report.json``
+                                     ``build/signoff-1.2/rqt_lane/report.json``
 clock tree paths                     ``clk`` and ``cfg_clk`` pins of
-                                     ``build/handoff/rqt_lane_func_SS_early.lib`` and ``_late``
+                                     ``build/handoff-1.2/rqt_lane_func_SS_early.lib`` and ``_late``
 insertion, skew                      ``make check_clock_tree``
-model against block                  ``build/handoff/model_check.txt`` (worst of each interface and
+model against block                  ``build/handoff-1.2/model_check.txt`` (worst of each interface and
                                      arc) and ``model_check_*.tsv`` (every arc)
 failing model check                  ``make model_check_fault``, after ``make handoff``
-static drop                          ``ir`` check in ``build/signoff/rqt_lane/report.json``
-power                                ``build/handoff/power/*.rpt``
+static drop                          ``ir`` check in ``build/signoff-1.2/rqt_lane/report.json``
+power                                ``build/handoff-1.2/power/*.rpt``
 chain lengths                        ``make check_scan``
-scan enable timing                   ``build/handoff/scan_enable_SS.rpt``, ``_FF``
-read-back results                    ``build/handoff/readback.txt``
+scan enable timing                   ``build/handoff-1.2/scan_enable_SS.rpt``, ``_FF``
+read-back results                    ``build/handoff-1.2/readback.txt``
 ===================================  ===============================================================

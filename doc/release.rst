@@ -1,3 +1,88 @@
+Release 1.2
+===========
+
+Release 1.2 recovers power and area from release 1.1.1's lane after
+synthesis. The RTL, the synthesized netlist (byte for byte that of run
+``synth-32``), the outline and macro placement, the constraints, the
+testbench and the locked limits are release 1.1.1's. The block is rebuilt
+from global placement on with the settings of ``flow/config_1_2.mk`` and the
+hooks in ``flow/recovery/``, in folders of its own, and it is the default
+block from this release on (``BLOCK=1.2``). Its flow and settings are those
+of commit 88541ee, and the notes and records land in the commits that
+follow. What changed:
+
+* Scan: the chains are ordered by clock-gate copy in the same global-placement
+  step that copies the gates, so that a shift hop seldom crosses from one
+  gate's tree to another's. Hops across copies fell from 11,451 to 2,125.
+* Clock tree: gate trees of ``BUFx6f`` in place of ``BUFx12``, no dummy
+  loads, and the trunk one size down. Clock insertion and skew stay within
+  their limits (see below).
+* Hold repair: the kit's hold cells (``HB*xp67``) are allowed for the hold
+  repairs at the tree stage and at global route, and nowhere else. The
+  repair margins are unchanged (10 ps at both stages).
+* ECO stage: ``flow/eco_1_2.tcl`` mends hold misses by swapping a
+  ``BUFx2`` for the pin-compatible ``HB2xp67`` where every routed via still
+  lands on a shared pin shape, so no net changes. It counts any cell of
+  buffer function as a port buffer. Release 1.1.1 keeps ``flow/eco.tcl``.
+* ``make`` takes ``BLOCK`` (1.2 or 1.1.1), and sign-off and every own check
+  read the chosen block's database, netlist and parasitics.
+* Hand-off: the early timing views give each input the capacitance of its
+  pins as min analysis reads it (the low end of each pin's range).
+
+What did not change: the RTL, the netlist that synthesis writes, the
+floorplan, the constraints, the sign-off configuration apart from the
+folder variable, the locked limits, the testbench and its cases.
+
+The routed block (``route-7`` with its ECO stage ``eco-6``) passes sign-off:
+``signoff-6`` ends in SIGNOFF PASS with nothing pending, and the project's own
+checks pass on the same database. Against release 1.1.1's ``signoff-5`` it
+spends 32.62 mW of standard-cell power at TT and full load against 38.17
+(-14.5%), its clock network 7.46 and 2.35 mW at full load and idle
+against 12.21 and 3.19, 10.50 and 2.93 mW at quarter load and idle
+against 12.53 and 3.78, with 1,709 hold buffers against 6,583 and 17,583.6
+against 18,289.1 um2 of cells. Setup at SS is +28.9 ps and hold at FF +1.8
+ps (+22.0 and +2.9 ps in release 1.1.1). ``make handoff`` (``handoff-8``)
+wrote the 47 views, read each back, and
+every timing model bounds the block at every port, mode and corner (80,064
+arcs, the closest by 0.163 ps), once the early views took each input pin's
+capacitance at the low end of its range: the kit's hold cell at 73 inputs
+ranges from 0.43 to 0.71 fF, and with the high end the first run of the
+check failed at 42 of them by up to 0.36 ps of hold behind a driver.
+
+=======================  ==============================================================
+Run                      What it is
+=======================  ==============================================================
+``route-7``              detailed route of the block of ``block-1.2-grt``
+``eco-4``, ``eco-5``     ECO runs stopped on 73 port buffers held off the site grid and
+                         on a router that did not converge
+``probe-electrical-1``   ``signoff run --only electrical`` and ``--only slack`` on the
+``probe-slack-1``        routed database before its ECO stage
+``eco-6``                the ECO stage that swapped two cells and changed no net
+``swap-check-1``         ``scripts/hold_swap_landings.tcl`` on three cells
+``signoff-6``            ``make BLOCK=1.2 -k signoff RECORD=--record``: the whole
+                         sign-off run, ``power-quarter-6``, ``power-idle-6`` and the
+                         own checks
+``block-files-2``        the same run under ``scripts/check_block_files.sh``
+``breakdown-2``          power, cells and area by class from ``signoff-6``'s tables
+``handoff-8``            ``make handoff`` after ``signoff-6``, with the early views'
+                         capacitance fixed after its first run failed the model check
+``model-check-fault-3``  ``make model_check_fault`` after ``handoff-8``
+=======================  ==============================================================
+
+Release 1.1.1 stays buildable. On this commit, ``make BLOCK=1.1.1 -k
+signoff`` and ``make BLOCK=1.1.1 handoff`` build, sign off and hand off
+release 1.1.1's block in ``build/flow``, ``build/signoff`` and
+``build/handoff``, with every stage input made of the same files and
+strings as at its release. Its hand-off then uses this release's early-view
+capacitance (the low end of each pin's range). Its own commit is 42af472,
+where the same targets need no ``BLOCK`` and the hand-off is as released.
+
+What stays open: the release bar for mutants and the trial status of the
+sizes other than 32, as in release 1.1.1. The release bars were not run on
+this database. Hold at FF is met by 1.8 ps, less than release 1.1.1's 2.9
+ps, and the ECO stage's router did not converge on a change of four nets
+(run record "Release 1.2: power and area recovery, routed and signed off").
+
 Release 1.1.1
 =============
 

@@ -624,6 +624,18 @@ at the tree stage. A
 gate's clock arrives about 60 ps ahead of its registers' clock, which is why
 every enable comes straight from a flip-flop that is set one cycle ahead.
 
+Release 1.2 keeps this structure and spends less on it. The buffers below
+the gates are ``BUFx6f`` instead of ``BUFx12``, since a gate copy drives
+about 60 sinks and the builder's branches hold at most 15, so the larger
+cell drove 9 sinks at the median. The tree builder hangs no dummy loads on
+the gate trees, and the trunk is one size down (``BUFx16f`` and ``BUFx12``).
+On the routed block of run ``route-7``, with sign-off's SS parasitics, the
+insertion delay is 275.1 ps and the skew 45.0 ps (run ``signoff-6``), which
+leaves 75 ps to the insertion limit and 35 ps to the skew limit. The
+clock network then takes 7.46 mW at full load, against 12.21 mW in release
+1.1.1 (run records "Where the power and the cells go" and "Release 1.2:
+power and area recovery, routed and signed off").
+
 Resets
 ------
 
@@ -681,7 +693,13 @@ Scan
 All flip-flops become the kit's scan flip-flops after floorplan. The scan
 flip-flop has only an inverted output, so chains invert. Eight chains are
 stitched by location after global placement, with the ``cfg_clk`` flip-flops
-on chain 7, a chain of their own. ``scan_en`` is also the clock gates' test enable.
+on chain 7, a chain of their own. From release 1.2 on, each chain takes the
+flip-flops of one clock-gate copy in a row before it moves to the next
+copy, in the same step that copies the gates, so that a shift hop seldom
+crosses from one gate's tree to another's. That cut the hops across copies
+from 11,451 to 2,125 (run ``trial-scan-order``), and together with the kit's
+hold cells, which the hold repair may now use, the hold buffers fell from
+6,583 to 1,709 (run ``signoff-6``). ``scan_en`` is also the clock gates' test enable.
 The RTL carries ``scan_in`` and ``scan_out`` with the outputs tied low, and the
 functional netlist is compared with ``scan_en`` at 0.
 

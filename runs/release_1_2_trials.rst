@@ -11,7 +11,8 @@ the trials and the block's own build to global route (``block-1.2-grt``),
 all with the flow and settings of commit cb77e25 and the measurement of
 commit 696bf40.
 The detailed route, the ECO stage, sign-off and the hand-off of the
-recovered block are not run yet.
+recovered block followed later, in the run record "Release 1.2: power and
+area recovery, routed and signed off".
 
 The variant
 -----------

@@ -96,3 +96,6 @@ power-quarter-6,2026-12-25,1104ca2,power at TT on eco-6's 6_final (test=quarter;
 power-idle-6,2026-12-25,1104ca2,power at TT on eco-6's 6_final (test=idle; 2.93 mW cells; ratio 0.090),,,,,,17584,127599,release_1_2.rst
 block-files-2,2026-12-25,1104ca2,scripts/check_block_files.sh 1.2 -k signoff RECORD=--record (the run signoff-6 with its power runs and own checks): PASS; 4313 paths of its own folders and none of release 1.1.1's,,,,,,17584,127599,release_1_2.rst
 breakdown-2,2026-12-25,1104ca2,power and area by class from signoff-6's instance power at full; quarter and idle load (clock network 7.46 / 3.65 / 2.35 mW; hold buffers 1709),,,0.0018,,,17584,127599,release_1_2.rst
+model-check-miss-1,2026-12-25,1104ca2,make BLOCK=1.2 handoff before the early-view capacitance fix: 47 views written; model check FAIL (498 / 225 / 9 hold misses behind the driver at SS / TT / FF; up to 0.36 ps; 42 inputs behind HB4xp67),,,,,,17584,127599,release_1_2.rst
+handoff-8,2026-12-25,1104ca2,make BLOCK=1.2 handoff on eco-6's 6_final and signoff-6 with the early views' input capacitance at the low end of each pin's range (47 views; each read back; every model bounds the block at all 80064 arcs; closest 0.163 ps),,,,,,17584,127599,release_1_2.rst
+model-check-fault-3,2026-12-25,1104ca2,make BLOCK=1.2 model_check_fault after handoff-8 (PASS: the check fails with 5934 misses on a latest-only model as the early view),,,,,,17584,127599,release_1_2.rst

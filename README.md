@@ -12,44 +12,40 @@ and the per-TU distortion and rate. The transform's multiplier count
 `N_MULT` is a parameter (24, 32, 40 or 48), and the block is built and
 signed off at 32.
 
-![routed lane](runs/routed.png)
+![routed lane](runs/routed_1_2.png)
 
-The picture is the routed block of run `route-6` (RTL of commit f464d98,
-flow and configuration of commit b4d59a2), after its ECO stage (`eco-3`),
-which found nothing to repair. Release 1.1 keeps this block: the RTL of
-commit 1104ca2, which makes `N_MULT` a parameter, synthesizes at 32 to the
-same netlist byte for byte (run `synth-32`) and is proven equal in function
-to release 1.0's RTL (run `equiv-1`). Its whole sign-off run from commit
-744c2ef, `signoff-5`, ends in **SIGNOFF PASS** (29 checks passed, nothing
-pending) with every figure of `signoff-4`, and the project's own checks pass
-on the same database: clock insertion 287.8 ps and skew 40.9 ps at SS, power
-ratios of 0.099 at idle and 0.328 at quarter load, the frozen outline, scan
-shift through all eight chains and the four-state reset check. Its release bars (run
-`release-3`) fail on one item only, as in release 1.0.1: the design's own
-testbench catches 25 of the 30 general mutants, one short of the 26 that a
-release asks of it.
-Release 1.1.1 keeps the same block and sign-off runs and replaces its
-timing models: an early view for min analysis and a late view for max
-analysis at SS, TT and FF, in functional and in scan shift mode, made by the
-project's own characterization of the block and checked against it at every
-port in `make handoff` (run `handoff-7`, from the hand-off scripts of commit
-fb943ff, with every figure of `handoff-6` before it: 80,064 arcs, each on the safe side of the block, the closest by 0.106 ps). Release 1.1's
-model, which had only the latest clock-to-output arc, fails that check (runs
-`model-check-fault-1` and `-2`).
-Run `rebuild-1` built release 1.0 (commit a170ce1) from an empty build
-folder and reproduced every figure below. See `doc/release.rst`.
+The picture is release 1.2's routed block: run `route-7` after its ECO stage
+`eco-6`, flow and settings of commit 88541ee. Release 1.2 recovers power and
+area from release 1.1.1's lane after synthesis. Its RTL (commit 1104ca2), its
+synthesized netlist (byte for byte that of run `synth-32`), outline, macro
+placement, constraints and testbench are release 1.1.1's, and the block is
+rebuilt from global placement on with its scan chains ordered by clock-gate
+copy, gate trees of `BUFx6f`, no dummy loads, the clock trunk one size down
+and the kit's hold cells for the hold repairs. Its whole sign-off run,
+`signoff-6`, ends in **SIGNOFF PASS** (28 checks passed, nothing pending),
+and the project's own checks pass on the same database: clock insertion 275.1 ps and skew 45.0 ps at SS,
+power ratios of 0.090 at idle and 0.322 at quarter load, the frozen outline,
+scan shift through all eight chains and the four-state reset check.
+Against release 1.1.1's `signoff-5` it spends 32.62 mW of standard-cell
+power at TT and full load against 38.17 mW (-14.5%), 10.50 and 2.93 mW at quarter load and idle against
+12.53 and 3.78, its clock network 7.46 against 12.21 mW at full load and
+2.35 against 3.19 mW at idle, with 1,709
+hold buffers against 6,583 and 17,583.6 um2 of cells against 18,289.1. Setup
+is met by 28.9 ps at SS and hold by 1.8 ps at FF. `make handoff` (`handoff-8`)
+wrote the 47 views and read each back, and every timing model passed its
+check against the block at every port, mode and corner (80,064 arcs,
+closest 0.163 ps), after the early views' input capacitance was corrected
+to the low end of each pin's range. The run
+record "Release 1.2: power and area recovery, routed and signed off" gives
+each figure before and after, and `doc/release.rst` what changed.
 
-Release 1.2, which recovers power and area after synthesis, is built as a
-block of its own (`BLOCK=1.2`, see Building and signing off) and has reached
-global route (run `block-1.2-grt`, flow and settings of commit cb77e25). There, on its own netlist with the locked
-testbench and estimated parasitics, it spends 33.10 mW of standard-cell power
-at full load against 38.49 mW for release 1.1.1's block measured the same
-way (-14.0%), its clock network 7.78 against 12.49 mW at full load (-37.7%)
-and 2.52 against 3.35 mW at idle (-24.9%), with 1,709 hold buffers against
-6,583 and 17,583.6 against 18,289.1 um2 of cells. Its quarter-load and idle
-power are 10.75 and 3.11 mW (ratios 0.325 and 0.094). The trials behind it are in the run record
-"Release 1.2 trials". It is not routed or signed off yet, so the figures
-below are release 1.1.1's.
+Release 1.1.1 (commit 42af472) stays buildable with `BLOCK=1.1.1` (see
+Building and signing off). It is release 1.0's routed block (`route-6`
+after `eco-3`, RTL of commit f464d98), signed off again in `signoff-5` from
+the parameterized RTL of release 1.1, with timing models that have an early
+and a late view for each mode and corner (`handoff-7`). Run `rebuild-1`
+built release 1.0 (commit a170ce1) from an empty build folder and
+reproduced its figures.
 
 ## Outline
 
@@ -62,49 +58,63 @@ utilization (cells with scan flip-flops and SRAMs over the core), against
 ## Targets and results
 
 Runs are recorded in `runs/` (`runs/runs.csv` and one record each). The
-routed figures come from run `route-6` (RTL of commit f464d98) with its ECO
-stage `eco-3`, signed off again from commit 744c2ef in run `signoff-5` with
-the power runs `power-quarter-5` and `power-idle-5`. Every figure of
-`signoff-5` equals that of `signoff-4` (figures in `runs/signoff.csv`), and
-`rebuild-1` gave each of them from an empty build folder. The bench, coverage
-and mutant figures are those of `signoff-5`, and the scan enable's and the
-timing models' come from `make handoff` on the same database (`handoff-7`). The other transform sizes
-are in the specification (Transform sizes), from runs `sizes-1` and the trial
-builds.
+routed figures are release 1.2's: run `route-7` (RTL of commit 1104ca2, flow
+and settings of commit 88541ee) with its ECO stage `eco-6`, signed off in
+run `signoff-6` with the power runs `power-quarter-6` and `power-idle-6`
+and the own checks, whose figures `runs/signoff.csv` now holds. The bench,
+coverage and mutant figures are those of `signoff-6`, and the scan enable's
+and the timing models' come from `make handoff` on the same database
+(`handoff-8`). Release 1.1.1's figures are in its run records and in the
+release notes. The other transform sizes are in the specification
+(Transform sizes), from runs `sizes-1` and the trial builds.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cycles per CU, back to back | 2,048 | 2,048 | signoff-5 | met |
-| Decision latency, no back-pressure | 2,560 | 2,519 | signoff-5 | met |
-| Bench on the RTL and gate-level runs | every run passes | 16 of 16; gatesim 24 of 24 | signoff-5 | met |
+| Cycles per CU, back to back | 2,048 | 2,048 | signoff-6 | met |
+| Decision latency, no back-pressure | 2,560 | 2,519 | signoff-6 | met |
+| Bench on the RTL and gate-level runs | every run passes | 16 of 16; gatesim 24 of 24 | signoff-6 | met |
 | Bench at `N_MULT` 24, 40 and 48 | each size's figures | 12 of 12 runs; 2,277 cycles a CU at 24, 2,048 at 40 and 48 | sizes-1 | met |
 | RTL at 32 against release 1.0's | equal | 43,478 of 43,478 points proven | equiv-1 | met |
 | Synthesis at 32 against release 1.0's netlist | byte-identical | byte-identical | synth-32 | met |
-| Coverage, lines and branches | 90% | 100%, 100% | signoff-5 | met |
-| Mutants, general draw | 26 of 30 | 27 of 30 (25 by the design's own bench) | signoff-5, release-3 | met; release bar missed by one |
-| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | signoff-5 | met |
-| No unknown control output after reset | passes | passes | signoff-5 (own check) | met |
-| Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | signoff-5 | met |
-| Cells | about 125,000 (sign-off bar 144,000) | 125,360 synthesized, 134,292 placed | signoff-5 | met |
-| Setup, worst corner and mode | 0 | +22.0 ps (func, SS) | signoff-5 | met |
-| Hold, worst corner and mode | 0 | +2.9 ps (FF) | signoff-5 | met |
-| Clock insertion, clk, SS, own check | 350 ps | 287.8 ps | signoff-5 | met |
-| Clock skew, clk, SS, own check | 80 ps | 40.9 ps | signoff-5 | met |
-| Port skew, clk | 50 ps | 11.3 ps | signoff-5 | met |
+| Coverage, lines and branches | 90% | 100%, 100% | signoff-6 | met |
+| Mutants, general draw | 26 of 30 | 27 of 30 (25 by the design's own bench) | signoff-6, release-3 | met; release bar missed by one |
+| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | signoff-6 | met |
+| No unknown control output after reset | passes | passes | signoff-6 (own check) | met |
+| Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | signoff-6 | met |
+| Cells | about 125,000 (sign-off bar 144,000) | 125,360 synthesized, 127,599 placed (134,292 in release 1.1.1) | signoff-6 | met |
+| Setup, worst corner and mode | 0 | +28.9 ps (func, SS) | signoff-6 | met |
+| Hold, worst corner and mode | 0 | +1.8 ps (FF; +2.9 ps in release 1.1.1) | signoff-6 | met |
+| Clock insertion, clk, SS, own check | 350 ps | 275.1 ps | signoff-6 | met |
+| Clock skew, clk, SS, own check | 80 ps | 45.0 ps | signoff-6 | met |
+| Port skew, clk | 50 ps | 12.9 ps | signoff-6 | met |
 | Scan enable, shift mode, tester's window | figure only | change 47.1 ps (FF) after the last shift edge to 650.1 ps (SS) before capture | handoff-7 | figure |
 | Timing models bound the block, both modes, SS, TT, FF | every arc on the safe side | 80,064 arcs at 27 points, every one on the safe side; closest 0.106 ps (hold of `scan_in[6]` behind a BUFx4, SS), largest 14.6 ps (hold of `rst_n`) | handoff-7 | met |
 | Check of the models seen failing | fails on release 1.1's model as the early view | fails: 5,836 misses, early arcs up to 66.1 ps late, hold margins up to 8.2 ps short | model-check-fault-2 | met |
-| Hold buffers after the tree | as few as the tree allows | 6,019 (14,664 in route-1) | route-6 | measured |
-| Detailed route | clean | 0 violations, 8 iterations, 2 h 11 min, 41.6 GB (2 h 25 min, 42.4 GB in rebuild-1) | route-6 | met |
-| Routing, LVS (traced) | clean | clean | signoff-5 | met |
-| Netlist structure | no undriven net, no fighting drivers | none | signoff-5 | met |
-| Slew | 320 ps | worst 304.3 ps (SS) | signoff-5 | met |
-| DRC | no class beyond a stock block's | 0 markers | signoff-5 | met |
-| Static IR drop per rail | 2% | 1.16% | signoff-5 | met |
-| SLVT share | 25% of cells | 2.74% | signoff-5 (own check) | met |
-| Power at TT, full load | figure only | 62.26 mW (38.17 mW cells, 24.09 mW SRAMs) | signoff-5 | figure |
-| Power ratio, quarter to full (cells, TT) | 0.40 | 0.328 | power-quarter-5 | met |
-| Power ratio, idle to full (cells, TT) | 0.15 | 0.099 | power-idle-5 | met |
+| Hold buffers after the tree | as few as the tree allows | 1,635 (6,019 in route-6, 14,664 in route-1) | block-1.2-grt | measured |
+| Detailed route | clean | 0 violations, 7 iterations, 1 h 49 min, 41.2 GB | route-7 | met |
+| Routing, LVS (traced) | clean | clean | signoff-6 | met |
+| Netlist structure | no undriven net, no fighting drivers | none | signoff-6 | met |
+| Slew | 320 ps | worst 253.1 ps (SS) | signoff-6 | met |
+| DRC | no class beyond a stock block's | 0 markers | signoff-6 | met |
+| Static IR drop per rail | 2% | 0.85% | signoff-6 | met |
+| SLVT share | 25% of cells | 2.25% | signoff-6 (own check) | met |
+| Power at TT, full load | figure only | 56.71 mW (32.62 mW cells, 24.09 mW SRAMs) | signoff-6 | figure |
+| Power ratio, quarter to full (cells, TT) | 0.40 | 0.322 | power-quarter-6 | met |
+| Power ratio, idle to full (cells, TT) | 0.15 | 0.090 | power-idle-6 | met |
+
+Release 1.2's own targets, each counted the same way for both releases from
+sign-off's instance power at TT with the locked workloads (runs
+`breakdown-1` and `breakdown-2`):
+
+| Figure | Release 1.1.1 (signoff-5) | Release 1.2 (signoff-6) | Target | Status |
+|---|---|---|---|---|
+| Standard-cell power, TT, full load | 38.17 mW | 32.62 mW (-14.5%) | at most 34.35 mW | met |
+| Clock network (buffers, inverters, gates), full load | 12.21 mW | 7.46 mW (-38.9%) | 20% less | met |
+| Clock network, idle | 3.19 mW | 2.35 mW (-26.3%) | 20% less | met |
+| Standard-cell power, quarter load and idle | 12.53 and 3.78 mW | 10.50 and 2.93 mW (ratios 0.322 and 0.090) | no higher; 0.40 and 0.15 | met |
+| Hold buffers in the final netlist | 6,583 | 1,709 | at most 3,291 | met |
+| Standard-cell area | 18,289.1 um2 | 17,583.6 um2 (-3.9%) | at most 17,740 um2 | met |
+| Clock buffers and inverters on `clk` | 3,860 | 2,341 | figure only | figure |
 
 ## What is closed and what is open
 
@@ -125,30 +135,35 @@ of its range (24, 32, 40 and 48) in CI, each size held to the
 specification's cycles and latency (`make bench_sizes`, run `sizes-1`), and
 the specification gives each size's cost from trial synthesis and placement.
 
-Closed on the routed block (`route-6`, `eco-3`, signed off again from the
-parameterized RTL in `signoff-5`): every check of
-the sign-off command (SIGNOFF PASS, nothing pending), among them setup and
-hold in both modes at SS, TT and FF, port skew, port buffers, slew,
-capacitance and fanout, netlist structure, DRC, LVS, static drop, gate-level
-simulation and equivalence; and the project's own checks on the same
-database: clock insertion and skew, both power ratios, the outline, the SLVT
-share, routing layers and supply pins, scan shift through every chain and
-the four-state reset check. A build of release 1.0's commit (a170ce1, the
-same RTL, flow and configuration) from an empty build folder (`rebuild-1`)
-gave SIGNOFF PASS with the same figures, and the hand-off views give the
-tester the scan enable's timing (`handoff-4`). The timing models have an
-early and a late view for each mode and corner, and `make handoff` checks
-each against the block at every port (`handoff-7`).
+Closed on release 1.2's routed block (`route-7`, `eco-6`, signed off in
+`signoff-6`): every check of the sign-off command (SIGNOFF PASS, nothing
+pending), among them setup and hold in both modes at SS, TT and FF, port
+skew, port buffers, slew, capacitance and fanout, netlist structure, DRC,
+LVS, static drop, gate-level simulation and equivalence; the project's own
+checks on the same database: clock insertion and skew, both power ratios,
+the outline, the SLVT share, routing layers and supply pins, scan shift
+through every chain and the four-state reset check; every target of the
+power and area recovery (see above); the check that the whole sign-off run reads none of
+release 1.1.1's build files (`block-files-2`); and the hand-off
+(`handoff-8`: 47 views, each read back; every model bounds the block). Release 1.1.1's block (`route-6`, `eco-3`,
+`signoff-5`) passed the same checks, a build of release 1.0's commit from an
+empty build folder gave SIGNOFF PASS with the same figures (`rebuild-1`),
+and it stays buildable with `BLOCK=1.1.1`.
 
-Open in release 1.2: the detailed route, ECO stage, sign-off and hand-off
-of the recovered block, and the check that its
-whole sign-off run reads none of release 1.1.1's build files. Its settings
-are fixed by the trials. The datapath lever (sizing down after global route)
-gave no power and took the setup margin to 5 ps, so it is not used (run
-`trial-recover`), and it counts as one attempt at that lever. Release 1.1.1
-stays the default block until release 1.2 passes sign-off.
+Open in release 1.2 and weaknesses found on the way: hold at FF is met by
+1.8 ps, against 2.9 ps in release 1.1.1, and the three closest paths all end
+at SRAM data inputs. The ECO stage's router did not converge on a change of
+four nets (run `eco-5`: it went over the whole block and held 1,330 spacing
+markers on M1 and M2 through two passes), and its cause was not found. The
+stage now mends hold misses by swapping a `BUFx2` for the pin-compatible
+`HB2xp67` in place, which served here, but a miss that needs a new buffer
+would still send it to that router. The datapath lever (sizing down after
+global route) gave no power and took the setup margin to 5 ps, so it is not
+used (run `trial-recover`). The release bars (`signoff run --release`) were
+not run on release 1.2's database; its RTL and testbench are those of
+`release-3`.
 
-Open in release 1.1.1 (the same items as in release 1.1):
+Open in both releases (the same items as in release 1.1):
 
 * The release bar for mutants (runs `release-2` and `release-3`): at a release only the
   design's own testbench counts, and it catches 25 of the 30 general
@@ -176,8 +191,8 @@ assertions in the transform are not guarded against unknown state before the
 first reset (two in `rqt_xform_rowload` fire from a random start before the
 reset synchronizer asserts). The SRAMs are the kit's abstract views with
 typical timing only, so every SRAM path, the SRAM power and LVS at the macros
-are estimates. Hold at FF is met by 2.9 ps. Detailed routing needs 41.6 to
-42.4 GB of the machine's 47. The second testbench runs on the RTL only, and
+are estimates. Hold at FF is met by 1.8 ps (2.9 ps in release 1.1.1).
+Detailed routing needs 41.2 to 42.4 GB of the machine's 47. The second testbench runs on the RTL only, and
 its gate checker binds to the RTL's clock-gate cell, which the netlists
 replace with its SLVT twin. The timing models are checked by OpenSTA, which
 also measured the block for them: a reader that interpolates Liberty tables
@@ -185,11 +200,13 @@ otherwise, or takes an input's capacitance from the late view in min
 analysis, is not covered. Between the check's points the models rest on the
 measured midpoints and a 0.25 ps guard, not on a proof. The early views leave
 the wire of each input net out of its capacitance, which makes hold behind a
-driver up to 14.6 ps pessimistic (`rst_n`, SS).
+driver up to 14.6 ps pessimistic (`rst_n`, SS, release 1.1.1) and 11.4 ps
+(release 1.2).
 
 ## Hand-off views
 
-`make handoff` builds the views for chip integration under `build/handoff/`
+`make handoff` builds the views for chip integration under `build/handoff-1.2/`
+(`build/handoff/` for `BLOCK=1.1.1`)
 from the database that sign-off read and from its sign-off runs, and reads each
 one back: the GDS with the SRAM views merged, an abstract LEF, the timing
 models, the netlist with and without physical cells, sign-off's SPEF at each
@@ -211,22 +228,25 @@ arc of the model lies on the safe side of the block's; every difference is
 in `model_check_*.tsv`. The check also drives every
 input with a `BUFx4_ASAP7_75t_R`, since an input pin's capacitance is the
 cell pins' alone in the early view and the whole net's in the late view.
-On the released database (run `handoff-7`, after `signoff-5`) it wrote 47
+On release 1.2's database (run `handoff-8`, after `signoff-6`) it wrote 47
 views and read each one back: the GDS in KLayout (261.144 x 174.15 um, the
 nine SRAM instances), the abstract in OpenROAD (305 pins, supply pins on M9
 only), each pair of timing views inside a top, the netlist at each corner
 with its parasitics and constraints (functional setup and hold equal to
-sign-off's, +22.0 and +20.8 ps at SS), the physical netlist and the power
-reports. Every model passed its check at every port of each mode and corner.
-The 19 other views that it writes uncompressed are byte for byte those of
-`handoff-5`; its compressed tables carry new time stamps, and the six power
-tables decompress to their sign-off sources.
+sign-off's, +28.9 and +25.6 ps at SS), the physical netlist and the power
+reports. Every model passed its check at every port of each mode and corner,
+the closest arc by 0.163 ps. Its first run failed that check at 42 inputs
+whose first cell is the kit's hold cell `HB4xp67`, by up to 0.36 ps of hold
+behind the driver, because the early view took each input pin's
+capacitance at the high end of its range (0.71 fF) where min analysis reads
+the low end (0.43 fF); the early view now takes the low end. On release
+1.1.1's database (`handoff-7`) every model passed with the high end.
 
 The integration notes (`doc/integration.rst`) give the pins, clock arrivals,
 port budgets, the views to read for each analysis and the check of model
 against block, supply pins and drop, reset and programming order, the scan
 chains with the scan enable's timing, and how each view is made, with the
-figures of `signoff-4`, `signoff-5` and `handoff-7`.
+figures of `signoff-6` and `handoff-8`.
 
 ## Test command
 
@@ -245,16 +265,19 @@ handoff`).
 ## Building and signing off
 
 Two blocks can be built from this checkout, chosen by one variable. With
-`BLOCK=1.1.1` (the default) every target builds, signs off and hands off
-release 1.1.1's block in `build/flow`, `build/signoff` and `build/handoff`,
-exactly as before. With `BLOCK=1.2` the same targets work on release 1.2's
-block, which recovers power and area after synthesis: its settings are
-`flow/config_1_2.mk` and the hooks in `flow/recovery/`, and it has folders
-of its own (`build/flow-1.2`, `build/signoff-1.2`, `build/handoff-1.2`,
-`build/checks-1.2`). Both start from the same synthesized netlist and
-floorplan, and `make check_synth` holds the netlist to run `synth-32`'s,
-byte for byte. `scripts/check_block_files.sh BLOCK TARGET...` runs targets
-under `strace` and fails if they touch the other block's build folders.
+`BLOCK=1.2` (the default) every target builds, signs off and hands off
+release 1.2's block, which recovers power and area after synthesis: its
+settings are `flow/config_1_2.mk`, the hooks in `flow/recovery/` and the
+ECO script `flow/eco_1_2.tcl`, and its folders are `build/flow-1.2`,
+`build/signoff-1.2`, `build/handoff-1.2` and `build/checks-1.2`. With
+`BLOCK=1.1.1` the same targets build, sign off and hand off release 1.1.1's
+block in `build/flow`, `build/signoff` and `build/handoff`, from stage inputs
+made of the same files and strings as at its release (commit 42af472); its
+hand-off then has this release's early-view input capacitance. Both
+start from the same synthesized netlist and floorplan, and `make
+check_synth` holds the netlist to run `synth-32`'s, byte for byte.
+`scripts/check_block_files.sh BLOCK TARGET...` runs targets under `strace`
+and fails if they touch the other block's build folders.
 `flow/trial.sh NAME FROM TO` runs a trial of release 1.2's settings
 (`flow/trials/NAME.mk`) from placement, the tree or global route of the
 block's build into `build/trials/NAME`, and `scripts/trial_power.py` measures
@@ -267,16 +290,20 @@ against its own extraction into the flow variant `eco`. It then runs one whole
 `signoff run` on the ECO result, the quarter and idle power workloads, and the
 project's own checks. `VARIANT=base` reads the routed block before its ECO
 stage instead. `make handoff` follows it. Detailed routing runs on 8 threads
-and peaked at 41.6 GB of the machine's 47 (run `route-6`), so nothing large
-should run beside it. The ECO stage starts its router only when a repair
-changed a net, and that router needs as much memory as the full route, so
-nothing large may run beside it either (`eco-2` was killed out of memory at
-42.6 GB with about 3 GB of other work beside it). Run one make at a time in
-a checkout, since the stages share their input stamps. Each stage reruns
-only when the content of its inputs changes. From placement on, the stages
-took about 4 hours 20 minutes for `route-6`, `eco-3` and `signoff-4`
-(placement and tree 25 minutes, global route 23, detailed route 2 hours 20,
-final views 10, ECO 15, sign-off with its power runs 38, own checks 8). From
+and peaked at 41.2 GB of the machine's 47 (run `route-7`; 41.6 GB in
+`route-6`), so nothing large should run beside it. The ECO stage starts its
+router only when a change reaches a net, and that router needs as much
+memory as the full route (43.8 GB in `eco-5`), so nothing large may run
+beside it either. Run one make at a time in a checkout, since the stages
+share their input stamps. Each stage reruns only when the content of its
+inputs changes. For release 1.2, from detailed route on, the stages took
+about 2 hours 50 minutes: detailed route 1 hour 49 minutes, final views 7,
+ECO stage 9 (`eco-6`, no net changed), and the whole sign-off run 28 with
+the two power runs and the own checks 18 more (`route-7` to `signoff-6`).
+Placement and the tree took 23 minutes and global route 12 in
+`block-1.2-grt`. For
+release 1.1.1 the stages from placement on took about 4 hours 20 minutes
+(`route-6`, `eco-3` and `signoff-4`). From
 an empty build folder, synthesis included, `make -k signoff` took 4 hours 20
 minutes in all and `make handoff` 6 minutes (run `rebuild-1`).
 `make handoff` took 16 minutes on 8 sessions at once (runs `handoff-6` and `-7`), most of it
