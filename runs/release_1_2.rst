@@ -26,8 +26,8 @@ against 2 hours 11 minutes and 41.6 GB for ``route-6``::
     violations  29578  3592  2242  70  4  4  0
 
 It has 655,435 um of wire and 1,218,687 vias, against 739,004 um and
-1,287,232 for ``route-6``: 6,693 fewer cells, most of them clock buffers,
-dummy loads and hold buffers. The flow's final report at the slow corner
+1,287,232 for ``route-6``, and 6,693 fewer cells: 1,523 dummy loads, 4,874
+hold buffers and 296 other repair buffers. The flow's final report at the slow corner
 read setup at +28.90 ps.
 
 The ECO stage
@@ -36,9 +36,10 @@ The ECO stage
 The first ECO run (``eco-4``) stopped in its placement check, on 73 port
 buffers that it had added and then held off the site grid. The stage adds a
 buffer at any port that drives no cell whose name starts with ``BUF``. In
-release 1.1.1 the hold buffers were ``BUFx2``, and on 73 inputs the hold
-buffer is the first cell behind the pin. In release 1.2 that cell is an
-``HB4xp67``, which is a buffer by its Liberty function but not by its name.
+release 1.1.1 the hold buffers were ``BUFx2``, so a hold buffer right behind
+a pin passed as its port buffer. In release 1.2 the first cell behind 73
+inputs is an ``HB4xp67`` hold cell, which is a buffer by its Liberty
+function but not by its name.
 The stage also took its list of unchanged cells after adding the port
 buffers, so they were held in place with the rest. ``signoff run --only
 electrical`` on the routed database (``probe-electrical-1``) passed its port
@@ -116,7 +117,7 @@ Utilization                        55.15%               53.55%
 Setup, worst (func, SS)            +22.0 ps             +28.9 ps
 Hold, worst (FF, both modes)       +2.9 ps              +1.8 ps
 Hold at SS and TT                  +20.8 and +14.6 ps   +25.6 and +13.1 ps
-Port skew, clk, SS                 11.3 ps              12.8 ps
+Port skew, clk                     11.3 ps              12.9 ps
 Clock slew at the pins, TT         26.5 ps              29.8 ps
 Mean clk arrival, SS, TT, FF       251.6, 203.0,        236.2, 187.3,
                                    177.8 ps             161.6 ps

@@ -87,9 +87,9 @@ release notes. The other transform sizes are in the specification
 | Clock insertion, clk, SS, own check | 350 ps | 275.1 ps | signoff-6 | met |
 | Clock skew, clk, SS, own check | 80 ps | 45.0 ps | signoff-6 | met |
 | Port skew, clk | 50 ps | 12.9 ps | signoff-6 | met |
-| Scan enable, shift mode, tester's window | figure only | change 47.1 ps (FF) after the last shift edge to 650.1 ps (SS) before capture | handoff-7 | figure |
-| Timing models bound the block, both modes, SS, TT, FF | every arc on the safe side | 80,064 arcs at 27 points, every one on the safe side; closest 0.106 ps (hold of `scan_in[6]` behind a BUFx4, SS), largest 14.6 ps (hold of `rst_n`) | handoff-7 | met |
-| Check of the models seen failing | fails on release 1.1's model as the early view | fails: 5,836 misses, early arcs up to 66.1 ps late, hold margins up to 8.2 ps short | model-check-fault-2 | met |
+| Scan enable, shift mode, tester's window | figure only | change 38.0 ps (FF) after the last shift edge to 616.9 ps (SS) before capture | handoff-8 | figure |
+| Timing models bound the block, both modes, SS, TT, FF | every arc on the safe side | 80,064 arcs at 27 points, every one on the safe side; closest 0.163 ps (hold of `cfg_wdata[10]`, FF), largest 11.4 ps (a hold margin behind a BUFx4) | handoff-8 | met |
+| Check of the models seen failing | fails on a latest-only model as the early view | fails: 5,934 misses | model-check-fault-3 | met |
 | Hold buffers after the tree | as few as the tree allows | 1,635 (6,019 in route-6, 14,664 in route-1) | block-1.2-grt | measured |
 | Detailed route | clean | 0 violations, 7 iterations, 1 h 49 min, 41.2 GB | route-7 | met |
 | Routing, LVS (traced) | clean | clean | signoff-6 | met |
