@@ -144,7 +144,8 @@ between the two: the early view makes the chip's data and clock reach the
 lane's pins no later than they do, and the late view no earlier. (With the
 whole net in the early view too, a ``BUFx4_ASAP7_75t_R`` driver made the
 model's hold margin up to 1.2 ps smaller than the block's at SS, at
-``rst_n``, whose net carries 5.5 fF of wire: run ``driver-probe-1``.) An output pin's capacitance is
+``rst_n``, whose net carries 5.5 fF of wire: run ``driver-probe-1`` on
+release 1.1.1's block.) An output pin's capacitance is
 0, since the lane's own net is inside its tables. The models carry no derate
 and no uncertainty, which the chip applies itself.
 
@@ -250,7 +251,7 @@ lane keeps bits 11:0 of a write and those inputs reach nothing; and in shift
 mode ``res_ready``, ``dec_valid``, ``lvl_valid``, ``dec_ready`` and
 ``rst_n``, which are held or blocked there. The hold margins of the ``clk``
 interfaces are large because they count from the clock at the lane's pin,
-while the registers behind it see the clock some 220 to 290 ps later at SS.
+while the registers behind it see the clock some 230 to 275 ps later at SS.
 The resets are asynchronous at the pins and reach only their synchronizers'
 first stage, so the chip may leave them untimed. Their setup and hold arcs
 are given for a chip that times them.
