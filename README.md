@@ -258,9 +258,9 @@ inputs), `signoff run signoff/rqt_lane.toml --only lock,design,bench,mutants,cov
 the testbench at `N_MULT` 24, 40 and 48 (`make bench_sizes`, about a
 minute), the four-state reset check, the flow through global placement with
 `scripts/check_floorplan.py`, and `signoff run --early` on the placed
-database. A clean clone of commit a602ae0 passed in 21 minutes with
-nothing large beside it (23 minutes for commit 77401dd beside a `make
-handoff`).
+database, all for the default block (release 1.2). A clean clone of commit
+e9ad964 passed in 17 minutes with nothing large beside it (the commits
+after it change documents and run records only).
 
 ## Building and signing off
 
