@@ -190,12 +190,20 @@ eco_synth: eco_copy
 $(ECO13_WORK)/stamps/eco.hash: FORCE
 	$(MAKE) --no-print-directory BLOCK=1.2 eco
 	@mkdir -p $(dir $@)
-	$(call inputs_hash,$(ECO13_START)/6_final.odb $(ECO13_START)/6_final.spef $(FLOW_COMMON) flow/eco_1_3.tcl flow/eco_route.tcl,$(DONT_USE) $(ECO_CORES))
+	$(call inputs_hash,$(ECO13_START)/6_final.odb $(ECO13_START)/6_final.spef $(FLOW_COMMON) flow/eco_1_3.tcl flow/eco_route.tcl flow/eco_check.tcl,$(DONT_USE) $(ECO_CORES))
 
 eco_1_3: $(ECO13_RESULTS)/6_final.gds
 $(ECO13_RESULTS)/6_final.gds: $(ECO13_WORK)/stamps/eco.hash
 	RQT_ECO_START=$(ECO13_START) RQT_ECO_RESULTS=$(ECO13_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO13_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_1_3.tcl RUN_LOG_NAME_STEM=7_eco
-	RQT_ECO_START=$(ECO13_START) RQT_ECO_RESULTS=$(ECO13_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO13_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route
+	rm -f $(ECO13_RESULTS)/7_eco_blocks.txt $(ECO13_RESULTS)/7_eco_check.count
+	for round in 1 2 3; do \
+	  RQT_ECO_START=$(ECO13_START) RQT_ECO_RESULTS=$(ECO13_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO13_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$round || exit 1; \
+	  RQT_ECO_RESULTS=$(ECO13_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO13_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=7_eco_check_$$round || exit 1; \
+	  markers=$$(cat $(ECO13_RESULTS)/7_eco_check.count) || exit 1; \
+	  echo "ECO routing round $$round: $$markers markers with a changed net"; \
+	  [ "$$markers" = 0 ] && break; \
+	  [ $$round = 3 ] && { echo "ECO routing: markers with a changed net remain after round 3, see $(ECO13_RESULTS)/7_eco_check.rpt"; exit 1; }; \
+	done
 	$(ORFS_PNR) WORK_HOME=$(ECO13_WORK) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
 .PHONY: eco_copy eco_synth eco_1_3
 

@@ -603,16 +603,22 @@ index 8f05a18..e6d7e7a 100644
      else
 diff --git a/tb/xcheck/cells.v b/tb/xcheck/cells.v
 new file mode 100644
-index 0000000..1b8c51f
+index 0000000..118b11b
 --- /dev/null
 +++ b/tb/xcheck/cells.v
-@@ -0,0 +1,43 @@
+@@ -0,0 +1,54 @@
 +// Four-state models of the kit's scan flip-flops and clock gate, for netlist runs on Icarus
 +//
 +// The kit's sequential models store through UDPs whose outputs change in the active region, so a
 +// flip-flop a few clock buffers further down the zero-delay tree takes the new value on the same
 +// edge. These update with nonblocking assignments instead. A clock edge that may or may not have
 +// happened (0 to X, or X to 1) leaves a flip-flop unknown unless its next value equals its own.
++//
++// Each model also reads its clock 1 ps after time 0. A clock that is low from the start gives a
++// model no change to see: the bench's own clock is low before time 0, and the tree's outputs fall
++// at time 0, possibly before a model's process waits on them. Without that read, the first edge
++// came from an unknown clock for every flip-flop and clock gate, and a netlist run lagged the RTL
++// by one edge at power-up. The bench's first clock edge is at 0.5 ns.
 +`timescale 1ns/1ps
 +
 +`define XCHECK_SCAN_FLOP(name) \
@@ -621,6 +627,7 @@ index 0000000..1b8c51f
 +  input D, SE, SI, CLK; \
 +  reg clock_before; \
 +  wire next = SE ? SI : D; \
++  initial #0.001 clock_before = CLK; \
 +  always @(CLK) begin \
 +    if (clock_before === 1'b0 && CLK === 1'b1) \
 +      QN <= ~next; \
@@ -648,14 +655,18 @@ index 0000000..1b8c51f
 +    else if (CLK !== 1'b1 && enable_latch !== (ENA | SE))
 +      enable_latch = 1'bx;
 +
++  initial #0.001
++    if (CLK === 1'b0)
++      enable_latch = ENA | SE;
++
 +  assign GCLK = CLK & enable_latch;
 +endmodule
 diff --git a/tb/xcheck/cells_tb.sv b/tb/xcheck/cells_tb.sv
 new file mode 100644
-index 0000000..b0542d7
+index 0000000..ec26cfb
 --- /dev/null
 +++ b/tb/xcheck/cells_tb.sv
-@@ -0,0 +1,122 @@
+@@ -0,0 +1,139 @@
 +`timescale 1ns/1ps
 +// Unknown values through the netlist models of the four-state check: clock gate, scan flip-flop, kit cells
 +
@@ -680,7 +691,17 @@ index 0000000..b0542d7
 +  int gated_edges = 0;
 +  logic gated_high;
 +
++  // A clock that is low from before time 0, as the bench's own clock is, behind one gate
++  logic early_clk = 1'b0;
++  logic early_data = 1'b1;
++  wire early_gated;
++  wire early_qn;
++  wire early_gated_qn;
++
 +  ICGx1_ASAP7_75t_R u_gate (.GCLK(gated), .ENA(enable), .SE(test_enable), .CLK(clk));
++  ICGx1_ASAP7_75t_R u_early_gate (.GCLK(early_gated), .ENA(1'b1), .SE(1'b0), .CLK(early_clk));
++  SDFHx1_ASAP7_75t_R u_early (.QN(early_qn), .D(early_data), .SE(1'b0), .SI(1'b0), .CLK(early_clk));
++  SDFHx1_ASAP7_75t_R u_early_gated (.QN(early_gated_qn), .D(early_data), .SE(1'b0), .SI(1'b0), .CLK(early_gated));
 +  SDFHx1_ASAP7_75t_R u_gated (.QN(gated_qn), .D(data), .SE(1'b0), .SI(scan_data), .CLK(gated));
 +  SDFHx4_ASAP7_75t_R u_free (.QN(free_qn), .D(data), .SE(test_enable), .SI(scan_data), .CLK(clk));
 +  NAND2x1_ASAP7_75t_R u_nand (.Y(nand_y), .A(data), .B(other));
@@ -703,6 +724,13 @@ index 0000000..b0542d7
 +    #0.25 clk = 1'b0;
 +    #0.5;
 +  endtask
++
++  // Its first edge is a clean one, as in the RTL
++  initial begin
++    #0.5 early_clk = 1'b1;
++    #0.25 check("flip-flop at the first edge of a clock low from the start", early_qn, 1'b0);
++    check("gated flip-flop at the first edge of a clock low from the start", early_gated_qn, 1'b0);
++  end
 +
 +  initial begin
 +    clk = 1'b0;

@@ -81,8 +81,35 @@ dict for {name net} $changed {
   assign_ndr -ndr eco_spacing -net $name
 }
 
+# Blocked spots
+# The router also leaves out the end-of-line keep-out from a held shape's line end, which
+# flow/eco_check.tcl finds afterwards with every net regular (one spot on M2 in run signoff-9).
+# Each spot that it found in an earlier round is an obstruction for this route, on its layer, and
+# is taken out again before the database is written.
+set blocks {}
+if {[file exists $eco_results/7_eco_blocks.txt]} {
+  set file [open $eco_results/7_eco_blocks.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {$layer eq "NULL" || ![string is integer -strict $x1] || ![string is integer -strict $y2]} {
+      utl::error FLW 954 "cannot read the blocked spot '$line' in $eco_results/7_eco_blocks.txt"
+    }
+    lappend blocks [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+  }
+  close $file
+}
+puts "spots blocked: [llength $blocks]"
+
 read_guides $eco_results/7_eco_route.guide
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+
+foreach obstruction $blocks {
+  odb::dbObstruction_destroy $obstruction
+}
 
 foreach item $held {
   lassign $item net special wire
