@@ -408,10 +408,11 @@ patched.
        enables' reset values.
      - The patched four-state check and the second testbench's SRAM check,
        failing on release 1.2 (``sram-reset-miss-1`` and
-       ``sram-reset-miss-2``) and passing on the ECO's RTL (``signoff-9``,
-       its own checks and its bench runs). On the ECO block's final netlist
-       the four-state check still clocks each SRAM once at power-up edge 3,
-       which is open and not diagnosed (``signoff-9``).
+       ``sram-reset-miss-2``) and passing on the ECO's RTL and final
+       netlist (``signoff-10``, its own checks and its bench runs). The
+       netlist run first failed at power-up edge 3 (``signoff-9``), which
+       the flip-flop models' start on a clock that is low from time 0
+       explained (``xstate-models-1``).
    * - E2
      - The new checks, drafted into the shared four-state bench and the
        second testbench, fail ``check_xstate`` and sign-off's bench on

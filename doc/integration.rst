@@ -14,12 +14,12 @@ other sizes of the RTL are not hardened.
 Figures measured on the layout name their run. The block is release 1.3's:
 release 1.2's routed block (run ``route-7`` after its ECO stage ``eco-6``,
 RTL of commit 1104ca2, flow and settings of commit 88541ee) with release
-1.3's ECO ``eco-8`` on top, flow variant ``eco`` of ``build/eco-1.3/flow``.
+1.3's ECO ``eco-9`` on top, flow variant ``eco`` of ``build/eco-1.3/flow``.
 The ECO adds nine AND gates that close each SRAM clock gate while the core
 reset is asserted, and four reset buffers, and changes 29 nets. Pins,
-outline, placement and clock tree are release 1.2's. Run ``signoff-9`` is its
-whole sign-off run, and ``power-quarter-9`` and ``power-idle-9`` are its two
-extra power workloads. Run ``handoff-9`` is ``make handoff`` on that database
+outline, placement and clock tree are release 1.2's. Run ``signoff-10`` is its
+whole sign-off run, and ``power-quarter-10`` and ``power-idle-10`` are its two
+extra power workloads. Run ``handoff-10`` is ``make handoff`` on that database
 and those runs. Figures that name release 1.2's runs (``signoff-6``,
 ``handoff-8``) were measured on release 1.2's block and not measured again.
 Each figure gives the command that produces it, so that it can be refreshed

@@ -20,9 +20,12 @@ rebuilds and signs off release 1.2 exactly. What changed:
 * ECO stage: ``flow/eco_1_3.tcl`` adds nine AND gates and four reset buffers on
   release 1.2's final database, each in place of one decap filler cell of its
   width with no other cell moved, and ``flow/eco_route.tcl`` routes only the
-  29 changed nets, with every other net's wiring held as it was. The cause of
-  release 1.2's non-converging ECO router was found (run record "Release 1.3:
-  SRAM reset gate, as an ECO on release 1.2's routed block").
+  29 changed nets, with every other net's wiring held as it was.
+  ``flow/eco_check.tcl`` then checks the changed nets against the held wiring
+  with the router's own rule engine, and the route is run again around any
+  spot that it finds. The cause of release 1.2's non-converging ECO router was
+  found (run record "Release 1.3: SRAM reset gate, as an ECO on release 1.2's
+  routed block").
 * Sign-off: ``signoff/rqt_lane_1_3.toml`` with the same locked limits, a
   ``[frozen]`` table against release 1.2's final database and the ECO's own
   goals. CI applies both patches and runs its lock, design and bench checks,
@@ -34,25 +37,27 @@ sign-off configuration and database, the outline, pins, placement and clock
 tree, and the locked limits.
 
 The patched checks fail on release 1.2's RTL and final netlist
-(``sram-reset-miss-1``, ``sram-reset-miss-2``) and pass on the ECO's RTL. The
-ECO block's whole sign-off run, ``signoff-9``, ends in SIGNOFF FAIL on one
-check: 29 checks pass, ``frozen`` among them, and ``routing`` fails at one
-spot with three end-of-line keep-out markers on M2 between a rerouted
-reset-tree net and a held net. **Release 1.3 is not signed off**, and the miss
-stands in ``signoff/pending``. Its figures are release 1.2's to within a
-picosecond or 0.1%: setup +28.9 ps at SS, hold +1.6 ps at FF, 56.71 mW at TT
-and full load with power ratios of 0.322 and 0.090, clock insertion 275.1 ps
-and skew 45.0 ps. The project's own checks pass but one: the four-state
-check on the final netlist clocks each SRAM once at power-up edge 3 with
-``ce_in`` unknown, where the RTL run is clean, and its cause (the cell models'
-pessimism or a real hazard) was not diagnosed. ``make handoff``
-(``handoff-9``) wrote the 47 views, read each back, and every timing model
-bounds the block at every port, mode and corner (80,064 arcs, closest
-0.163 ps); ``make model_check_fault`` still fails the check on a latest-only
-model (``model-check-fault-4``). ``signoff run --release`` on the ECO
-configuration (``release-4``) fails on the mutant bar, 25 of 30 general
-mutants by the design's own bench against 26, as in every release since
-1.0, and on the routing spot, and passes everything else.
+(``sram-reset-miss-1``, ``sram-reset-miss-2``) and pass on the ECO's RTL and
+final netlist. The ECO block's whole sign-off run, ``signoff-10``, ends in
+**SIGNOFF PASS with nothing pending**: 30 checks pass, ``frozen``, ``goals``
+and ``routing`` among them, and every own check passes on the same database.
+Its figures are release 1.2's to within a picosecond or 0.1%: setup +28.9 ps
+at SS, hold +1.6 ps at FF, 56.71 mW at TT and full load with power ratios of
+0.322 and 0.090, clock insertion 275.1 ps and skew 45.0 ps. The first sign-off
+run of the ECO, ``signoff-9``, had failed on one routing spot (three
+end-of-line keep-out markers on M2 between a rerouted reset-tree net and a
+held net, which the ECO's router does not check against held wiring) and on
+the four-state check of the final netlist (its flip-flop models took the
+first edge of a clock low from time 0 as one from an unknown clock). The ECO
+stage now finds such spots itself and routes around them (``eco-9``), and the
+models read their clock 1 ps after time 0 (``xstate-models-1``). ``make
+handoff`` (``handoff-10``) wrote the 47 views, read each back, and every
+timing model bounds the block at every port, mode and corner (80,064 arcs,
+closest 0.163 ps); ``make model_check_fault`` still fails the check on a
+latest-only model (``model-check-fault-5``). ``signoff run --release`` on the
+ECO configuration (``release-5``) fails on the mutant bar alone, 25 of 30
+general mutants by the design's own bench against 26, as in every release
+since 1.0, and passes everything else.
 
 =======================  ==============================================================
 Run                      What it is
@@ -68,13 +73,19 @@ Run                      What it is
 ``signoff-7``            slew misses)
 ``eco-route-trial-1``,   routing trials stopped: clock nets alone held, and 72 nm on
 ``eco-route-trial-2``    every layer
-``eco-8``                the ECO stage of this release
-``signoff-9``            ``make -k signoff``: the whole sign-off run of the ECO block,
-                         ``power-quarter-9``, ``power-idle-9`` and the own checks
+``eco-8``,               the first ECO stage of this release and its sign-off (one
+``signoff-9``            routing spot, and the four-state check of the netlist)
+``release-4``,           ``signoff run --release``, ``make handoff`` and
+``handoff-9``            ``make model_check_fault`` on ``eco-8``
+``eco-route-check-1``    the ECO's routing check on ``eco-8``, finding the spot
+``xstate-models-1``      the four-state models' self-test, failing on the old models
+``eco-9``                the ECO stage of this release, with its routing rounds
+``signoff-10``           ``make -k signoff``: the whole sign-off run of the ECO block,
+                         ``power-quarter-10``, ``power-idle-10`` and the own checks
 ``signoff-8``            release 1.2's configuration on its own database
-``release-4``            ``signoff run --release`` on the ECO configuration
-``handoff-9``            ``make handoff`` after ``signoff-9``
-``model-check-fault-4``  ``make model_check_fault`` after ``handoff-9``
+``release-5``            ``signoff run --release`` on the ECO configuration
+``handoff-10``           ``make handoff`` after ``signoff-10``
+``model-check-fault-5``  ``make model_check_fault`` after ``handoff-10``
 =======================  ==============================================================
 
 Release 1.2 stays buildable and signed off with ``BLOCK=1.2``, and release
@@ -82,11 +93,9 @@ Release 1.2 stays buildable and signed off with ``BLOCK=1.2``, and release
 BLOCK=1.1.1 eco`` find every stage input of those releases unchanged and
 rebuild nothing.
 
-What stays open: the routing spot above (the ECO's router does not check its
-new wiring against held special wiring on M2 and M3, where the changed nets
-keep default spacing), the second testbench's ``u_drs`` checker failing on
-release 1.2's netlist in two of three Verilator runs (not diagnosed), the
-release bar for mutants and the trial status of the sizes other than 32.
+What stays open: the second testbench's ``u_drs`` checker failing on
+release 1.2's netlist in two of three Verilator runs (not diagnosed), the release bar for mutants and the trial
+status of the sizes other than 32.
 
 
 Release 1.2

@@ -641,7 +641,7 @@ each SRAM gate's enable, so that the core reset closes the gate (this
 specification as the ECO's patch changes it, sections Clocks and gating and
 Resets), and four buffers on the reset tree. No clock path changes: on the
 ECO block the insertion delay is 275.1 ps and the skew 45.0 ps, hold at FF is
-met by 1.6 ps and setup at SS by 28.9 ps (run ``signoff-9``).
+met by 1.6 ps and setup at SS by 28.9 ps (run ``signoff-10``).
 
 Resets
 ------

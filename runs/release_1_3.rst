@@ -14,8 +14,9 @@ Release 1.2's RTL, testbench, scripts and sign-off configuration stay as
 released. The RTL change (``eco/rtl.patch``) and the test change
 (``eco/tests.patch``) are applied to a copy of the repository
 (``scripts/eco_copy.py``, into ``build/eco-1.3/src``). The copy's RTL is
-synthesized for sign-off's equivalence check, and ``flow/eco_1_3.tcl`` with
-``flow/eco_route.tcl`` edit release 1.2's final database. Sign-off reads the
+synthesized for sign-off's equivalence check, and ``flow/eco_1_3.tcl``,
+``flow/eco_route.tcl`` and ``flow/eco_check.tcl`` edit release 1.2's final
+database. Sign-off reads the
 ECO through its own configuration, ``signoff/rqt_lane_1_3.toml``, with the
 same locked limits, a ``[frozen]`` table against release 1.2's final database
 and goals on the ECO's own figures.
@@ -231,12 +232,13 @@ cells out::
     filler cells replaced: 13
 
 The picture shows ``u_out.u_ls3``'s gate (red) beside its SRAM (orange) with
-the wiring of its three changed nets (green) in a window of 12 um.
+the wiring of its three changed nets (green) in a window of 12 um, from
+``eco-9``'s database.
 
 .. image:: eco_1_3_ls3.png
 
-Sign-off
---------
+First sign-off
+--------------
 
 ``make -k signoff`` (``signoff-9``) rebuilt the ECO from release 1.2's
 database, synthesized the copy's RTL and ran release 1.3's configuration. It
@@ -251,10 +253,10 @@ one spot::
 gate hangs on it, and ``_006364_`` a held net. It is the same kind of miss as
 in ``signoff-7``, now on M2, where the changed nets keep default spacing and
 the router does not check its wiring against the held special wiring. The
-block is therefore not signed off, and the miss stands in ``signoff/pending``
+block was therefore not signed off, and the miss stood in ``signoff/pending``
 under release 1.3's configuration, whose file name keys it, so release 1.2's
 configuration does not see it (its routing check, run again with the row in
-place, passes: ``routing-pending-1``). The fix is open (see the end).
+place, passes: ``routing-pending-1``). The next section gives the fix.
 
 Everything else passes, among it the checks that the ECO is about:
 
@@ -275,29 +277,29 @@ Everything else passes, among it the checks that the ECO is about:
 Release 1.2's column is ``signoff-8``, release 1.2's configuration run again
 on its own database on this commit, which gives ``signoff-6``'s figures.
 
-=====================================  ==============  ==============
-Figure                                 ``signoff-8``   ``signoff-9``
-=====================================  ==============  ==============
-Setup, SS (func)                       +28.90 ps       +28.90 ps
-Hold, FF (both modes)                  +1.76 ps        +1.63 ps
-Hold, SS and TT                        +25.6, +13.1    +25.6, +13.1 ps
-Port skew, clk                         12.92 ps        12.87 ps
-Mean clock arrival, clk, SS            236.18 ps       236.19 ps
-Static IR drop                         0.852%          0.858%
-Power at TT, full load                 56.71 mW        56.71 mW
-Clock network power, full load         7.461 mW        7.461 mW
-Cells placed                           127,599         127,612
-Standard-cell area                     17,583.6 um2    17,584.9 um2
-Wire                                   655,435 um      656,060 um
-Synthesized cells                      125,360         125,285
-=====================================  ==============  ==============
+=====================================  ==============  ==============  ==============
+Figure                                 ``signoff-8``   ``signoff-9``   ``signoff-10``
+=====================================  ==============  ==============  ==============
+Setup, SS (func)                       +28.90 ps       +28.90 ps       +28.90 ps
+Hold, FF (both modes)                  +1.76 ps        +1.63 ps        +1.63 ps
+Hold, SS and TT (ps)                   +25.6, +13.1    +25.6, +13.1    +25.6, +13.1
+Port skew, clk                         12.92 ps        12.87 ps        12.87 ps
+Mean clock arrival, clk, SS            236.18 ps       236.19 ps       236.19 ps
+Static IR drop                         0.852%          0.858%          0.858%
+Power at TT, full load                 56.71 mW        56.71 mW        56.71 mW
+Clock network power, full load         7.461 mW        7.461 mW        7.461 mW
+Cells placed                           127,599         127,612         127,612
+Standard-cell area                     17,583.6 um2    17,584.9 um2    17,584.9 um2
+Wire                                   655,435 um      656,060 um      656,063 um
+Synthesized cells                      125,360         125,285         125,285
+=====================================  ==============  ==============  ==============
 
 The synthesized netlist is the copy's, which Yosys maps anew for a small RTL
 change; the routed block keeps release 1.2's cells and adds 13. Release 1.2's
 own configuration passes again on its own database (``signoff-8``: SIGNOFF
 PASS, with the figures of ``signoff-6``).
 
-The power runs and the project's own checks of ``signoff-9`` pass on the
+The power runs and the project's own checks of ``signoff-9`` passed on the
 same database, but for the four-state check on the final netlist:
 
 ================================  ============================================================
@@ -324,9 +326,111 @@ at power-up the reset synchronizer sits behind its unit's always-enabled
 clock gate, whose latch starts unknown; release 1.2's netlist run showed the
 same lag of one edge behind the RTL (``sram-reset-miss-2``: its first four
 SRAMs at edges 3 and 4), and the same unknown ``lvl_last`` at the first
-sample. Whether the lag is the models' pessimism or a real power-up hazard
-of the netlist was not diagnosed, so the check stands failed in
-``signoff/pending``.
+sample. Whether the lag was the models' pessimism or a real power-up hazard
+of the netlist was not diagnosed then, so the check stood failed in
+``signoff/pending``. The next section gives the cause.
+
+Closing the routing spot and the netlist check
+----------------------------------------------
+
+The spot of ``signoff-9`` lies at the pins of one ``OAI21x1`` cell
+(``_196194_``). ``net9083`` reaches its ``B`` pin through a stacked ``VIA12``
+and ``VIA23`` at x = 199.017 um, and the held net ``_006364_`` reaches ``A1``
+the same way 72 nm to the right, on the same row. The held net's M2 line end
+faces the new via, and the end-of-line keep-out of M2 is broken between them.
+The router had checked the rule in its own passes (21 ``eolKeepOut`` markers
+at the first pass of ``eco-8``, all cleared), but not from the line end of a
+held net, which it reads as fixed special wiring. Sign-off reads every net as
+regular and so sees both sides.
+
+The ECO stage now checks its own result the way sign-off reads it.
+``flow/eco_check.tcl`` reads the routed database, in which every net is
+regular again, and runs the router's design-rule engine over each changed
+net's wiring and 1 um around it. A marker with a changed net among its
+sources is a spot that the router did not see. The spot, grown by the
+layer's minimum width, becomes an obstruction on its layer for the next
+routing round, which starts again from the edited block, and the obstruction
+is removed before the database is written. ``make`` allows three rounds and
+fails if a marker with a changed net remains after the third. Markers that
+involve only held nets are not counted, since the ECO left that wiring as it
+was. Over the whole block at once the engine took 49 GB and was stopped, so
+it runs net by net on global-routing cells of 1.9 um. Run on ``eco-8``'s
+database (``eco-route-check-1``, 3 minutes 32 seconds, 7.8 GB) it found the
+three markers of ``signoff-9`` and no other marker with a changed net, among
+152 in the 29 windows::
+
+    Lef58EolKeepOut | net:_006364_ net:net9083 | 199.0400 45.7020 199.0660 45.7200 um | M2
+    Lef58EolKeepOut | net:_006364_ net:net9083 | 199.0400 45.7020 199.0660 45.7020 um | M2
+    Lef58EolKeepOut | net:_006364_ net:net9083 | 199.0400 45.7200 199.0660 45.7200 um | M2
+
+In ``eco-9`` the first round repeated ``eco-8`` exactly. With the three
+obstructions the second round routed ``net9083``'s access to ``B`` 72 nm
+higher on the pin, at y = 45.783 um, and its check found no marker with a
+changed net::
+
+    ECO routing round 1: 3 markers with a changed net
+    ECO routing round 2: 0 markers with a changed net
+
+The cells, the 29 nets and the ECO's figures are those of ``eco-8``, and the
+netlist is the same. The stage took 34 minutes (two routing rounds of about 9
+minutes and two checks of 4), with a peak of 16.7 GB.
+
+The four-state check on the final netlist was failing because of its models.
+Its flip-flop model keeps a flip-flop unknown after a clock edge that comes
+from an unknown clock, and it learns the clock's value only from the
+clock's changes. The bench's clock is low from before time 0, and the
+tree's outputs fall at time 0, possibly before a model's process waits on
+them, so every flip-flop took the first rising edge as one from an unknown
+clock. A small test shows it (one flip-flop on the bench clock and one behind
+three buffers, both with D at 1, ``QN`` still ``x`` after the first edge),
+and it explains the netlist's lag of one edge behind the RTL at power-up:
+the reset synchronizer's first stage stays unknown one edge longer, so the
+core reset is known one edge late. Release 1.2's netlist run showed the same
+lag and was not run again. The models now read
+their clock 1 ps after time 0, and the clock gate's latch does the same.
+The models' self-test gained a case for a clock that is low from the start,
+behind a gate and without one, which fails on the old models
+(``xstate-models-1``)::
+
+    CELLS FAIL flip-flop at the first edge of a clock low from the start is x, expected 0
+    CELLS FAIL gated flip-flop at the first edge of a clock low from the start is x, expected 0
+
+With the new models the netlist run passes, and its summary lines are the
+RTL run's, but for the power-up reset that a netlist run takes with
+``cfg_rst_n``::
+
+    XCHECK data outputs unknown outside valid: lvl_data 3188 of 14326, dec_split/dec_cost 3183 of 15346, cfg_rdata 0 of 2970
+    XCHECK SRAM clock edges in the core reset: 0, with ce_in or we_in high or unknown: 0
+    XCHECK SRAM PASS
+
+Sign-off of the corrected ECO
+-----------------------------
+
+``make -k signoff`` on ``eco-9`` (``signoff-10``, 28 minutes, 20.2 GB, with
+``signoff/pending`` empty again) ends in **SIGNOFF PASS**: 30 checks pass,
+and antenna, rebuilt views, levels and faults do not apply. ``routing``
+passes with 0 violations on 128,313 signal nets. ``frozen`` finds no change
+to ports, clock tree, placement, pins, pin order and outline, and the goals
+pass with 13 cells added, 0 removed, moved or resized, and 29 nets rerouted.
+``record`` finds every figure within 2% of ``signoff-6``'s. The figures are
+``signoff-9``'s (third column above), with 3 um more wire. The power runs
+and every own check pass on the same database (``power-quarter-10``,
+``power-idle-10``, 30 minutes beside the main run):
+
+================================  ============================================================
+Check                             Result
+================================  ============================================================
+power ratios (TT)                 quarter load 0.322 (10.50 of 32.62 mW), idle 0.090 (2.93 mW)
+clock tree, SS                    insertion 275.1 ps, skew 45.0 ps (limits 350 and 80)
+outline, synthesis                frozen outline; release 1.2's base synthesis byte-identical
+SLVT share                        2,872 of 127,612 cells, 2.25%
+layers and supplies               signal and clock on M1 to M7, straps on M8 and M9
+scan shift                        all eight chains (2,600 to 2,602 flip-flops, and 59)
+four-state check, RTL             0 SRAM clock edges in the core reset, 37 in a
+                                  configuration reset alone (not judged there)
+four-state check, final netlist   0 SRAM clock edges in the core reset, and the same summary
+                                  lines as the RTL run; the models' self-test passes
+================================  ============================================================
 
 Hand-off and release bars
 -------------------------
@@ -351,17 +455,19 @@ the design's own bench against 26)::
 The other failure is the routing spot above. The 28 other checks pass,
 ``coverage``, ``drc``, ``goals`` and ``record`` among them.
 
+On ``eco-9`` both were run again. ``make handoff`` (``handoff-10``, 18
+minutes on eight sessions) wrote the 47 views from ``signoff-10``'s runs,
+read each back, and gave the same results: every timing model bounds the
+block at all 80,064 arcs, the closest by 0.163 ps, and the scan-enable
+window is unchanged. ``make model_check_fault`` (``model-check-fault-5``)
+fails the check with 5,934 misses, as it must. ``signoff run --release``
+(``release-5``, 42 minutes beside the hand-off) ends in SIGNOFF FAIL on the
+general mutant bar alone, with the same 25 of 30, and the 29 other checks
+pass, ``routing`` among them.
+
 What stays open
 ---------------
 
-* The routing miss above: release 1.3 is not signed off. The ECO's router
-  does not check its new wiring against held special wiring for the
-  wide-metal and end-of-line rules. The 72 nm rule from M4 up closed that on
-  M4 to M7, but on M2 and M3 it did not converge, and ``net9083``'s new
-  wiring broke an end-of-line keep-out there. The next step is to keep the
-  reset-tree nets that the gates tap as they are routed, so that only short
-  new branches are routed near pins, or to hold the nets near the new wiring
-  as routed regular nets, which the router checks in full. Neither was run.
 * The second testbench's ``u_drs`` checker failed in two of three runs on
   release 1.2's final netlist with Verilator and the project's own cell
   models (``sram-reset-miss-2``), which no RTL run does. It was not
@@ -373,6 +479,11 @@ What stays open
 * After a reset the five memories whose enables reset to 1 still make one
   read at the first edge at which the reset is no longer in effect, at an
   address left from before it, which the check does not cover.
+* The ECO's routing check judges only markers with a changed net. The 149
+  markers among held nets that it found on ``eco-8`` are not in sign-off's
+  result and were not examined one by one. The check cannot see a rule that
+  the router's engine does not know, and sign-off's routing check stays the
+  judge.
 * Hold at FF is met by 1.6 ps (1.8 ps in release 1.2), at an SRAM data input
   as before.
 * The release bar for mutants and the trial status of the sizes other than

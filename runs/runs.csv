@@ -119,3 +119,12 @@ handoff-9,2026-12-26,1104ca2+eco,make handoff on eco-8's 6_final and signoff-9 (
 model-check-fault-4,2026-12-26,1104ca2+eco,make model_check_fault after handoff-9 (PASS: the check fails with 5934 misses on a latest-only model as the early view),,,,,,17585,127612,release_1_3.rst
 release-4,2026-12-26,1104ca2+eco,signoff run --release with signoff/rqt_lane_1_3.toml on eco-8's 6_final: SIGNOFF FAIL on mutants (own testbench 25 of 30; as listed) and routing (the spot of signoff-9); 28 passed,0.0289,0,0.0016,0,3 (routing),17585,127612,release_1_3.rst
 routing-pending-1,2026-12-26,1104ca2,signoff run --only routing with signoff/rqt_lane.toml on eco-6's 6_final after release 1.3's pending row was added: PASS (6 of 6); the row binds only release 1.3's configuration,,,,,0,17584,127599,release_1_3.rst
+eco-route-check-1,2026-12-26,1104ca2+eco,flow/eco_check.tcl on eco-8's routed database (router's rule engine over each changed net's wiring and 1 um around it; every net regular; 1.9 um cells; 8 threads): 3 markers with a changed net (Lef58EolKeepOut on M2; net9083 against _006364_; the spot of signoff-9); 149 others among held nets only; 3 min 32 s; 7.8 GB; over the whole block at once: stopped at 49 GB,,,,,3 (with a changed net),17585,127612,release_1_3.rst
+xstate-models-1,2026-12-26,1104ca2+eco,four-state cell models read their clock 1 ps after time 0: new self-test case (a clock low from the start; with and without a gate) FAIL on the old models (2 errors) and PASS on the new; netlist four-state check on eco-8's final netlist PASS (0 SRAM clock edges in the core reset; summary lines as the RTL run's but for the power-up reset with cfg_rst_n); 585 s,,,,,,17585,127612,release_1_3.rst
+eco-9,2026-12-26,1104ca2+eco,make eco_1_3 with flow/eco_check.tcl after each route: round 1 as eco-8 (3 markers with a changed net); round 2 with the three spots as M2 obstructions: 0 markers (net9083's via at B moved 72 nm up the pin); same 13 cells and 29 nets and the same netlist as eco-8; stage 34 min; 16.7 GB,,,,,0,17585,127612,release_1_3.rst
+signoff-10,2026-12-26,1104ca2+eco,make -k signoff (signoff/rqt_lane_1_3.toml; pending empty) on eco-9: SIGNOFF PASS (30 passed; antenna; rebuilt; levels; faults not applicable); routing 0 violations; frozen 0 changes; goals 13/0/0/0/29; record within 2% of signoff-6; 56.71 mW; 28 min; 20.2 GB; own checks all pass (insertion 275.1 ps; skew 45.0 ps; SLVT 2.25%; scan 8 chains; four-state RTL and netlist),0.0289,0,0.0016,0,0,17585,127612,release_1_3.rst
+power-quarter-10,2026-12-26,1104ca2+eco,power at TT on eco-9's 6_final (test=quarter; 10.50 mW cells; ratio 0.322),,,,,,17585,127612,release_1_3.rst
+power-idle-10,2026-12-26,1104ca2+eco,power at TT on eco-9's 6_final (test=idle; 2.93 mW cells; ratio 0.090),,,,,,17585,127612,release_1_3.rst
+handoff-10,2026-12-26,1104ca2+eco,make handoff on eco-9's 6_final and signoff-10 (47 views; each read back; every model bounds the block at all 80064 arcs; closest 0.163 ps; scan_en 38.1 ps after the last shift edge at FF and 616.9 ps before capture at SS; 18 min on eight sessions beside release-5),,,,,,17585,127612,release_1_3.rst
+model-check-fault-5,2026-12-26,1104ca2+eco,make model_check_fault after handoff-10 (PASS: the check fails with 5934 misses on a latest-only model as the early view),,,,,,17585,127612,release_1_3.rst
+release-5,2026-12-26,1104ca2+eco,signoff run --release with signoff/rqt_lane_1_3.toml on eco-9's 6_final: SIGNOFF FAIL on mutants only (own testbench 25 of 30; as listed); 29 passed incl. routing; goals; record; 41.5 min beside handoff-10,0.0289,0,0.0016,0,0,17585,127612,release_1_3.rst

@@ -15,7 +15,7 @@ signed off at 32.
 ![routed lane](runs/routed_1_3.png)
 
 The picture is release 1.3's routed block: release 1.2's `route-7` after its
-ECO stage `eco-6`, with release 1.3's ECO `eco-8` on top. Release 1.3 closes
+ECO stage `eco-6`, with release 1.3's ECO `eco-9` on top. Release 1.3 closes
 every SRAM clock gate while the core reset is asserted, so that no macro is
 clocked with an enable high or unknown through a reset (release 1.2 read five
 of them on every cycle of a reset, at an address that the reset leaves
@@ -25,20 +25,20 @@ repository, and `flow/eco_1_3.tcl` adds nine AND gates and four reset
 buffers, each in place of one decap fill cell, with no other cell moved and
 only the 29 changed nets routed. The patched checks fail on release 1.2's RTL
 and netlist (`sram-reset-miss-1`, `sram-reset-miss-2`) and pass on the ECO's
-RTL, while on the ECO block's final netlist the four-state check still
-clocks each SRAM once at power-up edge 3 (not diagnosed); the copy's RTL is proved equal to release 1.2's with the core reset
-held released (`equiv-eco-1`). Its whole sign-off run, `signoff-9`, with
-release 1.3's own configuration (`signoff/rqt_lane_1_3.toml`), ends in
-**SIGNOFF FAIL on one check**: 29 checks pass, among them `frozen` (nothing
-but the 13 cells and 29 nets changed against release 1.2's database),
-equivalence with the copy's RTL, gate-level simulation, DRC, LVS, slew and
-timing, and `routing` fails at one spot with three end-of-line keep-out
-markers on M2 between a rerouted reset-tree net and a held net. **Release 1.3
-is therefore not signed off**; the miss stands in `signoff/pending`. Its
+RTL and final netlist, and the copy's RTL is proved equal to release 1.2's
+with the core reset held released (`equiv-eco-1`). Its whole sign-off run,
+`signoff-10`, with release 1.3's own configuration
+(`signoff/rqt_lane_1_3.toml`), ends in **SIGNOFF PASS with nothing
+pending**: 30 checks pass, among them `frozen` (nothing but the 13 cells and
+29 nets changed against release 1.2's database), `goals` on those figures,
+equivalence with the copy's RTL, gate-level simulation, routing, DRC, LVS,
+slew and timing, and every own check passes on the same database. Its
 figures are release 1.2's to within a picosecond: setup +28.9 ps at SS, hold
-+1.6 ps at FF (+1.8 in release 1.2), 56.71 mW at TT and full load. The run record "Release 1.3: SRAM reset gate, as an ECO on release
-1.2's routed block" gives the cause of the router's behaviour on a small
-change, which release 1.2 had left open, and each figure against `signoff-6`.
++1.6 ps at FF (+1.8 in release 1.2), 56.71 mW at TT and full load. The run
+record "Release 1.3: SRAM reset gate, as an ECO on release 1.2's routed
+block" gives the cause of the router's behaviour on a small change, which
+release 1.2 had left open, how the ECO stage now checks its own routing
+against the held wiring, and each figure against `signoff-6`.
 
 Release 1.2 (commit 5336810) stays buildable and signed off with `BLOCK=1.2`:
 its RTL, testbench, scripts, configuration and database are as released, and
@@ -71,49 +71,49 @@ utilization (cells with scan flip-flops and SRAMs over the core), against
 
 Runs are recorded in `runs/` (`runs/runs.csv` and one record each). The
 routed figures are release 1.3's: release 1.2's `route-7` after `eco-6` (RTL
-of commit 1104ca2, flow and settings of commit 88541ee) with the ECO `eco-8`
-(RTL and tests of `eco/`, the ECO scripts of this commit), in run `signoff-9`
-with the power runs `power-quarter-9` and `power-idle-9` and the own checks.
-`runs/signoff.csv` holds `signoff-6`'s figures, which `signoff-9`'s record
+of commit 1104ca2, flow and settings of commit 88541ee) with the ECO `eco-9`
+(RTL and tests of `eco/`, the ECO scripts of commit 7b13eb5), in run `signoff-10`
+with the power runs `power-quarter-10` and `power-idle-10` and the own checks.
+`runs/signoff.csv` holds `signoff-6`'s figures, which `signoff-10`'s record
 check compared its own with. The timing models and the scan enable come from
-`make handoff` on the same database (`handoff-9`). Release 1.2's and 1.1.1's
+`make handoff` on the same database (`handoff-10`). Release 1.2's and 1.1.1's
 figures are in their run records and in the release notes. The other
 transform sizes are in the specification (Transform sizes), from runs
 `sizes-1` and `sizes-2`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cycles per CU, back to back | 2,048 | 2,048 | signoff-9 | met |
-| Decision latency, no back-pressure | 2,560 | 2,519 | signoff-9 | met |
-| Bench on the RTL and gate-level runs | every run passes | 16 of 16; gatesim 24 of 24 | signoff-9 | met |
+| Cycles per CU, back to back | 2,048 | 2,048 | signoff-10 | met |
+| Decision latency, no back-pressure | 2,560 | 2,519 | signoff-10 | met |
+| Bench on the RTL and gate-level runs | every run passes | 16 of 16; gatesim 24 of 24 | signoff-10 | met |
 | Bench at `N_MULT` 24, 40 and 48 | each size's figures | 12 of 12 runs; 2,277 cycles a CU at 24, 2,048 at 40 and 48 | sizes-2 | met |
-| No SRAM clocked with an enable high or unknown in the core reset | none | RTL: none (0 edges; release 1.2: 239); final netlist: each SRAM once, at power-up edge 3, with `ce_in` unknown (release 1.2: 243) | signoff-9 (own checks), sram-reset-miss-1, -2 | met on the RTL; **missed** on the netlist (pending, not diagnosed) |
+| No SRAM clocked with an enable high or unknown in the core reset | none | none on the RTL and on the final netlist (release 1.2: 239 and 243 edges) | signoff-10 (own checks), sram-reset-miss-1, -2 | met |
 | ECO's RTL against release 1.2's, core reset held released | equal; fails without the hold | 43,486 of 43,486 points; 9 enables unproven without it | equiv-eco-1 | met |
-| ECO against release 1.2's database (`[frozen]`) | ports, clock tree, placement, pins, outline unchanged | unchanged; 13 cells added, 29 nets rerouted, as the ECO counts | signoff-9 | met |
-| Coverage, lines and branches | 90% | 100%, 100% | signoff-9 | met |
-| Mutants, general draw | 26 of 30 | 27 of 30 (25 by the design's own bench) | signoff-9, release-4 | met; release bar missed by one |
-| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | signoff-9 | met |
-| No unknown control output after reset | passes | passes | signoff-9 (own check) | met |
-| Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | signoff-9 | met |
-| Cells | about 125,000 (sign-off bar 144,000) | 125,285 synthesized, 127,612 placed | signoff-9 | met |
-| Setup, worst corner and mode | 0 | +28.9 ps (func, SS) | signoff-9 | met |
-| Hold, worst corner and mode | 0 | +1.6 ps (FF; +1.8 ps in release 1.2) | signoff-9 | met |
-| Clock insertion, clk, SS, own check | 350 ps | 275.1 ps | signoff-9 | met |
-| Clock skew, clk, SS, own check | 80 ps | 45.0 ps | signoff-9 | met |
-| Port skew, clk | 50 ps | 12.9 ps | signoff-9 | met |
-| Scan enable, shift mode, tester's window | figure only | change 38.1 ps (FF) after the last shift edge to 616.9 ps (SS) before capture | handoff-9 | figure |
-| Timing models bound the block, both modes, SS, TT, FF | every arc on the safe side | 80,064 arcs at 27 points, every one on the safe side; closest 0.163 ps (hold of `cfg_wdata[10]`) | handoff-9 | met |
-| Check of the models seen failing | fails on a latest-only model as the early view | fails: 5,934 misses | model-check-fault-4 | met |
-| ECO routing | only the changed nets, in minutes | 29 nets in 9 min 53 s (with pin access), 16.2 GB; 128,208 nets' wiring given back as it was | eco-8 | met |
-| Routing, LVS (traced) | clean | LVS clean; routing: 3 end-of-line keep-out markers at one spot on M2 | signoff-9 | **missed** (pending) |
-| Netlist structure | no undriven net, no fighting drivers | none | signoff-9 | met |
-| Slew | 320 ps | worst 253.1 ps (SS) | signoff-9 | met |
-| DRC | no class beyond a stock block's | 0 markers | signoff-9 | met |
-| Static IR drop per rail | 2% | 0.86% | signoff-9 | met |
-| SLVT share | 25% of cells | 2.25% | signoff-9 (own check) | met |
-| Power at TT, full load | figure only | 56.71 mW (32.62 mW cells, 24.09 mW SRAMs) | signoff-9 | figure |
-| Power ratio, quarter to full (cells, TT) | 0.40 | 0.322 (10.50 mW against 32.62) | power-quarter-9 | met |
-| Power ratio, idle to full (cells, TT) | 0.15 | 0.090 (2.93 mW) | power-idle-9 | met |
+| ECO against release 1.2's database (`[frozen]`) | ports, clock tree, placement, pins, outline unchanged | unchanged; 13 cells added, 29 nets rerouted, as the ECO counts | signoff-10 | met |
+| Coverage, lines and branches | 90% | 100%, 100% | signoff-10 | met |
+| Mutants, general draw | 26 of 30 | 27 of 30 (25 by the design's own bench) | signoff-10, release-5 | met; release bar missed by one |
+| Mutants, control draw | 14 of 20 | 18 of 20 (16 by the design's own bench) | signoff-10 | met |
+| No unknown control output after reset | passes | passes | signoff-10 (own check) | met |
+| Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | signoff-10 | met |
+| Cells | about 125,000 (sign-off bar 144,000) | 125,285 synthesized, 127,612 placed | signoff-10 | met |
+| Setup, worst corner and mode | 0 | +28.9 ps (func, SS) | signoff-10 | met |
+| Hold, worst corner and mode | 0 | +1.6 ps (FF; +1.8 ps in release 1.2) | signoff-10 | met |
+| Clock insertion, clk, SS, own check | 350 ps | 275.1 ps | signoff-10 | met |
+| Clock skew, clk, SS, own check | 80 ps | 45.0 ps | signoff-10 | met |
+| Port skew, clk | 50 ps | 12.9 ps | signoff-10 | met |
+| Scan enable, shift mode, tester's window | figure only | change 38.1 ps (FF) after the last shift edge to 616.9 ps (SS) before capture | handoff-10 | figure |
+| Timing models bound the block, both modes, SS, TT, FF | every arc on the safe side | 80,064 arcs at 27 points, every one on the safe side; closest 0.163 ps (hold of `cfg_wdata[10]`) | handoff-10 | met |
+| Check of the models seen failing | fails on a latest-only model as the early view | fails: 5,934 misses | model-check-fault-5 | met |
+| ECO routing | only the changed nets, in minutes | 29 nets in two rounds of about 9 min, each checked against the held wiring (3 markers, then 0); 16.7 GB; 128,208 nets' wiring given back as it was | eco-9 | met |
+| Routing, LVS (traced) | clean | LVS clean; routing: 0 violations (signoff-9: 3 at one spot, mended in eco-9) | signoff-10 | met |
+| Netlist structure | no undriven net, no fighting drivers | none | signoff-10 | met |
+| Slew | 320 ps | worst 253.1 ps (SS) | signoff-10 | met |
+| DRC | no class beyond a stock block's | 0 markers | signoff-10 | met |
+| Static IR drop per rail | 2% | 0.86% | signoff-10 | met |
+| SLVT share | 25% of cells | 2.25% | signoff-10 (own check) | met |
+| Power at TT, full load | figure only | 56.71 mW (32.62 mW cells, 24.09 mW SRAMs) | signoff-10 | figure |
+| Power ratio, quarter to full (cells, TT) | 0.40 | 0.322 (10.50 mW against 32.62) | power-quarter-10 | met |
+| Power ratio, idle to full (cells, TT) | 0.15 | 0.090 (2.93 mW) | power-idle-10 | met |
 
 Release 1.2's own targets, each counted the same way for both releases from
 sign-off's instance power at TT with the locked workloads (runs
@@ -163,41 +163,44 @@ release 1.1.1's build files (`block-files-2`); and the hand-off
 empty build folder gave SIGNOFF PASS with the same figures (`rebuild-1`),
 and it stays buildable with `BLOCK=1.1.1`.
 
-Closed in release 1.3 (`eco-8`, run `signoff-9`): no SRAM is clocked with
-an enable high or unknown while the core reset is asserted, on the RTL (the
-four-state check with its SRAM check, and the second testbench's SRAM
-checker); the transform's assertions are
-judged only after a reset and still fire on an injected fault
-(`guard-random-1`, `guard-fault-1`); the copy's RTL equals release 1.2's with
-the core reset held released, and the proof fails without the hold at
-exactly the nine SRAM clock-gate enables (`equiv-eco-1`); cycles per CU,
-decision latency and every bench run at every `N_MULT` are unchanged
+Closed in release 1.3 (`eco-9`, run `signoff-10`): every check of the
+sign-off command on release 1.3's configuration (SIGNOFF PASS, nothing
+pending) and every own check on the same database, with the four-state
+check and its SRAM check on the RTL and on the final netlist. No SRAM is
+clocked with an enable high or unknown while the core reset is asserted
+(the four-state check and the second testbench's SRAM checker); the
+transform's assertions are judged only after a reset and still fire on an
+injected fault (`guard-random-1`, `guard-fault-1`); the copy's RTL equals
+release 1.2's with the core reset held released, and the proof fails without
+the hold at exactly the nine SRAM clock-gate enables (`equiv-eco-1`); cycles
+per CU, decision latency and every bench run at every `N_MULT` are unchanged
 (`sizes-2`). The router's behaviour on a small change (release 1.2's
 `eco-5`) is explained and fixed: the routed database keeps guides for every
 net, so the router took the whole block as its work, and it reads the routed
 clock nets back without their tapers, which gave 1,329 of the 1,330 markers
 (`router-trial-1`). The ECO's router now routes only the changed nets, in
-minutes, with every other net's wiring held and given back as it was.
+minutes, with every other net's wiring held and given back as it was. It
+reads the held wiring as fixed special wiring and skips some checks against
+it (a wide-metal spacing on M4 in `signoff-7`, an end-of-line keep-out on M2
+in `signoff-9`), so the changed nets keep 72 nm from M4 up, and the stage
+checks its routed nets with the router's own rule engine, every net regular,
+and routes again around any spot that it finds (`eco-route-check-1`,
+`eco-9`). The four-state check's netlist failure at power-up came from its
+flip-flop models, which took the first edge of a clock that is low from the
+start as an edge from an unknown clock; they now read the clock 1 ps after
+time 0, and their self-test fails on the old models (`xstate-models-1`).
 
-Open in release 1.3 and weaknesses found on the way: the four-state check
-on the ECO block's final netlist fails at power-up edge 3, where each SRAM
-is clocked once with `ce_in` unknown, and finds `lvl_last` unknown at its
-first sample. The RTL run passes, and release 1.2's netlist run lagged the
-RTL by the same edge, so the cell models' pessimism at the first clock-gate
-edge is the likely cause, but it was not diagnosed (listed in
-`signoff/pending`). The router skips some
-checks between its new wiring and held special wiring (a via 50 nm from a
-held via's M4 enclosure broke the 72 nm wide-metal spacing and the
-end-of-line keep-out in `signoff-7`), so the changed nets are routed with
-72 nm spacing from M4 up, and on M2 and M3, where that spacing did not
-converge, they rely on the router alone. The second testbench's `u_drs`
-checker failed in two of three runs on release 1.2's netlist with Verilator
-and the project's own cell models, which the RTL runs never do, and this was
-not diagnosed. On a netlist the four-state check needs `cfg_rst_n` asserted
-with `rst_n` at power-up, since the unreset configuration side otherwise
-makes `res_ready` unknown in gates. After a reset the five memories whose
-enables reset to 1 still make one read, at the first edge at which the reset
-is no longer in effect, at an address left from before it.
+Open in release 1.3 and weaknesses found on the way: the second testbench's `u_drs` checker failed in
+two of three runs on release 1.2's netlist with Verilator and the project's
+own cell models, which the RTL runs never do, and this was not diagnosed. On a netlist the
+four-state check needs `cfg_rst_n` asserted with `rst_n` at power-up, since
+the unreset configuration side otherwise makes `res_ready` unknown in gates.
+After a reset the five memories whose enables reset to 1 still make one
+read, at the first edge at which the reset is no longer in effect, at an
+address left from before it. The ECO's own routing check keeps only markers
+that involve a changed net. In `eco-route-check-1` it also found 149 markers
+among held nets that sign-off's routing check does not report (`signoff-9`
+found only the three of the spot), which were not examined one by one.
 The datapath lever of release 1.2 (sizing down after global route) gave no
 power and took the setup margin to 5 ps, so it is not used (run
 `trial-recover`).
@@ -308,8 +311,9 @@ release 1.3's block: release 1.2's block as below, and on its final database
 the ECO. `make eco_copy` applies `eco/tests.patch` and `eco/rtl.patch` to a
 copy of the repository in `build/eco-1.3/src` (with its design description
 in `build/eco-1.3/design.json`), `make eco_synth` synthesizes the copy's RTL
-in `build/eco-1.3/synth`, `make eco_1_3` runs `flow/eco_1_3.tcl` and
-`flow/eco_route.tcl` into `build/eco-1.3/flow`, and sign-off reads
+in `build/eco-1.3/synth`, `make eco_1_3` runs `flow/eco_1_3.tcl`, then
+`flow/eco_route.tcl` and `flow/eco_check.tcl` in up to three rounds, into
+`build/eco-1.3/flow`, and sign-off reads
 `signoff/rqt_lane_1_3.toml`, with folders `build/signoff-1.3`,
 `build/handoff-1.3` and `build/checks-1.3`. `make equiv_eco` proves the
 copy's RTL equal to release 1.2's with the core reset held released and
@@ -344,9 +348,10 @@ and peaked at 41.2 GB of the machine's 47 (run `route-7`; 41.6 GB in
 `route-6`), so nothing large should run beside it. The ECO stage starts its
 router only when a change reaches a net, and that router needs as much
 memory as the full route (43.8 GB in `eco-5`), so nothing large may run
-beside it either. Release 1.3's ECO routes only its changed nets: the stage
-took 19 minutes and 16.2 GB (`eco-8`), and its whole sign-off run 28 minutes
-with the power runs and the own checks 28 more (`signoff-9`). Run one make at a time in a checkout, since the stages
+beside it either. Release 1.3's ECO routes only its changed nets: the stage,
+with two routing rounds and their checks, took 34 minutes and 16.7 GB
+(`eco-9`), and its whole sign-off run 28 minutes, with the power runs and
+the own checks beside it in 30 (`signoff-10`). Run one make at a time in a checkout, since the stages
 share their input stamps. Each stage reruns only when the content of its
 inputs changes. For release 1.2, from detailed route on, the stages took
 about 2 hours 50 minutes: detailed route 1 hour 49 minutes, final views 7,
