@@ -93,8 +93,11 @@ Release 1.2 stays buildable and signed off with ``BLOCK=1.2``, and release
 BLOCK=1.1.1 eco`` find every stage input of those releases unchanged and
 rebuild nothing.
 
-What stays open: the second testbench's ``u_drs`` checker failing on
-release 1.2's netlist in two of three Verilator runs (not diagnosed), the release bar for mutants and the trial
+What stays open: the second testbench failing 7 of 13 runs on the final
+netlist with Verilator and the project's own models (``probe-drs-1``), where
+sign-off's gate-level simulation of the same tests and its equivalence check
+pass, so the project's netlist simulation is suspected and not yet shown at
+fault, the release bar for mutants and the trial
 status of the sizes other than 32.
 
 

@@ -338,8 +338,8 @@ The spot of ``signoff-9`` lies at the pins of one ``OAI21x1`` cell
 and ``VIA23`` at x = 199.017 um, and the held net ``_006364_`` reaches ``A1``
 the same way 72 nm to the right, on the same row. The held net's M2 line end
 faces the new via, and the end-of-line keep-out of M2 is broken between them.
-The router had checked the rule in its own passes (21 ``eolKeepOut`` markers
-at the first pass of ``eco-8``, all cleared), but not from the line end of a
+The router had checked the rule in its own passes (45 ``eolKeepOut`` markers,
+24 of them on M2, at the first pass of ``eco-8``, all cleared), but not from the line end of a
 held net, which it reads as fixed special wiring. Sign-off reads every net as
 regular and so sees both sides.
 
@@ -413,7 +413,7 @@ passes with 0 violations on 128,313 signal nets. ``frozen`` finds no change
 to ports, clock tree, placement, pins, pin order and outline, and the goals
 pass with 13 cells added, 0 removed, moved or resized, and 29 nets rerouted.
 ``record`` finds every figure within 2% of ``signoff-6``'s. The figures are
-``signoff-9``'s (third column above), with 3 um more wire. The power runs
+``signoff-9``'s (last column of the table above), with 3 um more wire. The power runs
 and every own check pass on the same database (``power-quarter-10``,
 ``power-idle-10``, 30 minutes beside the main run):
 
@@ -468,11 +468,22 @@ pass, ``routing`` among them.
 What stays open
 ---------------
 
-* The second testbench's ``u_drs`` checker failed in two of three runs on
-  release 1.2's final netlist with Verilator and the project's own cell
-  models (``sram-reset-miss-2``), which no RTL run does. It was not
-  diagnosed, and sign-off's gate-level check does not run the second
-  testbench.
+* The second testbench on ``eco-9``'s final netlist, with Verilator and the
+  project's own cell models, fails 7 of its 13 runs (``probe-drs-1``;
+  release 1.2's netlist failed 2 of 3 in ``sram-reset-miss-2``). The
+  ``u_drs`` checker is right about what the simulation does. At the macro's
+  pins the gated clock, ``ce``, ``we`` and the address match the RTL at
+  every write of entry 84, but the data differs (in ``+test=full`` the
+  netlist writes D 111602 at cycle 4452 where the RTL writes 111522). The
+  same CU gives the right value when sent to an idle lane and the wrong one
+  when it follows another, and ``holds``, ``late_start``, ``extremes`` and
+  ``registers`` also give wrong decisions or levels at the ports. On the same
+  netlist sign-off's gate-level simulation passes the same twelve tests from
+  four starting states each, and its equivalence check proves the netlist
+  equal to the RTL, so the failures point to the project's netlist
+  simulation (its zero-delay models or their scheduling in Verilator) rather
+  than to the block. The first difference upstream of the merge unit was not
+  found, and sign-off does not run the second testbench on a netlist.
 * The four-state check on a netlist holds ``cfg_rst_n`` with ``rst_n`` at
   power-up, since the unreset register port leaves ``res_ready`` unknown in
   gates otherwise.

@@ -128,3 +128,4 @@ power-idle-10,2026-12-26,1104ca2+eco,power at TT on eco-9's 6_final (test=idle; 
 handoff-10,2026-12-26,1104ca2+eco,make handoff on eco-9's 6_final and signoff-10 (47 views; each read back; every model bounds the block at all 80064 arcs; closest 0.163 ps; scan_en 38.1 ps after the last shift edge at FF and 616.9 ps before capture at SS; 18 min on eight sessions beside release-5),,,,,,17585,127612,release_1_3.rst
 model-check-fault-5,2026-12-26,1104ca2+eco,make model_check_fault after handoff-10 (PASS: the check fails with 5934 misses on a latest-only model as the early view),,,,,,17585,127612,release_1_3.rst
 release-5,2026-12-26,1104ca2+eco,signoff run --release with signoff/rqt_lane_1_3.toml on eco-9's 6_final: SIGNOFF FAIL on mutants only (own testbench 25 of 30; as listed); 29 passed incl. routing; goals; record; 41.5 min beside handoff-10,0.0289,0,0.0016,0,0,17585,127612,release_1_3.rst
+probe-drs-1,2026-12-26,1104ca2+eco,second testbench (tb/probes.sh of the copy) on eco-9's final netlist with Verilator and the project's cell models: 7 of 13 runs FAIL (u_drs lacks TU 84 in all seven; wrong decisions or levels at the ports in holds; late_start; extremes; registers); u_drs pins match the RTL at every entry-84 write but the data differs (D 111602 against 111522 at cycle 4452 of +test=full); the same CU passes when sent to an idle lane; sign-off's gatesim passes the same tests on the same netlist (signoff-10); first upstream difference not found,,,,,,17585,127612,release_1_3.rst

@@ -190,9 +190,17 @@ flip-flop models, which took the first edge of a clock that is low from the
 start as an edge from an unknown clock; they now read the clock 1 ps after
 time 0, and their self-test fails on the old models (`xstate-models-1`).
 
-Open in release 1.3 and weaknesses found on the way: the second testbench's `u_drs` checker failed in
-two of three runs on release 1.2's netlist with Verilator and the project's
-own cell models, which the RTL runs never do, and this was not diagnosed. On a netlist the
+Open in release 1.3 and weaknesses found on the way: the second testbench, run on release 1.3's final
+netlist with Verilator and the project's own cell models, fails 7 of its 13
+runs (`probe-drs-1`; release 1.2's netlist failed 2 of 3). The `u_drs`
+checker is right about what that simulation does: the merge unit writes a
+wrong distortion for the 32x32 TU when a CU directly follows another, and
+four runs also give wrong decisions or levels at the ports. On the same
+netlist sign-off's gate-level simulation passes the same twelve tests from
+four starting states each, and its equivalence check proves the netlist
+equal to the RTL, so the failures point to the project's netlist simulation
+(its models or their scheduling in Verilator) rather than to the block.
+Where in the transform the first difference arises was not found. On a netlist the
 four-state check needs `cfg_rst_n` asserted with `rst_n` at power-up, since
 the unreset configuration side otherwise makes `res_ready` unknown in gates.
 After a reset the five memories whose enables reset to 1 still make one
@@ -299,9 +307,8 @@ SRAM check), the flow through global placement with
 `scripts/check_floorplan.py`, `signoff run --early` on the placed database,
 release 1.3's configuration with `--only lock,design,bench` on the patched
 copy (`make ci_eco`), and the equivalence of the copy's RTL with release
-1.2's (`make equiv_eco`). A clean clone of commit bda0d0f passed in 21
-minutes with nothing large beside it (the commit after it changes this
-README only).
+1.2's (`make equiv_eco`). A clean clone of commit ac853e0 passed in 24
+minutes (the commit after it changes documents and run records only).
 
 ## Building and signing off
 
