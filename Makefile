@@ -10,26 +10,40 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# The block that the stages, sign-off, the own checks and the hand-off work on. Release 1.3, the
-# default, is an ECO on release 1.2's routed block: release 1.2 is built as before, and the ECO
-# stage below edits its final database. Release 1.2's block recovers power and area from release
-# 1.1.1's synthesized netlist and floorplan, with its placement and clock-tree settings in
-# flow/config_1_2.mk, and has flow, sign-off, check and hand-off folders of its own
-# (build/flow-1.2 and so on). BLOCK=1.1.1 builds release 1.1.1's block from flow/config.mk into
-# build/flow exactly as released, and nothing of either block is read or rebuilt for the other.
+# The block that the stages, sign-off, the own checks and the hand-off work on.
+#
+# The repository holds release 1.3's RTL and testbench. Releases 1.1.1 and 1.2 are built from
+# release 1.2's sources, a copy of the repository in build/base-1.2/src with release 1.3's patches
+# (eco/) taken back. Release 1.2's block recovers power and area from release 1.1.1's synthesized
+# netlist and floorplan, with its placement and clock-tree settings in flow/config_1_2.mk, and has
+# flow, sign-off, check and hand-off folders of its own (build/flow-1.2 and so on). BLOCK=1.1.1
+# builds release 1.1.1's block from flow/config.mk into build/flow exactly as released. Release
+# 1.3 is an ECO on release 1.2's routed block (below). Release 1.4, the 1.143 GHz grade, is a
+# block of its own from release 1.3's RTL, with flow/config_1_4.mk and its constraints from
+# synthesis on, in build/flow-1.4. Nothing of one block is read or rebuilt for another.
 BLOCK ?= 1.3
+BASE12 := build/base-1.2
+ECO13_PATCHES := eco/tests.patch eco/rtl.patch
 ifeq ($(BLOCK),1.1.1)
 BLOCK_CONFIG :=
 BLOCK_HOOKS :=
 BLOCK_SUFFIX :=
+BLOCK_SOURCES := $(BASE12)
 ECO_TCL := flow/eco.tcl
 else ifneq ($(filter 1.2 1.3,$(BLOCK)),)
 BLOCK_CONFIG := $(CURDIR)/flow/config_1_2.mk
 BLOCK_HOOKS := $(sort $(wildcard flow/recovery/*.tcl))
 BLOCK_SUFFIX := -1.2
+BLOCK_SOURCES := $(BASE12)
+ECO_TCL := flow/eco_1_2.tcl
+else ifeq ($(BLOCK),1.4)
+BLOCK_CONFIG := $(CURDIR)/flow/config_1_4.mk
+BLOCK_HOOKS := $(sort $(wildcard flow/recovery/*.tcl flow/grade/*.tcl))
+BLOCK_SUFFIX := -1.4
+BLOCK_SOURCES :=
 ECO_TCL := flow/eco_1_2.tcl
 else
-$(error BLOCK is 1.1.1, 1.2 or 1.3, not $(BLOCK))
+$(error BLOCK is 1.1.1, 1.2, 1.3 or 1.4, not $(BLOCK))
 endif
 
 # Trial builds of other transform sizes take their own WORK and N_MULT. The released lane is
@@ -41,15 +55,18 @@ OUTLINE_SCRIPT := $(if $(TRIAL),$(TRIAL),flow/floorplan.py)
 RESULTS := $(WORK)/results/asap7/rqt_lane/base
 STAMPS := $(WORK)/stamps
 
-# Synthesis and the floorplan read flow/config.mk alone for every block. A block's own
+# Synthesis and the floorplan of releases 1.1.1 and 1.2 read flow/config.mk alone. Their own
 # configuration includes it and sets variables of the later stages only, which those stages'
-# input hashes add.
+# input hashes add. The grade's configuration sets its constraints, which synthesis reads too.
 CONFIG := $(if $(BLOCK_CONFIG),$(BLOCK_CONFIG),$(CURDIR)/flow/config.mk)
 RELEASED_CONFIG := $(CURDIR)/flow/config.mk
 PNR_CONFIGS := $(sort $(RELEASED_CONFIG) $(BLOCK_CONFIG) $(CONFIG))
+FUNC_SDC := $(if $(filter 1.4,$(BLOCK)),constraints/rqt_lane_1143.func.sdc,constraints/rqt_lane.func.sdc)
+SYNTH_CONFIGS := $(RELEASED_CONFIG) $(if $(filter 1.4,$(BLOCK)),$(BLOCK_CONFIG))
 
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export RTL_FILES
+# RTL of the block, read when a recipe needs it, since release 1.2's copy is made by a recipe
+DESIGN_JSON := $(if $(BLOCK_SOURCES),$(BLOCK_SOURCES)/design.json,design.json)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json, os; os.path.exists("$(DESIGN_JSON)") and print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # The platform sets its own list, so ours goes on the command line. DFFHQx4 has no scan twin,
 # and the RVT cells are read only for the port drivers.
@@ -60,7 +77,7 @@ SYNTH_DONT_USE = $(DONT_USE) SDF* ICG* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 ORFS_PNR = $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)'
-ORFS_SYNTH = $(ORFS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' $(if $(filter-out 32,$(N_MULT)),'VERILOG_TOP_PARAMS=N_MULT $(N_MULT)')
+ORFS_SYNTH = $(ORFS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' 'RTL_FILES=$(RTL_FILES)' $(if $(filter-out 32,$(N_MULT)),'VERILOG_TOP_PARAMS=N_MULT $(N_MULT)')
 OPENROAD_PY = $(OPENROAD) -python -no_splash -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all model synth floorplan place detailed_place cts grt route final eco check_floorplan early bench ci clean_flow FORCE
@@ -75,10 +92,16 @@ define inputs_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_RELEASED = $(RELEASED_CONFIG) flow/stage.tcl constraints/rqt_lane.func.sdc
-FLOW_COMMON = $(PNR_CONFIGS) flow/stage.tcl constraints/rqt_lane.func.sdc $(BLOCK_HOOKS)
+FLOW_RELEASED = $(SYNTH_CONFIGS) flow/stage.tcl $(FUNC_SDC)
+FLOW_COMMON = $(PNR_CONFIGS) flow/stage.tcl $(FUNC_SDC) $(BLOCK_HOOKS)
 
-$(STAMPS)/synth.hash: FORCE
+# Release 1.2's sources, as a copy with release 1.3's patches taken back
+base_copy:
+	$(PYTHON) scripts/eco_copy.py --reverse --out $(BASE12) $(ECO13_PATCHES)
+.PHONY: base_copy
+
+$(STAMPS)/synth.hash: $(if $(BLOCK_SOURCES),base_copy) FORCE
+	@[ -n "$(RTL_FILES)" ] || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	$(call inputs_hash,$(RTL_FILES) $(FLOW_RELEASED) flow/scan_free.tcl,$(SYNTH_DONT_USE) $(filter-out 32,$(N_MULT)))
 
 $(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
@@ -106,9 +129,13 @@ $(STAMPS)/eco.hash: $(RESULTS)/6_final.gds FORCE
 	$(call inputs_hash,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_COMMON) $(ECO_TCL),$(DONT_USE) $(ECO_CORES))
 
 # Synthesis
+# Yosys writes each cell's source file into the netlist, so the paths of release 1.2's copy are
+# written back as the repository's, where the released netlist found them.
 synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
-	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys
+	$(if $(BLOCK_SOURCES),$(PYTHON) scripts/src_paths.py $(RESULTS)/1_2_yosys.v $(BLOCK_SOURCES)/src --flow-home $(FLOW_HOME))
+	$(ORFS_SYNTH) do-1_synth
 
 # Floorplan
 # The released lane keeps the outline frozen at RTL freeze. A trial size gets one scaled from its
@@ -170,22 +197,17 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
 	$(ORFS_PNR) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
 
 # Release 1.3: the SRAM reset gate, as an ECO on release 1.2's routed block
-# Release 1.2's RTL, testbench and scripts stay as released. The RTL and test changes are patches
-# in eco/, applied in order to a copy of the repository in build/eco-1.3/src. The copy's RTL is
-# synthesized in build/eco-1.3/synth, so that sign-off can prove the ECO's netlist equal to it,
-# and flow/eco_1_3.tcl edits release 1.2's final database into build/eco-1.3/flow's eco variant.
+# The repository's RTL and tests are release 1.3's, which are release 1.2's with the patches in
+# eco/ applied in order. The RTL is synthesized in build/eco-1.3/synth, so that sign-off can prove
+# the ECO's netlist equal to it, and flow/eco_1_3.tcl edits release 1.2's final database into
+# build/eco-1.3/flow's eco variant.
 ECO13 := build/eco-1.3
-ECO13_PATCHES := eco/tests.patch eco/rtl.patch
 ECO13_WORK := $(CURDIR)/$(ECO13)/flow
 ECO13_START := $(CURDIR)/build/flow-1.2/results/asap7/rqt_lane/eco
 ECO13_RESULTS := $(ECO13_WORK)/results/asap7/rqt_lane/eco
-ECO13_RTL = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO13)/design.json"))["files"]))')
 
-eco_copy:
-	$(PYTHON) scripts/eco_copy.py --out $(ECO13) $(ECO13_PATCHES)
-
-eco_synth: eco_copy
-	$(MAKE) --no-print-directory BLOCK=1.2 WORK=$(CURDIR)/$(ECO13)/synth RTL_FILES="$(ECO13_RTL)" synth
+eco_synth:
+	$(MAKE) --no-print-directory BLOCK=1.2 BLOCK_SOURCES= WORK=$(CURDIR)/$(ECO13)/synth synth
 
 $(ECO13_WORK)/stamps/eco.hash: FORCE
 	$(MAKE) --no-print-directory BLOCK=1.2 eco
@@ -205,11 +227,11 @@ $(ECO13_RESULTS)/6_final.gds: $(ECO13_WORK)/stamps/eco.hash
 	  [ $$round = 3 ] && { echo "ECO routing: markers with a changed net remain after round 3, see $(ECO13_RESULTS)/7_eco_check.rpt"; exit 1; }; \
 	done
 	$(ORFS_PNR) WORK_HOME=$(ECO13_WORK) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
-.PHONY: eco_copy eco_synth eco_1_3
+.PHONY: eco_synth eco_1_3
 
 # The ECO's RTL against release 1.2's, proved equal with the core reset held released. Without the
 # hold the proof must fail at the nine SRAM clock-gate enables and nowhere else.
-equiv_eco: eco_copy
+equiv_eco: base_copy
 	$(PYTHON) scripts/equiv_eco.py --out build/equiv-1.3
 	@mkdir -p build/equiv-1.3
 	$(PYTHON) scripts/equiv_eco.py --out build/equiv-1.3 --no-hold > build/equiv-1.3/no-hold.out; \
@@ -217,39 +239,36 @@ equiv_eco: eco_copy
 	  tail -n 1 build/equiv-1.3/no-hold.out | grep -q "^EQUIV FAIL: 9 of [0-9]* points unproven, the SRAM clock-gate enables$$"
 .PHONY: equiv_eco
 
-# The ECO's configuration in CI: the patches still apply, and the patched design and bench pass
-ci_eco: eco_copy
-	$(SIGNOFF) run signoff/rqt_lane_1_3.toml -j $(NUM_CORES) --out build/signoff/rqt_lane_1_3.function --only lock,design,bench
-.PHONY: ci_eco
-
 # Checks on the placed design
 check_floorplan: place
 	$(OPENROAD_PY) scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb $(CONFIG)
 
 early: place
-	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) $(SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rqt_lane.early --early $(RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run $(EARLY_CONFIG) -j $(NUM_CORES) $(EARLY_VARS) --out $(SIGNOFF_OUT)/rqt_lane.early --early $(RESULTS)/3_3_place_gp.odb
 
 model:
 	$(PYTHON) -m pytest -q model flow/handoff
 
+# Release 1.3's design and testbench, which the repository holds
 bench:
-	$(SIGNOFF) run signoff/rqt_lane.toml -j $(NUM_CORES) --out build/signoff/rqt_lane.function --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/rqt_lane_1_3.toml -j $(NUM_CORES) --out build/signoff/rqt_lane_1_3.function --only lock,design,bench,mutants,coverage
 
 # The testbench at the other transform sizes, 24, 40 and 48, on six threads
 bench_sizes:
 	sh tb/sizes.sh --out build/sizes
 .PHONY: bench_sizes
 
-ci: model bench bench_sizes check_xstate check_floorplan early ci_eco equiv_eco
+ci: model bench bench_sizes check_xstate check_floorplan early equiv_eco
 
 # The bound checkers, each shown to fail on one injected fault
 check_checkers:
 	sh tb/checker_faults.sh --out build/checker_faults
 .PHONY: check_checkers
 
-# Formal equivalence with release 1.0's RTL at the default N_MULT. --fault shows it failing.
-equiv_release:
-	$(PYTHON) scripts/equiv_release.py --out build/equiv
+# Formal equivalence of release 1.2's RTL with release 1.0's at the default N_MULT. --fault shows it
+# failing.
+equiv_release: base_copy
+	$(PYTHON) scripts/equiv_release.py --design $(BASE12)/design.json --out build/equiv
 .PHONY: equiv_release
 
 # Sign-off, outside CI
@@ -269,16 +288,27 @@ CHECK_OUT := build/checks-1.3
 FINAL := $(ECO13_RESULTS)
 FINAL_TARGET := eco_1_3 eco_synth
 RUN_VARS :=
-XCHECK := sh $(ECO13)/src/scripts/xcheck.sh
+XCHECK := sh scripts/xcheck.sh
+else ifeq ($(BLOCK),1.4)
+SIGNOFF_CONFIG := signoff/rqt_lane_1143.toml
+SIGNOFF_OUT := build/signoff-1.4
+CHECK_OUT := build/checks-1.4
+FINAL := $(WORK)/results/asap7/rqt_lane/$(VARIANT)
+FINAL_TARGET := $(if $(filter base,$(VARIANT)),final,eco)
+RUN_VARS := -D variant=$(VARIANT)
+XCHECK := sh scripts/xcheck.sh
 else
 SIGNOFF_CONFIG := signoff/rqt_lane.toml
 SIGNOFF_OUT := build/signoff$(BLOCK_SUFFIX)
 CHECK_OUT := build$(if $(BLOCK_SUFFIX),/checks$(BLOCK_SUFFIX))
 FINAL := $(WORK)/results/asap7/rqt_lane/$(VARIANT)
-FINAL_TARGET := $(if $(filter base,$(VARIANT)),final,eco)
+FINAL_TARGET := base_copy $(if $(filter base,$(VARIANT)),final,eco)
 RUN_VARS := $(SIGNOFF_VARS)
-XCHECK := sh scripts/xcheck.sh
+XCHECK := sh $(BASE12)/src/scripts/xcheck.sh
 endif
+# The early check of releases 1.1.1 to 1.3 reads release 1.2's placement
+EARLY_CONFIG := $(if $(filter 1.4,$(BLOCK)),$(SIGNOFF_CONFIG),signoff/rqt_lane.toml)
+EARLY_VARS := $(if $(filter 1.4,$(BLOCK)),$(RUN_VARS),$(SIGNOFF_VARS))
 
 signoff: signoff_run power_quarter power_idle own_checks
 
@@ -289,12 +319,12 @@ power_quarter power_idle: power_%: $(FINAL_TARGET)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only power $(RUN_VARS) -D workload=test=$* --out $(SIGNOFF_OUT)/rqt_lane.power_$*
 
 # The project's own checks
-OWN_CHECKS = check_synth check_outline check_vt check_layers check_clock_tree check_power_ratio check_scan check_xstate \
-  $(if $(filter 1.3,$(BLOCK)),check_xstate_netlist)
+OWN_CHECKS = $(if $(filter 1.4,$(BLOCK)),,check_synth) check_outline check_vt check_layers check_clock_tree check_power_ratio \
+  check_scan check_xstate $(if $(filter 1.3 1.4,$(BLOCK)),check_xstate_netlist)
 own_checks: $(OWN_CHECKS)
 .PHONY: signoff signoff_run power_quarter power_idle own_checks $(OWN_CHECKS) check_xstate_netlist
 
-# Both blocks start from the same synthesized netlist, that of run synth-32
+# Releases 1.1.1 and 1.2 start from the same synthesized netlist, that of run synth-32
 SYNTH_32_SHA256 = 2b382d81d25398de6dbdc8756a785d85d5c0456b5ea8ed82e550d05fac751557
 check_synth: synth
 	@echo "$(SYNTH_32_SHA256)  $(RESULTS)/1_2_yosys.v" | sha256sum --check --strict
@@ -310,16 +340,17 @@ check_layers: $(FINAL_TARGET)
 
 # The slow corner's parasitics come from the whole sign-off run
 check_clock_tree: $(FINAL_TARGET)
-	FLOW_HOME=$(FLOW_HOME) $(OPENROAD_PY) scripts/check_clock_tree.py $(FINAL)/6_final.odb --spef $(SIGNOFF_OUT)/rqt_lane/parasitics/SS.spef
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD_PY) scripts/check_clock_tree.py $(FINAL)/6_final.odb --spef $(SIGNOFF_OUT)/rqt_lane/parasitics/SS.spef \
+	  --sdc $(FUNC_SDC)
 
 check_scan: $(FINAL_TARGET)
 	$(PYTHON) scripts/scan_shift.py $(FINAL)/6_final.v --work $(CHECK_OUT)/scan_shift
 
-check_xstate: $(if $(filter 1.3,$(BLOCK)),eco_copy)
+check_xstate: $(if $(BLOCK_SOURCES),base_copy)
 	$(XCHECK) --out $(CHECK_OUT)/xcheck
 
-# Release 1.3's four-state check on its final netlist, with the SRAM check of the ECO
-check_xstate_netlist: $(FINAL_TARGET) eco_copy
+# The four-state check on the final netlist, with the SRAM check of release 1.3
+check_xstate_netlist: $(FINAL_TARGET)
 	$(XCHECK) --netlist $(FINAL)/6_final.v --out $(CHECK_OUT)/xcheck_netlist
 
 check_power_ratio:
@@ -330,7 +361,7 @@ check_power_ratio:
 # same database, so run make signoff first. Nothing here runs the flow
 # or sign-off, and a missing or stale input stops the target.
 HANDOFF_JOBS ?= 8
-HANDOFF_OUT := $(if $(filter 1.3,$(BLOCK)),build/handoff-1.3,build/handoff$(BLOCK_SUFFIX))
+HANDOFF_OUT := $(if $(filter 1.3 1.4,$(BLOCK)),build/handoff-$(BLOCK),build/handoff$(BLOCK_SUFFIX))
 
 handoff:
 	$(PYTHON) flow/handoff/handoff.py --signoff $(SIGNOFF_OUT) --out $(HANDOFF_OUT) \

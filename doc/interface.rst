@@ -161,6 +161,12 @@ complete normally. While it is in effect:
 - Every register takes its reset value, the CUs in flight are discarded, and
   ``CU_COUNT`` returns to 0. The SRAM contents are not cleared and are never
   read before they are written again.
+- No SRAM is clocked. From the third ``clk`` edge after ``rst_n`` falls (at
+  power-up, from the third edge with ``rst_n`` low) through the second edge
+  after ``rst_n`` rises, none of the nine macros sees a clock edge, so none
+  draws read current or is written at an address that the reset leaves
+  unknown. An access in the first two edges completes (a residual beat taken
+  at the first edge is written into its buffer at the second).
 - The residual port closes any partly received CU. After the reset it
   discards beats until one has ``res_first``.
 - The register port does not complete an access. An access whose request is

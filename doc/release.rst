@@ -1,3 +1,37 @@
+Sources of each release
+=======================
+
+The repository holds release 1.3's RTL and tests, which are release 1.2's
+with the two patches in ``eco/`` applied (``eco/tests.patch``, then
+``eco/rtl.patch``). The patches stay as the record of that ECO. Releases 1.2
+and 1.1.1 are built from release 1.2's sources, which ``make base_copy``
+writes to ``build/base-1.2/src`` by taking the patches back, last first, from
+a copy of the repository, with the copy's design description in
+``build/base-1.2/design.json``. Synthesis of that copy gives run
+``synth-32``'s netlist byte for byte: Yosys names each cell's source file in
+the netlist, and ``scripts/src_paths.py`` writes the copy's paths back as the
+repository's before the database is made. The database made from that
+netlist is the released one byte for byte, so no later stage of either
+release sees a changed input.
+
+=========  ==================================  ===============================================
+Release    Build and sign-off                  Sources, configuration and folders
+=========  ==================================  ===============================================
+1.3        ``make -k signoff``                 the repository's RTL, synthesized in
+           (``BLOCK=1.3``, the default)        ``build/eco-1.3/synth``; the ECO on release
+                                               1.2's block in ``build/eco-1.3/flow``;
+                                               ``signoff/rqt_lane_1_3.toml``
+1.2        ``make -k BLOCK=1.2 signoff``       release 1.2's copy; ``build/flow-1.2``;
+                                               ``signoff/rqt_lane.toml``
+1.1.1      ``make -k BLOCK=1.1.1 signoff``     release 1.2's copy (the same RTL);
+                                               ``build/flow``; ``signoff/rqt_lane.toml``
+=========  ==================================  ===============================================
+
+``signoff/rqt_lane.toml`` reads the copy's design description and its second
+testbench. The sign-off lock now holds release 1.3's testbench, so a sign-off
+run at an earlier release commit fails its lock check, and releases 1.2 and
+1.1.1 are signed off from this commit.
+
 Release 1.3
 ===========
 

@@ -401,10 +401,11 @@ Memories sit behind ``rqt_sram_256x64`` and ``rqt_sram_128x64``, clock gates
 behind ``rqt_icg`` (the kit's ``ICGx1_ASAP7_75t_L``, test enable on
 ``scan_en``), and synchronizers behind ``rqt_sync`` and ``rqt_reset_sync``.
 An SRAM wrapper holds the macro and its clock gate. Its ``ce``, ``we``,
-``addr`` and ``wdata`` come straight from flip-flops in the using unit, and
-``ce`` is also the gate's enable. The macro samples them at the next clock
-edge, and its read data must be registered at the following edge with no
-logic in front of the flip-flop.
+``addr`` and ``wdata`` come straight from flip-flops in the using unit. The
+gate's enable is ``ce`` with the core reset taken out (``ce & ~rst``), so no
+macro is clocked while the core reset is asserted. The macro samples its pins
+at the next clock edge, and its read data must be registered at the following
+edge with no logic in front of the flip-flop.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -479,6 +480,16 @@ multipliers and pipes see no toggling operands. Every enable flip-flop resets
 to 1, so every group is clocked while its reset is asserted, and the units
 close their gates once the reset ends.
 
+The SRAM gates are the exception. A macro has no reset to take, and its
+address registers have none either, so an enable held at 1 through a reset
+would read it on every cycle at an address that the reset leaves unknown (and
+at power-up a random access could write it). Each SRAM gate's enable is
+therefore ``ce & ~rst``, one AND gate behind the enable flip-flop, and it is
+timed against the gate's early clock like the others. The reset value of the
+enable flip-flop could not do this on its own: it acts one edge late, and at
+power-up it is still unknown at the third edge, when the reset must already
+hold the macros.
+
 The gates are listed below by instance, with ``u_loada``, ``u_loadb``,
 ``u_jobs``, ``u_rowload``, ``u_lane`` and ``u_group`` inside ``u_xform``.
 
@@ -525,8 +536,8 @@ other ``u_loada`` and           read data, butterfly, working chains and banks  
 ``u_seq.u_regs.u_icg_read``     read data of the register port, loaded only in  while the synchronized request is high
                                 the cycle in which the access is performed
 ``u_seq.u_regs.u_icg_count``    CU count                                        while a decision word waits
-``u_icg`` of each SRAM          clock pin of the macro                          on ``ce``
-wrapper
+``u_icg`` of each SRAM          clock pin of the macro                          on ``ce``, never while the core reset
+wrapper                                                                         is asserted
 ==============================  ==============================================  ===========================================
 
 The registers that must see every edge sit behind an always-enabled gate of
@@ -651,6 +662,26 @@ feeds a two-flop synchronizer in its own domain, and the synchronizer's output
 is that domain's synchronous reset. Every flip-flop has a synchronous reset or
 none. The interface specification gives what each reset does alone, its
 minimum length and the first cycle in which each port takes a transfer again.
+
+The core reset is in effect at a ``clk`` edge when ``rst_n`` was low at the
+edge two before it, so from the third edge after ``rst_n`` falls (at power-up
+too) through the second edge after ``rst_n`` rises. At those edges no SRAM
+gate opens, whatever the enables hold, and none of the nine macros sees a
+clock edge. This changes only accesses that the reset discards anyway:
+
+- The five memories whose enable flip-flops reset to 1 (``u_ls0`` to
+  ``u_ls3`` and ``u_drs``) are no longer read on every cycle of the reset.
+- An access issued in the two cycles before the reset takes effect is
+  dropped when it falls at the third edge or later. A residual beat taken at
+  the first edge is still written into ``u_rb0`` or ``u_rb1`` at the second,
+  and one taken at the second edge is not written.
+
+Once the reset ends, each store can be accessed from the first edge at which
+the reset is no longer in effect, as before. At that edge the five enables
+still hold their reset value, so each of those memories makes one read at an
+address left from before the reset, whose data nothing uses. The input
+buffers are first written in the cycle after the first residual beat is
+taken, and the other stores when the first CU reaches them.
 
 Register port crossing
 ----------------------

@@ -135,6 +135,7 @@ module rqt_in (
 
   rqt_sram_256x64 u_rb0 (
     .clk     (clk),
+    .rst     (rst),
     .scan_en (scan_en),
     .ce      (ce[0]),
     .we      (we[0]),
@@ -145,6 +146,7 @@ module rqt_in (
 
   rqt_sram_256x64 u_rb1 (
     .clk     (clk),
+    .rst     (rst),
     .scan_en (scan_en),
     .ce      (ce[1]),
     .we      (we[1]),

@@ -110,6 +110,7 @@ module rqt_merge (
 
   rqt_sram_128x64 u_drs (
     .clk     (clk),
+    .rst     (rst),
     .scan_en (scan_en),
     .ce      (drs_ce),
     .we      (drs_we),

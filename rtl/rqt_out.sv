@@ -143,6 +143,7 @@ module rqt_out (
   // Level stores
   rqt_sram_256x64 u_ls0 (
     .clk     (clk),
+    .rst     (rst),
     .scan_en (scan_en),
     .ce      (ls0_ce),
     .we      (ls0_we),
@@ -153,6 +154,7 @@ module rqt_out (
 
   rqt_sram_256x64 u_ls1 (
     .clk     (clk),
+    .rst     (rst),
     .scan_en (scan_en),
     .ce      (ls1_ce),
     .we      (ls1_we),
@@ -163,6 +165,7 @@ module rqt_out (
 
   rqt_sram_256x64 u_ls2 (
     .clk     (clk),
+    .rst     (rst),
     .scan_en (scan_en),
     .ce      (ls2_ce),
     .we      (ls2_we),
@@ -173,6 +176,7 @@ module rqt_out (
 
   rqt_sram_256x64 u_ls3 (
     .clk     (clk),
+    .rst     (rst),
     .scan_en (scan_en),
     .ce      (ls3_ce),
     .we      (ls3_we),

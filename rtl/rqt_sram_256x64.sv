@@ -1,5 +1,6 @@
 module rqt_sram_256x64 (
   input  logic        clk,
+  input  logic        rst,
   input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
@@ -9,10 +10,15 @@ module rqt_sram_256x64 (
 );
 
   logic macro_clk;
+  logic clock_enable;
+
+  // No clock edge reaches the macro while the core reset is asserted, so that it draws no
+  // read current and no store is written at an address that the reset left unknown
+  assign clock_enable = ce & ~rst;
 
   rqt_icg u_icg (
     .clk     (clk),
-    .en      (ce),
+    .en      (clock_enable),
     .scan_en (scan_en),
     .gclk    (macro_clk)
   );

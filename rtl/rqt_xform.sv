@@ -435,26 +435,39 @@ module rqt_xform #(
     if (write_go)
       tb_wdata <= out_data[write_lane];
 
+  // Judged once the reset has held for three edges. A random start can hold any state until
+  // then, and its synchronizer can give a one-edge pulse that leaves the gated registers as
+  // they were.
+  bit [1:0] reset_history = 2'b00;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11)
+      reset_seen <= 1'b1;
+  end
+
   // Groups B and C serve one side in any cycle. The 32 and 8-point columns read only
   // after the rows they need are written.
   always @(posedge clk)
-    if (!rst)
+    if (!rst && reset_seen)
       a_group_b: assert (!(b_job & lane_job[0]));
 
   always @(posedge clk)
-    if (!rst)
+    if (!rst && reset_seen)
       a_group_c: assert (!(c_job & lane_job[LANES-1]));
 
   always @(posedge clk)
-    if (!rst)
+    if (!rst && reset_seen)
       a_rows32: assert (!(tb0_next & tb0_read32 & row_busy));
 
   always @(posedge clk)
-    if (!rst)
+    if (!rst && reset_seen)
       a_rows8: assert (!(tb1_next & row_busy & (row_size == 2'd1)));
 
   rqt_sram_256x64 u_tb0 (
     .clk     (clk),
+    .rst     (rst),
     .scan_en (scan_en),
     .ce      (tb0_ce),
     .we      (tb0_we),
@@ -465,6 +478,7 @@ module rqt_xform #(
 
   rqt_sram_256x64 u_tb1 (
     .clk     (clk),
+    .rst     (rst),
     .scan_en (scan_en),
     .ce      (tb1_ce),
     .we      (tb1_we),

@@ -515,8 +515,20 @@ module rqt_xform_lane
   assign out_valid = (count != 3'd0);
   assign out_valid_next = (count_next != 3'd0);
 
+  // Judged once the reset has held for three edges. A random start can hold any state until
+  // then, and its synchronizer can give a one-edge pulse that leaves the gated registers as
+  // they were.
+  bit [1:0] reset_history = 2'b00;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11)
+      reset_seen <= 1'b1;
+  end
+
   always @(posedge clk)
-    if (!rst)
+    if (!rst && reset_seen)
       a_buffer: assert (!(push & ~out_pop & (count == 3'(DEPTH))));
   assign out_addr = buffer[0][71:64];
   assign out_data = buffer[0][63:0];

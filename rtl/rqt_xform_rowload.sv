@@ -485,14 +485,26 @@ module rqt_xform_rowload
 
   assign grant_sel = take_bank;
 
+  // Judged once the reset has held for three edges. A random start can hold any state until
+  // then, and its synchronizer can give a one-edge pulse that leaves the gated registers as
+  // they were.
+  bit [1:0] reset_history = 2'b00;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11)
+      reset_seen <= 1'b1;
+  end
+
   // S1 words arrive on their own schedule, so the pass must be running and each row
   // must reach the butterfly before the next strip overwrites it
   always @(posedge clk)
-    if (!rst)
+    if (!rst && reset_seen)
       a_strip_pass: assert (!(strip_write & ~(active & (pass_size == 2'd2))));
 
   always @(posedge clk)
-    if (!rst)
+    if (!rst && reset_seen)
       a_strip_free: assert (!(strip_write & ready[strip_row]));
 
 endmodule

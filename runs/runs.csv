@@ -129,3 +129,9 @@ handoff-10,2026-12-26,1104ca2+eco,make handoff on eco-9's 6_final and signoff-10
 model-check-fault-5,2026-12-26,1104ca2+eco,make model_check_fault after handoff-10 (PASS: the check fails with 5934 misses on a latest-only model as the early view),,,,,,17585,127612,release_1_3.rst
 release-5,2026-12-26,1104ca2+eco,signoff run --release with signoff/rqt_lane_1_3.toml on eco-9's 6_final: SIGNOFF FAIL on mutants only (own testbench 25 of 30; as listed); 29 passed incl. routing; goals; record; 41.5 min beside handoff-10,0.0289,0,0.0016,0,0,17585,127612,release_1_3.rst
 probe-drs-1,2026-12-26,1104ca2+eco,second testbench (tb/probes.sh of the copy) on eco-9's final netlist with Verilator and the project's cell models: 7 of 13 runs FAIL (u_drs lacks TU 84 in all seven; wrong decisions or levels at the ports in holds; late_start; extremes; registers); u_drs pins match the RTL at every entry-84 write but the data differs (D 111602 against 111522 at cycle 4452 of +test=full); the same CU passes when sent to an idle lane; sign-off's gatesim passes the same tests on the same netlist (signoff-10); first upstream difference not found,,,,,,17585,127612,release_1_3.rst
+synth-base-1,2026-12-26,1104ca2,synthesis of release 1.2's sources (build/base-1.2: the repository with eco/ taken back) in a scratch folder: 1_2_yosys.v equals synth-32 byte for byte after scripts/src_paths.py; 1_synth.odb equals release 1.2's and 1.1.1's,,,,,,,125369,release_1_4.rst
+signoff-11,2026-12-26,1104ca2+eco,make -k signoff (BLOCK=1.3) with release 1.3's sources in the mainline: release 1.2's synthesis rebuilt from the copy (same netlist and database; no later stage ran); SIGNOFF PASS; 30 passed; nothing pending; power runs and every own check pass (275.1/45.0 ps; 0.322/0.090),0.0289,0,0.0016,0,0,17585,127612,release_1_4.rst
+equiv-eco-2,2026-12-26,1104ca2+eco,make equiv_eco with release 1.3's RTL in the mainline against the copy: 43486 of 43486 points; without the hold 9 of 43487 unproven (the SRAM clock-gate enables),,,,,,,,release_1_4.rst
+gap-1,2026-12-26,1104ca2+eco,flow/gap/gap.py on eco-9 with signoff-10's SS parasitics at 875 ps: 1473 of 37616 endpoints fail; by kind in the record (+28.9 ps at 1000 ps as sign-off),-0.0961,-61.4088,,,,17585,127612,release_1_4.rst
+grade-abc-speed-1,2026-12-26,1104ca2+eco,grade trial: ABC delay script; -492 ps at the floorplan repair (wire load; ideal clocks) where the area script meets; stopped at the floorplan,-0.4923,-398.898,,,,,,release_1_4.rst
+grade-1,2026-12-26,1104ca2+eco,grade block (release 1.2 settings; 875 ps constraints) to global route: +7.2 ps at GRT estimate; no overflow; SLVT 3.4%; 52.0% at the floorplan; 51 min on 4 threads,0.0072,0,0.0100,0,,17940,,release_1_4.rst

@@ -67,8 +67,8 @@ def load(arguments):
 
     # The stage settings read these from the environment, as in the flow
     os.environ["PLATFORM_DIR"] = variables["PLATFORM_DIR"][0]
-    os.environ["RQT_FUNC_SDC"] = str(SDC)
-    tcl(design, f"read_sdc {{{SDC}}}")
+    os.environ["RQT_FUNC_SDC"] = str(arguments.sdc)
+    tcl(design, f"read_sdc {{{arguments.sdc}}}")
     # An always-enabled gate takes its enable from the inverted scan_en, and OpenSTA passes no
     # rising edge through a gate whose enable is held at 1. The shift enable is left free, as in
     # the flow, since the clock arrivals do not depend on the mode.
@@ -143,6 +143,7 @@ def main():
     parser = argparse.ArgumentParser(description="Clock insertion delay and skew at SS.")
     parser.add_argument("odb", type=pathlib.Path, help="database after clock-tree synthesis (4_cts.odb or later)")
     parser.add_argument("--spef", type=pathlib.Path, help="parasitics of a routed database, at the slow corner")
+    parser.add_argument("--sdc", type=pathlib.Path, default=SDC, help="functional constraints")
     parser.add_argument("--insertion-limit", type=float, default=INSERTION_LIMIT, help="ps")
     parser.add_argument("--skew-limit", type=float, default=SKEW_LIMIT, help="ps")
     arguments = parser.parse_args()

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of the repository with an ECO's patches applied, and its design description."""
+"""Copy of the repository with an ECO's patches applied or taken back, and its design description."""
 
 import argparse
 import hashlib
@@ -25,8 +25,12 @@ def sources():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="folder under the repository for the copy")
-    parser.add_argument("patches", nargs="+", help="patches for patch -p1, in order")
+    parser.add_argument("--reverse", action="store_true",
+                        help="take back patches that the repository already holds, last first")
+    parser.add_argument("patches", nargs="+", help="patches for patch -p1, in the order they apply forward")
     args = parser.parse_args()
+    direction = ["--reverse"] if args.reverse else ["--forward"]
+    patches = list(reversed(args.patches)) if args.reverse else args.patches
 
     if Path(args.out).is_absolute():
         parser.error("--out is a folder relative to the repository's root")
@@ -36,7 +40,8 @@ def main():
     digest = hashlib.sha256()
     for relative in files:
         digest.update(str(relative).encode() + b"\0" + (ROOT / relative).read_bytes() + b"\0")
-    for patch in args.patches:
+    digest.update(direction[0].encode() + b"\0")
+    for patch in patches:
         digest.update(patch.encode() + b"\0" + (ROOT / patch).read_bytes() + b"\0")
     stamp = out / "inputs.sha256"
 
@@ -53,13 +58,13 @@ def main():
         target = copy / relative
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(ROOT / relative, target)
-    for patch in args.patches:
-        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(copy),
+    for patch in patches:
+        result = subprocess.run(["patch", "-p1", "--batch", *direction, "--no-backup-if-mismatch", "-d", str(copy),
                                  "-i", str(ROOT / patch)], capture_output=True, text=True)
         print(result.stdout, end="")
         if result.returncode != 0:
             print(result.stderr, end="", file=sys.stderr)
-            print(f"eco copy: {patch} does not apply", file=sys.stderr)
+            print(f"eco copy: {patch} does not {'come off' if args.reverse else 'apply'}", file=sys.stderr)
             return 1
 
     # Sign-off reads a design's paths from the repository's root
@@ -74,7 +79,8 @@ def main():
     design["flow"]["sdc"] = [str(prefix / name) for name in design["flow"]["sdc"]]
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     stamp.write_text(digest.hexdigest() + "\n")
-    print(f"eco copy: {args.out}/src with {', '.join(args.patches)}; design in {args.out}/design.json")
+    done = "without" if args.reverse else "with"
+    print(f"eco copy: {args.out}/src {done} {', '.join(patches)}; design in {args.out}/design.json")
     return 0
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Formal equivalence of release 1.3's patched RTL with release 1.2's, with the core reset released."""
+"""Formal equivalence of release 1.3's RTL with release 1.2's, with the core reset released."""
 
 import argparse
 import functools
@@ -20,7 +20,7 @@ Failure = release.Failure
 ROOT = release.ROOT
 release_read_design = release.read_design
 
-ECO_DESIGN = "build/eco-1.3/design.json"
+BASE_DESIGN = "build/base-1.2/design.json"
 CORE_RESET = "u_seq.u_rst_core.rst"
 GUARD_REGISTERS = {"reset_seen", "reset_history"}
 SRAM_WRAPPERS = [
@@ -35,18 +35,6 @@ SRAM_WRAPPERS = [
     "u_merge.u_drs",
 ]
 STATE_SELECTION = "t:$*ff* t:$*FF* t:$*latch* t:$*LATCH* t:$sr t:$_SR_* m:*"
-
-
-def eco_sources():
-    design = ROOT / ECO_DESIGN
-    if not design.is_file():
-        raise Failure(f"{ECO_DESIGN} is missing (scripts/eco_copy.py makes it)")
-    files, macros = release.file_list(design.read_text(), ECO_DESIGN)
-    paths = [ROOT / name for name in files]
-    missing = [name for name, path in zip(files, paths) if not path.is_file()]
-    if missing:
-        raise Failure(f"missing RTL files of the ECO copy: {', '.join(missing)}")
-    return paths, macros
 
 
 def read_design(name, sources, liberty, work, hold):
@@ -132,12 +120,12 @@ def sweep_report(work):
     eco_only = sorted(name for name in swept["gate"] if name not in both)
     guard_bits = [name for name in eco_only if name.rsplit(".", 1)[-1] in GUARD_REGISTERS]
     print(f"Swept on both sides (read by nothing in either design): {len(both)} registers, {total(both)} bits")
-    print(f"Swept from the ECO copy only: {len(eco_only)} registers, {sum(swept['gate'][name] for name in eco_only)} bits")
+    print(f"Swept from release 1.3 only: {len(eco_only)} registers, {sum(swept['gate'][name] for name in eco_only)} bits")
     for name in eco_only:
         print(f"  {name}")
 
     if release_only:
-        raise Failure(f"the sweep removed {len(release_only)} release 1.2 registers that the ECO copy keeps, "
+        raise Failure(f"the sweep removed {len(release_only)} release 1.2 registers that release 1.3 keeps, "
                       f"the first: {release_only[0]}")
     if len(guard_bits) != len(eco_only):
         other = [name for name in eco_only if name not in guard_bits]
@@ -194,12 +182,14 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
         for stale in list(work.glob("*.il")) + [work / "equiv.json", work / "pairing.json", work / "yosys.log"]:
             stale.unlink(missing_ok=True)
-        old, old_macros = release.tree_sources()
-        new, new_macros = eco_sources()
+        if not (ROOT / BASE_DESIGN).is_file():
+            raise Failure(f"{BASE_DESIGN} is missing (scripts/eco_copy.py --reverse makes it)")
+        old, old_macros = release.tree_sources(BASE_DESIGN)
+        new, new_macros = release.tree_sources()
         if old_macros != new_macros:
             raise Failure(f"the SRAM macros changed from {old_macros} to {new_macros}")
         liberty = release.libraries(new_macros)
-        print(f"Release 1.2: {len(old)} files. ECO copy: {len(new)} files")
+        print(f"Release 1.2: {len(old)} files. Release 1.3: {len(new)} files")
         print(f"Core reset {CORE_RESET}: {'held at 0' if hold else 'free'}")
 
         # Yosys

@@ -79,11 +79,11 @@ def release_sources(folder):
     return paths, macros
 
 
-def tree_sources():
-    design = ROOT / "design.json"
+def tree_sources(name="design.json"):
+    design = ROOT / name
     if not design.is_file():
-        raise Failure("design.json is missing")
-    files, macros = file_list(design.read_text(), "design.json")
+        raise Failure(f"{name} is missing")
+    files, macros = file_list(design.read_text(), name)
     paths = [ROOT / name for name in files]
     missing = [str(path.relative_to(ROOT)) for path in paths if not path.is_file()]
     if missing:
@@ -293,6 +293,7 @@ def status(log_text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--fault", action="store_true", help="check a copy of the RTL with one constant bit changed")
+    parser.add_argument("--design", default="design.json", help="design description of the RTL to check")
     parser.add_argument("--out", default=str(ROOT / "build/equiv"))
     arguments = parser.parse_args()
 
@@ -302,7 +303,7 @@ def main():
     try:
         work.mkdir(parents=True, exist_ok=True)
         old, old_macros = release_sources(out / "release")
-        new, new_macros = tree_sources()
+        new, new_macros = tree_sources(arguments.design)
         if arguments.fault:
             new = faulty_copy(new, work / "rtl")
             print(f"Fault: {FAULT_FILE}, '{FAULT_OLD}' made '{FAULT_NEW}'")

@@ -1,6 +1,7 @@
-# Sign-off of rqt_lane
+# Sign-off of releases 1.1.1 and 1.2 of rqt_lane, from release 1.2's sources (a copy with release
+# 1.3's patches taken back, made by make base_copy)
 include = "signoff/rqt_lane.limits.toml"
-design = "design.json"
+design = "build/base-1.2/design.json"
 
 # Each check's time-out is stretched, since the block has about 125,000 cells
 patience = 4
@@ -81,7 +82,7 @@ reason = "active-low pins, each into the two-flop reset synchronizer of its own 
 # of the first and in the quiet stretches of the gates run.
 [[extra_bench]]
 top = "rqt_lane_tb"
-files = ["tb/rqt_lane_probes.sv", "tb/rqt_lane_tb.sv"]
+files = ["build/base-1.2/src/tb/rqt_lane_probes.sv", "build/base-1.2/src/tb/rqt_lane_tb.sv"]
 plusargs = ["+test=gates +seed=6", "+test=quarter", "+test=full", "+test=idle", "+test=random +seed=1",
             "+test=random +seed=2", "+test=holds", "+test=late_start", "+test=extremes", "+test=registers",
             "+test=core_reset +seed=3", "+test=cfg_reset +seed=4", "+test=both_resets +seed=5"]

@@ -179,6 +179,7 @@ module rqt_lane_tb #(
 
   int checked_cus = 0;
   int discarded_cus = 0;
+  int beats_at_reset_edge [3] = '{0, 0, 0};
   int dec_offers_seen = 0;
   int offered_cu = -1;
   int quiet_cycles = 0;
@@ -239,6 +240,12 @@ module rqt_lane_tb #(
 
   // Failures
   int failures = 0;
+
+  // Counts of the SRAM checkers of the second bench, which bind into the SRAM models
+  int sram_checkers = 0;
+  longint sram_edges_in_reset = 0;
+  longint sram_bad_edges = 0;
+  longint sram_edges_cfg_reset = 0;
 
   function automatic void fail(input string message);
     failures++;
@@ -585,6 +592,9 @@ module rqt_lane_tb #(
     res_transfer = res_valid && res_ready === 1'b1;
     lvl_transfer = lvl_valid === 1'b1 && lvl_ready;
     dec_transfer = dec_valid === 1'b1 && dec_ready;
+
+    if (res_transfer && rst_low_edges >= 1 && rst_low_edges <= 2)
+      beats_at_reset_edge[rst_low_edges]++;
 
     if (core_judging) begin
       // No transfer while the core reset is in effect
@@ -1063,14 +1073,18 @@ module rqt_lane_tb #(
     end
   endtask
 
-  // Returns at a clk edge, either after the last beat or when a core reset interrupts the CU
+  // Returns at a clk edge, either after the last beat or when a core reset interrupts the CU.
+  // Beats go on up to the second edge after rst_n falls, since the lane takes them until its
+  // reset takes effect.
   task automatic send_cu(input int cu);
     int beat;
     int gap;
     int epoch;
+    int reset_edges;
     beat = 0;
     gap = 0;
     epoch = core_epoch;
+    reset_edges = 0;
     while (beat < BEATS) begin
       #(drive_ns * 1ns);
       if (gap > 0) begin
@@ -1080,7 +1094,10 @@ module rqt_lane_tb #(
         drive_beat(cu, beat, 1'b0);
       end
       @(posedge clk);
-      if (epoch != core_epoch) return;
+      if (epoch != core_epoch) begin
+        reset_edges++;
+        if (reset_edges == 2) return;
+      end
       if (res_valid && res_ready === 1'b1) begin
         beat++;
         if (beat < BEATS && random_below(STREAM_SOURCE, 100) < source_gap_percent)
@@ -1877,6 +1894,8 @@ module rqt_lane_tb #(
     wait_checked(checked_cus + 1);
     drain();
     if (first_cycle_checks < 2) fail($sformatf("only %0d first-cycle residual checks ran", first_cycle_checks));
+    if (beats_at_reset_edge[1] == 0 || beats_at_reset_edge[2] == 0)
+      fail("no core reset fell with residual beats taken at its first and second edge");
     if (checked_cus != 5) fail($sformatf("%0d CUs came out after the resets, expected 5", checked_cus));
     if (requests_in_reset < 4) fail($sformatf("only %0d register requests were made in a core reset", requests_in_reset));
     check_transfer_phases("core");
@@ -1924,6 +1943,8 @@ module rqt_lane_tb #(
     cfg_check(ADDR_STATUS);
     for (int a = 8'h10; a < 8'h18; a++) cfg_check(8'(a));
     if (checked_cus != 4 || discarded_cus != 0) fail("a configuration reset disturbed the core");
+    if (sram_checkers > 0 && sram_edges_cfg_reset == 0)
+      fail("no SRAM was clocked in a configuration reset, so the SRAM checkers did not see one");
     if (cfg_resets - power_up_cfg_resets < 4 * TRANSFER_CFG_CYCLES)
       fail($sformatf("only %0d configuration resets were applied", cfg_resets - power_up_cfg_resets));
     check_transfer_phases("configuration");
@@ -2115,6 +2136,11 @@ module rqt_lane_tb #(
              checked_cus, level_beats_total, discarded_cus, accesses_done, core_resets - power_up_core_resets,
              cfg_resets - power_up_cfg_resets);
     $display("%0d decisions of CUs that arrived at an idle lane were timed", idle_start_checks);
+    $display("residual beats taken at the first and second edge after rst_n fell: %0d and %0d",
+             beats_at_reset_edge[1], beats_at_reset_edge[2]);
+    if (sram_checkers > 0)
+      $display("%0d SRAMs checked: %0d clock edges in the core reset, %0d of them with ce_in or we_in high or unknown, %0d in a configuration reset alone",
+               sram_checkers, sram_edges_in_reset, sram_bad_edges, sram_edges_cfg_reset);
     if (checked_cus == 0) fail("no CU was checked");
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);

@@ -3,6 +3,7 @@
 module rqt_sram_tb;
 
   logic        clk = 1'b0;
+  logic        rst = 1'b0;
   logic        scan_en = 1'b0;
   logic        ce_next = 1'b0;
   logic        we_next = 1'b0;
@@ -33,6 +34,7 @@ module rqt_sram_tb;
 
   rqt_sram_256x64 u_ram_256 (
     .clk     (clk),
+    .rst     (rst),
     .scan_en (scan_en),
     .ce      (ce),
     .we      (we),
@@ -43,6 +45,7 @@ module rqt_sram_tb;
 
   rqt_sram_128x64 u_ram_128 (
     .clk     (clk),
+    .rst     (rst),
     .scan_en (scan_en),
     .ce      (ce),
     .we      (we),
@@ -51,8 +54,13 @@ module rqt_sram_tb;
     .rdata   (rdata_128)
   );
 
+  int gated_edges_128 = 0;
+
   always @(posedge u_ram_256.macro_clk)
     gated_edges++;
+
+  always @(posedge u_ram_128.macro_clk)
+    gated_edges_128++;
 
   // Stimulus changes on the falling edge
   task automatic access(input logic write, input logic [7:0] address, input logic [63:0] data);
@@ -118,6 +126,30 @@ module rqt_sram_tb;
     repeat (4) @(negedge clk);
     scan_en = 1'b0;
     expect_edges(4, "scan_en high");
+
+    // No macro clock while the reset is high, whatever ce holds, and the first access after it
+    // is served. A write to word 6 in the reset would show in either model's read of it.
+    gated_edges_128 = 0;
+    rst = 1'b1;
+    @(negedge clk);
+    access(1'b1, 8'd6, 64'h0000_0000_FFFF_0000);
+    access(1'b0, 8'd6, 64'h0);
+    ce_next = 1'b1;
+    repeat (4) @(negedge clk);
+    ce_next = 1'b0;
+    @(negedge clk);
+    expect_edges(0, "reset high with ce high");
+    if (gated_edges_128 != 0) begin
+      $display("BENCH FAIL reset high with ce high: %0d clock edges at the 128x64 macro, expected 0", gated_edges_128);
+      errors++;
+    end
+    rst = 1'b0;
+    access(1'b0, 8'd6, 64'h0);
+    @(negedge clk);
+    @(negedge clk);
+    check_word("256x64 word 6 after the reset", captured_256, 64'hDEAD_BEEF_0000_0001);
+    check_word("128x64 word 6 after the reset", captured_128, 64'hDEAD_BEEF_0000_0001);
+    expect_edges(1, "first access after the reset");
 
     if (errors == 0)
       $display("BENCH PASS");

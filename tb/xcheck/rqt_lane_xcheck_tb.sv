@@ -14,6 +14,7 @@ module rqt_lane_xcheck_tb;
   localparam int CU_TIMEOUT = 6000;
   localparam int CFG_TIMEOUT = 40;
   localparam int MAX_ERRORS = 20;
+  localparam int RUN_CYCLES = 40000;
   localparam real DRIVE_NS = 0.25;
   localparam real CFG_DRIVE_NS = 1.0;
 
@@ -25,6 +26,7 @@ module rqt_lane_xcheck_tb;
 
   string fault = "";
   int seed = 1;
+  int max_errors = MAX_ERRORS;
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -117,13 +119,18 @@ module rqt_lane_xcheck_tb;
   task automatic enter(input string name);
     phase = name;
     $display("XCHECK %0t ps: %s", $time, name);
+    $fflush();
   endtask
 
-  // The run stops at the twentieth error, since an unknown state spreads from there.
+  // The run stops at the twentieth error, since an unknown state spreads from there. A netlist run
+  // goes on (+max_errors), so that every reset reaches the SRAM check, and shows the first twenty.
   function automatic void fail(input string what);
     failures++;
-    $display("XCHECK ERROR %0t ps, %s: %s", $time, phase, what);
-    if (failures >= MAX_ERRORS) begin
+    if (failures <= MAX_ERRORS)
+      $display("XCHECK ERROR %0t ps, %s: %s", $time, phase, what);
+    if (failures == MAX_ERRORS && max_errors > MAX_ERRORS)
+      $display("XCHECK further errors are counted, not shown");
+    if (failures >= max_errors) begin
       $display("XCHECK FAIL %0d errors, stopped", failures);
       $finish;
     end
@@ -141,8 +148,12 @@ module rqt_lane_xcheck_tb;
         fail($sformatf("lvl_last is %b", lvl_last));
       if ($isunknown(dec_valid))
         fail($sformatf("dec_valid is %b", dec_valid));
+`ifndef XCHECK_NETLIST
+      // In a netlist each scan_out bit is the last flip-flop of its chain, which in functional
+      // mode may hold data that no reset clears
       if ($isunknown(scan_out))
         fail($sformatf("scan_out is %b", scan_out));
+`endif
 
       if (lvl_valid === 1'b1) begin
         if ($isunknown(lvl_data))
@@ -188,6 +199,171 @@ module rqt_lane_xcheck_tb;
       decisions++;
   end
 
+  // SRAM clocks in the core reset
+  // No macro may see a rising clock edge (0 to X and X to 1 included) with ce_in or we_in high or
+  // unknown at a clk edge at which the core reset is in effect. That is from the third edge with
+  // rst_n low through the second edge after it rises, as the two-flop synchronizer gives it, and
+  // it is worked out here from the bench's own rst_n.
+  localparam int SRAMS = 9;
+
+  wire [SRAMS-1:0] sram_clk;
+  wire [SRAMS-1:0] sram_ce;
+  wire [SRAMS-1:0] sram_we;
+
+`ifdef XCHECK_NETLIST
+  assign sram_clk = {dut.\u_merge.u_drs.u_macro .clk, dut.\u_out.u_ls3.u_macro .clk, dut.\u_out.u_ls2.u_macro .clk,
+                     dut.\u_out.u_ls1.u_macro .clk, dut.\u_out.u_ls0.u_macro .clk, dut.\u_xform.u_tb1.u_macro .clk,
+                     dut.\u_xform.u_tb0.u_macro .clk, dut.\u_in.u_rb1.u_macro .clk, dut.\u_in.u_rb0.u_macro .clk};
+  assign sram_ce = {dut.\u_merge.u_drs.u_macro .ce_in, dut.\u_out.u_ls3.u_macro .ce_in, dut.\u_out.u_ls2.u_macro .ce_in,
+                    dut.\u_out.u_ls1.u_macro .ce_in, dut.\u_out.u_ls0.u_macro .ce_in, dut.\u_xform.u_tb1.u_macro .ce_in,
+                    dut.\u_xform.u_tb0.u_macro .ce_in, dut.\u_in.u_rb1.u_macro .ce_in, dut.\u_in.u_rb0.u_macro .ce_in};
+  assign sram_we = {dut.\u_merge.u_drs.u_macro .we_in, dut.\u_out.u_ls3.u_macro .we_in, dut.\u_out.u_ls2.u_macro .we_in,
+                    dut.\u_out.u_ls1.u_macro .we_in, dut.\u_out.u_ls0.u_macro .we_in, dut.\u_xform.u_tb1.u_macro .we_in,
+                    dut.\u_xform.u_tb0.u_macro .we_in, dut.\u_in.u_rb1.u_macro .we_in, dut.\u_in.u_rb0.u_macro .we_in};
+`else
+  assign sram_clk = {dut.u_merge.u_drs.u_macro.clk, dut.u_out.u_ls3.u_macro.clk, dut.u_out.u_ls2.u_macro.clk,
+                     dut.u_out.u_ls1.u_macro.clk, dut.u_out.u_ls0.u_macro.clk, dut.u_xform.u_tb1.u_macro.clk,
+                     dut.u_xform.u_tb0.u_macro.clk, dut.u_in.u_rb1.u_macro.clk, dut.u_in.u_rb0.u_macro.clk};
+  assign sram_ce = {dut.u_merge.u_drs.u_macro.ce_in, dut.u_out.u_ls3.u_macro.ce_in, dut.u_out.u_ls2.u_macro.ce_in,
+                    dut.u_out.u_ls1.u_macro.ce_in, dut.u_out.u_ls0.u_macro.ce_in, dut.u_xform.u_tb1.u_macro.ce_in,
+                    dut.u_xform.u_tb0.u_macro.ce_in, dut.u_in.u_rb1.u_macro.ce_in, dut.u_in.u_rb0.u_macro.ce_in};
+  assign sram_we = {dut.u_merge.u_drs.u_macro.we_in, dut.u_out.u_ls3.u_macro.we_in, dut.u_out.u_ls2.u_macro.we_in,
+                    dut.u_out.u_ls1.u_macro.we_in, dut.u_out.u_ls0.u_macro.we_in, dut.u_xform.u_tb1.u_macro.we_in,
+                    dut.u_xform.u_tb0.u_macro.we_in, dut.u_in.u_rb1.u_macro.we_in, dut.u_in.u_rb0.u_macro.we_in};
+`endif
+
+  function automatic string sram_name(input int index);
+    case (index)
+      0: return "u_in.u_rb0";
+      1: return "u_in.u_rb1";
+      2: return "u_xform.u_tb0";
+      3: return "u_xform.u_tb1";
+      4: return "u_out.u_ls0";
+      5: return "u_out.u_ls1";
+      6: return "u_out.u_ls2";
+      7: return "u_out.u_ls3";
+      default: return "u_merge.u_drs";
+    endcase
+  endfunction
+
+  // Edges are counted from rst_n falling, or from time 0 for the power-up reset
+  int reset_edge = 0;
+  real reset_fall_ns = 0.0;
+  bit rst_n_low_1 = 1'b0;
+  bit rst_n_low_2 = 1'b0;
+  bit reset_effect = 1'b0;
+  bit reset_effect_before = 1'b0;
+  int reset_edge_before = 0;
+  real edge_ns = -1.0;
+  string reset_phase = "";
+
+  always @(negedge rst_n) begin
+    reset_edge = 0;
+    reset_fall_ns = $realtime / 1ns;
+    reset_phase = phase;
+  end
+
+  // The mid-traffic reset must see residual beats taken at the first and second edge after
+  // rst_n falls, the last ones that the lane accepts
+  bit [2:0] beat_at_reset_edge = 3'b000;
+
+  always @(posedge clk) begin
+    reset_edge_before = reset_edge;
+    reset_effect_before = reset_effect;
+    reset_edge++;
+    edge_ns = $realtime / 1ns;
+    reset_effect = rst_n_low_2;
+    rst_n_low_2 = rst_n_low_1;
+    rst_n_low_1 = rst_n !== 1'b1;
+    if (rst_n === 1'b0 && reset_fall_ns > 0.0 && reset_edge <= 2 && res_valid && res_ready === 1'b1)
+      beat_at_reset_edge[reset_edge] = 1'b1;
+  end
+
+  // A macro edge is judged at the next falling clk edge, against the rising clk edge that it
+  // followed, so that the order of events inside a time step cannot move it to another edge.
+  real sram_edge_ns [SRAMS][2];
+  logic [1:0] sram_edge_pins [SRAMS][2];
+  int sram_pending [SRAMS];
+
+  for (genvar s = 0; s < SRAMS; s++) begin : g_sram
+    always @(posedge sram_clk[s]) begin
+      if (sram_pending[s] < 2) begin
+        sram_edge_ns[s][sram_pending[s]] = $realtime / 1ns;
+        sram_edge_pins[s][sram_pending[s]] = {sram_ce[s], sram_we[s]};
+      end
+      sram_pending[s]++;
+    end
+  end
+
+  // One line for each SRAM and reset: how many edges, the first and last, and the pin values seen
+  int sram_errors = 0;
+  int sram_edges_judged = 0;
+  int sram_edges_cfg_reset = 0;
+  int sram_bad [SRAMS];
+  int sram_first [SRAMS];
+  int sram_last [SRAMS];
+  string sram_pins_seen [SRAMS];
+  int sram_total [SRAMS];
+
+  function automatic void sram_report();
+    string counted;
+    counted = "from power-up";
+    if (reset_fall_ns > 0.0)
+      counted = $sformatf("after rst_n fell at %0.3f ns (%s)", reset_fall_ns, reset_phase);
+    for (int s = 0; s < SRAMS; s++) begin
+      if (sram_bad[s] > 0) begin
+        $display("XCHECK SRAM ERROR %s clocked at %0d clk edges in the core reset, edges %0d to %0d %s, ce_in/we_in %s",
+                 sram_name(s), sram_bad[s], sram_first[s], sram_last[s], counted, sram_pins_seen[s]);
+        sram_bad[s] = 0;
+        sram_pins_seen[s] = "";
+      end
+    end
+    $fflush();
+  endfunction
+
+  function automatic void sram_judge(input int s, input int edge_number, input bit effect, input logic [1:0] pins);
+    string seen;
+    if (!effect) begin
+      if (cfg_rst_n !== 1'b1 && rst_n === 1'b1) sram_edges_cfg_reset++;
+      return;
+    end
+    sram_edges_judged++;
+    if (pins === 2'b00) return;
+    seen = $sformatf("%b/%b", pins[1], pins[0]);
+    if (sram_bad[s] == 0) begin
+      sram_first[s] = edge_number;
+      sram_pins_seen[s] = seen;
+    end else if (sram_pins_seen[s].len() < 24 && !contains(sram_pins_seen[s], seen)) begin
+      sram_pins_seen[s] = {sram_pins_seen[s], " ", seen};
+    end
+    sram_last[s] = edge_number;
+    sram_bad[s]++;
+    sram_total[s]++;
+    sram_errors++;
+  endfunction
+
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(negedge clk) begin
+    for (int s = 0; s < SRAMS; s++) begin
+      for (int k = 0; k < sram_pending[s] && k < 2; k++) begin
+        if (sram_edge_ns[s][k] >= edge_ns)
+          sram_judge(s, reset_edge, reset_effect, sram_edge_pins[s][k]);
+        else
+          sram_judge(s, reset_edge_before, reset_effect_before, sram_edge_pins[s][k]);
+      end
+      if (sram_pending[s] > 2)
+        fail($sformatf("%s saw %0d clock edges in one clk cycle", sram_name(s), sram_pending[s]));
+      sram_pending[s] = 0;
+    end
+    if (reset_effect_before && !reset_effect)
+      sram_report();
+  end
+
   // Resets
   // Outputs are judged from the time a reset is in effect to the end of the run.
   task automatic core_reset();
@@ -215,6 +391,27 @@ module rqt_lane_xcheck_tb;
 
   task automatic idle(input int cycles);
     repeat (cycles) @(posedge clk);
+  endtask
+
+  // Waits until the lane has taken this many more residual beats
+  int beats_taken = 0;
+
+  always @(posedge clk)
+    if (res_valid && res_ready === 1'b1)
+      beats_taken++;
+
+  task automatic wait_beats(input int count);
+    int target;
+    int waited;
+    target = beats_taken + count;
+    waited = 0;
+    while (beats_taken < target && waited < CU_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (beats_taken < target)
+      fail($sformatf("the lane took %0d of %0d residual beats in %0d cycles", count - (target - beats_taken), count,
+                     CU_TIMEOUT));
   endtask
 
   // Register port
@@ -300,17 +497,64 @@ module rqt_lane_xcheck_tb;
 
   // Planted fault, an unknown sequencer state once both domains are out of reset
   task automatic unknown_state();
+`ifndef XCHECK_NETLIST
     @(posedge clk);
     #(DRIVE_NS * 1ns);
     force dut.u_seq.state = 'x;
     @(posedge clk);
     #(DRIVE_NS * 1ns);
     release dut.u_seq.state;
+`endif
   endtask
+
+  // Summary and verdict, at the end of the run or at the watchdog
+  function automatic void finish_run();
+    $display("XCHECK control outputs sampled on %0d clk and %0d cfg_clk edges, %0d level beats, %0d decisions",
+             core_samples, cfg_samples, level_beats, decisions);
+    $display("XCHECK data outputs unknown outside valid: lvl_data %0d of %0d, dec_split/dec_cost %0d of %0d, cfg_rdata %0d of %0d",
+             lvl_data_idle_x, lvl_data_idle_samples, dec_data_idle_x, dec_data_idle_samples,
+             cfg_rdata_idle_x, cfg_rdata_idle_samples);
+
+    // SRAM check, and the cases that it needs to have seen
+    sram_report();
+    if (fault == "") begin
+      if (beat_at_reset_edge[2:1] != 2'b11)
+        fail("no core reset had residual beats taken at both the first and the second edge after rst_n fell");
+      if (sram_edges_cfg_reset == 0)
+        fail("no SRAM was clocked during a configuration reset alone");
+    end
+    $display("XCHECK SRAM clock edges in the core reset: %0d, with ce_in or we_in high or unknown: %0d",
+             sram_edges_judged, sram_errors);
+    for (int s = 0; s < SRAMS; s++)
+      if (sram_total[s] > 0)
+        $display("XCHECK SRAM %s: %0d clock edges in the core reset with ce_in or we_in high or unknown",
+                 sram_name(s), sram_total[s]);
+    $display("XCHECK SRAM clock edges in a configuration reset alone, where the check does not apply: %0d",
+             sram_edges_cfg_reset);
+    if (sram_errors == 0)
+      $display("XCHECK SRAM PASS");
+    else
+      $display("XCHECK SRAM FAIL");
+
+    if (failures == 0 && sram_errors == 0 && core_samples > 0 && cfg_samples > 0)
+      $display("XCHECK PASS");
+    else
+      $display("XCHECK FAIL %0d errors, %0d SRAM clock edges in the core reset", failures, sram_errors);
+    $finish;
+  endfunction
+
+  // A netlist whose state stays unknown can leave the bench waiting for a beat forever
+  initial begin
+    repeat (RUN_CYCLES) @(posedge clk);
+    phase = "watchdog";
+    fail($sformatf("the run did not end within %0d clk cycles", RUN_CYCLES));
+    finish_run();
+  end
 
   initial begin
     void'($value$plusargs("fault=%s", fault));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
     if (fault != "" && fault != "no_reset" && fault != "unknown_state") begin
       $display("XCHECK FAIL unknown fault %s", fault);
       $finish;
@@ -319,8 +563,18 @@ module rqt_lane_xcheck_tb;
       rst_n = 1'b1;
 
     // Core reset alone from power-up, configuration side still unknown
+`ifdef XCHECK_NETLIST
+    // A netlist gets the configuration reset with it. An unknown request from the configuration
+    // side reaches every register that a write can change, where the RTL's if statements drop it,
+    // and the lane then takes no residual beat.
+    cfg_rst_n = 1'b0;
+    enter("both resets from power-up");
+    core_reset();
+    cfg_rst_n = 1'b1;
+`else
     enter("core reset alone from power-up");
     core_reset();
+`endif
     idle(IDLE_CYCLES);
     $display("XCHECK cfg_ack is %b before its own reset", cfg_ack);
 
@@ -347,7 +601,7 @@ module rqt_lane_xcheck_tb;
     fork
       send_beats(BEATS);
     join_none
-    idle(20);
+    wait_beats(20);
     fork
       core_reset();
       begin
@@ -361,6 +615,17 @@ module rqt_lane_xcheck_tb;
     // A CU offered from the first cycle after the reset
     enter("CU right after the core reset");
     run_cu();
+    idle(IDLE_CYCLES);
+
+    // Configuration reset alone while a CU is in the lane and its SRAMs are in use
+    enter("configuration reset alone during a CU");
+    fork
+      run_cu();
+      begin
+        idle(400);
+        cfg_reset();
+      end
+    join
     idle(IDLE_CYCLES);
 
     // Configuration reset alone during an access, whose request is then taken again
@@ -405,16 +670,7 @@ module rqt_lane_xcheck_tb;
     run_cu();
     idle(IDLE_CYCLES);
 
-    $display("XCHECK control outputs sampled on %0d clk and %0d cfg_clk edges, %0d level beats, %0d decisions",
-             core_samples, cfg_samples, level_beats, decisions);
-    $display("XCHECK data outputs unknown outside valid: lvl_data %0d of %0d, dec_split/dec_cost %0d of %0d, cfg_rdata %0d of %0d",
-             lvl_data_idle_x, lvl_data_idle_samples, dec_data_idle_x, dec_data_idle_samples,
-             cfg_rdata_idle_x, cfg_rdata_idle_samples);
-    if (failures == 0 && core_samples > 0 && cfg_samples > 0)
-      $display("XCHECK PASS");
-    else
-      $display("XCHECK FAIL %0d errors", failures);
-    $finish;
+    finish_run();
   end
 
 endmodule

@@ -20,12 +20,12 @@ every SRAM clock gate while the core reset is asserted, so that no macro is
 clocked with an enable high or unknown through a reset (release 1.2 read five
 of them on every cycle of a reset, at an address that the reset leaves
 unknown). It is a functional ECO on release 1.2's signed-off database: the
-RTL and test changes are patches in `eco/`, applied to a copy of the
-repository, and `flow/eco_1_3.tcl` adds nine AND gates and four reset
+repository holds release 1.3's RTL and tests, the patches in `eco/` record
+the ECO's changes to release 1.2's, and `flow/eco_1_3.tcl` adds nine AND gates and four reset
 buffers, each in place of one decap fill cell, with no other cell moved and
 only the 29 changed nets routed. The patched checks fail on release 1.2's RTL
 and netlist (`sram-reset-miss-1`, `sram-reset-miss-2`) and pass on the ECO's
-RTL and final netlist, and the copy's RTL is proved equal to release 1.2's
+RTL and final netlist, and release 1.3's RTL is proved equal to release 1.2's
 with the core reset held released (`equiv-eco-1`). Its whole sign-off run,
 `signoff-10`, with release 1.3's own configuration
 (`signoff/rqt_lane_1_3.toml`), ends in **SIGNOFF PASS with nothing
@@ -40,9 +40,12 @@ block" gives the cause of the router's behaviour on a small change, which
 release 1.2 had left open, how the ECO stage now checks its own routing
 against the held wiring, and each figure against `signoff-6`.
 
-Release 1.2 (commit 5336810) stays buildable and signed off with `BLOCK=1.2`:
-its RTL, testbench, scripts, configuration and database are as released, and
-its configuration passes again on its own database (`signoff-8`). Release 1.2
+Release 1.2 (commit 5336810) stays buildable with `BLOCK=1.2`, from release
+1.2's sources: a copy of the repository with the patches taken back, whose
+synthesis gives run `synth-32`'s netlist and database byte for byte
+(`synth-base-1`), so that its later stages and database are as released.
+Its configuration passed on its own database in `signoff-8`, before the
+repository moved to release 1.3's sources. Release 1.2
 recovers power and area from release 1.1.1's lane after synthesis. Against
 release 1.1.1's `signoff-5` it spends 32.62 mW of standard-cell power at TT
 and full load against 38.17 mW (-14.5%), 10.50 and 2.93 mW at quarter load
@@ -58,6 +61,18 @@ the parameterized RTL of release 1.1, with timing models that have an early
 and a late view for each mode and corner (`handoff-7`). Run `rebuild-1`
 built release 1.0 (commit a170ce1) from an empty build folder and
 reproduced its figures.
+
+Release 1.4, a 1.143 GHz grade of release 1.3's RTL (875 ps) in the same
+outline, is in progress and not signed off. Its limits are locked in
+`signoff/rqt_lane_1143.limits.toml`, and it builds with `BLOCK=1.4`. At
+875 ps release 1.3's routed block misses setup by 96.1 ps at 1,473 endpoints
+(`gap-1`), nearly all of it cell delay behind five transform control
+registers, the `lvl_ready` port, the squarers, the cost merge and the
+multiplier groups' sums. A new implementation of the same netlist with
+release 1.2's flow settings and the grade's constraints closes setup at
+global route at +7.2 ps with no overflow (`grade-1`); it has not been routed.
+The run record "Release 1.4: the 1.143 GHz grade" gives the gap by class and
+each trial.
 
 ## Outline
 
@@ -190,6 +205,16 @@ flip-flop models, which took the first edge of a clock that is low from the
 start as an edge from an unknown clock; they now read the clock 1 ps after
 time 0, and their self-test fails on the old models (`xstate-models-1`).
 
+Closed on the way to release 1.4: the repository's sources are release
+1.3's, with the patches kept in `eco/` as the record of that ECO; release
+1.2's sources are a copy with the patches taken back, whose synthesis is
+run `synth-32`'s netlist and database byte for byte (`synth-base-1`), and
+release 1.3's configuration passed again on `eco-9` with `signoff-10`'s
+figures (`signoff-11`, SIGNOFF PASS, nothing pending, every own check).
+Open in release 1.4: routing, the ECO stage, sign-off at 875 ps and under
+the 1.0 GHz limits, the power and energy target, the hand-off, and the second
+testbench on a final netlist (below).
+
 Open in release 1.3 and weaknesses found on the way: the second testbench, run on release 1.3's final
 netlist with Verilator and the project's own cell models, fails 7 of its 13
 runs (`probe-drs-1`; release 1.2's netlist failed 2 of 3). The `u_drs`
@@ -299,44 +324,48 @@ figures of `signoff-6` and `handoff-8`.
 
 `.ci/run` installs pytest and `patch` if they are missing and calls it. It
 runs the model's tests and those of the timing models' table bounds and check
-(on made-up inputs), `signoff run signoff/rqt_lane.toml --only
-lock,design,bench,mutants,coverage` on release 1.2's design, the testbench at
-`N_MULT` 24, 40 and 48 (`make bench_sizes`, about a minute), the four-state
-reset check of the default block (release 1.3: the patched copy, with its
-SRAM check), the flow through global placement with
-`scripts/check_floorplan.py`, `signoff run --early` on the placed database,
-release 1.3's configuration with `--only lock,design,bench` on the patched
-copy (`make ci_eco`), and the equivalence of the copy's RTL with release
-1.2's (`make equiv_eco`). A clean clone of commit ac853e0 passed in 24
-minutes (the commit after it changes documents and run records only).
+(on made-up inputs), `signoff run signoff/rqt_lane_1_3.toml --only
+lock,design,bench,mutants,coverage` on release 1.3's design (the
+repository's), the testbench at `N_MULT` 24, 40 and 48 (`make bench_sizes`,
+about a minute), the four-state reset check with its SRAM check on the RTL,
+the flow of the default block through global placement with
+`scripts/check_floorplan.py` (release 1.2's block, synthesized from release
+1.2's sources in `build/base-1.2`), `signoff run --early` on the placed
+database, and the equivalence of release 1.3's RTL with release 1.2's
+(`make equiv_eco`). CI_LINE_PLACEHOLDER
 
 ## Building and signing off
 
-Three blocks can be built from this checkout, chosen by one variable. With
-`BLOCK=1.3` (the default) every target builds, signs off and hands off
-release 1.3's block: release 1.2's block as below, and on its final database
-the ECO. `make eco_copy` applies `eco/tests.patch` and `eco/rtl.patch` to a
-copy of the repository in `build/eco-1.3/src` (with its design description
-in `build/eco-1.3/design.json`), `make eco_synth` synthesizes the copy's RTL
-in `build/eco-1.3/synth`, `make eco_1_3` runs `flow/eco_1_3.tcl`, then
-`flow/eco_route.tcl` and `flow/eco_check.tcl` in up to three rounds, into
-`build/eco-1.3/flow`, and sign-off reads
-`signoff/rqt_lane_1_3.toml`, with folders `build/signoff-1.3`,
-`build/handoff-1.3` and `build/checks-1.3`. `make equiv_eco` proves the
-copy's RTL equal to release 1.2's with the core reset held released and
-shows the proof failing without the hold; `make ci_eco` runs the ECO
-configuration's lock, design and bench checks. With `BLOCK=1.2` the same
-targets build, sign off and hand off release 1.2's block, which recovers
-power and area after synthesis: its settings are `flow/config_1_2.mk`, the
-hooks in `flow/recovery/` and the ECO script `flow/eco_1_2.tcl`, and its
-folders are `build/flow-1.2`, `build/signoff-1.2`, `build/handoff-1.2` and
-`build/checks-1.2`. With `BLOCK=1.1.1` the same targets build, sign off and
-hand off release 1.1.1's block in `build/flow`, `build/signoff` and
-`build/handoff`, from stage inputs made of the same files and strings as at
-its release (commit 42af472); its hand-off then has this release's
-early-view input capacitance. All three start from the same synthesized
-netlist and floorplan, and `make check_synth` holds the netlist to run
-`synth-32`'s, byte for byte.
+Four blocks can be built from this checkout, chosen by one variable. The
+repository holds release 1.3's RTL and tests. Releases 1.2 and 1.1.1 are
+built from release 1.2's sources, which `make base_copy` writes to
+`build/base-1.2/src` by taking the patches in `eco/` back from a copy of the
+repository (the release notes' "Sources of each release"). With `BLOCK=1.3`
+(the default) every target builds, signs off and hands off release 1.3's
+block: release 1.2's block as below, and on its final database the ECO.
+`make eco_synth` synthesizes the repository's RTL in `build/eco-1.3/synth`,
+`make eco_1_3` runs `flow/eco_1_3.tcl`, then `flow/eco_route.tcl` and
+`flow/eco_check.tcl` in up to three rounds, into `build/eco-1.3/flow`, and
+sign-off reads `signoff/rqt_lane_1_3.toml`, with folders
+`build/signoff-1.3`, `build/handoff-1.3` and `build/checks-1.3`. `make
+equiv_eco` proves release 1.3's RTL equal to release 1.2's with the core
+reset held released and shows the proof failing without the hold. With
+`BLOCK=1.2` the same targets build, sign off and hand off release 1.2's
+block, which recovers power and area after synthesis: its settings are
+`flow/config_1_2.mk`, the hooks in `flow/recovery/` and the ECO script
+`flow/eco_1_2.tcl`, and its folders are `build/flow-1.2`,
+`build/signoff-1.2`, `build/handoff-1.2` and `build/checks-1.2`. With
+`BLOCK=1.1.1` the same targets build, sign off and hand off release 1.1.1's
+block in `build/flow`, `build/signoff` and `build/handoff`, from stage
+inputs made of the same files and strings as at its release (commit
+42af472); its hand-off then has this release's early-view input
+capacitance. Releases 1.1.1 and 1.2 start from the same synthesized netlist
+and floorplan, and `make check_synth` holds the netlist to run `synth-32`'s,
+byte for byte. With `BLOCK=1.4` the targets build the 1.143 GHz grade from
+the repository's RTL with `flow/config_1_4.mk` and
+`constraints/rqt_lane_1143.func.sdc`, in `build/flow-1.4`, and sign-off
+reads `signoff/rqt_lane_1143.toml` (`signoff/rqt_lane_1143_1000.toml` for the
+same block under the 1.0 GHz limits).
 `scripts/check_block_files.sh BLOCK TARGET...` runs targets under `strace`
 and fails if they touch the other block's build folders.
 `flow/trial.sh NAME FROM TO` runs a trial of release 1.2's settings
