@@ -41,7 +41,7 @@ BLOCK_CONFIG := $(CURDIR)/flow/config_1_4.mk
 BLOCK_HOOKS := $(sort $(wildcard flow/recovery/*.tcl flow/grade/*.tcl))
 BLOCK_SUFFIX := -1.4
 BLOCK_SOURCES :=
-ECO_TCL := flow/eco_1_2.tcl
+ECO_TCL := flow/eco_1_4.tcl flow/eco_route.tcl flow/eco_check.tcl
 else
 $(error BLOCK is 1.1.1, 1.2, 1.3 or 1.4, not $(BLOCK))
 endif
@@ -191,10 +191,41 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 # and only the nets that changed are routed again. The final views are then written afresh in
 # the flow variant eco.
 ECO_RESULTS := $(WORK)/results/asap7/rqt_lane/eco
+
+# Routing of an ECO's changed nets, with every other net's wiring held, in up to three rounds.
+# After each round the routed nets are checked against the held wiring, and each spot found is
+# blocked in the next round. Arguments: the flow folder and the ECO's results folder.
+define eco_route_rounds
+	rm -f $(2)/7_eco_blocks.txt $(2)/7_eco_check.count
+	for round in 1 2 3; do \
+	  RQT_ECO_START=$(ECO_START) RQT_ECO_RESULTS=$(2) $(ORFS_PNR) WORK_HOME=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$round || exit 1; \
+	  RQT_ECO_RESULTS=$(2) $(ORFS_PNR) WORK_HOME=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=7_eco_check_$$round || exit 1; \
+	  markers=$$(cat $(2)/7_eco_check.count) || exit 1; \
+	  echo "ECO routing round $$round: $$markers markers with a changed net"; \
+	  [ "$$markers" = 0 ] && break; \
+	  [ $$round = 3 ] && { echo "ECO routing: markers with a changed net remain after round 3, see $(2)/7_eco_check.rpt"; exit 1; }; \
+	done
+endef
+
 eco: $(ECO_RESULTS)/6_final.gds
+ifeq ($(BLOCK),1.4)
+# The grade's changed nets are routed as release 1.3's were, and only when there are any
+$(ECO_RESULTS)/6_final.gds: ECO_START := $(RESULTS)
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
+	RQT_ECO_START=$(RESULTS) RQT_ECO_RESULTS=$(ECO_RESULTS) $(ORFS_PNR) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_1_4.tcl RUN_LOG_NAME_STEM=7_eco
+	if [ -s $(ECO_RESULTS)/7_eco_route.nets ]; then \
+	  $(MAKE) --no-print-directory BLOCK=1.4 WORK=$(WORK) eco_route_1_4 || exit 1; \
+	fi
+	$(ORFS_PNR) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
+eco_route_1_4: ECO_START := $(RESULTS)
+eco_route_1_4:
+	$(call eco_route_rounds,$(WORK),$(ECO_RESULTS))
+.PHONY: eco_route_1_4
+else
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
 	RQT_ECO_RESULTS=$(ECO_RESULTS) $(ORFS_PNR) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/$(ECO_TCL) RUN_LOG_NAME_STEM=7_eco
 	$(ORFS_PNR) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
+endif
 
 # Release 1.3: the SRAM reset gate, as an ECO on release 1.2's routed block
 # The repository's RTL and tests are release 1.3's, which are release 1.2's with the patches in
@@ -215,17 +246,10 @@ $(ECO13_WORK)/stamps/eco.hash: FORCE
 	$(call inputs_hash,$(ECO13_START)/6_final.odb $(ECO13_START)/6_final.spef $(FLOW_COMMON) flow/eco_1_3.tcl flow/eco_route.tcl flow/eco_check.tcl,$(DONT_USE) $(ECO_CORES))
 
 eco_1_3: $(ECO13_RESULTS)/6_final.gds
+$(ECO13_RESULTS)/6_final.gds: ECO_START := $(ECO13_START)
 $(ECO13_RESULTS)/6_final.gds: $(ECO13_WORK)/stamps/eco.hash
 	RQT_ECO_START=$(ECO13_START) RQT_ECO_RESULTS=$(ECO13_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO13_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_1_3.tcl RUN_LOG_NAME_STEM=7_eco
-	rm -f $(ECO13_RESULTS)/7_eco_blocks.txt $(ECO13_RESULTS)/7_eco_check.count
-	for round in 1 2 3; do \
-	  RQT_ECO_START=$(ECO13_START) RQT_ECO_RESULTS=$(ECO13_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO13_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$round || exit 1; \
-	  RQT_ECO_RESULTS=$(ECO13_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO13_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=7_eco_check_$$round || exit 1; \
-	  markers=$$(cat $(ECO13_RESULTS)/7_eco_check.count) || exit 1; \
-	  echo "ECO routing round $$round: $$markers markers with a changed net"; \
-	  [ "$$markers" = 0 ] && break; \
-	  [ $$round = 3 ] && { echo "ECO routing: markers with a changed net remain after round 3, see $(ECO13_RESULTS)/7_eco_check.rpt"; exit 1; }; \
-	done
+	$(call eco_route_rounds,$(ECO13_WORK),$(ECO13_RESULTS))
 	$(ORFS_PNR) WORK_HOME=$(ECO13_WORK) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
 .PHONY: eco_synth eco_1_3
 
@@ -365,7 +389,7 @@ HANDOFF_OUT := $(if $(filter 1.3 1.4,$(BLOCK)),build/handoff-$(BLOCK),build/hand
 
 handoff:
 	$(PYTHON) flow/handoff/handoff.py --signoff $(SIGNOFF_OUT) --out $(HANDOFF_OUT) \
-	  --final $(FINAL) \
+	  --final $(FINAL) --func-sdc $(FUNC_SDC) \
 	  --platform $(FLOW_HOME)/platforms/asap7 --openroad $(OPENROAD) --jobs $(HANDOFF_JOBS)
 .PHONY: handoff
 
@@ -373,7 +397,7 @@ handoff:
 # the early view at SS in functional mode. Run it after make handoff; it passes if the check fails.
 model_check_fault:
 	$(PYTHON) flow/handoff/handoff.py --signoff $(SIGNOFF_OUT) --out $(HANDOFF_OUT) \
-	  --final $(FINAL) --fault-latest-only $(CHECK_OUT)/model_check_fault \
+	  --final $(FINAL) --func-sdc $(FUNC_SDC) --fault-latest-only $(CHECK_OUT)/model_check_fault \
 	  --platform $(FLOW_HOME)/platforms/asap7 --openroad $(OPENROAD)
 .PHONY: model_check_fault
 

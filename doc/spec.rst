@@ -725,6 +725,40 @@ data has about 10 ns. Every path from ``clk`` to ``cfg_clk`` is bounded to
 5 ns. Hold is not timed between the clocks, because these bounds and the held
 data stand for it.
 
+The 1.143 GHz grade
+-------------------
+
+Release 1.4 builds the same RTL for an 875 ps clock, so that fourteen lanes
+carry 8K60 luma at four candidates a CU where sixteen are needed at 1.0 GHz
+(7,776,000 CU evaluations a second at 2,048 cycles each is 0.995 GHz a lane
+at sixteen lanes and 1.138 GHz at fourteen). Cycles, latency, outline and
+pins are those of the 1.0 GHz lane. Its constraints differ in three values:
+
+==========================================  ============  ============
+Item                                        1.0 GHz       1.143 GHz
+==========================================  ============  ============
+``clk`` period                              1,000 ps      875 ps
+``rst_n`` to its synchronizer, bound        1,000 ps      875 ps
+a CU, back to back                          2.048 us      1.792 us
+==========================================  ============  ============
+
+Setup uncertainty (30 ps), hold uncertainty (8 ps), the 5% OCV derate (10%
+on the SRAMs) and the corners stay. The port budgets stay in time, because
+the neighbours' budgets include a channel's wire, which does not shrink with
+the period: 400 ps on the residual port and 500 ps on the level and decision
+ports, counted from the mean clock arrival at the port registers. A
+registered port therefore has 475 ps (residual) or 375 ps (level and
+decision) inside the block, less the 30 ps uncertainty and the derate, where
+it had 600 and 500 ps at 1.0 GHz.
+
+The register port crossing keeps its 1.5 ns bound. Two core cycles are
+1,750 ps, and less the same setup, uncertainty, skew and hold window
+(160 ps) they leave 1,590 ps, so the bound still holds with 90 ps to spare.
+The SRAM power for the drop analysis scales with the clock, to 2.29 mW for
+each 256x64 macro and 1.37 mW for each 128x64 macro. The energy that the
+standard cells spend on a CU at TT and full load may be at most 5% above the
+1.0 GHz lane's 66.8 nJ, which is 39.1 mW at 875 ps.
+
 Scan
 ----
 

@@ -253,7 +253,7 @@ def fault_latest_only(arguments, final):
     run(openroad + [str(HERE / "latest_only.tcl")], logs / "latest_only_SS.log",
         {"HANDOFF_LIBS": libraries["SS"], "HANDOFF_ODB": str(final / "6_final.odb"), "HANDOFF_CORNER": "SS",
          "HANDOFF_SPEF": str(handoff / "rqt_lane_SS.spef"),
-         "HANDOFF_SDC": str(PROJECT / "constraints" / "rqt_lane.func.sdc"), "HANDOFF_OUT": str(latest_only)})
+         "HANDOFF_SDC": str(arguments.func_sdc), "HANDOFF_OUT": str(latest_only)})
     shutil.copy(handoff / "work" / "wrapper.v", work / "wrapper.v")
     shutil.copy(handoff / "work" / "check_block_func_SS.tsv", work / "check_block_func_SS.tsv")
     session = [entry for entry in model_check_sessions(sta, handoff, work, logs, arguments.platform,
@@ -286,12 +286,15 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--klayout-python", default=os.environ.get("PYTHON_EXE", "python3"))
     parser.add_argument("--jobs", type=int, default=2, help="tool sessions at once, one thread each")
+    parser.add_argument("--func-sdc", type=pathlib.Path, default=PROJECT / "constraints" / "rqt_lane.func.sdc",
+                        help="functional constraints of the block's grade")
     parser.add_argument("--fault-latest-only", type=pathlib.Path, dest="fault_out", metavar="DIR",
                         help="instead: check release 1.1's latest-only model as the early view against the "
                              "hand-off in --out, writing into DIR; passes only if the check fails")
     arguments = parser.parse_args()
 
     final, signoff, out = arguments.final.resolve(), arguments.signoff.resolve(), arguments.out.resolve()
+    arguments.func_sdc = arguments.func_sdc.resolve()
     if arguments.fault_out:
         arguments.out, arguments.fault_out = out, arguments.fault_out.resolve()
         try:
@@ -331,7 +334,8 @@ def main():
                                  {**common, **CHECK_POINTS, "HANDOFF_TARGET": "block", "HANDOFF_MODE": mode,
                                   "HANDOFF_OUT": str(work / f"check_block_{mode}_{corner}.tsv")}))
                 sessions.append((openroad + [str(HERE / "sdc.tcl")], logs / f"sdc_{mode}_{corner}.log",
-                                 {**common, "HANDOFF_SDC": str(PROJECT / "constraints" / f"rqt_lane.{mode}.sdc"),
+                                 {**common, "HANDOFF_SDC": str(arguments.func_sdc if mode == "func" else
+                                                               PROJECT / "constraints" / f"rqt_lane.{mode}.sdc"),
                                   "HANDOFF_OUT": str(out / f"rqt_lane.{mode}_{corner}.sdc")}))
         for corner in SCAN_CORNERS:
             sessions.append((openroad + [str(HERE / "scan_enable.tcl")], logs / f"scan_enable_{corner}.log",
