@@ -344,9 +344,9 @@ power_quarter power_idle: power_%: $(FINAL_TARGET)
 
 # The project's own checks
 OWN_CHECKS = $(if $(filter 1.4,$(BLOCK)),,check_synth) check_outline check_vt check_layers check_clock_tree check_power_ratio \
-  check_scan check_xstate $(if $(filter 1.3 1.4,$(BLOCK)),check_xstate_netlist)
+  check_scan check_xstate $(if $(filter 1.3 1.4,$(BLOCK)),check_xstate_netlist check_probes_netlist)
 own_checks: $(OWN_CHECKS)
-.PHONY: signoff signoff_run power_quarter power_idle own_checks $(OWN_CHECKS) check_xstate_netlist
+.PHONY: signoff signoff_run power_quarter power_idle own_checks $(OWN_CHECKS) check_xstate_netlist check_probes_netlist
 
 # Releases 1.1.1 and 1.2 start from the same synthesized netlist, that of run synth-32
 SYNTH_32_SHA256 = 2b382d81d25398de6dbdc8756a785d85d5c0456b5ea8ed82e550d05fac751557
@@ -376,6 +376,12 @@ check_xstate: $(if $(BLOCK_SOURCES),base_copy)
 # The four-state check on the final netlist, with the SRAM check of release 1.3
 check_xstate_netlist: $(FINAL_TARGET)
 	$(XCHECK) --netlist $(FINAL)/6_final.v --out $(CHECK_OUT)/xcheck_netlist
+
+# The second testbench on the final netlist at the block's own period, with the project's
+# cell models in Verilator
+CLK_PERIOD_NS := $(if $(filter 1.4,$(BLOCK)),0.875,1)
+check_probes_netlist: $(FINAL_TARGET)
+	sh tb/probes.sh --netlist $(FINAL)/6_final.v --period $(CLK_PERIOD_NS) --out $(CHECK_OUT)/probes_netlist
 
 check_power_ratio:
 	$(PYTHON) scripts/check_power_ratio.py $(SIGNOFF_OUT)/rqt_lane/report.json $(SIGNOFF_OUT)/rqt_lane.power_quarter/report.json $(SIGNOFF_OUT)/rqt_lane.power_idle/report.json

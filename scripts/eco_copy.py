@@ -22,6 +22,19 @@ def sources():
             yield relative
 
 
+def created_files(text):
+    """Files that a git-style patch creates, and the patch without them."""
+    sections = text.split("\ndiff --git ")
+    kept, created = [sections[0]], []
+    for section in sections[1:]:
+        header = section.split("\n@@", 1)[0]
+        if "\nnew file mode " in header and "\n--- /dev/null\n" in header:
+            created.append(header.split("\n+++ b/", 1)[1].split("\n", 1)[0])
+        else:
+            kept.append(section)
+    return created, "\ndiff --git ".join(kept)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="folder under the repository for the copy")
@@ -59,8 +72,16 @@ def main():
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(ROOT / relative, target)
     for patch in patches:
-        result = subprocess.run(["patch", "-p1", "--batch", *direction, "--no-backup-if-mismatch", "-d", str(copy),
-                                 "-i", str(ROOT / patch)], capture_output=True, text=True)
+        # A file that the patch created is taken back by removing it, so that the repository's copy
+        # may change after the patch without stopping the reversal
+        text = (ROOT / patch).read_text()
+        if args.reverse:
+            created, text = created_files(text)
+            for name in created:
+                (copy / name).unlink(missing_ok=True)
+                print(f"removed {name}")
+        result = subprocess.run(["patch", "-p1", "--batch", *direction, "--no-backup-if-mismatch", "-d", str(copy)],
+                                input=text, capture_output=True, text=True)
         print(result.stdout, end="")
         if result.returncode != 0:
             print(result.stderr, end="", file=sys.stderr)

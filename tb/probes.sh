@@ -2,14 +2,16 @@
 # Second testbench (the bound checkers with the lane's testbench) on Verilator, on the RTL or a netlist
 set -u
 
-usage="usage: tb/probes.sh [--netlist FILE] [--run 'PLUSARGS']... [--out DIR]"
+usage="usage: tb/probes.sh [--netlist FILE] [--period NS] [--run 'PLUSARGS']... [--out DIR]"
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/probes
 netlist=""
+period=1
 runs=""
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=${2:?$usage}; shift 2 ;;
+    --period) period=${2:?$usage}; shift 2 ;;
     --run) runs="$runs${2:?$usage};"; shift 2 ;;
     --out) out=${2:?$usage}; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
@@ -33,9 +35,9 @@ mkdir -p "$out" && out=$(cd "$out" && pwd) || verdict "FAIL: cannot make $out"
 if [ -z "$runs" ]; then
   runs=$(cd "$root" && python3 -c '
 import tomllib
-bench = tomllib.load(open("signoff/rqt_lane.toml", "rb"))["extra_bench"][0]
+bench = tomllib.load(open("signoff/rqt_lane_common.toml", "rb"))["extra_bench"][0]
 print("".join(plusargs + ";" for plusargs in bench["plusargs"]))') \
-    || verdict "FAIL: cannot read the [[extra_bench]] runs in signoff/rqt_lane.toml"
+    || verdict "FAIL: cannot read the [[extra_bench]] runs in signoff/rqt_lane_common.toml"
 fi
 
 # Design sources
@@ -105,7 +107,7 @@ echo "$runs" | tr ';' '\n' | while read -r plusargs; do
   [ -n "$plusargs" ] || continue
   name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
   log=$out/run.$name.log
-  (cd "$root" && timeout $limit "$out/obj/bench" $plusargs +period_ns=1) > "$log" 2>&1
+  (cd "$root" && timeout $limit "$out/obj/bench" $plusargs +period_ns=$period) > "$log" 2>&1
   status=$?
   fails=$(grep -c 'BENCH FAIL\|%Error' "$log")
   other=$(grep 'BENCH FAIL\|Assertion failed' "$log" | grep -v '): SRAM ' | grep -vc '^BENCH FAIL: [0-9]* failures$')

@@ -40,11 +40,21 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   input ENA, SE, CLK;
   reg enable_latch;
 
+  // A latch that reads its own state is run by Verilator as a clocked process, and in the
+  // second testbench that process missed a falling clk edge (4243.0 ns of +test=full), so every
+  // gate passed the next edge with the enable of the cycle before. The two-state simulator
+  // therefore gets the plain latch of the RTL's clock gate model, which it evaluates as logic.
+`ifdef VERILATOR
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+`else
   always @(CLK or ENA or SE)
     if (CLK === 1'b0)
       enable_latch = ENA | SE;
     else if (CLK !== 1'b1 && enable_latch !== (ENA | SE))
       enable_latch = 1'bx;
+`endif
 
   initial #0.001
     if (CLK === 1'b0)
