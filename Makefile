@@ -339,6 +339,12 @@ signoff: signoff_run power_quarter power_idle own_checks
 signoff_run: $(FINAL_TARGET)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(RUN_VARS) $(RECORD) --out $(SIGNOFF_OUT)/rqt_lane
 
+# The grade's block under the 1.0 GHz limits and constraints, with its own name and record rows
+signoff_1000: $(FINAL_TARGET)
+	$(if $(filter 1.4,$(BLOCK)),,@echo "signoff_1000 is the grade's, BLOCK=1.4"; exit 1)
+	$(SIGNOFF) run signoff/rqt_lane_1143_1000.toml -j $(NUM_CORES) $(RUN_VARS) $(RECORD) --out $(SIGNOFF_OUT)/rqt_lane_1143_1000
+.PHONY: signoff_1000
+
 power_quarter power_idle: power_%: $(FINAL_TARGET)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only power $(RUN_VARS) -D workload=test=$* --out $(SIGNOFF_OUT)/rqt_lane.power_$*
 
@@ -383,8 +389,12 @@ CLK_PERIOD_NS := $(if $(filter 1.4,$(BLOCK)),0.875,1)
 check_probes_netlist: $(FINAL_TARGET)
 	sh tb/probes.sh --netlist $(FINAL)/6_final.v --period $(CLK_PERIOD_NS) --out $(CHECK_OUT)/probes_netlist
 
+# The grade's standard cells may spend at most 5% more energy a CU than release 1.3's 66.8 nJ
+# (32.62 mW at 1.0 GHz, run signoff-10), which is 39.1 mW at 875 ps
+GRADE_CELLS_MW := 39.1
 check_power_ratio:
-	$(PYTHON) scripts/check_power_ratio.py $(SIGNOFF_OUT)/rqt_lane/report.json $(SIGNOFF_OUT)/rqt_lane.power_quarter/report.json $(SIGNOFF_OUT)/rqt_lane.power_idle/report.json
+	$(PYTHON) scripts/check_power_ratio.py $(SIGNOFF_OUT)/rqt_lane/report.json $(SIGNOFF_OUT)/rqt_lane.power_quarter/report.json $(SIGNOFF_OUT)/rqt_lane.power_idle/report.json \
+	  $(if $(filter 1.4,$(BLOCK)),--full-limit-mw $(GRADE_CELLS_MW))
 
 # Hand-off views
 # Written from the flow variant that sign-off read (VARIANT) and from the sign-off runs of that

@@ -62,6 +62,38 @@ log_cmd repair_design -slew_margin 1 -verbose
 log_cmd repair_timing -setup -setup_margin 1 -verbose
 log_cmd repair_timing -hold -hold_margin 1 -verbose
 
+# Hold at the SRAM pins
+# The repair leaves a hold miss at a macro's input pin as it is (a chip enable 2.1 ps short at FF in
+# run eco-10), so each such pin gets a hold cell of its own in front of it, and the next round
+# looks again.
+set hold_cells [list HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L]
+unset_dont_use [get_lib_cells $hold_cells]
+set hold_index 0
+for {set round 1} {$round <= 4} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 1 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      lappend pins [list [get_full_name $pin] [get_property $path_end slack]]
+    }
+  }
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach item $pins {
+    lassign $item name slack
+    set pin [get_pins $name]
+    set cell [lindex $hold_cells [expr {min($round - 1, 3)}]]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name eco_hold_buffer_$hold_index -net_name eco_hold_net_$hold_index
+    puts [format "hold cell eco_hold_buffer_%d (%s) before %s at %.3f ps" $hold_index $cell $name $slack]
+    incr hold_index
+  }
+}
+set_dont_use [get_lib_cells $hold_cells]
+report_worst_slack -min
+
 # Only new and resized cells move
 set held {}
 foreach inst [$block getInsts] {

@@ -136,3 +136,69 @@ logic cells (4,475 of 129,895). ``signoff run --early`` on the placed
 database passes its lock, placement, exception, SDC and constraint checks,
 and ``scripts/check_floorplan.py`` passes. No RTL change was needed to close
 setup at global route.
+
+The netlist simulation that disagreed
+-------------------------------------
+
+``probe-drs-1`` had left the second testbench failing 7 of 13 runs on release
+1.3's final netlist in Verilator with the project's cell models, while
+sign-off's gate-level simulation passed. Run ``probe-drs-2`` dumped 17,870
+named flip-flops and the 333 clock-gate latches on the netlist and on the RTL
+over cycles 2300 to 4460 of ``+test=full`` and compared them. The first data
+register that differs is ``u_xform.u_jobs.cf_data0`` at cycle 4252, followed
+by ``u_quant.u_pipe0.abs_a`` and, from cycle 4261, ``u_quant.dist_value``,
+which ends in the 32x32 TU's distortion of 111602 against 111522 (bits 4 and
+6). Eight cycles earlier, at edge 4244, the gate latches of ``u_in``'s port and
+address gates, ``u_out.u_ls0`` and the four copies of ``u_group_c``'s operand
+gate hold what the RTL's held at edge 4243, so group C took its operands a
+cycle late. The enable flip-flops agree.
+
+The cause is the clock gate's model in Verilator. At 4243.000 ns the bench's
+``clk`` falls (a 1 ps scan shows it), and no process that is sensitive to
+``clk`` wakes in that time step. The RTL's gate model is a plain latch, which
+Verilator evaluates as logic, so it still takes the enable before the next
+rising edge. The project's four-state latch reads its own state to make an
+unknown, so Verilator runs it as a triggered process, and that process
+misses the edge. The RTL with its gate model swapped for the four-state one
+fails the same 7 runs with the same messages at the same times
+(``probe-drs-2``), which shows that the gate model alone is enough. Every one
+of the 13 runs loses between 1 and 55 falling edges this way, once a CU in
+``+test=full``. Why Verilator 5.046 drops them was not found: a copy of the
+bench's two clock generators alone loses none, and the locked testbench is
+not changed.
+
+The fix is in ``tb/xcheck/cells.v``: under Verilator the gate's latch is the
+RTL's plain latch, and Icarus, which runs the four-state check, keeps the
+four-state latch. With it, release 1.3's netlist passes all 13 runs at
+1.0 ns, the same netlist with the entry-84 write of ``u_drs`` dropped still
+fails (``+test=quarter`` and ``+test=full``), the models' self-test passes,
+and the four-state check of the netlist passes (it compiles the unchanged
+Icarus text). The scan shift simulation uses the kit's own models and is not
+affected. No earlier result changes: the four-state netlist check ran on
+Icarus, and no released figure came from the second testbench on a
+netlist. The flip-flop model also learns the clock from its changes. It saw
+every edge here, because the flip-flops' clocks are nets behind the gates,
+but a dropped edge on a flip-flop's own clock would make it skip an edge, and
+the Verilator form of the latch has no self-test of its own (the self-test
+runs on Icarus).
+
+Routing and the ECO stage
+-------------------------
+
+``grade-1`` went on to detailed route as ``route-8`` (8 threads): 28,538
+markers after the first pass, then 3,368, 2,136, 70, 5, 4, 4 and 0, in 1 hour
+50 minutes and 41.4 GB, against 1 hour 49 minutes and 41.2 GB for release
+1.2's ``route-7``. The final stage's own timing gave +7.86 ps of setup at SS
+and no slew or capacitance miss.
+
+The grade's ECO stage (``flow/eco_1_4.tcl``) repairs slew, setup and hold on
+the routed database against the flow's extraction, as release 1.2's did, and
+routes only the nets that change with every other net held, as release 1.3's
+ECO did. Its first run, ``eco-10``, loaded the block with a worst hold slack
+of -2.09 ps (a chip enable of ``u_out.u_ls2`` at FF), but the hold repair
+found it at +2.17 ps once the timer had updated, changed nothing and reported
+nothing changed. A step that puts a hold cell in front of any macro pin that
+still misses hold was added for that case, and the stage ran again
+(``eco-11``): worst hold +2.17 ps, no pin below 1 ps, no cell added or
+resized, no net routed. The routed database therefore stands as the router
+left it.

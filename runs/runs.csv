@@ -135,3 +135,6 @@ equiv-eco-2,2026-12-26,1104ca2+eco,make equiv_eco with release 1.3's RTL in the 
 gap-1,2026-12-26,1104ca2+eco,flow/gap/gap.py on eco-9 with signoff-10's SS parasitics at 875 ps: 1473 of 37616 endpoints fail; by kind in the record (+28.9 ps at 1000 ps as sign-off),-0.0961,-61.4088,,,,17585,127612,release_1_4.rst
 grade-abc-speed-1,2026-12-26,1104ca2+eco,grade trial: ABC delay script; -492 ps at the floorplan repair (wire load; ideal clocks) where the area script meets; stopped at the floorplan,-0.4923,-398.898,,,,,,release_1_4.rst
 grade-1,2026-12-26,1104ca2+eco,grade block (release 1.2 settings; 875 ps constraints) to global route: +7.2 ps at GRT estimate; no overflow; SLVT 3.4%; 52.0% at the floorplan; 51 min on 4 threads,0.0072,0,0.0100,0,,17940,,release_1_4.rst
+probe-drs-2,2026-12-26,1104ca2+eco,flip-flop and gate-latch dumps of +test=full on eco-9's netlist and on the RTL (Verilator): first data difference u_jobs.cf_data0 at cycle 4252 after four gates latched a cycle late at edge 4244; a falling clk edge at 4243.000 ns wakes no process and the four-state gate latch runs as a triggered process; the RTL with that gate model fails the same 7 runs; with the plain latch under Verilator the netlist passes 13 of 13 at 1.0 ns and an injected u_drs fault still fails,,,,,,17585,127612,release_1_4.rst
+power-limit-fault-1,2026-12-26,1104ca2+eco,scripts/check_power_ratio.py --full-limit-mw 30 on signoff-11's three power reports: FAIL full_cells (32.62 mW against 30); with 39.1 it passes,,,,,,17585,127612,release_1_4.rst
+probes-netlist-1,2026-12-26,1104ca2+eco,make BLOCK=1.3 check_probes_netlist: the second testbench on eco-9's final netlist at 1.0 ns with the corrected gate model: SECOND BENCH PASS 13 runs (built in 1239 s; 31.5 min),,,,,,17585,127612,release_1_4.rst

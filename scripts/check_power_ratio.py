@@ -56,6 +56,8 @@ def main():
     parser.add_argument("full", help="report.json of the full-load power run")
     parser.add_argument("quarter", help="report.json of the quarter-load power run")
     parser.add_argument("idle", help="report.json of the idle power run")
+    parser.add_argument("--full-limit-mw", type=float,
+                        help="most standard-cell power at full load, for the grade's energy a CU")
     arguments = parser.parse_args()
 
     paths = [pathlib.Path(arguments.full), pathlib.Path(arguments.quarter), pathlib.Path(arguments.idle)]
@@ -73,6 +75,12 @@ def main():
         failed |= not passed
         print(f"{'PASS' if passed else 'FAIL'} {load}_ratio: standard-cell power {ratio:.3f} of full load, "
               f"limit {limit:.2f} (total power {total_ratio:.3f}, not judged)")
+    if arguments.full_limit_mw is not None:
+        full = runs["full"]["cells"]
+        passed = full <= arguments.full_limit_mw
+        failed |= not passed
+        print(f"{'PASS' if passed else 'FAIL'} full_cells: standard-cell power {full:.2f} mW at full load, "
+              f"limit {arguments.full_limit_mw:.2f} mW")
     sys.exit(1 if failed else 0)
 
 
