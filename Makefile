@@ -41,7 +41,7 @@ BLOCK_CONFIG := $(CURDIR)/flow/config_1_4.mk
 BLOCK_HOOKS := $(sort $(wildcard flow/recovery/*.tcl flow/grade/*.tcl))
 BLOCK_SUFFIX := -1.4
 BLOCK_SOURCES :=
-ECO_TCL := flow/eco_1_4.tcl flow/eco_route.tcl flow/eco_check.tcl
+ECO_TCL := flow/eco_1_4.tcl flow/eco_1_4_reroute.txt flow/eco_route.tcl flow/eco_check.tcl
 else
 $(error BLOCK is 1.1.1, 1.2, 1.3 or 1.4, not $(BLOCK))
 endif

@@ -55,23 +55,17 @@ foreach inst [$block getInsts] {
 }
 log_cmd global_route -start_incremental
 
-# Repairs
-# Sign-off's extraction and the flow's agree to about a picosecond of slack, so a picosecond and
-# 1% of slew serve.
-log_cmd repair_design -slew_margin 1 -verbose
-log_cmd repair_timing -setup -setup_margin 1 -verbose
-log_cmd repair_timing -hold -hold_margin 1 -verbose
-
 # Hold at the SRAM pins
-# The repair leaves a hold miss at a macro's input pin as it is (a chip enable 2.1 ps short at FF in
-# run eco-10), so each such pin gets a hold cell of its own in front of it, and the next round
-# looks again.
+# The repair leaves a hold miss at a macro's input pin as it is, and after it the flow's timer saw
+# +2.2 ps at a chip enable that sign-off timed at -4.5 ps (runs eco-12 and signoff-13). So before
+# the repairs each macro pin within 10 ps of a hold miss gets a hold cell of its own in front of
+# it, and the next round looks again.
 set hold_cells [list HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L]
 unset_dont_use [get_lib_cells $hold_cells]
 set hold_index 0
 for {set round 1} {$round <= 4} {incr round} {
   set pins {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 1 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max 10 -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property $path_end endpoint]
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
@@ -93,6 +87,14 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 set_dont_use [get_lib_cells $hold_cells]
 report_worst_slack -min
+
+# Repairs
+# Sign-off's extraction and the flow's agree to about a picosecond of slack, so a picosecond and
+# 1% of slew serve.
+log_cmd repair_design -slew_margin 1 -verbose
+log_cmd repair_timing -setup -setup_margin 1 -verbose
+log_cmd repair_timing -hold -hold_margin 1 -verbose
+
 
 # Only new and resized cells move
 set held {}
@@ -117,6 +119,27 @@ dict for {name pins} [net_signatures $block] {
     dict set changed $name [$block findNet $name]
   }
 }
+
+# Nets to route again
+# The detailed router can leave a net open at a pin without a marker (run signoff-12: _002235_,
+# whose wire on M1 stopped short of _119677_/A). Each net in flow/eco_1_4_reroute.txt loses its
+# wiring and is routed again on the guides that it already has.
+set reroute_file $::env(RQT_FLOW_DIR)/eco_1_4_reroute.txt
+set reroute [open $reroute_file]
+foreach line [split [read $reroute] "\n"] {
+  set name [lindex [split $line "#"] 0]
+  set name [string trim $name]
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+    utl::error FLW 970 "net $name of $reroute_file is not in the block or has no guides"
+  }
+  dict set changed $name $net
+  puts "net $name routed again, as $reroute_file lists it"
+}
+close $reroute
 set resized 0
 set added 0
 foreach inst [$block getInsts] {

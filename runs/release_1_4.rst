@@ -202,3 +202,40 @@ still misses hold was added for that case, and the stage ran again
 (``eco-11``): worst hold +2.17 ps, no pin below 1 ps, no cell added or
 resized, no net routed. The routed database therefore stands as the router
 left it.
+
+The first sign-off run of the grade, ``signoff-12`` on ``eco-11``, was
+stopped after its timing and LVS had failed, since both pointed at one net:
+
+::
+
+    FAIL  lvs     fail opens: 1 of 130598 nets open: _002235_ (_225927_/A on M1
+                  at 224.893 45.558 um does not reach _119677_/A)
+    FAIL  parasitics  SS, TT, FF: 1 of 130520 loaded nets have no or partial
+                  parasitics (unrouted or open?): _002235_
+    FAIL  slack   hold/func/FF: -0.023243 ns, u_out.ls2_ce$_SDFF_PP1_/QN to
+                  u_out.u_ls2.u_macro/ce_in; 1 of 37435 endpoints miss
+
+The detailed router had ended with no marker, yet left ``_002235_``, the
+output of ``u_out.ls2_ce``, open at the inverter ``_119677_`` that drives the
+macro's chip enable. The hold miss is on the same path, timed without the
+wire that the open leaves out. ``flow/eco_1_4_reroute.txt`` now lists the net
+with its reason, and the ECO stage takes its wiring off and routes it again
+on its own guides, with every other net held (``eco-12``).
+
+With the net routed again (``eco-12``: one net, one routing round, no marker
+with a changed net), ``signoff-13`` passed LVS and the parasitics check, and
+the hold miss shrank to one endpoint at FF in both modes:
+
+::
+
+    FAIL  slack   hold/func/FF: -0.004548 ns (at least 0), u_out.ls2_ce$_SDFF_PP1_/QN
+                  to u_out.u_ls2.u_macro/ce_in; 1 of 37435 endpoints miss
+
+The flip-flop sits behind the output unit's store gate, and the macro's clock
+comes through its own gate and two buffers, so the capture clock arrives
+about 30 ps after the launch clock at FF and the inverter in between does
+not cover the macro's 50 ps hold time. The flow's timer saw this path at
+-2.09 ps when it loaded the block and at +2.17 ps after the hold repair, which
+changed nothing, so the ECO stage's own check let it pass. The stage now puts
+a hold cell in front of every macro pin within 10 ps of a hold miss before
+its other repairs (``eco-13``); the run was stopped before its other checks.
