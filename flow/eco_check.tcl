@@ -79,8 +79,10 @@ dict for {name net} $changed {
                $where -> bx1 by1 bx2 by2 layer_name]} {
       utl::error FLW 961 "cannot read marker [expr {$i + 1}] in $report"
     }
+    # The sources are split on spaces, not read as a Tcl list, which would drop the backslashes of
+    # escaped net names (u_merge.drs_wdata\[17\] in run eco-13)
     set hit 0
-    foreach source $sources {
+    foreach source [split [string trim $sources]] {
       if {[string match "net:*" $source] && [dict exists $changed [string range $source 4 end]]} {
         set hit 1
       }

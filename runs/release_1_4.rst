@@ -238,4 +238,69 @@ not cover the macro's 50 ps hold time. The flow's timer saw this path at
 -2.09 ps when it loaded the block and at +2.17 ps after the hold repair, which
 changed nothing, so the ECO stage's own check let it pass. The stage now puts
 a hold cell in front of every macro pin within 10 ps of a hold miss before
-its other repairs (``eco-13``); the run was stopped before its other checks.
+its other repairs (``eco-13``). ``signoff-13`` was stopped before its other
+checks had run.
+
+Sign-off of ``eco-13``
+----------------------
+
+``eco-13`` put HB1xp67 hold cells before 43 macro pins (the chip enable at
+-2.09 ps in the flow's timer and 42 data inputs of ``u_out``'s and
+``u_merge``'s SRAMs between +2.2 and +10 ps), routed the 84 changed nets
+(the open net among them) in one round with no marker left by the router,
+and left the worst hold at +7.77 ps in the flow's timer.
+``signoff-14`` (``make signoff`` of the grade, 34 minutes) passed 27 checks
+and failed one:
+
+::
+
+    FAIL  routing   fail rules/Corner_Spacing/M2: 1: _060879_ and
+                    u_merge.drs_wdata[17] at 182.245 163.521 um
+    SIGNOFF FAIL rqt_lane_1143 (not signed off): 27 passed; failed: routing
+
+``u_merge.drs_wdata[17]`` is one of the nets that the stage routed. The
+stage's own check had found the marker with the router's rule engine
+(``7_eco_check_73.rpt``: Corner Spacing on M2, ``net:_060879_
+net:u_merge.drs_wdata\[17\]``) but did not count it: it read the marker's
+sources as a Tcl list, which drops the backslashes of an escaped net name, so
+the name matched no changed net. None of release 1.3's 29 changed nets has
+an escaped name, so its ECO was not affected. ``flow/eco_check.tcl`` now
+splits the sources on spaces. Run ``eco-check-fix-1`` ran the corrected
+check alone on ``eco-13``'s database; see below. The ECO stage has to run
+again, so that the spot is blocked and the net routed around it in a second
+round, and sign-off after it. That was not done in this session.
+
+The other figures of ``signoff-14`` (each check passed):
+
+===========================================  ==================  ==================
+Figure                                       Grade (signoff-14)  Release 1.3
+                                                                 (signoff-10)
+===========================================  ==================  ==================
+period                                       875 ps              1,000 ps
+setup, func, SS / TT / FF                    +7.9 / +119.1 /     +28.9 / +159.9 /
+                                             +157.8 ps           +229.8 ps
+hold, func, SS / TT / FF                     +24.0 / +14.7 /     +25.6 / +13.1 /
+                                             +7.8 ps             +1.6 ps
+setup, shift, SS                             +722.3 ps           +745.5 ps
+power at TT, full load, all                  64.66 mW            56.71 mW
+SRAMs (their estimates, scaled)              27.39 mW            24.09 mW
+standard cells                               37.26 mW            32.62 mW
+energy a CU, standard cells                  66.8 nJ             66.8 nJ
+quarter load, cells (ratio)                  11.92 mW (0.320)    10.50 mW (0.322)
+idle, cells (ratio)                          3.23 mW (0.087)     2.93 mW (0.090)
+cell area                                    17,789.8 um2        17,584.9 um2
+placed cells                                 129,938             127,612
+wire                                         669,190 um          656,063 um
+static IR drop                               1.27%               0.86%
+clock skew (sign-off) / port skew            38.8 / 18.0 ps      40.8 / 12.9 ps
+cycles a CU / decision latency               2,048 / 2,519       2,048 / 2,519
+===========================================  ==================  ==================
+
+The own checks on the same database: outline, SLVT share 3.44% (4,475 of
+129,938 logic cells), layers and supply pins, scan shift through all eight
+chains, the four-state check on the RTL and on the final netlist, and the
+second testbench on the final netlist at 875 ps (``probes-netlist-2``: 13
+runs pass, built in 1,443 s) all pass. The clock tree check gives 274.9 ps of insertion and 42.7 ps of skew
+on ``clk`` at SS (limits 350 and 80 ps), and the power check passes both
+ratios and holds the standard cells to 37.26 mW at full load against the
+grade's 39.1 mW.

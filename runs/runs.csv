@@ -138,3 +138,12 @@ grade-1,2026-12-26,1104ca2+eco,grade block (release 1.2 settings; 875 ps constra
 probe-drs-2,2026-12-26,1104ca2+eco,flip-flop and gate-latch dumps of +test=full on eco-9's netlist and on the RTL (Verilator): first data difference u_jobs.cf_data0 at cycle 4252 after four gates latched a cycle late at edge 4244; a falling clk edge at 4243.000 ns wakes no process and the four-state gate latch runs as a triggered process; the RTL with that gate model fails the same 7 runs; with the plain latch under Verilator the netlist passes 13 of 13 at 1.0 ns and an injected u_drs fault still fails,,,,,,17585,127612,release_1_4.rst
 power-limit-fault-1,2026-12-26,1104ca2+eco,scripts/check_power_ratio.py --full-limit-mw 30 on signoff-11's three power reports: FAIL full_cells (32.62 mW against 30); with 39.1 it passes,,,,,,17585,127612,release_1_4.rst
 probes-netlist-1,2026-12-26,1104ca2+eco,make BLOCK=1.3 check_probes_netlist: the second testbench on eco-9's final netlist at 1.0 ns with the corrected gate model: SECOND BENCH PASS 13 runs (built in 1239 s; 31.5 min),,,,,,17585,127612,release_1_4.rst
+route-8,2026-12-26,1104ca2+eco,grade detailed route (8 threads): 0 markers after 8 passes; 1 h 50 min; 41.4 GB; final stage +7.86 ps setup,0.0079,0,,0,0,17940,,release_1_4.rst
+eco-10,2026-12-26,1104ca2+eco,grade ECO stage on route-8: hold -2.09 ps at load; +2.17 after the repair; nothing changed,0.0079,0,0.0022,,,,,release_1_4.rst
+eco-11,2026-12-26,1104ca2+eco,grade ECO stage with the macro-pin hold step (after the repairs; 1 ps): nothing changed,0.0079,0,0.0022,,,,,release_1_4.rst
+signoff-12,2026-12-26,1104ca2+eco,grade sign-off on eco-11 (stopped): LVS open on _002235_ at _119677_/A; partial parasitics on that net; hold -23.2 ps at FF at u_out.u_ls2.u_macro/ce_in,,,-0.0232,,,,,release_1_4.rst
+eco-12,2026-12-26,1104ca2+eco,grade ECO stage: _002235_ routed again on its guides (flow/eco_1_4_reroute.txt); 1 net; 1 round; 0 markers,,,,,,,,release_1_4.rst
+signoff-13,2026-12-26,1104ca2+eco,grade sign-off on eco-12 (stopped): LVS and parasitics pass; hold -4.5 ps at FF at u_out.u_ls2.u_macro/ce_in (both modes),,,-0.0045,,,,,release_1_4.rst
+eco-13,2026-12-26,1104ca2+eco,grade ECO stage: HB1xp67 before 43 macro pins within 10 ps of a hold miss; 84 nets routed in one round; its check counted 0 markers (escaped names not matched),0.0079,0,0.0078,,,17790,129938,release_1_4.rst
+signoff-14,2026-12-26,1104ca2+eco,make signoff (BLOCK=1.4) on eco-13: SIGNOFF FAIL; 27 passed; routing: 1 Corner_Spacing marker on M2 (_060879_ and u_merge.drs_wdata[17]); setup +7.9 ps SS; hold +7.8 ps FF; 64.66 mW (cells 37.26); IR 1.27%; power runs and every own check pass (274.9/42.7 ps; ratios 0.320/0.087; SLVT 3.44%),0.0079,0,0.0078,0,0,17790,129938,release_1_4.rst
+probes-netlist-2,2026-12-26,1104ca2+eco,tb/probes.sh on eco-13's final netlist at 0.875 ns: SECOND BENCH PASS 13 runs (built in 1443 s),,,,,,17790,129938,release_1_4.rst
