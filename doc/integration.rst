@@ -457,6 +457,31 @@ must match the abstract's and only the two SRAM cells may be empty.
 The resolved constraints must name the same reference registers that sign-off
 chose.
 
+The 1.143 GHz grade
+-------------------
+
+Release 1.4 builds the same RTL for an 875 ps ``clk`` in the same outline,
+with the same pins, supply straps and port budgets in time (400 ps on the
+residual port, 500 ps on the level and decision ports, 2.25 ns on the
+register port, each from the mean clock arrival). The grade is routed and
+not yet signed off (run ``signoff-14`` fails one routing spot), and its
+hand-off views have not been written, so the figures below are for planning
+only. Its mean clock arrivals, measured by sign-off as above
+(``signoff-14``):
+
+======  =========================  =============================
+Corner  ``clk`` mean arrival (ps)  ``cfg_clk`` mean arrival (ps)
+======  =========================  =============================
+SS      234.7                      91.5
+TT      185.7                      67.3
+FF      160.0                      54.6
+======  =========================  =============================
+
+At TT and full load the grade draws 64.66 mW, 27.39 mW of it the SRAMs'
+estimates scaled to the clock (2.29 mW for each 256x64 macro and 1.37 mW for
+each 128x64 macro) and 37.26 mW the standard cells. Its static drop is 1.27%
+of the supply. The port registers lie within 18.0 ps of the mean arrival.
+
 Refreshing the figures
 ----------------------
 

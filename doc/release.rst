@@ -32,6 +32,86 @@ testbench. The sign-off lock now holds release 1.3's testbench, so a sign-off
 run at an earlier release commit fails its lock check, and releases 1.2 and
 1.1.1 are signed off from this commit.
 
+Release 1.4
+===========
+
+Release 1.4 is a 1.143 GHz grade of the lane: release 1.3's RTL built again
+for an 875 ps clock in release 1.3's outline, so that fourteen lanes carry
+the load of sixteen and the block drops into the same slot. Its limits are
+locked in ``signoff/rqt_lane_1143.limits.toml``. It builds with
+``BLOCK=1.4`` into ``build/flow-1.4``, and its sign-off configuration is
+``signoff/rqt_lane_1143.toml``, with ``signoff/rqt_lane_1143_1000.toml`` for
+the same block under the 1.0 GHz limits. What changed:
+
+* Sources: the repository holds release 1.3's RTL and tests (see Sources of
+  each release). The RTL is release 1.3's, and no RTL change was needed.
+* Constraints: ``constraints/rqt_lane_1143.func.sdc``, with the clock at
+  875 ps and the core reset bounded to one cycle. Port budgets, uncertainty,
+  derates and the register port's bound are those of 1.0 GHz
+  (specification, The 1.143 GHz grade).
+* Flow: ``flow/config_1_4.mk`` takes release 1.2's placement and clock-tree
+  settings with the grade's constraints, from synthesis on. The ECO stage
+  ``flow/eco_1_4.tcl`` repairs the routed block, puts a hold cell before each
+  macro pin within 10 ps of a hold miss, routes again the nets listed in
+  ``flow/eco_1_4_reroute.txt``, and routes only the changed nets, with every
+  other net held, through ``flow/eco_route.tcl`` and ``flow/eco_check.tcl``.
+* Checks: ``flow/gap/gap.py`` times a database against the grade's clock by
+  class of path; ``scripts/check_power_ratio.py --full-limit-mw`` holds the
+  standard cells' power at full load to the grade's energy a CU; ``make
+  check_probes_netlist`` runs the second testbench on the final netlist at the
+  block's period.
+* Test models: the clock gate's model runs in Verilator as the RTL's plain
+  latch, which ended the second testbench's failures on a netlist
+  (``probe-drs-2``).
+
+The grade's block is routed and has passed every check but one. Its
+sign-off run ``signoff-14``, on the ECO block ``eco-13``, passes 27 of 28
+checks: setup +7.9 ps at SS with OCV (+28.9 ps in release 1.3 at 1.0 GHz),
+hold +7.8 ps at FF with the released repair margins, LVS, DRC, slew, clocks,
+IR drop 1.27% with the grade's SRAM power, gate-level simulation at 875 ps,
+equivalence with the RTL, and the goals. At TT and full load it spends
+64.66 mW, 37.26 mW of it in the standard cells, which is 66.8 nJ a CU, the
+same as release 1.3; the ratios of quarter load and idle are 0.320 and 0.087.
+Every own check passes on the same database: clock insertion 274.9 ps and
+skew 42.7 ps, SLVT 3.44%, the outline, layers, scan shift, the four-state
+check on the RTL and the final netlist, and the second testbench on the
+final netlist at 875 ps. The failing check is ``routing``: one corner
+spacing on M2 beside a net that the ECO stage routed, which the stage's own
+check found and did not count, because it lost the backslashes of the
+escaped net name. The check is corrected (``flow/eco_check.tcl``), and the
+ECO stage and sign-off have to run again.
+
+=======================  ==============================================================
+Run                      What it is
+=======================  ==============================================================
+``synth-base-1``         release 1.2's sources synthesized from the copy: ``synth-32``
+                         byte for byte
+``signoff-11``           release 1.3's configuration on this commit's sources
+``equiv-eco-2``          ``make equiv_eco`` with the sources moved
+``gap-1``                release 1.3's routed block timed at 875 ps, by class
+``grade-abc-speed-1``    ABC's delay script, stopped at the floorplan
+``grade-1``              the grade to global route
+``route-8``              its detailed route
+``eco-10`` to ``eco-13`` its ECO stage, in four runs
+``signoff-12``,          stopped sign-off runs: an open net, then a hold miss at a
+``signoff-13``           macro's chip enable
+``signoff-14``           ``make signoff`` of the grade on ``eco-13``, with its power runs
+                         and own checks
+``signoff-15``           the same block under the 1.0 GHz configuration
+``probe-drs-2``,         the cause of the netlist simulation's failures, and the
+``probes-netlist-1``,    second testbench passing on release 1.3's and the grade's
+``probes-netlist-2``     final netlists
+``power-limit-fault-1``  the energy check seen failing
+``eco-check-fix-1``      the corrected ECO routing check on ``eco-13``, finding the spot
+=======================  ==============================================================
+
+What stays open: the routing spot and with it SIGNOFF PASS,
+the same block under the 1.0 GHz configuration (``signoff-15``, which
+fails on the same spot alone, with setup +132.9 ps at SS), ``signoff run --release`` on the grade, the
+grade's hand-off and the check of its timing models at 875 ps, and making the
+grade the default block, which waits for its sign-off. Release 1.3 stays the
+default block and passes on this commit (``signoff-11``).
+
 Release 1.3
 ===========
 

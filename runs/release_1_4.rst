@@ -266,7 +266,11 @@ sources as a Tcl list, which drops the backslashes of an escaped net name, so
 the name matched no changed net. None of release 1.3's 29 changed nets has
 an escaped name, so its ECO was not affected. ``flow/eco_check.tcl`` now
 splits the sources on spaces. Run ``eco-check-fix-1`` ran the corrected
-check alone on ``eco-13``'s database; see below. The ECO stage has to run
+check alone on ``eco-13``'s database and the 84 nets: it counts exactly
+sign-off's marker (``Corner Spacing | net:_060879_
+net:u_merge.drs_wdata\[17\] | 182.2370 163.5120 182.2540 163.5300 um |
+M2``, count 1) and writes its blocked spot, so the next round would route
+around it. The ECO stage has to run
 again, so that the spot is blocked and the net routed around it in a second
 round, and sign-off after it. That was not done in this session.
 
@@ -304,3 +308,47 @@ runs pass, built in 1,443 s) all pass. The clock tree check gives 274.9 ps of in
 on ``clk`` at SS (limits 350 and 80 ps), and the power check passes both
 ratios and holds the standard cells to 37.26 mW at full load against the
 grade's 39.1 mW.
+
+The same database under the 1.0 GHz configuration
+(``signoff/rqt_lane_1143_1000.toml``: release 1.3's locked limits, the
+1.0 GHz constraints, its own name), ``signoff-15``, failed on the same
+routing spot alone: 27 checks pass, setup +132.9 ps at SS, hold +7.8 ps at
+FF, 56.77 mW at TT and full load (32.68 mW in the standard cells), IR drop
+1.12%. Its record rows were not kept either.
+
+Pictures
+--------
+
+.. image:: routed_1_4.png
+
+The grade's routed block after ``eco-13`` (``runs/routed_1_4.png``, the
+flow's final picture of the ECO variant). The SRAMs, pins and outline are
+release 1.3's; the transform fills the west half as before.
+
+.. image:: routed_1_4_worst_path.png
+
+The flow's worst setup path of the same database
+(``runs/routed_1_4_worst_path.png``), inside the transform in the west half,
+with the clock's path from the pin at the middle of the south edge.
+
+What was not done, and weaknesses
+---------------------------------
+
+* The ECO stage with the corrected check and the sign-off run after it, so
+  the grade is not signed off. The record rows of ``rqt_lane_1143`` were not
+  kept, since ``signoff-14`` failed.
+* ``signoff run --release`` on the grade, its hand-off and the check of its
+  timing models at 875 ps, and making it the default block.
+* Releases 1.2 and 1.1.1 were not signed off again on this commit. Their
+  stages rebuild nothing, and release 1.2's synthesis from the copy is the
+  released netlist and database byte for byte.
+* ``eco-13`` added 43 hold cells where the sign-off's view needed one, since
+  the flow's timer and sign-off's differ by about 6 ps of hold at that chip
+  enable. The extra cells sit on SRAM inputs with more than 300 ps of setup
+  slack, but the 10 ps window is a margin chosen from one path, not a
+  measured bound.
+* The detailed router left one net open with no marker (``route-8``). The
+  ECO stage routes listed nets again, but nothing in the flow finds such an
+  open before sign-off's LVS does.
+* Verilator's lost falling edges of the lane's testbench clock were not
+  explained (see above).

@@ -147,3 +147,5 @@ signoff-13,2026-12-26,1104ca2+eco,grade sign-off on eco-12 (stopped): LVS and pa
 eco-13,2026-12-26,1104ca2+eco,grade ECO stage: HB1xp67 before 43 macro pins within 10 ps of a hold miss; 84 nets routed in one round; its check counted 0 markers (escaped names not matched),0.0079,0,0.0078,,,17790,129938,release_1_4.rst
 signoff-14,2026-12-26,1104ca2+eco,make signoff (BLOCK=1.4) on eco-13: SIGNOFF FAIL; 27 passed; routing: 1 Corner_Spacing marker on M2 (_060879_ and u_merge.drs_wdata[17]); setup +7.9 ps SS; hold +7.8 ps FF; 64.66 mW (cells 37.26); IR 1.27%; power runs and every own check pass (274.9/42.7 ps; ratios 0.320/0.087; SLVT 3.44%),0.0079,0,0.0078,0,0,17790,129938,release_1_4.rst
 probes-netlist-2,2026-12-26,1104ca2+eco,tb/probes.sh on eco-13's final netlist at 0.875 ns: SECOND BENCH PASS 13 runs (built in 1443 s),,,,,,17790,129938,release_1_4.rst
+eco-check-fix-1,2026-12-26,1104ca2+eco,flow/eco_check.tcl with the sources split on spaces; alone on eco-13's 6_1_fill.odb and its 84 changed nets: 1 marker counted (Corner Spacing on M2; _060879_ and u_merge.drs_wdata[17]; sign-off's spot) and one spot blocked,,,,,,17790,129938,release_1_4.rst
+signoff-15,2026-12-26,1104ca2+eco,signoff/rqt_lane_1143_1000.toml (1.0 GHz limits and constraints) on eco-13: SIGNOFF FAIL; 27 passed; routing: the same Corner_Spacing marker on M2; setup +132.9 ps SS; hold +7.8 ps FF; 56.77 mW (cells 32.68); IR 1.12%,0.1329,0,0.0078,0,0,17790,129938,release_1_4.rst

@@ -63,16 +63,25 @@ built release 1.0 (commit a170ce1) from an empty build folder and
 reproduced its figures.
 
 Release 1.4, a 1.143 GHz grade of release 1.3's RTL (875 ps) in the same
-outline, is in progress and not signed off. Its limits are locked in
+outline, is routed and not yet signed off. Its limits are locked in
 `signoff/rqt_lane_1143.limits.toml`, and it builds with `BLOCK=1.4`. At
 875 ps release 1.3's routed block misses setup by 96.1 ps at 1,473 endpoints
 (`gap-1`), nearly all of it cell delay behind five transform control
 registers, the `lvl_ready` port, the squarers, the cost merge and the
-multiplier groups' sums. A new implementation of the same netlist with
-release 1.2's flow settings and the grade's constraints closes setup at
-global route at +7.2 ps with no overflow (`grade-1`); it has not been routed.
-The run record "Release 1.4: the 1.143 GHz grade" gives the gap by class and
-each trial.
+multiplier groups' sums. A new implementation of the same RTL and netlist,
+with release 1.2's flow settings and the grade's constraints, closed setup
+at global route (`grade-1`, +7.2 ps) with no RTL change, routed with no
+marker (`route-8`, which left one net open without a marker; the ECO stage
+routes it again), and after its ECO stage (`eco-13`) passes 27 of sign-off's 28
+checks (`signoff-14`): setup +7.9 ps at SS, hold +7.8 ps at FF, 64.66 mW at
+TT and full load with 37.26 mW in the standard cells, the same 66.8 nJ a CU
+as release 1.3. One routing spot is left (a corner spacing on M2 beside a net
+that the ECO stage routed), which the stage's own check found but did not
+count, because it lost the backslashes of the escaped net name; the check is
+corrected and the stage and sign-off have to run again. Every own check
+passes on the same database. The run record "Release 1.4: the 1.143 GHz
+grade" gives the gap by class, each trial, the route, the ECO stages and
+each sign-off run.
 
 ## Outline
 
@@ -88,7 +97,8 @@ Runs are recorded in `runs/` (`runs/runs.csv` and one record each). The
 routed figures are release 1.3's: release 1.2's `route-7` after `eco-6` (RTL
 of commit 1104ca2, flow and settings of commit 88541ee) with the ECO `eco-9`
 (RTL and tests of `eco/`, the ECO scripts of commit 7b13eb5), in run `signoff-10`
-with the power runs `power-quarter-10` and `power-idle-10` and the own checks.
+with the power runs `power-quarter-10` and `power-idle-10` and the own checks. Release 1.3's configuration passed again with the same figures on
+this commit's sources (`signoff-11`, commit aeaba33).
 `runs/signoff.csv` holds `signoff-6`'s figures, which `signoff-10`'s record
 check compared its own with. The timing models and the scan enable come from
 `make handoff` on the same database (`handoff-10`). Release 1.2's and 1.1.1's
@@ -129,6 +139,30 @@ transform sizes are in the specification (Transform sizes), from runs
 | Power at TT, full load | figure only | 56.71 mW (32.62 mW cells, 24.09 mW SRAMs) | signoff-10 | figure |
 | Power ratio, quarter to full (cells, TT) | 0.40 | 0.322 (10.50 mW against 32.62) | power-quarter-10 | met |
 | Power ratio, idle to full (cells, TT) | 0.15 | 0.090 (2.93 mW) | power-idle-10 | met |
+
+The grade's targets (release 1.4, not signed off), from `signoff-14` on
+`eco-13` with its power runs and the own checks on the same database
+(RTL of release 1.3, flow and settings of commit aeaba33, ECO stage of
+commit d54d0de), beside release 1.3's:
+
+| Target | Limit | Release 1.4, 875 ps | Release 1.3, 1,000 ps | Status |
+|---|---|---|---|---|
+| Setup, functional, SS with OCV | 0 | +7.9 ps | +28.9 ps | met |
+| Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | +1.6 ps (FF) | met |
+| Port budgets, crossings, slew, LVS, DRC | as locked; clean | clean | clean | met |
+| Routing | clean | 1 corner-spacing marker on M2 | 0 | missed |
+| Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 274.9 / 42.7 ps | 275.1 / 45.0 ps | met |
+| Port skew | 50 ps | 18.0 ps | 12.9 ps | met |
+| SLVT share | 25% of cells | 3.44% | 2.25% | met |
+| Static IR drop | 2% | 1.27% (SRAM power of the grade) | 0.86% | met |
+| Idle / quarter-load power ratio, TT | 0.15 / 0.40 | 0.087 / 0.320 | 0.090 / 0.322 | met |
+| Energy a CU, standard cells, TT, full load | 39.1 mW (70.1 nJ) | 37.26 mW (66.8 nJ) | 32.62 mW (66.8 nJ) | met |
+| Outline, pins, starting utilization | release 1.3's, 54% | same outline; 52.0% | 52.0% | met |
+| Cycles a CU / decision latency | 2,048 / 2,560 | 2,048 / 2,519 | 2,048 / 2,519 | met |
+| Scan | eight chains, shift at 100 MHz | all eight shift | all eight shift | met |
+| Four-state check with the SRAM check | RTL and final netlist | both pass | both pass | met |
+| Second testbench on the final netlist | every run passes | 13 of 13 at 875 ps | 13 of 13 at 1.0 ns | met |
+| SIGNOFF PASS, nothing pending | | 27 of 28 pass (routing) | 30 of 30 | missed |
 
 Release 1.2's own targets, each counted the same way for both releases from
 sign-off's instance power at TT with the locked workloads (runs
@@ -211,21 +245,41 @@ Closed on the way to release 1.4: the repository's sources are release
 run `synth-32`'s netlist and database byte for byte (`synth-base-1`), and
 release 1.3's configuration passed again on `eco-9` with `signoff-10`'s
 figures (`signoff-11`, SIGNOFF PASS, nothing pending, every own check).
-Open in release 1.4: routing, the ECO stage, sign-off at 875 ps and under
-the 1.0 GHz limits, the power and energy target, the hand-off, and the second
-testbench on a final netlist (below).
+The second testbench's failures on release 1.3's final netlist
+(`probe-drs-1`) came from the project's clock-gate model in Verilator, not
+from the block: a falling `clk` edge that wakes no process in Verilator
+5.046, once a CU, was missed by the four-state latch, which Verilator runs as
+a triggered process, and four gates then passed the next edge with the
+enable of the cycle before (`probe-drs-2`: the RTL with that model fails the
+same 7 runs). Under Verilator the model is now the RTL's plain latch, and the
+second testbench passes all 13 runs on release 1.3's final netlist at 1.0 ns
+(`probes-netlist-1`) and on the grade's at 875 ps (`probes-netlist-2`), with
+an injected `u_drs` fault still failing. No earlier result changes: the
+four-state netlist check runs on Icarus with the unchanged model, and the
+scan shift simulation uses the kit's models.
 
-Open in release 1.3 and weaknesses found on the way: the second testbench, run on release 1.3's final
-netlist with Verilator and the project's own cell models, fails 7 of its 13
-runs (`probe-drs-1`; release 1.2's netlist failed 2 of 3). The `u_drs`
-checker is right about what that simulation does: the merge unit writes a
-wrong distortion for the 32x32 TU when a CU directly follows another, and
-four runs also give wrong decisions or levels at the ports. On the same
-netlist sign-off's gate-level simulation passes the same twelve tests from
-four starting states each, and its equivalence check proves the netlist
-equal to the RTL, so the failures point to the project's netlist simulation
-(its models or their scheduling in Verilator) rather than to the block.
-Where in the transform the first difference arises was not found. On a netlist the
+Closed in release 1.4 so far (`signoff-14` on `eco-13`, each figure there):
+setup at 875 ps in both modes at SS, TT and FF (+7.9 ps at SS), hold (+7.8 ps
+at FF with the released repair margins), LVS, parasitics, DRC, slew,
+capacitance and fanout, port buffers, clocks and port skew, SDC against the
+grade's limits, exceptions, equivalence with the RTL, gate-level simulation
+at 875 ps, IR drop (1.27%), goals (cycles, latency, outline); the own checks:
+clock insertion 274.9 ps and skew 42.7 ps, SLVT 3.44%, outline, layers, scan
+shift through all eight chains, the four-state check on the RTL and the final
+netlist, both power ratios (0.320 and 0.087) and the standard cells' power
+at full load (37.26 mW against 39.1).
+
+Open in release 1.4: the one routing spot of `signoff-14` (a corner spacing
+on M2 between `_060879_` and `u_merge.drs_wdata[17]`, a net that the ECO
+stage routed, found by the stage's check and not counted, since the check
+dropped the backslashes of escaped names; corrected in `flow/eco_check.tcl`,
+not yet rerun), so SIGNOFF PASS, the run of the same block under the 1.0 GHz
+configuration (`signoff-15`: the same one routing spot, 27 checks
+pass, setup +132.9 ps at SS at 1.0 GHz), `signoff run --release`, the hand-off of the
+grade and its timing models checked at 875 ps, and making the grade the
+default block. Release 1.3 stays the default block until then.
+
+Open in release 1.3 and weaknesses found on the way: on a netlist the
 four-state check needs `cfg_rst_n` asserted with `rst_n` at power-up, since
 the unreset configuration side otherwise makes `res_ready` unknown in gates.
 After a reset the five memories whose enables reset to 1 still make one
@@ -264,7 +318,12 @@ typical timing only, so every SRAM path, the SRAM power and LVS at the macros
 are estimates. Hold at FF is met by 1.8 ps (2.9 ps in release 1.1.1).
 Detailed routing needs 41.2 to 42.4 GB of the machine's 47. Sign-off runs the second testbench on the RTL only, and
 its gate checker binds to the RTL's clock-gate cell, which the netlists
-replace with its SLVT twin. The timing models are checked by OpenSTA, which
+replace with its SLVT twin; the project's own run on the final netlists
+(`make check_probes_netlist`) has no gate checker for the same reason. In
+Verilator 5.046 the lane's testbench loses a falling `clk` edge about once a
+CU, for a reason not found; the models now see through it, but a lost edge
+on a flip-flop's own clock would make that flip-flop skip an edge, and the
+Verilator form of the gate model has no self-test of its own. The timing models are checked by OpenSTA, which
 also measured the block for them: a reader that interpolates Liberty tables
 otherwise, or takes an input's capacitance from the late view in min
 analysis, is not covered. Between the check's points the models rest on the
@@ -332,7 +391,8 @@ the flow of the default block through global placement with
 `scripts/check_floorplan.py` (release 1.2's block, synthesized from release
 1.2's sources in `build/base-1.2`), `signoff run --early` on the placed
 database, and the equivalence of release 1.3's RTL with release 1.2's
-(`make equiv_eco`). CI_LINE_PLACEHOLDER
+(`make equiv_eco`). A clean clone of commit 83877f4 passed in 25 minutes
+(the commit after it changes documents and run records only).
 
 ## Building and signing off
 
@@ -365,7 +425,15 @@ byte for byte. With `BLOCK=1.4` the targets build the 1.143 GHz grade from
 the repository's RTL with `flow/config_1_4.mk` and
 `constraints/rqt_lane_1143.func.sdc`, in `build/flow-1.4`, and sign-off
 reads `signoff/rqt_lane_1143.toml` (`signoff/rqt_lane_1143_1000.toml` for the
-same block under the 1.0 GHz limits).
+same block under the 1.0 GHz limits, `make BLOCK=1.4 signoff_1000`). The
+grade's ECO stage (`flow/eco_1_4.tcl`) puts hold cells before macro pins
+within 10 ps of a hold miss, repairs slew, setup and hold, routes again the
+nets in `flow/eco_1_4_reroute.txt`, and routes only the changed nets, in up
+to three rounds checked by `flow/eco_check.tcl`. `flow/gap/gap.py` times a
+database at the grade's clock by class of path (run record "Release 1.4:
+the 1.143 GHz grade"), and `make check_probes_netlist` runs the second
+testbench on the final netlist of releases 1.3 and 1.4 at their periods
+(about 35 minutes, most of it the Verilator build, 10 GB).
 `scripts/check_block_files.sh BLOCK TARGET...` runs targets under `strace`
 and fails if they touch the other block's build folders.
 `flow/trial.sh NAME FROM TO` runs a trial of release 1.2's settings
