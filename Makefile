@@ -20,8 +20,9 @@ SIGNOFF ?= signoff
 # builds release 1.1.1's block from flow/config.mk into build/flow exactly as released. Release
 # 1.3 is an ECO on release 1.2's routed block (below). Release 1.4, the 1.143 GHz grade, is a
 # block of its own from release 1.3's RTL, with flow/config_1_4.mk and its constraints from
-# synthesis on, in build/flow-1.4. Nothing of one block is read or rebuilt for another.
-BLOCK ?= 1.3
+# synthesis on, in build/flow-1.4, and is the default. Nothing of one block is read or rebuilt
+# for another.
+BLOCK ?= 1.4
 BASE12 := build/base-1.2
 ECO13_PATCHES := eco/tests.patch eco/rtl.patch
 ifeq ($(BLOCK),1.1.1)
@@ -273,9 +274,11 @@ early: place
 model:
 	$(PYTHON) -m pytest -q model flow/handoff
 
-# Release 1.3's design and testbench, which the repository holds
+# Release 1.3's design and testbench, which the repository holds, and the same testbench at the
+# grade's clock of 875 ps. The grade has release 1.3's RTL and bench, so mutants and coverage run once.
 bench:
 	$(SIGNOFF) run signoff/rqt_lane_1_3.toml -j $(NUM_CORES) --out build/signoff/rqt_lane_1_3.function --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/rqt_lane_1143.toml -j $(NUM_CORES) --out build/signoff/rqt_lane_1143.function --only lock,design,bench
 
 # The testbench at the other transform sizes, 24, 40 and 48, on six threads
 bench_sizes:

@@ -149,3 +149,10 @@ signoff-14,2026-12-26,1104ca2+eco,make signoff (BLOCK=1.4) on eco-13: SIGNOFF FA
 probes-netlist-2,2026-12-26,1104ca2+eco,tb/probes.sh on eco-13's final netlist at 0.875 ns: SECOND BENCH PASS 13 runs (built in 1443 s),,,,,,17790,129938,release_1_4.rst
 eco-check-fix-1,2026-12-26,1104ca2+eco,flow/eco_check.tcl with the sources split on spaces; alone on eco-13's 6_1_fill.odb and its 84 changed nets: 1 marker counted (Corner Spacing on M2; _060879_ and u_merge.drs_wdata[17]; sign-off's spot) and one spot blocked,,,,,,17790,129938,release_1_4.rst
 signoff-15,2026-12-26,1104ca2+eco,signoff/rqt_lane_1143_1000.toml (1.0 GHz limits and constraints) on eco-13: SIGNOFF FAIL; 27 passed; routing: the same Corner_Spacing marker on M2; setup +132.9 ps SS; hold +7.8 ps FF; 56.77 mW (cells 32.68); IR 1.12%,0.1329,0,0.0078,0,0,17790,129938,release_1_4.rst
+eco-14,2026-12-26,1104ca2+eco,make BLOCK=1.4 eco with the corrected routing check on route-8: the cells of eco-13 (43 HB1xp67 at macro pins); 84 nets routed; round 1 counted 1 marker (the Corner_Spacing spot of signoff-14) and round 2 none; 41 min on 8 threads,0.0079,0,0.0078,,0,17790,129938,release_1_4.rst
+signoff-16,2026-12-26,1104ca2+eco,make -k -j3 BLOCK=1.4 RECORD=--record signoff_run power_quarter power_idle on eco-14: SIGNOFF PASS; 28 passed; nothing pending; rows of rqt_lane_1143 written; setup +7.9 ps SS; hold +7.8 ps FF; 64.66 mW (cells 37.26); IR 1.27%; power-quarter-16 11.92 mW and power-idle-16 3.23 mW; own checks by command all pass (274.9/42.7 ps; ratios 0.320/0.087; SLVT 3.44%; scan; four-state RTL and netlist),0.0079,0,0.0078,0,0,17790,129938,release_1_4.rst
+probes-netlist-3,2026-12-26,1104ca2+eco,tb/probes.sh on eco-14's final netlist at 0.875 ns: SECOND BENCH PASS 13 runs,,,,,,17790,129938,release_1_4.rst
+signoff-17,2026-12-26,1104ca2+eco,make BLOCK=1.4 RECORD=--record signoff_1000 beside release 1.3's sign-off and power runs: main process killed by the kernel's out-of-memory killer after 13 min (12.4 GB resident); nothing judged; no rows written,,,,,,,,release_1_4.rst
+eco-15,2026-12-26,1104ca2+eco,make BLOCK=1.3 eco_1_3 with the corrected routing check (release 1.3's ECO again on release 1.2's database): 29 nets; round 1 counted 3 markers and round 2 none (as eco-9),,,,,,17585,127612,release_1_4.rst
+signoff-18,2026-12-26,1104ca2+eco,make -k BLOCK=1.4 RECORD=--record signoff_1000 on eco-14 (1.0 GHz limits and constraints): SIGNOFF PASS; 28 passed; rows of rqt_lane_1143_1000 written; setup +132.9 ps SS; hold +7.8 ps FF; 56.77 mW (cells 32.68); IR 1.12%,0.1329,0,0.0078,0,0,17790,129938,release_1_4.rst
+signoff-19,2026-12-26,1104ca2+eco,make -k -j3 BLOCK=1.3 signoff_run power_quarter power_idle then make -k BLOCK=1.3 own_checks on eco-15: SIGNOFF PASS; 30 passed incl. frozen goals record; setup +28.9 ps SS; hold +1.6 ps FF; 56.71 mW; every own check passes (275.1/45.0 ps; ratios 0.322/0.090; SLVT 2.25%; second testbench 13 of 13 at 1.0 ns),0.0289,0,0.0016,0,0,17585,127612,release_1_4.rst
