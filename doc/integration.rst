@@ -463,11 +463,12 @@ The 1.143 GHz grade
 Release 1.4 builds the same RTL for an 875 ps ``clk`` in the same outline,
 with the same pins, supply straps and port budgets in time (400 ps on the
 residual port, 500 ps on the level and decision ports, 2.25 ns on the
-register port, each from the mean clock arrival). The grade is routed and
-not yet signed off (run ``signoff-14`` fails one routing spot), and its
-hand-off views have not been written, so the figures below are for planning
-only. Its mean clock arrivals, measured by sign-off as above
-(``signoff-14``):
+register port, each from the mean clock arrival). It is the default block
+(``BLOCK=1.4``), signed off in run ``signoff-16`` on its ECO block
+``eco-14`` (``route-8`` of the grade, flow variant ``eco`` of
+``build/flow-1.4``), and its views come from ``make handoff`` on that
+database and those runs (``handoff-12``). Its mean clock arrivals, measured by
+sign-off as above (``signoff-16``):
 
 ======  =========================  =============================
 Corner  ``clk`` mean arrival (ps)  ``cfg_clk`` mean arrival (ps)
@@ -481,13 +482,31 @@ At TT and full load the grade draws 64.66 mW, 27.39 mW of it the SRAMs'
 estimates scaled to the clock (2.29 mW for each 256x64 macro and 1.37 mW for
 each 128x64 macro) and 37.26 mW the standard cells. Its static drop is 1.27%
 of the supply. The port registers lie within 18.0 ps of the mean arrival.
+The same database also passes under the 1.0 GHz limits and constraints
+(``signoff-18``: setup +132.9 ps at SS, 56.77 mW at TT and full load, 1.12%
+of drop with the 1.0 GHz SRAM power), so a chip may place the grade's block in
+a 1.0 GHz slot; its clock arrivals are the same.
+
+The grade's views are those of the table in Hand-off views,
+under ``build/handoff-1.4``, with the timing models characterized at 875 ps
+from ``constraints/rqt_lane_1143.func.sdc`` (``rqt_lane_func_SS_late.lib``
+and so on). Each model bounds the block at every port, mode and corner
+(``handoff-12``: 80,064 arcs at 27 points each, the closest by 0.045 ps, a
+hold margin of ``cfg_wdata[8]`` at TT). Their clock-to-output tables are held
+monotone in the load, since OpenSTA's clock to output at some of the grade's
+outputs falls as the load grows (by 2.5 ps at 8 fF on ``cfg_rdata[6]``, run
+``handoff-11``): below such a step the late view is up to 3.3 ps later than
+the block at SS, and the early view can be earlier. The scan enable may
+change 22.8 ps after the last shift edge at FF and must be stable 673.6 ps
+before capture at SS.
 
 Refreshing the figures
 ----------------------
 
 After the next routed run, ``make signoff`` and then ``make handoff`` give
-every figure in this note. The folders below are release 1.3's, the default
-block; with ``BLOCK=1.2`` they end in ``-1.2``, and with ``BLOCK=1.1.1`` they
+every figure in this note. The folders below are release 1.3's
+(``BLOCK=1.3``); those of the default block, release 1.4, end in ``-1.4``,
+with ``BLOCK=1.2`` they end in ``-1.2``, and with ``BLOCK=1.1.1`` they
 have no suffix.
 
 ===================================  ===============================================================

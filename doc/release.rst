@@ -17,8 +17,11 @@ release sees a changed input.
 =========  ==================================  ===============================================
 Release    Build and sign-off                  Sources, configuration and folders
 =========  ==================================  ===============================================
-1.3        ``make -k signoff``                 the repository's RTL, synthesized in
-           (``BLOCK=1.3``, the default)        ``build/eco-1.3/synth``; the ECO on release
+1.4        ``make -k signoff``                 the repository's RTL; ``build/flow-1.4``;
+           (``BLOCK=1.4``, the default)        ``signoff/rqt_lane_1143.toml`` and
+                                               ``signoff/rqt_lane_1143_1000.toml``
+1.3        ``make -k BLOCK=1.3 signoff``       the repository's RTL, synthesized in
+                                               ``build/eco-1.3/synth``; the ECO on release
                                                1.2's block in ``build/eco-1.3/flow``;
                                                ``signoff/rqt_lane_1_3.toml``
 1.2        ``make -k BLOCK=1.2 signoff``       release 1.2's copy; ``build/flow-1.2``;
@@ -64,22 +67,40 @@ the same block under the 1.0 GHz limits. What changed:
   latch, which ended the second testbench's failures on a netlist
   (``probe-drs-2``).
 
-The grade's block is routed and has passed every check but one. Its
-sign-off run ``signoff-14``, on the ECO block ``eco-13``, passes 27 of 28
-checks: setup +7.9 ps at SS with OCV (+28.9 ps in release 1.3 at 1.0 GHz),
-hold +7.8 ps at FF with the released repair margins, LVS, DRC, slew, clocks,
-IR drop 1.27% with the grade's SRAM power, gate-level simulation at 875 ps,
+The grade is signed off. Its sign-off run ``signoff-16``, on the ECO block
+``eco-14``, ends in SIGNOFF PASS with nothing pending, 28 checks: setup
++7.9 ps at SS with OCV (+28.9 ps in release 1.3 at 1.0 GHz), hold +7.8 ps at
+FF with the released repair margins, routing, LVS, DRC, slew, clocks, IR
+drop 1.27% with the grade's SRAM power, gate-level simulation at 875 ps,
 equivalence with the RTL, and the goals. At TT and full load it spends
 64.66 mW, 37.26 mW of it in the standard cells, which is 66.8 nJ a CU, the
 same as release 1.3; the ratios of quarter load and idle are 0.320 and 0.087.
 Every own check passes on the same database: clock insertion 274.9 ps and
 skew 42.7 ps, SLVT 3.44%, the outline, layers, scan shift, the four-state
 check on the RTL and the final netlist, and the second testbench on the
-final netlist at 875 ps. The failing check is ``routing``: one corner
-spacing on M2 beside a net that the ECO stage routed, which the stage's own
-check found and did not count, because it lost the backslashes of the
-escaped net name. The check is corrected (``flow/eco_check.tcl``), and the
-ECO stage and sign-off have to run again.
+final netlist at 875 ps. The same database passes under the 1.0 GHz limits
+and constraints (``signoff-18``: setup +132.9 ps at SS, 56.77 mW), so one
+block serves both grades. The first sign-off of the grade (``signoff-14``)
+failed on one corner spacing beside a net that the ECO stage routed, which
+the stage's own check found and did not count, because it lost the
+backslashes of the escaped net name; the check is corrected
+(``flow/eco_check.tcl``), and in ``eco-14`` it counted that spot in the first
+round and none in the second. The grade is the default block from this
+release on (``BLOCK=1.4``). Its hand-off (``handoff-12``) wrote 47 views
+and read each back, and every timing model bounds the block at 875 ps, 80,064
+arcs at every port, mode and corner. ``signoff run --release``
+(``release-6``) misses the general mutant bar by one, as every release has
+(25 of 30 by the design's own bench, ``release-5``'s draw and survivors), and
+passes its 28 other checks.
+
+The first hand-off of the grade (``handoff-11``) failed its check of model
+against block at 48 late clock-to-output arcs, by up to 0.118 ps: OpenSTA's
+clock to output of ``cfg_rdata[6]`` stayed flat up to 7 fF and dropped
+2.5 ps at 8 fF, and a table through the measured points lay below the flat
+part between them. ``flow/handoff/liberty.py`` now holds each clock-to-output
+table monotone in the load before it bounds the midpoints, which only moves
+values outward (at most 3.34 ps of clock to output at SS). Release 1.3's
+views were written before that change.
 
 =======================  ==============================================================
 Run                      What it is
@@ -92,7 +113,8 @@ Run                      What it is
 ``grade-abc-speed-1``    ABC's delay script, stopped at the floorplan
 ``grade-1``              the grade to global route
 ``route-8``              its detailed route
-``eco-10`` to ``eco-13`` its ECO stage, in four runs
+``eco-10`` to            its ECO stage, in four runs
+``eco-13``
 ``signoff-12``,          stopped sign-off runs: an open net, then a hold miss at a
 ``signoff-13``           macro's chip enable
 ``signoff-14``           ``make signoff`` of the grade on ``eco-13``, with its power runs
@@ -103,14 +125,28 @@ Run                      What it is
 ``probes-netlist-2``     final netlists
 ``power-limit-fault-1``  the energy check seen failing
 ``eco-check-fix-1``      the corrected ECO routing check on ``eco-13``, finding the spot
+``eco-14``               the grade's ECO stage with the corrected check: the spot
+                         counted in round 1, none in round 2
+``signoff-16``           ``make signoff`` of the grade on ``eco-14``: SIGNOFF PASS,
+                         with ``power-quarter-16``, ``power-idle-16``, the own checks
+                         and ``probes-netlist-3``
+``signoff-17``           the 1.0 GHz configuration, stopped by the out-of-memory killer
+``signoff-18``           the 1.0 GHz configuration on ``eco-14``: SIGNOFF PASS
+``eco-15``,              release 1.3's ECO stage with the corrected check, and release
+``signoff-19``           1.3's configuration on it: SIGNOFF PASS, ``signoff-10``'s figures
+``release-6``            ``signoff run --release`` on the grade
+``handoff-11``           the grade's hand-off: 48 late arcs of ``cfg_rdata[6]`` not bounded
+``handoff-12``           the hand-off with the tables held monotone in the load; its
+                         check fails on a latest-only model (``model-check-fault-6``)
 =======================  ==============================================================
 
-What stays open: the routing spot and with it SIGNOFF PASS,
-the same block under the 1.0 GHz configuration (``signoff-15``, which
-fails on the same spot alone, with setup +132.9 ps at SS), ``signoff run --release`` on the grade, the
-grade's hand-off and the check of its timing models at 875 ps, and making the
-grade the default block, which waits for its sign-off. Release 1.3 stays the
-default block and passes on this commit (``signoff-11``).
+What stays open: the general mutant bar at a release (one short, as in
+every release); an early timing model just after a drop of OpenSTA's clock
+to output between two measured loads, which the tables cannot bound and the
+check did not meet on this block; and why OpenSTA's value at a load depends
+on what the session timed before. Release 1.3 passes on this commit on its own
+database (``signoff-19``). Releases 1.2 and 1.1.1 were not signed off again
+on this commit.
 
 Release 1.3
 ===========

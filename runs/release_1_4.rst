@@ -270,9 +270,7 @@ check alone on ``eco-13``'s database and the 84 nets: it counts exactly
 sign-off's marker (``Corner Spacing | net:_060879_
 net:u_merge.drs_wdata\[17\] | 182.2370 163.5120 182.2540 163.5300 um |
 M2``, count 1) and writes its blocked spot, so the next round would route
-around it. The ECO stage has to run
-again, so that the spot is blocked and the net routed around it in a second
-round, and sign-off after it. That was not done in this session.
+around it. The ECO stage and sign-off then ran again (below).
 
 The other figures of ``signoff-14`` (each check passed):
 
@@ -316,13 +314,168 @@ routing spot alone: 27 checks pass, setup +132.9 ps at SS, hold +7.8 ps at
 FF, 56.77 mW at TT and full load (32.68 mW in the standard cells), IR drop
 1.12%. Its record rows were not kept either.
 
+The ECO stage again, and the grade signed off
+---------------------------------------------
+
+``eco-14`` is ``make BLOCK=1.4 eco`` with the corrected check, on ``route-8``
+(41 minutes on 8 threads). The stage's cell edits are those of ``eco-13``: 43
+HB1xp67 hold cells before macro pins, the chip enable of ``u_out.u_ls2`` at
+-2.09 ps in the flow's timer first, and the same 84 changed nets. Round 1
+routed the 84 nets with every other net held (130,479 nets' wiring given
+back) and its check counted one marker, sign-off's spot of ``signoff-14``;
+round 2 routed them again with that spot blocked
+(``M2 182219 163494 182272 163548`` in database units) and counted none::
+
+    nets routed: 84, nets held and given back: 130479, markers: 0
+    ECO routing round 1: 1 markers with a changed net
+    nets routed: 84, nets held and given back: 130479, markers: 0
+    ECO routing round 2: 0 markers with a changed net
+
+``signoff-16`` (``make -k -j3 BLOCK=1.4 RECORD=--record signoff_run
+power_quarter power_idle``, 30 minutes; power runs ``power-quarter-16`` and
+``power-idle-16``) ends in SIGNOFF PASS with nothing pending::
+
+    PASS  routing      6 of 6 items passed, 1434 s
+    PASS  gatesim      24 of 24 items passed, 1445 s
+    PASS  ir           2 of 2 items passed, 1522 s
+    PASS  drc          3 of 3 items passed, 1608 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS rqt_lane_1143: 28 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults, record
+
+``record`` is not applicable in a recording run ("18 figures were written to
+runs/signoff.csv, not compared"): it wrote the rows of ``rqt_lane_1143``
+beside release 1.3's rows of ``rqt_lane``, which stay.
+Every figure equals ``signoff-14``'s to the last digit that sign-off prints
+(setup +7.863 ps at SS, hold +7.766 ps at FF, 64.656 mW, 669,190 um of wire,
+IR drop 1.27%): the second round moved one wire of one net. The own checks
+ran on the same database, by command beside the sign-off run, and all pass:
+clock insertion 274.9 ps and skew 42.7 ps on ``clk`` at SS (103.4 and 8.4 ps
+on ``cfg_clk``), the ratios 0.320 and 0.087 and 37.26 mW of standard cells
+at full load against 39.1, the outline (51.99% at the floorplan), SLVT
+3.444% (4,475 of 129,938 logic cells), layers and supply pins, scan shift
+through all eight chains (2,600 to 2,604 flip-flops each and 59 in the
+configuration chain), the four-state check with its SRAM check on the RTL
+and on the final netlist, and the second testbench on the final netlist at
+875 ps (``probes-netlist-3``: 13 runs pass).
+
+``signoff-17`` was the grade under the 1.0 GHz configuration, started while
+release 1.3's sign-off and its two power runs ran beside it. The kernel's
+out-of-memory killer stopped its main process 13 minutes in (12.4 GB
+resident; the machine has 47 GB), so it judged nothing and its orphaned
+steps were stopped by hand. ``signoff-18`` ran it again with only release
+1.3's own checks beside it (``make -k BLOCK=1.4 RECORD=--record
+signoff_1000``, 30 minutes): SIGNOFF PASS with nothing pending, 28 checks
+pass, and its 18 figures were written under ``rqt_lane_1143_1000``. At
+1.0 GHz the grade's block has +132.9 ps of setup at SS (+244.1 at TT, +282.8
+at FF), +7.8 ps of hold at FF, 56.77 mW at TT and full load (24.09 mW the
+SRAMs, 32.68 mW the standard cells, against release 1.3's 32.62), and 1.12%
+of static drop, so the chip can use the one block for both grades.
+
+Release 1.3 on this commit
+--------------------------
+
+The corrected check changes the input hash of release 1.3's ECO stage too,
+so ``make BLOCK=1.3 eco_1_3`` ran it again (``eco-15``, beside ``eco-14``).
+Release 1.3's changed nets have no escaped names, and the stage did what it
+did in ``eco-9``: round 1 routed the 29 nets and counted 3 markers, round 2
+routed them around those spots and counted none. Release 1.3's
+configuration passed on the result (``signoff-19``, ``make -k -j3
+BLOCK=1.3 signoff_run power_quarter power_idle``, then ``make -k BLOCK=1.3
+own_checks``): SIGNOFF PASS, 30 checks, nothing pending, with ``frozen``,
+``goals`` and ``record`` passing and ``signoff-10``'s figures (setup
++28.902 ps at SS, hold +1.634 ps at FF, 56.715 mW, 656,063 um of wire, IR
+drop 0.86%). Every own check passes on the same database: the synthesized
+netlist is ``synth-32``'s, clock insertion 275.1 ps and skew 45.0 ps, SLVT
+2.251%, the outline, layers, both power ratios (0.322 and 0.090), scan shift
+through all eight chains, the four-state check with its SRAM check on the
+RTL and on the final netlist, and the second testbench on the final netlist
+at 1.0 ns (13 runs pass).
+
+The release bars and the hand-off
+---------------------------------
+
+``signoff run --release signoff/rqt_lane_1143.toml -D variant=eco`` on
+``eco-14`` (``release-6``, 30 minutes) ends in SIGNOFF FAIL on the general
+mutant bar alone, as listed for every release since 1.0::
+
+    FAIL  mutants      1 of 2 items passed, 1796 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL rqt_lane_1143 (not signed off): 28 passed; failed: mutants
+
+The draw and its outcome are ``release-5``'s mutant for mutant (the same 52
+changes with the repository's paths, the same five general and five control
+survivors), since the grade has release 1.3's RTL and bench. The 28 other
+checks pass, ``routing``, ``goals`` and ``record`` (against the rows that
+``signoff-16`` wrote) among them; there is no other finding.
+
+``make handoff`` on ``eco-14`` and ``signoff-16``'s runs (``handoff-11``, four
+sessions, 30 minutes) wrote and read back every view, and its check of model
+against block failed in every mode and corner, on late clock to output alone::
+
+    model check func SS: miss: clock to output, late of cfg_rdata[6] at cfg_clk,
+        rise, clock slew 55 ps, load 7.3: model 205.217 ps, block 205.330 ps
+    model check func FF: FAIL (12 misses)
+    handoff: FAIL the models are not bounded by the block in func SS, func TT,
+        func FF, shift SS, shift TT, shift FF
+
+48 arcs of ``cfg_rdata[6]`` (and of ``cfg_rdata[1]`` at FF) missed by up to
+0.118 ps at the check's load of 7.3 fF. The characterization's rows show the
+cause: OpenSTA's late clock to output of ``cfg_rdata[6]`` at SS stayed at one
+value from 0.5 to 7 fF (205.798 ps at a clock slew of 60 ps, with the same
+output slew of 57.157 ps at every load) and fell by 2.5 ps at 8 fF (203.327 ps)
+before it grew by 2.57 ps a fF. Release 1.3's block gives the same port a
+smooth line from 180.5 ps at 0.5 fF. The table follows the drop between its
+index points at 6 and 8 fF; the midpoint at 7 fF moved both points up by
+1.24 ps, but at 7.3 fF the line still lies below the flat value, and the
+0.25 ps guard is meant for bends of a few hundredths. In a session of its own
+on the same database and parasitics (``set_load`` of 4, 7, 8 and 9 fF on
+``cfg_rdata[6]``, with and without ``sta::delays_invalid``), OpenSTA gave
+217.173 ps for every load, so the arc's value at a load depends on what the
+session timed before: a state of OpenSTA's delay calculation on this net,
+whose route is long (a 694 ohm segment and 8 fF of wire, most of it coupling,
+against 0.1 fF in release 1.3), not a property of the driver. The grade's
+characterization shows arcs that fall with the load at 21 to 30 outputs in
+each corner of the functional mode, by up to 3.3 ps (``dec_valid``); release
+1.3's (``handoff-10``) shows them at 14 to 27 outputs, by up to 1.8 ps
+(``res_ready``), and its check passed, so its steps lay where the check's
+points did not show them.
+
+``flow/handoff/liberty.py`` now holds each clock-to-output table monotone in
+the load before it bounds the midpoints: a late table takes at each load the
+largest value measured at that load or a smaller one, an early table the
+smallest at that load or a larger one. A real driver's delay and slew do not
+fall as its load grows, so this only moves values outward; each view's
+header gives the largest move (at SS, 3.34 ps of late clock to output and
+7.76 ps of late output slew). Its test builds a table over a made-up arc with
+such a drop and shows the late table below the arc between measured points
+without the hold and above it with it. The early side is not fully covered:
+just after a drop the block lies below the next measured point, which no
+table through the measured points bounds; the check found no such point on
+this block.
+
+``make handoff`` again (``handoff-12``, eight sessions, 15 minutes): 47 views,
+each read back, and every timing model bounds the block at every port, mode
+and corner, 80,064 arcs at 27 points each, the closest by 0.045 ps (hold of
+``cfg_wdata[8]`` at TT)::
+
+    model check func SS: PASS   ...   model check shift FF: PASS
+    handoff: 47 views in build/handoff-1.4, each read back
+
+The netlist read back with each corner's parasitics and resolved constraints
+gives sign-off's figures (setup +7.9 ps at SS, hold +7.8 ps at FF). The scan
+enable may change 22.8 ps after the last shift edge at FF and must be stable
+673.6 ps before capture at SS. ``make model_check_fault``
+(``model-check-fault-6``) fails the check with release 1.1's latest-only
+model as the early view at SS, with 5,933 misses, as it must.
+
 Pictures
 --------
 
 .. image:: routed_1_4.png
 
-The grade's routed block after ``eco-13`` (``runs/routed_1_4.png``, the
-flow's final picture of the ECO variant). The SRAMs, pins and outline are
+The grade's routed block after ``eco-14`` (``runs/routed_1_4.png``, the
+flow's final picture of the ECO variant, made again after ``eco-14``). The SRAMs, pins and outline are
 release 1.3's; the transform fills the west half as before.
 
 .. image:: routed_1_4_worst_path.png
@@ -334,11 +487,19 @@ with the clock's path from the pin at the middle of the south edge.
 What was not done, and weaknesses
 ---------------------------------
 
-* The ECO stage with the corrected check and the sign-off run after it, so
-  the grade is not signed off. The record rows of ``rqt_lane_1143`` were not
-  kept, since ``signoff-14`` failed.
-* ``signoff run --release`` on the grade, its hand-off and the check of its
-  timing models at 875 ps, and making it the default block.
+* The general mutant bar at a release is missed by one, as in every release
+  (``release-6``), for the reasons listed in the README.
+* An early timing model is not bounded just after a drop of OpenSTA's clock
+  to output between two measured loads. The check found no such point on
+  this block, but the characterization shows drops at up to 30 outputs.
+  Why OpenSTA's arc at a load depends on what the session timed before was
+  not found, and the long route of ``cfg_rdata[6]`` (8 fF of wire) was left
+  as it is, since every sign-off check of the port passes.
+* Release 1.3's views (``handoff-10``) were written before the tables were
+  held monotone in the load and were not written again.
+* ``signoff-17`` was stopped by the out-of-memory killer: a sign-off run, a
+  second sign-off run with two power runs, and a netlist simulation do not
+  fit in 47 GB together.
 * Releases 1.2 and 1.1.1 were not signed off again on this commit. Their
   stages rebuild nothing, and release 1.2's synthesis from the copy is the
   released netlist and database byte for byte.

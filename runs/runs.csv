@@ -156,3 +156,7 @@ signoff-17,2026-12-26,1104ca2+eco,make BLOCK=1.4 RECORD=--record signoff_1000 be
 eco-15,2026-12-26,1104ca2+eco,make BLOCK=1.3 eco_1_3 with the corrected routing check (release 1.3's ECO again on release 1.2's database): 29 nets; round 1 counted 3 markers and round 2 none (as eco-9),,,,,,17585,127612,release_1_4.rst
 signoff-18,2026-12-26,1104ca2+eco,make -k BLOCK=1.4 RECORD=--record signoff_1000 on eco-14 (1.0 GHz limits and constraints): SIGNOFF PASS; 28 passed; rows of rqt_lane_1143_1000 written; setup +132.9 ps SS; hold +7.8 ps FF; 56.77 mW (cells 32.68); IR 1.12%,0.1329,0,0.0078,0,0,17790,129938,release_1_4.rst
 signoff-19,2026-12-26,1104ca2+eco,make -k -j3 BLOCK=1.3 signoff_run power_quarter power_idle then make -k BLOCK=1.3 own_checks on eco-15: SIGNOFF PASS; 30 passed incl. frozen goals record; setup +28.9 ps SS; hold +1.6 ps FF; 56.71 mW; every own check passes (275.1/45.0 ps; ratios 0.322/0.090; SLVT 2.25%; second testbench 13 of 13 at 1.0 ns),0.0289,0,0.0016,0,0,17585,127612,release_1_4.rst
+release-6,2026-12-26,1104ca2+eco,signoff run --release with signoff/rqt_lane_1143.toml on eco-14: SIGNOFF FAIL on mutants only (own testbench 25 of 30; the draw and survivors of release-5; as listed); 28 passed incl. routing goals record; 30 min,0.0079,0,0.0078,0,0,17790,129938,release_1_4.rst
+handoff-11,2026-12-26,1104ca2+eco,make BLOCK=1.4 HANDOFF_JOBS=4 handoff on eco-14 and signoff-16: 47 views read back; model check FAIL in every mode and corner: 48 late clock-to-output arcs of cfg_rdata[6] (and cfg_rdata[1] at FF) at 7.3 fF by up to 0.118 ps (OpenSTA's arc flat to 7 fF then 2.5 ps lower at 8 fF); 30 min,,,,,,17790,129938,release_1_4.rst
+handoff-12,2026-12-26,1104ca2+eco,make BLOCK=1.4 handoff with clock-to-output tables held monotone in the load: 47 views; each read back; every model bounds the block at all 80064 arcs; closest 0.045 ps (hold of cfg_wdata[8] at TT); scan_en 22.8 ps after the last shift edge at FF and 673.6 ps before capture at SS; 15 min on eight sessions,,,,,,17790,129938,release_1_4.rst
+model-check-fault-6,2026-12-26,1104ca2+eco,make BLOCK=1.4 model_check_fault after handoff-12 (PASS: the check fails with 5933 misses on a latest-only model as the early view),,,,,,17790,129938,release_1_4.rst

@@ -16,6 +16,17 @@ earliest and the latest insertion at the sinks). Every arc is a table: clock to 
 clock's slew at its port and the output load, setup and hold over the clock's slew and the
 input's slew, insertion over the clock's slew.
 
+Clock to output is first held monotone in the load: a late table takes at each load the largest
+value measured at that load or any smaller one, and an early table the smallest at that load or
+any larger one. A driver's delay and slew grow with its load, but OpenSTA's can fall: on release
+1.4's block the late clock to output of cfg_rdata[6] stayed at one value from 0.5 to 7 fF and
+then dropped by 2.5 ps at 8 fF, and a table that follows such a step between its index points
+lies below the block between them, which the midpoints and the guard below do not catch. Each view
+says in its header by how much, at most, that moved a measured value. An early table gains less:
+just after such a drop the block lies below the next measured point, by up to the arc's slope
+over the distance to that point, and only the check of model against block, at its own points,
+would show it.
+
 The characterization also measured the midpoints between the tables' index points. Where linear
 interpolation between index points falls on the unsafe side of a midpoint (below the block for a
 late arc or a margin, above it for an early arc), the index points around it are moved out by the
@@ -124,6 +135,26 @@ def interpolate(axis, values, x):
     raise LibertyError(f"{x} lies outside {axis}")
 
 
+def monotone_in_load(measured, upper):
+    """Measured clock-to-output points held monotone along the load, their second axis.
+
+    upper (a late table): each value becomes the largest at its load or any smaller load of the
+    same clock slew; otherwise (an early table) the smallest at its load or any larger one. Returns
+    the new points and the largest change of a value."""
+    held, changed = {}, 0.0
+    for x1 in sorted({x1 for x1, _ in measured}):
+        loads = sorted(x2 for y1, x2 in measured if y1 == x1)
+        if not upper:
+            loads.reverse()
+        extreme = None
+        for x2 in loads:
+            value = measured[(x1, x2)]
+            extreme = value if extreme is None else (max(extreme, value) if upper else min(extreme, value))
+            held[(x1, x2)] = extreme
+            changed = max(changed, abs(extreme - value))
+    return held, changed
+
+
 def bound_table(axis1, axis2, measured, upper, guard=GUARD):
     """Table over axis1 x axis2 (axis2 None for one axis) that bounds every measured point.
 
@@ -198,9 +229,14 @@ def build(grids, rows, mode, corner):
         if kind == "output":
             for edge in ("rise", "fall"):
                 for quantity, name in (("value", f"cell_{edge}"), ("slew", f"{edge}_transition")):
-                    early, moved_early = bound_table(clock_slews, loads, measured[(kind, port, clock, edge, "min", quantity)], False)
-                    late, moved_late = bound_table(clock_slews, loads, measured[(kind, port, clock, edge, "max", quantity)], True)
+                    points_early, held_early = monotone_in_load(measured[(kind, port, clock, edge, "min", quantity)], False)
+                    points_late, held_late = monotone_in_load(measured[(kind, port, clock, edge, "max", quantity)], True)
+                    early, moved_early = bound_table(clock_slews, loads, points_early, False)
+                    late, moved_late = bound_table(clock_slews, loads, points_late, True)
                     tables[name] = ("clock_to_output", early, late)
+                    for side, held in (("early", held_early), ("late", held_late)):
+                        key = f"clock to output {quantity}, {side}, held monotone in the load"
+                        moves[key] = max(moves[key], held)
                     moves[f"clock to output {quantity}, early"] = max(moves[f"clock to output {quantity}, early"], moved_early)
                     moves[f"clock to output {quantity}, late"] = max(moves[f"clock to output {quantity}, late"], moved_late)
             arcs[port].append(("rising_edge", clock, tables))
@@ -235,7 +271,8 @@ def write_view(path, view, mode, corner, header, types, ports, arcs, moves, grid
              "   on the final database with sign-off's parasitics of this corner; do not edit.",
              "   Clock to output is the " + ("earliest" if view == "early" else "latest") + " over all paths of each output;",
              "   setup and hold are the lane's worst margins and are the same in both views.",
-             "   Largest move of an index point to bound the measured midpoints (ps): "
+             "   Largest move of a measured value to hold clock to output monotone in the load, and of an index",
+             "   point to bound the measured midpoints (ps): "
              + "; ".join(f"{name} {value:.2f}" for name, value in sorted(moves.items()))
              + f"; and every value {GUARD} ps more, for the bends between measured points. */",
              f"library (rqt_lane_{mode}_{corner}_{view}) {{"]

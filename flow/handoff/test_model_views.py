@@ -186,3 +186,38 @@ def test_bound_table_adds_the_guard_outward(upper, sign):
     measured = sample(lambda x1, x2: 3.0 * x1 + 2.0 * x2 + 1.0)
     table, _ = liberty.bound_table(AXIS1, AXIS2, measured, upper, guard=0.25)
     assert table[0][0] == pytest.approx(3.0 * 5.0 + 2.0 * 1.0 + 1.0 + sign * 0.25)
+
+
+def stepped(x1, x2):
+    # A clock to output that stays flat up to 3.6 and then drops by 2.5 before it grows with the
+    # load, as OpenSTA timed cfg_rdata[6] on release 1.4's block between 7 and 8 fF
+    return 100.0 + x1 + (10.0 if x2 < 3.6 else 7.5 + 2.0 * (x2 - 3.6))
+
+
+@pytest.mark.parametrize("upper", [True, False])
+def test_monotone_in_load_bounds_a_step_between_measured_points(upper):
+    measured = sample(stepped)
+    held, changed = liberty.monotone_in_load(measured, upper)
+    table, _ = liberty.bound_table(AXIS1, AXIS2, held, upper, guard=0.0)
+    plain, _ = liberty.bound_table(AXIS1, AXIS2, measured, upper, guard=0.0)
+    between = [(x1, x2) for x1 in AXIS1 for x2 in (3.2, 3.4, 3.55, 3.7, 3.9)]
+    if upper:
+        assert changed == pytest.approx(2.5 - 2.0 * 0.4)
+        assert all(table_value(table, x1, x2) >= stepped(x1, x2) - 1e-9 for x1, x2 in between)
+        # Without it the late table lies below the step between the measured points
+        assert any(table_value(plain, x1, x2) < stepped(x1, x2) - 0.05 for x1, x2 in between)
+    else:
+        # An early table only moves down. Just after a drop the block lies below the next
+        # measured point, which no table through the measured points bounds (see liberty.py).
+        assert changed == pytest.approx(10.0 - 7.5 - 2.0 * 0.4)
+        for (x1, x2), value in held.items():
+            assert value <= measured[(x1, x2)]
+        assert all(table_value(table, x1, x2) <= stepped(x1, x2) + 1e-9 for x1, x2 in between if x2 < 3.6)
+
+
+def test_monotone_in_load_keeps_a_growing_arc():
+    measured = sample(lambda x1, x2: 100.0 + x1 + 3.0 * x2)
+    for upper in (True, False):
+        held, changed = liberty.monotone_in_load(measured, upper)
+        assert held == measured
+        assert changed == 0.0

@@ -1,7 +1,8 @@
 # Hoiho-RQT lane
 
 `rqt_lane` is the residual-quadtree split-decision lane of an 8K HEVC
-encoder, built as one flat ASAP7 block for 1.0 GHz. Each lane takes the
+encoder, built as one flat ASAP7 block, for 1.143 GHz (release 1.4, the
+default block) and for 1.0 GHz (release 1.3). Each lane takes the
 residual of a 32x32 luma coding unit with its QP and lambda, runs the HEVC core
 transform at 32, 16, 8 and 4 points on one shared multiplier array, quantizes
 and measures distortion two coefficients a cycle, estimates rate from
@@ -12,9 +13,37 @@ and the per-TU distortion and rate. The transform's multiplier count
 `N_MULT` is a parameter (24, 32, 40 or 48), and the block is built and
 signed off at 32.
 
-![routed lane](runs/routed_1_3.png)
+![routed lane, release 1.4](runs/routed_1_4.png)
 
-The picture is release 1.3's routed block: release 1.2's `route-7` after its
+The picture is release 1.4's routed block (`route-8` after its ECO stage
+`eco-14`). Release 1.4 is a 1.143 GHz grade of release 1.3's RTL (875 ps) in
+release 1.3's outline, pins and supply grid, so that fourteen lanes carry the
+load that sixteen carry at 1.0 GHz. Its limits are locked in
+`signoff/rqt_lane_1143.limits.toml`, and it is the default block
+(`BLOCK=1.4`). At 875 ps release 1.3's routed block misses setup by 96.1 ps
+at 1,473 endpoints (`gap-1`), nearly all of it cell delay behind five
+transform control registers, the `lvl_ready` port, the squarers, the cost
+merge and the multiplier groups' sums. A new implementation of the same RTL
+and netlist, with release 1.2's flow settings and the grade's constraints,
+closed setup at global route (`grade-1`, +7.2 ps) with no RTL change. Its
+whole sign-off run, `signoff-16`, with the grade's configuration
+(`signoff/rqt_lane_1143.toml`), ends in **SIGNOFF PASS with nothing
+pending**: 28 checks pass, and every own check passes on the same database.
+Setup is +7.9 ps at SS, hold +7.8 ps at FF with the released repair
+margins, and at TT and full load the block draws 64.66 mW, 37.26 mW of it in
+the standard cells, the same 66.8 nJ a CU as release 1.3. The same database
+passes under the 1.0 GHz limits and constraints in a configuration of its
+own (`signoff/rqt_lane_1143_1000.toml`, `signoff-18`: SIGNOFF PASS, setup
++132.9 ps at SS), so the chip can use one block for both grades. On the way
+the ECO stage's routing check was found to drop the backslashes of escaped
+net names, which let one corner spacing through to `signoff-14`; it is
+corrected. The run record "Release 1.4: the 1.143 GHz grade" gives the gap
+by class, each trial, the route, the ECO stages and each sign-off run, and
+the release notes' 1.4 section what changed.
+
+![routed lane, release 1.3](runs/routed_1_3.png)
+
+The second picture is release 1.3's routed block: release 1.2's `route-7` after its
 ECO stage `eco-6`, with release 1.3's ECO `eco-9` on top. Release 1.3 closes
 every SRAM clock gate while the core reset is asserted, so that no macro is
 clocked with an enable high or unknown through a reset (release 1.2 read five
@@ -62,27 +91,6 @@ and a late view for each mode and corner (`handoff-7`). Run `rebuild-1`
 built release 1.0 (commit a170ce1) from an empty build folder and
 reproduced its figures.
 
-Release 1.4, a 1.143 GHz grade of release 1.3's RTL (875 ps) in the same
-outline, is routed and not yet signed off. Its limits are locked in
-`signoff/rqt_lane_1143.limits.toml`, and it builds with `BLOCK=1.4`. At
-875 ps release 1.3's routed block misses setup by 96.1 ps at 1,473 endpoints
-(`gap-1`), nearly all of it cell delay behind five transform control
-registers, the `lvl_ready` port, the squarers, the cost merge and the
-multiplier groups' sums. A new implementation of the same RTL and netlist,
-with release 1.2's flow settings and the grade's constraints, closed setup
-at global route (`grade-1`, +7.2 ps) with no RTL change, routed with no
-marker (`route-8`, which left one net open without a marker; the ECO stage
-routes it again), and after its ECO stage (`eco-13`) passes 27 of sign-off's 28
-checks (`signoff-14`): setup +7.9 ps at SS, hold +7.8 ps at FF, 64.66 mW at
-TT and full load with 37.26 mW in the standard cells, the same 66.8 nJ a CU
-as release 1.3. One routing spot is left (a corner spacing on M2 beside a net
-that the ECO stage routed), which the stage's own check found but did not
-count, because it lost the backslashes of the escaped net name; the check is
-corrected and the stage and sign-off have to run again. Every own check
-passes on the same database. The run record "Release 1.4: the 1.143 GHz
-grade" gives the gap by class, each trial, the route, the ECO stages and
-each sign-off run.
-
 ## Outline
 
 The outline was fixed at RTL freeze (commit 44c2b16) and is held since then:
@@ -94,14 +102,19 @@ utilization (cells with scan flip-flops and SRAMs over the core), against
 ## Targets and results
 
 Runs are recorded in `runs/` (`runs/runs.csv` and one record each). The
-routed figures are release 1.3's: release 1.2's `route-7` after `eco-6` (RTL
+first table is release 1.3's: release 1.2's `route-7` after `eco-6` (RTL
 of commit 1104ca2, flow and settings of commit 88541ee) with the ECO `eco-9`
 (RTL and tests of `eco/`, the ECO scripts of commit 7b13eb5), in run `signoff-10`
-with the power runs `power-quarter-10` and `power-idle-10` and the own checks. Release 1.3's configuration passed again with the same figures on
-this commit's sources (`signoff-11`, commit aeaba33).
-`runs/signoff.csv` holds `signoff-6`'s figures, which `signoff-10`'s record
-check compared its own with. The timing models and the scan enable come from
-`make handoff` on the same database (`handoff-10`). Release 1.2's and 1.1.1's
+with the power runs `power-quarter-10` and `power-idle-10` and the own checks.
+Release 1.3's configuration passed again with the same figures on this
+repository's sources (`signoff-11`, commit aeaba33), and once more after its
+ECO stage ran again with the corrected routing check (`eco-15`,
+`signoff-19`, commit 36eea11). `runs/signoff.csv` holds `signoff-6`'s
+figures under `rqt_lane`, which release 1.3's record check compares with,
+and the grade's under `rqt_lane_1143` (`signoff-16`) and
+`rqt_lane_1143_1000` (`signoff-18`). The timing models and the scan enable
+come from `make handoff` on the same database (`handoff-10`). The second
+table is release 1.4's. Release 1.2's and 1.1.1's
 figures are in their run records and in the release notes. The other
 transform sizes are in the specification (Transform sizes), from runs
 `sizes-1` and `sizes-2`.
@@ -140,29 +153,33 @@ transform sizes are in the specification (Transform sizes), from runs
 | Power ratio, quarter to full (cells, TT) | 0.40 | 0.322 (10.50 mW against 32.62) | power-quarter-10 | met |
 | Power ratio, idle to full (cells, TT) | 0.15 | 0.090 (2.93 mW) | power-idle-10 | met |
 
-The grade's targets (release 1.4, not signed off), from `signoff-14` on
-`eco-13` with its power runs and the own checks on the same database
-(RTL of release 1.3, flow and settings of commit aeaba33, ECO stage of
-commit d54d0de), beside release 1.3's:
+Release 1.4's targets, from `signoff-16` on `eco-14` with its power runs
+`power-quarter-16` and `power-idle-16` and the own checks on the same
+database (RTL of release 1.3, flow and settings of commit aeaba33, ECO stage
+of commit 83877f4), beside release 1.3's from `signoff-10`:
 
 | Target | Limit | Release 1.4, 875 ps | Release 1.3, 1,000 ps | Status |
 |---|---|---|---|---|
-| Setup, functional, SS with OCV | 0 | +7.9 ps | +28.9 ps | met |
+| Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-18`) | +28.9 ps | met |
 | Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | +1.6 ps (FF) | met |
 | Port budgets, crossings, slew, LVS, DRC | as locked; clean | clean | clean | met |
-| Routing | clean | 1 corner-spacing marker on M2 | 0 | missed |
+| Routing | clean | 0 violations (`signoff-14`: 1 at one spot, mended in `eco-14`) | 0 | met |
 | Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 274.9 / 42.7 ps | 275.1 / 45.0 ps | met |
 | Port skew | 50 ps | 18.0 ps | 12.9 ps | met |
 | SLVT share | 25% of cells | 3.44% | 2.25% | met |
 | Static IR drop | 2% | 1.27% (SRAM power of the grade) | 0.86% | met |
 | Idle / quarter-load power ratio, TT | 0.15 / 0.40 | 0.087 / 0.320 | 0.090 / 0.322 | met |
 | Energy a CU, standard cells, TT, full load | 39.1 mW (70.1 nJ) | 37.26 mW (66.8 nJ) | 32.62 mW (66.8 nJ) | met |
+| Power at TT, full load | figure only | 64.66 mW (27.39 mW SRAMs) | 56.71 mW | figure |
 | Outline, pins, starting utilization | release 1.3's, 54% | same outline; 52.0% | 52.0% | met |
+| Cells | figure only | 125,285 synthesized, 129,938 placed; 17,789.8 um2 | 125,285, 127,612; 17,584.9 um2 | figure |
 | Cycles a CU / decision latency | 2,048 / 2,560 | 2,048 / 2,519 | 2,048 / 2,519 | met |
 | Scan | eight chains, shift at 100 MHz | all eight shift | all eight shift | met |
 | Four-state check with the SRAM check | RTL and final netlist | both pass | both pass | met |
-| Second testbench on the final netlist | every run passes | 13 of 13 at 875 ps | 13 of 13 at 1.0 ns | met |
-| SIGNOFF PASS, nothing pending | | 27 of 28 pass (routing) | 30 of 30 | missed |
+| Second testbench on the final netlist | every run passes | 13 of 13 at 875 ps (`probes-netlist-3`) | 13 of 13 at 1.0 ns | met |
+| Timing models bound the block | every arc on the safe side | 80,064 arcs at 27 points, every one on the safe side; closest 0.045 ps (`handoff-12`; `handoff-11` failed on 48 late arcs before the tables were held monotone in the load) | 80,064 arcs, closest 0.163 ps (`handoff-10`) | met |
+| Mutants, release bar | 26 of 30 by the design's own bench | 25 of 30 (`release-6`; the other 28 checks pass) | 25 of 30 (`release-5`) | missed by one, as listed |
+| SIGNOFF PASS, nothing pending | | 28 of 28 (`signoff-16`); 28 of 28 under the 1.0 GHz limits (`signoff-18`) | 30 of 30 (`signoff-10`, `signoff-19`) | met |
 
 Release 1.2's own targets, each counted the same way for both releases from
 sign-off's instance power at TT with the locked workloads (runs
@@ -258,26 +275,46 @@ an injected `u_drs` fault still failing. No earlier result changes: the
 four-state netlist check runs on Icarus with the unchanged model, and the
 scan shift simulation uses the kit's models.
 
-Closed in release 1.4 so far (`signoff-14` on `eco-13`, each figure there):
-setup at 875 ps in both modes at SS, TT and FF (+7.9 ps at SS), hold (+7.8 ps
-at FF with the released repair margins), LVS, parasitics, DRC, slew,
-capacitance and fanout, port buffers, clocks and port skew, SDC against the
-grade's limits, exceptions, equivalence with the RTL, gate-level simulation
-at 875 ps, IR drop (1.27%), goals (cycles, latency, outline); the own checks:
-clock insertion 274.9 ps and skew 42.7 ps, SLVT 3.44%, outline, layers, scan
-shift through all eight chains, the four-state check on the RTL and the final
-netlist, both power ratios (0.320 and 0.087) and the standard cells' power
-at full load (37.26 mW against 39.1).
+Closed in release 1.4 (`eco-14`, run `signoff-16`): every check of the
+sign-off command on the grade's configuration (SIGNOFF PASS, nothing
+pending), among them setup at 875 ps in both modes at SS, TT and FF (+7.9 ps
+at SS), hold (+7.8 ps at FF with the released repair margins), routing, LVS,
+parasitics, DRC, slew, capacitance and fanout, port buffers, clocks and port
+skew, SDC against the grade's limits, exceptions, equivalence with the RTL,
+gate-level simulation at 875 ps, IR drop (1.27%) and goals (cycles, latency,
+outline); the own checks on the same database: clock insertion 274.9 ps and
+skew 42.7 ps, SLVT 3.44%, outline, layers, scan shift through all eight
+chains, the four-state check on the RTL and the final netlist, the second
+testbench on the final netlist at 875 ps (`probes-netlist-3`), both power
+ratios (0.320 and 0.087) and the standard cells' power at full load
+(37.26 mW against 39.1). The same database passes under the 1.0 GHz limits
+(`signoff-18`), and its figures are recorded under both names. The ECO
+stage's routing check matches escaped net names (`eco-check-fix-1`); the
+spot that it had let through to `signoff-14` was blocked and routed around
+in `eco-14`'s second round. The grade is the default block, and release
+1.3's configuration passes on its own database on this commit
+(`signoff-19`, every own check). The hand-off of the grade (`handoff-12`)
+wrote 47 views and read each back, and every timing model bounds the block
+at 875 ps at every port, mode and corner. Its first run (`handoff-11`) found
+that OpenSTA's clock to output at some ports falls as the load grows (2.5 ps
+at 8 fF on `cfg_rdata[6]`), which a table through the measured points could
+not bound; the tables are now held monotone in the load
+(`flow/handoff/liberty.py`).
 
-Open in release 1.4: the one routing spot of `signoff-14` (a corner spacing
-on M2 between `_060879_` and `u_merge.drs_wdata[17]`, a net that the ECO
-stage routed, found by the stage's check and not counted, since the check
-dropped the backslashes of escaped names; corrected in `flow/eco_check.tcl`,
-not yet rerun), so SIGNOFF PASS, the run of the same block under the 1.0 GHz
-configuration (`signoff-15`: the same one routing spot, 27 checks
-pass, setup +132.9 ps at SS at 1.0 GHz), `signoff run --release`, the hand-off of the
-grade and its timing models checked at 875 ps, and making the grade the
-default block. Release 1.3 stays the default block until then.
+Open in release 1.4: the release bar for mutants, missed by one as in
+every release (`release-6`: 25 of 30 general mutants by the design's own
+bench, the same draw and survivors as `release-5`; see below). An early
+timing model is not bounded just after a drop of OpenSTA's clock to output
+between two measured loads; the check found no such point on this block,
+but the characterization shows such drops at up to 30 outputs, and why
+OpenSTA's value at a load depends on what the session timed before was not
+found. Release 1.3's views (`handoff-10`) were written before the tables
+were held monotone and were not written again. The router left one net open with no
+marker in `route-8`, which only sign-off's LVS found (`signoff-12`); the
+ECO stage now routes listed nets again, but nothing in the flow finds such
+an open before sign-off. The ECO stage's 10 ps window for hold cells at
+macro pins is a margin taken from one path (43 cells where sign-off needed
+one). Releases 1.2 and 1.1.1 were not signed off again on this commit.
 
 Open in release 1.3 and weaknesses found on the way: on a netlist the
 four-state check needs `cfg_rst_n` asserted with `rst_n` at power-up, since
@@ -315,7 +352,7 @@ Open in both releases (the same items as in release 1.1):
 
 Known weaknesses, not failing any check: the SRAMs are the kit's abstract views with
 typical timing only, so every SRAM path, the SRAM power and LVS at the macros
-are estimates. Hold at FF is met by 1.8 ps (2.9 ps in release 1.1.1).
+are estimates. Hold at FF is met by 7.8 ps in release 1.4 and by 1.6 ps in release 1.3 (1.8 ps in release 1.2, 2.9 ps in release 1.1.1).
 Detailed routing needs 41.2 to 42.4 GB of the machine's 47. Sign-off runs the second testbench on the RTL only, and
 its gate checker binds to the RTL's clock-gate cell, which the netlists
 replace with its SLVT twin; the project's own run on the final netlists
@@ -327,15 +364,18 @@ Verilator form of the gate model has no self-test of its own. The timing models 
 also measured the block for them: a reader that interpolates Liberty tables
 otherwise, or takes an input's capacitance from the late view in min
 analysis, is not covered. Between the check's points the models rest on the
-measured midpoints and a 0.25 ps guard, not on a proof. The early views leave
+measured midpoints and a 0.25 ps guard, not on a proof, and an early view
+is not bounded just after a drop of OpenSTA's clock to output between two
+measured loads. The early views leave
 the wire of each input net out of its capacitance, which makes hold behind a
 driver up to 14.6 ps pessimistic (`rst_n`, SS, release 1.1.1) and 11.4 ps
 (release 1.2).
 
 ## Hand-off views
 
-`make handoff` builds the views for chip integration under `build/handoff-1.2/`
-(`build/handoff/` for `BLOCK=1.1.1`)
+`make handoff` builds the views for chip integration under `build/handoff-1.4/`
+(`build/handoff-1.3/` with `BLOCK=1.3`, `build/handoff-1.2/` with `BLOCK=1.2`
+and `build/handoff/` with `BLOCK=1.1.1`)
 from the database that sign-off read and from its sign-off runs, and reads each
 one back: the GDS with the SRAM views merged, an abstract LEF, the timing
 models, the netlist with and without physical cells, sign-off's SPEF at each
@@ -350,7 +390,10 @@ min analysis, whose clock-to-output arcs are each output's earliest, and
 the lane's worst setup and hold margins and its clock tree paths, as tables
 over the clock's slew and the load or input slew. The project characterizes
 the block for them (`flow/handoff/characterize.tcl`, `flow/handoff/liberty.py`),
-one OpenROAD session a mode and corner with only that corner loaded. Then
+one OpenROAD session a mode and corner with only that corner loaded, and
+holds each clock-to-output table monotone in the load (a late table never
+falls, an early one never rises, as the load grows), since OpenSTA's value
+can drop by a few picoseconds between two loads (`handoff-11`). Then
 `make handoff` times the block and a top holding each model at 3 clock
 slews, 4 loads from 2 to 10 fF and 2 input slews, and fails unless every
 arc of the model lies on the safe side of the block's; every difference is
@@ -385,14 +428,18 @@ figures of `signoff-6` and `handoff-8`.
 runs the model's tests and those of the timing models' table bounds and check
 (on made-up inputs), `signoff run signoff/rqt_lane_1_3.toml --only
 lock,design,bench,mutants,coverage` on release 1.3's design (the
-repository's), the testbench at `N_MULT` 24, 40 and 48 (`make bench_sizes`,
+repository's), the same testbench at the grade's 875 ps (`signoff run
+signoff/rqt_lane_1143.toml --only lock,design,bench`, about a minute and a
+half), the testbench at `N_MULT` 24, 40 and 48 (`make bench_sizes`,
 about a minute), the four-state reset check with its SRAM check on the RTL,
-the flow of the default block through global placement with
-`scripts/check_floorplan.py` (release 1.2's block, synthesized from release
-1.2's sources in `build/base-1.2`), `signoff run --early` on the placed
-database, and the equivalence of release 1.3's RTL with release 1.2's
-(`make equiv_eco`). A clean clone of commit 83877f4 passed in 25 minutes
-(the commit after it changes documents and run records only).
+the flow of the default block, release 1.4, through global placement with
+`scripts/check_floorplan.py` (synthesis of the repository's RTL with the
+grade's constraints), `signoff run --early` on the placed
+database with the grade's configuration, and the equivalence of release
+1.3's RTL with release 1.2's (`make equiv_eco`). A clean clone of commit 14636c6, the first with
+release 1.4 as the default block, passed in 23.5 minutes; the commit after it
+changes the timing models' generator with its tests, documents and run
+records.
 
 ## Building and signing off
 
@@ -400,8 +447,9 @@ Four blocks can be built from this checkout, chosen by one variable. The
 repository holds release 1.3's RTL and tests. Releases 1.2 and 1.1.1 are
 built from release 1.2's sources, which `make base_copy` writes to
 `build/base-1.2/src` by taking the patches in `eco/` back from a copy of the
-repository (the release notes' "Sources of each release"). With `BLOCK=1.3`
-(the default) every target builds, signs off and hands off release 1.3's
+repository (the release notes' "Sources of each release"). The default
+block is release 1.4 (`BLOCK=1.4`, below). With `BLOCK=1.3`
+every target builds, signs off and hands off release 1.3's
 block: release 1.2's block as below, and on its final database the ECO.
 `make eco_synth` synthesizes the repository's RTL in `build/eco-1.3/synth`,
 `make eco_1_3` runs `flow/eco_1_3.tcl`, then `flow/eco_route.tcl` and
@@ -421,11 +469,12 @@ inputs made of the same files and strings as at its release (commit
 42af472); its hand-off then has this release's early-view input
 capacitance. Releases 1.1.1 and 1.2 start from the same synthesized netlist
 and floorplan, and `make check_synth` holds the netlist to run `synth-32`'s,
-byte for byte. With `BLOCK=1.4` the targets build the 1.143 GHz grade from
+byte for byte. With `BLOCK=1.4`, the default, the targets build the 1.143 GHz grade from
 the repository's RTL with `flow/config_1_4.mk` and
 `constraints/rqt_lane_1143.func.sdc`, in `build/flow-1.4`, and sign-off
 reads `signoff/rqt_lane_1143.toml` (`signoff/rqt_lane_1143_1000.toml` for the
-same block under the 1.0 GHz limits, `make BLOCK=1.4 signoff_1000`). The
+same block under the 1.0 GHz limits, `make signoff_1000`), with folders
+`build/signoff-1.4`, `build/handoff-1.4` and `build/checks-1.4`. The
 grade's ECO stage (`flow/eco_1_4.tcl`) puts hold cells before macro pins
 within 10 ps of a hold miss, repairs slew, setup and hold, routes again the
 nets in `flow/eco_1_4_reroute.txt`, and routes only the changed nets, in up
@@ -455,8 +504,13 @@ memory as the full route (43.8 GB in `eco-5`), so nothing large may run
 beside it either. Release 1.3's ECO routes only its changed nets: the stage,
 with two routing rounds and their checks, took 34 minutes and 16.7 GB
 (`eco-9`), and its whole sign-off run 28 minutes, with the power runs and
-the own checks beside it in 30 (`signoff-10`). Run one make at a time in a checkout, since the stages
-share their input stamps. Each stage reruns only when the content of its
+the own checks beside it in 30 (`signoff-10`). For the grade, detailed
+route took 1 hour 50 minutes at 41.4 GB (`route-8`), the ECO stage with two
+routing rounds 41 minutes (`eco-14`), and the sign-off run with its two
+power runs 30 minutes (`signoff-16`); one whole sign-off run holds up to
+about 25 GB, and two beside each other with a netlist simulation
+overran the machine's memory (`signoff-17`). Run one make at a time in a
+checkout, since the stages share their input stamps. Each stage reruns only when the content of its
 inputs changes. For release 1.2, from detailed route on, the stages took
 about 2 hours 50 minutes: detailed route 1 hour 49 minutes, final views 7,
 ECO stage 9 (`eco-6`, no net changed), and the whole sign-off run 28 with
