@@ -13,6 +13,7 @@
     "rtl/rqt_reset_sync.sv",
     "rtl/rqt_seq.sv",
     "rtl/rqt_seq_cfg.sv",
+    "rtl/rqt_revision.sv",
     "rtl/rqt_seq_regs.sv",
     "rtl/rqt_sram_128x64.sv",
     "rtl/rqt_sram_256x64.sv",

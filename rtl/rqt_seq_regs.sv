@@ -56,6 +56,11 @@ module rqt_seq_regs (
   logic         count_clk;
   logic         always_clk;
   logic [31:0]  read_value;
+  logic [7:0]   version;
+
+  rqt_revision #(.VERSION(BLOCK_ID[7:0])) u_revision (
+    .version (version)
+  );
 
   rqt_icg u_icg_always (
     .clk     (clk),
@@ -132,7 +137,7 @@ module rqt_seq_regs (
   // Read data
   always_comb begin
     read_value = '0;
-    read_value = read_value | ({32{port_addr == ADDR_ID}} & BLOCK_ID);
+    read_value = read_value | ({32{port_addr == ADDR_ID}} & {BLOCK_ID[31:8], version});
     read_value = read_value | ({32{port_addr == ADDR_CTRL}} & {31'd0, ctrl_hold});
     read_value = read_value | ({32{port_addr == ADDR_STATUS}} & {30'd0, dropped, lane_idle});
     read_value = read_value | ({32{port_addr == ADDR_ROUND}} & {23'd0, tbl_round});

@@ -72,7 +72,7 @@ else
   for file in $rtl; do
     sources="$sources $root/$file"
   done
-  sources="$sources $root/tb/models/ICGx1_ASAP7_75t_L.v"
+  sources="$sources $root/tb/models/ICGx1_ASAP7_75t_L.v $root/tb/models/TIEHIx1_ASAP7_75t_L.v $root/tb/models/TIELOx1_ASAP7_75t_L.v"
 fi
 
 # Build

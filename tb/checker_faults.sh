@@ -63,7 +63,7 @@ patch("rqt_sram_128x64.sv", ".wd_in   (wdata),", ".wd_in   (wdata ^ {63'd0, faul
 EOF
 
 # Build
-sources="$root/tb/models/ICGx1_ASAP7_75t_L.v $root/tb/models/fakeram_256x64.v $root/tb/models/fakeram7_128x64.v"
+sources="$root/tb/models/ICGx1_ASAP7_75t_L.v $root/tb/models/TIEHIx1_ASAP7_75t_L.v $root/tb/models/TIELOx1_ASAP7_75t_L.v $root/tb/models/fakeram_256x64.v $root/tb/models/fakeram7_128x64.v"
 for file in $rtl; do
   sources="$sources $out/rtl/$(basename "$file")"
 done

@@ -65,7 +65,7 @@ if [ -n "$netlist" ]; then
 else
   rtl=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
     || verdict "FAIL: cannot read the file list in design.json"
-  sources="$root/tb/models/ICGx1_ASAP7_75t_L.v"
+  sources="$root/tb/models/ICGx1_ASAP7_75t_L.v $root/tb/models/TIEHIx1_ASAP7_75t_L.v $root/tb/models/TIELOx1_ASAP7_75t_L.v"
   for file in $rtl; do
     sources="$sources $root/$file"
   done

@@ -25,7 +25,7 @@ mkdir -p "$out" && out=$(cd "$out" && pwd) || verdict "FAIL: cannot make $out"
 
 rtl=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   || verdict "FAIL: cannot read the file list in design.json"
-sources="$root/tb/models/ICGx1_ASAP7_75t_L.v $root/tb/models/fakeram_256x64.v $root/tb/models/fakeram7_128x64.v"
+sources="$root/tb/models/ICGx1_ASAP7_75t_L.v $root/tb/models/TIEHIx1_ASAP7_75t_L.v $root/tb/models/TIELOx1_ASAP7_75t_L.v $root/tb/models/fakeram_256x64.v $root/tb/models/fakeram7_128x64.v"
 for file in $rtl; do
   sources="$sources $root/$file"
 done
