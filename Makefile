@@ -12,40 +12,48 @@ SIGNOFF ?= signoff
 
 # The block that the stages, sign-off, the own checks and the hand-off work on.
 #
-# The repository holds release 1.3's RTL and testbench. Releases 1.1.1 and 1.2 are built from
-# release 1.2's sources, a copy of the repository in build/base-1.2/src with release 1.3's patches
-# (eco/) taken back. Release 1.2's block recovers power and area from release 1.1.1's synthesized
-# netlist and floorplan, with its placement and clock-tree settings in flow/config_1_2.mk, and has
-# flow, sign-off, check and hand-off folders of its own (build/flow-1.2 and so on). BLOCK=1.1.1
-# builds release 1.1.1's block from flow/config.mk into build/flow exactly as released. Release
-# 1.3 is an ECO on release 1.2's routed block (below). Release 1.4, the 1.143 GHz grade, is a
-# block of its own from release 1.3's RTL, with flow/config_1_4.mk and its constraints from
-# synthesis on, in build/flow-1.4, and is the default. Nothing of one block is read or rebuilt
-# for another.
-BLOCK ?= 1.4
+# The repository holds release 1.4.1's RTL and testbench. Each older release is built from a copy
+# of the repository with the later releases' patches (eco/) taken back, newest first: release 1.2's
+# sources in build/base-1.2/src, and release 1.3's, which release 1.4 shares, in
+# build/base-1.4/src. Releases 1.1.1 and 1.2 are built from release 1.2's sources. Release 1.2's
+# block recovers power and area from release 1.1.1's synthesized netlist and floorplan, with its
+# placement and clock-tree settings in flow/config_1_2.mk, and has flow, sign-off, check and
+# hand-off folders of its own (build/flow-1.2 and so on). BLOCK=1.1.1 builds release 1.1.1's block
+# from flow/config.mk into build/flow exactly as released. Release 1.3 is an ECO on release 1.2's
+# routed block (below). Release 1.4, the 1.143 GHz grade, is a block of its own from release 1.3's
+# RTL, with flow/config_1_4.mk and its constraints from synthesis on, in build/flow-1.4. Release
+# 1.4.1 puts spare cells, revision cells and the new ID read path into the fill of release 1.4's
+# routed block, and is the default. Nothing of one block is read or rebuilt for another.
+BLOCK ?= 1.4.1
 BASE12 := build/base-1.2
+BASE14 := build/base-1.4
 ECO13_PATCHES := eco/tests.patch eco/rtl.patch
+ECO141_PATCHES := eco/1_4_1.tests.patch eco/1_4_1.rtl.patch
 ifeq ($(BLOCK),1.1.1)
 BLOCK_CONFIG :=
 BLOCK_HOOKS :=
 BLOCK_SUFFIX :=
 BLOCK_SOURCES := $(BASE12)
+BLOCK_COPY := base_copy
 ECO_TCL := flow/eco.tcl
 else ifneq ($(filter 1.2 1.3,$(BLOCK)),)
 BLOCK_CONFIG := $(CURDIR)/flow/config_1_2.mk
 BLOCK_HOOKS := $(sort $(wildcard flow/recovery/*.tcl))
 BLOCK_SUFFIX := -1.2
 BLOCK_SOURCES := $(BASE12)
+BLOCK_COPY := base_copy
 ECO_TCL := flow/eco_1_2.tcl
-else ifeq ($(BLOCK),1.4)
+else ifneq ($(filter 1.4 1.4.1,$(BLOCK)),)
 BLOCK_CONFIG := $(CURDIR)/flow/config_1_4.mk
 BLOCK_HOOKS := $(sort $(wildcard flow/recovery/*.tcl flow/grade/*.tcl))
 BLOCK_SUFFIX := -1.4
-BLOCK_SOURCES :=
+BLOCK_SOURCES := $(BASE14)
+BLOCK_COPY := base_copy_1_4
 ECO_TCL := flow/eco_1_4.tcl flow/eco_1_4_reroute.txt flow/eco_route.tcl flow/eco_check.tcl
 else
-$(error BLOCK is 1.1.1, 1.2, 1.3 or 1.4, not $(BLOCK))
+$(error BLOCK is 1.1.1, 1.2, 1.3, 1.4 or 1.4.1, not $(BLOCK))
 endif
+GRADE := $(filter 1.4 1.4.1,$(BLOCK))
 
 # Trial builds of other transform sizes take their own WORK and N_MULT. The released lane is
 # synthesized with the RTL's default, 32, and gets no parameter on the command line.
@@ -62,8 +70,8 @@ STAMPS := $(WORK)/stamps
 CONFIG := $(if $(BLOCK_CONFIG),$(BLOCK_CONFIG),$(CURDIR)/flow/config.mk)
 RELEASED_CONFIG := $(CURDIR)/flow/config.mk
 PNR_CONFIGS := $(sort $(RELEASED_CONFIG) $(BLOCK_CONFIG) $(CONFIG))
-FUNC_SDC := $(if $(filter 1.4,$(BLOCK)),constraints/rqt_lane_1143.func.sdc,constraints/rqt_lane.func.sdc)
-SYNTH_CONFIGS := $(RELEASED_CONFIG) $(if $(filter 1.4,$(BLOCK)),$(BLOCK_CONFIG))
+FUNC_SDC := $(if $(GRADE),constraints/rqt_lane_1143.func.sdc,constraints/rqt_lane.func.sdc)
+SYNTH_CONFIGS := $(RELEASED_CONFIG) $(if $(GRADE),$(BLOCK_CONFIG))
 
 # RTL of the block, read when a recipe needs it, since release 1.2's copy is made by a recipe
 DESIGN_JSON := $(if $(BLOCK_SOURCES),$(BLOCK_SOURCES)/design.json,design.json)
@@ -96,14 +104,33 @@ endef
 FLOW_RELEASED = $(SYNTH_CONFIGS) flow/stage.tcl $(FUNC_SDC)
 FLOW_COMMON = $(PNR_CONFIGS) flow/stage.tcl $(FUNC_SDC) $(BLOCK_HOOKS)
 
-# Release 1.2's sources, as a copy with release 1.3's patches taken back
-base_copy:
-	$(PYTHON) scripts/eco_copy.py --reverse --out $(BASE12) $(ECO13_PATCHES)
-.PHONY: base_copy
+# Release 1.4.1's patches: what changed from release 1.4's commit in the RTL, its description and
+# the two documents that specify it, and in the tests
+RELEASE_1_4_COMMIT := 9220a5b
+RTL_PATHS := rtl design.json design_1143.json doc/spec.rst doc/interface.rst
+TEST_PATHS := tb scripts/xcheck.sh
+release_patches:
+	git diff --no-color $(RELEASE_1_4_COMMIT) -- $(RTL_PATHS) > eco/1_4_1.rtl.patch
+	git diff --no-color $(RELEASE_1_4_COMMIT) -- $(TEST_PATHS) > eco/1_4_1.tests.patch
+.PHONY: release_patches
 
-$(STAMPS)/synth.hash: $(if $(BLOCK_SOURCES),base_copy) FORCE
+# Release 1.2's sources, and release 1.3's, which release 1.4 shares, as copies with the later
+# releases' patches taken back
+base_copy:
+	$(PYTHON) scripts/eco_copy.py --reverse --out $(BASE12) $(ECO13_PATCHES) $(ECO141_PATCHES)
+base_copy_1_4:
+	$(PYTHON) scripts/eco_copy.py --reverse --out $(BASE14) $(ECO141_PATCHES)
+.PHONY: base_copy base_copy_1_4
+
+# Release 1.2's stamps were taken with its copy's paths. The grade's were taken with the
+# repository's, so the copy's folder is left out of its sources' paths.
+SOURCE_PREFIX := $(if $(filter $(BASE14),$(BLOCK_SOURCES)),$(BASE14)/src/)
+$(STAMPS)/synth.hash: $(if $(BLOCK_SOURCES),$(BLOCK_COPY)) FORCE
 	@[ -n "$(RTL_FILES)" ] || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
-	$(call inputs_hash,$(RTL_FILES) $(FLOW_RELEASED) flow/scan_free.tcl,$(SYNTH_DONT_USE) $(filter-out 32,$(N_MULT)))
+	@mkdir -p $(STAMPS)
+	@( sha256sum $(RTL_FILES) $(FLOW_RELEASED) flow/scan_free.tcl | sed 's|  $(SOURCE_PREFIX)|  |'; \
+	   echo '$(SYNTH_DONT_USE) $(filter-out 32,$(N_MULT))' ) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
 	$(call inputs_hash,$< $(FLOW_RELEASED) flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl $(TRIAL),$(DONT_USE))
@@ -239,7 +266,7 @@ ECO13_START := $(CURDIR)/build/flow-1.2/results/asap7/rqt_lane/eco
 ECO13_RESULTS := $(ECO13_WORK)/results/asap7/rqt_lane/eco
 
 eco_synth:
-	$(MAKE) --no-print-directory BLOCK=1.2 BLOCK_SOURCES= WORK=$(CURDIR)/$(ECO13)/synth synth
+	$(MAKE) --no-print-directory BLOCK=1.2 BLOCK_SOURCES=$(BASE14) BLOCK_COPY=base_copy_1_4 WORK=$(CURDIR)/$(ECO13)/synth synth
 
 $(ECO13_WORK)/stamps/eco.hash: FORCE
 	$(MAKE) --no-print-directory BLOCK=1.2 eco
@@ -254,15 +281,52 @@ $(ECO13_RESULTS)/6_final.gds: $(ECO13_WORK)/stamps/eco.hash
 	$(ORFS_PNR) WORK_HOME=$(ECO13_WORK) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
 .PHONY: eco_synth eco_1_3
 
+# Release 1.4.1: spare cells, revision cells and the ID read path, as an ECO on release 1.4's
+# routed block
+# The repository's RTL is synthesized in build/eco-1.4.1/synth with the grade's settings, so that
+# sign-off can prove the ECO's netlist equal to it, and flow/eco_1_4_1.tcl places the new cells in
+# the fill of release 1.4's final database, in build/eco-1.4.1/flow's eco variant.
+ECO141 := build/eco-1.4.1
+ECO141_WORK := $(CURDIR)/$(ECO141)/flow
+ECO141_START := $(CURDIR)/build/flow-1.4/results/asap7/rqt_lane/eco
+ECO141_RESULTS := $(ECO141_WORK)/results/asap7/rqt_lane/eco
+
+eco_synth_1_4_1:
+	$(MAKE) --no-print-directory BLOCK=1.4 BLOCK_SOURCES= BLOCK_COPY= WORK=$(CURDIR)/$(ECO141)/synth synth
+
+$(ECO141_WORK)/stamps/eco.hash: FORCE
+	$(MAKE) --no-print-directory BLOCK=1.4 eco
+	@mkdir -p $(dir $@)
+	$(call inputs_hash,$(ECO141_START)/6_final.odb $(FLOW_COMMON) flow/eco_1_4_1.tcl flow/eco_route.tcl flow/eco_check.tcl,$(DONT_USE) $(ECO_CORES))
+
+eco_1_4_1: $(ECO141_RESULTS)/6_final.gds
+$(ECO141_RESULTS)/6_final.gds: ECO_START := $(ECO141_START)
+$(ECO141_RESULTS)/6_final.gds: $(ECO141_WORK)/stamps/eco.hash
+	RQT_ECO_START=$(ECO141_START) RQT_ECO_RESULTS=$(ECO141_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO141_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_1_4_1.tcl RUN_LOG_NAME_STEM=7_eco
+	$(call eco_route_rounds,$(ECO141_WORK),$(ECO141_RESULTS))
+	$(ORFS_PNR) WORK_HOME=$(ECO141_WORK) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
+.PHONY: eco_synth_1_4_1 eco_1_4_1
+
 # The ECO's RTL against release 1.2's, proved equal with the core reset held released. Without the
 # hold the proof must fail at the nine SRAM clock-gate enables and nowhere else.
-equiv_eco: base_copy
+equiv_eco: base_copy base_copy_1_4
 	$(PYTHON) scripts/equiv_eco.py --out build/equiv-1.3
 	@mkdir -p build/equiv-1.3
 	$(PYTHON) scripts/equiv_eco.py --out build/equiv-1.3 --no-hold > build/equiv-1.3/no-hold.out; \
 	  tail -n 1 build/equiv-1.3/no-hold.out; \
 	  tail -n 1 build/equiv-1.3/no-hold.out | grep -q "^EQUIV FAIL: 9 of [0-9]* points unproven, the SRAM clock-gate enables$$"
 .PHONY: equiv_eco
+
+# Release 1.4.1's RTL against release 1.4's, which must be equal. --fault reads another version
+# in ID, which must fail at the read data's bit 1.
+equiv_1_4_1: base_copy_1_4
+	$(PYTHON) scripts/equiv_revision.py --out build/equiv-1.4.1
+	@mkdir -p build/equiv-1.4.1
+	$(PYTHON) scripts/equiv_revision.py --out build/equiv-1.4.1 --fault > build/equiv-1.4.1/fault.out; \
+	  tail -n 1 build/equiv-1.4.1/fault.out; \
+	  grep -q "^  unproven: u_seq.u_regs.read_value\[1\]$$" build/equiv-1.4.1/fault.out && \
+	  tail -n 1 build/equiv-1.4.1/fault.out | grep -q "^EQUIV FAIL: 1 of [0-9]* points unproven$$"
+.PHONY: equiv_1_4_1
 
 # Checks on the placed design
 check_floorplan: place
@@ -274,10 +338,10 @@ early: place
 model:
 	$(PYTHON) -m pytest -q model flow/handoff
 
-# Release 1.3's design and testbench, which the repository holds, and the same testbench at the
-# grade's clock of 875 ps. The grade has release 1.3's RTL and bench, so mutants and coverage run once.
-bench:
-	$(SIGNOFF) run signoff/rqt_lane_1_3.toml -j $(NUM_CORES) --out build/signoff/rqt_lane_1_3.function --only lock,design,bench,mutants,coverage
+# The default block's design and testbench, which the repository holds, with mutants and coverage,
+# and release 1.4's from its copy
+bench: base_copy_1_4
+	$(SIGNOFF) run signoff/rqt_lane_1_4_1.toml -j $(NUM_CORES) --out build/signoff/rqt_lane_1_4_1.function --only lock,design,bench,mutants,coverage
 	$(SIGNOFF) run signoff/rqt_lane_1143.toml -j $(NUM_CORES) --out build/signoff/rqt_lane_1143.function --only lock,design,bench
 
 # The testbench at the other transform sizes, 24, 40 and 48, on six threads
@@ -285,7 +349,7 @@ bench_sizes:
 	sh tb/sizes.sh --out build/sizes
 .PHONY: bench_sizes
 
-ci: model bench bench_sizes check_xstate check_floorplan early equiv_eco
+ci: model bench bench_sizes check_xstate check_floorplan early equiv_eco equiv_1_4_1
 
 # The bound checkers, each shown to fail on one injected fault
 check_checkers:
@@ -315,7 +379,17 @@ CHECK_OUT := build/checks-1.3
 FINAL := $(ECO13_RESULTS)
 FINAL_TARGET := eco_1_3 eco_synth
 RUN_VARS :=
-XCHECK := sh scripts/xcheck.sh
+TEST_COPY := base_copy_1_4
+TESTS := $(BASE14)/src
+else ifeq ($(BLOCK),1.4.1)
+SIGNOFF_CONFIG := signoff/rqt_lane_1_4_1.toml
+SIGNOFF_OUT := build/signoff-1.4.1
+CHECK_OUT := build/checks-1.4.1
+FINAL := $(ECO141_RESULTS)
+FINAL_TARGET := eco_1_4_1 eco_synth_1_4_1
+RUN_VARS :=
+TEST_COPY :=
+TESTS := .
 else ifeq ($(BLOCK),1.4)
 SIGNOFF_CONFIG := signoff/rqt_lane_1143.toml
 SIGNOFF_OUT := build/signoff-1.4
@@ -323,7 +397,8 @@ CHECK_OUT := build/checks-1.4
 FINAL := $(WORK)/results/asap7/rqt_lane/$(VARIANT)
 FINAL_TARGET := $(if $(filter base,$(VARIANT)),final,eco)
 RUN_VARS := -D variant=$(VARIANT)
-XCHECK := sh scripts/xcheck.sh
+TEST_COPY := base_copy_1_4
+TESTS := $(BASE14)/src
 else
 SIGNOFF_CONFIG := signoff/rqt_lane.toml
 SIGNOFF_OUT := build/signoff$(BLOCK_SUFFIX)
@@ -331,11 +406,13 @@ CHECK_OUT := build$(if $(BLOCK_SUFFIX),/checks$(BLOCK_SUFFIX))
 FINAL := $(WORK)/results/asap7/rqt_lane/$(VARIANT)
 FINAL_TARGET := base_copy $(if $(filter base,$(VARIANT)),final,eco)
 RUN_VARS := $(SIGNOFF_VARS)
-XCHECK := sh $(BASE12)/src/scripts/xcheck.sh
+TEST_COPY := base_copy
+TESTS := $(BASE12)/src
 endif
-# The early check of releases 1.1.1 to 1.3 reads release 1.2's placement
-EARLY_CONFIG := $(if $(filter 1.4,$(BLOCK)),$(SIGNOFF_CONFIG),signoff/rqt_lane.toml)
-EARLY_VARS := $(if $(filter 1.4,$(BLOCK)),$(RUN_VARS),$(SIGNOFF_VARS))
+# The early check of releases 1.1.1 to 1.3 reads release 1.2's placement, and that of releases
+# 1.4 and 1.4.1 the grade's, with release 1.4's configuration
+EARLY_CONFIG := $(if $(GRADE),signoff/rqt_lane_1143.toml,signoff/rqt_lane.toml)
+EARLY_VARS := $(if $(GRADE),-D variant=$(VARIANT),$(SIGNOFF_VARS))
 
 signoff: signoff_run power_quarter power_idle own_checks
 
@@ -343,17 +420,18 @@ signoff_run: $(FINAL_TARGET)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(RUN_VARS) $(RECORD) --out $(SIGNOFF_OUT)/rqt_lane
 
 # The grade's block under the 1.0 GHz limits and constraints, with its own name and record rows
+SIGNOFF_1000 := $(if $(filter 1.4,$(BLOCK)),rqt_lane_1143_1000,rqt_lane_1_4_1_1000)
 signoff_1000: $(FINAL_TARGET)
-	$(if $(filter 1.4,$(BLOCK)),,@echo "signoff_1000 is the grade's, BLOCK=1.4"; exit 1)
-	$(SIGNOFF) run signoff/rqt_lane_1143_1000.toml -j $(NUM_CORES) $(RUN_VARS) $(RECORD) --out $(SIGNOFF_OUT)/rqt_lane_1143_1000
+	$(if $(GRADE),,@echo "signoff_1000 is the grade's, BLOCK=1.4 or 1.4.1"; exit 1)
+	$(SIGNOFF) run signoff/$(SIGNOFF_1000).toml -j $(NUM_CORES) $(RUN_VARS) $(RECORD) --out $(SIGNOFF_OUT)/$(SIGNOFF_1000)
 .PHONY: signoff_1000
 
 power_quarter power_idle: power_%: $(FINAL_TARGET)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only power $(RUN_VARS) -D workload=test=$* --out $(SIGNOFF_OUT)/rqt_lane.power_$*
 
 # The project's own checks
-OWN_CHECKS = $(if $(filter 1.4,$(BLOCK)),,check_synth) check_outline check_vt check_layers check_clock_tree check_power_ratio \
-  check_scan check_xstate $(if $(filter 1.3 1.4,$(BLOCK)),check_xstate_netlist check_probes_netlist)
+OWN_CHECKS = $(if $(GRADE),,check_synth) check_outline check_vt check_layers check_clock_tree check_power_ratio \
+  check_scan check_xstate $(if $(filter 1.3 $(GRADE),$(BLOCK)),check_xstate_netlist check_probes_netlist)
 own_checks: $(OWN_CHECKS)
 .PHONY: signoff signoff_run power_quarter power_idle own_checks $(OWN_CHECKS) check_xstate_netlist check_probes_netlist
 
@@ -379,32 +457,32 @@ check_clock_tree: $(FINAL_TARGET)
 check_scan: $(FINAL_TARGET)
 	$(PYTHON) scripts/scan_shift.py $(FINAL)/6_final.v --work $(CHECK_OUT)/scan_shift
 
-check_xstate: $(if $(BLOCK_SOURCES),base_copy)
-	$(XCHECK) --out $(CHECK_OUT)/xcheck
+check_xstate: $(TEST_COPY)
+	sh $(TESTS)/scripts/xcheck.sh --out $(CHECK_OUT)/xcheck
 
 # The four-state check on the final netlist, with the SRAM check of release 1.3
-check_xstate_netlist: $(FINAL_TARGET)
-	$(XCHECK) --netlist $(FINAL)/6_final.v --out $(CHECK_OUT)/xcheck_netlist
+check_xstate_netlist: $(FINAL_TARGET) $(TEST_COPY)
+	sh $(TESTS)/scripts/xcheck.sh --netlist $(FINAL)/6_final.v --out $(CHECK_OUT)/xcheck_netlist
 
 # The second testbench on the final netlist at the block's own period, with the project's
 # cell models in Verilator
-CLK_PERIOD_NS := $(if $(filter 1.4,$(BLOCK)),0.875,1)
-check_probes_netlist: $(FINAL_TARGET)
-	sh tb/probes.sh --netlist $(FINAL)/6_final.v --period $(CLK_PERIOD_NS) --out $(CHECK_OUT)/probes_netlist
+CLK_PERIOD_NS := $(if $(GRADE),0.875,1)
+check_probes_netlist: $(FINAL_TARGET) $(TEST_COPY)
+	sh $(TESTS)/tb/probes.sh --netlist $(FINAL)/6_final.v --period $(CLK_PERIOD_NS) --out $(CHECK_OUT)/probes_netlist
 
 # The grade's standard cells may spend at most 5% more energy a CU than release 1.3's 66.8 nJ
 # (32.62 mW at 1.0 GHz, run signoff-10), which is 39.1 mW at 875 ps
 GRADE_CELLS_MW := 39.1
 check_power_ratio:
 	$(PYTHON) scripts/check_power_ratio.py $(SIGNOFF_OUT)/rqt_lane/report.json $(SIGNOFF_OUT)/rqt_lane.power_quarter/report.json $(SIGNOFF_OUT)/rqt_lane.power_idle/report.json \
-	  $(if $(filter 1.4,$(BLOCK)),--full-limit-mw $(GRADE_CELLS_MW))
+	  $(if $(GRADE),--full-limit-mw $(GRADE_CELLS_MW))
 
 # Hand-off views
 # Written from the flow variant that sign-off read (VARIANT) and from the sign-off runs of that
 # same database, so run make signoff first. Nothing here runs the flow
 # or sign-off, and a missing or stale input stops the target.
 HANDOFF_JOBS ?= 8
-HANDOFF_OUT := $(if $(filter 1.3 1.4,$(BLOCK)),build/handoff-$(BLOCK),build/handoff$(BLOCK_SUFFIX))
+HANDOFF_OUT := $(if $(filter 1.3 $(GRADE),$(BLOCK)),build/handoff-$(BLOCK),build/handoff$(BLOCK_SUFFIX))
 
 handoff:
 	$(PYTHON) flow/handoff/handoff.py --signoff $(SIGNOFF_OUT) --out $(HANDOFF_OUT) \

@@ -72,10 +72,15 @@ puts "nets held: [llength $held]"
 # 72 nm spacing, the wide-metal spacing of M4, from M4 up, and keep it. On M2 and M3, among the
 # pins, that spacing left about a thousand markers that the router did not clear (run
 # eco-route-trial-2), so the rule keeps the default spacing there.
-create_ndr -name eco_spacing -spacing 0.072
+# A block that an earlier ECO routed carries the rule already (release 1.4.1 on release 1.4), and
+# it is used as it stands.
 set rule [$block findNonDefaultRule eco_spacing]
-foreach name {M2 M3} {
-  [$rule getLayerRule [[[ord::get_db] getTech] findLayer $name]] setSpacing 0
+if {$rule eq "NULL"} {
+  create_ndr -name eco_spacing -spacing 0.072
+  set rule [$block findNonDefaultRule eco_spacing]
+  foreach name {M2 M3} {
+    [$rule getLayerRule [[[ord::get_db] getTech] findLayer $name]] setSpacing 0
+  }
 }
 dict for {name net} $changed {
   assign_ndr -ndr eco_spacing -net $name

@@ -281,8 +281,13 @@ def first_stage(flop, clocks):
     return False
 
 
+def unused_spare(inst):
+    return re.match(r"^spare_\d+_dff_\d+$", inst.getName()) and inst.findITerm("QN").getNet() is None
+
+
 def check_scan(block):
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
+    # A spare flip-flop whose QN drives nothing is not in use and belongs to no chain
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF") and not unused_spare(inst)]
     plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
     check("scan/flops", flops and not plain, f"{len(flops)} scan flip-flops, {len(plain)} without scan")
     clocks = {flop.getName(): flop_clock(flop.findITerm("CLK")) for flop in flops}

@@ -90,15 +90,16 @@ def main():
 
     # Sign-off reads a design's paths from the repository's root
     prefix = Path(args.out) / "src"
-    design = json.loads((copy / "design.json").read_text())
-    design["files"] = [str(prefix / name) for name in design["files"]]
-    design["bench"]["files"] = [str(prefix / name) for name in design["bench"]["files"]]
-    design["bench"]["data"] = [str(prefix / name) for name in design["bench"]["data"]]
-    design["spec"] = str(prefix / design["spec"])
-    design["model"] = str(prefix / design["model"])
-    design["flow"]["config"] = str(prefix / design["flow"]["config"])
-    design["flow"]["sdc"] = [str(prefix / name) for name in design["flow"]["sdc"]]
-    (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+    for path in sorted(copy.glob("design*.json")):
+        design = json.loads(path.read_text())
+        design["files"] = [str(prefix / name) for name in design["files"]]
+        design["bench"]["files"] = [str(prefix / name) for name in design["bench"]["files"]]
+        design["bench"]["data"] = [str(prefix / name) for name in design["bench"]["data"]]
+        design["spec"] = str(prefix / design["spec"])
+        design["model"] = str(prefix / design["model"])
+        design["flow"]["config"] = str(prefix / design["flow"]["config"])
+        design["flow"]["sdc"] = [str(prefix / name) for name in design["flow"]["sdc"]]
+        (out / path.name).write_text(json.dumps(design, indent=2) + "\n")
     stamp.write_text(digest.hexdigest() + "\n")
     done = "without" if args.reverse else "with"
     print(f"eco copy: {args.out}/src {done} {', '.join(patches)}; design in {args.out}/design.json")

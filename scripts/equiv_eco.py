@@ -21,6 +21,7 @@ ROOT = release.ROOT
 release_read_design = release.read_design
 
 BASE_DESIGN = "build/base-1.2/design.json"
+ECO_DESIGN = "build/base-1.4/design.json"
 CORE_RESET = "u_seq.u_rst_core.rst"
 GUARD_REGISTERS = {"reset_seen", "reset_history"}
 SRAM_WRAPPERS = [
@@ -182,10 +183,11 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
         for stale in list(work.glob("*.il")) + [work / "equiv.json", work / "pairing.json", work / "yosys.log"]:
             stale.unlink(missing_ok=True)
-        if not (ROOT / BASE_DESIGN).is_file():
-            raise Failure(f"{BASE_DESIGN} is missing (scripts/eco_copy.py --reverse makes it)")
+        for design in (BASE_DESIGN, ECO_DESIGN):
+            if not (ROOT / design).is_file():
+                raise Failure(f"{design} is missing (scripts/eco_copy.py --reverse makes it)")
         old, old_macros = release.tree_sources(BASE_DESIGN)
-        new, new_macros = release.tree_sources()
+        new, new_macros = release.tree_sources(ECO_DESIGN)
         if old_macros != new_macros:
             raise Failure(f"the SRAM macros changed from {old_macros} to {new_macros}")
         liberty = release.libraries(new_macros)

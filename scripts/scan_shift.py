@@ -19,6 +19,7 @@ FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PIN = re.compile(r"\.(\w+)\s*\(")
+SPARE_FLOP = re.compile(r"^spare_\d+_dff_\d+$")
 
 
 class ChainError(Exception):
@@ -337,7 +338,12 @@ def main():
         chains = trace_chains(netlist, drivers)
     except ChainError as error:
         fail(str(error))
+    # A spare flip-flop whose QN drives nothing is not in use and belongs to no chain
     flops = [name for name, instance in netlist.instances.items() if FLOP.match(instance["master"])]
+    unused_spares = [name for name in flops if SPARE_FLOP.match(name) and not netlist.instances[name]["pins"].get("QN")]
+    flops = [name for name in flops if name not in unused_spares]
+    if unused_spares:
+        print(f"Unused spare flip-flops, on no chain: {len(unused_spares)}")
     chained = [flop for chain in chains for flop in chain["flops"]]
     lengths = [len(chain["flops"]) for chain in chains]
     print(f"Traced {len(chained)} of {len(flops)} flip-flops on {CHAINS} chains in {time.time() - started:.0f} s: "

@@ -1,7 +1,7 @@
 # Sign-off of release 1.4, the 1.143 GHz grade of release 1.3's RTL
 include = ["signoff/rqt_lane_1143.limits.toml", "signoff/rqt_lane_common.toml"]
 name = "rqt_lane_1143"
-design = "design_1143.json"
+design = "build/base-1.4/design_1143.json"
 
 # Each check's time-out is stretched, since the block has about 125,000 cells
 patience = 4
@@ -9,6 +9,8 @@ patience = 4
 # The power workload is one bench run; quarter and idle load come from -D workload=...
 [vars]
 workload = "test=full"
+# Release 1.3's testbench, which release 1.4 shares, in its copy made by make base_copy_1_4
+tests = "build/base-1.4/src"
 # The flow variant that sign-off reads: eco, the routed block after its ECO stage, or base
 variant = "eco"
 

@@ -2,7 +2,7 @@
 # both grades
 include = ["signoff/rqt_lane.limits.toml", "signoff/rqt_lane_common.toml"]
 name = "rqt_lane_1143_1000"
-design = "design.json"
+design = "build/base-1.4/design.json"
 
 # Each check's time-out is stretched, since the block has about 125,000 cells
 patience = 4
@@ -10,6 +10,8 @@ patience = 4
 # The power workload is one bench run; quarter and idle load come from -D workload=...
 [vars]
 workload = "test=full"
+# Release 1.3's testbench, which release 1.4 shares, in its copy made by make base_copy_1_4
+tests = "build/base-1.4/src"
 # The flow variant that sign-off reads: eco, the routed block after its ECO stage, or base
 variant = "eco"
 

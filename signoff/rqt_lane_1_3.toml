@@ -1,7 +1,7 @@
 # Sign-off of release 1.3: the SRAM reset gate, as an ECO on release 1.2's routed block
 include = ["signoff/rqt_lane.limits.toml", "signoff/rqt_lane_common.toml"]
 name = "rqt_lane"
-design = "design.json"
+design = "build/base-1.4/design.json"
 
 # Each check's time-out is stretched, since the block has about 125,000 cells
 patience = 4
@@ -9,6 +9,8 @@ patience = 4
 # The power workload is one bench run; quarter and idle load come from -D workload=...
 [vars]
 workload = "test=full"
+# Release 1.3's testbench, which release 1.4 shares, in its copy made by make base_copy_1_4
+tests = "build/base-1.4/src"
 
 [power]
 workload = "$workload"

@@ -1,4 +1,5 @@
-# Sign-off settings of every block built from release 1.3's RTL and testbench
+# Sign-off settings of every block of release 1.3 and later. Each configuration sets $tests, the
+# folder of its release's testbench.
 
 # Scan ports in functional mode, timed like the residual port against their chain's clock, so
 # that the flow repairs their hold
@@ -50,7 +51,7 @@ reason = "active-low pins, each into the two-flop reset synchronizer of its own 
 # of the first and in the quiet stretches of the gates run.
 [[extra_bench]]
 top = "rqt_lane_tb"
-files = ["tb/rqt_lane_probes.sv", "tb/rqt_lane_tb.sv"]
+files = ["$tests/tb/rqt_lane_probes.sv", "$tests/tb/rqt_lane_tb.sv"]
 plusargs = ["+test=gates +seed=6", "+test=quarter", "+test=full", "+test=idle", "+test=random +seed=1",
             "+test=random +seed=2", "+test=holds", "+test=late_start", "+test=extremes", "+test=registers",
             "+test=core_reset +seed=3", "+test=cfg_reset +seed=4", "+test=both_resets +seed=5"]

@@ -1,6 +1,7 @@
 """Hand-off views of rqt_lane from the final database and its sign-off runs, each read back once."""
 
 import argparse
+import collections
 import concurrent.futures
 import gzip
 import hashlib
@@ -276,6 +277,28 @@ def fault_latest_only(arguments, final):
     return 0
 
 
+def read_spares(out):
+    """The spares' view against the netlist for timing: every cell in it, of the same master."""
+    rows = (out / "rqt_lane.spares.tsv").read_text().splitlines()
+    if not rows or rows[0].split("\t") != ["instance", "master", "x_um", "y_um", "orient", "state"]:
+        raise HandoffError("rqt_lane.spares.tsv has no header")
+    netlist = (out / "rqt_lane.v").read_text()
+    counts = collections.Counter()
+    for row in rows[1:]:
+        fields = row.split("\t")
+        if len(fields) != 6:
+            raise HandoffError(f"rqt_lane.spares.tsv: cannot read '{row}'")
+        name, master, state = fields[0], fields[1], fields[5]
+        escaped = name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+        if not re.search(rf"^\s*{re.escape(master)}\s+{re.escape(escaped)}\s*\(", netlist, re.M):
+            raise HandoffError(f"rqt_lane.spares.tsv: {master} {name} is not in rqt_lane.v")
+        counts[state] += 1
+    if not counts:
+        raise HandoffError("rqt_lane.spares.tsv lists no cells")
+    return ["spares " + ", ".join(f"{count} {state}" for state, count in sorted(counts.items()))
+            + ", each found in rqt_lane.v"]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Builds and reads back the hand-off views.")
     parser.add_argument("--final", type=pathlib.Path, required=True, help="results folder with 6_final.*")
@@ -417,6 +440,7 @@ def main():
                 early, late = (path.name for path in model_views(out, mode, corner))
                 if not any(line.startswith(f"model {early} (min) and {late} (max): ") for line in summary):
                     raise HandoffError(f"the views {early} and {late} were not read back")
+        summary += read_spares(out)
         (out / "readback.txt").write_text("\n".join(summary) + "\n")
         for line in summary:
             print(line)

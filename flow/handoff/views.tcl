@@ -77,3 +77,28 @@ foreach bterm [$block getBTerms] {
   }
 }
 close $map
+
+# Spare and revision cells
+# One row per cell, for a later metal-only change. A spare is in use when its output drives a
+# net, and each revision bit names the cell of its pair that drives ID's bit.
+set spares [open $out/rqt_lane.spares.tsv w]
+puts $spares "instance\tmaster\tx_um\ty_um\torient\tstate"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set name [$inst getName]
+  if {![string match spare_* $name] && ![string match *u_revision.* $name]} {
+    continue
+  }
+  set state unused
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set state used
+    }
+  }
+  if {[string match *u_revision.* $name]} {
+    set state [expr {$state eq "used" ? "drives version bit" : "unconnected"}]
+  }
+  lassign [$inst getLocation] x y
+  puts $spares [join [list [string map {\\ ""} $name] [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [$inst getOrient] $state] \t]
+}
+close $spares
