@@ -49,7 +49,7 @@ BLOCK_HOOKS := $(sort $(wildcard flow/recovery/*.tcl flow/grade/*.tcl))
 BLOCK_SUFFIX := -1.4
 BLOCK_SOURCES := $(BASE14)
 BLOCK_COPY := base_copy_1_4
-ECO_TCL := flow/eco_1_4.tcl flow/eco_1_4_reroute.txt flow/eco_route.tcl flow/eco_check.tcl
+ECO_TCL := flow/eco_1_4.tcl flow/eco_1_4_reroute.txt flow/eco_route.tcl flow/eco_check.tcl flow/open_nets.py
 else
 $(error BLOCK is 1.1.1, 1.2, 1.3, 1.4 or 1.4.1, not $(BLOCK))
 endif
@@ -220,14 +220,20 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 # the flow variant eco.
 ECO_RESULTS := $(WORK)/results/asap7/rqt_lane/eco
 
+# Open signal nets of a routed database, by their wiring's geometry. Arguments: the database and
+# the stem of the report and of the list of open nets.
+OPEN_NETS = $(OPENROAD) -python -no_splash -no_init -exit -threads 4 $(CURDIR)/flow/open_nets.py $(1) --report $(2).rpt --nets $(2).nets
+
 # Routing of an ECO's changed nets, with every other net's wiring held, in up to three rounds.
 # After each round the routed nets are checked against the held wiring, and each spot found is
-# blocked in the next round. Arguments: the flow folder and the ECO's results folder.
+# blocked in the next round. An open net after any round stops the stage. Arguments: the flow
+# folder and the ECO's results folder.
 define eco_route_rounds
 	rm -f $(2)/7_eco_blocks.txt $(2)/7_eco_check.count
 	for round in 1 2 3; do \
 	  RQT_ECO_START=$(ECO_START) RQT_ECO_RESULTS=$(2) $(ORFS_PNR) WORK_HOME=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$round || exit 1; \
 	  RQT_ECO_RESULTS=$(2) $(ORFS_PNR) WORK_HOME=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=7_eco_check_$$round || exit 1; \
+	  $(call OPEN_NETS,$(2)/6_1_fill.odb,$(2)/7_eco_open_$$round) --fail || exit 1; \
 	  markers=$$(cat $(2)/7_eco_check.count) || exit 1; \
 	  echo "ECO routing round $$round: $$markers markers with a changed net"; \
 	  [ "$$markers" = 0 ] && break; \
@@ -240,6 +246,8 @@ ifeq ($(BLOCK),1.4)
 # The grade's changed nets are routed as release 1.3's were, and only when there are any
 $(ECO_RESULTS)/6_final.gds: ECO_START := $(RESULTS)
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
+	@mkdir -p $(ECO_RESULTS)
+	$(call OPEN_NETS,$(RESULTS)/6_final.odb,$(ECO_RESULTS)/7_route_open)
 	RQT_ECO_START=$(RESULTS) RQT_ECO_RESULTS=$(ECO_RESULTS) $(ORFS_PNR) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_1_4.tcl RUN_LOG_NAME_STEM=7_eco
 	if [ -s $(ECO_RESULTS)/7_eco_route.nets ]; then \
 	  $(MAKE) --no-print-directory BLOCK=1.4 WORK=$(WORK) eco_route_1_4 || exit 1; \
@@ -271,7 +279,7 @@ eco_synth:
 $(ECO13_WORK)/stamps/eco.hash: FORCE
 	$(MAKE) --no-print-directory BLOCK=1.2 eco
 	@mkdir -p $(dir $@)
-	$(call inputs_hash,$(ECO13_START)/6_final.odb $(ECO13_START)/6_final.spef $(FLOW_COMMON) flow/eco_1_3.tcl flow/eco_route.tcl flow/eco_check.tcl,$(DONT_USE) $(ECO_CORES))
+	$(call inputs_hash,$(ECO13_START)/6_final.odb $(ECO13_START)/6_final.spef $(FLOW_COMMON) flow/eco_1_3.tcl flow/eco_route.tcl flow/eco_check.tcl flow/open_nets.py,$(DONT_USE) $(ECO_CORES))
 
 eco_1_3: $(ECO13_RESULTS)/6_final.gds
 $(ECO13_RESULTS)/6_final.gds: ECO_START := $(ECO13_START)
@@ -297,15 +305,38 @@ eco_synth_1_4_1:
 $(ECO141_WORK)/stamps/eco.hash: FORCE
 	$(MAKE) --no-print-directory BLOCK=1.4 eco
 	@mkdir -p $(dir $@)
-	$(call inputs_hash,$(ECO141_START)/6_final.odb $(FLOW_COMMON) flow/eco_1_4_1.tcl flow/eco_route.tcl flow/eco_check.tcl,$(DONT_USE) $(ECO_CORES))
+	$(call inputs_hash,$(ECO141_START)/6_final.odb $(FLOW_COMMON) flow/eco_1_4_1.tcl flow/eco_route.tcl flow/eco_check.tcl flow/open_nets.py flow/eco_keep.tcl,$(DONT_USE) $(ECO_CORES))
 
 eco_1_4_1: $(ECO141_RESULTS)/6_final.gds
 $(ECO141_RESULTS)/6_final.gds: ECO_START := $(ECO141_START)
 $(ECO141_RESULTS)/6_final.gds: $(ECO141_WORK)/stamps/eco.hash
 	RQT_ECO_START=$(ECO141_START) RQT_ECO_RESULTS=$(ECO141_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO141_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_1_4_1.tcl RUN_LOG_NAME_STEM=7_eco
 	$(call eco_route_rounds,$(ECO141_WORK),$(ECO141_RESULTS))
+	RQT_ECO_RESULTS=$(ECO141_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO141_WORK) run RUN_SCRIPT=$(CURDIR)/flow/eco_keep.tcl RUN_LOG_NAME_STEM=7_eco_keep
 	$(ORFS_PNR) WORK_HOME=$(ECO141_WORK) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
 .PHONY: eco_synth_1_4_1 eco_1_4_1
+
+# Release 1.5: the store reset and revision 0x02, as a metal-only ECO on release 1.4.1's block
+# flow/eco_1_5.tcl rewires spare cells and the revision cells of release 1.4.1's final database in
+# build/eco-1.5/flow's eco variant, and only the changed nets are routed again.
+ECO15 := build/eco-1.5
+ECO15_WORK := $(CURDIR)/$(ECO15)/flow
+ECO15_START := $(ECO141_RESULTS)
+ECO15_RESULTS := $(ECO15_WORK)/results/asap7/rqt_lane/eco
+
+$(ECO15_WORK)/stamps/eco.hash: FORCE
+	$(MAKE) --no-print-directory BLOCK=1.4.1 eco_1_4_1
+	@mkdir -p $(dir $@)
+	$(call inputs_hash,$(ECO15_START)/6_final.odb $(FLOW_COMMON) flow/eco_1_5.tcl flow/eco_route.tcl flow/eco_check.tcl flow/open_nets.py flow/eco_keep.tcl,$(DONT_USE) $(ECO_CORES))
+
+eco_1_5: $(ECO15_RESULTS)/6_final.gds
+$(ECO15_RESULTS)/6_final.gds: ECO_START := $(ECO15_START)
+$(ECO15_RESULTS)/6_final.gds: $(ECO15_WORK)/stamps/eco.hash
+	RQT_ECO_START=$(ECO15_START) RQT_ECO_RESULTS=$(ECO15_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO15_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_1_5.tcl RUN_LOG_NAME_STEM=7_eco
+	$(call eco_route_rounds,$(ECO15_WORK),$(ECO15_RESULTS))
+	RQT_ECO_RESULTS=$(ECO15_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO15_WORK) run RUN_SCRIPT=$(CURDIR)/flow/eco_keep.tcl RUN_LOG_NAME_STEM=7_eco_keep
+	$(ORFS_PNR) WORK_HOME=$(ECO15_WORK) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
+.PHONY: eco_1_5
 
 # The ECO's RTL against release 1.2's, proved equal with the core reset held released. Without the
 # hold the proof must fail at the nine SRAM clock-gate enables and nowhere else.
@@ -431,7 +462,8 @@ power_quarter power_idle: power_%: $(FINAL_TARGET)
 
 # The project's own checks
 OWN_CHECKS = $(if $(GRADE),,check_synth) check_outline check_vt check_layers check_clock_tree check_power_ratio \
-  check_scan check_xstate $(if $(filter 1.3 $(GRADE),$(BLOCK)),check_xstate_netlist check_probes_netlist)
+  check_scan check_xstate $(if $(filter 1.3 $(GRADE),$(BLOCK)),check_xstate_netlist check_probes_netlist) \
+  $(if $(filter 1.4.1 1.5,$(BLOCK)),check_spares)
 own_checks: $(OWN_CHECKS)
 .PHONY: signoff signoff_run power_quarter power_idle own_checks $(OWN_CHECKS) check_xstate_netlist check_probes_netlist
 
@@ -453,6 +485,11 @@ check_layers: $(FINAL_TARGET)
 check_clock_tree: $(FINAL_TARGET)
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD_PY) scripts/check_clock_tree.py $(FINAL)/6_final.odb --spef $(SIGNOFF_OUT)/rqt_lane/parasitics/SS.spef \
 	  --sdc $(FUNC_SDC)
+
+# Spare clusters: every standard cell within 30 um of one, each with its mix and ties
+check_spares: $(FINAL_TARGET)
+	$(OPENROAD) -python -no_splash -no_init -exit scripts/check_spares.py $(FINAL)/6_final.odb
+.PHONY: check_spares
 
 check_scan: $(FINAL_TARGET)
 	$(PYTHON) scripts/scan_shift.py $(FINAL)/6_final.v --work $(CHECK_OUT)/scan_shift

@@ -426,3 +426,77 @@ patched.
        and bench checks (``make ci_eco``), which passed on a clean clone.
        Release 1.2's configuration passes on its own database
        (``signoff-8``).
+
+Review of the spare cells and the metal-only revision
+-----------------------------------------------------
+
+Release 1.4.1 adds spare cells and revision cells in the fill of release
+1.4's block, and release 1.5 is a metal-only change on it. The plan was
+worked against the scan checks, the build of the older releases, the ECO
+stage's routing and the grade's closest timing before any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Every cluster's spare flip-flop sits on no chain, so the scan shift
+       check and the floorplan check's scan coverage fail by construction,
+       and the interface specification says that every flip-flop is on a
+       chain.
+     - high
+     - Both checks and the interface specification exempt exactly the
+       unused spare flip-flops, by name and an unconnected QN. A used spare
+       joins a chain in the same change.
+     - ``own-checks-141`` (46 exempt, every chain shifted) and
+       ``scan-exempt-fault-1`` (a functional flip-flop off its chain still
+       fails); ``eco-19`` puts the spare it uses behind the reset
+       synchronizer on its chain.
+   * - H2
+     - A rule on unknown addresses fails on release 1.4.1 only at
+       power-up, since the address registers have no reset, and a fix that
+       reset them would pass while the read stays.
+     - high
+     - The rule is on the enable at the first edge after the reset, judged
+       after power-up, a core reset in mid-traffic and both resets, and the
+       proof without the hold must fail exactly at the points of the change.
+     - ``sram-release-miss-1`` and ``-2`` (15 failures on release 1.4.1's
+       RTL and release 1.4's netlist), ``sram-release-pass-1``,
+       ``equiv-15-1`` and ``equiv-15-2``, on copies; release 1.5 is not yet
+       signed off.
+   * - H3
+     - Release 1.3's patch carries specification and interface hunks that a
+       later release rewrites, so the copy of release 1.2 would stop, and an
+       open-net check that failed right after detailed routing would stop a
+       clean build of release 1.4.
+     - high
+     - Each release's changes are patches in ``eco/``, and every copy takes
+       the stack back newest first. The open-net check feeds the grade's ECO
+       stage after detailed routing and fails only after an ECO's routing.
+     - ``make base_copy`` and ``base_copy_1_4`` (``equiv-eco-3``,
+       ``synth-base-2``), and ``eco-17``, which wrote ``eco-14`` again byte
+       for byte with the check in the stage.
+   * - H4
+     - The enables of ``u_ls0`` and ``u_ls1`` take ``read_issue``, which
+       closed at +16.0 ps at global route, and a metal-only change cannot
+       add or resize a cell to win back a detour to a spare.
+     - medium
+     - The change is wired and timed on release 1.4.1's database before it
+       is signed off, with spares beside the registers where a path misses.
+       The change enters at the five clock-gate enables instead, off that
+       path.
+     - ``eco-19``: every rewired path has +261.6 ps of setup at SS and
+       +68.6 ps of hold at FF or more, and the block's worst slacks are
+       unchanged.
+   * - H5
+     - A new implementation of the grade with spares costs hours of routing
+       and a close at +7.9 ps again, and a dont_touch spare flip-flop stops
+       the tree builder.
+     - medium
+     - The spares go into the fill of ``eco-14``, after its tree.
+     - ``eco-16`` and ``signoff-20`` (placement frozen, the same slacks).

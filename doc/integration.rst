@@ -11,7 +11,13 @@ lane interface).
 The block is the lane at its default transform size, ``N_MULT`` = 32. The
 other sizes of the RTL are not hardened.
 
-Figures measured on the layout name their run. The block is release 1.3's:
+Release 1.4.1, the default block, is the 1.143 GHz grade of release 1.4 with
+spare cells and metal-settable revision bits added in its fill (see Spare
+cells and metal revisions): its ports, timing, clock arrivals and power are
+those of the grade section below (run ``signoff-20`` repeats them to within
+0.1 ps and 0.01 mW). Its own hand-off views were not written yet.
+
+Figures measured on the layout name their run. The 1.0 GHz block is release 1.3's:
 release 1.2's routed block (run ``route-7`` after its ECO stage ``eco-6``,
 RTL of commit 1104ca2, flow and settings of commit 88541ee) with release
 1.3's ECO ``eco-9`` on top, flow variant ``eco`` of ``build/eco-1.3/flow``.
@@ -399,6 +405,31 @@ the transform's load stage (``u_xform.u_loada``), which the enable reaches
 before their clock, so an enable that changed exactly at the edge would reach SE too
 early. Times count from the edge at the lane's ``clk`` and ``cfg_clk`` pins,
 so the chip adds the skew between its ``scan_en`` driver and its clock.
+
+Spare cells and metal revisions
+-------------------------------
+
+From release 1.4.1 on the lane carries 46 spare clusters, so that a late fix
+can change only metal and via masks. Every standard cell lies within 30 um
+(Manhattan) of a cluster. A cluster holds two each of NAND2x1, NOR2x1, INVx1
+and BUFx2, one AOI22x1, one OAI22x1 and one SDFHx1 (the scan flip-flop that
+the netlist uses), all LVT, and two TIELOx1: one holds every gate input low,
+the other every input of the flip-flop, its clock included. The cells are
+named ``spare_<cluster>_<kind>_<n>`` (``spare_12_nand2_1``,
+``spare_12_dff_0``, ``spare_12_tie_0``), are dont_touch, and are listed with
+master, place and state in the hand-off's ``rqt_lane.spares.tsv``.
+
+A metal change that uses a spare takes its inputs off the tie net, wires them
+and its output, and routes only the nets that it changes, with every other
+net's wiring held (``flow/eco_1_5.tcl`` is the first such change). A spare
+flip-flop that is used must join a scan chain in the same change, with the
+scan enable and a clock from the tree, since the scan checks exempt only the
+unused spare flip-flops (inputs tied, QN unconnected).
+
+ID's bits 7:0 are the revision. Each bit has a tie-high and a tie-low cell
+side by side (``u_seq.u_regs.u_revision.g_bit[b].u_high`` and ``u_low``),
+and only one of them drives the bit. Software reads the revision from ID.
+Release 1.4.1 reads 0x52515401.
 
 Hand-off views
 --------------

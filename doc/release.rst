@@ -1,26 +1,41 @@
 Sources of each release
 =======================
 
-The repository holds release 1.3's RTL and tests, which are release 1.2's
-with the two patches in ``eco/`` applied (``eco/tests.patch``, then
-``eco/rtl.patch``). The patches stay as the record of that ECO. Releases 1.2
-and 1.1.1 are built from release 1.2's sources, which ``make base_copy``
-writes to ``build/base-1.2/src`` by taking the patches back, last first, from
-a copy of the repository, with the copy's design description in
-``build/base-1.2/design.json``. Synthesis of that copy gives run
-``synth-32``'s netlist byte for byte: Yosys names each cell's source file in
-the netlist, and ``scripts/src_paths.py`` writes the copy's paths back as the
-repository's before the database is made. The database made from that
-netlist is the released one byte for byte, so no later stage of either
-release sees a changed input.
+The repository holds release 1.4.1's RTL and tests. Each release's changes
+to the RTL and its documents (``*.rtl.patch``) and to the tests
+(``*.tests.patch``) are kept in ``eco/``: release 1.3's as ``eco/rtl.patch``
+and ``eco/tests.patch``, release 1.4.1's as ``eco/1_4_1.rtl.patch`` and
+``eco/1_4_1.tests.patch`` (``make release_patches`` writes the latter from
+release 1.4's commit, 9220a5b). An older release's sources are a copy of the
+repository with every later release's patches taken back, newest first:
+
+- ``make base_copy_1_4`` writes release 1.3's sources, which release 1.4
+  shares, to ``build/base-1.4/src`` (release 1.4.1's patches taken back).
+- ``make base_copy`` writes release 1.2's to ``build/base-1.2/src`` (release
+  1.4.1's patches, then release 1.3's).
+
+Each copy's design descriptions are written beside it
+(``build/base-1.4/design.json`` and ``design_1143.json``) with the copy's
+paths. Yosys names each cell's source file in the netlist, and
+``scripts/src_paths.py`` writes the copy's paths back as the repository's
+before the database is made, so a copy synthesizes to the released netlist
+byte for byte: release 1.2's copy to run ``synth-32``'s (``synth-base-1``),
+and release 1.4's copy to run ``route-8``'s (``synth-base-2``). The stage
+stamps of the grade are taken over the sources' paths inside the copy, so no
+stage of release 1.2 or 1.4 sees a changed input.
 
 =========  ==================================  ===============================================
 Release    Build and sign-off                  Sources, configuration and folders
 =========  ==================================  ===============================================
-1.4        ``make -k signoff``                 the repository's RTL; ``build/flow-1.4``;
-           (``BLOCK=1.4``, the default)        ``signoff/rqt_lane_1143.toml`` and
+1.4.1      ``make -k signoff``                 the repository's RTL, synthesized in
+           (``BLOCK=1.4.1``, the default)      ``build/eco-1.4.1/synth``; the ECO on release
+                                               1.4's block in ``build/eco-1.4.1/flow``;
+                                               ``signoff/rqt_lane_1_4_1.toml`` and
+                                               ``signoff/rqt_lane_1_4_1_1000.toml``
+1.4        ``make -k BLOCK=1.4 signoff``       release 1.3's copy; ``build/flow-1.4``;
+                                               ``signoff/rqt_lane_1143.toml`` and
                                                ``signoff/rqt_lane_1143_1000.toml``
-1.3        ``make -k BLOCK=1.3 signoff``       the repository's RTL, synthesized in
+1.3        ``make -k BLOCK=1.3 signoff``       release 1.3's copy, synthesized in
                                                ``build/eco-1.3/synth``; the ECO on release
                                                1.2's block in ``build/eco-1.3/flow``;
                                                ``signoff/rqt_lane_1_3.toml``
@@ -30,10 +45,74 @@ Release    Build and sign-off                  Sources, configuration and folder
                                                ``build/flow``; ``signoff/rqt_lane.toml``
 =========  ==================================  ===============================================
 
-``signoff/rqt_lane.toml`` reads the copy's design description and its second
-testbench. The sign-off lock now holds release 1.3's testbench, so a sign-off
-run at an earlier release commit fails its lock check, and releases 1.2 and
-1.1.1 are signed off from this commit.
+Each sign-off configuration reads its release's design description and its
+second testbench (``$tests`` in ``signoff/rqt_lane_common.toml``). The
+sign-off lock holds only the limits, so every release is signed off from
+this commit.
+
+Release 1.4.1
+=============
+
+Release 1.4.1 is the grade made ready for metal-only revisions, with the
+same function. It puts spare cells, revision cells and a new read path for
+ID into the fill of release 1.4's signed-off block (``eco-14``): every new
+cell takes the place of LVT fill, the rest of each run is filled again, and
+no cell of release 1.4 moves. It builds with ``BLOCK=1.4.1`` (the default),
+and its sign-off configurations are ``signoff/rqt_lane_1_4_1.toml`` (the
+grade's limits and constraints, with a ``[frozen]`` table against
+``eco-14``) and ``signoff/rqt_lane_1_4_1_1000.toml`` (the 1.0 GHz limits
+and constraints). What changed:
+
+* RTL: ``rtl/rqt_revision.sv`` makes ID's bits 7:0 from a tie-high and a
+  tie-low cell for each bit, one of them connected, and
+  ``rtl/rqt_seq_regs.sv`` reads them. ``make equiv_1_4_1`` proves the RTL
+  equal to release 1.4's (43,496 points, ``equiv-141-1``), and its fault run,
+  with another version, fails at ``read_value[1]`` alone.
+* ECO stage ``flow/eco_1_4_1.tcl``: 46 spare clusters on a checkerboard of
+  26 um pitch, each of two NAND2x1, two NOR2x1, two INVx1, two BUFx2, one
+  AOI22x1, one OAI22x1, one SDFHx1 and two TIELOx1 that hold every input
+  low, named ``spare_<cluster>_<kind>_<n>`` and dont_touch; the eight
+  revision pairs; and 13 gates that give the low eight bits of
+  ``port_rdata`` the version bits when ID is read, since release 1.4's
+  synthesis had folded ID into the read logic. A new cell goes only where no
+  held M1 lies over it and each of its pins has an M2 track clear of held
+  wiring. ``flow/eco_keep.tcl`` connects the new cells' supply pins and sets
+  dont_touch again after the routing, which reads DEF.
+* Checks: ``flow/open_nets.py`` checks every signal net's wiring after the
+  grade's detailed route and after every ECO routing round;
+  ``scripts/check_spares.py`` checks each cluster's mix and ties and that
+  every standard cell lies within 30 um of a cluster; the scan checks exempt
+  the unused spare flip-flops by name.
+* Hand-off: ``rqt_lane.spares.tsv`` lists every spare and revision cell with
+  master, place and state.
+
+Release 1.4.1 is signed off. ``signoff-20`` on ``eco-16`` ends in SIGNOFF
+PASS with nothing pending, 29 checks, among them ``frozen`` (placement,
+pins and outline of ``eco-14`` unchanged; 619 cells added, 131 nets routed
+again) and equivalence with release 1.4.1's own synthesis. Its figures are
+release 1.4's: setup +7.9 ps at SS, hold +7.8 ps at FF, 64.66 mW at TT and
+full load (37.27 mW in the standard cells), ratios 0.320 and 0.087, IR drop
+1.27%. Under the 1.0 GHz limits ``signoff-21`` passes too (setup +132.9 ps).
+Every own check passes on the same database, the spares' check and the
+scan shift with the unused spare flip-flops exempt among them. Release 1.4
+builds from this commit as released: its copy synthesizes to its netlist
+byte for byte (``synth-base-2``), and its ECO stage, which now also runs
+the open-net check, wrote ``eco-14`` again byte for byte (``eco-17``).
+Release 1.4.1's hand-off views and release bars were not run.
+
+=======================  ==============================================================
+Run                      What it is
+=======================  ==============================================================
+``equiv-141-1``          release 1.4.1's RTL against release 1.4's: equal
+``synth-base-2``         release 1.4's copy synthesized: its netlist byte for byte
+``eco-17``, ``eco-18``   releases 1.4's and 1.3's ECO stages again: their databases
+                         byte for byte
+``eco-16``               release 1.4.1's ECO stage on ``eco-14``
+``signoff-20``           release 1.4.1's sign-off: SIGNOFF PASS
+``signoff-21``           the same block under the 1.0 GHz limits: SIGNOFF PASS
+``eco-19``               release 1.5's change wired on ``eco-16`` and timed, not signed
+                         off
+=======================  ==============================================================
 
 Release 1.4
 ===========

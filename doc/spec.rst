@@ -775,6 +775,34 @@ hold cells, which the hold repair may now use, the hold buffers fell from
 The RTL carries ``scan_in`` and ``scan_out`` with the outputs tied low, and the
 functional netlist is compared with ``scan_en`` at 0.
 
+Spare cells and revision
+------------------------
+
+From release 1.4.1 on, the block carries spare cells and a revision that a
+change of metal alone can set. Release 1.4.1 placed them in the fill of
+release 1.4's routed block, so no cell of release 1.4 moved.
+
+The spares stand in clusters on a checkerboard of 26 um pitch, and a cluster
+is added wherever a standard cell is still more than 27 um from one, so every
+standard cell lies within 30 um (Manhattan) of a cluster. A cluster holds two
+each of NAND2x1, NOR2x1, INVx1 and BUFx2, one AOI22x1, one OAI22x1 and one
+SDFHx1, all LVT, and two TIELOx1. One tie cell holds every gate input low and
+the other every input of the flip-flop, its clock included. Each spare is
+named ``spare_<cluster>_<kind>_<n>`` (for example ``spare_12_nand2_1``) and is
+dont_touch, and the hand-off lists each with its master and place. An unused
+spare flip-flop is on no scan chain, so a metal change that uses one must
+also put it on a chain and give it the scan enable and a clock from the tree.
+
+Bits 7:0 of ID are the revision. Each bit comes from a tie-high and a tie-low
+cell placed side by side (``u_seq.u_regs.u_revision.g_bit[b].u_high`` and
+``u_low``), and only the selected one drives the bit's net. A revision moves
+the net to the other cell. Release 1.4's synthesis had folded ID into the read
+data's logic, so release 1.4.1 also added a read path for the revision: each of
+the eight low bits of ``port_rdata`` loads its version bit when an access to ID
+is performed, and the old logic otherwise. That is
+``D = select ? version : D_old`` with
+``select = req_seen & ~port_ack & (port_addr == ID)``, 13 gates in all.
+
 Floorplan
 ---------
 

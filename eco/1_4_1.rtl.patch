@@ -22,6 +22,116 @@ index 5f87b45..8d4bd83 100644
      "rtl/rqt_seq_regs.sv",
      "rtl/rqt_sram_128x64.sv",
      "rtl/rqt_sram_256x64.sv",
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 342c0e0..afe3e1c 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -105,25 +105,28 @@ Registers
+ Addresses are word addresses. Bits that a register does not define read 0 and
+ ignore writes, and so do addresses that the table does not list.
+ 
+-=========  ==============  ======  =============  =========================================================
+-Address    Name            Access  Reset          Contents
+-=========  ==============  ======  =============  =========================================================
+-0x00       ID              RO      0x52515401     block identifier and version
+-0x01       CTRL            RW      0x0            bit 0 HOLD: take no new CU
+-0x02       STATUS          RO/W1C  0x1            bit 0 IDLE (RO), bit 1 DROPPED (W1C)
+-0x03       ROUND           RW      171            bits 8:0, quantizer rounding offset in 1/512
+-0x04       CU_COUNT        RO      0              decision words taken since reset, modulo 2^32
+-0x10-0x1F  LEVEL_RATE[m]   RW      see below      bits 11:0, rate of level magnitude m (m = 15 for 15 and above)
+-0x20-0x23  CBF_COST[s]     RW      32             bits 11:0, coded-block-flag cost for 4, 8, 16, 32 points
+-0x30-0x33  LAST_COST[0][g] RW      48 + 32g       bits 11:0, last-position cost, 4 points, groups 0 to 3
+-0x40-0x45  LAST_COST[1][g] RW      48 + 32g       8 points, groups 0 to 5
+-0x50-0x57  LAST_COST[2][g] RW      48 + 32g       16 points, groups 0 to 7
+-0x60-0x69  LAST_COST[3][g] RW      48 + 32g       32 points, groups 0 to 9
+-=========  ==============  ======  =============  =========================================================
++=========  ================  ======  =============  =========================================================
++Address    Name              Access  Reset          Contents
++=========  ================  ======  =============  =========================================================
++0x00       ID                RO      0x52515401     block identifier (bits 31:8) and revision (bits 7:0)
++0x01       CTRL              RW      0x0            bit 0 HOLD: take no new CU
++0x02       STATUS            RO/W1C  0x1            bit 0 IDLE (RO), bit 1 DROPPED (W1C)
++0x03       ROUND             RW      171            bits 8:0, quantizer rounding offset in 1/512
++0x04       CU_COUNT          RO      0              decision words taken since reset, modulo 2^32
++0x10-0x1F  LEVEL_RATE[m]     RW      see below      bits 11:0, rate of level magnitude m (m = 15 for 15 and above)
++0x20-0x23  CBF_COST[s]       RW      32             bits 11:0, coded-block-flag cost for 4, 8, 16, 32 points
++0x30-0x33  LAST_COST[0][g]   RW      48 + 32g       bits 11:0, last-position cost, 4 points, groups 0 to 3
++0x40-0x45  LAST_COST[1][g]   RW      48 + 32g       8 points, groups 0 to 5
++0x50-0x57  LAST_COST[2][g]   RW      48 + 32g       16 points, groups 0 to 7
++0x60-0x69  LAST_COST[3][g]   RW      48 + 32g       32 points, groups 0 to 9
++=========  ================  ======  =============  =========================================================
+ 
+ The reset values of ``LEVEL_RATE[0..15]`` are 24, 80, 144, 192, 232, 264, 296,
+ 328, 352, 376, 400, 424, 448, 472, 496 and 544. Rate is in 1/32 bit.
+ 
++ID's revision is set in metal, so it tells apart blocks that differ only in
++their metal layers. It is 0x01 in releases 1.4.1 and earlier.
++
+ ``STATUS.IDLE`` is 1 when the lane holds no CU: none is partly received,
+ being processed, or waiting for its decision word or its last level beat to
+ be taken.
+@@ -202,13 +205,15 @@ Asserted together, the effects add. Either can be released first.
+ Modes
+ -----
+ 
+-==========  ============================  ==========================
+-Mode        Clocks                        ``scan_en``
+-==========  ============================  ==========================
+-func        ``clk`` 1.0 ns, ``cfg_clk`` 5 ns  0
+-shift       both 10 ns                    1
+-==========  ============================  ==========================
++==========  ================================  ==========================
++Mode        Clocks                            ``scan_en``
++==========  ================================  ==========================
++func        ``clk`` 1.0 ns, ``cfg_clk`` 5 ns      0
++shift       both 10 ns                        1
++==========  ================================  ==========================
+ 
+ In shift mode every flip-flop is on one of the eight chains, and the clock
+-gates are open. The ``cfg_clk`` flip-flops are on chain 7 (``scan_in[7]`` to
++gates are open. The only exceptions are the spare flip-flops that no metal
++change has used yet (``spare_<cluster>_dff_0``, with every input tied low and
++no load on QN), which are on no chain. The ``cfg_clk`` flip-flops are on chain 7 (``scan_in[7]`` to
+ ``scan_out[7]``), a chain of their own.
+diff --git a/doc/spec.rst b/doc/spec.rst
+index 62ea550..d1ba045 100644
+--- a/doc/spec.rst
++++ b/doc/spec.rst
+@@ -775,6 +775,34 @@ hold cells, which the hold repair may now use, the hold buffers fell from
+ The RTL carries ``scan_in`` and ``scan_out`` with the outputs tied low, and the
+ functional netlist is compared with ``scan_en`` at 0.
+ 
++Spare cells and revision
++------------------------
++
++From release 1.4.1 on, the block carries spare cells and a revision that a
++change of metal alone can set. Release 1.4.1 placed them in the fill of
++release 1.4's routed block, so no cell of release 1.4 moved.
++
++The spares stand in clusters on a checkerboard of 26 um pitch, and a cluster
++is added wherever a standard cell is still more than 27 um from one, so every
++standard cell lies within 30 um (Manhattan) of a cluster. A cluster holds two
++each of NAND2x1, NOR2x1, INVx1 and BUFx2, one AOI22x1, one OAI22x1 and one
++SDFHx1, all LVT, and two TIELOx1. One tie cell holds every gate input low and
++the other every input of the flip-flop, its clock included. Each spare is
++named ``spare_<cluster>_<kind>_<n>`` (for example ``spare_12_nand2_1``) and is
++dont_touch, and the hand-off lists each with its master and place. An unused
++spare flip-flop is on no scan chain, so a metal change that uses one must
++also put it on a chain and give it the scan enable and a clock from the tree.
++
++Bits 7:0 of ID are the revision. Each bit comes from a tie-high and a tie-low
++cell placed side by side (``u_seq.u_regs.u_revision.g_bit[b].u_high`` and
++``u_low``), and only the selected one drives the bit's net. A revision moves
++the net to the other cell. Release 1.4's synthesis had folded ID into the read
++data's logic, so release 1.4.1 also added a read path for the revision: each of
++the eight low bits of ``port_rdata`` loads its version bit when an access to ID
++is performed, and the old logic otherwise. That is
++``D = select ? version : D_old`` with
++``select = req_seen & ~port_ack & (port_addr == ID)``, 13 gates in all.
++
+ Floorplan
+ ---------
+ 
 diff --git a/rtl/rqt_revision.sv b/rtl/rqt_revision.sv
 new file mode 100644
 index 0000000..9e8b37a

@@ -121,25 +121,27 @@ dict for {name pins} [net_signatures $block] {
 }
 
 # Nets to route again
-# The detailed router can leave a net open at a pin without a marker (run signoff-12: _002235_,
-# whose wire on M1 stopped short of _119677_/A). Each net in flow/eco_1_4_reroute.txt loses its
-# wiring and is routed again on the guides that it already has.
-set reroute_file $::env(RQT_FLOW_DIR)/eco_1_4_reroute.txt
-set reroute [open $reroute_file]
-foreach line [split [read $reroute] "\n"] {
-  set name [lindex [split $line "#"] 0]
-  set name [string trim $name]
-  if {$name eq ""} {
-    continue
+# The stage's incremental global route can take the wiring of a net whose pins did not change: in
+# run eco-11 it left _002235_ unrouted, and only sign-off's LVS found it (run signoff-12). Each net
+# in flow/eco_1_4_reroute.txt, and each that flow/open_nets.py found open in the routed block,
+# loses its wiring and is routed again on the guides that it already has.
+foreach reroute_file [list $::env(RQT_FLOW_DIR)/eco_1_4_reroute.txt $eco_results/7_route_open.nets] {
+  set reroute [open $reroute_file]
+  foreach line [split [read $reroute] "\n"] {
+    set name [lindex [split $line "#"] 0]
+    set name [string trim $name]
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+      utl::error FLW 970 "net $name of $reroute_file is not in the block or has no guides"
+    }
+    dict set changed $name $net
+    puts "net $name routed again, as $reroute_file lists it"
   }
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
-    utl::error FLW 970 "net $name of $reroute_file is not in the block or has no guides"
-  }
-  dict set changed $name $net
-  puts "net $name routed again, as $reroute_file lists it"
+  close $reroute
 }
-close $reroute
 set resized 0
 set added 0
 foreach inst [$block getInsts] {

@@ -64,19 +64,33 @@ dict for {y row} $fillers {
 set row_height [[master INVx1_ASAP7_75t_L] getHeight]
 puts "LVT fill cells: $fill_count in [dict size $fillers] rows"
 
-# Metal 1 over the fill
-# Signal wiring may cross fill on M1 or land a V1 via there, and a new cell's M1 pins would short
-# to it. Such spots are kept out, row by row.
-set m1 [$tech findLayer M1]
-set row_base [[lindex [$block getRows] 0] getBBox]
-set row_base [$row_base yMin]
+# Signal metal over the fill
+# Signal wiring may cross fill on M1 or land a via there, and a new cell's M1 pins would short to
+# it, so such spots are kept out, row by row. Held M2 over a new cell leaves its pins fewer ways
+# up, so a cell also goes only where held M2 covers at most a fifth of its area.
+set row_base [[[lindex [$block getRows] 0] getBBox] yMin]
 foreach row [$block getRows] {
   set row_base [expr {min($row_base, [[$row getBBox] yMin])}]
 }
 set m1_spots [dict create]
+set m2_shapes {}
+set m2_buckets [dict create]
+set bucket_size 1000
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+proc rows_of {y1 y2} {
+  global row_base row_height
+  set rows {}
+  set y [expr {$row_base + (($y1 - $row_base) / $row_height) * $row_height}]
+  while {$y < $y2} {
+    if {$y + $row_height > $y1} {
+      lappend rows $y
+    }
+    incr y $row_height
+  }
+  return $rows
+}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
@@ -85,37 +99,203 @@ foreach net [$block getNets] {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
+      set on_m1 0
+      set on_m2 0
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
           set via [[$shape getVia] getTechVia]
         }
-        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
-          continue
+        if {$via ne "NULL"} {
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          set on_m1 [expr {"M1" in $layers}]
+          set on_m2 [expr {"M2" in $layers}]
         }
-      } elseif {[$shape getTechLayer] ne $m1} {
-        continue
+      } else {
+        set name [[$shape getTechLayer] getName]
+        set on_m1 [expr {$name eq "M1"}]
+        set on_m2 [expr {$name eq "M2"}]
       }
-      set y [expr {$row_base + (([$shape yMin] - $row_base) / $row_height) * $row_height}]
-      while {$y < [$shape yMax]} {
-        if {$y + $row_height > [$shape yMin]} {
+      if {$on_m1} {
+        foreach y [rows_of [$shape yMin] [$shape yMax]] {
           dict lappend m1_spots $y [list [$shape xMin] [$shape xMax]]
         }
-        incr y $row_height
+      }
+      if {$on_m2} {
+        set index [llength $m2_shapes]
+        lappend m2_shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        foreach y [rows_of [$shape yMin] [$shape yMax]] {
+          for {set bucket [expr {[$shape xMin] / $bucket_size}]} {$bucket <= [$shape xMax] / $bucket_size} {incr bucket} {
+            dict lappend m2_buckets "$y $bucket" $index
+          }
+        }
       }
     }
   }
 }
-puts "rows with signal M1 over cells: [dict size $m1_spots]"
+
+# Each row's M1 spots merged into sorted, disjoint spans, with their starts for a binary search
+set m1_starts [dict create]
+dict for {y spots} $m1_spots {
+  set merged {}
+  foreach spot [lsort -integer -index 0 $spots] {
+    lassign $spot s1 s2
+    if {[llength $merged] > 0 && $s1 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $s2)}]
+    } else {
+      lappend merged [list $s1 $s2]
+    }
+  }
+  dict set m1_spots $y $merged
+  dict set m1_starts $y [lmap span $merged {lindex $span 0}]
+}
+puts "rows with signal M1 over cells: [dict size $m1_spots], M2 shapes: [llength $m2_shapes]"
 
 proc m1_free {y x1 x2} {
-  global m1_spots
+  global m1_spots m1_starts
   if {![dict exists $m1_spots $y]} {
     return 1
   }
-  foreach spot [dict get $m1_spots $y] {
-    lassign $spot s1 s2
-    if {$s1 < $x2 && $s2 > $x1} {
+  set index [lsearch -integer -sorted -bisect [dict get $m1_starts $y] [expr {$x2 - 1}]]
+  if {$index < 0} {
+    return 1
+  }
+  return [expr {[lindex [dict get $m1_spots $y] $index 1] <= $x1}]
+}
+
+proc m2_share {y x1 x2} {
+  global m2_shapes m2_buckets bucket_size row_height
+  set seen [dict create]
+  set area 0
+  for {set bucket [expr {$x1 / $bucket_size}]} {$bucket <= ($x2 - 1) / $bucket_size} {incr bucket} {
+    if {![dict exists $m2_buckets "$y $bucket"]} {
+      continue
+    }
+    foreach index [dict get $m2_buckets "$y $bucket"] {
+      if {[dict exists $seen $index]} {
+        continue
+      }
+      dict set seen $index 1
+      lassign [lindex $m2_shapes $index] s1 t1 s2 t2
+      set dx [expr {min($s2, $x2) - max($s1, $x1)}]
+      set dy [expr {min($t2, $y + $row_height) - max($t1, $y)}]
+      if {$dx > 0 && $dy > 0} {
+        incr area [expr {$dx * $dy}]
+      }
+    }
+  }
+  return [expr {double($area) / (($x2 - $x1) * $row_height)}]
+}
+
+# Pin access under held M2
+# A cell's own M2 (the scan flip-flop's D, SI and SE) must keep its spacing to held M2, and each
+# signal pin must have an M2 track over it on which a via can land clear of held M2. In runs
+# eco-16a and eco-16b the router left six to eight M2 shorts where tie nets met held wires at the
+# spares' pins, one of them at a spare flip-flop's own M2.
+set m2_tracks {}
+foreach grid [$block getTrackGrids] {
+  if {[[$grid getTechLayer] getName] eq "M2"} {
+    set m2_tracks [lsort -integer -unique [$grid getGridY]]
+  }
+}
+if {[llength $m2_tracks] == 0} {
+  utl::error FLW 977 "no M2 track grid"
+}
+set pin_shapes [dict create]
+proc master_shapes {cell_master} {
+  global pin_shapes
+  set name [$cell_master getName]
+  if {![dict exists $pin_shapes $name]} {
+    set pins {}
+    set m2 {}
+    foreach mterm [$cell_master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set boxes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [[$box getTechLayer] getName]
+          set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {$layer eq "M1"} {
+            lappend boxes $corners
+          } elseif {$layer eq "M2"} {
+            lappend m2 $corners
+          }
+        }
+      }
+      lappend pins $boxes
+    }
+    foreach box [$cell_master getObstructions] {
+      if {[[$box getTechLayer] getName] eq "M2"} {
+        lappend m2 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set pin_shapes $name [list $pins $m2]
+  }
+  return [dict get $pin_shapes $name]
+}
+
+proc placed_box {box x y orient} {
+  global row_height
+  lassign $box x1 y1 x2 y2
+  if {$orient eq "MX"} {
+    return [list [expr {$x + $x1}] [expr {$y + $row_height - $y2}] [expr {$x + $x2}] [expr {$y + $row_height - $y1}]]
+  }
+  return [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+}
+
+proc m2_blocked {row_y x1 y1 x2 y2} {
+  global m2_shapes m2_buckets bucket_size
+  for {set bucket [expr {$x1 / $bucket_size}]} {$bucket <= $x2 / $bucket_size} {incr bucket} {
+    if {![dict exists $m2_buckets "$row_y $bucket"]} {
+      continue
+    }
+    foreach index [dict get $m2_buckets "$row_y $bucket"] {
+      lassign [lindex $m2_shapes $index] s1 t1 s2 t2
+      if {$s1 < $x2 && $s2 > $x1 && $t1 < $y2 && $t2 > $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc pins_free {cell_master x y orient} {
+  global m2_tracks
+  lassign [master_shapes $cell_master] pins m2
+  foreach box $m2 {
+    lassign [placed_box $box $x $y $orient] x1 y1 x2 y2
+    if {[m2_blocked $y [expr {$x1 - 18}] [expr {$y1 - 18}] [expr {$x2 + 18}] [expr {$y2 + 18}]]} {
+      return 0
+    }
+  }
+  foreach boxes $pins {
+    set reached 0
+    foreach box $boxes {
+      lassign [placed_box $box $x $y $orient] x1 y1 x2 y2
+      if {$x2 - $x1 < 18} {
+        continue
+      }
+      set first [lsearch -integer -sorted -bisect $m2_tracks [expr {$y1 + 8}]]
+      for {set index [expr {max($first, 0)}]} {$index < [llength $m2_tracks]} {incr index} {
+        set track [lindex $m2_tracks $index]
+        if {$track > $y2 - 9} {
+          break
+        }
+        if {$track < $y1 + 9} {
+          continue
+        }
+        if {![m2_blocked $y [expr {$x1 - 27}] [expr {$track - 27}] [expr {$x2 + 27}] [expr {$track + 27}]]} {
+          set reached 1
+          break
+        }
+      }
+      if {$reached} {
+        break
+      }
+    }
+    if {!$reached} {
       return 0
     }
   }
@@ -136,8 +316,7 @@ set added_fill 0
 proc place_on_fill {name cell_master point_x point_y radius} {
   global block fillers row_height removed_fill added_cells added_fill refill_masters
   set width [$cell_master getWidth]
-  set best {}
-  set best_distance 1e12
+  set candidates {}
   dict for {y row} $fillers {
     set dy [expr {abs($y + $row_height / 2 - $point_y)}]
     if {$dy > $radius} {
@@ -146,7 +325,8 @@ proc place_on_fill {name cell_master point_x point_y radius} {
     set count [llength $row]
     for {set first 0} {$first < $count} {incr first} {
       lassign [lindex $row $first] x0
-      if {abs($x0 + $width / 2 - $point_x) + $dy > $radius} {
+      set distance [expr {abs($x0 + $width / 2 - $point_x) + $dy}]
+      if {$distance > $radius} {
         continue
       }
       set end $x0
@@ -160,11 +340,17 @@ proc place_on_fill {name cell_master point_x point_y radius} {
       if {$end - $x0 < $width || ![m1_free $y $x0 [expr {$x0 + $width}]]} {
         continue
       }
-      set distance [expr {abs($x0 + $width / 2 - $point_x) + $dy}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [list $x0 $y $first $index $end]
-      }
+      lappend candidates [list $distance $x0 $y $first $index $end]
+    }
+  }
+  set best {}
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance x0 y first
+    set orient [[lindex [dict get $fillers $y] $first 2] getOrient]
+    if {[m2_share $y $x0 [expr {$x0 + $width}]] <= 0.2 && [pins_free $cell_master $x0 $y $orient]} {
+      set best [lrange $candidate 1 end]
+      set best_distance $distance
+      break
     }
   }
   if {$best eq {}} {
@@ -248,7 +434,7 @@ proc over_macro {x y margin} {
 
 set clusters {}
 set tie_master [master TIELOx1_ASAP7_75t_L]
-set cluster_radius [expr {8 * $dbu}]
+set cluster_radius [expr {10 * $dbu}]
 proc add_cluster {center_x center_y} {
   global clusters spare_kinds tie_master cluster_radius changed
   set index [llength $clusters]

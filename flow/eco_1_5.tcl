@@ -4,8 +4,8 @@
 # core reset: each gate's enable becomes ce & ~store_rst, with store_rst = rst | rst_last and
 # rst_last a register of rst. On the routed block, each of those five gates is a NOR2 of ~ce and
 # rst. A spare flip-flop becomes rst_last, clocked by the reset synchronizer's own clock net and
-# put on its scan chain right behind it, and one spare NAND2 for each group of gates makes
-# store_rst = ~(~rst & ~rst_last), whose net replaces rst at the gates' B inputs. ID's bits 0 and
+# put on its scan chain right behind it, and a spare inverter and NAND2 for each group of gates
+# make store_rst = ~(~rst & ~rst_last), whose net replaces rst at the gates' B inputs. ID's bits 0 and
 # 1 move to the other cell of their revision pair. No cell is added, removed, moved or resized;
 # only connections change, and the changed nets are routed by flow/eco_route.tcl with every other
 # net's wiring held. Run through the flow's 'run' target, so that its variables are set.
@@ -223,7 +223,10 @@ rewire [$flop findITerm QN] $last_low
 rewire $follower $last_low
 puts "rst_last: [$flop getName], chain to [[$follower getInst] getName]"
 
-# store_rst, one spare NAND2 for each group
+# store_rst, one spare INV and NAND2 of one cluster for each group
+# The inverter takes rst from the net that fed the group's gates, which is routed again anyway, so
+# no other reset net changes. Trial eco-19a took ~rst from the nearest net of the tree instead, and
+# rerouting that whole net left a short at one of its own pins.
 dict for {group pins} $gate_inputs {
   set x 0
   set y 0
@@ -234,14 +237,25 @@ dict for {group pins} $gate_inputs {
   }
   set point [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
   set nand [nearest_spare spare_*_nand2_* $point]
+  regexp {^spare_(\d+)_} [$nand getName] -> cluster
+  set inverter [nearest_spare spare_${cluster}_inv_* [center $nand]]
+  set reset_net [[lindex $pins 0] getNet]
+  foreach pin $pins {
+    if {[$pin getNet] ne $reset_net} {
+      utl::error FLW 986 "the gates of group $group take rst from more than one net"
+    }
+  }
+  set reset_low [odb::dbNet_create $block u_seq.rst_n_$group]
   set store [odb::dbNet_create $block u_seq.store_rst_$group]
-  rewire [$nand findITerm A] [nearest_net $reset_low_nets [center $nand]]
+  rewire [$inverter findITerm A] $reset_net
+  rewire [$inverter findITerm Y] $reset_low
+  rewire [$nand findITerm A] $reset_low
   rewire [$nand findITerm B] $last_low
   rewire [$nand findITerm Y] $store
   foreach pin $pins {
     rewire $pin $store
   }
-  puts "store_rst ($group): [$nand getName] drives [llength $pins] gates"
+  puts "store_rst ($group): [$inverter getName] on [$reset_net getName], [$nand getName] drives [llength $pins] gates"
 }
 
 # Revision 0x02

@@ -82,8 +82,11 @@ if {$rule eq "NULL"} {
     [$rule getLayerRule [[[ord::get_db] getTech] findLayer $name]] setSpacing 0
   }
 }
+# A net with a rule of its own, such as a clock net that a spare flip-flop joins, keeps it
 dict for {name net} $changed {
-  assign_ndr -ndr eco_spacing -net $name
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    assign_ndr -ndr eco_spacing -net $name
+  }
 }
 
 # Blocked spots

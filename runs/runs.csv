@@ -160,3 +160,32 @@ release-6,2026-12-26,1104ca2+eco,signoff run --release with signoff/rqt_lane_114
 handoff-11,2026-12-26,1104ca2+eco,make BLOCK=1.4 HANDOFF_JOBS=4 handoff on eco-14 and signoff-16: 47 views read back; model check FAIL in every mode and corner: 48 late clock-to-output arcs of cfg_rdata[6] (and cfg_rdata[1] at FF) at 7.3 fF by up to 0.118 ps (OpenSTA's arc flat to 7 fF then 2.5 ps lower at 8 fF); 30 min,,,,,,17790,129938,release_1_4.rst
 handoff-12,2026-12-26,1104ca2+eco,make BLOCK=1.4 handoff with clock-to-output tables held monotone in the load: 47 views; each read back; every model bounds the block at all 80064 arcs; closest 0.045 ps (hold of cfg_wdata[8] at TT); scan_en 22.8 ps after the last shift edge at FF and 673.6 ps before capture at SS; 15 min on eight sessions,,,,,,17790,129938,release_1_4.rst
 model-check-fault-6,2026-12-26,1104ca2+eco,make BLOCK=1.4 model_check_fault after handoff-12 (PASS: the check fails with 5933 misses on a latest-only model as the early view),,,,,,17790,129938,release_1_4.rst
+synth-141-1,2026-12-26,09751fd,release 1.4.1 RTL synthesized with the grade's settings (build/eco-1.4.1/synth): the 16 revision tie cells kept with their RTL names; 4 min,,,,,,,,release_1_5.rst
+equiv-141-1,2026-12-26,09751fd,make equiv_1_4_1: release 1.4.1's RTL equal to release 1.4's (43496 of 43496 points; every register paired); fault run with version 0x03 fails at u_seq.u_regs.read_value[1] alone,,,,,,,,release_1_5.rst
+synth-base-2,2026-12-26,09751fd,release 1.4's copy (build/base-1.4) synthesized in a scratch folder: 1_2_yosys.v and 1_synth.odb equal release 1.4's byte for byte,,,,,,,,release_1_5.rst
+equiv-eco-3,2026-12-26,09751fd,make equiv_eco with release 1.3's RTL from its copy: 43486 of 43486 points with the core reset held; 9 SRAM clock-gate enables unproven without the hold,,,,,,,,release_1_5.rst
+open-nets-1,2026-12-26,09751fd,flow/open_nets.py on route-8 (base/6_final.odb): 0 of 130520 nets open; 30 s; 0.6 GB,,,,,,,,release_1_5.rst
+open-nets-2,2026-12-26,09751fd,flow/open_nets.py on eco-14: 0 of 130563 nets open; 26 s,,,,,,,,release_1_5.rst
+open-nets-3,2026-12-26,09751fd,eco-11's script (commit 9b74f0b) replayed on route-8 then flow/open_nets.py --fail: _002235_ open in 5 pieces (its wiring taken by the incremental global route); FAIL as it must,,,,,,,,release_1_5.rst
+open-nets-4,2026-12-26,09751fd,flow/open_nets_fault.py on eco-14 with the longest segment of net11784 cut: that net alone found open (PASS),,,,,,,,release_1_5.rst
+macro-hold-1,2026-12-26,09751fd,scripts/macro_hold.py on eco-14 with signoff-16's parasitics: flow and sign-off hold slack equal at all 608 SRAM input pins at SS and FF (0.000 ps); derived window 1 ps,,,,,,,,release_1_5.rst
+eco-16a,2026-12-26,09751fd,release 1.4.1 ECO stage with cells kept from held M1 only (stopped): router left 6 M2 shorts and 1 M3 spacing at spare tie nets after 11 passes,,,,7,,,release_1_5.rst
+eco-16b,2026-12-26,09751fd,release 1.4.1 ECO stage with held M2 over a cell at most a fifth (stopped); diagnostic route of its edit: 6 M2 shorts between spare tie nets and held nets after 6 passes,,,,6,,,release_1_5.rst
+eco-17,2026-12-26,09751fd,release 1.4's ECO stage again with the open-net check (make BLOCK=1.4 eco): no open net in route-8; 84 nets; round 1 one marker; round 2 none; 6_1_fill.odb; 6_final.odb; DEF and netlist equal eco-14's byte for byte (SPEF date line only; GDS dates only),0.0079,0,0.0078,,0,17790,129938,release_1_5.rst
+eco-18,2026-12-26,09751fd,release 1.3's ECO stage again with the open-net check (make BLOCK=1.3 eco_1_3): 29 nets; round 1 three markers; round 2 none; no open net; database equal eco-9's byte for byte (GDS dates only),,,,,0,,,release_1_5.rst
+eco-16,2026-12-26,09751fd,release 1.4.1 ECO stage on eco-14: 46 spare clusters (598 cells); 16 revision cells; 13 ID gates; 627 cells added in fill (830 fill removed; 912 put back); 131 nets; round 1 eight markers; round 2 none; no open net; eco_keep: supply pins and dont_touch; 1 h 14 min,0.0079,0,0.0078,,0,17853,130565,release_1_5.rst
+eco-19a,2026-12-26,09751fd,release 1.5 ECO trial on eco-16 with ~rst taken from the nearest reset-tree net: round 2 router short of that net against the spot blocked in round 1; stopped,,,,1,,,release_1_5.rst
+eco-19,2026-12-26,09751fd,release 1.5 ECO trial on eco-16: spare_13_dff_0 as rst_last; spare_41 and spare_10 inverter and NAND2; ID bits 0 and 1 moved; 15 nets; no marker or open net; flow timer: rewired paths +261.6 ps setup SS and +68.6 ps hold FF or more; block +7.9/+7.8 ps,0.0079,,0.0078,,0,,,release_1_5.rst
+signoff-20,2026-12-26,09751fd+eco,make BLOCK=1.4.1 RECORD=--record signoff_run on eco-16: SIGNOFF PASS; 29 passed incl. frozen (placement pins outline unchanged; 619 added; 131 nets) equiv gatesim routing drc lvs; setup +7.9 ps SS; hold +7.8 ps FF; 64.66 mW; IR 1.27%,0.0079,0,0.0078,0,0,17853,130565,release_1_5.rst
+power-quarter-20,2026-12-26,09751fd+eco,quarter load on eco-16: 34.41 mW (cells 11.92); ratio 0.320,,,,,,,,release_1_5.rst
+power-idle-20,2026-12-26,09751fd+eco,idle on eco-16: 24.08 mW (cells 3.23); ratio 0.087,,,,,,,,release_1_5.rst
+signoff-21,2026-12-26,09751fd+eco,make BLOCK=1.4.1 RECORD=--record signoff_1000 on eco-16 (1.0 GHz limits and constraints): SIGNOFF PASS; 28 passed; setup +132.9 ps SS; hold +7.8 ps FF; 56.77 mW; IR 1.12%,0.1329,0,0.0078,0,0,17853,130565,release_1_5.rst
+probes-netlist-4,2026-12-26,09751fd+eco,make BLOCK=1.4.1 check_probes_netlist: second testbench on eco-16's final netlist at 875 ps: 13 of 13 runs pass,,,,,,,,release_1_5.rst
+own-checks-141,2026-12-26,09751fd+eco,own checks on eco-16: insertion 274.9 ps; skew 42.7 ps; SLVT 3.43%; outline; layers; ratios 0.320/0.087; cells 37.27 mW; four-state check on RTL and netlist; scan shift 8 chains (46 unused spares on none); spares 46 clusters within 24.98 um; all pass,,,,,,,,release_1_5.rst
+spares-fault-1,2026-12-26,09751fd+eco,scripts/check_spares.py --drop-cluster 20 on eco-16: FAIL with 1900 cells beyond 30 um (as it must),,,,,,,,release_1_5.rst
+scan-exempt-fault-1,2026-12-26,09751fd+eco,scripts/scan_shift.py on a copy of eco-16's netlist with the reset synchronizer's flip-flop taken off its chain: FAIL (1 flip-flop on no chain) with the 46 unused spares exempt,,,,,,,,release_1_5.rst
+sram-release-miss-1,2026-12-26,09751fd,release 1.5's reset-window rule on release 1.4.1's RTL (copy): four-state check FAIL 15 (five stores x three cases); second testbench 13 of 13 runs fail on that rule alone,,,,,,,,release_1_5.rst
+sram-release-miss-2,2026-12-26,09751fd,the same rule on release 1.4's final netlist at 875 ps: four-state check FAIL 15 (11 min); second testbench 13 of 13 fail on that rule alone (24 min; 5.9 GB),,,,,,,,release_1_5.rst
+sram-release-pass-1,2026-12-26,09751fd,the same rule on release 1.5's RTL (copy): four-state check PASS; second testbench 13 of 13 pass,,,,,,,,release_1_5.rst
+equiv-15-1,2026-12-26,09751fd,scripts/equiv_revision.py --store-reset on copies: release 1.5 RTL equal to release 1.4.1's with the core reset and rst_last held and the version bits cut: 43517 of 43517 points,,,,,,,,release_1_5.rst
+equiv-15-2,2026-12-26,09751fd,the same without the hold: FAIL at exactly the five store clock-gate enables (5 of 43518 points); rst_last unpaired and accepted,,,,,,,,release_1_5.rst

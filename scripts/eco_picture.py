@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draws the cells that an ECO added beside one SRAM, with the wiring of the nets that it routed."""
+"""Draws the cells that an ECO added or used, with the wiring of the nets that it routed."""
 
 import argparse
 import json
@@ -7,17 +7,21 @@ import subprocess
 import tempfile
 
 DUMP = r'''
-import json, sys, odb
+import fnmatch, json, sys, odb
 database, center, margin, nets_file, out = sys.argv[1:6]
+patterns = sys.argv[6:]
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
 scale = block.getDbUnitsPerMicron()
 names = open(nets_file).read().split()
-anchor = block.findInst(center)
-if anchor is None:
-    raise SystemExit(f"no instance {center}")
-box = anchor.getBBox()
+if center:
+    anchor = block.findInst(center)
+    if anchor is None:
+        raise SystemExit(f"no instance {center}")
+    box = anchor.getBBox()
+else:
+    box = block.getDieArea()
 margin = float(margin) * scale
 window = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
 def inside(b):
@@ -31,7 +35,7 @@ for inst in block.getInsts():
     b = inst.getBBox()
     if not inside(b) or inst.getMaster().isFiller():
         continue
-    if inst.getName().endswith(".clock_enable_gate"):
+    if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in patterns):
         shapes["added"].append(micron(b))
     elif inst.getMaster().isBlock():
         shapes["macros"].append(micron(b))
@@ -61,9 +65,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database")
     parser.add_argument("picture")
-    parser.add_argument("--center", required=True, help="instance at the middle of the picture")
+    parser.add_argument("--center", default="", help="instance at the middle of the picture (default: the whole die)")
     parser.add_argument("--margin", type=float, default=12.0, help="um around that instance")
     parser.add_argument("--nets", required=True, help="file with the names of the routed nets")
+    parser.add_argument("--added", action="append", help="name pattern of the cells drawn in red (repeatable)")
+    parser.add_argument("--grow", type=float, default=0.0, help="um by which each red cell is drawn larger, to show it on a whole die")
     args = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as folder:
@@ -71,7 +77,7 @@ def main():
         shapes_file = f"{folder}/shapes.json"
         open(script, "w").write(DUMP)
         subprocess.run(["openroad", "-python", "-no_splash", "-exit", script, args.database, args.center,
-                        str(args.margin), args.nets, shapes_file], check=True)
+                        str(args.margin), args.nets, shapes_file, *(args.added or ["*.clock_enable_gate"])], check=True)
         shapes = json.load(open(shapes_file))
 
     import klayout.db as kdb
@@ -85,7 +91,10 @@ def main():
     top.shapes(layers["window"]).insert(kdb.DBox(*shapes["window"]))
     for kind in kinds[1:]:
         for b in shapes[kind]:
-            top.shapes(layers[kind]).insert(kdb.DBox(*b))
+            box = kdb.DBox(*b)
+            if kind == "added" and args.grow:
+                box = box.enlarged(args.grow, args.grow)
+            top.shapes(layers[kind]).insert(box)
 
     view = klay.LayoutView()
     view.set_config("background-color", "#ffffff")

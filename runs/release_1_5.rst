@@ -1,0 +1,314 @@
+Release 1.5: spare cells and a metal-only ECO
+=============================================
+
+A production block carries spare cells and a revision that metal can set, so
+that a late fix changes only metal and via masks and software can tell the
+revisions apart. Release 1.4 had neither. Release 1.4.1 gives the grade an
+ECO-ready base with the same function: spare clusters and revision cells in
+the fill of release 1.4's signed-off block (``eco-14``), with no cell of it
+moved. Release 1.5 is its first metal-only revision. It mends the listed open
+item of the store enables: after a core reset the five memories whose enable
+registers reset to 1 (``u_ls0`` to ``u_ls3`` and ``u_drs``) made one read at
+the first edge at which the reset was no longer in effect, at power-up at an
+address that nothing had set.
+
+Sources and the older releases
+------------------------------
+
+The repository's RTL and tests became release 1.4.1's, and release 1.4.1's
+changes are kept as ``eco/1_4_1.rtl.patch`` and ``eco/1_4_1.tests.patch``
+beside release 1.3's. Each older release is a copy with the later patches
+taken back, newest first: release 1.3's and 1.4's sources in
+``build/base-1.4``, release 1.2's in ``build/base-1.2``. Release 1.3's
+``files.synth`` is now synthesized from that copy, and its configuration,
+like release 1.4's, reads the copy's design description and testbench.
+
+Run ``synth-base-2`` synthesized release 1.4's copy into a scratch folder.
+The netlist and the database made from it are release 1.4's byte for byte::
+
+    9750b7a9e4d3...  synth-base-1.4/.../1_2_yosys.v
+    9750b7a9e4d3...  flow-1.4/.../1_2_yosys.v          (as released)
+    9c03976a3050...  synth-base-1.4/.../1_synth.odb
+    9c03976a3050...  flow-1.4/.../1_synth.odb          (as released)
+
+The grade's stage stamps are taken over the sources' paths inside the copy,
+so the stamps of synthesis (and of release 1.2's synthesis, and of release
+1.3's) came out unchanged, and no stage of release 1.2 or 1.4 ran again up to
+the ECO stage. The grade's ECO stage ran again (``eco-17``), because its
+inputs changed: the open-net check (below) feeds its list of nets to route
+again and checks each routing round, and the shared routing step keeps a
+rule that the start database already holds. It found no open net in
+``route-8``, routed the same 84 nets, and wrote ``eco-14``'s database again
+byte for byte (``6_1_fill.odb``, ``6_final.odb``, DEF and netlist; the SPEF
+differs in its date line only).
+
+``make equiv_eco`` (``equiv-eco-3``) proves release 1.3's RTL, now from the
+copy, equal to release 1.2's with the core reset held (43,486 points) and
+fails without the hold at the nine SRAM clock-gate enables, as before.
+
+The open-net check
+------------------
+
+``flow/open_nets.py`` traces every signal net of a routed database through
+the geometry of its wiring (the decoded paths, vias and patches) and of its
+pins (the masters' pin shapes placed, and the block pins), joins shapes that
+touch on one layer, and reports each net whose pins fall in more than one
+piece, with the pins of each piece. It takes about 27 s and 0.6 GB on the
+block. The make runs it on the grade's routed block before the ECO stage,
+whose list of nets to route again it extends, and after every routing round
+of each ECO stage (releases 1.3, 1.4, 1.4.1 and 1.5), where an open net stops
+the stage.
+
+The check does not find ``_002235_`` open in release 1.4's ``route-8``,
+because it is not open there: both of its vias on ``_119677_/A`` and
+``_225927_/A`` land on the pins, and a separate trace of ``route-8``'s GDS
+reaches all five pins. The open was made by the ECO stage. Run
+``open-nets-3`` ran ``eco-11``'s script (commit 9b74f0b) on ``route-8`` in a
+scratch folder: its incremental global route took the whole wiring of
+``_002235_``, the only one of 130,520 wired nets to lose it, although the
+net's pins had not changed, so the stage's own list of changed nets did not
+hold it, it was written unrouted, and sign-off's LVS found it in
+``signoff-12``. The check finds exactly that net there::
+
+    open_nets: ... 130520 judged, 1 open
+    net _002235_: 5 pieces
+      piece 1: _119677_/A (224.731 45.765)
+      piece 2: _224186_/D (224.721 80.577)
+      ...
+    open_nets: FAIL 1 open nets, first _002235_
+
+So the hazard is in every ECO stage built on the incremental global route: a
+net that the router marks but whose pins do not change loses its wiring with
+no error, and the stage's count of wired nets does not see it. The check
+after each round now stops such a stage. The records of release 1.4 said that
+the detailed router had left the net open; the comments of the grade's ECO
+stage now give the cause found here.
+
+=================  ==================================================  ==============  =====
+Run                Database                                            Open nets       Time
+=================  ==================================================  ==============  =====
+``open-nets-1``    ``route-8`` (``base/6_final.odb``)                  0 of 130,520    30 s
+``open-nets-2``    ``eco-14``                                          0 of 130,563    26 s
+``open-nets-3``    ``eco-11``'s script replayed on ``route-8``         1 of 130,520    29 s
+``open-nets-4``    ``eco-14`` with one M5 segment of ``net11784`` cut  1 of 130,563    27 s
+=================  ==================================================  ==============  =====
+
+``open-nets-4`` is ``flow/open_nets_fault.py``, which removes the longest
+segment of a named net in memory and passes only if the check then reports
+that net alone. What the check does not see: shorts to other nets, a GDS
+that differs from the database, cut enclosures (any touching counts as
+joined) and pieces of wiring that reach no pin. The branch paths that the
+decoder handles were not exercised, since the router writes none here.
+
+Hold at the macro pins, flow against sign-off
+---------------------------------------------
+
+The grade's ECO stage puts a hold cell before every SRAM input pin whose hold
+slack, in the flow's timer, lies within 10 ps of a miss. That window came
+from one path, and it placed 43 cells where sign-off needed one.
+``scripts/macro_hold.py`` loads timing as the ECO stage does (its libraries,
+stage settings, functional constraints with the shift enable free, and
+propagated clocks), reads sign-off's SPEF of each corner, and compares the
+hold slack of each of the 608 timed SRAM input pins with the worst of
+sign-off's two modes (``timing/*/*/sta.tsv`` of ``signoff-16``), run
+``macro-hold-1``:
+
+======  ======  ===============================  ======================
+Corner  Pins    Flow minus sign-off (ps)         Worst pin (both)
+======  ======  ===============================  ======================
+SS      608     0.000 (min, max and mean)        ``u_rb0/wd_in[5]`` +68.58
+FF      608     0.000 (min, max and mean)        ``u_ls0/wd_in[56]`` +9.18
+======  ======  ===============================  ======================
+
+On the same parasitics the two timers agree to 0.001 ps at every pin, with
+one corner loaded or both. The window needed against sign-off's timing is
+therefore 1 ps, the resolution of the tables and the margin that the stage's
+own hold repair keeps. It would have caught one pin on ``route-8``'s start
+view, ``u_ls2/ce_in`` at -2.09 ps, the one that sign-off needed. What had
+moved that pin between the stage and sign-off was the parasitics: the stage
+timed it on ``route-8``'s wiring, and the net was then routed again.
+Release 1.4's stage keeps its 10 ps window, since it is release 1.4's recipe
+and ``eco-17`` must give ``eco-14`` again; releases 1.4.1 and 1.5 repair no
+hold. A later ECO stage that repairs hold at the macro pins takes the 1 ps
+window, and must time the nets that it edits on their new wiring. Not
+measured: TT (the flow has no typical corner), and the effect of a hold cell
+on its sibling pins, which moved ``u_ls3/wd_in[13]`` by up to 6.9 ps at FF.
+
+Release 1.4.1: the ECO-ready base
+---------------------------------
+
+The RTL gives ID's bits 7:0 from ``rqt_revision``: for each bit a tie-high
+and a tie-low cell, kept through synthesis, with only the selected one
+connected. Release 1.4.1's synthesis (``synth-141-1``, in
+``build/eco-1.4.1/synth``) keeps all sixteen, with their RTL names. Run
+``equiv-141-1`` proves the RTL equal to release 1.4's (43,496 of 43,496
+points, every register paired), and its fault run, which reads 0x03 as the
+version, fails at ``u_seq.u_regs.read_value[1]`` alone.
+
+``flow/eco_1_4_1.tcl`` works on ``eco-14``'s final database. Release 1.4's
+synthesis had folded ID into the read data's logic, so the stage also adds
+the read path: each of the low eight bits of ``port_rdata`` takes its
+version bit when an access to ID is performed and its old D otherwise, with
+two AND4 gates on the address flip-flops' QN, an inverter for the
+synchronized request, an AND4 for the select, an inverter and eight AO22.
+The revision pairs stand beside the eight flip-flops. The spare clusters
+stand on a checkerboard of 26 um pitch, and clusters were added where a cell
+was still more than 27 um away, 46 in all. Each new cell takes the nearest
+run of LVT fill at least as wide as itself, and the rest of the run is filled
+again: 627 cells added, 830 fill cells removed and 912 put back.
+
+The first placements left the router shorts at the spares:
+
+===========  =====================================================  ==============================
+Run          Rule for a new cell's place                            Routing
+===========  =====================================================  ==============================
+``eco-16a``  no held M1 or V1 over the cell                         stopped after 11 passes: 6 M2
+                                                                    shorts and 1 M3 spacing left
+``eco-16b``  and held M2 over at most a fifth of the cell           6 M2 shorts after 6 passes,
+                                                                    each between a spare tie net and
+                                                                    a held net, one at a spare
+                                                                    flip-flop's own M2 pin
+``eco-16``   and a clear M2 track over each signal pin, and the     0 markers after 10 passes; 8
+             cell's own M2 clear of held M2                         held-wiring spots found, blocked
+                                                                    and clear in round 2
+===========  =====================================================  ==============================
+
+The scan flip-flop has M2 inside (its D, SI and SE pins), which a held M2
+wire over it shorts to, and each pin needs a track on which a via can land.
+In ``eco-16`` 131 nets were routed again (92 tie nets, the 8 version bits,
+the ID path's nets and the nets that lost a load to it), the open-net check
+found nothing after either round, and every other net's wiring was held. The
+routed database is read from DEF, which keeps neither dont_touch nor the
+supply pins of cells that the database's missing connection rules did not
+reach, so ``flow/eco_keep.tcl`` connects those pins and sets dont_touch
+again before the final report. The first sign-off attempt found the 2,384
+supply pins unconnected (``grid``) before that step was added. The stage took
+1 hour 14 minutes in all, the routing rounds 17 and 20 minutes on 8 threads
+at 12.9 GB.
+
+``make check_spares`` (``scripts/check_spares.py``) finds 46 clusters of
+13 cells, each dont_touch with its inputs on its own tie cells, and the
+farthest standard cell 24.98 um from a cluster. With cluster 20 left out it
+fails with 1,900 cells beyond 30 um.
+
+Release 1.5's change, wired on release 1.4.1
+--------------------------------------------
+
+Before release 1.4.1 was signed off, release 1.5's change was wired on its
+database and timed in the flow's timer (``eco-19``, ``flow/eco_1_5.tcl``
+and ``flow/eco_1_5_timing.tcl``). The change enters at the five store clock
+gates' enables, not at the enable registers, so the ``read_issue`` path of
+``u_ls0`` and ``u_ls1`` is not touched. Each gate is a NOR2 of ~ce and rst,
+and its rst input moves to ``store_rst = ~(~rst & ~rst_last)``: the spare
+flip-flop ``spare_13_dff_0`` becomes ``rst_last`` (17.1 um from the reset
+synchronizer, on its clock net and scan enable, and behind it on its chain),
+and for each group of gates a spare inverter and NAND2 of one cluster
+(``spare_41`` for ``u_ls0``, ``u_ls1`` and ``u_drs``; ``spare_10`` for
+``u_ls2`` and ``u_ls3``) take the group's own reset net, which is routed
+again anyway. A first trial (``eco-19a``) took ~rst from the nearest net of
+the reset tree instead; routing that whole net again left a short at one of
+its pins against the spot blocked in round 1. In ``eco-19`` 15 nets were
+routed, with no marker and no open net after round 1:
+
+==========================================  ===============  ==============
+Path (flow's timer, flow extraction)        Setup, SS (ps)   Hold, FF (ps)
+==========================================  ===============  ==============
+reset synchronizer to ``rst_last``          +442.8           +151.9
+from ``rst_last``                           +310.2           +68.6
+``u_ls0`` to ``u_ls3``, ``u_drs`` enables   +261.6 or more   +88.2 or more
+whole block                                 +7.9             +7.8
+==========================================  ===============  ==============
+
+No rewired path comes near a miss, so release 1.4.1 needed no spares beside
+the ``read_issue`` registers.
+
+Release 1.4.1 signed off
+------------------------
+
+``signoff-20`` (``make BLOCK=1.4.1 RECORD=--record signoff_run``, the
+grade's limits) and ``signoff-21`` (``make signoff_1000``, the 1.0 GHz
+limits and constraints) both end in SIGNOFF PASS with nothing pending::
+
+    PASS  frozen       3 of 3 items passed, 276 s
+    PASS  equiv        6 of 6 items passed, 1552 s
+    SIGNOFF PASS rqt_lane_1_4_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rqt_lane_1_4_1_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============================  ==============  ===============  ==============
+Figure                          ``signoff-16``  ``signoff-20``   ``signoff-21``
+                                (release 1.4)   (release 1.4.1)  (1.0 GHz)
+==============================  ==============  ===============  ==============
+Setup, func, SS (ps)            +7.9            +7.9             +132.9
+Hold, FF (ps)                   +7.8            +7.8             +7.8
+Power, TT, full load (mW)       64.66           64.66            56.77
+Standard cells (mW)             37.26           37.27
+Cell area (um2)                 17,790          17,853           17,853
+IR drop                         1.27%           1.27%            1.12%
+Cells added / removed / moved                   619 / 0 / 0
+Nets routed again                               131
+==============================  ==============  ===============  ==============
+
+Sign-off's ``frozen`` counts 619 cells added where the ECO stage counts 627
+(598 spares, 16 revision cells, 13 gates); the difference was not traced.
+The own checks on the same database all pass: insertion 274.9 ps and skew
+42.7 ps at SS, SLVT 3.43%, the outline, layers and supply pins, the power
+ratios 0.320 and 0.087 with 37.27 mW of standard cells at full load
+(``power-quarter-20``, ``power-idle-20``), the four-state check on the RTL
+and on the final netlist, the second testbench on the final netlist at
+875 ps (``probes-netlist-4``, 13 runs), and ``make check_spares``. ``make
+check_scan`` traced 18,271 flip-flops on the eight chains, as in release 1.4,
+with the 46 unused spare flip-flops on no chain, and shifted through every
+chain. With the synchronizer's flip-flop taken off its chain in a copy of
+the netlist (``scan-exempt-fault-1``) it fails::
+
+    Unused spare flip-flops, on no chain: 46
+    SCAN SHIFT FAIL: 1 flip-flops are on no chain, for example ['\\u_seq.u_rst_core.rst$_DFF_P_']
+
+Release 1.5's RTL and tests, on copies
+--------------------------------------
+
+Release 1.5's RTL (``store_rst = rst | rst_last``, with ``rst_last`` a
+register of the core reset beside its synchronizer, at the five stores'
+wrappers, and ID 0x52515402) and its tests were written and run on copies
+of this commit, and are not yet in the repository.
+
+The four-state check and the second testbench gain a rule: at the first
+``clk`` edge at which the core reset is no longer in effect, the third
+after ``rst_n`` rises, no macro sees a clock edge with ``ce_in`` high or
+unknown. It is judged after power-up, after a core reset alone (in
+mid-traffic in ``+test=core_reset``) and after both resets together, from
+the ports only, so that it runs on RTL and netlists alike, and an edge that
+cannot be judged fails.
+
+================================================  ======================  =========================
+Input                                             Four-state check        Second testbench
+================================================  ======================  =========================
+release 1.4.1's RTL (``sram-release-miss-1``)     FAIL, 15: the five      13 of 13 runs fail, on the
+                                                  stores in each case     new rule alone
+release 1.4's final netlist at 875 ps             FAIL, 15                13 of 13 runs fail, on the
+(``sram-release-miss-2``)                                                 new rule alone
+release 1.5's RTL (``sram-release-pass-1``)       PASS                    13 of 13 pass
+================================================  ======================  =========================
+
+In the second testbench each of the five stores broke the rule at every
+judged edge (13 after power-up, 112 after a core reset, 46 after both) and
+the four other memories at none. The design's testbench already reads ID
+against one constant; with release 1.5's RTL it fails ("returned
+0x52515402, expected 0x52515401") until release 1.5's test patch changes
+that constant.
+
+``scripts/equiv_revision.py --store-reset`` proves release 1.5's RTL equal
+to release 1.4.1's with the core reset held released, ``rst_last`` held
+with it, and the version bits cut on both sides into one shared input
+(``equiv-15-1``: 43,517 of 43,517 points, every register paired). Without the
+hold it fails at exactly the five store clock-gate enables, with
+``rst_last`` the one unpaired register (``equiv-15-2``)::
+
+    Unproven points are exactly the ENA inputs of the 5 store clock gates: u_out.u_ls0, u_out.u_ls1, u_out.u_ls2, u_out.u_ls3, u_merge.u_drs
+    EQUIV FAIL: 5 of 43518 points unproven, the store clock-gate enables
+
+Copies with a wrong change fail one of the two: ``store_rst`` on a sixth
+memory or on the sequencer, or a changed bit 8 of ID. Not covered by the
+proof: ``store_rst = rst_last`` alone passes both, which the reset-window
+rule of the tests must catch, and with the bits set aside nothing in the
+proof checks the value 0x02.

@@ -1,8 +1,8 @@
 # Hoiho-RQT lane
 
 `rqt_lane` is the residual-quadtree split-decision lane of an 8K HEVC
-encoder, built as one flat ASAP7 block, for 1.143 GHz (release 1.4, the
-default block) and for 1.0 GHz (release 1.3). Each lane takes the
+encoder, built as one flat ASAP7 block, for 1.143 GHz (release 1.4.1, the
+default block, and release 1.4) and for 1.0 GHz (release 1.3). Each lane takes the
 residual of a 32x32 luma coding unit with its QP and lambda, runs the HEVC core
 transform at 32, 16, 8 and 4 points on one shared multiplier array, quantizes
 and measures distortion two coefficients a cycle, estimates rate from
@@ -13,14 +13,46 @@ and the per-TU distortion and rate. The transform's multiplier count
 `N_MULT` is a parameter (24, 32, 40 or 48), and the block is built and
 signed off at 32.
 
+![spare clusters of release 1.4.1](runs/spares_1_4_1.png)
+
+The picture is release 1.4.1's block with its spare clusters, revision cells
+and new ID read path marked red (ECO stage `eco-16` on release 1.4's
+`eco-14`). Release 1.4.1 makes the grade ready for metal-only revisions,
+with the same function: 46 spare clusters (two each of NAND2, NOR2, inverter
+and buffer, an AOI22, an OAI22 and a scan flip-flop, with two tie cells
+that hold every input low), so that every standard cell lies within 30 um of
+one (24.98 um at most); a tie-high and a tie-low cell for each of ID's eight
+revision bits, one connected; and the 13 gates that let ID's low byte come
+from them. Every new cell takes the place of LVT fill, so no cell of release
+1.4 moved. Its sign-off run `signoff-20`, with its own configuration
+(`signoff/rqt_lane_1_4_1.toml`, the grade's locked limits and a `[frozen]`
+table against `eco-14`), ends in **SIGNOFF PASS with nothing pending**: 29
+checks pass, among them `frozen` (placement, pins and outline unchanged,
+619 cells added and 131 nets routed again, as sign-off counts them),
+equivalence with release 1.4.1's own synthesis, gate-level simulation,
+routing, DRC, LVS and timing. Its figures are release 1.4's: setup +7.9 ps
+at SS, hold +7.8 ps at FF, 64.66 mW at TT and full load. The RTL is proved
+equal to release 1.4's (`equiv-141-1`). The same database passes under the
+1.0 GHz limits (`signoff/rqt_lane_1_4_1_1000.toml`, `signoff-21`). A new
+check of every signal net's wiring (`flow/open_nets.py`) now runs after the
+grade's detailed route and after every ECO routing round; it showed that the
+open net that sign-off's LVS found in release 1.4 (`_002235_`) was made by
+the ECO stage's incremental global route, not by the router. The run record
+"Release 1.5: spare cells and a metal-only ECO" gives each run. Release 1.5,
+the first metal-only revision on this base, is built and timed
+(`eco-19`) but not yet signed off.
+
 ![routed lane, release 1.4](runs/routed_1_4.png)
 
-The picture is release 1.4's routed block (`route-8` after its ECO stage
+The second picture is release 1.4's routed block (`route-8` after its ECO stage
 `eco-14`). Release 1.4 is a 1.143 GHz grade of release 1.3's RTL (875 ps) in
 release 1.3's outline, pins and supply grid, so that fourteen lanes carry the
 load that sixteen carry at 1.0 GHz. Its limits are locked in
-`signoff/rqt_lane_1143.limits.toml`, and it is the default block
-(`BLOCK=1.4`). At 875 ps release 1.3's routed block misses setup by 96.1 ps
+`signoff/rqt_lane_1143.limits.toml`, and it builds with `BLOCK=1.4` from
+release 1.3's sources, a copy of the repository with release 1.4.1's
+patches taken back, whose synthesis gives release 1.4's netlist byte for
+byte (`synth-base-2`); its ECO stage, run again with the open-net check
+(`eco-17`), wrote `eco-14`'s database byte for byte. At 875 ps release 1.3's routed block misses setup by 96.1 ps
 at 1,473 endpoints (`gap-1`), nearly all of it cell delay behind five
 transform control registers, the `lvl_ready` port, the squarers, the cost
 merge and the multiplier groups' sums. A new implementation of the same RTL
@@ -43,7 +75,7 @@ the release notes' 1.4 section what changed.
 
 ![routed lane, release 1.3](runs/routed_1_3.png)
 
-The second picture is release 1.3's routed block: release 1.2's `route-7` after its
+The third picture is release 1.3's routed block: release 1.2's `route-7` after its
 ECO stage `eco-6`, with release 1.3's ECO `eco-9` on top. Release 1.3 closes
 every SRAM clock gate while the core reset is asserted, so that no macro is
 clocked with an enable high or unknown through a reset (release 1.2 read five
@@ -152,6 +184,30 @@ transform sizes are in the specification (Transform sizes), from runs
 | Power at TT, full load | figure only | 56.71 mW (32.62 mW cells, 24.09 mW SRAMs) | signoff-10 | figure |
 | Power ratio, quarter to full (cells, TT) | 0.40 | 0.322 (10.50 mW against 32.62) | power-quarter-10 | met |
 | Power ratio, idle to full (cells, TT) | 0.15 | 0.090 (2.93 mW) | power-idle-10 | met |
+
+Release 1.4.1's targets, from `signoff-20` on `eco-16` (release 1.4.1's RTL
+of commit 09751fd, ECO stage and checks of the commit that adds this table)
+with its power runs `power-quarter-20` and `power-idle-20` and the own checks
+on the same database:
+
+| Target | Limit | Release 1.4.1, 875 ps | Status |
+|---|---|---|---|
+| Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-21`) | met |
+| Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | met |
+| Port budgets, crossings, slew, routing, LVS, DRC | as locked; clean | clean | met |
+| Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 274.9 / 42.7 ps | met |
+| SLVT share / static IR drop | 25% / 2% | 3.43% / 1.27% | met |
+| Idle / quarter-load power ratio, TT | 0.15 / 0.40 | 0.087 / 0.320 | met |
+| Standard cells, TT, full load | 39.1 mW | 37.27 mW (64.66 mW in all) | met |
+| Outline, pins, starting utilization | release 1.4's, 54% | unchanged (`frozen`) | met |
+| Cycles a CU / decision latency | 2,048 / 2,560 | 2,048 / 2,519 | met |
+| Scan | eight chains, shift at 100 MHz | all eight shift; 46 unused spare flip-flops on no chain | met |
+| Four-state check with the SRAM check | RTL and final netlist | both pass | met |
+| Second testbench on the final netlist | every run passes | 13 of 13 at 875 ps (`probes-netlist-4`) | met |
+| Spares | every cell within 30 um of a cluster; the mix | 46 clusters; 24.98 um at most; each with the mix | met |
+| RTL against release 1.4's | equal | 43,496 of 43,496 points (`equiv-141-1`) | met |
+| Cells added / removed / resized / moved | figures | 619 / 0 / 0 / 0 as sign-off counts (627 added as the ECO stage counts); 131 nets routed again | figure |
+| SIGNOFF PASS, nothing pending | | 29 of 29 (`signoff-20`); 28 of 28 under the 1.0 GHz limits (`signoff-21`) | met |
 
 Release 1.4's targets, from `signoff-16` on `eco-14` with its power runs
 `power-quarter-16` and `power-idle-16` and the own checks on the same
@@ -291,8 +347,8 @@ ratios (0.320 and 0.087) and the standard cells' power at full load
 (`signoff-18`), and its figures are recorded under both names. The ECO
 stage's routing check matches escaped net names (`eco-check-fix-1`); the
 spot that it had let through to `signoff-14` was blocked and routed around
-in `eco-14`'s second round. The grade is the default block, and release
-1.3's configuration passes on its own database on this commit
+in `eco-14`'s second round. Release 1.4 was the default block until release
+1.4.1, and release 1.3's configuration passed on its own database on this commit
 (`signoff-19`, every own check). The hand-off of the grade (`handoff-12`)
 wrote 47 views and read each back, and every timing model bounds the block
 at 875 ps at every port, mode and corner. Its first run (`handoff-11`) found
@@ -309,12 +365,42 @@ between two measured loads; the check found no such point on this block,
 but the characterization shows such drops at up to 30 outputs, and why
 OpenSTA's value at a load depends on what the session timed before was not
 found. Release 1.3's views (`handoff-10`) were written before the tables
-were held monotone and were not written again. The router left one net open with no
-marker in `route-8`, which only sign-off's LVS found (`signoff-12`); the
-ECO stage now routes listed nets again, but nothing in the flow finds such
-an open before sign-off. The ECO stage's 10 ps window for hold cells at
-macro pins is a margin taken from one path (43 cells where sign-off needed
-one). Releases 1.2 and 1.1.1 were not signed off again on this commit.
+were held monotone and were not written again. The open net that sign-off's
+LVS found (`_002235_`, `signoff-12`) was made by the ECO stage's incremental
+global route, which took the net's wiring although its pins had not
+changed (`open-nets-3`); the records of release 1.4 had put it on the
+router. `flow/open_nets.py` now finds such a net after every ECO routing
+round and stops the stage. The ECO stage's 10 ps window for hold cells at
+macro pins was taken from one path (43 cells where sign-off needed one); the
+flow's timer and sign-off's agree to 0.001 ps at all 608 SRAM input pins on
+the same parasitics (`macro-hold-1`), so a 1 ps window would do, but release
+1.4's stage keeps its own so that it still builds `eco-14`. Releases 1.2 and
+1.1.1 were not signed off again on this commit.
+
+Closed in release 1.4.1 (`eco-16`, runs `signoff-20` and `signoff-21`):
+every check of the sign-off command on its configuration (SIGNOFF PASS,
+nothing pending, 29 checks, `frozen` among them) and under the 1.0 GHz
+limits; the RTL's equivalence with release 1.4's (`equiv-141-1`, and its
+fault run failing); and every own check on the same database: clock
+insertion 274.9 ps and skew 42.7 ps, SLVT 3.43%, outline, layers, both power
+ratios (0.320 and 0.087) and 37.27 mW of standard cells at full load, scan
+shift through all eight chains with the 46 unused spare flip-flops on no
+chain (and the check failing on a functional flip-flop taken off its chain,
+`scan-exempt-fault-1`), the four-state check on the RTL and the final
+netlist, the second testbench on the final netlist at 875 ps
+(`probes-netlist-4`, 13 runs), and the spares' check (46 clusters, every
+cell within 24.98 um; failing with one cluster left out). Release 1.4's
+sources build release 1.4 byte for byte (`synth-base-2`, `eco-17`), and
+release 1.3's ECO stage rebuilt its database byte for byte (`eco-18`).
+
+Open in release 1.4.1 and 1.5: release 1.5 (the store reset and revision
+0x02) is wired on release 1.4.1 and timed in the flow's timer (`eco-19`),
+its RTL and tests and their proof and checks were run on copies (see the run
+record), and it is not yet in the repository or signed off. Release 1.4.1's
+hand-off views and its release bars were not run. Release 1.3's
+configuration was not signed off again on this commit; its ECO stage ran
+again and wrote its database byte for byte (`eco-18`). Sign-off's `frozen`
+counts 619 cells added, the ECO stage 627; the difference was not traced.
 
 Open in release 1.3 and weaknesses found on the way: on a netlist the
 four-state check needs `cfg_rst_n` asserted with `rst_n` at power-up, since
@@ -426,32 +512,39 @@ figures of `signoff-6` and `handoff-8`.
 
 `.ci/run` installs pytest and `patch` if they are missing and calls it. It
 runs the model's tests and those of the timing models' table bounds and check
-(on made-up inputs), `signoff run signoff/rqt_lane_1_3.toml --only
-lock,design,bench,mutants,coverage` on release 1.3's design (the
-repository's), the same testbench at the grade's 875 ps (`signoff run
-signoff/rqt_lane_1143.toml --only lock,design,bench`, about a minute and a
-half), the testbench at `N_MULT` 24, 40 and 48 (`make bench_sizes`,
-about a minute), the four-state reset check with its SRAM check on the RTL,
-the flow of the default block, release 1.4, through global placement with
-`scripts/check_floorplan.py` (synthesis of the repository's RTL with the
-grade's constraints), `signoff run --early` on the placed
-database with the grade's configuration, and the equivalence of release
-1.3's RTL with release 1.2's (`make equiv_eco`). A clean clone of commit 14636c6, the first with
-release 1.4 as the default block, passed in 23.5 minutes; the commit after it
-changes the timing models' generator with its tests, documents and run
-records.
+(on made-up inputs), `signoff run signoff/rqt_lane_1_4_1.toml --only
+lock,design,bench,mutants,coverage` on release 1.4.1's design (the
+repository's), release 1.4's testbench on release 1.4's design from its copy
+(`signoff run signoff/rqt_lane_1143.toml --only lock,design,bench`), the
+testbench at `N_MULT` 24, 40 and 48 (`make bench_sizes`, about a minute),
+the four-state reset check with its SRAM check on the RTL, the grade's flow
+through global placement with `scripts/check_floorplan.py` (synthesis of
+release 1.4's RTL from its copy with the grade's constraints), `signoff run
+--early` on the placed database with release 1.4's configuration, the
+equivalence of release 1.3's RTL with release 1.2's (`make equiv_eco`) and
+that of release 1.4.1's RTL with release 1.4's, with its fault run (`make
+equiv_1_4_1`).
 
 ## Building and signing off
 
-Four blocks can be built from this checkout, chosen by one variable. The
-repository holds release 1.3's RTL and tests. Releases 1.2 and 1.1.1 are
-built from release 1.2's sources, which `make base_copy` writes to
-`build/base-1.2/src` by taking the patches in `eco/` back from a copy of the
-repository (the release notes' "Sources of each release"). The default
-block is release 1.4 (`BLOCK=1.4`, below). With `BLOCK=1.3`
+Five blocks can be built from this checkout, chosen by one variable. The
+repository holds release 1.4.1's RTL and tests. Each older release is built
+from a copy of the repository with the later releases' patches in `eco/`
+taken back, newest first: releases 1.3 and 1.4 from `build/base-1.4/src`
+(`make base_copy_1_4`), releases 1.2 and 1.1.1 from `build/base-1.2/src`
+(`make base_copy`); see the release notes' "Sources of each release". The
+default block is release 1.4.1 (`BLOCK=1.4.1`): `make eco_synth_1_4_1`
+synthesizes the repository's RTL in `build/eco-1.4.1/synth`, `make
+eco_1_4_1` runs `flow/eco_1_4_1.tcl` on release 1.4's final database, then
+the routing rounds and `flow/eco_keep.tcl`, into `build/eco-1.4.1/flow`, and
+sign-off reads `signoff/rqt_lane_1_4_1.toml` (`make signoff_1000`:
+`signoff/rqt_lane_1_4_1_1000.toml`), with folders `build/signoff-1.4.1`,
+`build/handoff-1.4.1` and `build/checks-1.4.1`. `make eco_1_5` builds
+release 1.5's metal-only ECO on that database into `build/eco-1.5/flow`.
+Release 1.4 builds with `BLOCK=1.4` (below). With `BLOCK=1.3`
 every target builds, signs off and hands off release 1.3's
 block: release 1.2's block as below, and on its final database the ECO.
-`make eco_synth` synthesizes the repository's RTL in `build/eco-1.3/synth`,
+`make eco_synth` synthesizes release 1.3's RTL from its copy in `build/eco-1.3/synth`,
 `make eco_1_3` runs `flow/eco_1_3.tcl`, then `flow/eco_route.tcl` and
 `flow/eco_check.tcl` in up to three rounds, into `build/eco-1.3/flow`, and
 sign-off reads `signoff/rqt_lane_1_3.toml`, with folders
@@ -469,16 +562,17 @@ inputs made of the same files and strings as at its release (commit
 42af472); its hand-off then has this release's early-view input
 capacitance. Releases 1.1.1 and 1.2 start from the same synthesized netlist
 and floorplan, and `make check_synth` holds the netlist to run `synth-32`'s,
-byte for byte. With `BLOCK=1.4`, the default, the targets build the 1.143 GHz grade from
-the repository's RTL with `flow/config_1_4.mk` and
+byte for byte. With `BLOCK=1.4` the targets build the 1.143 GHz grade from
+release 1.3's RTL (its copy) with `flow/config_1_4.mk` and
 `constraints/rqt_lane_1143.func.sdc`, in `build/flow-1.4`, and sign-off
 reads `signoff/rqt_lane_1143.toml` (`signoff/rqt_lane_1143_1000.toml` for the
 same block under the 1.0 GHz limits, `make signoff_1000`), with folders
 `build/signoff-1.4`, `build/handoff-1.4` and `build/checks-1.4`. The
 grade's ECO stage (`flow/eco_1_4.tcl`) puts hold cells before macro pins
 within 10 ps of a hold miss, repairs slew, setup and hold, routes again the
-nets in `flow/eco_1_4_reroute.txt`, and routes only the changed nets, in up
-to three rounds checked by `flow/eco_check.tcl`. `flow/gap/gap.py` times a
+nets in `flow/eco_1_4_reroute.txt` and those that `flow/open_nets.py` finds
+open in the routed block, and routes only the changed nets, in up to three
+rounds checked by `flow/eco_check.tcl` and `flow/open_nets.py`. `flow/gap/gap.py` times a
 database at the grade's clock by class of path (run record "Release 1.4:
 the 1.143 GHz grade"), and `make check_probes_netlist` runs the second
 testbench on the final netlist of releases 1.3 and 1.4 at their periods
