@@ -222,6 +222,13 @@ whole block                                 +7.9             +7.8
 No rewired path comes near a miss, so release 1.4.1 needed no spares beside
 the ``read_issue`` registers.
 
+Against release 1.4.1's database the trial changes the wiring of those 15
+nets, and of the flip-flop's tie net, which loses it, on M2 to M7 and the
+vias V1 to V6: twelve masks, where M1, M8, M9, V7 and V8 keep every shape.
+The long nets (``rst_last`` to both groups, about 100 um each way) reach M6
+and M7 (one M7 segment, two V6 vias). Routing the ECO with M5 as its top
+layer would leave four more masks as they are; that was not tried yet.
+
 Release 1.4.1 signed off
 ------------------------
 
@@ -312,3 +319,14 @@ memory or on the sequencer, or a changed bit 8 of ID. Not covered by the
 proof: ``store_rst = rst_last`` alone passes both, which the reset-window
 rule of the tests must catch, and with the bits set aside nothing in the
 proof checks the value 0x02.
+
+Memory
+------
+
+The runs of this session were planned to one sign-off run at a time beside
+at most one ECO stage or the netlist simulations: ``signoff-20`` beside
+release 1.5's ECO trial and release 1.3's ECO stage, ``signoff-21`` beside
+the two power runs and the own checks, then the hand-off. A logger sampled
+the machine every 30 s. The most in use was 39.1 GB of 47 (20:41, the
+sign-off run's Python process at 13.3 GB and two ECO stages at 10.3 and
+9.7 GB), and no run was stopped.

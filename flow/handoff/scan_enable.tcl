@@ -17,8 +17,15 @@ unset_case_analysis [get_ports scan_en]
 set test_pins {}
 set flops 0
 set gates 0
+set spares 0
 foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
+  # An unused spare flip-flop has every input tied low and QN on no net, and belongs to no chain
+  if {[string match SDF* $cell] && [string match spare_*_dff_* [get_full_name $inst]]
+      && [llength [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "lib_pin_name == QN"]]] == 0} {
+    incr spares
+    continue
+  }
   if {[string match SDF* $cell]} {
     incr flops
   } elseif {[string match ICG* $cell]} {
@@ -95,8 +102,8 @@ if {[llength $unreached] > 0} {
 }
 set worst_setup [tcl::mathfunc::min {*}$setup]
 set worst_hold [tcl::mathfunc::min {*}$hold]
-puts [format "scan_enable %s: %d pins (%d scan flip-flops, %d clock gates), arrival %.1f to %.1f ps" \
-        $::env(HANDOFF_CORNER) $wanted $flops $gates [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]]
+puts [format "scan_enable %s: %d pins (%d scan flip-flops, %d clock gates; %d unused spare flip-flops left out), arrival %.1f to %.1f ps" \
+        $::env(HANDOFF_CORNER) $wanted $flops $gates $spares [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]]
 puts [format "scan_enable %s: setup slack %.1f ps in a %.0f ps period, so scan_en must change %.1f ps before the capture edge" \
         $::env(HANDOFF_CORNER) $worst_setup $period [expr {$period - $worst_setup}]]
 puts [format "scan_enable %s: hold slack %.1f ps, so scan_en may change %.1f ps after the last shift edge at the earliest" \
