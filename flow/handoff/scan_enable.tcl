@@ -22,7 +22,7 @@ foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
   # An unused spare flip-flop has every input tied low and QN on no net, and belongs to no chain
   if {[string match SDF* $cell] && [string match spare_*_dff_* [get_full_name $inst]]
-      && [llength [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "lib_pin_name == QN"]]] == 0} {
+      && [[[[ord::get_db_block] findInst [get_full_name $inst]] findITerm QN] getNet] eq "NULL"} {
     incr spares
     continue
   }
