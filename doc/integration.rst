@@ -15,7 +15,8 @@ Release 1.4.1, the default block, is the 1.143 GHz grade of release 1.4 with
 spare cells and metal-settable revision bits added in its fill (see Spare
 cells and metal revisions): its ports, timing, clock arrivals and power are
 those of the grade section below (run ``signoff-20`` repeats them to within
-0.1 ps and 0.01 mW). Its own hand-off views were not written yet.
+0.1 ps and 0.01 mW). Its own views are in ``build/handoff-1.4.1``
+(``handoff-15``), with ``rqt_lane.spares.tsv`` added.
 
 Figures measured on the layout name their run. The 1.0 GHz block is release 1.3's:
 release 1.2's routed block (run ``route-7`` after its ECO stage ``eco-6``,

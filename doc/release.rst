@@ -98,7 +98,9 @@ scan shift with the unused spare flip-flops exempt among them. Release 1.4
 builds from this commit as released: its copy synthesizes to its netlist
 byte for byte (``synth-base-2``), and its ECO stage, which now also runs
 the open-net check, wrote ``eco-14`` again byte for byte (``eco-17``).
-Release 1.4.1's hand-off views and release bars were not run.
+Its hand-off (``handoff-15``) wrote 48 views, the spares' view among them,
+each read back, and every timing model bounds the block. Its release bars
+were not run.
 
 =======================  ==============================================================
 Run                      What it is

@@ -256,7 +256,9 @@ Nets routed again                               131
 ==============================  ==============  ===============  ==============
 
 Sign-off's ``frozen`` counts 619 cells added where the ECO stage counts 627
-(598 spares, 16 revision cells, 13 gates); the difference was not traced.
+(598 spares, 16 revision cells, 13 gates). The eight revision cells that
+drive nothing make the difference: sign-off's count leaves out a cell with
+no signal connection, as the trial sign-off of release 1.5 below shows.
 The own checks on the same database all pass: insertion 274.9 ps and skew
 42.7 ps at SS, SLVT 3.43%, the outline, layers and supply pins, the power
 ratios 0.320 and 0.087 with 37.27 mW of standard cells at full load
@@ -330,3 +332,47 @@ the two power runs and the own checks, then the hand-off. A logger sampled
 the machine every 30 s. The most in use was 39.1 GB of 47 (20:41, the
 sign-off run's Python process at 13.3 GB and two ECO stages at 10.3 and
 9.7 GB), and no run was stopped.
+
+Release 1.4.1's hand-off
+------------------------
+
+``make BLOCK=1.4.1 handoff`` first stopped in its scan-enable timing at SS
+and FF: the 46 unused spare flip-flops' SE pins are tied low and have no
+path from ``scan_en`` (``handoff-13``). ``flow/handoff/scan_enable.tcl``
+now leaves out a spare flip-flop whose QN is on no net, read from the
+database, since OpenSTA gives a null net object there (``handoff-14`` still
+counted them). ``handoff-15`` wrote 48 views, each read back, with every
+timing model bounding the block at every mode and corner::
+
+    scan_enable SS: 18595 pins (18271 scan flip-flops, 324 clock gates; 46 unused spare flip-flops left out), arrival 273.3 to 766.0 ps
+    spares 8 drives version bit, 8 unconnected, 506 unused, 92 used, each found in rqt_lane.v
+    handoff: 48 views in .../handoff-1.4.1, each read back
+
+The new view ``rqt_lane.spares.tsv`` lists the 614 spare and revision
+cells with master, place and state. It calls the 92 tie cells used, since
+their outputs hold the spares' inputs.
+
+A trial sign-off of release 1.5
+-------------------------------
+
+Release 1.5's configuration (the grade's limits, ``[frozen]`` with
+``base_layers``, ``pins``, ``outline`` and the layers M8, M9, V7 and V8
+against ``eco-16``, and goals of no cell changed) was run once on ``eco-19``
+with release 1.5's RTL and tests from a copy of this commit (``signoff-22t``,
+no lock to compare there). It is not a sign-off of record. 26 checks pass,
+among them ``frozen`` (7 of 7: the same cells in the same places, fill
+included, and M8, M9, V7 and V8 unchanged), equivalence with release 1.5's
+synthesis, gate-level simulation, the testbench with the new rule, routing,
+DRC, LVS and timing (+7.9 ps setup, +7.8 ps hold). Two fail::
+
+    fail slew/func/SS: 4 pins over; worst spare_41_nand2_0/B 0.4649 ns (at most 0.32), spare_10_nand2_0/B 0.4359 ns (at most 0.32)
+    fail cells_added/max: 2 (at most 0)
+    fail cells_removed/max: 2 (at most 0)
+    fail nets_rerouted/max: 16 (at most 15)
+
+The spare flip-flop's QN drives both NAND2 gates about 100 um away on one
+net, too slow an edge for an SDFHx1, so ``rst_last`` needs a spare buffer
+towards each group. Sign-off counts the two revision pairs that change as two
+cells removed and two added, since a tie cell that drives nothing is left out
+of its count; and it counts the tie net whose wiring the ECO removed as a
+sixteenth rerouted net. Both are for release 1.5's next run.

@@ -189,3 +189,7 @@ sram-release-miss-2,2026-12-26,09751fd,the same rule on release 1.4's final netl
 sram-release-pass-1,2026-12-26,09751fd,the same rule on release 1.5's RTL (copy): four-state check PASS; second testbench 13 of 13 pass,,,,,,,,release_1_5.rst
 equiv-15-1,2026-12-26,09751fd,scripts/equiv_revision.py --store-reset on copies: release 1.5 RTL equal to release 1.4.1's with the core reset and rst_last held and the version bits cut: 43517 of 43517 points,,,,,,,,release_1_5.rst
 equiv-15-2,2026-12-26,09751fd,the same without the hold: FAIL at exactly the five store clock-gate enables (5 of 43518 points); rst_last unpaired and accepted,,,,,,,,release_1_5.rst
+handoff-13,2026-12-26,09751fd+eco,make BLOCK=1.4.1 handoff on eco-16: FAIL in the scan-enable timing at SS and FF: 46 test pins without a timed path (the unused spare flip-flops' SE; tied low),,,,,,,,release_1_5.rst
+handoff-14,2026-12-26,09751fd+eco,make BLOCK=1.4.1 handoff with unused spares left out by OpenSTA's net of QN: FAIL again (OpenSTA returns a null net object; the 46 were still counted),,,,,,,,release_1_5.rst
+signoff-22t,2026-12-26,11f90e8+eco,trial sign-off of release 1.5 (signoff/rqt_lane_1_5.toml from a copy; no lock) on eco-19: 26 pass incl. frozen base_layers and M8 M9 V7 V8; equiv; bench with the reset-window rule; FAIL electrical (slew 465 ps at SS at the spare NAND2 B pins on rst_last's net) and goals (2 cells added and 2 removed as sign-off counts the revision flip; 16 nets),0.0079,0,0.0078,0,0,17853,,release_1_5.rst
+handoff-15,2026-12-26,09751fd+eco,make BLOCK=1.4.1 HANDOFF_JOBS=6 handoff on eco-16 and signoff-20: 48 views (spares view added); each read back; every model bounds the block in both modes at SS TT FF; scan_en at 18595 test pins with the 46 unused spares left out; 20 min,,,,,,17853,130565,release_1_5.rst

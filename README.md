@@ -397,10 +397,17 @@ Open in release 1.4.1 and 1.5: release 1.5 (the store reset and revision
 0x02) is wired on release 1.4.1 and timed in the flow's timer (`eco-19`),
 its RTL and tests and their proof and checks were run on copies (see the run
 record), and it is not yet in the repository or signed off. Release 1.4.1's
-hand-off views and its release bars were not run. Release 1.3's
+hand-off (`handoff-15`) wrote 48 views, the spares' view among them, each
+read back, and every timing model bounds the block; its release bars were
+not run. Release 1.3's
 configuration was not signed off again on this commit; its ECO stage ran
 again and wrote its database byte for byte (`eco-18`). Sign-off's `frozen`
-counts 619 cells added, the ECO stage 627; the difference was not traced.
+counts 619 cells added, the ECO stage 627: sign-off leaves out the eight
+revision cells that drive nothing. A trial sign-off of release 1.5 on
+`eco-19` (`signoff-22t`, from a copy) passes 26 checks, `frozen` with the
+base layers among them, and fails on the slew of `rst_last`'s long net
+(465 ps at SS against 320) and on its goals (two revision cells counted as
+removed and two as added, and 16 nets routed again, not 15).
 
 Open in release 1.3 and weaknesses found on the way: on a netlist the
 four-state check needs `cfg_rst_n` asserted with `rst_n` at power-up, since
