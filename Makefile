@@ -24,11 +24,13 @@ SIGNOFF ?= signoff
 # RTL, with flow/config_1_4.mk and its constraints from synthesis on, in build/flow-1.4. Release
 # 1.4.1 puts spare cells, revision cells and the new ID read path into the fill of release 1.4's
 # routed block, and is the default. Nothing of one block is read or rebuilt for another.
-BLOCK ?= 1.4.1
+BLOCK ?= 1.5
 BASE12 := build/base-1.2
 BASE14 := build/base-1.4
+BASE141 := build/base-1.4.1
 ECO13_PATCHES := eco/tests.patch eco/rtl.patch
 ECO141_PATCHES := eco/1_4_1.tests.patch eco/1_4_1.rtl.patch
+ECO15_PATCHES := eco/1_5.tests.patch eco/1_5.rtl.patch
 ifeq ($(BLOCK),1.1.1)
 BLOCK_CONFIG :=
 BLOCK_HOOKS :=
@@ -43,7 +45,7 @@ BLOCK_SUFFIX := -1.2
 BLOCK_SOURCES := $(BASE12)
 BLOCK_COPY := base_copy
 ECO_TCL := flow/eco_1_2.tcl
-else ifneq ($(filter 1.4 1.4.1,$(BLOCK)),)
+else ifneq ($(filter 1.4 1.4.1 1.5,$(BLOCK)),)
 BLOCK_CONFIG := $(CURDIR)/flow/config_1_4.mk
 BLOCK_HOOKS := $(sort $(wildcard flow/recovery/*.tcl flow/grade/*.tcl))
 BLOCK_SUFFIX := -1.4
@@ -51,9 +53,9 @@ BLOCK_SOURCES := $(BASE14)
 BLOCK_COPY := base_copy_1_4
 ECO_TCL := flow/eco_1_4.tcl flow/eco_1_4_reroute.txt flow/eco_route.tcl flow/eco_check.tcl flow/open_nets.py
 else
-$(error BLOCK is 1.1.1, 1.2, 1.3, 1.4 or 1.4.1, not $(BLOCK))
+$(error BLOCK is 1.1.1, 1.2, 1.3, 1.4, 1.4.1 or 1.5, not $(BLOCK))
 endif
-GRADE := $(filter 1.4 1.4.1,$(BLOCK))
+GRADE := $(filter 1.4 1.4.1 1.5,$(BLOCK))
 
 # Trial builds of other transform sizes take their own WORK and N_MULT. The released lane is
 # synthesized with the RTL's default, 32, and gets no parameter on the command line.
@@ -106,25 +108,27 @@ FLOW_COMMON = $(PNR_CONFIGS) flow/stage.tcl $(FUNC_SDC) $(BLOCK_HOOKS)
 
 # Release 1.4.1's patches: what changed from release 1.4's commit in the RTL, its description and
 # the two documents that specify it, and in the tests
-RELEASE_1_4_COMMIT := 9220a5b
+RELEASE_1_4_1_COMMIT := f298eac
 RTL_PATHS := rtl design.json design_1143.json doc/spec.rst doc/interface.rst
 TEST_PATHS := tb scripts/xcheck.sh
 release_patches:
-	git diff --no-color $(RELEASE_1_4_COMMIT) -- $(RTL_PATHS) > eco/1_4_1.rtl.patch
-	git diff --no-color $(RELEASE_1_4_COMMIT) -- $(TEST_PATHS) > eco/1_4_1.tests.patch
+	git diff --no-color $(RELEASE_1_4_1_COMMIT) -- $(RTL_PATHS) > eco/1_5.rtl.patch
+	git diff --no-color $(RELEASE_1_4_1_COMMIT) -- $(TEST_PATHS) > eco/1_5.tests.patch
 .PHONY: release_patches
 
 # Release 1.2's sources, and release 1.3's, which release 1.4 shares, as copies with the later
 # releases' patches taken back
 base_copy:
-	$(PYTHON) scripts/eco_copy.py --reverse --out $(BASE12) $(ECO13_PATCHES) $(ECO141_PATCHES)
+	$(PYTHON) scripts/eco_copy.py --reverse --out $(BASE12) $(ECO13_PATCHES) $(ECO141_PATCHES) $(ECO15_PATCHES)
 base_copy_1_4:
-	$(PYTHON) scripts/eco_copy.py --reverse --out $(BASE14) $(ECO141_PATCHES)
-.PHONY: base_copy base_copy_1_4
+	$(PYTHON) scripts/eco_copy.py --reverse --out $(BASE14) $(ECO141_PATCHES) $(ECO15_PATCHES)
+base_copy_1_4_1:
+	$(PYTHON) scripts/eco_copy.py --reverse --out $(BASE141) $(ECO15_PATCHES)
+.PHONY: base_copy base_copy_1_4 base_copy_1_4_1
 
 # Release 1.2's stamps were taken with its copy's paths. The grade's were taken with the
 # repository's, so the copy's folder is left out of its sources' paths.
-SOURCE_PREFIX := $(if $(filter $(BASE14),$(BLOCK_SOURCES)),$(BASE14)/src/)
+SOURCE_PREFIX := $(if $(filter $(BASE14) $(BASE141),$(BLOCK_SOURCES)),$(BLOCK_SOURCES)/src/)
 $(STAMPS)/synth.hash: $(if $(BLOCK_SOURCES),$(BLOCK_COPY)) FORCE
 	@[ -n "$(RTL_FILES)" ] || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(STAMPS)
@@ -300,7 +304,7 @@ ECO141_START := $(CURDIR)/build/flow-1.4/results/asap7/rqt_lane/eco
 ECO141_RESULTS := $(ECO141_WORK)/results/asap7/rqt_lane/eco
 
 eco_synth_1_4_1:
-	$(MAKE) --no-print-directory BLOCK=1.4 BLOCK_SOURCES= BLOCK_COPY= WORK=$(CURDIR)/$(ECO141)/synth synth
+	$(MAKE) --no-print-directory BLOCK=1.4 BLOCK_SOURCES=$(BASE141) BLOCK_COPY=base_copy_1_4_1 WORK=$(CURDIR)/$(ECO141)/synth synth
 
 $(ECO141_WORK)/stamps/eco.hash: FORCE
 	$(MAKE) --no-print-directory BLOCK=1.4 eco
@@ -338,6 +342,11 @@ $(ECO15_RESULTS)/6_final.gds: $(ECO15_WORK)/stamps/eco.hash
 	$(ORFS_PNR) WORK_HOME=$(ECO15_WORK) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
 .PHONY: eco_1_5
 
+# Release 1.5's RTL, the repository's, synthesized with the grade's settings for sign-off's proof
+eco_synth_1_5:
+	$(MAKE) --no-print-directory BLOCK=1.4 BLOCK_SOURCES= BLOCK_COPY= WORK=$(CURDIR)/$(ECO15)/synth synth
+.PHONY: eco_synth_1_5
+
 # The ECO's RTL against release 1.2's, proved equal with the core reset held released. Without the
 # hold the proof must fail at the nine SRAM clock-gate enables and nowhere else.
 equiv_eco: base_copy base_copy_1_4
@@ -350,14 +359,24 @@ equiv_eco: base_copy base_copy_1_4
 
 # Release 1.4.1's RTL against release 1.4's, which must be equal. --fault reads another version
 # in ID, which must fail at the read data's bit 1.
-equiv_1_4_1: base_copy_1_4
-	$(PYTHON) scripts/equiv_revision.py --out build/equiv-1.4.1
+equiv_1_4_1: base_copy_1_4 base_copy_1_4_1
+	$(PYTHON) scripts/equiv_revision.py --new $(BASE141)/design.json --out build/equiv-1.4.1
 	@mkdir -p build/equiv-1.4.1
-	$(PYTHON) scripts/equiv_revision.py --out build/equiv-1.4.1 --fault > build/equiv-1.4.1/fault.out; \
+	$(PYTHON) scripts/equiv_revision.py --new $(BASE141)/design.json --out build/equiv-1.4.1 --fault > build/equiv-1.4.1/fault.out; \
 	  tail -n 1 build/equiv-1.4.1/fault.out; \
 	  grep -q "^  unproven: u_seq.u_regs.read_value\[1\]$$" build/equiv-1.4.1/fault.out && \
 	  tail -n 1 build/equiv-1.4.1/fault.out | grep -q "^EQUIV FAIL: 1 of [0-9]* points unproven$$"
 .PHONY: equiv_1_4_1
+
+# Release 1.5's RTL against release 1.4.1's, with the core reset held released and the version
+# bits aside. Without the hold the proof must fail at the five store clock-gate enables alone.
+equiv_1_5: base_copy_1_4_1
+	$(PYTHON) scripts/equiv_revision.py --store-reset --out build/equiv-1.5
+	@mkdir -p build/equiv-1.5
+	$(PYTHON) scripts/equiv_revision.py --store-reset --no-hold --out build/equiv-1.5 > build/equiv-1.5/no-hold.out; \
+	  tail -n 1 build/equiv-1.5/no-hold.out; \
+	  tail -n 1 build/equiv-1.5/no-hold.out | grep -q "^EQUIV FAIL: 5 of [0-9]* points unproven, the store clock-gate enables$$"
+.PHONY: equiv_1_5
 
 # Checks on the placed design
 check_floorplan: place
@@ -372,7 +391,7 @@ model:
 # The default block's design and testbench, which the repository holds, with mutants and coverage,
 # and release 1.4's from its copy
 bench: base_copy_1_4
-	$(SIGNOFF) run signoff/rqt_lane_1_4_1.toml -j $(NUM_CORES) --out build/signoff/rqt_lane_1_4_1.function --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/rqt_lane_1_5.toml -j $(NUM_CORES) --out build/signoff/rqt_lane_1_5.function --only lock,design,bench,mutants,coverage
 	$(SIGNOFF) run signoff/rqt_lane_1143.toml -j $(NUM_CORES) --out build/signoff/rqt_lane_1143.function --only lock,design,bench
 
 # The testbench at the other transform sizes, 24, 40 and 48, on six threads
@@ -380,7 +399,7 @@ bench_sizes:
 	sh tb/sizes.sh --out build/sizes
 .PHONY: bench_sizes
 
-ci: model bench bench_sizes check_xstate check_floorplan early equiv_eco equiv_1_4_1
+ci: model bench bench_sizes check_xstate check_floorplan early equiv_eco equiv_1_4_1 equiv_1_5
 
 # The bound checkers, each shown to fail on one injected fault
 check_checkers:
@@ -412,6 +431,15 @@ FINAL_TARGET := eco_1_3 eco_synth
 RUN_VARS :=
 TEST_COPY := base_copy_1_4
 TESTS := $(BASE14)/src
+else ifeq ($(BLOCK),1.5)
+SIGNOFF_CONFIG := signoff/rqt_lane_1_5.toml
+SIGNOFF_OUT := build/signoff-1.5
+CHECK_OUT := build/checks-1.5
+FINAL := $(ECO15_RESULTS)
+FINAL_TARGET := eco_1_5 eco_synth_1_5
+RUN_VARS :=
+TEST_COPY :=
+TESTS := .
 else ifeq ($(BLOCK),1.4.1)
 SIGNOFF_CONFIG := signoff/rqt_lane_1_4_1.toml
 SIGNOFF_OUT := build/signoff-1.4.1
@@ -419,8 +447,8 @@ CHECK_OUT := build/checks-1.4.1
 FINAL := $(ECO141_RESULTS)
 FINAL_TARGET := eco_1_4_1 eco_synth_1_4_1
 RUN_VARS :=
-TEST_COPY :=
-TESTS := .
+TEST_COPY := base_copy_1_4_1
+TESTS := $(BASE141)/src
 else ifeq ($(BLOCK),1.4)
 SIGNOFF_CONFIG := signoff/rqt_lane_1143.toml
 SIGNOFF_OUT := build/signoff-1.4
@@ -451,9 +479,9 @@ signoff_run: $(FINAL_TARGET)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(RUN_VARS) $(RECORD) --out $(SIGNOFF_OUT)/rqt_lane
 
 # The grade's block under the 1.0 GHz limits and constraints, with its own name and record rows
-SIGNOFF_1000 := $(if $(filter 1.4,$(BLOCK)),rqt_lane_1143_1000,rqt_lane_1_4_1_1000)
+SIGNOFF_1000 := $(if $(filter 1.4,$(BLOCK)),rqt_lane_1143_1000,$(if $(filter 1.5,$(BLOCK)),rqt_lane_1_5_1000,rqt_lane_1_4_1_1000))
 signoff_1000: $(FINAL_TARGET)
-	$(if $(GRADE),,@echo "signoff_1000 is the grade's, BLOCK=1.4 or 1.4.1"; exit 1)
+	$(if $(GRADE),,@echo "signoff_1000 is the grade's, BLOCK=1.4, 1.4.1 or 1.5"; exit 1)
 	$(SIGNOFF) run signoff/$(SIGNOFF_1000).toml -j $(NUM_CORES) $(RUN_VARS) $(RECORD) --out $(SIGNOFF_OUT)/$(SIGNOFF_1000)
 .PHONY: signoff_1000
 

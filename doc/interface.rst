@@ -108,7 +108,7 @@ ignore writes, and so do addresses that the table does not list.
 =========  ================  ======  =============  =========================================================
 Address    Name              Access  Reset          Contents
 =========  ================  ======  =============  =========================================================
-0x00       ID                RO      0x52515401     block identifier (bits 31:8) and revision (bits 7:0)
+0x00       ID                RO      0x52515402     block identifier (bits 31:8) and revision (bits 7:0)
 0x01       CTRL              RW      0x0            bit 0 HOLD: take no new CU
 0x02       STATUS            RO/W1C  0x1            bit 0 IDLE (RO), bit 1 DROPPED (W1C)
 0x03       ROUND             RW      171            bits 8:0, quantizer rounding offset in 1/512
@@ -125,7 +125,8 @@ The reset values of ``LEVEL_RATE[0..15]`` are 24, 80, 144, 192, 232, 264, 296,
 328, 352, 376, 400, 424, 448, 472, 496 and 544. Rate is in 1/32 bit.
 
 ID's revision is set in metal, so it tells apart blocks that differ only in
-their metal layers. It is 0x01 in releases 1.4.1 and earlier.
+their metal layers. It is 0x01 in releases 1.4.1 and earlier and 0x02 in
+release 1.5.
 
 ``STATUS.IDLE`` is 1 when the lane holds no CU: none is partly received,
 being processed, or waiting for its decision word or its last level beat to
@@ -178,6 +179,11 @@ complete normally. While it is in effect:
   A write's effect may therefore be lost to the reset, and a read returns
   either the value before or the reset value. The handshake itself always
   completes once.
+
+At the third ``clk`` edge after ``rst_n`` rises, the first at which the
+reset is no longer in effect, the level stores and ``u_drs`` are not clocked
+either, since no access to them can have been issued yet (release 1.5 on;
+releases 1.4.1 and earlier read each of them once at that edge).
 
 ``res_ready`` rises no later than the fourth ``clk`` edge after ``rst_n``
 rises (while HOLD, which resets to 0, allows it). So a beat offered in the first

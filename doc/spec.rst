@@ -677,11 +677,16 @@ clock edge. This changes only accesses that the reset discards anyway:
   and one taken at the second edge is not written.
 
 Once the reset ends, each store can be accessed from the first edge at which
-the reset is no longer in effect, as before. At that edge the five enables
-still hold their reset value, so each of those memories makes one read at an
-address left from before the reset, whose data nothing uses. The input
-buffers are first written in the cycle after the first residual beat is
-taken, and the other stores when the first CU reaches them.
+the reset is no longer in effect. At that edge the five enables still hold
+their reset value. Up to release 1.4.1 each of those memories therefore made
+one read there, at an address left from before the reset (at power-up, one
+that nothing had set), whose data nothing used. From release 1.5 on their
+gates stay closed one cycle longer: the five wrappers take
+``store_rst = rst | rst_last``, with ``rst_last`` the core reset one cycle
+later, a register beside the synchronizer, so that none of them sees a clock
+edge until the logic that uses it issues an access. The input buffers are
+first written in the cycle after the first residual beat is taken, and the
+other stores when the first CU reaches them.
 
 Register port crossing
 ----------------------

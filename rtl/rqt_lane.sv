@@ -56,6 +56,7 @@ module rqt_lane #(
   localparam int ADMIT_WINDOW = (ADMIT_FORMULA < 258) ? 258 : ADMIT_FORMULA;
 
   logic         rst;
+  logic         store_rst;
 
   // Sequencer
   logic         slot_go;
@@ -145,6 +146,7 @@ module rqt_lane #(
     .cfg_rst_n      (cfg_rst_n),
     .scan_en        (scan_en),
     .rst            (rst),
+    .store_rst      (store_rst),
     .cfg_req        (cfg_req),
     .cfg_we         (cfg_we),
     .cfg_addr       (cfg_addr),
@@ -283,6 +285,7 @@ module rqt_lane #(
   rqt_merge u_merge (
     .clk          (clk),
     .rst          (rst),
+    .store_rst    (store_rst),
     .scan_en      (scan_en),
     .slot_go      (slot_go),
     .slot_num     (slot_num),
@@ -311,6 +314,7 @@ module rqt_lane #(
   rqt_out u_out (
     .clk           (clk),
     .rst           (rst),
+    .store_rst     (store_rst),
     .scan_en       (scan_en),
     .slot_go       (slot_go),
     .slot_num      (slot_num),

@@ -7,6 +7,7 @@
 module rqt_merge (
   input  logic        clk,
   input  logic        rst,
+  input  logic        store_rst,
   input  logic        scan_en,
 
   input  logic        slot_go,
@@ -110,7 +111,7 @@ module rqt_merge (
 
   rqt_sram_128x64 u_drs (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (store_rst),
     .scan_en (scan_en),
     .ce      (drs_ce),
     .we      (drs_we),

@@ -6,6 +6,7 @@
 module rqt_out (
   input  logic        clk,
   input  logic        rst,
+  input  logic        store_rst,
   input  logic        scan_en,
 
   input  logic        slot_go,
@@ -143,7 +144,7 @@ module rqt_out (
   // Level stores
   rqt_sram_256x64 u_ls0 (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (store_rst),
     .scan_en (scan_en),
     .ce      (ls0_ce),
     .we      (ls0_we),
@@ -154,7 +155,7 @@ module rqt_out (
 
   rqt_sram_256x64 u_ls1 (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (store_rst),
     .scan_en (scan_en),
     .ce      (ls1_ce),
     .we      (ls1_we),
@@ -165,7 +166,7 @@ module rqt_out (
 
   rqt_sram_256x64 u_ls2 (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (store_rst),
     .scan_en (scan_en),
     .ce      (ls2_ce),
     .we      (ls2_we),
@@ -176,7 +177,7 @@ module rqt_out (
 
   rqt_sram_256x64 u_ls3 (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (store_rst),
     .scan_en (scan_en),
     .ce      (ls3_ce),
     .we      (ls3_we),

@@ -8,6 +8,7 @@ module rqt_seq #(parameter int ADMIT_WINDOW = 407, parameter int S3_CYCLES = 512
   input  logic         cfg_rst_n,
   input  logic         scan_en,
   output logic         rst,
+  output logic         store_rst,
   input  logic         cfg_req,
   input  logic         cfg_we,
   input  logic [7:0]   cfg_addr,
@@ -73,6 +74,7 @@ module rqt_seq #(parameter int ADMIT_WINDOW = 407, parameter int S3_CYCLES = 512
   logic        port_ack;
   logic [31:0] port_rdata;
   logic        always_clk;
+  logic        rst_last;
 
   rqt_icg u_icg_always (
     .clk     (clk),
@@ -87,6 +89,14 @@ module rqt_seq #(parameter int ADMIT_WINDOW = 407, parameter int S3_CYCLES = 512
     .rst_n (rst_n),
     .rst   (rst)
   );
+
+  // Store reset, the core reset and one cycle more. The level stores and u_drs leave the reset
+  // with their enables set, and without the extra cycle each would read at the first edge after it.
+  always_ff @(posedge always_clk) begin
+    rst_last <= rst;
+  end
+
+  assign store_rst = rst | rst_last;
 
   rqt_reset_sync u_rst_cfg (
     .clk   (cfg_clk),

@@ -24,7 +24,7 @@ module rqt_seq_regs (
   output logic [479:0] tbl_last_cost
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5251_5401;
+  localparam logic [31:0] BLOCK_ID = 32'h5251_5402;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h01;
   localparam logic [7:0] ADDR_STATUS = 8'h02;

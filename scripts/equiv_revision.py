@@ -39,20 +39,23 @@ FAULT_NEW = "32'h5251_5403"
 def faulty_copy(paths, folder):
     if folder.exists():
         shutil.rmtree(folder)
+    # The sources may be a release's copy under build/, so the file is found by its tail
     copies = []
+    faulted = 0
     for path in paths:
         name = path.relative_to(ROOT)
         copy = folder / name
         copy.parent.mkdir(parents=True, exist_ok=True)
         text = path.read_text()
-        if str(name) == FAULT_FILE:
+        if name.as_posix() == FAULT_FILE or name.as_posix().endswith("/src/" + FAULT_FILE):
             if text.count(FAULT_OLD) != 1:
                 raise Failure(f"{FAULT_FILE} no longer has exactly one '{FAULT_OLD}'")
             text = text.replace(FAULT_OLD, FAULT_NEW)
+            faulted += 1
         copy.write_text(text)
         copies.append(copy)
-    if folder / FAULT_FILE not in copies:
-        raise Failure(f"{FAULT_FILE} is not in the file list")
+    if faulted != 1:
+        raise Failure(f"{FAULT_FILE} is not in the file list once")
     return copies
 
 

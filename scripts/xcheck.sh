@@ -1,5 +1,5 @@
 #!/bin/sh
-# Four-state reset simulation of rqt_lane on Icarus: no control output unknown and no SRAM clocked in reset
+# Four-state reset simulation of rqt_lane on Icarus: no control output unknown, no SRAM clocked in reset or read at its first edge
 set -u
 
 usage="usage: scripts/xcheck.sh [--fault no_reset|unknown_state] [--netlist FILE] [--out DIR]"
@@ -115,5 +115,7 @@ grep -A1 '^ERROR:' "$out/run.log" | head -n 6
 bench=$(grep '^XCHECK \(PASS\|FAIL\)' "$out/run.log" | tail -n 1)
 [ "$bench" = "XCHECK PASS" ] || verdict "FAIL: ${bench:-the bench gave no verdict}, see $out/run.log"
 grep -qx 'XCHECK SRAM PASS' "$out/run.log" || verdict "FAIL: the bench gave no SRAM verdict, see $out/run.log"
+grep -qx 'XCHECK SRAM RELEASE PASS' "$out/run.log" \
+  || verdict "FAIL: the bench gave no verdict on the first edge after the core reset, see $out/run.log"
 [ "$assertions" -eq 0 ] || verdict "FAIL: $assertions assertion failures in the RTL, see $out/run.log"
 verdict PASS

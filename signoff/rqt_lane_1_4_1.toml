@@ -2,7 +2,7 @@
 # 1.4's routed block, at the grade's period
 include = ["signoff/rqt_lane_1143.limits.toml", "signoff/rqt_lane_common.toml"]
 name = "rqt_lane_1_4_1"
-design = "design_1143.json"
+design = "build/base-1.4.1/design_1143.json"
 
 # Each check's time-out is stretched, since the block has about 125,000 cells
 patience = 4
@@ -10,14 +10,15 @@ patience = 4
 # The power workload is one bench run; quarter and idle load come from -D workload=...
 [vars]
 workload = "test=full"
-tests = "."
+# Release 1.4.1's testbench, in its copy made by make base_copy_1_4_1
+tests = "build/base-1.4.1/src"
 
 [power]
 workload = "$workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
-# The repository's RTL and testbench, and their own synthesis
+# Release 1.4.1's RTL and testbench, and their own synthesis
 [files]
 synth = "build/eco-1.4.1/synth/results/asap7/rqt_lane/base/1_2_yosys.v"
 odb = "build/eco-1.4.1/flow/results/asap7/rqt_lane/eco/6_final.odb"

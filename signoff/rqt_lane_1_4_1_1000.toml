@@ -2,7 +2,7 @@
 # both grades
 include = ["signoff/rqt_lane.limits.toml", "signoff/rqt_lane_common.toml"]
 name = "rqt_lane_1_4_1_1000"
-design = "design.json"
+design = "build/base-1.4.1/design.json"
 
 # Each check's time-out is stretched, since the block has about 125,000 cells
 patience = 4
@@ -10,7 +10,8 @@ patience = 4
 # The power workload is one bench run; quarter and idle load come from -D workload=...
 [vars]
 workload = "test=full"
-tests = "."
+# Release 1.4.1's testbench, in its copy made by make base_copy_1_4_1
+tests = "build/base-1.4.1/src"
 
 [power]
 workload = "$workload"

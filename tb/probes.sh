@@ -99,10 +99,12 @@ fi
 echo "Built in $(($(date +%s) - start)) s"
 
 # Runs
-# A run passes when it ends in BENCH PASS with no BENCH FAIL. The failures of the SRAM checkers are
-# counted apart, so that a run shows whether anything else failed.
+# A run passes when it ends in BENCH PASS with no BENCH FAIL, and its SRAM checkers judged the first
+# edge after the power-up reset. The failures of the SRAM checkers are counted apart, so that a run
+# shows whether anything else failed.
 limit=600
 [ -n "$netlist" ] && limit=7200
+rm -f "$out"/run.*.log
 echo "$runs" | tr ';' '\n' | while read -r plusargs; do
   [ -n "$plusargs" ] || continue
   name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
@@ -114,16 +116,44 @@ echo "$runs" | tr ';' '\n' | while read -r plusargs; do
   summary=$(grep '^[0-9]* SRAMs checked' "$log")
   # Verilator's own report lines start with "- " and follow the bench's last line
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ $status -eq 0 ] && [ "$fails" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
+  if [ $status -eq 0 ] && [ "$fails" -eq 0 ] && [ "$last" = "BENCH PASS" ] && grep -q '^SRAM RELEASE power-up: ' "$log"; then
     echo "PASS $plusargs: $summary"
   else
     echo "FAIL $plusargs (exit $status): $other failures other than the SRAM check, see $log"
     [ -n "$summary" ] && echo "  $summary"
+    grep -q '^SRAM RELEASE power-up: ' "$log" || echo "  no SRAM checker judged the first edge after the power-up reset"
     grep 'BENCH FAIL\|%Error' "$log" | head -n 3 | sed 's/^/  /'
     grep '^SRAM CHECK' "$log" | head -n 12 | sed 's/^/  /'
   fi
+  grep '^SRAM RELEASE [a-z -]*: ' "$log" | sed 's/^/  /'
 done > "$out/runs.txt"
 cat "$out/runs.txt"
+
+# First edge after the core reset, by case and SRAM over all runs
+for log in "$out"/run.*.log; do
+  [ -f "$log" ] || continue
+  sed -n 's/^SRAM RELEASE \(.*\) \(u_[a-z]*\.u_[a-z0-9]*\): judged \([0-9]*\), clocked \([0-9]*\), ce_in high or unknown \([0-9]*\), not judged \([0-9]*\)$/\1|\2|\3|\4|\5|\6/p' "$log"
+done | awk -F'|' '
+  {
+    key = $1 "|" $2
+    if (!(key in order)) { order[key] = ++count; keys[count] = key }
+    if ($3 + $6 > 0) runs[key]++
+    judged[key] += $3; clocked[key] += $4; broken[key] += $5; unjudged[key] += $6
+    if ($5 > 0) broken_runs[key]++
+  }
+  END {
+    printf "First clk edge after the core reset, over all runs\n"
+    printf "%-12s %-16s %5s %7s %8s %24s %11s\n", "case", "SRAM", "runs", "judged", "clocked", "ce_in high/unknown (runs)", "not judged"
+    pairs = 0
+    for (i = 1; i <= count; i++) {
+      split(keys[i], part, "|")
+      printf "%-12s %-16s %5d %7d %8d %17d (%4d) %11d\n", part[1], part[2], runs[keys[i]], judged[keys[i]], clocked[keys[i]],
+             broken[keys[i]], broken_runs[keys[i]], unjudged[keys[i]]
+      if (broken[keys[i]] + unjudged[keys[i]] > 0) { pairs++; list = list "\n  " part[1] ": " part[2] }
+    }
+    printf "Rule broken or not judged for %d of %d case and SRAM pairs%s\n", pairs, count, list
+  }' > "$out/release.txt"
+cat "$out/release.txt"
 
 total=$(grep -c '^\(PASS\|FAIL\) ' "$out/runs.txt")
 failed=$(grep -c '^FAIL ' "$out/runs.txt")

@@ -123,6 +123,13 @@ endmodule
 // the core reset is in effect. That is from the third edge with rst_n low through the second edge
 // after it rises, as the two-flop synchronizer gives it, and it is worked out here from the
 // bench's rst_n, not from the design's reset.
+//
+// Nor may it see one with ce_in high or unknown at the first edge at which the reset is no longer
+// in effect, the third edge after rst_n rises, where the level stores and u_drs still hold the
+// enables that they reset to. Each reset is classed as power-up (the first of the run), both
+// resets (cfg_rst_n low at a clk edge at which rst_n is low or the core reset is in effect) or
+// core reset alone. That edge is judged once for every reset, and an unknown macro clock around
+// it, or an unknown rst_n in the reset, leaves it unjudged, which fails too.
 module rqt_sram_reset_check (
   input logic clk,
   input logic ce,
@@ -130,6 +137,7 @@ module rqt_sram_reset_check (
 );
 
   string name;
+  int index = -1;
   int reset_edge = 0;
   real reset_fall_ns = 0.0;
   bit rst_n_low_1 = 1'b0;
@@ -146,6 +154,22 @@ module rqt_sram_reset_check (
   int last_bad = 0;
   string pins_seen = "";
 
+  // First edge after the reset, counted from the start of the run
+  longint clk_edges = 0;
+  longint release_edge = -1;
+  bit release_open = 1'b0;
+  int release_case = 0;
+  int releases = 0;
+  bit cfg_reset_with_core = 1'b0;
+  real rise_ns = 0.0;
+  real release_ns = 0.0;
+  bit clock_unknown = 1'b0;
+  bit release_unknown = 1'b0;
+  bit release_broken = 1'b0;
+  int release_clocked = 0;
+  logic release_ce = 1'b0;
+  bit rst_n_unknown = 1'b0;
+
   function automatic bit contains(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
       if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
@@ -153,12 +177,17 @@ module rqt_sram_reset_check (
   endfunction
 
   // The instance path names the SRAM, in the RTL and in a netlist alike
-  function automatic string sram_of(input string path);
-    string units [9] = '{"u_in.", "u_in.", "u_xform.", "u_xform.", "u_out.", "u_out.", "u_out.", "u_out.", "u_merge."};
+  function automatic int sram_index(input string path);
     string srams [9] = '{"u_rb0", "u_rb1", "u_tb0", "u_tb1", "u_ls0", "u_ls1", "u_ls2", "u_ls3", "u_drs"};
     for (int i = 0; i < 9; i++)
-      if (contains(path, srams[i])) return {units[i], srams[i]};
-    return path;
+      if (contains(path, srams[i])) return i;
+    return -1;
+  endfunction
+
+  function automatic string sram_name(input int i);
+    string units [9] = '{"u_in.", "u_in.", "u_xform.", "u_xform.", "u_out.", "u_out.", "u_out.", "u_out.", "u_merge."};
+    string srams [9] = '{"u_rb0", "u_rb1", "u_tb0", "u_tb1", "u_ls0", "u_ls1", "u_ls2", "u_ls3", "u_drs"};
+    return {units[i], srams[i]};
   endfunction
 
   function automatic string counted_from();
@@ -167,8 +196,11 @@ module rqt_sram_reset_check (
   endfunction
 
   initial begin
-    name = sram_of($sformatf("%m"));
+    index = sram_index($sformatf("%m"));
+    name = index >= 0 ? sram_name(index) : $sformatf("%m");
     rqt_lane_tb.sram_checkers++;
+    if (index >= 0) rqt_lane_tb.sram_names[index] = name;
+    else rqt_lane_tb.fail($sformatf("SRAM checker %s is bound into no known SRAM", name));
   end
 
   always @(negedge rqt_lane_tb.rst_n) begin
@@ -176,14 +208,27 @@ module rqt_sram_reset_check (
     reset_fall_ns = $realtime / 1ns;
   end
 
+  always @(posedge rqt_lane_tb.rst_n) rise_ns = $realtime / 1ns;
+
   always @(posedge rqt_lane_tb.clk) begin
     reset_edge_before = reset_edge;
     reset_effect_before = reset_effect;
     reset_edge++;
+    clk_edges++;
     edge_ns = $realtime / 1ns;
     reset_effect = rst_n_low_2;
     rst_n_low_2 = rst_n_low_1;
     rst_n_low_1 = rqt_lane_tb.rst_n !== 1'b1;
+    if ($isunknown(rqt_lane_tb.rst_n)) rst_n_unknown = 1'b1;
+    if ((rst_n_low_1 || reset_effect) && rqt_lane_tb.cfg_rst_n !== 1'b1) cfg_reset_with_core = 1'b1;
+    if (reset_effect_before && !reset_effect) open_release();
+  end
+
+  always @(clk) begin
+    if ($isunknown(clk)) begin
+      clock_unknown = 1'b1;
+      if (release_open) release_unknown = 1'b1;
+    end
   end
 
   always @(posedge clk) begin
@@ -217,13 +262,76 @@ module rqt_sram_reset_check (
     bad++;
   endfunction
 
+  function automatic void open_release();
+    release_open = 1'b1;
+    release_edge = clk_edges;
+    release_ns = edge_ns;
+    if (releases == 0) release_case = 0;
+    else if (cfg_reset_with_core) release_case = 2;
+    else release_case = 1;
+    releases++;
+    cfg_reset_with_core = 1'b0;
+    release_unknown = clock_unknown || rst_n_unknown;
+    rst_n_unknown = 1'b0;
+    release_broken = 1'b0;
+    release_clocked = 0;
+    release_ce = 1'b0;
+  endfunction
+
+  function automatic void judge_release(input longint edge_number, input logic ce_pin);
+    if (!release_open || edge_number != release_edge) return;
+    release_clocked++;
+    if (ce_pin !== 1'b0 && !release_broken) begin
+      release_broken = 1'b1;
+      release_ce = ce_pin;
+    end
+  endfunction
+
+  // Every reset adds one judged or unjudged edge for each SRAM. The run fails on the first broken
+  // or unjudged edge, and each SRAM shows its first in each case.
+  function automatic void close_release();
+    string where;
+    release_open = 1'b0;
+    if (index < 0) return;
+    where = $sformatf("(%s) at %0.3f ns, rst_n rose at %0.3f ns", rqt_lane_tb.release_case_name(release_case), release_ns,
+                      rise_ns);
+    rqt_lane_tb.release_clocked[release_case][index] += release_clocked;
+    if (release_broken) begin
+      if (rqt_lane_tb.release_broken[release_case][index] == 0)
+        $display("SRAM CHECK %s clocked with ce_in %b at the first clk edge after the core reset %s",
+                 name, release_ce, where);
+      if (rqt_lane_tb.release_failures == 0)
+        rqt_lane_tb.fail($sformatf("SRAM %s clocked with ce_in %b at the first clk edge after the core reset %s",
+                                   name, release_ce, where));
+      rqt_lane_tb.release_failures++;
+      rqt_lane_tb.release_broken[release_case][index]++;
+      rqt_lane_tb.release_judged[release_case][index]++;
+    end else if (release_unknown) begin
+      if (rqt_lane_tb.release_unjudged[release_case][index] == 0)
+        $display("SRAM CHECK %s: the first clk edge after the core reset %s is not judged, its clock or rst_n was unknown",
+                 name, where);
+      if (rqt_lane_tb.release_failures == 0)
+        rqt_lane_tb.fail($sformatf("SRAM %s: the first clk edge after the core reset %s is not judged, its clock or rst_n was unknown",
+                                   name, where));
+      rqt_lane_tb.release_failures++;
+      rqt_lane_tb.release_unjudged[release_case][index]++;
+    end else begin
+      rqt_lane_tb.release_judged[release_case][index]++;
+    end
+  endfunction
+
   // A macro edge is judged at the next falling clk edge, against the rising clk edge that it
   // followed, so that the order of events inside a time step cannot move it to another edge.
   // Each reset gets one line for each SRAM clocked in it.
   always @(negedge rqt_lane_tb.clk) begin
     for (int k = 0; k < pending && k < 2; k++) begin
-      if (pending_ns[k] >= edge_ns) judge(reset_edge, reset_effect, pending_pins[k]);
-      else judge(reset_edge_before, reset_effect_before, pending_pins[k]);
+      if (pending_ns[k] >= edge_ns) begin
+        judge(reset_edge, reset_effect, pending_pins[k]);
+        judge_release(clk_edges, pending_pins[k][1]);
+      end else begin
+        judge(reset_edge_before, reset_effect_before, pending_pins[k]);
+        judge_release(clk_edges - 1, pending_pins[k][1]);
+      end
     end
     if (pending > 2) rqt_lane_tb.fail($sformatf("SRAM %s saw %0d clock edges in one clk cycle", name, pending));
     pending = 0;
@@ -232,6 +340,12 @@ module rqt_sram_reset_check (
                name, bad, first_bad, last_bad, counted_from(), pins_seen);
       bad = 0;
     end
+
+    // A late macro edge of the first edge after the reset arrives before the next falling edge
+    if ($isunknown(clk)) clock_unknown = 1'b1;
+    if (release_open && clock_unknown) release_unknown = 1'b1;
+    if (release_open && clk_edges > release_edge) close_release();
+    clock_unknown = $isunknown(clk);
   end
 
 endmodule

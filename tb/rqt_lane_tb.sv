@@ -22,7 +22,7 @@ module rqt_lane_tb #(
   localparam logic [7:0] ADDR_STATUS = 8'h02;
   localparam logic [7:0] ADDR_ROUND = 8'h03;
   localparam logic [7:0] ADDR_CU_COUNT = 8'h04;
-  localparam logic [31:0] ID_VALUE = 32'h5251_5401;
+  localparam logic [31:0] ID_VALUE = 32'h5251_5402;
 
   localparam int KIND_NONE = 0;
   localparam int KIND_ID = 1;
@@ -247,12 +247,66 @@ module rqt_lane_tb #(
   longint sram_bad_edges = 0;
   longint sram_edges_cfg_reset = 0;
 
+  // Their first edge after each core reset, by case (power-up, core reset alone, both resets) and SRAM
+  string sram_names [9];
+  int release_judged [3][9];
+  int release_clocked [3][9];
+  int release_broken [3][9];
+  int release_unjudged [3][9];
+  int release_failures = 0;
+
   function automatic void fail(input string message);
     failures++;
     $display("BENCH FAIL at %0.3f ns (cycle %0d): %s", $realtime / 1.0ns, cycle, message);
     if (failures >= 5) begin
       $display("BENCH FAIL: stopped after %0d failures", failures);
       $finish;
+    end
+  endfunction
+
+  function automatic string release_case_name(input int index);
+    case (index)
+      0: return "power-up";
+      1: return "core reset";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  // One line for each case and each SRAM. Every SRAM must have judged the first edge after every
+  // reset, and the resets that the test makes must have been seen.
+  function automatic void release_summary();
+    int resets;
+    int judged;
+    int clocked;
+    int unjudged;
+    string broken_by;
+
+    if (sram_checkers != 9) fail($sformatf("%0d SRAM checkers are bound, expected 9", sram_checkers));
+    for (int c = 0; c < 3; c++) begin
+      resets = 0;
+      judged = 0;
+      clocked = 0;
+      unjudged = 0;
+      broken_by = "";
+      for (int s = 0; s < 9; s++) begin
+        if (release_judged[c][s] + release_unjudged[c][s] > resets) resets = release_judged[c][s] + release_unjudged[c][s];
+        judged += release_judged[c][s];
+        clocked += release_clocked[c][s];
+        unjudged += release_unjudged[c][s];
+        if (release_broken[c][s] > 0) broken_by = {broken_by, " ", sram_names[s]};
+      end
+      $display("SRAM RELEASE %s: resets %0d, first edges judged %0d, macro clocked at %0d, not judged %0d, ce_in high or unknown at:%s",
+               release_case_name(c), resets, judged, clocked, unjudged, broken_by == "" ? " none" : broken_by);
+      for (int s = 0; s < 9; s++) begin
+        $display("SRAM RELEASE %s %s: judged %0d, clocked %0d, ce_in high or unknown %0d, not judged %0d",
+                 release_case_name(c), sram_names[s], release_judged[c][s], release_clocked[c][s],
+                 release_broken[c][s], release_unjudged[c][s]);
+        if (release_judged[c][s] + release_unjudged[c][s] != resets)
+          fail($sformatf("the checker of %s saw %0d of the %0d resets of the %s case", sram_names[s],
+                         release_judged[c][s] + release_unjudged[c][s], resets, release_case_name(c)));
+      end
+      if (resets == 0 && (c == 0 || (c == 1 && test_name == "core_reset") || (c == 2 && test_name == "both_resets")))
+        fail($sformatf("the SRAM checkers judged no first edge after a reset of the %s case", release_case_name(c)));
     end
   endfunction
 
@@ -2141,6 +2195,7 @@ module rqt_lane_tb #(
     if (sram_checkers > 0)
       $display("%0d SRAMs checked: %0d clock edges in the core reset, %0d of them with ce_in or we_in high or unknown, %0d in a configuration reset alone",
                sram_checkers, sram_edges_in_reset, sram_bad_edges, sram_edges_cfg_reset);
+    if (sram_checkers > 0) release_summary();
     if (checked_cus == 0) fail("no CU was checked");
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);

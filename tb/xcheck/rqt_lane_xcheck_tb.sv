@@ -204,7 +204,15 @@ module rqt_lane_xcheck_tb;
   // unknown at a clk edge at which the core reset is in effect. That is from the third edge with
   // rst_n low through the second edge after it rises, as the two-flop synchronizer gives it, and
   // it is worked out here from the bench's own rst_n.
+  //
+  // Nor may it see one with ce_in high or unknown at the first edge at which the reset is no
+  // longer in effect, the third edge after rst_n rises, where the level stores and u_drs still
+  // hold the enables that they reset to. Each reset is classed as power-up (the first of the run),
+  // both resets (cfg_rst_n low at a clk edge at which rst_n is low or the core reset is in effect)
+  // or core reset alone. That edge is judged once for every reset, and an unknown macro clock
+  // around it, or an unknown rst_n in the reset, leaves it unjudged, which fails too.
   localparam int SRAMS = 9;
+  localparam int CASES = 3;
 
   wire [SRAMS-1:0] sram_clk;
   wire [SRAMS-1:0] sram_ce;
@@ -267,16 +275,105 @@ module rqt_lane_xcheck_tb;
   // rst_n falls, the last ones that the lane accepts
   bit [2:0] beat_at_reset_edge = 3'b000;
 
+  // First edge after the core reset, counted from the start of the run
+  longint clk_edges = 0;
+  longint release_edge = -1;
+  bit release_open = 1'b0;
+  int release_case = 0;
+  int releases = 0;
+  bit cfg_reset_with_core = 1'b0;
+  bit rst_n_unknown = 1'b0;
+  real rise_ns = 0.0;
+  real release_ns = 0.0;
+  bit sram_clock_unknown [SRAMS];
+  bit release_unknown [SRAMS];
+  bit release_broken [SRAMS];
+  int release_edges [SRAMS];
+  logic release_ce [SRAMS];
+  int release_resets [CASES];
+  int release_judged [CASES][SRAMS];
+  int release_clocked [CASES][SRAMS];
+  int release_bad [CASES][SRAMS];
+  int release_unjudged [CASES][SRAMS];
+  int release_errors = 0;
+
+  function automatic string case_name(input int index);
+    case (index)
+      0: return "power-up";
+      1: return "core reset";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  function automatic void release_start();
+    release_open = 1'b1;
+    release_edge = clk_edges;
+    release_ns = edge_ns;
+    if (releases == 0) release_case = 0;
+    else if (cfg_reset_with_core) release_case = 2;
+    else release_case = 1;
+    releases++;
+    cfg_reset_with_core = 1'b0;
+    release_resets[release_case]++;
+    for (int s = 0; s < SRAMS; s++) begin
+      release_unknown[s] = sram_clock_unknown[s] || rst_n_unknown;
+      release_broken[s] = 1'b0;
+      release_edges[s] = 0;
+      release_ce[s] = 1'b0;
+    end
+    rst_n_unknown = 1'b0;
+  endfunction
+
+  function automatic void release_judge(input int s, input longint edge_number, input logic ce_pin);
+    if (!release_open || edge_number != release_edge) return;
+    release_edges[s]++;
+    if (ce_pin !== 1'b0 && !release_broken[s]) begin
+      release_broken[s] = 1'b1;
+      release_ce[s] = ce_pin;
+    end
+  endfunction
+
+  function automatic void release_finish();
+    release_open = 1'b0;
+    for (int s = 0; s < SRAMS; s++) begin
+      release_clocked[release_case][s] += release_edges[s];
+      if (release_broken[s]) begin
+        release_bad[release_case][s]++;
+        release_judged[release_case][s]++;
+        release_errors++;
+        $display("XCHECK SRAM ERROR %s clocked with ce_in %b at the first clk edge after the core reset (%s), %0.3f ns, rst_n rose at %0.3f ns",
+                 sram_name(s), release_ce[s], case_name(release_case), release_ns, rise_ns);
+      end else if (release_unknown[s]) begin
+        release_unjudged[release_case][s]++;
+        release_errors++;
+        $display("XCHECK SRAM ERROR %s: the first clk edge after the core reset (%s) at %0.3f ns is not judged, its clock or rst_n was unknown, rst_n rose at %0.3f ns",
+                 sram_name(s), case_name(release_case), release_ns, rise_ns);
+      end else begin
+        release_judged[release_case][s]++;
+      end
+    end
+    $fflush();
+  endfunction
+
+  always @(posedge rst_n) rise_ns = $realtime / 1ns;
+
   always @(posedge clk) begin
     reset_edge_before = reset_edge;
     reset_effect_before = reset_effect;
     reset_edge++;
+    clk_edges++;
     edge_ns = $realtime / 1ns;
     reset_effect = rst_n_low_2;
     rst_n_low_2 = rst_n_low_1;
     rst_n_low_1 = rst_n !== 1'b1;
+    if ($isunknown(rst_n))
+      rst_n_unknown = 1'b1;
     if (rst_n === 1'b0 && reset_fall_ns > 0.0 && reset_edge <= 2 && res_valid && res_ready === 1'b1)
       beat_at_reset_edge[reset_edge] = 1'b1;
+    if ((rst_n_low_1 || reset_effect) && cfg_rst_n !== 1'b1)
+      cfg_reset_with_core = 1'b1;
+    if (reset_effect_before && !reset_effect)
+      release_start();
   end
 
   // A macro edge is judged at the next falling clk edge, against the rising clk edge that it
@@ -292,6 +389,13 @@ module rqt_lane_xcheck_tb;
         sram_edge_pins[s][sram_pending[s]] = {sram_ce[s], sram_we[s]};
       end
       sram_pending[s]++;
+    end
+
+    always @(sram_clk[s]) begin
+      if ($isunknown(sram_clk[s])) begin
+        sram_clock_unknown[s] = 1'b1;
+        if (release_open) release_unknown[s] = 1'b1;
+      end
     end
   end
 
@@ -351,10 +455,13 @@ module rqt_lane_xcheck_tb;
   always @(negedge clk) begin
     for (int s = 0; s < SRAMS; s++) begin
       for (int k = 0; k < sram_pending[s] && k < 2; k++) begin
-        if (sram_edge_ns[s][k] >= edge_ns)
+        if (sram_edge_ns[s][k] >= edge_ns) begin
           sram_judge(s, reset_edge, reset_effect, sram_edge_pins[s][k]);
-        else
+          release_judge(s, clk_edges, sram_edge_pins[s][k][1]);
+        end else begin
           sram_judge(s, reset_edge_before, reset_effect_before, sram_edge_pins[s][k]);
+          release_judge(s, clk_edges - 1, sram_edge_pins[s][k][1]);
+        end
       end
       if (sram_pending[s] > 2)
         fail($sformatf("%s saw %0d clock edges in one clk cycle", sram_name(s), sram_pending[s]));
@@ -362,6 +469,16 @@ module rqt_lane_xcheck_tb;
     end
     if (reset_effect_before && !reset_effect)
       sram_report();
+
+    // A late macro edge of the first edge after the reset arrives before the next falling edge
+    for (int s = 0; s < SRAMS; s++) begin
+      if ($isunknown(sram_clk[s])) sram_clock_unknown[s] = 1'b1;
+      if (release_open && sram_clock_unknown[s]) release_unknown[s] = 1'b1;
+    end
+    if (release_open && clk_edges > release_edge)
+      release_finish();
+    for (int s = 0; s < SRAMS; s++)
+      sram_clock_unknown[s] = $isunknown(sram_clk[s]);
   end
 
   // Resets
@@ -536,10 +653,42 @@ module rqt_lane_xcheck_tb;
     else
       $display("XCHECK SRAM FAIL");
 
-    if (failures == 0 && sram_errors == 0 && core_samples > 0 && cfg_samples > 0)
+    // First edge after the core reset, by case
+    if (release_open)
+      fail("the run ended before the first clk edge after the last core reset was judged");
+    for (int c = 0; c < CASES; c++) begin
+      string broken_by;
+      int judged;
+      int clocked;
+      int unjudged;
+      broken_by = "";
+      judged = 0;
+      clocked = 0;
+      unjudged = 0;
+      for (int s = 0; s < SRAMS; s++) begin
+        judged += release_judged[c][s];
+        clocked += release_clocked[c][s];
+        unjudged += release_unjudged[c][s];
+        if (release_bad[c][s] > 0)
+          broken_by = {broken_by, " ", sram_name(s)};
+      end
+      if (broken_by.len() == 0)
+        broken_by = " none";
+      $display("XCHECK SRAM first edge after the core reset, %s: resets %0d, first edges judged %0d, macro clocked at %0d, not judged %0d, ce_in high or unknown at:%s",
+               case_name(c), release_resets[c], judged, clocked, unjudged, broken_by);
+      if (fault == "" && release_resets[c] == 0)
+        fail($sformatf("no first clk edge after a core reset of the %s case was judged", case_name(c)));
+    end
+    if (release_errors == 0)
+      $display("XCHECK SRAM RELEASE PASS");
+    else
+      $display("XCHECK SRAM RELEASE FAIL");
+
+    if (failures == 0 && sram_errors == 0 && release_errors == 0 && core_samples > 0 && cfg_samples > 0)
       $display("XCHECK PASS");
     else
-      $display("XCHECK FAIL %0d errors, %0d SRAM clock edges in the core reset", failures, sram_errors);
+      $display("XCHECK FAIL %0d errors, %0d SRAM clock edges in the core reset, %0d SRAM first edges after it",
+               failures, sram_errors, release_errors);
     $finish;
   endfunction
 
