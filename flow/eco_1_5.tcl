@@ -5,7 +5,8 @@
 # rst_last a register of rst. On the routed block, each of those five gates is a NOR2 of ~ce and
 # rst. A spare flip-flop becomes rst_last, clocked by the reset synchronizer's own clock net and
 # put on its scan chain right behind it, and a spare inverter and NAND2 for each group of gates
-# make store_rst = ~(~rst & ~rst_last), whose net replaces rst at the gates' B inputs. ID's bits 0 and
+# make store_rst = ~(~rst & ~rst_last), whose net replaces rst at the gates' B inputs; the two
+# spare buffers of the flip-flop's cluster carry rst_last to the two groups. ID's bits 0 and
 # 1 move to the other cell of their revision pair. No cell is added, removed, moved or resized;
 # only connections change, and the changed nets are routed by flow/eco_route.tcl with every other
 # net's wiring held. Run through the flow's 'run' target, so that its variables are set.
@@ -223,6 +224,20 @@ rewire [$flop findITerm QN] $last_low
 rewire $follower $last_low
 puts "rst_last: [$flop getName], chain to [[$follower getInst] getName]"
 
+# rst_last's branches to the two groups, each driven by a spare buffer of the flip-flop's own
+# cluster. Trial sign-off signoff-22t found the flip-flop's QN alone, over about 190 um to both
+# groups, gave 465 ps of slew at the NAND2 inputs at SS against 320.
+regexp {^spare_(\d+)_} [$flop getName] -> flop_cluster
+set last_branch [dict create]
+foreach group [dict keys $gate_inputs] {
+  set buffer [nearest_spare spare_${flop_cluster}_buf_* [center $flop]]
+  set branch [odb::dbNet_create $block u_seq.rst_last_n_$group]
+  rewire [$buffer findITerm A] $last_low
+  rewire [$buffer findITerm Y] $branch
+  dict set last_branch $group $branch
+  puts "rst_last ($group): [$buffer getName] drives [$branch getName]"
+}
+
 # store_rst, one spare INV and NAND2 of one cluster for each group
 # The inverter takes rst from the net that fed the group's gates, which is routed again anyway, so
 # no other reset net changes. Trial eco-19a took ~rst from the nearest net of the tree instead, and
@@ -250,7 +265,7 @@ dict for {group pins} $gate_inputs {
   rewire [$inverter findITerm A] $reset_net
   rewire [$inverter findITerm Y] $reset_low
   rewire [$nand findITerm A] $reset_low
-  rewire [$nand findITerm B] $last_low
+  rewire [$nand findITerm B] [dict get $last_branch $group]
   rewire [$nand findITerm Y] $store
   foreach pin $pins {
     rewire $pin $store
@@ -285,13 +300,19 @@ puts "spares used: [lsort $used_spares]"
 
 # Routing of the changed nets, as in the earlier ECOs
 # A net left with one pin, such as the tie net of the flip-flop that is now rst_last, loses its
-# wiring and is not routed.
+# wiring and is not routed. Every net whose wiring changes, that one included, counts as rerouted,
+# as sign-off's frozen check counts them.
+set rewired 0
 foreach net [dict values $changed] {
   set wire [$net getWire]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$wire ne "NULL" || $pins >= 2} {
+    incr rewired
+  }
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+  if {$pins < 2} {
     dict unset changed [$net getName]
     puts "net left with one pin, wiring removed: [$net getName]"
   }
@@ -315,7 +336,7 @@ close $names
 check_placement -verbose
 write_def $eco_results/7_eco_edit.def
 
-puts "ECO figures: cells added 0, cells removed 0, cells moved 0, cells resized 0, nets rerouted [dict size $changed]"
+puts "ECO figures: cells added 0, cells removed 0, cells moved 0, cells resized 0, nets rerouted $rewired, nets routed [dict size $changed]"
 foreach name [lsort [dict keys $changed]] {
   puts "rerouted net: $name"
 }
