@@ -340,7 +340,11 @@ $(ECO15_RESULTS)/6_final.gds: $(ECO15_WORK)/stamps/eco.hash
 	$(call eco_route_rounds,$(ECO15_WORK),$(ECO15_RESULTS))
 	RQT_ECO_RESULTS=$(ECO15_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO15_WORK) run RUN_SCRIPT=$(CURDIR)/flow/eco_keep.tcl RUN_LOG_NAME_STEM=7_eco_keep
 	$(ORFS_PNR) WORK_HOME=$(ECO15_WORK) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
-.PHONY: eco_1_5
+
+# Timing of the rewired paths in the flow's timer: setup at SS, hold at FF, rst_last's slews
+eco_1_5_timing: $(ECO15_RESULTS)/6_final.gds
+	RQT_ECO_RESULTS=$(ECO15_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO15_WORK) run RUN_SCRIPT=$(CURDIR)/flow/eco_1_5_timing.tcl RUN_LOG_NAME_STEM=7_eco_timing
+.PHONY: eco_1_5 eco_1_5_timing
 
 # Release 1.5's RTL, the repository's, synthesized with the grade's settings for sign-off's proof
 eco_synth_1_5:
@@ -491,7 +495,7 @@ power_quarter power_idle: power_%: $(FINAL_TARGET)
 # The project's own checks
 OWN_CHECKS = $(if $(GRADE),,check_synth) check_outline check_vt check_layers check_clock_tree check_power_ratio \
   check_scan check_xstate $(if $(filter 1.3 $(GRADE),$(BLOCK)),check_xstate_netlist check_probes_netlist) \
-  $(if $(filter 1.4.1 1.5,$(BLOCK)),check_spares)
+  $(if $(filter 1.4.1 1.5,$(BLOCK)),check_spares) $(if $(filter 1.5,$(BLOCK)),check_metal_only)
 own_checks: $(OWN_CHECKS)
 .PHONY: signoff signoff_run power_quarter power_idle own_checks $(OWN_CHECKS) check_xstate_netlist check_probes_netlist
 
@@ -513,6 +517,18 @@ check_layers: $(FINAL_TARGET)
 check_clock_tree: $(FINAL_TARGET)
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD_PY) scripts/check_clock_tree.py $(FINAL)/6_final.odb --spef $(SIGNOFF_OUT)/rqt_lane/parasitics/SS.spef \
 	  --sdc $(FUNC_SDC)
+
+# Release 1.5 is metal-only: against release 1.4.1's final database no cell is added, removed,
+# resized or moved, only the ECO's nets change their wiring, and the changed masks are listed.
+check_metal_only: $(FINAL_TARGET)
+	$(OPENROAD) -python -no_splash -no_init -exit scripts/check_metal_only.py $(ECO15_START)/6_final.odb $(FINAL)/6_final.odb
+
+# The same check on release 1.4.1's ECO, which put cells into release 1.4's fill, must fail there
+check_metal_only_fault:
+	$(OPENROAD) -python -no_splash -no_init -exit scripts/check_metal_only.py $(ECO141_START)/6_final.odb $(ECO141_RESULTS)/6_final.odb \
+	  > build/check_metal_only_fault.out; status=$$?; grep "^FAIL cells_added" build/check_metal_only_fault.out; \
+	  test $$status -ne 0 && grep -q "^FAIL cells_added: [1-9]" build/check_metal_only_fault.out
+.PHONY: check_metal_only check_metal_only_fault
 
 # Spare clusters: every standard cell within 30 um of one, each with its mix and ties
 check_spares: $(FINAL_TARGET)

@@ -11,12 +11,17 @@ lane interface).
 The block is the lane at its default transform size, ``N_MULT`` = 32. The
 other sizes of the RTL are not hardened.
 
-Release 1.4.1, the default block, is the 1.143 GHz grade of release 1.4 with
-spare cells and metal-settable revision bits added in its fill (see Spare
-cells and metal revisions): its ports, timing, clock arrivals and power are
-those of the grade section below (run ``signoff-20`` repeats them to within
-0.1 ps and 0.01 mW). Its own views are in ``build/handoff-1.4.1``
-(``handoff-15``), with ``rqt_lane.spares.tsv`` added.
+Release 1.5, the default block, is release 1.4.1 changed in metal alone:
+the five level and decision stores are no longer read at the first edge
+after a core reset, and ID reads 0x52515402 (see Spare cells and metal
+revisions). Release 1.4.1 is the 1.143 GHz grade of release 1.4 with spare
+cells and metal-settable revision bits added in its fill. Ports, outline,
+pins, placement and supply grid of both are release 1.4's, and their timing,
+clock arrivals and power are those of the grade section below (runs
+``signoff-20`` and ``signoff-24`` repeat them; see the README for each
+figure). Release 1.5's views are in ``build/handoff-1.5``
+(``HANDOFF_RUN``), release 1.4.1's in ``build/handoff-1.4.1``
+(``handoff-15``); both have ``rqt_lane.spares.tsv`` added.
 
 Figures measured on the layout name their run. The 1.0 GHz block is release 1.3's:
 release 1.2's routed block (run ``route-7`` after its ECO stage ``eco-6``,
@@ -430,7 +435,18 @@ unused spare flip-flops (inputs tied, QN unconnected).
 ID's bits 7:0 are the revision. Each bit has a tie-high and a tie-low cell
 side by side (``u_seq.u_regs.u_revision.g_bit[b].u_high`` and ``u_low``),
 and only one of them drives the bit. Software reads the revision from ID.
-Release 1.4.1 reads 0x52515401.
+Release 1.4.1 reads 0x52515401 and release 1.5 0x52515402.
+
+Release 1.5 is the first metal-only change. It uses six spares and two
+revision pairs, and changes the wiring of 19 nets on M1 to M7 (masks M1 to
+M7 and V1 to V6; M8, M9, V7, V8 and every supply shape unchanged):
+``spare_13_dff_0`` is ``rst_last``, on the reset synchronizer's clock leaf
+net and scan enable and behind it on its chain, so the chain that holds the
+synchronizer is one flip-flop longer; ``spare_13_buf_0`` and ``_1`` drive
+it to two groups of store clock gates; and the inverter and NAND2 of
+``spare_41`` and ``spare_10`` make the stores' reset for each group. In the
+spares' view these cells are marked used. The other 33 cells of those
+three clusters and the 43 other clusters are as in release 1.4.1.
 
 Hand-off views
 --------------

@@ -1,21 +1,26 @@
 Sources of each release
 =======================
 
-The repository holds release 1.4.1's RTL and tests. Each release's changes
+The repository holds release 1.5's RTL and tests. Each release's changes
 to the RTL and its documents (``*.rtl.patch``) and to the tests
 (``*.tests.patch``) are kept in ``eco/``: release 1.3's as ``eco/rtl.patch``
 and ``eco/tests.patch``, release 1.4.1's as ``eco/1_4_1.rtl.patch`` and
-``eco/1_4_1.tests.patch`` (``make release_patches`` writes the latter from
-release 1.4's commit, 9220a5b). An older release's sources are a copy of the
-repository with every later release's patches taken back, newest first:
+``eco/1_4_1.tests.patch`` (written from release 1.4's commit, 9220a5b), and
+release 1.5's as ``eco/1_5.rtl.patch`` and ``eco/1_5.tests.patch``
+(``make release_patches`` writes them from release 1.4.1's commit,
+f298eac). An older release's sources are a copy of the repository with every
+later release's patches taken back, newest first:
 
+- ``make base_copy_1_4_1`` writes release 1.4.1's sources to
+  ``build/base-1.4.1/src`` (release 1.5's patches taken back).
 - ``make base_copy_1_4`` writes release 1.3's sources, which release 1.4
-  shares, to ``build/base-1.4/src`` (release 1.4.1's patches taken back).
+  shares, to ``build/base-1.4/src`` (release 1.5's patches, then release
+  1.4.1's).
 - ``make base_copy`` writes release 1.2's to ``build/base-1.2/src`` (release
-  1.4.1's patches, then release 1.3's).
+  1.5's, 1.4.1's and 1.3's patches).
 
 Each copy's design descriptions are written beside it
-(``build/base-1.4/design.json`` and ``design_1143.json``) with the copy's
+(for example ``build/base-1.4/design.json`` and ``design_1143.json``) with the copy's
 paths. Yosys names each cell's source file in the netlist, and
 ``scripts/src_paths.py`` writes the copy's paths back as the repository's
 before the database is made, so a copy synthesizes to the released netlist
@@ -27,8 +32,14 @@ stage of release 1.2 or 1.4 sees a changed input.
 =========  ==================================  ===============================================
 Release    Build and sign-off                  Sources, configuration and folders
 =========  ==================================  ===============================================
-1.4.1      ``make -k signoff``                 the repository's RTL, synthesized in
-           (``BLOCK=1.4.1``, the default)      ``build/eco-1.4.1/synth``; the ECO on release
+1.5        ``make -k signoff``                 the repository's RTL, synthesized in
+           (``BLOCK=1.5``, the default)        ``build/eco-1.5/synth``; the metal-only ECO
+                                               on release 1.4.1's block in
+                                               ``build/eco-1.5/flow``;
+                                               ``signoff/rqt_lane_1_5.toml`` and
+                                               ``signoff/rqt_lane_1_5_1000.toml``
+1.4.1      ``make -k BLOCK=1.4.1 signoff``     release 1.4.1's copy, synthesized in
+                                               ``build/eco-1.4.1/synth``; the ECO on release
                                                1.4's block in ``build/eco-1.4.1/flow``;
                                                ``signoff/rqt_lane_1_4_1.toml`` and
                                                ``signoff/rqt_lane_1_4_1_1000.toml``

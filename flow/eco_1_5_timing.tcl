@@ -44,5 +44,11 @@ foreach wrapper {u_out.u_ls0 u_out.u_ls1 u_out.u_ls2 u_out.u_ls3 u_merge.u_drs} 
     puts "gate enable $wrapper $corner $delay: slack [get_property $path slack] ps"
   }
 }
+# Slew on rst_last's nets at the slow corner, where signoff-22t found 465 ps against 320
+foreach net {u_seq.rst_last_n u_seq.rst_last_n_top u_seq.rst_last_n_bottom} {
+  foreach pin [get_pins -of_objects [get_nets $net]] {
+    report_slews -corner slow $pin
+  }
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

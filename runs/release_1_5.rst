@@ -273,13 +273,19 @@ the netlist (``scan-exempt-fault-1``) it fails::
     Unused spare flip-flops, on no chain: 46
     SCAN SHIFT FAIL: 1 flip-flops are on no chain, for example ['\\u_seq.u_rst_core.rst$_DFF_P_']
 
-Release 1.5's RTL and tests, on copies
---------------------------------------
+Release 1.5's RTL and tests
+---------------------------
 
 Release 1.5's RTL (``store_rst = rst | rst_last``, with ``rst_last`` a
 register of the core reset beside its synchronizer, at the five stores'
-wrappers, and ID 0x52515402) and its tests were written and run on copies
-of this commit, and are not yet in the repository.
+wrappers, and ID 0x52515402) and its tests were first written and run on
+copies of release 1.4.1's commit; the runs of this section are from those
+copies. They are now the repository's, with release 1.4.1's RTL and tests
+kept as the copy that ``make base_copy_1_4_1`` writes (equal file for file
+to release 1.4.1's commit in ``rtl``, ``tb``, the four-state script and both
+design descriptions; its synthesis stamp did not change, so
+``make BLOCK=1.4.1 eco_synth_1_4_1`` ran nothing and its netlist and
+database are the released ones).
 
 The four-state check and the second testbench gain a rule: at the first
 ``clk`` edge at which the core reset is no longer in effect, the third
@@ -376,3 +382,87 @@ towards each group. Sign-off counts the two revision pairs that change as two
 cells removed and two added, since a tie cell that drives nothing is left out
 of its count; and it counts the tie net whose wiring the ECO removed as a
 sixteenth rerouted net. Both are for release 1.5's next run.
+
+Release 1.5's ECO
+-----------------
+
+``eco-20`` (``make eco_1_5``) mends both points of the trial. The spare
+flip-flop's QN now drives a short net to its follower on the chain and to
+the two spare buffers of its own cluster (``spare_13_buf_0`` and ``_1``,
+3.6 and 4.4 um away), and each buffer drives one group's NAND2 over its own
+net (``u_seq.rst_last_n_top`` and ``_bottom``). The stage counts every net
+whose wiring it changes as rerouted, the tie net whose wiring it removes
+included, as sign-off does: 19 nets, 18 of them routed with no marker and
+no open net after round 1. In the flow's timer (``make eco_1_5_timing``,
+flow extraction)::
+
+    spare_41_nand2_0/B ^ 183.93:190.00 v 160.38:166.21      (slew at SS, ps)
+    spare_10_nand2_0/B ^ 157.02:162.90 v 138.33:143.97
+    gate enable u_out.u_ls2 slow max: slack 269.038574 ps   (the least of the five)
+    gate enable u_out.u_ls3 fast min: slack 88.192787 ps
+
+==========================================  ===============  ==============
+Path (flow's timer, flow extraction)        Setup, SS (ps)   Hold, FF (ps)
+==========================================  ===============  ==============
+reset synchronizer to ``rst_last``          +442.3           +152.2
+from ``rst_last`` (hold: to its follower's  +380.7           +26.0
+SI, shift)
+``u_ls0`` to ``u_ls3``, ``u_drs`` enables   +269.0 or more   +88.2 or more
+whole block                                 +7.9             +7.8
+==========================================  ===============  ==============
+
+The hold from ``rst_last`` to the next flip-flop on the chain fell from
++68.6 to +26.0 ps, since that net is now a few microns long.
+
+``scripts/check_metal_only.py`` (``make check_metal_only``) compares the
+ECO's database with release 1.4.1's: every instance, fill included, by name,
+master, place and orientation, and the wiring of every signal and supply
+net. On ``eco-20`` (``metal-only-1``)::
+
+    PASS cells_added: 0
+    PASS cells_removed: 0
+    PASS cells_resized: 0
+    PASS cells_moved: 0
+    PASS nets_rerouted: 19 nets, 0 of them not the ECO's
+    PASS listed_nets_routed: 18 of 18 listed nets have wiring
+    PASS supply_wiring: 0 supply nets changed
+    masks changed: 13 (M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7)
+
+Run on release 1.4.1's ECO against release 1.4's block (``make
+check_metal_only_fault``, ``metal-only-fault-1``) it fails, with 1,192
+cells added and 483 removed (the spares, revision cells and gates, and the
+fill cells that make room for them).
+
+Masks, by layer, with shapes removed and added (a via counts on its bottom
+metal, its cut and its top metal):
+
+=======  ========  ======  =====================================================
+Layer    Removed   Added   Why it changes
+=======  ========  ======  =====================================================
+M1       65        70      only the bottom enclosures of the V1 vias below
+V1       65        70      pin access of the rewired pins (spares, the five
+                           NOR2 gates, the revision cells, the chain follower)
+M2, V2   499, 244  1007,   the 19 nets' wiring: the reset groups' nets, the new
+                   548     nets of ``rst_last`` and ``store_rst``, the spare
+M3, V3   557, 106  1152,   tie nets that lost an input, the flip-flop's clock
+                   203     and scan-enable nets, ID bits 0 and 1
+M4, V4   183, 14   356, 34
+M5, V5   26, 3     104, 35
+M6       5         56      ``rst_last``'s two long nets (about 100 um each) and
+V6, M7   0         2, 3    the clock leaf net
+=======  ========  ======  =====================================================
+
+M8, M9, V7 and V8 keep every shape, and so does the supply wiring on every
+layer. Capping the ECO's routing at M5 would keep M6, M7, V5 and V6 as
+well; it was not done, since the routing step that every ECO stage shares
+would need the limit, and changing that step reruns the ECO stages of
+releases 1.3, 1.4 and 1.4.1.
+
+.. image:: eco_1_5.png
+
+The picture (``scripts/eco_picture.py`` on ``eco-20``) shows the whole die
+with the cells that the change uses in red (the spare flip-flop and its two
+buffers in the middle, the inverter and NAND2 of ``spare_41`` at the top
+right and of ``spare_10`` at the right below the middle, and the two
+revision pairs below and left of those) and the 18 routed nets in green.
+

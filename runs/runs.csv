@@ -193,3 +193,10 @@ handoff-13,2026-12-26,09751fd+eco,make BLOCK=1.4.1 handoff on eco-16: FAIL in th
 handoff-14,2026-12-26,09751fd+eco,make BLOCK=1.4.1 handoff with unused spares left out by OpenSTA's net of QN: FAIL again (OpenSTA returns a null net object; the 46 were still counted),,,,,,,,release_1_5.rst
 signoff-22t,2026-12-26,11f90e8+eco,trial sign-off of release 1.5 (signoff/rqt_lane_1_5.toml from a copy; no lock) on eco-19: 26 pass incl. frozen base_layers and M8 M9 V7 V8; equiv; bench with the reset-window rule; FAIL electrical (slew 465 ps at SS at the spare NAND2 B pins on rst_last's net) and goals (2 cells added and 2 removed as sign-off counts the revision flip; 16 nets),0.0079,0,0.0078,0,0,17853,,release_1_5.rst
 handoff-15,2026-12-26,09751fd+eco,make BLOCK=1.4.1 HANDOFF_JOBS=6 handoff on eco-16 and signoff-20: 48 views (spares view added); each read back; every model bounds the block in both modes at SS TT FF; scan_en at 18595 test pins with the 46 unused spares left out; 20 min,,,,,,17853,130565,release_1_5.rst
+synth-15-1,2026-12-27,b5830f1,make eco_synth_1_5 from the repository (release 1.5's RTL) in build/eco-1.5/synth; 14 min,,,,,,,,release_1_5.rst
+synth-141-2,2026-12-27,b5830f1,make BLOCK=1.4.1 eco_synth_1_4_1 from release 1.4.1's copy (base_copy_1_4_1): synthesis stamp unchanged; nothing ran; netlist and 1_synth.odb as released,,,,,,,,release_1_5.rst
+eco-20,2026-12-27,b5830f1,make eco_1_5 on eco-16: eco-19's change with spare_13_buf_0 and _1 driving rst_last to each group; 19 nets rewired (18 routed; one tie net's wiring removed); no marker or open net after round 1; 19 min,0.0079,,0.0078,,0,,,release_1_5.rst
+eco-timing-20,2026-12-27,b5830f1,make eco_1_5_timing on eco-20 (flow timer and extraction): rst_last slew at the NAND2 inputs 190.0 ps SS at most; store enables +269.0 ps setup SS and +88.2 ps hold FF or more; rst_last to its chain follower +26.0 ps hold FF,0.0079,,0.0078,,,,,release_1_5.rst
+metal-only-1,2026-12-27,b5830f1,scripts/check_metal_only.py eco-16 against eco-20: 0 cells added removed resized moved; 19 nets rewired all the ECO's; supply wiring unchanged; masks M1-M7 and V1-V6 (PASS),,,,,,,,release_1_5.rst
+metal-only-fault-1,2026-12-27,b5830f1,make check_metal_only_fault (eco-14 against eco-16): FAIL with 1192 cells added and 483 removed (as it must),,,,,,,,release_1_5.rst
+signoff-23,2026-12-27,b5830f1,make BLOCK=1.3 signoff on this commit (eco-9 via eco-15; no stage of release 1.2 or its ECO ran): SIGNOFF PASS 30 checks; setup +28.9 ps; hold +1.6 ps; 56.71 mW,0.0289,0,0.0016,0,0,17585,127612,release_1_5.rst

@@ -30,7 +30,8 @@ start = "build/eco-1.4.1/flow/results/asap7/rqt_lane/eco/6_final.odb"
 keep = ["base_layers", "pins", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
 
-# The ECO's own targets: no cell changes, and the nets that the ECO stage routes again
+# The ECO's own targets: no cell changes, and the nets whose wiring the ECO stage changes (the
+# 18 nets that it routes, and the spare flip-flop's tie net, whose wiring it removes)
 [[goal]]
 figure = "cells_added"
 min = 0
@@ -53,8 +54,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 15
-max = 15
+min = 19
+max = 19
 
 [[mode]]
 name = "func"
