@@ -61,6 +61,85 @@ second testbench (``$tests`` in ``signoff/rqt_lane_common.toml``). The
 sign-off lock holds only the limits, so every release is signed off from
 this commit.
 
+Release 1.5
+===========
+
+Release 1.5 is release 1.4.1 changed in metal alone, its first metal-only
+revision. After a core reset, the five memories whose enable registers reset
+to 1 (``u_ls0`` to ``u_ls3`` and ``u_drs``) no longer make a read at the
+first edge at which the reset is no longer in effect: their clock gates take
+``store_rst = rst | rst_last``, with ``rst_last`` the core reset one cycle
+later, so none of them sees a clock edge until the logic that uses it issues
+an access. ID reads 0x52515402. It builds with ``BLOCK=1.5`` (the default),
+and its sign-off configurations are ``signoff/rqt_lane_1_5.toml`` (the
+grade's limits and constraints, with a ``[frozen]`` table against release
+1.4.1's final database: ``base_layers``, ``pins``, ``outline`` and the
+supply layers M8, M9, V7 and V8) and ``signoff/rqt_lane_1_5_1000.toml``
+(the 1.0 GHz limits and constraints). What changed:
+
+* RTL: ``rtl/rqt_seq.sv`` registers the core reset as ``rst_last`` and gives
+  ``store_rst`` to the five stores' wrappers (``rtl/rqt_out.sv``,
+  ``rtl/rqt_merge.sv``), which close their clock gates with it; the ID
+  constant's revision is 0x02. ``make equiv_1_5`` proves the RTL equal to
+  release 1.4.1's with the core reset held released and the version bits set
+  aside, and shows the proof failing at exactly the five store clock-gate
+  enables without the hold.
+* Tests: the four-state check and the second testbench's SRAM checker have
+  a rule that no macro sees a clock edge with its enable high or unknown at
+  the first edge at which the core reset is no longer in effect, judged
+  after power-up, after a core reset in mid-traffic and after both resets;
+  it fails on release 1.4.1's RTL and on release 1.4's final netlist for
+  each of the five stores in each case. The design's testbench reads ID and
+  checks 0x52515402.
+* ECO stage ``flow/eco_1_5.tcl`` on release 1.4.1's final database: the
+  spare flip-flop ``spare_13_dff_0`` becomes ``rst_last`` (on the reset
+  synchronizer's clock leaf net and scan enable, right behind it on its
+  chain), the two buffers of its cluster carry it to two groups of store
+  clock gates, and an inverter and a NAND2 of ``spare_41`` and of
+  ``spare_10`` make ``store_rst`` for each group at the gates' NOR2 inputs;
+  ID's bits 0 and 1 move to the other cell of their revision pair. No cell
+  is added, removed, resized or moved; 19 nets change their wiring (18
+  routed, and one tie net left with a single pin loses its wiring).
+* Checks: ``scripts/check_metal_only.py`` (``make check_metal_only``)
+  compares the final database with release 1.4.1's: every cell by name,
+  master, place and orientation, only the ECO's nets rewired, the supply
+  wiring unchanged, and the masks that change listed. ``make
+  check_metal_only_fault`` shows it failing on release 1.4.1's own ECO.
+
+Masks that change: M1 to M7 and V1 to V6 (M1 only by the bottom enclosures
+of the V1 vias at the rewired pins; M6, V6 and M7 by the two long
+``rst_last`` nets and the clock leaf net). M8, M9, V7 and V8 and every
+supply shape keep their layout. The run record lists the shapes by layer.
+
+Sign-off: ``signoff-24`` (``rqt_lane_1_5``) ends in SIGNOFF OPEN, with 28
+checks passing, ``frozen`` (7 of 7: the same cells in the same places, fill
+included, pins, outline, M8, M9, V7 and V8) among them, and one item open
+under a ``tool:`` row: sign-off's goals count the revision's change as 2
+cells added and 2 removed, since its cell count leaves out a cell that has
+no signal connection (a revision tie cell that drives nothing), although
+``frozen`` finds the same cells in the same places. The own check
+``make check_metal_only`` stands in for that count: 0 added, removed,
+resized and moved (``metal-only-1``). ``signoff-25`` (``rqt_lane_1_5_1000``)
+ends in SIGNOFF PASS with nothing pending (28 checks, setup
++132.9 ps at SS). The figures are release 1.4.1's: setup +7.9 ps at SS,
+hold +7.8 ps at FF, 64.66 mW at TT and full load (37.27 mW in the standard
+cells), ratios 0.320 and 0.087, IR drop 1.27%, clock insertion 275.0 ps and
+skew 42.7 ps. OWN_CHECKS_RESULT HANDOFF_RESULT RELEASE_RESULT
+
+=======================  ==============================================================
+Run                      What it is
+=======================  ==============================================================
+``eco-20``               release 1.5's ECO stage on ``eco-16``
+``eco-timing-20``        its rewired paths in the flow's timer
+``metal-only-1``         the metal-only check on ``eco-20``: no cell changed
+``metal-only-fault-1``   the same check failing on release 1.4.1's ECO
+``signoff-22t``          a trial of release 1.5's configuration on ``eco-19``, from a
+                         copy: the slew of ``rst_last`` and the goals' counting
+``signoff-24``           release 1.5's sign-off: SIGNOFF OPEN, goals under a ``tool:`` row
+``signoff-25``           the same block under the 1.0 GHz limits
+``signoff-23``           release 1.3's configuration on this commit: SIGNOFF PASS
+=======================  ==============================================================
+
 Release 1.4.1
 =============
 
@@ -68,7 +147,8 @@ Release 1.4.1 is the grade made ready for metal-only revisions, with the
 same function. It puts spare cells, revision cells and a new read path for
 ID into the fill of release 1.4's signed-off block (``eco-14``): every new
 cell takes the place of LVT fill, the rest of each run is filled again, and
-no cell of release 1.4 moves. It builds with ``BLOCK=1.4.1`` (the default),
+no cell of release 1.4 moves. It builds with ``BLOCK=1.4.1`` from its copy
+(``make base_copy_1_4_1``; it was the default block until release 1.5),
 and its sign-off configurations are ``signoff/rqt_lane_1_4_1.toml`` (the
 grade's limits and constraints, with a ``[frozen]`` table against
 ``eco-14``) and ``signoff/rqt_lane_1_4_1_1000.toml`` (the 1.0 GHz limits

@@ -34,7 +34,7 @@ index afe3e1c..94c1d60 100644
  rises (while HOLD, which resets to 0, allows it). So a beat offered in the first
  cycle after the reset is taken within four cycles.
 diff --git a/doc/spec.rst b/doc/spec.rst
-index d1ba045..54d54ab 100644
+index d1ba045..0ba6dcf 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -677,11 +677,16 @@ clock edge. This changes only accesses that the reset discards anyway:
@@ -59,6 +59,25 @@ index d1ba045..54d54ab 100644
  
  Register port crossing
  ----------------------
+@@ -802,6 +807,18 @@ the eight low bits of ``port_rdata`` loads its version bit when an access to ID
+ is performed, and the old logic otherwise. That is
+ ``D = select ? version : D_old`` with
+ ``select = req_seen & ~port_ack & (port_addr == ID)``, 13 gates in all.
++ID reads 0x52515401 in release 1.4.1 and earlier.
++
++Release 1.5 is the first revision made in metal alone, and reads
++0x52515402: bit 0 now comes from its tie-low cell and bit 1 from its
++tie-high cell. Its store reset (see Resets) uses
++spares only: ``spare_13_dff_0`` is ``rst_last``, on the reset synchronizer's
++clock net and scan enable and right behind it on its chain; the two buffers
++of its cluster carry ``rst_last`` to two groups of store clock gates; and an
++inverter and a NAND2 of ``spare_41`` (for ``u_ls0``, ``u_ls1`` and
++``u_drs``) and of ``spare_10`` (for ``u_ls2`` and ``u_ls3``) make
++``store_rst`` for each group. The other 43 clusters and the rest of those
++three are unused.
+ 
+ Floorplan
+ ---------
 diff --git a/rtl/rqt_lane.sv b/rtl/rqt_lane.sv
 index 33ec5b2..c3d980d 100644
 --- a/rtl/rqt_lane.sv

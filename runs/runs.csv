@@ -199,4 +199,9 @@ eco-20,2026-12-27,b5830f1,make eco_1_5 on eco-16: eco-19's change with spare_13_
 eco-timing-20,2026-12-27,b5830f1,make eco_1_5_timing on eco-20 (flow timer and extraction): rst_last slew at the NAND2 inputs 190.0 ps SS at most; store enables +269.0 ps setup SS and +88.2 ps hold FF or more; rst_last to its chain follower +26.0 ps hold FF,0.0079,,0.0078,,,,,release_1_5.rst
 metal-only-1,2026-12-27,b5830f1,scripts/check_metal_only.py eco-16 against eco-20: 0 cells added removed resized moved; 19 nets rewired all the ECO's; supply wiring unchanged; masks M1-M7 and V1-V6 (PASS),,,,,,,,release_1_5.rst
 metal-only-fault-1,2026-12-27,b5830f1,make check_metal_only_fault (eco-14 against eco-16): FAIL with 1192 cells added and 483 removed (as it must),,,,,,,,release_1_5.rst
-signoff-23,2026-12-27,b5830f1,make BLOCK=1.3 signoff on this commit (eco-9 via eco-15; no stage of release 1.2 or its ECO ran): SIGNOFF PASS 30 checks; setup +28.9 ps; hold +1.6 ps; 56.71 mW,0.0289,0,0.0016,0,0,17585,127612,release_1_5.rst
+signoff-23,2026-12-27,b5830f1,make BLOCK=1.3 signoff on this commit (eco-9 via eco-15; no stage of release 1.2 or its ECO ran): SIGNOFF PASS 30 checks; setup +28.9 ps; hold +1.6 ps; 56.71 mW; its power runs (ratios 0.322/0.090) and own checks all pass (insertion 275.1 ps; skew 45.0 ps; SLVT 2.25%; scan; four-state RTL and netlist; second testbench 13 of 13 on the netlist at 1.0 ns),0.0289,0,0.0016,0,0,17585,127612,release_1_5.rst
+eco-copy-fault-1,2026-12-27,6ec4105,scripts/eco_copy.py --reverse with release 1.5's RTL patch listed twice: FAIL (eco/1_5.rtl.patch is found applied the other way); before the fix patch --batch applied such a hunk forward and passed,,,,,,,,release_1_5.rst
+signoff-24,2026-12-27,6ec4105,make RECORD=--record signoff with signoff/rqt_lane_1_5.toml on eco-20: SIGNOFF OPEN: 28 passed incl. frozen (base_layers pins outline M8 M9 V7 V8) equiv bench gatesim; goals cells_added 2 and cells_removed 2 open under tool: rows (sign-off leaves out a cell with no signal connection); nets_rerouted 19; worst slew 261.9 ps SS; 64.66 mW; IR 1.27%; 32 min,0.0079,0,0.0078,0,0,17853,130565,release_1_5.rst
+power-quarter-24,2026-12-27,6ec4105,signoff run --only power -D workload=test=quarter on eco-20: ratio 0.320 of full-load standard-cell power,,,,,,,,release_1_5.rst
+power-idle-24,2026-12-27,6ec4105,signoff run --only power -D workload=test=idle on eco-20: ratio 0.087; standard cells 37.27 mW at full load,,,,,,,,release_1_5.rst
+signoff-25,2026-12-27,6ec4105,make RECORD=--record signoff_1000 with signoff/rqt_lane_1_5_1000.toml on eco-20: SIGNOFF PASS 28 checks; setup +132.9 ps; 56.77 mW; IR 1.12%,0.1329,0,0.0078,0,0,17853,130565,release_1_5.rst

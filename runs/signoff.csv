@@ -89,3 +89,39 @@ rqt_lane_1_4_1_1000,setup_slack_ns,0.132858
 rqt_lane_1_4_1_1000,synth_cells,124400
 rqt_lane_1_4_1_1000,timed_endpoints,74518
 rqt_lane_1_4_1_1000,wire_length_um,670229
+rqt_lane_1_5,bench_cu_cycles,2048
+rqt_lane_1_5,bench_cycles,17039
+rqt_lane_1_5,bench_decision_latency,2519
+rqt_lane_1_5,bench_power_from_ns,3906
+rqt_lane_1_5,bench_power_to_ns,12876
+rqt_lane_1_5,cell_area_um2,17853
+rqt_lane_1_5,core_area_um2,44282.6
+rqt_lane_1_5,die_area_um2,45478.2
+rqt_lane_1_5,excepted_endpoints,2616
+rqt_lane_1_5,exceptions,15
+rqt_lane_1_5,hold_slack_ns,0.007765
+rqt_lane_1_5,max_delays_ns,7.375
+rqt_lane_1_5,period_ns,0.875
+rqt_lane_1_5,power_mw,64.6608
+rqt_lane_1_5,setup_slack_ns,0.007858
+rqt_lane_1_5,synth_cells,123848
+rqt_lane_1_5,timed_endpoints,74520
+rqt_lane_1_5,wire_length_um,670684
+rqt_lane_1_5_1000,bench_cu_cycles,2048
+rqt_lane_1_5_1000,bench_cycles,17039
+rqt_lane_1_5_1000,bench_decision_latency,2519
+rqt_lane_1_5_1000,bench_power_from_ns,4459
+rqt_lane_1_5_1000,bench_power_to_ns,14699
+rqt_lane_1_5_1000,cell_area_um2,17853
+rqt_lane_1_5_1000,core_area_um2,44282.6
+rqt_lane_1_5_1000,die_area_um2,45478.2
+rqt_lane_1_5_1000,excepted_endpoints,2616
+rqt_lane_1_5_1000,exceptions,15
+rqt_lane_1_5_1000,hold_slack_ns,0.007765
+rqt_lane_1_5_1000,max_delays_ns,7.5
+rqt_lane_1_5_1000,period_ns,1
+rqt_lane_1_5_1000,power_mw,56.7723
+rqt_lane_1_5_1000,setup_slack_ns,0.132858
+rqt_lane_1_5_1000,synth_cells,123848
+rqt_lane_1_5_1000,timed_endpoints,74520
+rqt_lane_1_5_1000,wire_length_um,670684

@@ -80,9 +80,15 @@ def main():
             for name in created:
                 (copy / name).unlink(missing_ok=True)
                 print(f"removed {name}")
-        result = subprocess.run(["patch", "-p1", "--batch", *direction, "--no-backup-if-mismatch", "-d", str(copy)],
+        # patch --batch applies a hunk the other way when it finds it already applied ("Unreversed
+        # patch detected! Ignoring -R.") and still succeeds, and fuzz lets a hunk land beside
+        # changed lines; either would make a copy that is not the release, so both fail here
+        result = subprocess.run(["patch", "-p1", "--batch", "--fuzz=0", *direction, "--no-backup-if-mismatch", "-d", str(copy)],
                                 input=text, capture_output=True, text=True)
         print(result.stdout, end="")
+        if "nreversed patch detected" in result.stdout or "eversed (or previously applied)" in result.stdout:
+            print(f"eco copy: {patch} is found applied the other way", file=sys.stderr)
+            return 1
         if result.returncode != 0:
             print(result.stderr, end="", file=sys.stderr)
             print(f"eco copy: {patch} does not {'come off' if args.reverse else 'apply'}", file=sys.stderr)

@@ -1,8 +1,8 @@
 # Hoiho-RQT lane
 
 `rqt_lane` is the residual-quadtree split-decision lane of an 8K HEVC
-encoder, built as one flat ASAP7 block, for 1.143 GHz (release 1.4.1, the
-default block, and release 1.4) and for 1.0 GHz (release 1.3). Each lane takes the
+encoder, built as one flat ASAP7 block, for 1.143 GHz (release 1.5, the
+default block, and releases 1.4.1 and 1.4) and for 1.0 GHz (release 1.3). Each lane takes the
 residual of a 32x32 luma coding unit with its QP and lambda, runs the HEVC core
 transform at 32, 16, 8 and 4 points on one shared multiplier array, quantizes
 and measures distortion two coefficients a cycle, estimates rate from
@@ -13,9 +13,32 @@ and the per-TU distortion and rate. The transform's multiplier count
 `N_MULT` is a parameter (24, 32, 40 or 48), and the block is built and
 signed off at 32.
 
+![changed nets of release 1.5](runs/eco_1_5.png)
+
+The picture is release 1.5's block, a change of release 1.4.1 in metal
+alone (ECO stage `eco-20` on `eco-16`): the six spare cells that it uses
+and the two revision pairs that it flips in red, and the 18 nets that it
+routes in green. After a core reset the five memories whose enables reset
+to 1 (`u_ls0` to `u_ls3`, `u_drs`) no longer make a read at the first edge
+at which the reset is no longer in effect: a spare flip-flop holds the
+reset for one more cycle (`rst_last`), and a spare inverter and NAND2 for
+each group close the five clock gates with it; two spare buffers carry
+`rst_last` to the groups. ID reads 0x52515402. No cell is added, removed,
+resized or moved: sign-off's `frozen` finds the same cells in the same
+places, fill included, and the supply layers M8 and M9 unchanged, and the
+own check `scripts/check_metal_only.py` finds 19 nets rewired, all the
+ECO's, on the masks M1 to M7 and V1 to V6 (`metal-only-1`). Its sign-off
+run `signoff-24` (`signoff/rqt_lane_1_5.toml`) ends in **SIGNOFF OPEN**:
+28 checks pass, and the goals of no cell added and none removed are open
+under a `tool:` row, since sign-off's cell count leaves out a tie cell that
+drives nothing and so counts the revision's flip as 2 cells added and 2
+removed; the own check stands in for that count. Setup +7.9 ps at SS, hold
++7.8 ps at FF, 64.66 mW at TT and full load, as release 1.4.1.
+README_15_MORE
+
 ![spare clusters of release 1.4.1](runs/spares_1_4_1.png)
 
-The picture is release 1.4.1's block with its spare clusters, revision cells
+The second picture is release 1.4.1's block with its spare clusters, revision cells
 and new ID read path marked red (ECO stage `eco-16` on release 1.4's
 `eco-14`). Release 1.4.1 makes the grade ready for metal-only revisions,
 with the same function: 46 spare clusters (two each of NAND2, NOR2, inverter
@@ -38,13 +61,11 @@ check of every signal net's wiring (`flow/open_nets.py`) now runs after the
 grade's detailed route and after every ECO routing round; it showed that the
 open net that sign-off's LVS found in release 1.4 (`_002235_`) was made by
 the ECO stage's incremental global route, not by the router. The run record
-"Release 1.5: spare cells and a metal-only ECO" gives each run. Release 1.5,
-the first metal-only revision on this base, is built and timed
-(`eco-19`) but not yet signed off.
+"Release 1.5: spare cells and a metal-only ECO" gives each run.
 
 ![routed lane, release 1.4](runs/routed_1_4.png)
 
-The second picture is release 1.4's routed block (`route-8` after its ECO stage
+The third picture is release 1.4's routed block (`route-8` after its ECO stage
 `eco-14`). Release 1.4 is a 1.143 GHz grade of release 1.3's RTL (875 ps) in
 release 1.3's outline, pins and supply grid, so that fourteen lanes carry the
 load that sixteen carry at 1.0 GHz. Its limits are locked in
@@ -75,7 +96,7 @@ the release notes' 1.4 section what changed.
 
 ![routed lane, release 1.3](runs/routed_1_3.png)
 
-The third picture is release 1.3's routed block: release 1.2's `route-7` after its
+The fourth picture is release 1.3's routed block: release 1.2's `route-7` after its
 ECO stage `eco-6`, with release 1.3's ECO `eco-9` on top. Release 1.3 closes
 every SRAM clock gate while the core reset is asserted, so that no macro is
 clocked with an enable high or unknown through a reset (release 1.2 read five
@@ -184,6 +205,31 @@ transform sizes are in the specification (Transform sizes), from runs
 | Power at TT, full load | figure only | 56.71 mW (32.62 mW cells, 24.09 mW SRAMs) | signoff-10 | figure |
 | Power ratio, quarter to full (cells, TT) | 0.40 | 0.322 (10.50 mW against 32.62) | power-quarter-10 | met |
 | Power ratio, idle to full (cells, TT) | 0.15 | 0.090 (2.93 mW) | power-idle-10 | met |
+
+Release 1.5's targets, from `signoff-24` on `eco-20` (release 1.5's RTL,
+ECO stage and checks of the commit that adds this table) with its power runs
+`power-quarter-24` and `power-idle-24` and the own checks on the same
+database (`own-checks-15`):
+
+| Target | Limit | Release 1.5, 875 ps | Status |
+|---|---|---|---|
+| Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-25`) | met |
+| Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | met |
+| Port budgets, crossings, slew, routing, LVS, DRC | as locked; clean | clean (worst slew 261.9 ps at SS) | met |
+| Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 275.0 / 42.7 ps | met |
+| SLVT share / static IR drop | 25% / 2% | 3.43% / 1.27% | met |
+| Idle / quarter-load power ratio, TT | 0.15 / 0.40 | 0.087 / 0.320 | met |
+| Standard cells, TT, full load | 39.1 mW | 37.27 mW (64.66 mW in all) | met |
+| Outline, pins, placement, fill, M8 and M9 | release 1.4.1's | unchanged (`frozen`: base_layers, pins, outline, M8, M9, V7, V8) | met |
+| Cycles a CU / decision latency | 2,048 / 2,560 | 2,048 / 2,519 | met |
+| Scan | eight chains, shift at 100 MHz | all eight shift; `rst_last` on chain 4 (2,603 flip-flops); the 45 unused spare flip-flops on no chain | met |
+| Four-state check with the SRAM checks, reset rule included | RTL and final netlist | both pass; at the first edge after power-up, a core reset and both resets all nine macros judged and none clocked | met |
+| Second testbench on the final netlist | every run passes | PROBES_RESULT | PROBES_STATUS |
+| Spares | used only as spares; unused ones still tied | SPARES_RESULT | SPARES_STATUS |
+| RTL against release 1.4.1's | equal with the core reset held; fails at exactly the change without | 43,517 of 43,517 points; 5 unproven without the hold, the five store enables (`equiv-15-1`, `equiv-15-2`) | met |
+| Cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 (`metal-only-1`); 2 / 2 / 0 / 0 as sign-off counts (open, `tool:` row) | met by the own check |
+| Nets rerouted | the ECO's count | 19 (sign-off's count and the ECO's) | met |
+| SIGNOFF PASS, nothing pending | | SIGNOFF OPEN: 28 of 28 checks pass, goals open under a `tool:` row (`signoff-24`); SIGNOFF PASS, 28 of 28, nothing pending, under the 1.0 GHz limits (`signoff-25`) | open |
 
 Release 1.4.1's targets, from `signoff-20` on `eco-16` (release 1.4.1's RTL
 of commit 09751fd, ECO stage and checks of the commit that adds this table)
@@ -393,21 +439,39 @@ cell within 24.98 um; failing with one cluster left out). Release 1.4's
 sources build release 1.4 byte for byte (`synth-base-2`, `eco-17`), and
 release 1.3's ECO stage rebuilt its database byte for byte (`eco-18`).
 
-Open in release 1.4.1 and 1.5: release 1.5 (the store reset and revision
-0x02) is wired on release 1.4.1 and timed in the flow's timer (`eco-19`),
-its RTL and tests and their proof and checks were run on copies (see the run
-record), and it is not yet in the repository or signed off. Release 1.4.1's
-hand-off (`handoff-15`) wrote 48 views, the spares' view among them, each
-read back, and every timing model bounds the block; its release bars were
-not run. Release 1.3's
-configuration was not signed off again on this commit; its ECO stage ran
-again and wrote its database byte for byte (`eco-18`). Sign-off's `frozen`
-counts 619 cells added, the ECO stage 627: sign-off leaves out the eight
-revision cells that drive nothing. A trial sign-off of release 1.5 on
-`eco-19` (`signoff-22t`, from a copy) passes 26 checks, `frozen` with the
-base layers among them, and fails on the slew of `rst_last`'s long net
-(465 ps at SS against 320) and on its goals (two revision cells counted as
-removed and two as added, and 16 nets routed again, not 15).
+Closed in release 1.5 (`eco-20`, runs `signoff-24` and `signoff-25`):
+the store reset and revision 0x02 in metal alone, with no cell added,
+removed, resized or moved (`frozen` with the base layers, pins, outline and
+M8, M9, V7, V8; `metal-only-1`); every check of the sign-off command but
+the goals' cell count (28 of 28 under the grade's limits), and SIGNOFF PASS
+with nothing pending under the 1.0 GHz limits; the RTL's proof against
+release 1.4.1's (`equiv-15-1`, and failing at exactly the five store
+clock-gate enables without the hold, `equiv-15-2`); the reset-window rule,
+failing on release 1.4.1's RTL and release 1.4's netlist for each store in
+each case and passing on release 1.5's RTL and final netlist; and every own
+check on the same database (OWN_CHECKS_SHORT). Release 1.3's configuration
+passed again on this commit with its power runs and own checks
+(`signoff-23`), with no stage of release 1.2 or of its ECO run again, and
+release 1.4.1's copy synthesizes with its stamp unchanged (`synth-141-2`).
+
+Open in release 1.5: its sign-off verdict is SIGNOFF OPEN, not PASS. The
+goals of 0 cells added and 0 removed fail as sign-off counts them (2 and
+2), and stand under two `tool:` rows in `signoff/pending`: sign-off's cell
+count leaves out a cell with no signal connection, so the two revision
+pairs that change count as cells added and removed, although `frozen` finds
+every cell in its place in the same run; `make check_metal_only` stands in.
+Giving each unconnected revision cell a net of its own in release 1.4.1
+would let sign-off count 0, at the cost of a new release 1.4.1; not done.
+RELEASE_SHORT The ECO's wiring reaches M6 and M7 for `rst_last`'s two long
+nets and the clock leaf net; capping it at M5 would keep four more masks,
+but needs a layer limit in the routing step that every ECO stage shares,
+which would rerun the ECO stages of releases 1.3, 1.4 and 1.4.1; not done.
+Release 1.4.1's release bars were not run. Found on the way and mended:
+`scripts/eco_copy.py` let `patch --batch` apply a hunk forward when taking
+a release back ("Unreversed patch detected! Ignoring -R.") and still pass,
+which made one transient copy of release 1.3's sources with a wrong
+specification (its RTL and tests were right, so no result changed); the
+copy now fails on that message and on fuzz (`eco-copy-fault-1`).
 
 Open in release 1.3 and weaknesses found on the way: on a netlist the
 four-state check needs `cfg_rst_n` asserted with `rst_n` at power-up, since
@@ -519,8 +583,8 @@ figures of `signoff-6` and `handoff-8`.
 
 `.ci/run` installs pytest and `patch` if they are missing and calls it. It
 runs the model's tests and those of the timing models' table bounds and check
-(on made-up inputs), `signoff run signoff/rqt_lane_1_4_1.toml --only
-lock,design,bench,mutants,coverage` on release 1.4.1's design (the
+(on made-up inputs), `signoff run signoff/rqt_lane_1_5.toml --only
+lock,design,bench,mutants,coverage` on release 1.5's design (the
 repository's), release 1.4's testbench on release 1.4's design from its copy
 (`signoff run signoff/rqt_lane_1143.toml --only lock,design,bench`), the
 testbench at `N_MULT` 24, 40 and 48 (`make bench_sizes`, about a minute),
@@ -528,27 +592,36 @@ the four-state reset check with its SRAM check on the RTL, the grade's flow
 through global placement with `scripts/check_floorplan.py` (synthesis of
 release 1.4's RTL from its copy with the grade's constraints), `signoff run
 --early` on the placed database with release 1.4's configuration, the
-equivalence of release 1.3's RTL with release 1.2's (`make equiv_eco`) and
+equivalence of release 1.3's RTL with release 1.2's (`make equiv_eco`),
 that of release 1.4.1's RTL with release 1.4's, with its fault run (`make
-equiv_1_4_1`).
+equiv_1_4_1`), and that of release 1.5's RTL with release 1.4.1's, which
+must hold with the core reset held released and fail at exactly the five
+store clock-gate enables without that hold (`make equiv_1_5`).
 
 ## Building and signing off
 
-Five blocks can be built from this checkout, chosen by one variable. The
-repository holds release 1.4.1's RTL and tests. Each older release is built
+Six blocks can be built from this checkout, chosen by one variable. The
+repository holds release 1.5's RTL and tests. Each older release is built
 from a copy of the repository with the later releases' patches in `eco/`
-taken back, newest first: releases 1.3 and 1.4 from `build/base-1.4/src`
-(`make base_copy_1_4`), releases 1.2 and 1.1.1 from `build/base-1.2/src`
-(`make base_copy`); see the release notes' "Sources of each release". The
-default block is release 1.4.1 (`BLOCK=1.4.1`): `make eco_synth_1_4_1`
-synthesizes the repository's RTL in `build/eco-1.4.1/synth`, `make
-eco_1_4_1` runs `flow/eco_1_4_1.tcl` on release 1.4's final database, then
-the routing rounds and `flow/eco_keep.tcl`, into `build/eco-1.4.1/flow`, and
-sign-off reads `signoff/rqt_lane_1_4_1.toml` (`make signoff_1000`:
-`signoff/rqt_lane_1_4_1_1000.toml`), with folders `build/signoff-1.4.1`,
-`build/handoff-1.4.1` and `build/checks-1.4.1`. `make eco_1_5` builds
-release 1.5's metal-only ECO on that database into `build/eco-1.5/flow`.
-Release 1.4 builds with `BLOCK=1.4` (below). With `BLOCK=1.3`
+taken back, newest first: release 1.4.1 from `build/base-1.4.1/src` (`make
+base_copy_1_4_1`), releases 1.3 and 1.4 from `build/base-1.4/src` (`make
+base_copy_1_4`), releases 1.2 and 1.1.1 from `build/base-1.2/src` (`make
+base_copy`); see the release notes' "Sources of each release". The default
+block is release 1.5 (`BLOCK=1.5`): `make eco_synth_1_5` synthesizes the
+repository's RTL in `build/eco-1.5/synth`, `make eco_1_5` runs
+`flow/eco_1_5.tcl` on release 1.4.1's final database, then the routing
+rounds and `flow/eco_keep.tcl`, into `build/eco-1.5/flow` (`make
+eco_1_5_timing` times the rewired paths in the flow's timer), and sign-off
+reads `signoff/rqt_lane_1_5.toml` (`make signoff_1000`:
+`signoff/rqt_lane_1_5_1000.toml`), with folders `build/signoff-1.5`,
+`build/handoff-1.5` and `build/checks-1.5`; `make check_metal_only` is its
+own check of a change in metal alone. With `BLOCK=1.4.1`, `make
+eco_synth_1_4_1` synthesizes release 1.4.1's RTL from its copy in
+`build/eco-1.4.1/synth`, `make eco_1_4_1` runs `flow/eco_1_4_1.tcl` on
+release 1.4's final database into `build/eco-1.4.1/flow`, and sign-off
+reads `signoff/rqt_lane_1_4_1.toml` (and `signoff/rqt_lane_1_4_1_1000.toml`),
+with folders `build/signoff-1.4.1`, `build/handoff-1.4.1` and
+`build/checks-1.4.1`. Release 1.4 builds with `BLOCK=1.4` (below). With `BLOCK=1.3`
 every target builds, signs off and hands off release 1.3's
 block: release 1.2's block as below, and on its final database the ECO.
 `make eco_synth` synthesizes release 1.3's RTL from its copy in `build/eco-1.3/synth`,
