@@ -20,7 +20,7 @@ pins, placement and supply grid of both are release 1.4's, and their timing,
 clock arrivals and power are those of the grade section below (runs
 ``signoff-20`` and ``signoff-24`` repeat them; see the README for each
 figure). Release 1.5's views are in ``build/handoff-1.5``
-(``HANDOFF_RUN``), release 1.4.1's in ``build/handoff-1.4.1``
+(``handoff-16``), release 1.4.1's in ``build/handoff-1.4.1``
 (``handoff-15``); both have ``rqt_lane.spares.tsv`` added.
 
 Figures measured on the layout name their run. The 1.0 GHz block is release 1.3's:
@@ -437,7 +437,7 @@ side by side (``u_seq.u_regs.u_revision.g_bit[b].u_high`` and ``u_low``),
 and only one of them drives the bit. Software reads the revision from ID.
 Release 1.4.1 reads 0x52515401 and release 1.5 0x52515402.
 
-Release 1.5 is the first metal-only change. It uses six spares and two
+Release 1.5 is the first metal-only change. It uses seven spares and two
 revision pairs, and changes the wiring of 19 nets on M1 to M7 (masks M1 to
 M7 and V1 to V6; M8, M9, V7, V8 and every supply shape unchanged):
 ``spare_13_dff_0`` is ``rst_last``, on the reset synchronizer's clock leaf
@@ -445,7 +445,7 @@ net and scan enable and behind it on its chain, so the chain that holds the
 synchronizer is one flip-flop longer; ``spare_13_buf_0`` and ``_1`` drive
 it to two groups of store clock gates; and the inverter and NAND2 of
 ``spare_41`` and ``spare_10`` make the stores' reset for each group. In the
-spares' view these cells are marked used. The other 33 cells of those
+spares' view these cells are marked used. The other 32 cells of those
 three clusters and the 43 other clusters are as in release 1.4.1.
 
 Hand-off views
@@ -548,14 +548,25 @@ the block at SS, and the early view can be earlier. The scan enable may
 change 22.8 ps after the last shift edge at FF and must be stable 673.6 ps
 before capture at SS.
 
+Release 1.5's views (``build/handoff-1.5``, ``handoff-16``) are the same
+48, each read back, and every timing model bounds the block in both modes at
+SS, TT and FF. Since release 1.5 changes only wiring, its ports, pins and
+outline are release 1.4.1's, which are release 1.4's; its timing models were
+characterized again on its own database. Its scan enable reaches 18,596 test
+pins (one scan flip-flop more)
+and must be stable 673.7 ps before capture at SS. Its spares' view marks the
+seven spares that it uses.
+
 Refreshing the figures
 ----------------------
 
 After the next routed run, ``make signoff`` and then ``make handoff`` give
 every figure in this note. The folders below are release 1.3's
-(``BLOCK=1.3``); those of the default block, release 1.4, end in ``-1.4``,
-with ``BLOCK=1.2`` they end in ``-1.2``, and with ``BLOCK=1.1.1`` they
-have no suffix.
+(``BLOCK=1.3``); those of the default block, release 1.5, end in ``-1.5``,
+those of releases 1.4.1 and 1.4 in ``-1.4.1`` and ``-1.4``, with
+``BLOCK=1.2`` they end in ``-1.2``, and with ``BLOCK=1.1.1`` they have no
+suffix. The spares' view of releases 1.4.1 and 1.5 is
+``build/handoff-1.5/rqt_lane.spares.tsv`` (and ``-1.4.1``).
 
 ===================================  ===============================================================
 Figures                              Source

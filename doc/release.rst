@@ -124,7 +124,13 @@ ends in SIGNOFF PASS with nothing pending (28 checks, setup
 +132.9 ps at SS). The figures are release 1.4.1's: setup +7.9 ps at SS,
 hold +7.8 ps at FF, 64.66 mW at TT and full load (37.27 mW in the standard
 cells), ratios 0.320 and 0.087, IR drop 1.27%, clock insertion 275.0 ps and
-skew 42.7 ps. OWN_CHECKS_RESULT HANDOFF_RESULT RELEASE_RESULT
+skew 42.7 ps. Every own check passes on the same database (``own-checks-15``):
+the scan shift with ``rst_last`` on chain 4 and the 45 unused spare
+flip-flops exempt, the four-state check on the RTL and on the final netlist
+and the second testbench on the final netlist at 875 ps
+(``probes-netlist-5``), both with the reset rule, the spares' check (seven
+spares used, every unused one still tied) and ``make check_metal_only``. Its hand-off (``handoff-16``) wrote 48 views, the spares' view among
+them, each read back, and every timing model bounds the block. RELEASE_RESULT
 
 =======================  ==============================================================
 Run                      What it is

@@ -526,5 +526,55 @@ flip-flops exempt::
     Unused spare flip-flops, on no chain: 45
     SCAN SHIFT PASS: chain lengths 0:2601 1:2602 2:2602 3:2601 4:2603 5:2604 6:2600 7:59
 
-OWN_CHECKS_TAIL
+The four-state check passes on the RTL and on the final netlist, and the
+second testbench on the final netlist at 875 ps (``probes-netlist-5``, 13
+runs, 27 minutes to build and 14 to run), both with the reset rule: at the
+first edge after each reset every macro was judged and none was clocked
+with its enable high or unknown (from ``probes_netlist/release.txt``, each
+store 13 times after power-up, 112 after a core reset and 46 after both)::
+
+    XCHECK SRAM first edge after the core reset, core reset: resets 1, first edges judged 9, macro clocked at 0, not judged 0, ce_in high or unknown at: none
+    XCHECK SRAM RELEASE PASS
+    SECOND BENCH PASS: 13 runs
+
+``make check_spares`` passes with the seven used spares listed and every
+unused spare still tied (``Clusters: 46, spare cells: 598, used: 7``), and
+``make check_metal_only`` as in ``metal-only-1``.
+
+Release 1.3's configuration on this commit
+------------------------------------------
+
+``make BLOCK=1.3 signoff`` (``signoff-23``) ran no stage of release 1.2 or
+of release 1.3's ECO (their stamps unchanged; the copies were written again
+with release 1.5's patches taken back) and ends in SIGNOFF PASS, 30 checks,
+with release 1.3's figures (setup +28.9 ps, hold +1.6 ps, 56.71 mW); its
+power runs (ratios 0.322 and 0.090) and own checks pass, the second
+testbench on its final netlist at 1.0 ns among them. Its own checks read a
+copy of release 1.3's sources that was written while this commit's
+specification had changed and release 1.5's patch had not yet been written
+again: ``patch --batch`` then applied release 1.4.1's specification hunk
+forward instead of taking it back ("Unreversed patch detected! Ignoring
+-R.") and ``scripts/eco_copy.py`` passed. The copy's RTL and tests were
+those of release 1.3, file for file, so no result changed, but the copy was
+wrong. ``scripts/eco_copy.py`` now fails on that message and runs
+``patch`` with no fuzz (``eco-copy-fault-1``: a patch listed twice fails),
+and the three copies made from this commit equal their releases' RTL and
+tests (release 1.4.1's also its specification and interface
+specification, against its commit).
+
+Release 1.5's hand-off
+----------------------
+
+``make HANDOFF_JOBS=6 handoff`` (``handoff-16``, 20 minutes beside the
+release run and the netlist simulation) wrote 48 views into
+``build/handoff-1.5`` and read each back, and every timing model bounds the
+block in both modes at SS, TT and FF. The scan-enable timing counts one
+scan flip-flop more than release 1.4.1 and one unused spare fewer, and the
+spares' view marks the seven spares that the change uses, with the tie cell
+of the used flip-flop now unused::
+
+    scan_enable SS: 18596 pins (18272 scan flip-flops, 324 clock gates; 45 unused spare flip-flops left out), arrival 273.3 to 766.0 ps
+    func SS setup 7.9 ps, hold 23.9 ps
+    spares 8 drives version bit, 8 unconnected, 500 unused, 98 used, each found in rqt_lane.v
+    handoff: 48 views in .../handoff-1.5, each read back
 

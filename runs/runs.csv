@@ -205,3 +205,6 @@ signoff-24,2026-12-27,6ec4105,make RECORD=--record signoff with signoff/rqt_lane
 power-quarter-24,2026-12-27,6ec4105,signoff run --only power -D workload=test=quarter on eco-20: ratio 0.320 of full-load standard-cell power,,,,,,,,release_1_5.rst
 power-idle-24,2026-12-27,6ec4105,signoff run --only power -D workload=test=idle on eco-20: ratio 0.087; standard cells 37.27 mW at full load,,,,,,,,release_1_5.rst
 signoff-25,2026-12-27,6ec4105,make RECORD=--record signoff_1000 with signoff/rqt_lane_1_5_1000.toml on eco-20: SIGNOFF PASS 28 checks; setup +132.9 ps; 56.77 mW; IR 1.12%,0.1329,0,0.0078,0,0,17853,130565,release_1_5.rst
+own-checks-15,2026-12-27,8cf9898,own checks of make signoff on eco-20: insertion 275.0 ps; skew 42.7 ps; SLVT 3.43%; outline; layers; ratios 0.320/0.087; cells 37.27 mW; scan shift 8 chains (rst_last on chain 4; 45 unused spares on none); four-state check with the reset rule on RTL and netlist; spares (7 used; unused tied); metal-only; all pass,,,,,,,,release_1_5.rst
+probes-netlist-5,2026-12-27,8cf9898,make check_probes_netlist on eco-20 at 875 ps: second testbench 13 of 13 pass with the reset rule (each store judged 13/112/46 times after power-up/core reset/both; none clocked with ce_in high or unknown); 27 min build and 14 min run,,,,,,,,release_1_5.rst
+handoff-16,2026-12-27,8cf9898,make HANDOFF_JOBS=6 handoff on eco-20 and signoff-24: 48 views; each read back; every model bounds the block in both modes at SS TT FF; scan_en at 18596 test pins (45 unused spares left out); spares view 98 used 500 unused; 20 min,,,,,,17853,130565,release_1_5.rst

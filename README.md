@@ -16,7 +16,7 @@ signed off at 32.
 ![changed nets of release 1.5](runs/eco_1_5.png)
 
 The picture is release 1.5's block, a change of release 1.4.1 in metal
-alone (ECO stage `eco-20` on `eco-16`): the six spare cells that it uses
+alone (ECO stage `eco-20` on `eco-16`): the seven spare cells that it uses
 and the two revision pairs that it flips in red, and the 18 nets that it
 routes in green. After a core reset the five memories whose enables reset
 to 1 (`u_ls0` to `u_ls3`, `u_drs`) no longer make a read at the first edge
@@ -224,8 +224,8 @@ database (`own-checks-15`):
 | Cycles a CU / decision latency | 2,048 / 2,560 | 2,048 / 2,519 | met |
 | Scan | eight chains, shift at 100 MHz | all eight shift; `rst_last` on chain 4 (2,603 flip-flops); the 45 unused spare flip-flops on no chain | met |
 | Four-state check with the SRAM checks, reset rule included | RTL and final netlist | both pass; at the first edge after power-up, a core reset and both resets all nine macros judged and none clocked | met |
-| Second testbench on the final netlist | every run passes | PROBES_RESULT | PROBES_STATUS |
-| Spares | used only as spares; unused ones still tied | SPARES_RESULT | SPARES_STATUS |
+| Second testbench on the final netlist | every run passes | 13 of 13 at 875 ps with the reset rule: each store judged 13, 112 and 46 times after power-up, a core reset and both resets, never clocked with its enable high or unknown (`probes-netlist-5`) | met |
+| Spares | used only as spares; unused ones still tied | 46 clusters; 7 spares used, every unused spare still tied; every cell within 24.98 um | met |
 | RTL against release 1.4.1's | equal with the core reset held; fails at exactly the change without | 43,517 of 43,517 points; 5 unproven without the hold, the five store enables (`equiv-15-1`, `equiv-15-2`) | met |
 | Cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 (`metal-only-1`); 2 / 2 / 0 / 0 as sign-off counts (open, `tool:` row) | met by the own check |
 | Nets rerouted | the ECO's count | 19 (sign-off's count and the ECO's) | met |
@@ -449,7 +449,7 @@ release 1.4.1's (`equiv-15-1`, and failing at exactly the five store
 clock-gate enables without the hold, `equiv-15-2`); the reset-window rule,
 failing on release 1.4.1's RTL and release 1.4's netlist for each store in
 each case and passing on release 1.5's RTL and final netlist; and every own
-check on the same database (OWN_CHECKS_SHORT). Release 1.3's configuration
+check on the same database (clock insertion 275.0 ps and skew 42.7 ps, SLVT 3.43%, outline and layers, power ratios 0.320 and 0.087 with 37.27 mW of standard cells, scan shift through all eight chains with `rst_last` on chain 4, the four-state check on the RTL and the final netlist and the second testbench on the final netlist at 875 ps (`probes-netlist-5`), both with the reset rule, the spares' check and the metal-only check; `own-checks-15`). Release 1.3's configuration
 passed again on this commit with its power runs and own checks
 (`signoff-23`), with no stage of release 1.2 or of its ECO run again, and
 release 1.4.1's copy synthesizes with its stamp unchanged (`synth-141-2`).
