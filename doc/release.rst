@@ -123,14 +123,20 @@ resized and moved (``metal-only-1``). ``signoff-25`` (``rqt_lane_1_5_1000``)
 ends in SIGNOFF PASS with nothing pending (28 checks, setup
 +132.9 ps at SS). The figures are release 1.4.1's: setup +7.9 ps at SS,
 hold +7.8 ps at FF, 64.66 mW at TT and full load (37.27 mW in the standard
-cells), ratios 0.320 and 0.087, IR drop 1.27%, clock insertion 275.0 ps and
-skew 42.7 ps. Every own check passes on the same database (``own-checks-15``):
+cells), ratios 0.320 and 0.087, IR drop 1.27%, skew 42.7 ps, and clock
+insertion 275.0 ps (274.9 ps in release 1.4.1; ``rst_last`` is a new sink
+on its leaf net). Every own check passes on the same database (``own-checks-15``):
 the scan shift with ``rst_last`` on chain 4 and the 45 unused spare
 flip-flops exempt, the four-state check on the RTL and on the final netlist
 and the second testbench on the final netlist at 875 ps
 (``probes-netlist-5``), both with the reset rule, the spares' check (seven
-spares used, every unused one still tied) and ``make check_metal_only``. Its hand-off (``handoff-16``) wrote 48 views, the spares' view among
-them, each read back, and every timing model bounds the block. RELEASE_RESULT
+spares used, every unused one still tied) and ``make check_metal_only``.
+Its hand-off (``handoff-16``) wrote 48 views, the spares' view among them,
+each read back, and every timing model bounds the block. ``signoff run --release``
+(``release-7``) fails on the general mutant bar, one short as in every
+release (25 of 30 by the design's own bench, the survivors of ``release-6``),
+and on the goals, since a ``tool:`` row does not stand at a release; its 28
+other checks pass.
 
 =======================  ==============================================================
 Run                      What it is
@@ -143,7 +149,15 @@ Run                      What it is
                          copy: the slew of ``rst_last`` and the goals' counting
 ``signoff-24``           release 1.5's sign-off: SIGNOFF OPEN, goals under a ``tool:`` row
 ``signoff-25``           the same block under the 1.0 GHz limits
+``power-quarter-24``,    its power runs, the own checks and the second testbench on the
+``power-idle-24``,       final netlist: all pass
+``own-checks-15``,
+``probes-netlist-5``
+``handoff-16``           release 1.5's hand-off: 48 views, every model bounding the block
+``release-7``            ``signoff run --release`` on release 1.5
 ``signoff-23``           release 1.3's configuration on this commit: SIGNOFF PASS
+``synth-141-2``          release 1.4.1's synthesis from its copy: stamp unchanged
+``eco-copy-fault-1``     a copy with a patch found applied the other way: fails
 =======================  ==============================================================
 
 Release 1.4.1

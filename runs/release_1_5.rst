@@ -442,14 +442,17 @@ Layer    Removed   Added   Why it changes
 M1       65        70      only the bottom enclosures of the V1 vias below
 V1       65        70      pin access of the rewired pins (spares, the five
                            NOR2 gates, the revision cells, the chain follower)
-M2, V2   499, 244  1007,   the 19 nets' wiring: the reset groups' nets, the new
-                   548     nets of ``rst_last`` and ``store_rst``, the spare
-M3, V3   557, 106  1152,   tie nets that lost an input, the flip-flop's clock
-                   203     and scan-enable nets, ID bits 0 and 1
-M4, V4   183, 14   356, 34
-M5, V5   26, 3     104, 35
+M2       499       1007    the 19 nets' wiring: the reset groups' nets, the new
+V2       244       548     nets of ``rst_last`` and ``store_rst``, the spare
+M3       557       1152    tie nets that lost an input, the flip-flop's clock
+V3       106       203     and scan-enable nets, ID bits 0 and 1
+M4       183       356
+V4       14        34
+M5       26        104
+V5       3         35
 M6       5         56      ``rst_last``'s two long nets (about 100 um each) and
-V6, M7   0         2, 3    the clock leaf net
+V6       0         2       the clock leaf net
+M7       0         3
 =======  ========  ======  =====================================================
 
 M8, M9, V7 and V8 keep every shape, and so does the supply wiring on every
@@ -496,19 +499,24 @@ revision cell that drives nothing a net of its own in release 1.4.1 would
 let sign-off count 0, and would mean a new release 1.4.1; it was not done.
 ``nets_rerouted`` is 19, as the ECO counts.
 
-==============================  ===============  ===============  ==============
-Figure                          ``signoff-20``   ``signoff-24``   ``signoff-25``
-                                (release 1.4.1)  (release 1.5)    (1.0 GHz)
-==============================  ===============  ===============  ==============
-Setup, func, SS (ps)            +7.9             +7.9             +132.9
-Hold, FF (ps)                   +7.8             +7.8             +7.8
-Worst slew, SS (ps)                              261.9
-Power, TT, full load (mW)       64.66            64.66            56.77
-Standard cells (mW)             37.27            37.27
-IR drop                         1.27%            1.27%            1.12%
-Cells added / removed / moved   619 / 0 / 0      2 / 2 / 0 (sign-off's count)
-Nets routed again               131              19
-==============================  ===============  ===============  ==============
+==============================  ==============  ===============  ===============  ==============
+Figure                          ``signoff-16``  ``signoff-20``   ``signoff-24``   ``signoff-25``
+                                (release 1.4)   (release 1.4.1)  (release 1.5)    (1.0 GHz)
+==============================  ==============  ===============  ===============  ==============
+Setup, func, SS (ps)            +7.9            +7.9             +7.9             +132.9
+Hold, FF (ps)                   +7.8            +7.8             +7.8             +7.8
+Worst slew, SS (ps)                                              261.9
+Power, TT, full load (mW)       64.66           64.66            64.66            56.77
+Standard cells (mW)             37.26           37.27            37.27
+Cell area (um2)                 17,790          17,853           17,853           17,853
+IR drop                         1.27%           1.27%            1.27%            1.12%
+Clock insertion / skew (ps)     274.9 / 42.7    274.9 / 42.7     275.0 / 42.7
+Cells added / removed / moved,                  619 / 0 / 0      2 / 2 / 0
+sign-off's count
+Cells added / removed / moved,                                   0 / 0 / 0
+``metal-only-1``
+Nets routed again                               131              19
+==============================  ==============  ===============  ===============  ==============
 
 ``signoff-25`` (``make RECORD=--record signoff_1000``, the 1.0 GHz limits
 and constraints, no ``[frozen]``) ends in SIGNOFF PASS with nothing pending,
@@ -577,4 +585,23 @@ of the used flip-flop now unused::
     func SS setup 7.9 ps, hold 23.9 ps
     spares 8 drives version bit, 8 unconnected, 500 unused, 98 used, each found in rqt_lane.v
     handoff: 48 views in .../handoff-1.5, each read back
+
+Release bars
+------------
+
+``signoff run signoff/rqt_lane_1_5.toml --release`` (``release-7``, 35
+minutes beside the hand-off and the netlist simulation) ends in SIGNOFF
+FAIL on two checks::
+
+    FAIL  mutants      1 of 2 items passed, 2054 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    FAIL  goals        12 of 14 items passed, 0 s
+    SIGNOFF FAIL rqt_lane_1_5 (not signed off): 28 passed; failed: mutants, goals; not applicable: antenna, rebuilt, levels, faults
+
+The general mutant bar misses by one, as in every release, with the draw
+and the five survivors of ``release-6`` (the second testbench catches two of
+them, 18 and 12, which is not counted at a release). The goals fail on the
+two items that the ``tool:`` rows hold open in an ordinary run, since a
+pending row does not stand at a release. The 28 other checks pass, among
+them ``frozen``, ``coverage``, ``drc`` and ``record``.
 

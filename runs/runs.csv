@@ -208,3 +208,4 @@ signoff-25,2026-12-27,6ec4105,make RECORD=--record signoff_1000 with signoff/rqt
 own-checks-15,2026-12-27,8cf9898,own checks of make signoff on eco-20: insertion 275.0 ps; skew 42.7 ps; SLVT 3.43%; outline; layers; ratios 0.320/0.087; cells 37.27 mW; scan shift 8 chains (rst_last on chain 4; 45 unused spares on none); four-state check with the reset rule on RTL and netlist; spares (7 used; unused tied); metal-only; all pass,,,,,,,,release_1_5.rst
 probes-netlist-5,2026-12-27,8cf9898,make check_probes_netlist on eco-20 at 875 ps: second testbench 13 of 13 pass with the reset rule (each store judged 13/112/46 times after power-up/core reset/both; none clocked with ce_in high or unknown); 27 min build and 14 min run,,,,,,,,release_1_5.rst
 handoff-16,2026-12-27,8cf9898,make HANDOFF_JOBS=6 handoff on eco-20 and signoff-24: 48 views; each read back; every model bounds the block in both modes at SS TT FF; scan_en at 18596 test pins (45 unused spares left out); spares view 98 used 500 unused; 20 min,,,,,,17853,130565,release_1_5.rst
+release-7,2026-12-27,1b571c7,signoff run --release with signoff/rqt_lane_1_5.toml on eco-20: SIGNOFF FAIL on mutants (own testbench 25 of 30; the draw and survivors of release-6; as listed) and goals (cells_added/removed 2 as sign-off counts the revision flip; tool rows do not stand at a release); 28 passed incl. frozen coverage drc record; 35 min,0.0079,0,0.0078,0,0,17853,130565,release_1_5.rst

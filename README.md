@@ -34,7 +34,17 @@ under a `tool:` row, since sign-off's cell count leaves out a tie cell that
 drives nothing and so counts the revision's flip as 2 cells added and 2
 removed; the own check stands in for that count. Setup +7.9 ps at SS, hold
 +7.8 ps at FF, 64.66 mW at TT and full load, as release 1.4.1.
-README_15_MORE
+Under the 1.0 GHz limits the same database ends in SIGNOFF PASS with
+nothing pending (`signoff-25`, setup +132.9 ps). Every own check passes on
+it (`own-checks-15`), among them the four-state check and the second
+testbench on the final netlist with the new rule that no memory is clocked
+with its enable high or unknown at the first edge after a reset, and its
+hand-off (`handoff-16`) wrote 48 views, each read back, with every timing
+model bounding the block. `signoff run --release` (`release-7`) fails on the general mutant bar, one short as in every release (25 of 30 by the design's own bench, the same draw and survivors as `release-6`), and on the goals, since a `tool:` row cannot stand at a release; its 28 other checks pass. The RTL is proved equal to
+release 1.4.1's with the core reset held released (`equiv-15-1`), and the
+proof fails without the hold at exactly the five store clock-gate enables
+(`equiv-15-2`). Release 1.5 is the default block, and the one item that
+keeps its verdict from SIGNOFF PASS is the `tool:` row above.
 
 ![spare clusters of release 1.4.1](runs/spares_1_4_1.png)
 
@@ -206,8 +216,10 @@ transform sizes are in the specification (Transform sizes), from runs
 | Power ratio, quarter to full (cells, TT) | 0.40 | 0.322 (10.50 mW against 32.62) | power-quarter-10 | met |
 | Power ratio, idle to full (cells, TT) | 0.15 | 0.090 (2.93 mW) | power-idle-10 | met |
 
-Release 1.5's targets, from `signoff-24` on `eco-20` (release 1.5's RTL,
-ECO stage and checks of the commit that adds this table) with its power runs
+Release 1.5's targets, from `signoff-24` on `eco-20` (release 1.5's RTL and
+ECO stage of commit b5830f1, its sign-off configuration and own checks of
+commit 6ec4105; later commits change records, documents, the release
+patches' document hunks and the copy script `scripts/eco_copy.py`) with its power runs
 `power-quarter-24` and `power-idle-24` and the own checks on the same
 database (`own-checks-15`):
 
@@ -462,7 +474,7 @@ pairs that change count as cells added and removed, although `frozen` finds
 every cell in its place in the same run; `make check_metal_only` stands in.
 Giving each unconnected revision cell a net of its own in release 1.4.1
 would let sign-off count 0, at the cost of a new release 1.4.1; not done.
-RELEASE_SHORT The ECO's wiring reaches M6 and M7 for `rst_last`'s two long
+`signoff run --release` (`release-7`) fails on the general mutant bar as listed (25 of 30 by the design's own bench) and on those goals. The ECO's wiring reaches M6 and M7 for `rst_last`'s two long
 nets and the clock leaf net; capping it at M5 would keep four more masks,
 but needs a layer limit in the routing step that every ECO stage shares,
 which would rerun the ECO stages of releases 1.3, 1.4 and 1.4.1; not done.
