@@ -605,3 +605,15 @@ two items that the ``tool:`` rows hold open in an ordinary run, since a
 pending row does not stand at a release. The 28 other checks pass, among
 them ``frozen``, ``coverage``, ``drc`` and ``record``.
 
+Memory, this session
+--------------------
+
+A logger sampled the machine every 30 s (``free -m``). Release 1.3's
+sign-off ran beside release 1.5's ECO stage, then release 1.5's sign-off
+beside release 1.3's power runs and own checks, then the 1.0 GHz run beside
+release 1.5's power runs and own checks. The most in use was 44.7 GB of 47
+at 01:28, when the release run, the hand-off at six sessions and the
+second testbench's netlist simulation ran together; no run was stopped, but
+that was closer than planned: beside a sign-off run the hand-off should run
+at four sessions.
+
