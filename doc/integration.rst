@@ -511,8 +511,9 @@ The 1.143 GHz grade
 Release 1.4 builds the same RTL for an 875 ps ``clk`` in the same outline,
 with the same pins, supply straps and port budgets in time (400 ps on the
 residual port, 500 ps on the level and decision ports, 2.25 ns on the
-register port, each from the mean clock arrival). It is the default block
-(``BLOCK=1.4``), signed off in run ``signoff-16`` on its ECO block
+register port, each from the mean clock arrival). It builds with
+``BLOCK=1.4`` (releases 1.4.1 and 1.5 are made from its routed block), and
+was signed off in run ``signoff-16`` on its ECO block
 ``eco-14`` (``route-8`` of the grade, flow variant ``eco`` of
 ``build/flow-1.4``), and its views come from ``make handoff`` on that
 database and those runs (``handoff-12``). Its mean clock arrivals, measured by
