@@ -231,11 +231,12 @@ OPEN_NETS = $(OPENROAD) -python -no_splash -no_init -exit -threads 4 $(CURDIR)/f
 # Routing of an ECO's changed nets, with every other net's wiring held, in up to three rounds.
 # After each round the routed nets are checked against the held wiring, and each spot found is
 # blocked in the next round. An open net after any round stops the stage. Arguments: the flow
-# folder and the ECO's results folder.
+# folder, the ECO's results folder, and optionally the routing script (flow/eco_route.tcl when
+# left out) with the variables that it reads.
 define eco_route_rounds
 	rm -f $(2)/7_eco_blocks.txt $(2)/7_eco_check.count
 	for round in 1 2 3; do \
-	  RQT_ECO_START=$(ECO_START) RQT_ECO_RESULTS=$(2) $(ORFS_PNR) WORK_HOME=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$round || exit 1; \
+	  RQT_ECO_START=$(ECO_START) RQT_ECO_RESULTS=$(2) $(3) $(ORFS_PNR) WORK_HOME=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/$(if $(4),$(4),eco_route.tcl) RUN_LOG_NAME_STEM=7_eco_route_$$round || exit 1; \
 	  RQT_ECO_RESULTS=$(2) $(ORFS_PNR) WORK_HOME=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=7_eco_check_$$round || exit 1; \
 	  $(call OPEN_NETS,$(2)/6_1_fill.odb,$(2)/7_eco_open_$$round) --fail || exit 1; \
 	  markers=$$(cat $(2)/7_eco_check.count) || exit 1; \
@@ -327,17 +328,20 @@ ECO15 := build/eco-1.5
 ECO15_WORK := $(CURDIR)/$(ECO15)/flow
 ECO15_START := $(ECO141_RESULTS)
 ECO15_RESULTS := $(ECO15_WORK)/results/asap7/rqt_lane/eco
+# The highest metal that the ECO's routing may use. M6 changes in any case, since ID bit 0's old
+# wiring reaches it, so M7 and V6 keep every shape.
+ECO15_TOP_LAYER := M6
 
 $(ECO15_WORK)/stamps/eco.hash: FORCE
 	$(MAKE) --no-print-directory BLOCK=1.4.1 eco_1_4_1
 	@mkdir -p $(dir $@)
-	$(call inputs_hash,$(ECO15_START)/6_final.odb $(FLOW_COMMON) flow/eco_1_5.tcl flow/eco_route.tcl flow/eco_check.tcl flow/open_nets.py flow/eco_keep.tcl,$(DONT_USE) $(ECO_CORES))
+	$(call inputs_hash,$(ECO15_START)/6_final.odb $(FLOW_COMMON) flow/eco_1_5.tcl flow/eco_route.tcl flow/eco_route_top.tcl flow/eco_check.tcl flow/open_nets.py flow/eco_keep.tcl,$(DONT_USE) $(ECO_CORES) $(ECO15_TOP_LAYER))
 
 eco_1_5: $(ECO15_RESULTS)/6_final.gds
 $(ECO15_RESULTS)/6_final.gds: ECO_START := $(ECO15_START)
 $(ECO15_RESULTS)/6_final.gds: $(ECO15_WORK)/stamps/eco.hash
-	RQT_ECO_START=$(ECO15_START) RQT_ECO_RESULTS=$(ECO15_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO15_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_1_5.tcl RUN_LOG_NAME_STEM=7_eco
-	$(call eco_route_rounds,$(ECO15_WORK),$(ECO15_RESULTS))
+	RQT_ECO_START=$(ECO15_START) RQT_ECO_RESULTS=$(ECO15_RESULTS) RQT_ECO_TOP_LAYER=$(ECO15_TOP_LAYER) $(ORFS_PNR) WORK_HOME=$(ECO15_WORK) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_1_5.tcl RUN_LOG_NAME_STEM=7_eco
+	$(call eco_route_rounds,$(ECO15_WORK),$(ECO15_RESULTS),RQT_ECO_TOP_LAYER=$(ECO15_TOP_LAYER),eco_route_top.tcl)
 	RQT_ECO_RESULTS=$(ECO15_RESULTS) $(ORFS_PNR) WORK_HOME=$(ECO15_WORK) run RUN_SCRIPT=$(CURDIR)/flow/eco_keep.tcl RUN_LOG_NAME_STEM=7_eco_keep
 	$(ORFS_PNR) WORK_HOME=$(ECO15_WORK) FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds
 
@@ -521,13 +525,17 @@ check_clock_tree: $(FINAL_TARGET)
 # Release 1.5 is metal-only: against release 1.4.1's final database no cell is added, removed,
 # resized or moved, only the ECO's nets change their wiring, and the changed masks are listed.
 check_metal_only: $(FINAL_TARGET)
-	$(OPENROAD) -python -no_splash -no_init -exit scripts/check_metal_only.py $(ECO15_START)/6_final.odb $(FINAL)/6_final.odb
+	$(OPENROAD) -python -no_splash -no_init -exit scripts/check_metal_only.py $(ECO15_START)/6_final.odb $(FINAL)/6_final.odb --top-layer $(ECO15_TOP_LAYER)
 
-# The same check on release 1.4.1's ECO, which put cells into release 1.4's fill, must fail there
+# The same check on release 1.4.1's ECO, which put cells into release 1.4's fill, must fail there, and
+# on release 1.5's with M5 as the top layer, since ID bit 0's old wiring on M6 is removed
 check_metal_only_fault:
 	$(OPENROAD) -python -no_splash -no_init -exit scripts/check_metal_only.py $(ECO141_START)/6_final.odb $(ECO141_RESULTS)/6_final.odb \
 	  > build/check_metal_only_fault.out; status=$$?; grep "^FAIL cells_added" build/check_metal_only_fault.out; \
 	  test $$status -ne 0 && grep -q "^FAIL cells_added: [1-9]" build/check_metal_only_fault.out
+	$(OPENROAD) -python -no_splash -no_init -exit scripts/check_metal_only.py $(ECO15_START)/6_final.odb $(ECO15_RESULTS)/6_final.odb \
+	  --top-layer M5 > build/check_metal_only_fault_top.out; status=$$?; grep "^FAIL masks_top_layer" build/check_metal_only_fault_top.out; \
+	  test $$status -ne 0 && grep -q "^FAIL masks_top_layer: [1-9]" build/check_metal_only_fault_top.out
 .PHONY: check_metal_only check_metal_only_fault
 
 # Spare clusters: every standard cell within 30 um of one, each with its mix and ties

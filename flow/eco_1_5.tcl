@@ -8,8 +8,8 @@
 # make store_rst = ~(~rst & ~rst_last), whose net replaces rst at the gates' B inputs; the two
 # spare buffers of the flip-flop's cluster carry rst_last to the two groups. ID's bits 0 and
 # 1 move to the other cell of their revision pair. No cell is added, removed, moved or resized;
-# only connections change, and the changed nets are routed by flow/eco_route.tcl with every other
-# net's wiring held. Run through the flow's 'run' target, so that its variables are set.
+# only connections change, and the changed nets are routed by flow/eco_route_top.tcl with every
+# other net's wiring held, on no metal above RQT_ECO_TOP_LAYER. Run through the flow's 'run' target, so that its variables are set.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -134,7 +134,14 @@ while {[llength $queue] > 0} {
 }
 puts "core reset nets: [llength $reset_high_nets] carry rst, [llength $reset_low_nets] carry ~rst"
 
-# The global router notes every net that the edit touches, and routes only those again
+# The global router notes every net that the edit touches, and routes only those again, on the
+# metals up to RQT_ECO_TOP_LAYER (M6, set by the Makefile): ID bit 0's old wiring reaches M6, so
+# M6 and V5 change in any case, and M7 and V6 keep every shape
+if {![info exists ::env(RQT_ECO_TOP_LAYER)] || $::env(RQT_ECO_TOP_LAYER) eq ""} {
+  utl::error FLW 981 "RQT_ECO_TOP_LAYER is not set"
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(RQT_ECO_TOP_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(RQT_ECO_TOP_LAYER)
 log_cmd global_route -start_incremental
 
 # Spares by kind

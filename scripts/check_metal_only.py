@@ -9,7 +9,9 @@ Compares the final database of a metal-only ECO with its start database:
   (7_eco_route.nets beside the final database), or have lost its wiring with fewer than two pins
   left; the supply nets' wiring must be unchanged;
 - masks: the layers on which any shape changed, metal and cut (a via counts on its bottom metal,
-  its cut and its top metal), with the count of shapes removed and added on each.
+  its cut and its top metal), with the count of shapes removed and added on each; with
+  --top-layer, no shape may change on a layer above that metal (its via to the next metal
+  included).
 
 Prints every figure and fails (exit 1) on any difference that a metal-only change may not make.
 Run with OpenROAD's Python (openroad -python).
@@ -116,6 +118,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("start", help="the ECO's start database")
     parser.add_argument("final", help="the ECO's final database")
+    parser.add_argument("--top-layer", help="the highest layer whose mask may change, a metal such as M6")
     parser.add_argument("--nets", help="the ECO's list of routed nets (default: 7_eco_route.nets beside final)")
     args = parser.parse_args()
 
@@ -177,6 +180,12 @@ def main():
     for layer in masks:
         print(f"mask {layer}: {removed_shapes[layer]} shapes removed, {added_shapes[layer]} added")
     print(f"masks changed: {len(masks)} ({' '.join(masks) if masks else 'none'})")
+    if args.top_layer:
+        if args.top_layer not in order:
+            raise RuntimeError(f"no layer {args.top_layer} in the technology")
+        above = [layer for layer in masks if order.get(layer, len(order)) > order[args.top_layer]]
+        check("masks_top_layer", not above, f"{len(above)} masks above {args.top_layer} changed"
+              + (f" ({' '.join(above)})" if above else ""))
 
     if failures:
         print(f"FAIL: {len(failures)} checks failed: {', '.join(failures)}")
