@@ -24,11 +24,12 @@ odb = "build/eco-1.5/flow/results/asap7/rqt_lane/eco/6_final.odb"
 gds = "build/eco-1.5/flow/results/asap7/rqt_lane/eco/6_final.gds"
 
 # A change of metal alone: every cell of release 1.4.1's final database, fill included, stands
-# as it stood, and so do the supply layers M8 and M9 with their vias
+# as it stood, and so do the supply layers M8 and M9 with their vias, and M7 and V6, which the
+# ECO's routing (held to M6) leaves as they are
 [frozen]
 start = "build/eco-1.4.1/flow/results/asap7/rqt_lane/eco/6_final.odb"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
 # The ECO's own targets: no cell changes, and the nets whose wiring the ECO stage changes (the
 # 18 nets that it routes, and the spare flip-flop's tie net, whose wiring it removes)
