@@ -226,8 +226,9 @@ Against release 1.4.1's database the trial changes the wiring of those 15
 nets, and of the flip-flop's tie net, which loses it, on M2 to M7 and the
 vias V1 to V6: twelve masks, where M1, M8, M9, V7 and V8 keep every shape.
 The long nets (``rst_last`` to both groups, about 100 um each way) reach M6
-and M7 (one M7 segment, two V6 vias). Routing the ECO with M5 as its top
-layer would leave four more masks as they are; that was not tried yet.
+and M7 (one M7 segment, two V6 vias), as the record said at the time; the
+trial's database was not kept, so which net held the M7 segment was not
+read again (in ``eco-20`` it is ID bit 0's).
 
 Release 1.4.1 signed off
 ------------------------
@@ -456,90 +457,176 @@ M7       0         3
 =======  ========  ======  =====================================================
 
 M8, M9, V7 and V8 keep every shape, and so does the supply wiring on every
-layer. Capping the ECO's routing at M5 would keep M6, M7, V5 and V6 as
-well; it was not done, since the routing step that every ECO stage shares
-would need the limit, and changing that step reruns the ECO stages of
-releases 1.3, 1.4 and 1.4.1.
+layer. This record first said that capping the ECO's routing at M5 would
+keep M6, M7, V5 and V6 as well. That was wrong: the removed shapes on M6 and
+V5 are ID bit 0's old wiring, which goes whenever that net is routed again,
+so only M7 and V6 could keep every shape (the new M7 segment and both V6
+vias are bit 0's new wiring). ``eco-21`` routes the ECO on M6 and below
+(section "Release 1.5's ECO held to M6").
 
 .. image:: eco_1_5.png
 
-The picture (``scripts/eco_picture.py`` on ``eco-20``) shows the whole die
+The picture (``scripts/eco_picture.py`` on ``eco-20``, drawn again on
+``eco-21``, whose routes differ little) shows the whole die
 with the cells that the change uses in red (the spare flip-flop and its two
 buffers in the middle, the inverter and NAND2 of ``spare_41`` at the top
 right and of ``spare_10`` at the right below the middle, and the two
 revision pairs below and left of those) and the 18 routed nets in green.
 
+Release 1.5's ECO held to M6
+----------------------------
+
+``eco-21`` (``make eco_1_5``) makes the same change as ``eco-20`` with its
+routing held to M2 to M6: the edit step sets the global router's signal and
+clock layers to end at M6 before its incremental route, so the changed
+nets' guides lie on M6 or below, and ``flow/eco_route_top.tcl`` runs the
+shared routing step with M6 as its top routing layer, which the detailed
+router follows. The shared step itself is unchanged, so the ECO stages of
+releases 1.3, 1.4 and 1.4.1 do not run again. The same 18 nets are routed,
+with no marker and no open net after round 1 (24 minutes), and the final
+netlist is ``eco-20``'s byte for byte (sha256 ``874b9ffe7590...``). In the
+flow's timer (``make eco_1_5_timing``, ``eco-timing-21``):
+
+==========================================  ===============  ==============
+Path (flow's timer, flow extraction)        Setup, SS (ps)   Hold, FF (ps)
+==========================================  ===============  ==============
+reset synchronizer to ``rst_last``          +441.7           +152.4
+from ``rst_last`` (hold: to its follower's  +379.3           +28.0
+SI, shift)
+``u_ls0`` to ``u_ls3``, ``u_drs`` enables   +269.2 or more   +88.2 or more
+whole block                                 +7.9             +7.8
+==========================================  ===============  ==============
+
+The worst slew on ``rst_last``'s nets is 190.1 ps at SS (at
+``spare_41_nand2_0/B``), as in ``eco-20``.
+
+``make check_metal_only`` now also takes the highest metal whose mask may
+change (``--top-layer M6``). On ``eco-21`` (``metal-only-2``)::
+
+    PASS cells_added: 0
+    PASS cells_removed: 0
+    PASS cells_resized: 0
+    PASS cells_moved: 0
+    PASS nets_rerouted: 19 nets, 0 of them not the ECO's
+    PASS listed_nets_routed: 18 of 18 listed nets have wiring
+    PASS supply_wiring: 0 supply nets changed
+    masks changed: 11 (M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6)
+    PASS masks_top_layer: 0 masks above M6 changed
+
+The same check fails on ``eco-20`` with M6 as the top layer
+(``metal-only-top-fault-1``: ``FAIL masks_top_layer: 2 masks above M6
+changed (V6 M7)``), and ``make check_metal_only_fault`` now also runs it on
+``eco-21`` with M5 as the top layer, where it fails on V5 and M6, ID bit 0's
+old wiring (``metal-only-fault-2``; release 1.4.1's ECO still fails with
+1,192 cells added).
+
+=======  ========  ======  =====================================================
+Layer    Removed   Added   Why it changes
+=======  ========  ======  =====================================================
+M1       63        68      only the bottom enclosures of the V1 vias below
+V1       63        68      pin access of the rewired pins
+M2       492       1008    the 19 nets' wiring
+V2       239       550
+M3       551       1144
+V3       106       194
+M4       183       353
+V4       14        40
+M5       26        116
+V5       3         37      ID bit 0's old wiring (3 vias and 5 M6 shapes
+M6       5         56      removed); ``rst_last``'s two long nets, the clock
+                           leaf net and bit 0's new wiring
+=======  ========  ======  =====================================================
+
+Eleven masks change, two fewer than in ``eco-20``: M7 and V6 keep every
+shape, with M8, M9, V7, V8 and every supply shape. Sign-off's ``frozen``
+now holds V6 and M7 unchanged as well as V7, M8, V8 and M9. Routing on M5
+and below would not save more: ID bit 0's old wiring on M6 and V5 is
+removed whenever that net is routed again.
+
 Release 1.5 signed off
 ----------------------
 
-``signoff-24`` (``make RECORD=--record signoff``, the grade's limits,
-``[frozen]`` against ``eco-16``) ends in SIGNOFF OPEN: 28 checks pass and
-the goals are open under two ``tool:`` rows of ``signoff/pending``::
+``signoff-24`` (``make RECORD=--record signoff``, on ``eco-20``) and
+``signoff-26`` (``make RECORD=--record signoff_run``, on ``eco-21``, with
+``[frozen]`` now also holding V6 and M7) have the grade's limits and
+``[frozen]`` against ``eco-16``. Both end in SIGNOFF OPEN: 28 checks pass
+and the goals are open under two ``tool:`` rows of ``signoff/pending``.
+From ``signoff-26``::
 
-    PASS  frozen       7 of 7 items passed, 407 s
-    PASS  electrical   13 of 13 items passed, 520 s
-    PASS  equiv        6 of 6 items passed, 1366 s
+    PASS  frozen       9 of 9 items passed, 409 s
+    PASS  electrical   13 of 13 items passed, 434 s
+    PASS  equiv        6 of 6 items passed, 1007 s
     OPEN  goals        12 of 14 items passed, 0 s
             fail cells_added/max: 2 (at most 0) [open: tool: ...]
             fail cells_removed/max: 2 (at most 0) [open: tool: ...]
     SIGNOFF OPEN rqt_lane_1_5 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 
 ``frozen`` finds the same cells in the same places, fill included, the same
-pins and outline, and M8, M9, V7 and V8 unchanged, while the goals' count,
-taken in the same run, has 2 cells added and 2 removed. The four are the
-revision cells of bits 0 and 1: each changes only whether its output is
+pins and outline, and V6, M7, V7, M8, V8 and M9 unchanged, while the goals'
+count, taken in the same run, has 2 cells added and 2 removed. The four are
+the revision cells of bits 0 and 1: each changes only whether its output is
 connected. Sign-off's count leaves out a cell with no signal connection, so
 a tie cell that starts to drive a bit counts as added and one that stops as
 removed; release 1.4.1's 619 against the 627 cells that its ECO placed (the
 eight revision cells that drive nothing) is the same count. That is a count
 of the sign-off command that a revision made this way cannot meet, so the
 item is open under a ``tool:`` row, and ``scripts/check_metal_only.py``
-stands in (``metal-only-1``: 0 added, removed, resized, moved). Giving every
-revision cell that drives nothing a net of its own in release 1.4.1 would
-let sign-off count 0, and would mean a new release 1.4.1; it was not done.
-``nets_rerouted`` is 19, as the ECO counts.
+stands in (``metal-only-2``: 0 added, removed, resized, moved). The rows
+were tried again on ``eco-20`` with ``signoff run --only frozen,goals``
+(``goals-retry-1``): the same 2 and 2. Giving every revision cell that
+drives nothing a net of its own in release 1.4.1 would let sign-off count 0,
+and would mean a new release 1.4.1; it was not done. ``nets_rerouted`` is
+19, as the ECO counts.
 
-==============================  ==============  ===============  ===============  ==============
-Figure                          ``signoff-16``  ``signoff-20``   ``signoff-24``   ``signoff-25``
-                                (release 1.4)   (release 1.4.1)  (release 1.5)    (1.0 GHz)
-==============================  ==============  ===============  ===============  ==============
-Setup, func, SS (ps)            +7.9            +7.9             +7.9             +132.9
-Hold, FF (ps)                   +7.8            +7.8             +7.8             +7.8
-Worst slew, SS (ps)                                              261.9
-Power, TT, full load (mW)       64.66           64.66            64.66            56.77
-Standard cells (mW)             37.26           37.27            37.27
-Cell area (um2)                 17,790          17,853           17,853           17,853
-IR drop                         1.27%           1.27%            1.27%            1.12%
-Clock insertion / skew (ps)     274.9 / 42.7    274.9 / 42.7     275.0 / 42.7
-Cells added / removed / moved,                  619 / 0 / 0      2 / 2 / 0
+==============================  ==============  ===============  ===============  ===============  ==============
+Figure                          ``signoff-16``  ``signoff-20``   ``signoff-24``   ``signoff-26``   ``signoff-27``
+                                (release 1.4)   (release 1.4.1)  (1.5, eco-20)    (1.5, eco-21)    (1.0 GHz)
+==============================  ==============  ===============  ===============  ===============  ==============
+Setup, func, SS (ps)            +7.9            +7.9             +7.9             +7.9             +132.9
+Hold, FF (ps)                   +7.8            +7.8             +7.8             +7.8             +7.8
+Worst slew, SS (ps)                                              261.9            261.9
+Power, TT, full load (mW)       64.66           64.66            64.66            64.66            56.77
+Standard cells (mW)             37.26           37.27            37.27            37.27
+Cell area (um2)                 17,790          17,853           17,853           17,853           17,853
+IR drop                         1.27%           1.27%            1.27%            1.27%            1.12%
+Clock insertion / skew (ps)     274.9 / 42.7    274.9 / 42.7     275.0 / 42.7     275.0 / 42.7
+Cells added / removed / moved,                  619 / 0 / 0      2 / 2 / 0        2 / 2 / 0
 sign-off's count
-Cells added / removed / moved,                                   0 / 0 / 0
-``metal-only-1``
-Nets routed again                               131              19
-==============================  ==============  ===============  ===============  ==============
+Cells added / removed / moved,                                   0 / 0 / 0        0 / 0 / 0
+own check                                                        (metal-only-1)   (metal-only-2)
+Nets routed again                               131              19               19
+Masks changed                                                    13               11
+==============================  ==============  ===============  ===============  ===============  ==============
 
-``signoff-25`` (``make RECORD=--record signoff_1000``, the 1.0 GHz limits
-and constraints, no ``[frozen]``) ends in SIGNOFF PASS with nothing pending,
-28 checks. Both runs wrote their figures to ``runs/signoff.csv``.
+``signoff-25`` (on ``eco-20``) and ``signoff-27`` (on ``eco-21``), both
+``make RECORD=--record signoff_1000`` with the 1.0 GHz limits and
+constraints and no ``[frozen]``, end in SIGNOFF PASS with nothing pending,
+28 checks. Each run wrote its figures to ``runs/signoff.csv``; the rows
+there now are ``signoff-26``'s and ``signoff-27``'s.
 
-Own checks on ``eco-20`` (``own-checks-15``, part of ``make signoff``):
-clock insertion 275.0 ps and skew 42.7 ps at SS (274.9 ps in release 1.4.1:
-the spare flip-flop is a new sink on its leaf net), SLVT 3.43%, outline,
-layers M1 to M7 with no signal above, power ratios 0.320 and 0.087 with
-37.27 mW of standard cells (``power-quarter-24``, ``power-idle-24``), the
-scan shift through all eight chains with ``rst_last`` on chain 4, one
-flip-flop longer than in release 1.4.1 (2,603), and the 45 unused spare
-flip-flops exempt::
+Own checks on ``eco-20`` (``own-checks-15``, part of ``make signoff``) and
+on ``eco-21`` (``own-checks-16``, ``make -k RECORD=--record power_quarter
+power_idle own_checks`` after ``signoff-26``) give the same figures: clock
+insertion 275.0 ps and skew 42.7 ps at SS (274.9 ps in release 1.4.1: the
+spare flip-flop is a new sink on its leaf net), SLVT 3.43%, outline, layers
+M1 to M7 with no signal above, power ratios 0.320 and 0.087 with 37.27 mW
+of standard cells (``power-quarter-26``, ``power-idle-26``; ``-24`` on
+``eco-20``), the scan shift through all eight chains with ``rst_last`` on
+chain 4, one flip-flop longer than in release 1.4.1 (2,603), and the 45
+unused spare flip-flops exempt::
 
     Unused spare flip-flops, on no chain: 45
     SCAN SHIFT PASS: chain lengths 0:2601 1:2602 2:2602 3:2601 4:2603 5:2604 6:2600 7:59
 
-The four-state check passes on the RTL and on the final netlist, and the
-second testbench on the final netlist at 875 ps (``probes-netlist-5``, 13
-runs, 27 minutes to build and 14 to run), both with the reset rule: at the
-first edge after each reset every macro was judged and none was clocked
-with its enable high or unknown (from ``probes_netlist/release.txt``, each
-store 13 times after power-up, 112 after a core reset and 46 after both)::
+The four-state check passes on the RTL and on the final netlist with the
+reset rule. The second testbench passes on the final netlist at 875 ps, on
+``eco-20``'s (``probes-netlist-5``, 13 runs, 27 minutes to build and 14 to
+run) and again on ``eco-21``'s, the same file byte for byte
+(``probes-netlist-6``, part of ``own-checks-16``, 34 minutes to build
+beside the hand-off). At the first edge after each reset every macro was
+judged and none was clocked with its enable high or unknown (from
+``probes_netlist/release.txt``, each store 13 times after power-up, 112
+after a core reset and 46 after both)::
 
     XCHECK SRAM first edge after the core reset, core reset: resets 1, first edges judged 9, macro clocked at 0, not judged 0, ce_in high or unknown at: none
     XCHECK SRAM RELEASE PASS
@@ -547,7 +634,7 @@ store 13 times after power-up, 112 after a core reset and 46 after both)::
 
 ``make check_spares`` passes with the seven used spares listed and every
 unused spare still tied (``Clusters: 46, spare cells: 598, used: 7``), and
-``make check_metal_only`` as in ``metal-only-1``.
+``make check_metal_only`` as in ``metal-only-2``.
 
 Release 1.3's configuration on this commit
 ------------------------------------------
@@ -573,40 +660,47 @@ specification, against its commit).
 Release 1.5's hand-off
 ----------------------
 
-``make HANDOFF_JOBS=6 handoff`` (``handoff-16``, 20 minutes beside the
-release run and the netlist simulation) wrote 48 views into
+``make HANDOFF_JOBS=6 handoff`` on ``eco-20`` (``handoff-16``, 20 minutes
+beside the release run and the netlist simulation) and ``make
+HANDOFF_JOBS=4 handoff`` on ``eco-21`` (``handoff-17``, 47 minutes beside
+the netlist simulation of the own checks) each wrote 48 views into
 ``build/handoff-1.5`` and read each back, and every timing model bounds the
-block in both modes at SS, TT and FF. The scan-enable timing counts one
-scan flip-flop more than release 1.4.1 and one unused spare fewer, and the
-spares' view marks the seven spares that the change uses, with the tie cell
-of the used flip-flop now unused::
+block in both modes at SS, TT and FF. Each timing view is characterized in a
+session of its own with one corner loaded. The scan-enable timing counts
+one scan flip-flop more than release 1.4.1 and one unused spare fewer, and
+the spares' view marks the seven spares that the change uses, with the tie
+cell of the used flip-flop now unused. From ``handoff-17``::
 
     scan_enable SS: 18596 pins (18272 scan flip-flops, 324 clock gates; 45 unused spare flip-flops left out), arrival 273.3 to 766.0 ps
     func SS setup 7.9 ps, hold 23.9 ps
+    model check func SS: PASS      (and func TT, func FF, shift SS, shift TT, shift FF)
     spares 8 drives version bit, 8 unconnected, 500 unused, 98 used, each found in rqt_lane.v
     handoff: 48 views in .../handoff-1.5, each read back
 
 Release bars
 ------------
 
-``signoff run signoff/rqt_lane_1_5.toml --release`` (``release-7``, 35
-minutes beside the hand-off and the netlist simulation) ends in SIGNOFF
-FAIL on two checks::
+``signoff run signoff/rqt_lane_1_5.toml --release`` on ``eco-20``
+(``release-7``, 35 minutes) and on ``eco-21`` (``release-8``, 35 minutes,
+beside the power runs and own checks) end alike, in SIGNOFF FAIL on two
+checks. From ``release-8``::
 
-    FAIL  mutants      1 of 2 items passed, 2054 s
+    FAIL  mutants      1 of 2 items passed, 2061 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
     FAIL  goals        12 of 14 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
     SIGNOFF FAIL rqt_lane_1_5 (not signed off): 28 passed; failed: mutants, goals; not applicable: antenna, rebuilt, levels, faults
 
 The general mutant bar misses by one, as in every release, with the draw
-and the five survivors of ``release-6`` (the second testbench catches two of
-them, 18 and 12, which is not counted at a release). The goals fail on the
-two items that the ``tool:`` rows hold open in an ordinary run, since a
-pending row does not stand at a release. The 28 other checks pass, among
-them ``frozen``, ``coverage``, ``drc`` and ``record``.
+and the five survivors of ``release-6`` (10, 12, 13, 16 and 18; the second
+testbench catches two of them, 18 and 12, which is not counted at a
+release). The goals fail on the two items that the ``tool:`` rows hold open
+in an ordinary run, since a pending row does not stand at a release. The 28
+other checks pass, among them ``frozen``, ``coverage``, ``drc`` and
+``record``.
 
-Memory, this session
---------------------
+Memory, the session of ``eco-20``
+---------------------------------
 
 A logger sampled the machine every 30 s (``free -m``). Release 1.3's
 sign-off ran beside release 1.5's ECO stage, then release 1.5's sign-off
@@ -616,4 +710,32 @@ at 01:28, when the release run, the hand-off at six sessions and the
 second testbench's netlist simulation ran together; no run was stopped, but
 that was closer than planned: beside a sign-off run the hand-off should run
 at four sessions.
+
+Disk and memory, the session of ``eco-21``
+------------------------------------------
+
+The CI run of the commit that ended the session of ``eco-20`` failed in
+its early check: OpenROAD stopped writing the early run's DEF ("close for
+final.def failed: basic_ios::clear: iostream error") and sign-off could not
+make its timing folders. The disk that holds the build folders had 2.2 GB
+free. Older results were removed from the build folder (sign-off runs of
+releases 1.2 and earlier, earlier release runs and scratch trials; 47 GB
+free after), and ``.ci/run`` now stops first, with a message, when the disk
+that holds ``build/`` has less than 6 GB free (shown failing with the limit
+set above the free space). CI then passed on a clean clone with an empty
+HOME (``ci-cbc1ea6``, 35 minutes).
+
+A logger sampled the machine every 30 s (``free -m``). ``signoff-26``
+alone peaked at 33.6 GB. ``signoff-27`` ran beside the power runs and own
+checks, and ``release-8`` beside the second start of those; the hand-off
+ran at four sessions beside the netlist simulation of the own checks.
+Two makes of release 1.5 were started together (``signoff_1000`` and the
+power runs with the own checks): both wrote release 1.4's copy, and one of
+them stopped with a file missing (``FileNotFoundError:
+'test_rqt_model.py'``): its power runs did not run, and the own checks
+that ``make -k`` still ran read ``eco-20``'s power runs. None of that is
+recorded; the power runs and own checks were run again after the 1.0 GHz
+run had ended (``power-quarter-26``, ``power-idle-26``,
+``own-checks-16``). The README says to run one make at a time in a
+checkout, as before.
 
