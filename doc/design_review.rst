@@ -455,9 +455,9 @@ stage's routing and the grade's closest timing before any run.
        joins a chain in the same change.
      - ``own-checks-141`` (46 exempt, every chain shifted) and
        ``scan-exempt-fault-1`` (a functional flip-flop off its chain still
-       fails); ``eco-20`` puts the spare it uses behind the reset
-       synchronizer on its chain, and release 1.5's scan shift check
-       (``own-checks-15``) traces it there with the 45 unused spare
+       fails); ``eco-20`` and ``eco-21`` put the spare they use behind the
+       reset synchronizer on its chain, and release 1.5's scan shift check
+       (``own-checks-15``, ``own-checks-16``) traces it there with the 45 unused spare
        flip-flops exempt.
    * - H2
      - A rule on unknown addresses fails on release 1.4.1 only at
@@ -471,8 +471,8 @@ stage's routing and the grade's closest timing before any run.
        RTL and release 1.4's netlist), ``sram-release-pass-1``,
        ``equiv-15-1`` and ``equiv-15-2``, on copies; on release 1.5's final
        netlist the four-state check and the second testbench pass with the
-       rule (``own-checks-15``), and ``signoff-24``'s bench and gate-level
-       simulation run it.
+       rule (``own-checks-15``, ``own-checks-16``), and the bench and
+       gate-level simulation of ``signoff-24`` and ``signoff-26`` run it.
    * - H3
      - Release 1.3's patch carries specification and interface hunks that a
        later release rewrites, so the copy of release 1.2 would stop, and an
@@ -497,9 +497,11 @@ stage's routing and the grade's closest timing before any run.
      - ``eco-19``: every rewired path has +261.6 ps of setup at SS and
        +68.6 ps of hold at FF or more, and the block's worst slacks are
        unchanged. Release 1.5 itself (``eco-20``, with two spare buffers
-       for the slew that ``signoff-22t`` found): the store enables +269.0 ps
-       or more at SS in the flow's timer, and sign-off's +7.9 ps setup and
-       +7.8 ps hold for the whole block (``signoff-24``).
+       for the slew that ``signoff-22t`` found, and ``eco-21``, the same
+       change routed on M6 and below): the store enables +269.0 ps and
+       +269.2 ps or more at SS in the flow's timer, and sign-off's +7.9 ps
+       setup and +7.8 ps hold for the whole block (``signoff-24``,
+       ``signoff-26``).
    * - H5
      - A new implementation of the grade with spares costs hours of routing
        and a close at +7.9 ps again, and a dont_touch spare flip-flop stops

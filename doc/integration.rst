@@ -18,9 +18,9 @@ revisions). Release 1.4.1 is the 1.143 GHz grade of release 1.4 with spare
 cells and metal-settable revision bits added in its fill. Ports, outline,
 pins, placement and supply grid of both are release 1.4's, and their timing,
 clock arrivals and power are those of the grade section below (runs
-``signoff-20`` and ``signoff-24`` repeat them; see the README for each
+``signoff-20`` and ``signoff-26`` repeat them; see the README for each
 figure). Release 1.5's views are in ``build/handoff-1.5``
-(``handoff-16``), release 1.4.1's in ``build/handoff-1.4.1``
+(``handoff-17``), release 1.4.1's in ``build/handoff-1.4.1``
 (``handoff-15``); both have ``rqt_lane.spares.tsv`` added.
 
 Figures measured on the layout name their run. The 1.0 GHz block is release 1.3's:
@@ -438,8 +438,10 @@ and only one of them drives the bit. Software reads the revision from ID.
 Release 1.4.1 reads 0x52515401 and release 1.5 0x52515402.
 
 Release 1.5 is the first metal-only change. It uses seven spares and two
-revision pairs, and changes the wiring of 19 nets on M1 to M7 (masks M1 to
-M7 and V1 to V6; M8, M9, V7, V8 and every supply shape unchanged):
+revision pairs, and changes the wiring of 19 nets on M1 to M6 (masks M1 to
+M6 and V1 to V5; M7, V6, M8, M9, V7, V8 and every supply shape unchanged;
+its routing is held to M6, and a later change can hold its own the same
+way with ``flow/eco_route_top.tcl``):
 ``spare_13_dff_0`` is ``rst_last``, on the reset synchronizer's clock leaf
 net and scan enable and behind it on its chain, so the chain that holds the
 synchronizer is one flip-flop longer; ``spare_13_buf_0`` and ``_1`` drive
@@ -549,7 +551,7 @@ the block at SS, and the early view can be earlier. The scan enable may
 change 22.8 ps after the last shift edge at FF and must be stable 673.6 ps
 before capture at SS.
 
-Release 1.5's views (``build/handoff-1.5``, ``handoff-16``) are the same
+Release 1.5's views (``build/handoff-1.5``, ``handoff-17``) are the same
 48, each read back, and every timing model bounds the block in both modes at
 SS, TT and FF. Since release 1.5 changes only wiring, its ports, pins and
 outline are release 1.4.1's, which are release 1.4's; its timing models were

@@ -103,62 +103,76 @@ supply layers M8, M9, V7 and V8) and ``signoff/rqt_lane_1_5_1000.toml``
 * Checks: ``scripts/check_metal_only.py`` (``make check_metal_only``)
   compares the final database with release 1.4.1's: every cell by name,
   master, place and orientation, only the ECO's nets rewired, the supply
-  wiring unchanged, and the masks that change listed. ``make
-  check_metal_only_fault`` shows it failing on release 1.4.1's own ECO.
+  wiring unchanged, the masks that change listed, and none above M6
+  (``--top-layer M6``). ``make check_metal_only_fault`` shows it failing on
+  release 1.4.1's own ECO, and on release 1.5's with M5 as the top layer.
+* Routing: the ECO's changed nets are routed on M2 to M6 alone
+  (``ECO15_TOP_LAYER`` in the Makefile; ``flow/eco_route_top.tcl`` runs the
+  shared routing step with that top layer), so that M7 and V6 keep every
+  shape.
 
-Masks that change: M1 to M7 and V1 to V6 (M1 only by the bottom enclosures
-of the V1 vias at the rewired pins; M6, V6 and M7 by the two long
-``rst_last`` nets and the clock leaf net). M8, M9, V7 and V8 and every
-supply shape keep their layout. The run record lists the shapes by layer.
+Masks that change: M1 to M6 and V1 to V5, eleven (M1 only by the bottom
+enclosures of the V1 vias at the rewired pins; M6 and V5 by the two long
+``rst_last`` nets, the clock leaf net and ID bit 0's old and new wiring).
+M7, V6, M8, M9, V7 and V8 and every supply shape keep their layout. The
+first build of the ECO (``eco-20``) routed up to M7 and changed M7 and V6
+as well. The run record lists the shapes by layer.
 
-Sign-off: ``signoff-24`` (``rqt_lane_1_5``) ends in SIGNOFF OPEN, with 28
-checks passing, ``frozen`` (7 of 7: the same cells in the same places, fill
-included, pins, outline, M8, M9, V7 and V8) among them, and one item open
+Sign-off: ``signoff-26`` (``rqt_lane_1_5``, on ``eco-21``) ends in SIGNOFF
+OPEN, with 28 checks passing, ``frozen`` (9 of 9: the same cells in the same
+places, fill included, pins, outline, V6, M7, V7, M8, V8 and M9) among them, and one item open
 under a ``tool:`` row: sign-off's goals count the revision's change as 2
 cells added and 2 removed, since its cell count leaves out a cell that has
 no signal connection (a revision tie cell that drives nothing), although
 ``frozen`` finds the same cells in the same places. The own check
 ``make check_metal_only`` stands in for that count: 0 added, removed,
-resized and moved (``metal-only-1``). ``signoff-25`` (``rqt_lane_1_5_1000``)
+resized and moved (``metal-only-2``). ``signoff-27`` (``rqt_lane_1_5_1000``)
 ends in SIGNOFF PASS with nothing pending (28 checks, setup
 +132.9 ps at SS). The figures are release 1.4.1's: setup +7.9 ps at SS,
 hold +7.8 ps at FF, 64.66 mW at TT and full load (37.27 mW in the standard
 cells), ratios 0.320 and 0.087, IR drop 1.27%, skew 42.7 ps, and clock
 insertion 275.0 ps (274.9 ps in release 1.4.1; ``rst_last`` is a new sink
-on its leaf net). Every own check passes on the same database (``own-checks-15``):
+on its leaf net). Every own check passes on the same database (``own-checks-16``):
 the scan shift with ``rst_last`` on chain 4 and the 45 unused spare
 flip-flops exempt, the four-state check on the RTL and on the final netlist
 and the second testbench on the final netlist at 875 ps
-(``probes-netlist-5``), both with the reset rule, the spares' check (seven
+(``probes-netlist-6``; ``probes-netlist-5`` on ``eco-20``'s final netlist,
+which ``eco-21``'s equals byte for byte), both with the reset rule, the spares' check (seven
 spares used, every unused one still tied) and ``make check_metal_only``.
-Its hand-off (``handoff-16``) wrote 48 views, the spares' view among them,
+Its hand-off (``handoff-17``) wrote 48 views, the spares' view among them,
 each read back, and every timing model bounds the block. ``signoff run --release``
-(``release-7``) fails on the general mutant bar, one short as in every
+(``release-8``) fails on the general mutant bar, one short as in every
 release (25 of 30 by the design's own bench, the survivors of ``release-6``),
 and on the goals, since a ``tool:`` row does not stand at a release; its 28
 other checks pass.
 
-=======================  ==============================================================
-Run                      What it is
-=======================  ==============================================================
-``eco-20``               release 1.5's ECO stage on ``eco-16``
-``eco-timing-20``        its rewired paths in the flow's timer
-``metal-only-1``         the metal-only check on ``eco-20``: no cell changed
-``metal-only-fault-1``   the same check failing on release 1.4.1's ECO
-``signoff-22t``          a trial of release 1.5's configuration on ``eco-19``, from a
-                         copy: the slew of ``rst_last`` and the goals' counting
-``signoff-24``           release 1.5's sign-off: SIGNOFF OPEN, goals under a ``tool:`` row
-``signoff-25``           the same block under the 1.0 GHz limits
-``power-quarter-24``,    its power runs, the own checks and the second testbench on the
-``power-idle-24``,       final netlist: all pass
-``own-checks-15``,
-``probes-netlist-5``
-``handoff-16``           release 1.5's hand-off: 48 views, every model bounding the block
-``release-7``            ``signoff run --release`` on release 1.5
-``signoff-23``           release 1.3's configuration on this commit: SIGNOFF PASS
-``synth-141-2``          release 1.4.1's synthesis from its copy: stamp unchanged
-``eco-copy-fault-1``     a copy with a patch found applied the other way: fails
-=======================  ==============================================================
+===========================  ====================================================================
+Run                          What it is
+===========================  ====================================================================
+``eco-20``                   release 1.5's first ECO stage on ``eco-16``, routed up to M7
+``eco-21``                   release 1.5's ECO stage on ``eco-16``, routed on M6 and below
+``eco-timing-21``            its rewired paths in the flow's timer
+``metal-only-2``             the metal-only check on ``eco-21``: no cell changed, 11 masks
+``metal-only-fault-2``       the same check failing on release 1.4.1's ECO, and on
+                             ``eco-21`` with M5 as the top layer
+``metal-only-top-fault-1``   the same check failing on ``eco-20`` with M6 as the top layer
+``signoff-22t``              a trial of release 1.5's configuration on ``eco-19``, from a
+                             copy: the slew of ``rst_last`` and the goals' counting
+``signoff-24``,              release 1.5's sign-off on ``eco-20`` and on ``eco-21``: SIGNOFF
+``signoff-26``               OPEN, goals under a ``tool:`` row (tried again: ``goals-retry-1``)
+``signoff-25``,              the same blocks under the 1.0 GHz limits: SIGNOFF PASS
+``signoff-27``
+``power-quarter-26``,        power runs and own checks on ``eco-21``, and the second testbench
+``power-idle-26``,           on the final netlist (``eco-20``'s and ``eco-21``'s, the same
+``own-checks-16``,           file): all pass
+``probes-netlist-5``,
+``probes-netlist-6``
+``handoff-17``               release 1.5's hand-off: 48 views, every model bounding the block
+``release-8``                ``signoff run --release`` on release 1.5
+``signoff-23``               release 1.3's configuration on this commit: SIGNOFF PASS
+``synth-141-2``              release 1.4.1's synthesis from its copy: stamp unchanged
+``eco-copy-fault-1``         a copy with a patch found applied the other way: fails
+===========================  ====================================================================
 
 Release 1.4.1
 =============

@@ -16,7 +16,7 @@ signed off at 32.
 ![changed nets of release 1.5](runs/eco_1_5.png)
 
 The picture is release 1.5's block, a change of release 1.4.1 in metal
-alone (ECO stage `eco-20` on `eco-16`): the seven spare cells that it uses
+alone (ECO stage `eco-21` on `eco-16`): the seven spare cells that it uses
 and the two revision pairs that it flips in red, and the 18 nets that it
 routes in green. After a core reset the five memories whose enables reset
 to 1 (`u_ls0` to `u_ls3`, `u_drs`) no longer make a read at the first edge
@@ -27,20 +27,22 @@ each group close the five clock gates with it; two spare buffers carry
 resized or moved: sign-off's `frozen` finds the same cells in the same
 places, fill included, and the supply layers M8 and M9 unchanged, and the
 own check `scripts/check_metal_only.py` finds 19 nets rewired, all the
-ECO's, on the masks M1 to M7 and V1 to V6 (`metal-only-1`). Its sign-off
-run `signoff-24` (`signoff/rqt_lane_1_5.toml`) ends in **SIGNOFF OPEN**:
+ECO's, on eleven masks, M1 to M6 and V1 to V5 (`metal-only-2`): the ECO is
+routed on M6 and below, so M7 and V6 keep every shape, which `frozen`
+checks as well. Its sign-off
+run `signoff-26` (`signoff/rqt_lane_1_5.toml`) ends in **SIGNOFF OPEN**:
 28 checks pass, and the goals of no cell added and none removed are open
 under a `tool:` row, since sign-off's cell count leaves out a tie cell that
 drives nothing and so counts the revision's flip as 2 cells added and 2
 removed; the own check stands in for that count. Setup +7.9 ps at SS, hold
 +7.8 ps at FF, 64.66 mW at TT and full load, as release 1.4.1.
 Under the 1.0 GHz limits the same database ends in SIGNOFF PASS with
-nothing pending (`signoff-25`, setup +132.9 ps). Every own check passes on
-it (`own-checks-15`), among them the four-state check and the second
+nothing pending (`signoff-27`, setup +132.9 ps). Every own check passes on
+it (`own-checks-16`), among them the four-state check and the second
 testbench on the final netlist with the new rule that no memory is clocked
 with its enable high or unknown at the first edge after a reset, and its
-hand-off (`handoff-16`) wrote 48 views, each read back, with every timing
-model bounding the block. `signoff run --release` (`release-7`) fails on the general mutant bar, one short as in every release (25 of 30 by the design's own bench, the same draw and survivors as `release-6`), and on the goals, since a `tool:` row cannot stand at a release; its 28 other checks pass. The RTL is proved equal to
+hand-off (`handoff-17`) wrote 48 views, each read back, with every timing
+model bounding the block. `signoff run --release` (`release-8`) fails on the general mutant bar, one short as in every release (25 of 30 by the design's own bench, the same draw and survivors as `release-6`), and on the goals, since a `tool:` row cannot stand at a release; its 28 other checks pass. The RTL is proved equal to
 release 1.4.1's with the core reset held released (`equiv-15-1`), and the
 proof fails without the hold at exactly the five store clock-gate enables
 (`equiv-15-2`). Release 1.5 is the default block, and the one item that
@@ -216,32 +218,32 @@ transform sizes are in the specification (Transform sizes), from runs
 | Power ratio, quarter to full (cells, TT) | 0.40 | 0.322 (10.50 mW against 32.62) | power-quarter-10 | met |
 | Power ratio, idle to full (cells, TT) | 0.15 | 0.090 (2.93 mW) | power-idle-10 | met |
 
-Release 1.5's targets, from `signoff-24` on `eco-20` (release 1.5's RTL and
-ECO stage of commit b5830f1, its sign-off configuration and own checks of
-commit 6ec4105; later commits change records, documents, the release
-patches' document hunks and the copy script `scripts/eco_copy.py`) with its power runs
-`power-quarter-24` and `power-idle-24` and the own checks on the same
-database (`own-checks-15`):
+Release 1.5's targets, from `signoff-26` on `eco-21` (release 1.5's RTL of
+commit b5830f1, its ECO stage and metal-only check of commit b7e1d8e, its
+sign-off configuration of commit 75672b4; later commits change records and
+documents) with its power runs `power-quarter-26` and `power-idle-26` and
+the own checks on the same database (`own-checks-16`):
 
 | Target | Limit | Release 1.5, 875 ps | Status |
 |---|---|---|---|
-| Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-25`) | met |
+| Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-27`) | met |
 | Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | met |
 | Port budgets, crossings, slew, routing, LVS, DRC | as locked; clean | clean (worst slew 261.9 ps at SS) | met |
 | Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 275.0 / 42.7 ps | met |
 | SLVT share / static IR drop | 25% / 2% | 3.43% / 1.27% | met |
 | Idle / quarter-load power ratio, TT | 0.15 / 0.40 | 0.087 / 0.320 | met |
 | Standard cells, TT, full load | 39.1 mW | 37.27 mW (64.66 mW in all) | met |
-| Outline, pins, placement, fill, M8 and M9 | release 1.4.1's | unchanged (`frozen`: base_layers, pins, outline, M8, M9, V7, V8) | met |
+| Outline, pins, placement, fill, M8 and M9 | release 1.4.1's | unchanged (`frozen`: base_layers, pins, outline, V6, M7, V7, M8, V8, M9) | met |
+| Masks that change | fewer and lower are better | 11: M1 to M6, V1 to V5 (`metal-only-2`; 13 in the first build, `eco-20`) | figure |
 | Cycles a CU / decision latency | 2,048 / 2,560 | 2,048 / 2,519 | met |
 | Scan | eight chains, shift at 100 MHz | all eight shift; `rst_last` on chain 4 (2,603 flip-flops); the 45 unused spare flip-flops on no chain | met |
 | Four-state check with the SRAM checks, reset rule included | RTL and final netlist | both pass; at the first edge after power-up, a core reset and both resets all nine macros judged and none clocked | met |
-| Second testbench on the final netlist | every run passes | 13 of 13 at 875 ps with the reset rule: each store judged 13, 112 and 46 times after power-up, a core reset and both resets, never clocked with its enable high or unknown (`probes-netlist-5`) | met |
+| Second testbench on the final netlist | every run passes | 13 of 13 at 875 ps with the reset rule: each store judged 13, 112 and 46 times after power-up, a core reset and both resets, never clocked with its enable high or unknown (`probes-netlist-6`, part of `own-checks-16`; `probes-netlist-5` on `eco-20`'s final netlist, the same file byte for byte) | met |
 | Spares | used only as spares; unused ones still tied | 46 clusters; 7 spares used, every unused spare still tied; every cell within 24.98 um | met |
 | RTL against release 1.4.1's | equal with the core reset held; fails at exactly the change without | 43,517 of 43,517 points; 5 unproven without the hold, the five store enables (`equiv-15-1`, `equiv-15-2`) | met |
-| Cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 (`metal-only-1`); 2 / 2 / 0 / 0 as sign-off counts (open, `tool:` row) | met by the own check |
+| Cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 (`metal-only-2`); 2 / 2 / 0 / 0 as sign-off counts (open, `tool:` row; tried again in `goals-retry-1`) | met by the own check |
 | Nets rerouted | the ECO's count | 19 (sign-off's count and the ECO's) | met |
-| SIGNOFF PASS, nothing pending | | SIGNOFF OPEN: 28 of 28 checks pass, goals open under a `tool:` row (`signoff-24`); SIGNOFF PASS, 28 of 28, nothing pending, under the 1.0 GHz limits (`signoff-25`) | open |
+| SIGNOFF PASS, nothing pending | | SIGNOFF OPEN: 28 of 28 checks pass, goals open under a `tool:` row (`signoff-26`); SIGNOFF PASS, 28 of 28, nothing pending, under the 1.0 GHz limits (`signoff-27`) | open |
 
 Release 1.4.1's targets, from `signoff-20` on `eco-16` (release 1.4.1's RTL
 of commit 09751fd, ECO stage and checks of the commit that adds this table)
@@ -451,17 +453,18 @@ cell within 24.98 um; failing with one cluster left out). Release 1.4's
 sources build release 1.4 byte for byte (`synth-base-2`, `eco-17`), and
 release 1.3's ECO stage rebuilt its database byte for byte (`eco-18`).
 
-Closed in release 1.5 (`eco-20`, runs `signoff-24` and `signoff-25`):
+Closed in release 1.5 (`eco-21`, runs `signoff-26` and `signoff-27`):
 the store reset and revision 0x02 in metal alone, with no cell added,
-removed, resized or moved (`frozen` with the base layers, pins, outline and
-M8, M9, V7, V8; `metal-only-1`); every check of the sign-off command but
+removed, resized or moved, on eleven masks (M1 to M6, V1 to V5; `frozen`
+with the base layers, pins, outline and V6, M7, V7, M8, V8, M9;
+`metal-only-2`); every check of the sign-off command but
 the goals' cell count (28 of 28 under the grade's limits), and SIGNOFF PASS
 with nothing pending under the 1.0 GHz limits; the RTL's proof against
 release 1.4.1's (`equiv-15-1`, and failing at exactly the five store
 clock-gate enables without the hold, `equiv-15-2`); the reset-window rule,
 failing on release 1.4.1's RTL and release 1.4's netlist for each store in
 each case and passing on release 1.5's RTL and final netlist; and every own
-check on the same database (clock insertion 275.0 ps and skew 42.7 ps, SLVT 3.43%, outline and layers, power ratios 0.320 and 0.087 with 37.27 mW of standard cells, scan shift through all eight chains with `rst_last` on chain 4, the four-state check on the RTL and the final netlist and the second testbench on the final netlist at 875 ps (`probes-netlist-5`), both with the reset rule, the spares' check and the metal-only check; `own-checks-15`). Release 1.3's configuration
+check on the same database (clock insertion 275.0 ps and skew 42.7 ps, SLVT 3.43%, outline and layers, power ratios 0.320 and 0.087 with 37.27 mW of standard cells, scan shift through all eight chains with `rst_last` on chain 4, the four-state check on the RTL and the final netlist and the second testbench on the final netlist at 875 ps (`probes-netlist-6`), both with the reset rule, the spares' check and the metal-only check; `own-checks-16`). Release 1.3's configuration
 passed again on this commit with its power runs and own checks
 (`signoff-23`), with no stage of release 1.2 or of its ECO run again, and
 release 1.4.1's copy synthesizes with its stamp unchanged (`synth-141-2`).
@@ -474,11 +477,11 @@ pairs that change count as cells added and removed, although `frozen` finds
 every cell in its place in the same run; `make check_metal_only` stands in.
 Giving each unconnected revision cell a net of its own in release 1.4.1
 would let sign-off count 0, at the cost of a new release 1.4.1; not done.
-`signoff run --release` (`release-7`) fails on the general mutant bar as listed (25 of 30 by the design's own bench) and on those goals. The ECO's wiring reaches M6 and M7 for `rst_last`'s two long
-nets and the clock leaf net; capping it at M5 would keep four more masks,
-but needs a layer limit in the routing step that every ECO stage shares,
-which would rerun the ECO stages of releases 1.3, 1.4 and 1.4.1; not done.
-Release 1.4.1's release bars were not run. Found on the way and mended:
+`signoff run --release` (`release-8`) fails on the general mutant bar as listed (25 of 30 by the design's own bench) and on those goals. The ECO's masks reach M6: ID bit 0's old wiring lies on M6 and V5 and goes whenever that net is routed again, so routing on M5 and below would not keep more masks; keeping M6 would need the ECO to keep part of a changed net's old wiring, which the flow does not do.
+Release 1.4.1's release bars were not run (a run of sign-off's size, which
+did not fit beside this session's runs of release 1.5). The CI run of the
+previous submission failed on a full disk; `.ci/run` now stops first with a
+message when less than 6 GB is free. Found on the way and mended:
 `scripts/eco_copy.py` let `patch --batch` apply a hunk forward when taking
 a release back ("Unreversed patch detected! Ignoring -R.") and still pass,
 which made one transient copy of release 1.3's sources with a wrong
@@ -593,7 +596,10 @@ figures of `signoff-6` and `handoff-8`.
 
     make ci
 
-`.ci/run` installs pytest and `patch` if they are missing and calls it. It
+`.ci/run` installs pytest and `patch` if they are missing, stops with a
+message when the disk that holds `build/` has less than 6 GB free (a clean
+run writes about 2.6 GB, and a full disk made the tools fail part-way with
+errors that do not name it), and calls it. It
 runs the model's tests and those of the timing models' table bounds and check
 (on made-up inputs), `signoff run signoff/rqt_lane_1_5.toml --only
 lock,design,bench,mutants,coverage` on release 1.5's design (the
@@ -694,9 +700,13 @@ the own checks beside it in 30 (`signoff-10`). For the grade, detailed
 route took 1 hour 50 minutes at 41.4 GB (`route-8`), the ECO stage with two
 routing rounds 41 minutes (`eco-14`), and the sign-off run with its two
 power runs 30 minutes (`signoff-16`); one whole sign-off run holds up to
-about 25 GB, and two beside each other with a netlist simulation
-overran the machine's memory (`signoff-17`). Run one make at a time in a
-checkout, since the stages share their input stamps. Each stage reruns only when the content of its
+about 25 GB (33.6 GB at its peak in `signoff-26`), and two beside each
+other with a netlist simulation overran the machine's memory
+(`signoff-17`). Run one make at a time in a checkout, since the stages
+share their input stamps and the copies of older releases: two makes of
+release 1.5 started together both wrote release 1.4's copy, and one of them
+stopped with a file missing (the power runs of `signoff-26`, run again
+alone as `power-quarter-26` and `power-idle-26`). Each stage reruns only when the content of its
 inputs changes. For release 1.2, from detailed route on, the stages took
 about 2 hours 50 minutes: detailed route 1 hour 49 minutes, final views 7,
 ECO stage 9 (`eco-6`, no net changed), and the whole sign-off run 28 with
