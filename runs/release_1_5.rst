@@ -722,8 +722,10 @@ free. Older results were removed from the build folder (sign-off runs of
 releases 1.2 and earlier, earlier release runs and scratch trials; 47 GB
 free after), and ``.ci/run`` now stops first, with a message, when the disk
 that holds ``build/`` has less than 6 GB free (shown failing with the limit
-set above the free space). CI then passed on a clean clone with an empty
-HOME (``ci-cbc1ea6``, 35 minutes).
+set above the free space). CI then passed on clean clones with an empty
+HOME of that commit (``ci-cbc1ea6``, 35 minutes), of the commit that
+configures ``signoff-26`` (``ci-75672b4``) and of the commit that records
+it (``ci-0b9ed6b``, 43 minutes).
 
 A logger sampled the machine every 30 s (``free -m``). ``signoff-26``
 alone peaked at 33.6 GB. ``signoff-27`` ran beside the power runs and own
