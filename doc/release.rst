@@ -225,7 +225,9 @@ byte for byte (``synth-base-2``), and its ECO stage, which now also runs
 the open-net check, wrote ``eco-14`` again byte for byte (``eco-17``).
 Its hand-off (``handoff-15``) wrote 48 views, the spares' view among them,
 each read back, and every timing model bounds the block. Its release bars
-were not run.
+(``signoff run signoff/rqt_lane_1_4_1.toml --release``, ``release-141-1``)
+fail on the general mutant bar alone, 25 of 30 with the survivors of
+``release-6``, as listed; the 29 other checks pass.
 
 =======================  ==============================================================
 Run                      What it is

@@ -699,6 +699,20 @@ in an ordinary run, since a pending row does not stand at a release. The 28
 other checks pass, among them ``frozen``, ``coverage``, ``drc`` and
 ``record``.
 
+Release 1.4.1's release bars (``signoff run signoff/rqt_lane_1_4_1.toml
+--release``, ``release-141-1``, 36 minutes, run alone after release 1.5's
+runs, on its copy of the sources from ``make BLOCK=1.4.1
+base_copy_1_4_1``) end in SIGNOFF FAIL on the general mutant bar alone::
+
+    FAIL  mutants      1 of 2 items passed, 2147 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL rqt_lane_1_4_1 (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+The survivors are those of ``release-6`` (10, 12, 13, 16 and 18), as
+listed.
+
 Memory, the session of ``eco-20``
 ---------------------------------
 

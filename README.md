@@ -478,8 +478,10 @@ every cell in its place in the same run; `make check_metal_only` stands in.
 Giving each unconnected revision cell a net of its own in release 1.4.1
 would let sign-off count 0, at the cost of a new release 1.4.1; not done.
 `signoff run --release` (`release-8`) fails on the general mutant bar as listed (25 of 30 by the design's own bench) and on those goals. The ECO's masks reach M6: ID bit 0's old wiring lies on M6 and V5 and goes whenever that net is routed again, so routing on M5 and below would not keep more masks; keeping M6 would need the ECO to keep part of a changed net's old wiring, which the flow does not do.
-Release 1.4.1's release bars were not run (a run of sign-off's size, which
-did not fit beside this session's runs of release 1.5). The CI run of the
+Release 1.4.1's release bars (`release-141-1`, run after release 1.5's)
+fail on the general mutant bar alone, one short with the same survivors
+(25 of 30); its 29 other checks pass, the goals and `record` among them.
+The CI run of the
 previous submission failed on a full disk; `.ci/run` now stops first with a
 message when less than 6 GB is free. Found on the way and mended:
 `scripts/eco_copy.py` let `patch --batch` apply a hunk forward when taking
