@@ -73,6 +73,21 @@ CONFIG := $(if $(BLOCK_CONFIG),$(BLOCK_CONFIG),$(CURDIR)/flow/config.mk)
 RELEASED_CONFIG := $(CURDIR)/flow/config.mk
 PNR_CONFIGS := $(sort $(RELEASED_CONFIG) $(BLOCK_CONFIG) $(CONFIG))
 FUNC_SDC := $(if $(GRADE),constraints/rqt_lane_1143.func.sdc,constraints/rqt_lane.func.sdc)
+
+# Constraints as every block up to release 1.5 was implemented with them
+# The SRAM macros' setup and hold checks are derated since eco/sram_check_derate.patch, which came
+# after release 1.5's layout. The implementation stages of releases 1.1.1 to 1.5 therefore read the
+# constraints with that patch taken back, from build/constraints-built; sign-off, the own checks,
+# the hand-off and release 1.5's timing stage read the repository's.
+SDC_PATCH := eco/sram_check_derate.patch
+BUILT_SDC_DIR := build/constraints-built
+BUILT_SDCS := $(addprefix $(BUILT_SDC_DIR)/,$(wildcard constraints/*.sdc))
+BUILD_FUNC_SDC := $(BUILT_SDC_DIR)/$(FUNC_SDC)
+$(BUILT_SDCS) &: $(wildcard constraints/*.sdc) $(SDC_PATCH)
+	rm -rf $(BUILT_SDC_DIR).new && mkdir -p $(BUILT_SDC_DIR).new/constraints
+	cp constraints/*.sdc $(BUILT_SDC_DIR).new/constraints/
+	patch --quiet --reverse --batch -p1 -d $(BUILT_SDC_DIR).new < $(SDC_PATCH)
+	rm -rf $(BUILT_SDC_DIR) && mv $(BUILT_SDC_DIR).new $(BUILT_SDC_DIR)
 SYNTH_CONFIGS := $(RELEASED_CONFIG) $(if $(GRADE),$(BLOCK_CONFIG))
 
 # RTL of the block, read when a recipe needs it, since release 1.2's copy is made by a recipe
@@ -86,7 +101,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_R
 # flip-flops and clock gates are barred from mapping only, so that repair can size them.
 SYNTH_DONT_USE = $(DONT_USE) SDF* ICG* *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) SDC_FILE=$(CURDIR)/$(BUILD_FUNC_SDC)
 ORFS_PNR = $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)'
 ORFS_SYNTH = $(ORFS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' 'RTL_FILES=$(RTL_FILES)' $(if $(filter-out 32,$(N_MULT)),'VERILOG_TOP_PARAMS=N_MULT $(N_MULT)')
 OPENROAD_PY = $(OPENROAD) -python -no_splash -no_init -exit -threads $(NUM_CORES)
@@ -103,8 +118,9 @@ define inputs_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_RELEASED = $(SYNTH_CONFIGS) flow/stage.tcl $(FUNC_SDC)
-FLOW_COMMON = $(PNR_CONFIGS) flow/stage.tcl $(FUNC_SDC) $(BLOCK_HOOKS)
+FLOW_RELEASED = $(SYNTH_CONFIGS) flow/stage.tcl $(BUILD_FUNC_SDC)
+FLOW_COMMON = $(PNR_CONFIGS) flow/stage.tcl $(BUILD_FUNC_SDC) $(BLOCK_HOOKS)
+$(addprefix $(STAMPS)/,synth.hash floorplan.hash place.hash detailed_place.hash cts.hash grt.hash route.hash final.hash eco.hash): $(BUILD_FUNC_SDC)
 
 # Release 1.4.1's patches: what changed from release 1.4's commit in the RTL, its description and
 # the two documents that specify it, and in the tests
@@ -281,7 +297,7 @@ ECO13_RESULTS := $(ECO13_WORK)/results/asap7/rqt_lane/eco
 eco_synth:
 	$(MAKE) --no-print-directory BLOCK=1.2 BLOCK_SOURCES=$(BASE14) BLOCK_COPY=base_copy_1_4 WORK=$(CURDIR)/$(ECO13)/synth synth
 
-$(ECO13_WORK)/stamps/eco.hash: FORCE
+$(ECO13_WORK)/stamps/eco.hash: $(BUILD_FUNC_SDC) FORCE
 	$(MAKE) --no-print-directory BLOCK=1.2 eco
 	@mkdir -p $(dir $@)
 	$(call inputs_hash,$(ECO13_START)/6_final.odb $(ECO13_START)/6_final.spef $(FLOW_COMMON) flow/eco_1_3.tcl flow/eco_route.tcl flow/eco_check.tcl flow/open_nets.py,$(DONT_USE) $(ECO_CORES))
@@ -307,7 +323,7 @@ ECO141_RESULTS := $(ECO141_WORK)/results/asap7/rqt_lane/eco
 eco_synth_1_4_1:
 	$(MAKE) --no-print-directory BLOCK=1.4 BLOCK_SOURCES=$(BASE141) BLOCK_COPY=base_copy_1_4_1 WORK=$(CURDIR)/$(ECO141)/synth synth
 
-$(ECO141_WORK)/stamps/eco.hash: FORCE
+$(ECO141_WORK)/stamps/eco.hash: $(BUILD_FUNC_SDC) FORCE
 	$(MAKE) --no-print-directory BLOCK=1.4 eco
 	@mkdir -p $(dir $@)
 	$(call inputs_hash,$(ECO141_START)/6_final.odb $(FLOW_COMMON) flow/eco_1_4_1.tcl flow/eco_route.tcl flow/eco_check.tcl flow/open_nets.py flow/eco_keep.tcl,$(DONT_USE) $(ECO_CORES))
@@ -332,7 +348,7 @@ ECO15_RESULTS := $(ECO15_WORK)/results/asap7/rqt_lane/eco
 # wiring reaches it, so M7 and V6 keep every shape.
 ECO15_TOP_LAYER := M6
 
-$(ECO15_WORK)/stamps/eco.hash: FORCE
+$(ECO15_WORK)/stamps/eco.hash: $(BUILD_FUNC_SDC) FORCE
 	$(MAKE) --no-print-directory BLOCK=1.4.1 eco_1_4_1
 	@mkdir -p $(dir $@)
 	$(call inputs_hash,$(ECO15_START)/6_final.odb $(FLOW_COMMON) flow/eco_1_5.tcl flow/eco_route.tcl flow/eco_route_top.tcl flow/eco_check.tcl flow/open_nets.py flow/eco_keep.tcl,$(DONT_USE) $(ECO_CORES) $(ECO15_TOP_LAYER))
