@@ -150,8 +150,9 @@ Second review
        receiver has the same problem with a cut block.
      - high
      - After a reset the residual port discards beats until one has
-       ``res_first``. The level receiver discards a partial block and any
-       unpaired decision when it resets the lane.
+       ``res_first``. The level receiver discards every block of level beats,
+       complete or partial, and every unpaired decision word when it resets
+       the lane.
      - Bench run ``core_reset`` (reset mid-CU and mid-readout, following CUs
        compared bit for bit). Passing.
    * - S5

@@ -72,7 +72,10 @@ Clocks
 
 ``clk`` enters at the middle of the south edge. ``cfg_clk`` is asynchronous
 to ``clk`` and enters on the south edge too. The lane needs no relation
-between the two clocks.
+between the two clocks, given the configuration reset's minimum of 4 cycles
+of each clock (section Resets). At the func mode's clocks a register access
+takes 3 to 4 ``cfg_clk`` cycles to its acknowledge, and more at other ratios,
+since the core's part counts ``clk`` edges.
 
 The lanes and the mode-decision block are balanced to one arrival. A lane's
 port budgets count from the mean clock arrival at its port registers, so the
@@ -315,12 +318,15 @@ idle the clocks running with no CU.
 Resets
 ------
 
-Both resets are asynchronous at the pins and synchronized inside, and either
-can come alone or be released first. Hold ``rst_n`` low for at least 16
-``clk`` cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles, with both
-clocks running. ``res_ready`` rises no later than the fourth ``clk`` edge after
-``rst_n`` rises. The entropy coder must discard a partial block of level
-beats, and any decision word that has no block yet, when it resets the lane.
+Both resets are asynchronous at the pins and synchronized inside. At power-up
+both resets must be asserted, and ``rst_n`` must not rise before ``cfg_rst_n``
+has been low for its minimum length. After that either can come alone or be
+released first. Hold ``rst_n`` low for at least 16 ``clk`` cycles, and
+``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles and at least 4 ``clk``
+cycles, with both clocks running. ``res_ready`` rises no later than the fourth
+``clk`` edge after ``rst_n`` rises. The entropy coder must discard every block
+of level beats, complete or partial, and every decision word that it has not
+yet paired, when it resets the lane.
 What each reset does to an access in flight is given in the interface
 specification (section Resets).
 
@@ -329,20 +335,20 @@ from the third ``clk`` edge after ``rst_n`` falls (at power-up, the third
 edge with ``rst_n`` low) through the second edge after it rises. So with
 ``rst_n`` held low at power-up, and both clocks running, the nine macros draw
 no read current and no store is written at an address that the reset leaves
-unknown. In the first two edges an access already issued still completes. At
-the first edge after the reset the five memories whose enables reset to 1
-make one read, whose data nothing uses (``sram-reset-miss-1`` shows release
-1.2 clocking them through every reset). In a gate-level simulation of the
-block assert ``cfg_rst_n`` with ``rst_n`` at power-up: the unreset register
-port otherwise leaves ``res_ready`` unknown in gates.
+unknown (``sram-reset-miss-1`` shows release 1.2 clocking five of them
+through every reset). In the first two edges an access already issued still
+completes. At the first edge after the reset the five memories whose enables
+reset to 1 (``u_ls0`` to ``u_ls3`` and ``u_drs``) are not clocked either,
+since the store reset holds their gates closed one edge longer; releases
+1.4.1 and earlier read each of them once there, and nothing used the data.
 
 Register programming
 --------------------
 
 The tables reset to usable values, and ``CTRL.HOLD`` resets to 0, so the lane
 takes CUs as soon as the core reset ends. ROUND and the three rate tables
-(``0x03`` and ``0x10`` to ``0x69``) take a write only while the lane holds
-and is idle. To load them, software does this:
+(``0x03`` and the listed addresses from ``0x10`` to ``0x69``) take a write
+only while the lane holds and is idle. To load them, software does this:
 
 #. Write 1 to ``CTRL`` (``0x01``). The lane takes no new CU from then on.
 #. Read ``STATUS`` (``0x02``) until ``IDLE`` (bit 0) is 1.

@@ -95,15 +95,23 @@ request is presented to the core only until the core's acknowledge returns,
 and the lane takes the next request only after the core's acknowledge has
 fallen again. So a late acknowledge can never answer a later access.
 
-An access takes 3 to 4 ``cfg_clk`` cycles from the edge that samples
-``cfg_req`` high to ``cfg_ack``, and ``cfg_ack`` falls at the first edge that
-samples ``cfg_req`` low.
+In the core an access is timed from edge C, the first ``clk`` edge after the
+``cfg_clk`` edge that samples ``cfg_req`` high, at which the request
+synchronizer's first stage captures the request. The access is performed in
+the cycle from C+1 to C+2: the read data and ``STATUS.DROPPED`` are loaded at
+C+2, and the register file (CTRL, ROUND and the tables) is written at C+3.
+
+At the func mode's clocks an access takes 3 to 4 ``cfg_clk`` cycles from the
+edge that samples ``cfg_req`` high to ``cfg_ack``. The core's part counts
+``clk`` edges, so at other clock ratios it takes more. ``cfg_ack`` falls at the
+first edge that samples ``cfg_req`` low.
 
 Registers
 ---------
 
 Addresses are word addresses. Bits that a register does not define read 0 and
-ignore writes, and so do addresses that the table does not list.
+ignore writes. An address that the table does not list reads 0, and a write to
+it is ignored and sets nothing.
 
 =========  ================  ======  =============  =========================================================
 Address    Name              Access  Reset          Contents
@@ -135,20 +143,23 @@ be taken.
 Writes while CUs are in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ROUND and the three rate tables (``0x03`` and ``0x10`` to ``0x69``) take a
-write only while ``CTRL.HOLD`` is 1 and ``STATUS.IDLE`` is 1. Otherwise the
-write is dropped and ``STATUS.DROPPED`` is set, and it stays set until a write
-to STATUS with bit 1 high clears it. This keeps every CU's four sizes on one
+ROUND and the three rate tables (``0x03`` and the listed addresses from
+``0x10`` to ``0x69``) take a write only while ``CTRL.HOLD`` is 1 and
+``STATUS.IDLE`` is 1. Otherwise the write is dropped and ``STATUS.DROPPED`` is
+set, and it stays set until a write to STATUS with bit 1 high clears it. This keeps every CU's four sizes on one
 set of tables. To change the tables, software sets HOLD, polls STATUS until
 IDLE is 1, writes the tables and clears HOLD.
 
-CTRL takes a write at any time. HOLD stops only the first beat of a CU. A CU
-whose first beat is taken in the same cycle as the write that sets HOLD is
+CTRL takes a write at any time. HOLD stops only the first beat of a CU. A new
+HOLD decides ``res_ready`` between CUs from the cycle after edge C+5 (section
+Register port), so a CU whose first beat is taken at C+5 or earlier is
 processed, and software sees it through IDLE.
 
-A read of STATUS or CU_COUNT returns the value in the core cycle in which the
-access is performed. A decision word taken in that cycle is counted in the next
-read. A write to a read-only register is ignored and sets nothing.
+A read returns the registers as they are in the cycle from C+1 to C+2, and a
+write to ROUND or a table is judged against HOLD and IDLE in that cycle. A
+decision word counts in CU_COUNT and IDLE from the edge after the one that
+takes it, so one taken at C+1 or later is counted in the next read. A write to
+a read-only register is ignored and sets nothing.
 
 Resets
 ------
@@ -189,15 +200,16 @@ releases 1.4.1 and earlier read each of them once at that edge).
 rises (while HOLD, which resets to 0, allows it). So a beat offered in the first
 cycle after the reset is taken within four cycles.
 
-A receiver of the level port discards a partial block of level beats, and any
-decision word that has no block yet, when it resets the lane.
+A receiver of the level and decision ports discards every block of level
+beats, complete or partial, and every decision word that it has not yet
+paired, when it resets the lane.
 
 Configuration reset (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles. It resets only
-the configuration side of the register port: ``cfg_ack`` is low and
-``cfg_rdata`` is 0 while it is in effect. The register file and the core are
+``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles and at least 4
+``clk`` cycles. It resets only the configuration side of the register port:
+``cfg_ack`` is low and ``cfg_rdata`` is 0 while it is in effect. The register file and the core are
 not affected. An access that the core has already performed keeps its effect,
 but the requester gets no acknowledge for it. If ``cfg_req`` is still high
 after the reset, the access is taken as a new one and performed again once the
@@ -206,7 +218,9 @@ core's acknowledge is low.
 Both resets
 ~~~~~~~~~~~
 
-Asserted together, the effects add. Either can be released first.
+Asserted together, the effects add. At power-up both resets must be asserted,
+and ``rst_n`` must not rise before ``cfg_rst_n`` has been low for its minimum
+length. After that either can come alone or be released first.
 
 Modes
 -----

@@ -228,14 +228,14 @@ buffer has one writer or one reader in a slot, except at a slot hand-over,
 where the two alternate. The input unit writes a residual buffer only before
 its CU's S1. The level store of a size is written by the pairs of the slot
 that quantizes that size, which leave until 49 cycles into the next slot. In
-those cycles the next slot writes another store, the S4 copy has not started
-(it waits for the 8x8 decisions) and the level port reads only after the root
+those cycles the next slot writes another store, the copy of chosen levels has
+not started (it waits for the 8x8 decisions) and the level port reads only after the root
 decision. So no single-port memory has two users in one cycle.
 
-During S4 the 8x8 and 16x16 decisions are already known, and the lane copies
-the chosen 8x8 and 4x4 levels of every split 16x16 node into the 16-point
-store (at most 256 words), while the 16, 8 and 4-point stores are otherwise
-idle. After the root decision the level port reads the 32-point store if the
+Once the 8x8 and 16x16 decisions are known, in S4 or before it while S4
+waits, the lane copies the chosen 8x8 and 4x4 levels of every split 16x16
+node into the 16-point store (at most 256 words), while the 16, 8 and 4-point
+stores are otherwise idle; the level readout pauses while the copy runs. After the root decision the level port reads the 32-point store if the
 root does not split and the 16-point store if it does.
 
 Hold rules
@@ -697,13 +697,17 @@ back through a two-flop synchronizer on ``cfg_clk``. The access itself
 (``port_we``, ``port_addr`` and ``port_wdata``) is held in ``cfg_clk``
 flip-flops that are loaded on the same edge that raises ``port_req``.
 
-The core acts on the access in the cycle after the synchronizer's second stage
-goes high, so a register is written two ``clk`` edges after the edge at which
-the first stage captured the request. That first stage can capture the request
-as soon as it arrives, so the held access must reach every core register less
-than two core cycles after the request reaches the synchronizer. With both
-launched on one ``cfg_clk`` edge and the request's own path counted as zero,
-the budget is:
+Let C be the ``clk`` edge at which the synchronizer's first stage captures the
+request. The core performs the access in the cycle from C+1 to C+2, after the
+second stage has gone high: ``STATUS.DROPPED``, the acknowledge, the read data
+and the write strobe are loaded at C+2, and the register file (CTRL, ROUND and
+the tables) is written on its gated clock at C+3. Admission and ``res_ready``
+are registered behind ``CTRL.HOLD``, so a new HOLD decides ``res_ready``
+between CUs from the cycle after edge C+5. The first stage can capture the
+request as soon as it arrives, and the registers loaded at C+2 already use the
+held access, so it must reach every core register less than two core cycles
+after the request reaches the synchronizer. With both launched on one
+``cfg_clk`` edge and the request's own path counted as zero, the budget is:
 
 ==========================================  ========
 Item                                        ps

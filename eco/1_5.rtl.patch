@@ -1,8 +1,33 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index afe3e1c..94c1d60 100644
+index afe3e1c..23abf07 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -108,7 +108,7 @@ ignore writes, and so do addresses that the table does not list.
+@@ -95,20 +95,28 @@ request is presented to the core only until the core's acknowledge returns,
+ and the lane takes the next request only after the core's acknowledge has
+ fallen again. So a late acknowledge can never answer a later access.
+ 
+-An access takes 3 to 4 ``cfg_clk`` cycles from the edge that samples
+-``cfg_req`` high to ``cfg_ack``, and ``cfg_ack`` falls at the first edge that
+-samples ``cfg_req`` low.
++In the core an access is timed from edge C, the first ``clk`` edge after the
++``cfg_clk`` edge that samples ``cfg_req`` high, at which the request
++synchronizer's first stage captures the request. The access is performed in
++the cycle from C+1 to C+2: the read data and ``STATUS.DROPPED`` are loaded at
++C+2, and the register file (CTRL, ROUND and the tables) is written at C+3.
++
++At the func mode's clocks an access takes 3 to 4 ``cfg_clk`` cycles from the
++edge that samples ``cfg_req`` high to ``cfg_ack``. The core's part counts
++``clk`` edges, so at other clock ratios it takes more. ``cfg_ack`` falls at the
++first edge that samples ``cfg_req`` low.
+ 
+ Registers
+ ---------
+ 
+ Addresses are word addresses. Bits that a register does not define read 0 and
+-ignore writes, and so do addresses that the table does not list.
++ignore writes. An address that the table does not list reads 0, and a write to
++it is ignored and sets nothing.
+ 
  =========  ================  ======  =============  =========================================================
  Address    Name              Access  Reset          Contents
  =========  ================  ======  =============  =========================================================
@@ -11,7 +36,7 @@ index afe3e1c..94c1d60 100644
  0x01       CTRL              RW      0x0            bit 0 HOLD: take no new CU
  0x02       STATUS            RO/W1C  0x1            bit 0 IDLE (RO), bit 1 DROPPED (W1C)
  0x03       ROUND             RW      171            bits 8:0, quantizer rounding offset in 1/512
-@@ -125,7 +125,8 @@ The reset values of ``LEVEL_RATE[0..15]`` are 24, 80, 144, 192, 232, 264, 296,
+@@ -125,7 +133,8 @@ The reset values of ``LEVEL_RATE[0..15]`` are 24, 80, 144, 192, 232, 264, 296,
  328, 352, 376, 400, 424, 448, 472, 496 and 544. Rate is in 1/32 bit.
  
  ID's revision is set in metal, so it tells apart blocks that differ only in
@@ -21,7 +46,40 @@ index afe3e1c..94c1d60 100644
  
  ``STATUS.IDLE`` is 1 when the lane holds no CU: none is partly received,
  being processed, or waiting for its decision word or its last level beat to
-@@ -179,6 +180,11 @@ complete normally. While it is in effect:
+@@ -134,20 +143,23 @@ be taken.
+ Writes while CUs are in flight
+ ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+ 
+-ROUND and the three rate tables (``0x03`` and ``0x10`` to ``0x69``) take a
+-write only while ``CTRL.HOLD`` is 1 and ``STATUS.IDLE`` is 1. Otherwise the
+-write is dropped and ``STATUS.DROPPED`` is set, and it stays set until a write
+-to STATUS with bit 1 high clears it. This keeps every CU's four sizes on one
++ROUND and the three rate tables (``0x03`` and the listed addresses from
++``0x10`` to ``0x69``) take a write only while ``CTRL.HOLD`` is 1 and
++``STATUS.IDLE`` is 1. Otherwise the write is dropped and ``STATUS.DROPPED`` is
++set, and it stays set until a write to STATUS with bit 1 high clears it. This keeps every CU's four sizes on one
+ set of tables. To change the tables, software sets HOLD, polls STATUS until
+ IDLE is 1, writes the tables and clears HOLD.
+ 
+-CTRL takes a write at any time. HOLD stops only the first beat of a CU. A CU
+-whose first beat is taken in the same cycle as the write that sets HOLD is
++CTRL takes a write at any time. HOLD stops only the first beat of a CU. A new
++HOLD decides ``res_ready`` between CUs from the cycle after edge C+5 (section
++Register port), so a CU whose first beat is taken at C+5 or earlier is
+ processed, and software sees it through IDLE.
+ 
+-A read of STATUS or CU_COUNT returns the value in the core cycle in which the
+-access is performed. A decision word taken in that cycle is counted in the next
+-read. A write to a read-only register is ignored and sets nothing.
++A read returns the registers as they are in the cycle from C+1 to C+2, and a
++write to ROUND or a table is judged against HOLD and IDLE in that cycle. A
++decision word counts in CU_COUNT and IDLE from the edge after the one that
++takes it, so one taken at C+1 or later is counted in the next read. A write to
++a read-only register is ignored and sets nothing.
+ 
+ Resets
+ ------
+@@ -179,19 +191,25 @@ complete normally. While it is in effect:
    either the value before or the reset value. The handshake itself always
    completes once.
  
@@ -33,10 +91,61 @@ index afe3e1c..94c1d60 100644
  ``res_ready`` rises no later than the fourth ``clk`` edge after ``rst_n``
  rises (while HOLD, which resets to 0, allows it). So a beat offered in the first
  cycle after the reset is taken within four cycles.
+ 
+-A receiver of the level port discards a partial block of level beats, and any
+-decision word that has no block yet, when it resets the lane.
++A receiver of the level and decision ports discards every block of level
++beats, complete or partial, and every decision word that it has not yet
++paired, when it resets the lane.
+ 
+ Configuration reset (``cfg_rst_n``)
+ ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+ 
+-``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles. It resets only
+-the configuration side of the register port: ``cfg_ack`` is low and
+-``cfg_rdata`` is 0 while it is in effect. The register file and the core are
++``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles and at least 4
++``clk`` cycles. It resets only the configuration side of the register port:
++``cfg_ack`` is low and ``cfg_rdata`` is 0 while it is in effect. The register file and the core are
+ not affected. An access that the core has already performed keeps its effect,
+ but the requester gets no acknowledge for it. If ``cfg_req`` is still high
+ after the reset, the access is taken as a new one and performed again once the
+@@ -200,7 +218,9 @@ core's acknowledge is low.
+ Both resets
+ ~~~~~~~~~~~
+ 
+-Asserted together, the effects add. Either can be released first.
++Asserted together, the effects add. At power-up both resets must be asserted,
++and ``rst_n`` must not rise before ``cfg_rst_n`` has been low for its minimum
++length. After that either can come alone or be released first.
+ 
+ Modes
+ -----
 diff --git a/doc/spec.rst b/doc/spec.rst
-index d1ba045..0ba6dcf 100644
+index d1ba045..3b60794 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
+@@ -228,14 +228,14 @@ buffer has one writer or one reader in a slot, except at a slot hand-over,
+ where the two alternate. The input unit writes a residual buffer only before
+ its CU's S1. The level store of a size is written by the pairs of the slot
+ that quantizes that size, which leave until 49 cycles into the next slot. In
+-those cycles the next slot writes another store, the S4 copy has not started
+-(it waits for the 8x8 decisions) and the level port reads only after the root
++those cycles the next slot writes another store, the copy of chosen levels has
++not started (it waits for the 8x8 decisions) and the level port reads only after the root
+ decision. So no single-port memory has two users in one cycle.
+ 
+-During S4 the 8x8 and 16x16 decisions are already known, and the lane copies
+-the chosen 8x8 and 4x4 levels of every split 16x16 node into the 16-point
+-store (at most 256 words), while the 16, 8 and 4-point stores are otherwise
+-idle. After the root decision the level port reads the 32-point store if the
++Once the 8x8 and 16x16 decisions are known, in S4 or before it while S4
++waits, the lane copies the chosen 8x8 and 4x4 levels of every split 16x16
++node into the 16-point store (at most 256 words), while the 16, 8 and 4-point
++stores are otherwise idle; the level readout pauses while the copy runs. After the root decision the level port reads the 32-point store if the
+ root does not split and the 16-point store if it does.
+ 
+ Hold rules
 @@ -677,11 +677,16 @@ clock edge. This changes only accesses that the reset discards anyway:
    and one taken at the second edge is not written.
  
@@ -59,7 +168,32 @@ index d1ba045..0ba6dcf 100644
  
  Register port crossing
  ----------------------
-@@ -802,6 +807,18 @@ the eight low bits of ``port_rdata`` loads its version bit when an access to ID
+@@ -692,13 +697,17 @@ back through a two-flop synchronizer on ``cfg_clk``. The access itself
+ (``port_we``, ``port_addr`` and ``port_wdata``) is held in ``cfg_clk``
+ flip-flops that are loaded on the same edge that raises ``port_req``.
+ 
+-The core acts on the access in the cycle after the synchronizer's second stage
+-goes high, so a register is written two ``clk`` edges after the edge at which
+-the first stage captured the request. That first stage can capture the request
+-as soon as it arrives, so the held access must reach every core register less
+-than two core cycles after the request reaches the synchronizer. With both
+-launched on one ``cfg_clk`` edge and the request's own path counted as zero,
+-the budget is:
++Let C be the ``clk`` edge at which the synchronizer's first stage captures the
++request. The core performs the access in the cycle from C+1 to C+2, after the
++second stage has gone high: ``STATUS.DROPPED``, the acknowledge, the read data
++and the write strobe are loaded at C+2, and the register file (CTRL, ROUND and
++the tables) is written on its gated clock at C+3. Admission and ``res_ready``
++are registered behind ``CTRL.HOLD``, so a new HOLD decides ``res_ready``
++between CUs from the cycle after edge C+5. The first stage can capture the
++request as soon as it arrives, and the registers loaded at C+2 already use the
++held access, so it must reach every core register less than two core cycles
++after the request reaches the synchronizer. With both launched on one
++``cfg_clk`` edge and the request's own path counted as zero, the budget is:
+ 
+ ==========================================  ========
+ Item                                        ps
+@@ -802,6 +811,18 @@ the eight low bits of ``port_rdata`` loads its version bit when an access to ID
  is performed, and the old logic otherwise. That is
  ``D = select ? version : D_old`` with
  ``select = req_seen & ~port_ack & (port_addr == ID)``, 13 gates in all.

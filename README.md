@@ -490,11 +490,12 @@ which made one transient copy of release 1.3's sources with a wrong
 specification (its RTL and tests were right, so no result changed); the
 copy now fails on that message and on fuzz (`eco-copy-fault-1`).
 
-Open in release 1.3 and weaknesses found on the way: on a netlist the
-four-state check needs `cfg_rst_n` asserted with `rst_n` at power-up, since
-the unreset configuration side otherwise makes `res_ready` unknown in gates.
-After a reset the five memories whose enables reset to 1 still make one
-read, at the first edge at which the reset is no longer in effect, at an
+At power-up both resets must be asserted, and `rst_n` must not rise before
+`cfg_rst_n` has been low for its minimum length (interface specification,
+section Both resets).
+
+Open in release 1.3 and weaknesses found on the way: after a reset the five
+memories whose enables reset to 1 still make one read, at the first edge at which the reset is no longer in effect, at an
 address left from before it. The ECO's own routing check keeps only markers
 that involve a changed net. In `eco-route-check-1` it also found 149 markers
 among held nets that sign-off's routing check does not report (`signoff-9`
