@@ -425,6 +425,17 @@ bench_sizes:
 
 ci: model bench bench_sizes check_xstate check_floorplan early equiv_eco equiv_1_4_1 equiv_1_5
 
+# The macro check derate of each constraint file, measured by scripts/macro_checks.py on a small
+# design whose checks are known (50 ps without the derate, 55 ps with it)
+macro_checks_probe:
+	@mkdir -p build/macro_checks_probe
+	for sdc in constraints/*.sdc; do \
+	  name=$$(basename $$sdc .sdc); \
+	  $(PYTHON) scripts/macro_checks_probe.py --sdc $$sdc --out build/macro_checks_probe/$$name > build/macro_checks_probe/$$name.out 2>&1; \
+	  status=$$?; echo "$$name: $$(tail -n 1 build/macro_checks_probe/$$name.out)"; [ $$status = 0 ] || exit 1; \
+	done
+.PHONY: macro_checks_probe
+
 # The bound checkers, each shown to fail on one injected fault
 check_checkers:
 	sh tb/checker_faults.sh --out build/checker_faults
@@ -515,7 +526,7 @@ power_quarter power_idle: power_%: $(FINAL_TARGET)
 # The project's own checks
 OWN_CHECKS = $(if $(GRADE),,check_synth) check_outline check_vt check_layers check_clock_tree check_power_ratio \
   check_scan check_xstate $(if $(filter 1.3 $(GRADE),$(BLOCK)),check_xstate_netlist check_probes_netlist) \
-  $(if $(filter 1.4.1 1.5,$(BLOCK)),check_spares) $(if $(filter 1.5,$(BLOCK)),check_metal_only)
+  $(if $(filter 1.4.1 1.5,$(BLOCK)),check_spares) $(if $(filter 1.5,$(BLOCK)),check_metal_only macro_checks_probe)
 own_checks: $(OWN_CHECKS)
 .PHONY: signoff signoff_run power_quarter power_idle own_checks $(OWN_CHECKS) check_xstate_netlist check_probes_netlist
 
@@ -553,6 +564,22 @@ check_metal_only_fault:
 	  --top-layer M5 > build/check_metal_only_fault_top.out; status=$$?; grep "^FAIL masks_top_layer" build/check_metal_only_fault_top.out; \
 	  test $$status -ne 0 && grep -q "^FAIL masks_top_layer: [1-9]" build/check_metal_only_fault_top.out
 .PHONY: check_metal_only check_metal_only_fault
+
+# Setup and hold at every SRAM input pin, in both modes and under both limits of the grade, at SS,
+# TT and FF on sign-off's parasitics: with the constraints as the block was built (no check derate
+# on the macros) and with the repository's, against sign-off's own tables of the latter. It reports
+# figures and judges nothing; sign-off's slack check does that.
+MACRO_CHECKS = $(PYTHON) scripts/macro_checks.py $(FINAL)/6_final.odb --parasitics $(SIGNOFF_OUT)/rqt_lane/parasitics
+macro_checks: $(BUILT_SDCS)
+	$(if $(GRADE),,@echo "macro_checks is the grade's, BLOCK=1.4, 1.4.1 or 1.5"; exit 1)
+	@mkdir -p $(CHECK_OUT)/macro_checks
+	$(MACRO_CHECKS) --sdc built=$(BUILT_SDC_DIR)/$(FUNC_SDC) --sdc derated=$(FUNC_SDC) \
+	  --signoff derated=$(SIGNOFF_OUT)/rqt_lane:func --out $(CHECK_OUT)/macro_checks/func > $(CHECK_OUT)/macro_checks/func.txt; status=$$?; cat $(CHECK_OUT)/macro_checks/func.txt; exit $$status
+	$(MACRO_CHECKS) --sdc built=$(BUILT_SDC_DIR)/constraints/rqt_lane.func.sdc --sdc derated=constraints/rqt_lane.func.sdc \
+	  --signoff derated=$(SIGNOFF_OUT)/$(SIGNOFF_1000):func --out $(CHECK_OUT)/macro_checks/func_1000 > $(CHECK_OUT)/macro_checks/func_1000.txt; status=$$?; cat $(CHECK_OUT)/macro_checks/func_1000.txt; exit $$status
+	$(MACRO_CHECKS) --sdc built=$(BUILT_SDC_DIR)/constraints/rqt_lane.shift.sdc --sdc derated=constraints/rqt_lane.shift.sdc \
+	  --signoff derated=$(SIGNOFF_OUT)/rqt_lane:shift --out $(CHECK_OUT)/macro_checks/shift > $(CHECK_OUT)/macro_checks/shift.txt; status=$$?; cat $(CHECK_OUT)/macro_checks/shift.txt; exit $$status
+.PHONY: macro_checks
 
 # Spare clusters: every standard cell within 30 um of one, each with its mix and ties
 check_spares: $(FINAL_TARGET)

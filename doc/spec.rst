@@ -751,8 +751,11 @@ Item                                        1.0 GHz       1.143 GHz
 a CU, back to back                          2.048 us      1.792 us
 ==========================================  ============  ============
 
-Setup uncertainty (30 ps), hold uncertainty (8 ps), the 5% OCV derate (10%
-on the SRAMs) and the corners stay. The port budgets stay in time, because
+Setup uncertainty (30 ps), hold uncertainty (8 ps), the 5% OCV derate and
+the corners stay. The SRAM macros, whose views are typical only, get twice
+the derate: their delay arcs are derated by 10% early and late, and their
+setup and hold checks are lengthened by 10% (``-cell_check`` 1.10, early and
+late), so the 50 ps checks count as 55 ps in every mode and corner. The port budgets stay in time, because
 the neighbours' budgets include a channel's wire, which does not shrink with
 the period: 400 ps on the residual port and 500 ps on the level and decision
 ports, counted from the mean clock arrival at the port registers. A

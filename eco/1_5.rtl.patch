@@ -122,7 +122,7 @@ index afe3e1c..23abf07 100644
  Modes
  -----
 diff --git a/doc/spec.rst b/doc/spec.rst
-index d1ba045..3b60794 100644
+index d1ba045..a15e6f4 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -228,14 +228,14 @@ buffer has one writer or one reader in a slot, except at a slot hand-over,
@@ -193,7 +193,21 @@ index d1ba045..3b60794 100644
  
  ==========================================  ========
  Item                                        ps
-@@ -802,6 +811,18 @@ the eight low bits of ``port_rdata`` loads its version bit when an access to ID
+@@ -742,8 +751,11 @@ Item                                        1.0 GHz       1.143 GHz
+ a CU, back to back                          2.048 us      1.792 us
+ ==========================================  ============  ============
+ 
+-Setup uncertainty (30 ps), hold uncertainty (8 ps), the 5% OCV derate (10%
+-on the SRAMs) and the corners stay. The port budgets stay in time, because
++Setup uncertainty (30 ps), hold uncertainty (8 ps), the 5% OCV derate and
++the corners stay. The SRAM macros, whose views are typical only, get twice
++the derate: their delay arcs are derated by 10% early and late, and their
++setup and hold checks are lengthened by 10% (``-cell_check`` 1.10, early and
++late), so the 50 ps checks count as 55 ps in every mode and corner. The port budgets stay in time, because
+ the neighbours' budgets include a channel's wire, which does not shrink with
+ the period: 400 ps on the residual port and 500 ps on the level and decision
+ ports, counted from the mean clock arrival at the port registers. A
+@@ -802,6 +814,18 @@ the eight low bits of ``port_rdata`` loads its version bit when an access to ID
  is performed, and the old logic otherwise. That is
  ``D = select ? version : D_old`` with
  ``select = req_seen & ~port_ack & (port_addr == ID)``, 13 gates in all.

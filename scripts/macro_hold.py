@@ -48,6 +48,45 @@ def liberty_views(kit_corner):
 
 # Session
 
+def require_timing_inputs(tcl):
+    """Both clocks propagated and every loaded net carrying its extracted wire, in a session's timer."""
+    for clock in ("clk", "cfg_clk"):
+        if tcl(f"get_property [get_clocks {clock}] is_propagated") != "1":
+            raise MeasureError(f"clock {clock} is not propagated")
+
+    report = tcl("with_output_to_variable ::annotation {report_parasitic_annotation -report_unannotated}; set ::annotation")
+    unannotated = [line.split()[0] for line in report.splitlines() if line.startswith(" ") and line.split()]
+    loaded = []
+    for name in unannotated:
+        loads = tcl(f"""
+            set pin [get_pins -quiet {{{name}}}]
+            set net [expr {{[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet {{{name}}}]}}]
+            expr {{[llength $net] == 1 ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}}
+        """)
+        if loads != "0":
+            loaded.append(name)
+    if loaded:
+        raise MeasureError(f"{len(loaded)} loaded drivers have no parasitics, such as {loaded[:3]}")
+    print(f"parasitics: {len(unannotated)} unannotated drivers, none with a load")
+
+
+def open_session():
+    """OpenROAD's technology, design and a Tcl caller that raises on an error, inside an openroad -python
+    session. The caller keeps the technology, which the design needs alive."""
+    import openroad
+
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+
+    def tcl(command):
+        # A Tcl error comes back as text, so every command is caught
+        if design.evalTclString(f"catch {{{command}}} ::measure_message") != "0":
+            raise MeasureError(f"{command.strip().splitlines()[0]} failed: {design.evalTclString('set ::measure_message')}")
+        return design.evalTclString("set ::measure_message")
+
+    return tech, design, tcl
+
+
 SESSION_TCL = r"""
 proc ps {seconds} {
   return [format %%.3f [expr {$seconds * 1e12}]]
@@ -90,16 +129,7 @@ puts "macro pins: [llength $macros] macros, $timed input pins timed, [llength $u
 
 
 def session(arguments):
-    import openroad
-
-    tech = openroad.Tech()
-    design = openroad.Design(tech)
-
-    def tcl(command):
-        # A Tcl error comes back as text, so every command is caught
-        if design.evalTclString(f"catch {{{command}}} ::measure_message") != "0":
-            raise MeasureError(f"{command.strip().splitlines()[0]} failed: {design.evalTclString('set ::measure_message')}")
-        return design.evalTclString("set ::measure_message")
+    tech, design, tcl = open_session()
 
     corners = arguments.corners.split(",")
     spefs = dict(entry.split("=", 1) for entry in arguments.spef)
@@ -124,25 +154,7 @@ def session(arguments):
     tcl("set ::clock_tree_built 1")
     tcl(f"source {{{arguments.sdc}}}")
     tcl(f"source {{{PROJECT}/flow/scan_free.tcl}}")
-    for clock in ("clk", "cfg_clk"):
-        if tcl(f"get_property [get_clocks {clock}] is_propagated") != "1":
-            raise MeasureError(f"clock {clock} is not propagated")
-
-    # Every loaded net must carry its extracted wire
-    report = tcl("with_output_to_variable ::annotation {report_parasitic_annotation -report_unannotated}; set ::annotation")
-    unannotated = [line.split()[0] for line in report.splitlines() if line.startswith(" ") and line.split()]
-    loaded = []
-    for name in unannotated:
-        loads = tcl(f"""
-            set pin [get_pins -quiet {{{name}}}]
-            set net [expr {{[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet {{{name}}}]}}]
-            expr {{[llength $net] == 1 ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}}
-        """)
-        if loads != "0":
-            loaded.append(name)
-    if loaded:
-        raise MeasureError(f"{len(loaded)} loaded drivers have no parasitics, such as {loaded[:3]}")
-    print(f"parasitics: {len(unannotated)} unannotated drivers, none with a load")
+    require_timing_inputs(tcl)
 
     print(tcl(SESSION_TCL % {"macros": " ".join(MACROS), "out": arguments.out, "corners": " ".join(corners),
                              "columns": " ".join(SESSION_COLUMNS)}))
@@ -181,34 +193,37 @@ def run_session(arguments, corners, out):
 
 # Sign-off
 
+def signoff_table(table):
+    """Each slack line of one sign-off endpoint table: (delay, check, endpoint, slack in ps)."""
+    if not table.is_file():
+        raise MeasureError(f"no sign-off timing table {table}")
+    with open(table) as stream:
+        for number, line in enumerate(stream, 1):
+            if not line.startswith("slack\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7 or fields[1] not in ("min", "max"):
+                raise MeasureError(f"{table}:{number}: cannot read the slack line")
+            try:
+                slack = round(float(fields[4]) * 1000, 3)
+            except ValueError:
+                raise MeasureError(f"{table}:{number}: cannot read the slack {fields[4]}") from None
+            yield fields[1], fields[2], fields[5], slack
+
+
 def signoff_slacks(folder, macro_names):
     """Worst hold slack of each macro pin in each corner over both modes, from sign-off's endpoint tables (ps)."""
     slacks = {}
     for corner in CORNERS.values():
         for mode in MODES:
             table = folder / "timing" / mode / corner / "sta.tsv"
-            if not table.is_file():
-                raise MeasureError(f"no sign-off timing table {table}")
             rows = 0
-            with open(table) as stream:
-                for number, line in enumerate(stream, 1):
-                    if not line.startswith("slack\t"):
-                        continue
-                    fields = line.rstrip("\n").split("\t")
-                    if len(fields) != 7 or fields[1] not in ("min", "max"):
-                        raise MeasureError(f"{table}:{number}: cannot read the slack line")
-                    if fields[1] != "min" or fields[2] != "hold":
-                        continue
-                    endpoint = fields[5]
-                    if endpoint.split("/", 1)[0] not in macro_names:
-                        continue
-                    try:
-                        slack = round(float(fields[4]) * 1000, 3)
-                    except ValueError:
-                        raise MeasureError(f"{table}:{number}: cannot read the slack {fields[4]}") from None
-                    key = (endpoint, corner)
-                    slacks[key] = min(slack, slacks.get(key, slack))
-                    rows += 1
+            for delay, check, endpoint, slack in signoff_table(table):
+                if delay != "min" or check != "hold" or endpoint.split("/", 1)[0] not in macro_names:
+                    continue
+                key = (endpoint, corner)
+                slacks[key] = min(slack, slacks.get(key, slack))
+                rows += 1
             if rows == 0:
                 raise MeasureError(f"{table} has no hold slack at a macro pin")
             print(f"sign-off {mode} {corner}: {rows} macro pins")
