@@ -65,10 +65,10 @@ foreach pin $pins {
   }
 }
 close $stream
-set report [open {%(report)s} w]
-puts $report [with_output_to_variable text {report_checks -to $pins -path_delay max -format full_clock_expanded -fields {slew cap input_pins} -digits 3}]
-puts $report [with_output_to_variable text {report_checks -to $pins -path_delay min -format full_clock_expanded -fields {slew cap input_pins} -digits 3}]
-close $report
+sta::redirect_file_begin {%(report)s}
+report_checks -to $pins -path_delay max -format full_clock_expanded -fields {slew cap input_pins} -digits 3
+report_checks -to $pins -path_delay min -format full_clock_expanded -fields {slew cap input_pins} -digits 3
+sta::redirect_file_end
 puts "macro pins: [llength $pins] input pins, $untimed without both a setup and a hold check"
 """
 
@@ -110,6 +110,9 @@ def run_session(arguments, label, sdc, corner):
     if result.returncode != 0 or "session of" not in text or not out.is_file() or not report.is_file():
         tail = [line for line in text.splitlines() if line.strip()][-1:] or ["no output"]
         raise MeasureError(f"session {label} {corner} failed ({result.returncode}): {tail[0]}")
+    paths = report.read_text()
+    if paths.count("slack (") != 2 or "library setup time" not in paths or "library hold time" not in paths:
+        raise MeasureError(f"session {label} {corner}: the report of the worst paths in {report} is not whole")
     lines = [line for line in text.splitlines() if line.startswith(("parasitics:", "macro pins:"))]
     if len(lines) != 2 or not lines[1].endswith(" 0 without both a setup and a hold check"):
         raise MeasureError(f"session {label} {corner}: {' / '.join(lines) or 'no pin count'}")

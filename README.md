@@ -222,12 +222,15 @@ Release 1.5's targets, from `signoff-26` on `eco-21` (release 1.5's RTL of
 commit b5830f1, its ECO stage and metal-only check of commit b7e1d8e, its
 sign-off configuration of commit 75672b4; later commits change records and
 documents) with its power runs `power-quarter-26` and `power-idle-26` and
-the own checks on the same database (`own-checks-16`):
+the own checks on the same database (`own-checks-16`). These runs timed the
+SRAM macros' input checks at the views' typical 50 ps, with the constraints
+before commit b5c3df7 (see Open in release 1.5):
 
 | Target | Limit | Release 1.5, 875 ps | Status |
 |---|---|---|---|
 | Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-27`) | met |
 | Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | met |
+| SRAM input setup and hold with the macros' checks lengthened by 10% (55 ps) | 0 | not measured yet on the block (the constraints since commit b5c3df7; `macro-checks-probe-1` shows the derate taking effect on a small design) | open |
 | Port budgets, crossings, slew, routing, LVS, DRC | as locked; clean | clean (worst slew 261.9 ps at SS) | met |
 | Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 275.0 / 42.7 ps | met |
 | SLVT share / static IR drop | 25% / 2% | 3.43% / 1.27% | met |
@@ -469,7 +472,24 @@ passed again on this commit with its power runs and own checks
 (`signoff-23`), with no stage of release 1.2 or of its ECO run again, and
 release 1.4.1's copy synthesizes with its stamp unchanged (`synth-141-2`).
 
-Open in release 1.5: its sign-off verdict is SIGNOFF OPEN, not PASS. The
+Open in release 1.5: the SRAM macros' setup and hold checks. The
+constraints had derated the macros' delay arcs by 10% but not their 50 ps
+setup and hold checks, which `-cell_check` alone scales, so every sign-off
+run of every release judged the macro inputs against the typical 50 ps. Since
+commit b5c3df7 the three constraint files lengthen those checks by 10%,
+early and late (55 ps), and `make macro_checks_probe` holds each file to it.
+The implementation stages of every release read the constraints as they were
+built (below), so no released block changes by it. Release 1.5 has not yet
+been timed or signed off with the derate: the machine's build folder was
+empty, and the rebuild of release 1.5 from committed files (`rebuild-2`) had
+reached detailed route when this was written, with synthesis byte for byte
+release 1.4's. Its figures above are those of `signoff-26` and `signoff-27`.
+The hold slack of the closest macro pin at FF in release 1.4's sign-off was
++9.18 ps (`macro-hold-1`), so the derate leaves it positive if nothing else
+changed, but that is reasoning, not a run. Releases 1.4.1, 1.4 and 1.3 are
+not signed off again with the derate.
+
+Also open in release 1.5: its sign-off verdict is SIGNOFF OPEN, not PASS. The
 goals of 0 cells added and 0 removed fail as sign-off counts them (2 and
 2), and stand under two `tool:` rows in `signoff/pending`: sign-off's cell
 count leaves out a cell with no signal connection, so the two revision
@@ -627,7 +647,18 @@ from a copy of the repository with the later releases' patches in `eco/`
 taken back, newest first: release 1.4.1 from `build/base-1.4.1/src` (`make
 base_copy_1_4_1`), releases 1.3 and 1.4 from `build/base-1.4/src` (`make
 base_copy_1_4`), releases 1.2 and 1.1.1 from `build/base-1.2/src` (`make
-base_copy`); see the release notes' "Sources of each release". The default
+base_copy`); see the release notes' "Sources of each release". The
+constraints in `constraints/` lengthen the SRAM macros' setup and hold checks
+by 10% since commit b5c3df7 (`eco/sram_check_derate.patch`), after every
+release's layout was made, so the implementation stages of every block
+(synthesis to the ECO stages) read the constraints with that patch taken
+back, which `make` writes into `build/constraints-built`; sign-off, the own
+checks, the hand-off and `make macro_checks` read the repository's. `make
+macro_checks` (after a sign-off run of the grade's block) times every SRAM
+input pin in each mode and under both limits at SS, TT and FF, with the
+constraints as built and with the repository's, and `make
+macro_checks_probe` (one of release 1.5's own checks) shows on a small
+design that each constraint file gives the macros 55 ps checks. The default
 block is release 1.5 (`BLOCK=1.5`): `make eco_synth_1_5` synthesizes the
 repository's RTL in `build/eco-1.5/synth`, `make eco_1_5` runs
 `flow/eco_1_5.tcl` on release 1.4.1's final database, then the routing
