@@ -45,7 +45,13 @@ detailed route 8, ECO stages 8), with the implementation stages reading the
 constraints as built. Synthesis gave release 1.4's netlist and database byte
 for byte (``1_2_yosys.v`` 9750b7a9e4d3..., ``1_synth.odb`` 9c03976a3050...,
 as in ``synth-base-2``). The repair after the clock tree ended at +10.118 ps
-(``grade-1``: +10.1 ps).
+(``grade-1``: +10.1 ps), and detailed route left 28,538 markers after its
+first pass, then 3,368, 2,136, 70, 5, 4, 4 and 0, ``route-8``'s counts pass
+for pass. On this machine (15 cores at 2.0 GHz) detailed route took about
+4 hours 20 minutes against ``route-8``'s 1 hour 50 minutes, at up to
+40.7 GB. The ECO stages of releases 1.4, 1.4.1 and 1.5 come next; until
+they end, release 1.5's database does not exist here, and nothing below was
+measured on the block.
 
 The derate on a small design
 ----------------------------

@@ -481,9 +481,11 @@ early and late (55 ps), and `make macro_checks_probe` holds each file to it.
 The implementation stages of every release read the constraints as they were
 built (below), so no released block changes by it. Release 1.5 has not yet
 been timed or signed off with the derate: the machine's build folder was
-empty, and the rebuild of release 1.5 from committed files (`rebuild-2`) had
-reached detailed route when this was written, with synthesis byte for byte
-release 1.4's. Its figures above are those of `signoff-26` and `signoff-27`.
+empty, and the rebuild of release 1.5 from committed files (`rebuild-2`,
+`make eco_1_5`) has so far reproduced release 1.4's synthesis byte for byte
+and its detailed route's marker counts pass for pass (28,538 to 0, as
+`route-8`); the ECO stages of releases 1.4, 1.4.1 and 1.5 have not been run
+again yet. Its figures above are those of `signoff-26` and `signoff-27`.
 The hold slack of the closest macro pin at FF in release 1.4's sign-off was
 +9.18 ps (`macro-hold-1`), so the derate leaves it positive if nothing else
 changed, but that is reasoning, not a run. Releases 1.4.1, 1.4 and 1.3 are
