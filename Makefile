@@ -568,8 +568,12 @@ check_metal_only_fault:
 # Setup and hold at every SRAM input pin, in both modes and under both limits of the grade, at SS,
 # TT and FF on sign-off's parasitics: with the constraints as the block was built (no check derate
 # on the macros) and with the repository's, against sign-off's own tables of the latter. It reports
-# figures and judges nothing; sign-off's slack check does that.
-MACRO_CHECKS = $(PYTHON) scripts/macro_checks.py $(FINAL)/6_final.odb --parasitics $(SIGNOFF_OUT)/rqt_lane/parasitics
+# figures and judges nothing; sign-off's slack check does that. --free-gates moves the shift
+# enable's case value from the port to the scan flip-flops: under either mode's case analysis the
+# timer passes no edge through the always-on clock gates (enable or test enable held at 1), behind
+# which sit, among others, the registers that drive four macros' chip and write enables; the
+# comparison with sign-off's tables shows whether any slack moved by it.
+MACRO_CHECKS = $(PYTHON) scripts/macro_checks.py $(FINAL)/6_final.odb --parasitics $(SIGNOFF_OUT)/rqt_lane/parasitics --free-gates
 macro_checks: $(BUILT_SDCS)
 	$(if $(GRADE),,@echo "macro_checks is the grade's, BLOCK=1.4, 1.4.1 or 1.5"; exit 1)
 	@mkdir -p $(CHECK_OUT)/macro_checks

@@ -7,14 +7,19 @@ pin the session writes the worst setup and hold path's slack, required time and 
 library's setup or hold time with any check derate), and the timer's own report of the worst
 setup and hold path to a macro pin. The summary gives, for each file and corner, the number of
 pins timed, the worst slacks with their pins, required times and checks, and the pins below 0.
-With --signoff it also compares each slack with sign-off's endpoint tables, which must have been
-written from the same constraint file. Nothing here judges the block: a pin below 0 is reported,
+An input driven by a tie cell is listed as tied and not timed; any other input without both
+checks stops the script. Under either mode's case analysis OpenSTA passes no edge through the units' always-on clock gates,
+whose enable or test enable is then held at 1, and the registers behind them go untimed: with
+--free-gates the shift enable's case value is moved to the scan flip-flops' SE pins. With --signoff it also compares each slack with sign-off's endpoint tables, which must have
+been written from the same constraint file; a slack that this script has and the table lacks is
+listed, not compared. Nothing here judges the block: a pin below 0 is reported,
 and the script fails only when it cannot measure.
 """
 
 import argparse
 import csv
 import os
+import re
 import pathlib
 import subprocess
 import sys
@@ -22,13 +27,39 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from macro_hold import MACROS, PLATFORM, MeasureError, liberty_views, open_session, require_timing_inputs, signoff_table  # noqa: E402
+from macro_hold import MACROS, PLATFORM, PROJECT, MeasureError, liberty_views, open_session, require_timing_inputs, signoff_table  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve()
 CORNERS = ("SS", "TT", "FF")
 COLUMNS = ("check", "pin", "slack_ps", "arrival_ps", "required_ps", "margin_ps", "start")
 # Sign-off's tables give slack in ns to six places, this script in ps to three
 RESOLUTION = 0.001
+# Slacks missing from sign-off's table that are listed one by one, worst first
+LISTED = 10
+
+# OpenSTA passes no edge through a clock gate whose enable or test enable is held at a constant 1,
+# and the shift enable's case value holds one of the two at 1 on every always-on gate (enable =
+# inverted shift enable) in either mode. The case value is moved from the port to the SE pins of the
+# scan flip-flops, so that each flip-flop's data or scan input is timed as in the mode, and the gates'
+# pins are left free.
+FREE_GATES_TCL = r"""
+unset_case_analysis [get_ports scan_en]
+set flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+if {![llength $flops]} {
+  error "no scan flip-flop"
+}
+set_case_analysis %(value)s [get_pins -of_objects $flops -filter "name == SE"]
+puts "free gates: shift enable %(value)s on the SE pins of [llength $flops] scan flip-flops, clock gates free"
+"""
+
+
+def shift_enable_case(sdc):
+    """The case value that a constraint file gives the shift enable port."""
+    values = re.findall(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]", pathlib.Path(sdc).read_text(), re.M)
+    if len(values) != 1:
+        raise MeasureError(f"{sdc}: {len(values)} case values of scan_en, not one")
+    return values[0]
+
 
 SESSION_TCL = r"""
 proc ps {seconds} {
@@ -46,8 +77,16 @@ foreach master {%(macros)s} {
 }
 set stream [open {%(out)s} w]
 puts $stream [join {%(columns)s} \t]
-set untimed 0
+set untimed {}
+set tied 0
 foreach pin $pins {
+  # An input driven by a tie cell carries a constant and has no path to time
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    puts $stream [join [list tied [get_full_name $pin] {} {} {} {} [get_full_name $drivers]] \t]
+    incr tied
+    continue
+  }
   set found 0
   foreach {check delay} {setup max hold min} {
     foreach end [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
@@ -61,7 +100,7 @@ foreach pin $pins {
     }
   }
   if {$found != 2} {
-    incr untimed
+    lappend untimed [get_full_name $pin]
   }
 }
 close $stream
@@ -69,7 +108,7 @@ sta::redirect_file_begin {%(report)s}
 report_checks -to $pins -path_delay max -format full_clock_expanded -fields {slew cap input_pins} -digits 3
 report_checks -to $pins -path_delay min -format full_clock_expanded -fields {slew cap input_pins} -digits 3
 sta::redirect_file_end
-puts "macro pins: [llength $pins] input pins, $untimed without both a setup and a hold check"
+puts "macro pins: [llength $pins] input pins, $tied tied to a constant, [llength $untimed] without both a setup and a hold check[expr {[llength $untimed] ? ": [lrange $untimed 0 3]" : ""}]"
 """
 
 
@@ -85,6 +124,8 @@ def session(arguments):
     tcl(f"read_spef {{{arguments.spef}}}")
     tcl("set ::clock_tree_built 1")
     tcl(f"source {{{arguments.sdc}}}")
+    if arguments.free_gates:
+        tcl(FREE_GATES_TCL % {"value": shift_enable_case(arguments.sdc)})
     require_timing_inputs(tcl)
     print(tcl(SESSION_TCL % {"macros": " ".join(MACROS), "out": arguments.out, "report": arguments.report,
                              "columns": " ".join(COLUMNS)}))
@@ -99,6 +140,7 @@ def run_session(arguments, label, sdc, corner):
         path.unlink(missing_ok=True)
     command = ["openroad", "-python", "-no_splash", "-exit", "-threads", str(arguments.threads), str(HERE),
                "--session", "--corner", corner, str(arguments.odb), "--sdc", f"{label}={sdc}",
+               *(["--free-gates"] if arguments.free_gates else []),
                "--spef", str(arguments.parasitics / f"{corner}.spef"), "--out", str(arguments.out),
                "--session-out", str(out), "--session-report", str(report)]
     with open(log, "w") as stream:
@@ -142,6 +184,8 @@ def main():
     parser.add_argument("--signoff", action="append", default=[],
                         help="LABEL=FOLDER:MODE, a sign-off run whose endpoint tables of MODE were written from LABEL's file")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="folder for the tables, reports and logs")
+    parser.add_argument("--free-gates", action="store_true",
+                        help="move the shift enable's case value from the port to the scan flip-flops' SE pins")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
@@ -212,14 +256,25 @@ def main():
             parser.error(f"--signoff {entry}: give LABEL=FOLDER:MODE with a LABEL of --sdc")
         for corner in CORNERS:
             theirs = signoff_slacks(pathlib.Path(folder), mode, corner)
-            ours = measured[(label, corner)]
+            ours = {key: row for key, row in measured[(label, corner)].items() if key[0] in ("setup", "hold")}
+            if not theirs:
+                raise MeasureError(f"sign-off {mode} {corner}: no setup or hold slack in {folder}")
+            # A pin that this script times and sign-off's table leaves out is listed with this
+            # script's figures; it is not compared
             missing = sorted(key for key in ours if key not in theirs)
-            if missing:
-                raise MeasureError(f"sign-off {mode} {corner} has no slack for {len(missing)} pins, such as {missing[:2]}")
-            differences = [float(row["slack_ps"]) - theirs[key] for key, row in ours.items()]
+            differences = [float(row["slack_ps"]) - theirs[key] for key, row in ours.items() if key in theirs]
             worst = max(differences, key=abs)
             print(f"sign-off {mode} {corner} against {label}: {len(differences)} slacks, largest difference "
-                  f"{worst:+.3f} ps; {sum(1 for d in differences if abs(d) > RESOLUTION)} beyond {RESOLUTION} ps")
+                  f"{worst:+.3f} ps; {sum(1 for d in differences if abs(d) > RESOLUTION)} beyond {RESOLUTION} ps; "
+                  f"{len(missing)} slacks of this script not in sign-off's table")
+            for check in ("setup", "hold"):
+                rows = sorted((ours[key] for key in missing if key[0] == check), key=lambda row: float(row["slack_ps"]))
+                for row in rows[:LISTED]:
+                    print(f"  not in sign-off's table: {check} {row['pin']} {float(row['slack_ps']):+.3f} ps (required "
+                          f"{row['required_ps']}, check {row['margin_ps']}, from {row['start']})")
+                if len(rows) > LISTED:
+                    print(f"  not in sign-off's table: {len(rows) - LISTED} more {check} slacks, all above "
+                          f"{float(rows[LISTED - 1]['slack_ps']):+.3f} ps")
 
 
 if __name__ == "__main__":
