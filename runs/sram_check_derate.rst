@@ -84,3 +84,111 @@ required), as an early check derate below 1 must; told to expect
 50 ps of the derated file it counts 6 misses; and ``make
 macro_checks_probe`` stops on a copy of the shift constraints with the two
 lines removed.
+
+Release 1.4's block timed with the derate
+-----------------------------------------
+
+``rebuild-2`` went on from its stamps in a second session: release 1.4's
+final stage, then its ECO stage, which repeated ``eco-14`` (43 hold cells
+at the macro pins, 84 nets routed, one marker with a changed net after the
+first round and none after the second), then release 1.4.1's ECO stage. The
+derated constraints were then read on release 1.4's rebuilt block, the
+database from which releases 1.4.1 and 1.5 differ only in spare cells,
+revision cells and the wiring of their ECO nets; none of the 144 nets that
+their ECO stages route (131 and 18, one in both) is on a macro pin, clock
+pins included (counted on release 1.4.1's rebuilt database against the
+stages' lists of routed nets). Nets beside them can see other coupling.
+
+Sign-off's timing group on that database, ``signoff run
+signoff/rqt_lane_1143.toml -D variant=eco --only timing`` (``timing-derate-1``,
+875 ps) and the same with ``signoff/rqt_lane_1143_1000.toml``
+(``timing-derate-2``, the 1.0 GHz limits), passed all eight checks of the
+group in both, with SIGNOFF PARTIAL as a partial run must give::
+
+    figures: period_ns=0.875 setup_slack_ns=0.007863 hold_slack_ns=0.00418 ...
+    figures: period_ns=1 setup_slack_ns=0.13286 hold_slack_ns=0.00418 ...
+
+The block's worst hold is now a macro pin, ``u_out.u_ls0.u_macro/wd_in[56]``
+at FF, +4.18 ps against the +7.8 ps of the released sign-off (which was a
+register path and is unchanged); setup is unchanged.
+
+``make BLOCK=1.4 macro_checks`` timed the 608 timed SRAM inputs in each
+mode with the constraints as built and as now. Its first run
+(``macro-checks-1``) stopped, as it must when it cannot time a pin: of the
+665 macro inputs, 65 had no setup and hold check. 57 of them are driven by
+tie cells (unused address and data bits), which the script now lists as
+tied. The other 8 are the chip and write enables of ``u_rb0``, ``u_rb1``,
+``u_tb0`` and ``u_tb1``, whose registers sit behind the input unit's and
+the transform's always-on clock gates: the shift enable's case value holds
+each always-on gate's enable (the inverted shift enable) or its test enable
+at 1, and OpenSTA then passes no clock edge through the gate. Leaving the
+shift enable free, as the flow does (``macro-checks-2``), timed them and
+gave sign-off's functional slacks at every pin; the script now moves the
+case value from the port to the scan flip-flops' SE pins instead
+(``--free-gates``), which keeps each flip-flop's data or scan input as in
+the mode. ``macro-checks-3`` on release 1.4's block, every slack in ps:
+
+========================  ==========  ======================  ===================
+File, corner              Check       Built (50 ps)           Derated (55 ps)
+========================  ==========  ======================  ===================
+func 875 ps, SS           setup       +329.633 (1030.436)     +324.633 (1025.436)
+func 875 ps, FF           hold        +9.180 (227.239)        +4.180 (232.239)
+func 1.0 GHz, SS          setup       +454.633 (1155.436)     +449.633 (1150.436)
+func 1.0 GHz, FF          hold        +9.180                  +4.180
+shift, SS                 setup       +9454.633               +9449.633
+shift, FF                 hold        +9.180                  +4.180
+========================  ==========  ======================  ===================
+
+(required times in brackets). The worst setup pin is
+``u_out.u_ls2.u_macro/wd_in[2]`` from ``u_out.store_wdata[2]``, the worst
+hold pin ``u_out.u_ls0.u_macro/wd_in[56]`` from ``u_out.store_wdata[56]``;
+TT lies between (+475.526 ps setup and +26.216 ps hold, derated, at
+875 ps). Every one of the 608 pins moves by -5.000 ps (-4.998 to -5.001)
+in setup and hold at every corner, in every file, and none is below 0. The
+timer's own lines at the worst hold pin, FF, derated::
+
+                        55.000  232.239   library hold time
+                                232.239   data required time
+                                -236.419  data arrival time
+                                  4.180   slack (MET)
+
+In the functional files the script's 1,216 slacks at each corner equal
+sign-off's tables of ``timing-derate-1`` and ``timing-derate-2`` to
+0.001 ps. In the shift file 1,200 equal sign-off's; the other 16, the
+eight pins behind the always-on gates, are not in sign-off's shift tables
+at all (next section), and the script's figures for them are the
+functional ones (hold +5.329 ps at FF for ``u_rb0/ce_in``, the closest).
+
+So the derate is met on release 1.4's block without a repair, with 4.18 ps
+of hold left at the closest macro pin. Release 1.5's own figures come from
+its sign-off, which was not run in this session.
+
+Endpoints that sign-off's shift tables leave out
+------------------------------------------------
+
+Sign-off's shift tables of ``timing-derate-1`` at SS give no slack for 712
+endpoints that its functional tables time: the data and scan inputs of 228
+registers (199 data, 211 scan), 291 clock-gate enables, the eight SRAM
+enables above and the outputs ``dec_valid``, ``lvl_valid`` and
+``res_ready`` (none the other way). Most of those registers sit behind the
+always-on gates of the transform and the sequencer, where the shift mode's
+case value holds each gate's enable at 0 and its test enable at 1; other
+registers behind always-on gates held the same way are timed, and which
+rule leaves these out was not found. The same run's ``constrained`` check
+reports, for shift mode, no register clock pin without a clock and no
+unconstrained endpoint. So the shift mode's timing of those endpoints is
+not judged by sign-off, and nothing says so. This is open as a ``tool:``
+row in ``signoff/pending``. ``make macro_checks`` times the eight SRAM
+enables in shift mode (above); no own check stands in for the other 704.
+
+A trial in the project's own session (the same script given these
+endpoints, with the gates freed) timed the rest and found 16 hold misses at
+SS, all from the core inputs ``lvl_ready``, ``res_valid``, ``res_first`` and
+``dec_ready`` to registers' data inputs, the worst -177.4 ps to
+``u_out.lvl_valid``. In that session the constraints' input delays stood at
+the ideal clock edge, while sign-off's procedure places them at the clock's
+reference pin, which its shift table gives at 234.8 ps at SS; with that
+added, by reasoning and not by a run, the worst of the 16 would be about
++57 ps. The trial is therefore no stand-in, was dropped, and judges nothing;
+whether those paths meet hold in shift mode as sign-off would time them is
+not known.

@@ -230,7 +230,7 @@ before commit b5c3df7 (see Open in release 1.5):
 |---|---|---|---|
 | Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-27`) | met |
 | Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | met |
-| SRAM input setup and hold with the macros' checks lengthened by 10% (55 ps) | 0 | not measured yet on the block (the constraints since commit b5c3df7; `macro-checks-probe-1` shows the derate taking effect on a small design) | open |
+| SRAM input setup and hold with the macros' checks lengthened by 10% (55 ps) | 0 | on release 1.4's block, rebuilt, whose macro nets release 1.5 keeps: setup +324.6 ps (SS), hold +4.18 ps (FF, `u_ls0/wd_in[56]`), every one of the 608 timed pins 5.000 ps closer than with 50 ps checks, in both modes and under both limits (`macro-checks-3`, `timing-derate-1`, `timing-derate-2`); release 1.5's own block not yet timed with the derate | open |
 | Port budgets, crossings, slew, routing, LVS, DRC | as locked; clean | clean (worst slew 261.9 ps at SS) | met |
 | Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 275.0 / 42.7 ps | met |
 | SLVT share / static IR drop | 25% / 2% | 3.43% / 1.27% | met |
@@ -479,17 +479,20 @@ run of every release judged the macro inputs against the typical 50 ps. Since
 commit b5c3df7 the three constraint files lengthen those checks by 10%,
 early and late (55 ps), and `make macro_checks_probe` holds each file to it.
 The implementation stages of every release read the constraints as they were
-built (below), so no released block changes by it. Release 1.5 has not yet
-been timed or signed off with the derate: the machine's build folder was
-empty, and the rebuild of release 1.5 from committed files (`rebuild-2`,
-`make eco_1_5`) has so far reproduced release 1.4's synthesis byte for byte
-and its detailed route's marker counts pass for pass (28,538 to 0, as
-`route-8`); the ECO stages of releases 1.4, 1.4.1 and 1.5 have not been run
-again yet. Its figures above are those of `signoff-26` and `signoff-27`.
-The hold slack of the closest macro pin at FF in release 1.4's sign-off was
-+9.18 ps (`macro-hold-1`), so the derate leaves it positive if nothing else
-changed, but that is reasoning, not a run. Releases 1.4.1, 1.4 and 1.3 are
-not signed off again with the derate.
+built (below), so no released block changes by it. Release 1.4's block,
+rebuilt from committed files on this machine (`rebuild-2`: synthesis byte
+for byte, detailed route and release 1.4's ECO stage pass for pass as
+`route-8` and `eco-14`), meets the derate with no repair: sign-off's timing
+group passes at 875 ps and under the 1.0 GHz limits with the repository's
+constraints (`timing-derate-1`, `timing-derate-2`: setup +7.9 and
++132.9 ps, hold +4.18 ps, now at a macro pin), and `make macro_checks`
+finds every macro pin 5.000 ps closer than with 50 ps checks and none
+below 0 (`macro-checks-3`, figures in the table above). Releases 1.4.1 and
+1.5 route no net of a macro pin, but release 1.5 itself has not
+been signed off with the derate yet, and its figures in the table are
+those of `signoff-26` and `signoff-27` (50 ps checks); its ECO stages were
+still being rebuilt. Releases 1.4.1, 1.4 and 1.3 are not signed off again
+with the derate.
 
 Also open in release 1.5: its sign-off verdict is SIGNOFF OPEN, not PASS. The
 goals of 0 cells added and 0 removed fail as sign-off counts them (2 and
@@ -567,6 +570,20 @@ measured loads. The early views leave
 the wire of each input net out of its capacitance, which makes hold behind a
 driver up to 14.6 ps pessimistic (`rst_n`, SS, release 1.1.1) and 11.4 ps
 (release 1.2).
+
+Open as a `tool:` row (`rqt_lane*:shift_endpoints` in `signoff/pending`),
+not failing any check: sign-off's shift tables give no slack for 712
+endpoints that its functional tables time, on release 1.4's block
+(`timing-derate-1`): the data and scan inputs of 228 registers, most of
+them behind the always-on clock gates of the transform and the sequencer,
+291 clock-gate enables, the chip and write enables of `u_rb0`, `u_rb1`,
+`u_tb0` and `u_tb1`, and the outputs `dec_valid`, `lvl_valid` and
+`res_ready`, while its `constrained` check finds no unclocked register and
+no unconstrained endpoint in shift mode. `make macro_checks` times the
+eight SRAM enables in shift mode (hold +5.329 ps at FF at the closest, as
+in the functional mode); no own check stands in for the other 704, so
+their hold in shift mode is not judged (see the run record of the macro
+check derate).
 
 ## Hand-off views
 
@@ -658,7 +675,10 @@ back, which `make` writes into `build/constraints-built`; sign-off, the own
 checks, the hand-off and `make macro_checks` read the repository's. `make
 macro_checks` (after a sign-off run of the grade's block) times every SRAM
 input pin in each mode and under both limits at SS, TT and FF, with the
-constraints as built and with the repository's, and `make
+constraints as built and with the repository's (inputs tied to a constant
+listed as such; the shift enable's case value moved to the scan
+flip-flops, since OpenSTA passes no edge through the always-on clock gates
+under it), and `make
 macro_checks_probe` (one of release 1.5's own checks) shows on a small
 design that each constraint file gives the macros 55 ps checks. The default
 block is release 1.5 (`BLOCK=1.5`): `make eco_synth_1_5` synthesizes the
