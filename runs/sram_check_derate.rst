@@ -95,7 +95,7 @@ first round and none after the second), then release 1.4.1's ECO stage. The
 derated constraints were then read on release 1.4's rebuilt block, the
 database from which releases 1.4.1 and 1.5 differ only in spare cells,
 revision cells and the wiring of their ECO nets; none of the 144 nets that
-their ECO stages route (131 and 18, one in both) is on a macro pin, clock
+their ECO stages route (131 and 18, five of them in both) is on a macro pin, clock
 pins included (counted on release 1.4.1's rebuilt database against the
 stages' lists of routed nets). Nets beside them can see other coupling.
 
