@@ -91,8 +91,13 @@ Release 1.4's block timed with the derate
 ``rebuild-2`` went on from its stamps in a second session: release 1.4's
 final stage, then its ECO stage, which repeated ``eco-14`` (43 hold cells
 at the macro pins, 84 nets routed, one marker with a changed net after the
-first round and none after the second), then release 1.4.1's ECO stage. The
-derated constraints were then read on release 1.4's rebuilt block, the
+first round and none after the second), then release 1.4.1's (131 nets,
+eight markers with a changed net after the first round and none after the
+second, as ``eco-16``) and release 1.5's (18 nets routed and 19 rewired, no
+marker after the first round, as ``eco-21``). Release 1.5's final netlist is
+``eco-20``'s and ``eco-21``'s byte for byte (sha256 ``874b9ffe7590...``).
+This second part took 4 hours 53 minutes. While release 1.4.1's stage
+ran, the derated constraints were read on release 1.4's rebuilt block, the
 database from which releases 1.4.1 and 1.5 differ only in spare cells,
 revision cells and the wiring of their ECO nets; none of the 144 nets that
 their ECO stages route (131 and 18, five of them in both) is on a macro pin, clock
@@ -160,8 +165,57 @@ at all (next section), and the script's figures for them are the
 functional ones (hold +5.329 ps at FF for ``u_rb0/ce_in``, the closest).
 
 So the derate is met on release 1.4's block without a repair, with 4.18 ps
-of hold left at the closest macro pin. Release 1.5's own figures come from
-its sign-off, which was not run in this session.
+of hold left at the closest macro pin.
+
+Release 1.5's block timed with the derate
+-----------------------------------------
+
+Once release 1.5's ECO stage had been rebuilt, sign-off's timing group ran
+on it with the repository's constraints, ``signoff/rqt_lane_1_5.toml``
+(``timing-derate-3``, 875 ps) and ``signoff/rqt_lane_1_5_1000.toml``
+(``timing-derate-4``, the 1.0 GHz limits), each ``--only timing`` at 6
+threads, 14 minutes. All eight checks of the group passed in both::
+
+    figures: period_ns=0.875 setup_slack_ns=0.007858 hold_slack_ns=0.004173 timed_endpoints=74520 ...
+    figures: period_ns=1 setup_slack_ns=0.13286 hold_slack_ns=0.004173 timed_endpoints=74520 ...
+
+``make macro_checks`` (``macro-checks-4``) on the same database and
+sign-off's parasitics, every slack in ps, required times in brackets:
+
+========================  ==========  ======================  ===================
+File, corner              Check       Built (50 ps)           Derated (55 ps)
+========================  ==========  ======================  ===================
+func 875 ps, SS           setup       +329.894 (1030.711)     +324.894 (1025.711)
+func 875 ps, FF           hold        +9.173 (227.257)        +4.173 (232.257)
+func 1.0 GHz, SS          setup       +454.894                +449.894 (1150.711)
+func 1.0 GHz, FF          hold        +9.173                  +4.173
+shift, SS                 setup       +9454.894               +9449.894
+shift, FF                 hold        +9.173                  +4.173
+========================  ==========  ======================  ===================
+
+The pins are release 1.4's (``u_ls2/wd_in[2]`` for setup, ``u_ls0/wd_in[56]``
+for hold); 608 pins timed and 57 tied in every file and corner; every pin
+moves by -5.000 ps (-4.998 to -5.001); none is below 0. The timer's lines
+at the worst hold pin, FF, derated::
+
+                        55.000  232.257   library hold time
+                                232.257   data required time
+                               -236.429   data arrival time
+                                  4.173   slack (MET)
+
+The script's functional slacks equal sign-off's tables to 0.001 ps (1,216 a
+corner, both limits); in shift mode 1,200 equal and the same 16 are absent
+from sign-off's tables (``u_rb0/ce_in`` hold +5.388 ps at FF, the closest).
+Sign-off's shift tables of ``timing-derate-3`` leave out 714 endpoints, the
+712 of release 1.4 and the data and scan inputs of ``spare_13_dff_0``, the
+spare flip-flop that holds ``rst_last``.
+
+The derate is met on release 1.5 without a repair: setup +7.858 ps
+(``signoff-26``: +7.9 ps) and hold +4.173 ps at FF, at a
+macro pin. This is the timing group alone. The whole sign-off of release
+1.5 with the derate (both configurations, with their ``tool:`` rows tried
+again), its power runs, own checks and hand-off views were not run in this
+session.
 
 Endpoints that sign-off's shift tables leave out
 ------------------------------------------------

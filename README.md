@@ -230,7 +230,7 @@ before commit b5c3df7 (see Open in release 1.5):
 |---|---|---|---|
 | Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-27`) | met |
 | Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | met |
-| SRAM input setup and hold with the macros' checks lengthened by 10% (55 ps) | 0 | on release 1.4's block, rebuilt, whose macro nets release 1.5 keeps: setup +324.6 ps (SS), hold +4.18 ps (FF, `u_ls0/wd_in[56]`), every one of the 608 timed pins 5.000 ps closer than with 50 ps checks, in both modes and under both limits (`macro-checks-3`, `timing-derate-1`, `timing-derate-2`); release 1.5's own block not yet timed with the derate | open |
+| SRAM input setup and hold with the macros' checks lengthened by 10% (55 ps) | 0 | setup +324.9 ps (SS), hold +4.17 ps (FF, `u_ls0/wd_in[56]`), every one of the 608 timed pins 5.000 ps closer than with 50 ps checks, in both modes and under both limits (`macro-checks-4`); sign-off's timing group with these constraints passes at 875 ps and under the 1.0 GHz limits (`timing-derate-3`, `timing-derate-4`: setup +7.858 and +132.9 ps, hold +4.173 ps); the whole sign-off with the derate not yet run | met by timing; sign-off open |
 | Port budgets, crossings, slew, routing, LVS, DRC | as locked; clean | clean (worst slew 261.9 ps at SS) | met |
 | Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 275.0 / 42.7 ps | met |
 | SLVT share / static IR drop | 25% / 2% | 3.43% / 1.27% | met |
@@ -479,19 +479,21 @@ run of every release judged the macro inputs against the typical 50 ps. Since
 commit b5c3df7 the three constraint files lengthen those checks by 10%,
 early and late (55 ps), and `make macro_checks_probe` holds each file to it.
 The implementation stages of every release read the constraints as they were
-built (below), so no released block changes by it. Release 1.4's block,
+built (below), so no released block changes by it. Release 1.5's block,
 rebuilt from committed files on this machine (`rebuild-2`: synthesis byte
-for byte, detailed route and release 1.4's ECO stage pass for pass as
-`route-8` and `eco-14`), meets the derate with no repair: sign-off's timing
-group passes at 875 ps and under the 1.0 GHz limits with the repository's
-constraints (`timing-derate-1`, `timing-derate-2`: setup +7.9 and
-+132.9 ps, hold +4.18 ps, now at a macro pin), and `make macro_checks`
-finds every macro pin 5.000 ps closer than with 50 ps checks and none
-below 0 (`macro-checks-3`, figures in the table above). Releases 1.4.1 and
-1.5 route no net of a macro pin, but release 1.5 itself has not
-been signed off with the derate yet, and its figures in the table are
-those of `signoff-26` and `signoff-27` (50 ps checks); its ECO stages were
-still being rebuilt. Releases 1.4.1, 1.4 and 1.3 are not signed off again
+for byte, detailed route and the three ECO stages pass for pass as
+`route-8`, `eco-14`, `eco-16` and `eco-21`, the final netlist byte for
+byte), meets the derate with no repair: sign-off's timing group passes at
+875 ps and under the 1.0 GHz limits with the repository's constraints
+(`timing-derate-3`, `timing-derate-4`: setup +7.858 and +132.9 ps, hold
++4.173 ps, now at a macro pin), and `make macro_checks` finds every macro
+pin 5.000 ps closer than with 50 ps checks and none below 0
+(`macro-checks-4`, figures in the table above; release 1.4's block gave
+the same within 0.3 ps, `macro-checks-3`). What is still open is the
+whole sign-off of release 1.5 with the derate under both limits, with its
+power runs, own checks and hand-off views made again: the other figures
+in the table are those of `signoff-26` and `signoff-27`, whose macro
+checks were 50 ps. Releases 1.4.1, 1.4 and 1.3 are not signed off again
 with the derate.
 
 Also open in release 1.5: its sign-off verdict is SIGNOFF OPEN, not PASS. The
@@ -572,16 +574,17 @@ driver up to 14.6 ps pessimistic (`rst_n`, SS, release 1.1.1) and 11.4 ps
 (release 1.2).
 
 Open as a `tool:` row (`rqt_lane*:shift_endpoints` in `signoff/pending`),
-not failing any check: sign-off's shift tables give no slack for 712
-endpoints that its functional tables time, on release 1.4's block
-(`timing-derate-1`): the data and scan inputs of 228 registers, most of
+not failing any check: sign-off's shift tables give no slack for 714
+endpoints that its functional tables time, on release 1.5's block
+(`timing-derate-3`; 712 on release 1.4's, `timing-derate-1`): the data and
+scan inputs of 229 registers (`rst_last`'s among them), most of
 them behind the always-on clock gates of the transform and the sequencer,
 291 clock-gate enables, the chip and write enables of `u_rb0`, `u_rb1`,
 `u_tb0` and `u_tb1`, and the outputs `dec_valid`, `lvl_valid` and
 `res_ready`, while its `constrained` check finds no unclocked register and
 no unconstrained endpoint in shift mode. `make macro_checks` times the
-eight SRAM enables in shift mode (hold +5.329 ps at FF at the closest, as
-in the functional mode); no own check stands in for the other 704, so
+eight SRAM enables in shift mode (hold +5.388 ps at FF at the closest, as
+in the functional mode); no own check stands in for the other 706, so
 their hold in shift mode is not judged (see the run record of the macro
 check derate).
 
