@@ -74,8 +74,9 @@ Clocks
 to ``clk`` and enters on the south edge too. The lane needs no relation
 between the two clocks, given the configuration reset's minimum of 4 cycles
 of each clock (section Resets). At the func mode's clocks a register access
-takes 3 to 4 ``cfg_clk`` cycles to its acknowledge, and more at other ratios,
-since the core's part counts ``clk`` edges.
+takes 3 to 4 ``cfg_clk`` cycles to its acknowledge. The core's part counts
+``clk`` edges, so it can take more where a ``cfg_clk`` cycle is short against
+``clk``.
 
 The lanes and the mode-decision block are balanced to one arrival. A lane's
 port budgets count from the mean clock arrival at its port registers, so the

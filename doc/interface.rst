@@ -103,8 +103,8 @@ C+2, and the register file (CTRL, ROUND and the tables) is written at C+3.
 
 At the func mode's clocks an access takes 3 to 4 ``cfg_clk`` cycles from the
 edge that samples ``cfg_req`` high to ``cfg_ack``. The core's part counts
-``clk`` edges, so at other clock ratios it takes more. ``cfg_ack`` falls at the
-first edge that samples ``cfg_req`` low.
+``clk`` edges, so it can take more where a ``cfg_clk`` cycle is short against
+``clk``. ``cfg_ack`` falls at the first edge that samples ``cfg_req`` low.
 
 Registers
 ---------

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index afe3e1c..23abf07 100644
+index afe3e1c..e0c345d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -95,20 +95,28 @@ request is presented to the core only until the core's acknowledge returns,
@@ -17,8 +17,8 @@ index afe3e1c..23abf07 100644
 +
 +At the func mode's clocks an access takes 3 to 4 ``cfg_clk`` cycles from the
 +edge that samples ``cfg_req`` high to ``cfg_ack``. The core's part counts
-+``clk`` edges, so at other clock ratios it takes more. ``cfg_ack`` falls at the
-+first edge that samples ``cfg_req`` low.
++``clk`` edges, so it can take more where a ``cfg_clk`` cycle is short against
++``clk``. ``cfg_ack`` falls at the first edge that samples ``cfg_req`` low.
  
  Registers
  ---------
