@@ -423,7 +423,7 @@ bench_sizes:
 	sh tb/sizes.sh --out build/sizes
 .PHONY: bench_sizes
 
-ci: model bench bench_sizes check_xstate check_floorplan early equiv_eco equiv_1_4_1 equiv_1_5
+ci: model bench bench_sizes check_xstate check_floorplan early clock_constants_early equiv_eco equiv_1_4_1 equiv_1_5
 
 # The macro check derate of each constraint file, measured by scripts/macro_checks.py on a small
 # design whose checks are known (50 ps without the derate, 55 ps with it)
@@ -526,7 +526,7 @@ power_quarter power_idle: power_%: $(FINAL_TARGET)
 # The project's own checks
 OWN_CHECKS = $(if $(GRADE),,check_synth) check_outline check_vt check_layers check_clock_tree check_power_ratio \
   check_scan check_xstate $(if $(filter 1.3 $(GRADE),$(BLOCK)),check_xstate_netlist check_probes_netlist) \
-  $(if $(filter 1.4.1 1.5,$(BLOCK)),check_spares) $(if $(filter 1.5,$(BLOCK)),check_metal_only macro_checks_probe)
+  $(if $(filter 1.4.1 1.5,$(BLOCK)),check_spares) $(if $(filter 1.5,$(BLOCK)),check_metal_only macro_checks_probe check_clock_constants)
 own_checks: $(OWN_CHECKS)
 .PHONY: signoff signoff_run power_quarter power_idle own_checks $(OWN_CHECKS) check_xstate_netlist check_probes_netlist
 
@@ -569,10 +569,11 @@ check_metal_only_fault:
 # TT and FF on sign-off's parasitics: with the constraints as the block was built (no check derate
 # on the macros) and with the repository's, against sign-off's own tables of the latter. It reports
 # figures and judges nothing; sign-off's slack check does that. --free-gates moves the shift
-# enable's case value from the port to the scan flip-flops: under either mode's case analysis the
-# timer passes no edge through the always-on clock gates (enable or test enable held at 1), behind
-# which sit, among others, the registers that drive four macros' chip and write enables; the
-# comparison with sign-off's tables shows whether any slack moved by it.
+# enable's case value from the port to the scan flip-flops and takes the always-on gates' enable
+# value off: with the kit's cell views the timer passes no rising edge through a clock gate whose
+# enable or test enable is held at 1, as each mode holds them at the always-on gates, behind which
+# sit, among others, the registers that drive four macros' chip and write enables; the comparison
+# with sign-off's tables shows whether any slack moved by it.
 MACRO_CHECKS = $(PYTHON) scripts/macro_checks.py $(FINAL)/6_final.odb --parasitics $(SIGNOFF_OUT)/rqt_lane/parasitics --free-gates
 macro_checks: $(BUILT_SDCS)
 	$(if $(GRADE),,@echo "macro_checks is the grade's, BLOCK=1.4, 1.4.1 or 1.5"; exit 1)
@@ -584,6 +585,37 @@ macro_checks: $(BUILT_SDCS)
 	$(MACRO_CHECKS) --sdc built=$(BUILT_SDC_DIR)/constraints/rqt_lane.shift.sdc --sdc derated=constraints/rqt_lane.shift.sdc \
 	  --signoff derated=$(SIGNOFF_OUT)/rqt_lane:shift --out $(CHECK_OUT)/macro_checks/shift > $(CHECK_OUT)/macro_checks/shift.txt; status=$$?; cat $(CHECK_OUT)/macro_checks/shift.txt; exit $$status
 .PHONY: macro_checks
+
+# Clock pins that a mode's constraints hold constant (scripts/clock_constants.py): the timer gives
+# the registers behind such a pin no check in that mode, and check_setup does not report it. The
+# check is then seen failing on the shift constraints without the always-on gates' enable value.
+CLOCK_CONSTANTS_SDCS = --sdc func=constraints/rqt_lane.func.sdc --sdc func=constraints/rqt_lane_1143.func.sdc \
+  --sdc shift=constraints/rqt_lane.shift.sdc
+define clock_constants
+	@mkdir -p $(2)/fault
+	$(PYTHON) scripts/clock_constants.py --odb $(1) $(CLOCK_CONSTANTS_SDCS) --out $(2)
+	grep -v 'icg_always' constraints/rqt_lane.shift.sdc > $(2)/fault/rqt_lane.shift.sdc
+	$(PYTHON) scripts/clock_constants.py --odb $(1) --sdc shift=$(2)/fault/rqt_lane.shift.sdc --out $(2)/fault > $(2)/fault.txt; \
+	  status=$$?; cat $(2)/fault.txt; [ $$status = 1 ] && grep -q '^FAIL' $(2)/fault.txt || \
+	  { echo "clock_constants: the shift constraints without the gates' enable value ended with $$status, not 1"; exit 1; }
+endef
+check_clock_constants: $(FINAL_TARGET)
+	$(call clock_constants,$(FINAL)/6_final.odb,$(CHECK_OUT)/clock_constants)
+clock_constants_early: place
+	$(call clock_constants,$(RESULTS)/3_3_place_gp.odb,$(SIGNOFF_OUT)/clock_constants.early)
+.PHONY: check_clock_constants clock_constants_early
+
+# Timing endpoints of the netlist that the whole sign-off runs' tables leave out, by mode and cause
+# (scripts/endpoint_cover.py). It reads the tables as data and judges no slack.
+ENDPOINT_COVER_VIEWS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
+  asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib fakeram_256x64.lib fakeram7_128x64.lib)
+endpoint_cover:
+	$(if $(GRADE),,@echo "endpoint_cover is the grade's, BLOCK=1.4, 1.4.1 or 1.5"; exit 1)
+	$(PYTHON) scripts/endpoint_cover.py $(FINAL)/6_final.odb $(SIGNOFF_OUT)/rqt_lane --liberty $(ENDPOINT_COVER_VIEWS) \
+	  --out $(CHECK_OUT)/endpoint_cover/rqt_lane
+	$(PYTHON) scripts/endpoint_cover.py $(FINAL)/6_final.odb $(SIGNOFF_OUT)/$(SIGNOFF_1000) --liberty $(ENDPOINT_COVER_VIEWS) \
+	  --out $(CHECK_OUT)/endpoint_cover/$(SIGNOFF_1000)
+.PHONY: endpoint_cover
 
 # Spare clusters: every standard cell within 30 um of one, each with its mix and ties
 check_spares: $(FINAL_TARGET)

@@ -25,6 +25,15 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # Shift mode holds the shift enable high, which also opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
+# The always-on clock gates take the inverted shift enable as their enable, so the line above
+# holds their ENA at 0 and their SE at 1, and by the cell's state table each passes the clock.
+# OpenSTA's constant propagation takes a clock gate's output as 0 whenever its enable pin is 0,
+# whatever its test enable: it would stop the clock at these gates and leave the registers,
+# clock-gate enables and SRAM enables behind them with no clock edge and no check in this mode.
+# Their ENA is given 1 instead. With SE at 1 the gate's output is the clock whether ENA is 0 or
+# 1, and no check of the cell is active on ENA, so no path of the mode is added or removed.
+set_case_analysis 1 [get_pins -hierarchical {*icg_always.u_cell*/ENA}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -63,8 +72,10 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # Both resets stay asynchronous at the pins and reach only their two-flop synchronizers. With
-# the shift enable high, the core synchronizer takes its scan input and rst_n reaches no timed
-# pin. cfg_rst_n is bounded to one configuration cycle of functional mode, and hold is dropped,
-# which the synchronizers cover.
+# the shift enable high each synchronizer takes its scan input, but the scan flip-flop's view
+# keeps a setup and hold check on its data input, so each reset is bounded as in functional mode:
+# rst_n to one core cycle at the faster grade, cfg_rst_n to one configuration cycle. Hold is
+# dropped, which the synchronizers cover.
+set_max_delay 875 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -10,7 +10,8 @@ pins timed, the worst slacks with their pins, required times and checks, and the
 An input driven by a tie cell is listed as tied and not timed; any other input without both
 checks stops the script. Under either mode's case analysis OpenSTA passes no edge through the units' always-on clock gates,
 whose enable or test enable is then held at 1, and the registers behind them go untimed: with
---free-gates the shift enable's case value is moved to the scan flip-flops' SE pins. With --signoff it also compares each slack with sign-off's endpoint tables, which must have
+--free-gates the shift enable's case value is moved to the scan flip-flops' SE pins, and the gates'
+enables lose any case value of their own. With --signoff it also compares each slack with sign-off's endpoint tables, which must have
 been written from the same constraint file; a slack that this script has and the table lacks is
 listed, not compared. Nothing here judges the block: a pin below 0 is reported,
 and the script fails only when it cannot measure.
@@ -37,13 +38,18 @@ RESOLUTION = 0.001
 # Slacks missing from sign-off's table that are listed one by one, worst first
 LISTED = 10
 
-# OpenSTA passes no edge through a clock gate whose enable or test enable is held at a constant 1,
-# and the shift enable's case value holds one of the two at 1 on every always-on gate (enable =
-# inverted shift enable) in either mode. The case value is moved from the port to the SE pins of the
-# scan flip-flops, so that each flip-flop's data or scan input is timed as in the mode, and the gates'
+# With the kit's cell views, OpenSTA passes no rising edge through a clock gate whose enable or test
+# enable is held at a constant 1, and each mode's constraints hold one of the two at 1 on every
+# always-on gate (enable = inverted shift enable; the shift constraints also give those enables 1).
+# The case values are moved from the port and the gates' enables to the SE pins of the scan
+# flip-flops, so that each flip-flop's data or scan input is timed as in the mode, and the gates'
 # pins are left free.
 FREE_GATES_TCL = r"""
 unset_case_analysis [get_ports scan_en]
+set enables [get_pins -quiet -hierarchical {*icg_always.u_cell*/ENA}]
+if {[llength $enables]} {
+  unset_case_analysis $enables
+}
 set flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
 if {![llength $flops]} {
   error "no scan flip-flop"
