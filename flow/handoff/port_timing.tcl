@@ -40,6 +40,15 @@ proc port_timing_setup {mode} {
   }
   set_propagated_clock [all_clocks]
   set_case_analysis $scan_enable [get_ports scan_en]
+  if {$mode eq "shift"} {
+    # As in the shift constraints: OpenSTA takes a clock gate's output as 0 when its enable is 0,
+    # whatever its test enable, and the always-on gates' enable is the inverted scan_en. With SE
+    # at 1 the gate passes the clock either way.
+    set enables [get_pins -quiet -hierarchical {*icg_always.u_cell*/ENA}]
+    if {[llength $enables]} {
+      set_case_analysis 1 $enables
+    }
+  }
 
   set ::port_timing_inputs {}
   set ::port_timing_outputs {}

@@ -12,6 +12,13 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 unset_case_analysis [get_ports scan_en]
+# The shift constraints also give the always-on clock gates' enables 1, which follow the inverted
+# scan_en, so that OpenSTA passes the clock there. They are freed with scan_en: held at 1, they
+# would turn off the gates' check on SE, which is a test pin.
+set enables [get_pins -quiet -hierarchical {*icg_always.u_cell*/ENA}]
+if {[llength $enables]} {
+  unset_case_analysis $enables
+}
 
 # Test pins
 set test_pins {}

@@ -1,0 +1,128 @@
+Shift mode: the always-on clock gates and the endpoints that went untimed
+=========================================================================
+
+What was seen
+-------------
+
+Sign-off's shift tables of ``timing-derate-3`` (release 1.5's block, the
+constraints with the SRAM check derate) gave no setup and no hold slack for
+714 endpoints that its functional tables time: the data and scan inputs of
+229 registers, 291 clock-gate enables, the chip and write enables of
+``u_rb0``, ``u_rb1``, ``u_tb0`` and ``u_tb1``, and the outputs
+``dec_valid``, ``lvl_valid`` and ``res_ready``. Its ``constrained`` check
+found no unclocked register and no unconstrained endpoint in shift mode. The
+run record of the macro check derate gives how the gap was found
+(section Endpoints that sign-off's shift tables leave out).
+
+The cause
+---------
+
+The always-on clock gates (28 cells after the clock tree's cloning, one or
+more in each unit) take the inverted shift enable as their enable. Shift
+mode's case value on ``scan_en`` holds their ENA at 0 and their SE at 1. By
+the ``ICGx1`` view's state table (row ``L L H : - : H``) the gate then passes
+the clock.
+
+An own OpenROAD session on release 1.5's final database, with the cell views
+of each corner and the shift constraints as they were (SS; no parasitics,
+since only logic values and arcs were read), showed:
+
+- ``sta::pin_sim_logic_value`` gives 0 at the GCLK of each of the 28 gates,
+  with ENA 0 and SE 1. In functional mode (ENA 1, SE 0) it gives X, and it
+  gives X at every other gate in both modes (ENA unknown, SE 1 in shift).
+  As these values show, OpenSTA takes a clock gate's output as 0 when its enable pin is 0,
+  whatever its test enable.
+- ``report_disabled_edges`` lists, in shift mode only, both unconditioned
+  CLK to GCLK arcs of each of the 28 gates, and the clock buffers behind
+  them, as disabled by a constant.
+- ``report_arrival`` gives the gates' CLK pins both clock edges, and their
+  GCLK and the clock pins of the registers behind them none (for example
+  ``u_in.ce[0]``: 135.09 ps rising in functional mode, nothing in shift).
+- ``check_setup`` in the same session counts 45 unclocked register clock
+  pins, the unused spare flip-flops' tied clocks, and not these.
+
+So the registers behind the 28 gates had no clock edge in shift mode. The
+timer gave their data and scan inputs no check and the paths that they
+launch no start: the other scan inputs of their chains' hops, the clock-gate
+enables and the SRAM enables that they drive, and the three outputs. This is
+the rule that left the 714 endpoints out; a case value that holds a clock
+gate's enable at 0 while its test enable opens it is where it occurs.
+
+The change
+----------
+
+Commit e4738f6 gives the always-on gates' ENA the case value 1 in the shift
+constraints (``set_case_analysis 1`` on ``*icg_always.u_cell*/ENA``). With SE
+at 1 the gate's output is the clock whether ENA is 0 or 1, and the cell has
+no check on ENA that is active with SE at 1, so no path of the mode is added
+or removed; only the timer's constant goes. The timer warns once a gate that
+the propagated value 0 differs from the case value 1 (STA-1521).
+
+The functional constraints need no change: there the always-on gates' ENA is
+1 and their SE 0, and the timer passes the clock (below).
+
+The two own checks
+------------------
+
+``scripts/clock_constants.py`` (``make check_clock_constants``, one of
+release 1.5's own checks, and ``make clock_constants_early`` in CI on the
+placed database) reads each constraint file in an OpenROAD session of its
+own and fails when the file holds any register clock pin or clock gate's CLK
+or GCLK constant that the netlist alone does not.
+
+* ``clock-constants-1`` (release 1.5's final database): 18,974 clock pins; 45
+  constant in the netlist alone (the unused spare flip-flops); none held by
+  ``rqt_lane.func.sdc``, ``rqt_lane_1143.func.sdc`` or the new
+  ``rqt_lane.shift.sdc``. The shift file without the gates' case value, as
+  the check's fault run makes it, holds 211 pins constant behind the 28
+  gates and fails. On the grade's placed database (``clock-constants-2``,
+  as CI runs it): 18,928 clock pins, none held; 210 without the case value.
+
+``scripts/endpoint_cover.py`` (``make endpoint_cover``) lists every timing
+endpoint of the netlist (each instance pin whose cell view has a setup,
+hold, recovery or removal check, and each output) that a sign-off run's
+tables leave out, by mode and cause. It reads the tables as data and judges
+no slack.
+
+* ``endpoint-cover-1`` on ``timing-derate-3`` (the old shift file): 56,442
+  endpoints. Functional mode times 37,617 and leaves out only the 18,596 SE
+  pins (scan flip-flops and clock gates; each mode's case value holds them
+  constant), the 28 always-on gates' ENA (constant) and 201 pins driven by
+  tie cells. Shift mode leaves out those and 714 more, which the script
+  lists and fails on: 200 data and 212 scan inputs, 291 clock-gate enables,
+  the eight SRAM enables and the three outputs.
+* ``endpoint-cover-2`` on ``timing-shift-1`` (the new shift file, timing
+  group alone, below): shift mode leaves out one more endpoint than
+  functional mode, the data input of the core reset synchronizer's first
+  stage, which the ``rst_n`` bound below now times.
+
+Runs on release 1.5's block
+---------------------------
+
+``timing-shift-1``: ``signoff run signoff/rqt_lane_1_5.toml --only timing
+-j 8`` with the new case value. The slack check passed (36 of 36), and 713
+more endpoints were timed (75,233 against 74,520). The closest of the 714
+endpoints, every slack in ps:
+
+======  ==============================  ===================================
+Corner  Setup                           Hold
+======  ==============================  ===================================
+SS      +697.852 (``u_seq.u_regs``      +29.914 (``u_loada.slot_cycle[1]``
+        ``.file_gate_en``, D)           SI)
+TT      +936.656                        +17.831 (the same SI)
+FF      +1075.086                       +5.388 (``u_rb0/ce_in``, from
+                                        ``u_in.ce[0]``)
+======  ==============================  ===================================
+
+The outputs ``dec_valid``, ``lvl_valid`` and ``res_ready`` have output hold
++61.704 ps or more (FF) and output setup above 5.7 ns. Every one of the 714
+is above 0, so no repair was needed.
+
+``constrained`` failed once in that run: ``1 inputs have no
+set_input_delay: rst_n`` in shift mode. With the clock back, the core reset
+synchronizer's first stage is clocked, and the scan flip-flop's view keeps
+an unconditioned setup and hold check on its data input with SE at 1, so
+``rst_n`` now reaches a timed pin in shift mode. The shift constraints said
+it reached none. The same commit bounds it as the functional constraints do
+(``set_max_delay 875 -ignore_clock_latency``, hold dropped, which the
+synchronizer covers).
