@@ -1,4 +1,5 @@
-# Scan enable at every scan flip-flop and clock gate, for the tester's timing
+# Scan enable at every scan flip-flop and clock gate, and at the always-on gates' enables, which
+# it drives through an inverter, for the tester's timing
 
 foreach library $::env(HANDOFF_LIBS) {
   read_liberty $library
@@ -44,10 +45,17 @@ foreach inst [get_cells *] {
   lappend test_pins $pin
   set cell_of([get_full_name $pin]) $cell
 }
-set wanted [expr {$flops + $gates}]
-if {[llength $test_pins] != $wanted} {
-  error "found [llength $test_pins] SE pins on $wanted scan flip-flops and clock gates"
+if {[llength $test_pins] != $flops + $gates} {
+  error "found [llength $test_pins] SE pins on [expr {$flops + $gates}] scan flip-flops and clock gates"
 }
+# The always-on clock gates' enables are the inverted scan_en, so they change with it too
+set enables 0
+foreach pin [get_pins -quiet -hierarchical {*icg_always.u_cell*/ENA}] {
+  lappend test_pins $pin
+  set cell_of([get_full_name $pin]) [get_property [get_cells -of_objects $pin] ref_name]
+  incr enables
+}
+set wanted [expr {$flops + $gates + $enables}]
 
 # Arrival and slack at each pin, from its own clock's edge at the port
 array set rows {}
@@ -109,8 +117,8 @@ if {[llength $unreached] > 0} {
 }
 set worst_setup [tcl::mathfunc::min {*}$setup]
 set worst_hold [tcl::mathfunc::min {*}$hold]
-puts [format "scan_enable %s: %d pins (%d scan flip-flops, %d clock gates; %d unused spare flip-flops left out), arrival %.1f to %.1f ps" \
-        $::env(HANDOFF_CORNER) $wanted $flops $gates $spares [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]]
+puts [format "scan_enable %s: %d pins (SE of %d scan flip-flops and %d clock gates, ENA of %d always-on clock gates; %d unused spare flip-flops left out), arrival %.1f to %.1f ps" \
+        $::env(HANDOFF_CORNER) $wanted $flops $gates $enables $spares [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]]
 puts [format "scan_enable %s: setup slack %.1f ps in a %.0f ps period, so scan_en must change %.1f ps before the capture edge" \
         $::env(HANDOFF_CORNER) $worst_setup $period [expr {$period - $worst_setup}]]
 puts [format "scan_enable %s: hold slack %.1f ps, so scan_en may change %.1f ps after the last shift edge at the earliest" \
