@@ -266,9 +266,11 @@ Some ports have no arc in a mode, in the block or the model: ``scan_en`` in
 both modes, which each mode holds constant (its change between the modes is
 timed on its own, see Scan); ``cfg_wdata[31:12]`` in both modes, since no
 register defines a bit above 11 (interface specification, Registers), the
-lane keeps bits 11:0 of a write and those inputs reach nothing; and in shift
-mode ``res_ready``, ``dec_valid``, ``lvl_valid``, ``dec_ready`` and
-``rst_n``, which are held or blocked there. The hold margins of the ``clk``
+lane keeps bits 11:0 of a write and those inputs reach nothing. The shift
+views made before ``handoff-18`` also lack ``res_ready``, ``dec_valid``,
+``lvl_valid``, ``dec_ready`` and ``rst_n``, whose registers sit behind the
+always-on clock gates, where that characterization stopped the clock (see
+Scan); release 1.5's shift views have their arcs. The hold margins of the ``clk``
 interfaces are large because they count from the clock at the lane's pin,
 while the registers behind it see the clock some 230 to 275 ps later at SS.
 The resets are asynchronous at the pins and reach only their synchronizers'
@@ -366,7 +368,16 @@ Scan
 
 There are eight chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at
 100 MHz on both clocks with ``scan_en`` high. ``scan_en`` also opens every
-clock gate. The ``cfg_clk`` flip-flops are on chain 7, a chain of their own.
+clock gate. The always-on clock gates, one or more in each unit, take the
+inverted ``scan_en`` as their enable, so in shift mode their enable is 0 and
+their test enable 1, and the gate passes the clock. OpenSTA takes a clock
+gate's output as 0 when its enable is 0, whatever its test enable, and so
+gives the registers behind those gates no clock edge and no check in shift
+mode, without a warning. The lane's shift constraints therefore give those
+enables (``*icg_always.u_cell*/ENA``) the case value 1, which changes no
+path of the mode, and the resolved shift constraints of the hand-off carry
+it. A chip that times the lane's netlist in shift mode with its own
+constraints needs the same value. The ``cfg_clk`` flip-flops are on chain 7, a chain of their own.
 The kit's scan flip-flop has only an inverted output, so a chain of odd
 length gives its pattern back inverted. The lengths below were traced on the
 final netlist by ``make check_scan``, which then shifted a pattern through
@@ -487,7 +498,9 @@ rest, ``model_check.txt``               points, and the worst of each interface 
 ``rqt_lane.func_SS.sdc`` and the rest   Each mode's constraints read as sign-off reads them at each
                                         corner, with the port budgets' reference registers resolved,
                                         and written out by ``write_sdc`` in ps and fF. They stand
-                                        alone and need none of the project's scripts.
+                                        alone and need none of the project's scripts. The shift
+                                        files hold the always-on clock gates' enables at 1 (see
+                                        Scan).
 ``rqt_lane.pins.tsv``                   Every pin shape with its edge, layer and centre.
 ``scan_enable_SS.rpt``, ``_FF``         The enable's timing in shift mode (see Scan), with the arrival
                                         and slack at every test pin (``scan_enable_SS.tsv.gz``,
@@ -558,14 +571,23 @@ the block at SS, and the early view can be earlier. The scan enable may
 change 22.8 ps after the last shift edge at FF and must be stable 673.6 ps
 before capture at SS.
 
-Release 1.5's views (``build/handoff-1.5``, ``handoff-17``) are the same
-48, each read back, and every timing model bounds the block in both modes at
-SS, TT and FF. Since release 1.5 changes only wiring, its ports, pins and
-outline are release 1.4.1's, which are release 1.4's; its timing models were
-characterized again on its own database. Its scan enable reaches 18,596 test
-pins (one scan flip-flop more)
-and must be stable 673.7 ps before capture at SS. Its spares' view marks the
-seven spares that it uses.
+Release 1.5's views (``build/handoff-1.5``, ``handoff-18``, after its
+sign-off runs ``signoff-28`` and ``signoff-29``) are the same 48, each read
+back, and every timing model bounds the block in both modes at SS, TT and FF
+(13,464 arcs at 27 points in each mode and corner; in shift mode as in
+functional mode only ``cfg_wdata[31:12]`` and ``scan_en`` have no arc). Since
+release 1.5 changes only wiring, its ports, pins and outline are release
+1.4.1's, which are release 1.4's; its timing models were characterized again
+on its own database. Its scan enable's timing reads 18,624 test pins: the SE
+pins of 18,272 scan flip-flops (one more than release 1.4.1) and 324 clock
+gates, and the enables of the 28 always-on clock gates, which the enable
+drives through an inverter. It may change 22.8 ps after the last shift edge
+at FF and must be stable 722.7 ps before capture at SS, where an always-on
+gate's enable (``u_xform.u_icg_always.u_cell_1``) is the latest; without
+those enables it would be 673.7 ps, as in ``handoff-17``. Inside the block
+the closest hold is +4.2 ps at FF, at an SRAM data input against its
+lengthened 55 ps check. Its spares' view marks the seven spares that it
+uses.
 
 Refreshing the figures
 ----------------------

@@ -106,6 +106,16 @@ supply layers M8, M9, V7 and V8) and ``signoff/rqt_lane_1_5_1000.toml``
   wiring unchanged, the masks that change listed, and none above M6
   (``--top-layer M6``). ``make check_metal_only_fault`` shows it failing on
   release 1.4.1's own ECO, and on release 1.5's with M5 as the top layer.
+* Constraints (commits b5c3df7 and e4738f6, after the layout was made): the
+  three files lengthen the SRAM macros' setup and hold checks by 10%
+  (``-cell_check`` 1.10, early and late: 55 ps), and the shift constraints
+  give the always-on clock gates' enables 1, where the logic holds them at 0,
+  since OpenSTA takes a clock gate's output as 0 when its enable is 0
+  whatever its test enable, and so had left the registers behind those
+  gates, and 714 endpoints in all, without a check in shift mode. They also
+  bound ``rst_n`` in shift mode as in functional mode. The implementation
+  stages read the constraints as built (``build/constraints-built``), so the
+  layout does not change.
 * Routing: the ECO's changed nets are routed on M2 to M6 alone
   (``ECO15_TOP_LAYER`` in the Makefile; ``flow/eco_route_top.tcl`` runs the
   shared routing step with that top layer), so that M7 and V6 keep every
@@ -118,33 +128,37 @@ M7, V6, M8, M9, V7 and V8 and every supply shape keep their layout. The
 first build of the ECO (``eco-20``) routed up to M7 and changed M7 and V6
 as well. The run record lists the shapes by layer.
 
-Sign-off: ``signoff-26`` (``rqt_lane_1_5``, on ``eco-21``) ends in SIGNOFF
-OPEN, with 28 checks passing, ``frozen`` (9 of 9: the same cells in the same
-places, fill included, pins, outline, V6, M7, V7, M8, V8 and M9) among them, and one item open
-under a ``tool:`` row: sign-off's goals count the revision's change as 2
-cells added and 2 removed, since its cell count leaves out a cell that has
-no signal connection (a revision tie cell that drives nothing), although
-``frozen`` finds the same cells in the same places. The own check
-``make check_metal_only`` stands in for that count: 0 added, removed,
-resized and moved (``metal-only-2``). ``signoff-27`` (``rqt_lane_1_5_1000``)
-ends in SIGNOFF PASS with nothing pending (28 checks, setup
-+132.9 ps at SS). The figures are release 1.4.1's: setup +7.9 ps at SS,
-hold +7.8 ps at FF, 64.66 mW at TT and full load (37.27 mW in the standard
-cells), ratios 0.320 and 0.087, IR drop 1.27%, skew 42.7 ps, and clock
-insertion 275.0 ps (274.9 ps in release 1.4.1; ``rst_last`` is a new sink
-on its leaf net). Every own check passes on the same database (``own-checks-16``):
-the scan shift with ``rst_last`` on chain 4 and the 45 unused spare
-flip-flops exempt, the four-state check on the RTL and on the final netlist
-and the second testbench on the final netlist at 875 ps
-(``probes-netlist-6``; ``probes-netlist-5`` on ``eco-20``'s final netlist,
-which ``eco-21``'s equals byte for byte), both with the reset rule, the spares' check (seven
-spares used, every unused one still tied) and ``make check_metal_only``.
-Its hand-off (``handoff-17``) wrote 48 views, the spares' view among them,
-each read back, and every timing model bounds the block. ``signoff run --release``
-(``release-8``) fails on the general mutant bar, one short as in every
-release (25 of 30 by the design's own bench, the survivors of ``release-6``),
-and on the goals, since a ``tool:`` row does not stand at a release; its 28
-other checks pass.
+Sign-off: ``signoff-28`` (``rqt_lane_1_5``, on ``eco-21``, with the
+constraints above) ends in SIGNOFF OPEN, with 28 checks passing, ``frozen``
+(9 of 9: the same cells in the same places, fill included, pins, outline,
+V6, M7, V7, M8, V8 and M9) among them, and one item open under a ``tool:``
+row: sign-off's goals count the revision's change as 2 cells added and 2
+removed, since its cell count leaves out a cell that has no signal
+connection (a revision tie cell that drives nothing), although ``frozen``
+finds the same cells in the same places. The own check ``make
+check_metal_only`` stands in for that count: 0 added, removed, resized and
+moved (``metal-only-2``). ``signoff-29`` (``rqt_lane_1_5_1000``) ends in
+SIGNOFF PASS with nothing pending (28 checks, setup +132.9 ps at SS). The
+figures are release 1.4.1's but for hold: setup +7.9 ps at SS, hold +4.2 ps
+at FF (at an SRAM data input, against the 55 ps check; +7.8 ps in
+``signoff-26`` against 50 ps), 64.66 mW at TT and full load (37.27 mW in
+the standard cells), ratios 0.320 and 0.087, IR drop 1.27%, skew 42.7 ps,
+and clock insertion 275.0 ps (274.9 ps in release 1.4.1; ``rst_last`` is a
+new sink on its leaf net). Both modes time every timing endpoint of the
+netlist but the SE pins and the always-on gates' enables, which each mode
+holds constant, and pins driven by tie cells (``endpoint-cover-3``,
+``endpoint-cover-4``). Every own check passes on the same database
+(``own-checks-17``): the scan shift with ``rst_last`` on chain 4 and the 45
+unused spare flip-flops exempt, the four-state check on the RTL and on the
+final netlist and the second testbench on the final netlist at 875 ps
+(``probes-netlist-7``), both with the reset rule, the spares' check (seven
+spares used, every unused one still tied), ``make check_metal_only`` and
+``make check_clock_constants``. Its hand-off (``handoff-18``) wrote 48
+views, the spares' view among them, each read back, and every timing model
+bounds the block. ``signoff run --release`` (``release-9``) fails on the
+general mutant bar, one short as in every release (25 of 30 by the design's
+own bench, the survivors of ``release-6``), and on the goals, since a
+``tool:`` row does not stand at a release; its 28 other checks pass.
 
 ===========================  ====================================================================
 Run                          What it is
@@ -169,6 +183,20 @@ Run                          What it is
 ``probes-netlist-6``
 ``handoff-17``               release 1.5's hand-off: 48 views, every model bounding the block
 ``release-8``                ``signoff run --release`` on release 1.5
+``signoff-28``,              release 1.5's sign-off with the SRAM check derate and the shift
+``signoff-29``               constraints of commit e4738f6: SIGNOFF OPEN (goals under a
+                             ``tool:`` row) and, under the 1.0 GHz limits, SIGNOFF PASS
+``timing-shift-1``           the timing group alone with the new shift constraints
+``power-quarter-28``,        power runs, own checks and hand-off on the same database with
+``power-idle-28``,           those constraints: all pass
+``own-checks-17``,
+``handoff-18``
+``macro-checks-5``           every SRAM input pin with 50 and 55 ps checks: none below 0
+``endpoint-cover-1`` to      the netlist's endpoints against sign-off's tables: 714 left out
+``endpoint-cover-4``         in shift mode before the change, none after
+``clock-constants-1``,       no clock pin held constant by a mode's constraints, and the
+``clock-constants-2``        check failing on the old shift constraints
+``release-9``                ``signoff run --release`` on release 1.5 with those constraints
 ``signoff-23``               release 1.3's configuration on this commit: SIGNOFF PASS
 ``synth-141-2``              release 1.4.1's synthesis from its copy: stamp unchanged
 ``eco-copy-fault-1``         a copy with a patch found applied the other way: fails

@@ -43,3 +43,25 @@ are those of runs ``route-1`` and ``signoff-1``.
 unknown, so a flip-flop that captured instead of shifting shows as a
 mismatch. ``--full`` simulates every cell and passed as well on the placed
 netlist (13.5 minutes).
+
+Clock pins held constant and endpoints left untimed
+---------------------------------------------------
+
+``scripts/clock_constants.py`` (``make check_clock_constants``, one of
+release 1.5's own checks, and ``make clock_constants_early`` in CI) fails
+when a mode's constraint file holds a register clock pin or a clock gate's
+CLK or GCLK constant that the netlist alone does not. Good input: release
+1.5's final database with the three constraint files, none held
+(``clock-constants-1``); bad input, run by the target itself each time: the
+shift file with the always-on gates' enable value taken out, 211 pins held
+behind 28 gates, exit 1 (210 on the grade's placed database,
+``clock-constants-2``).
+
+``scripts/endpoint_cover.py`` (``make endpoint_cover``, after the whole
+sign-off runs) lists the netlist's timing endpoints that a sign-off run's
+tables leave out, by mode and cause, and fails on any without a stated
+cause. Good input: ``signoff-28`` and ``signoff-29`` (``endpoint-cover-3``,
+``endpoint-cover-4``); bad input: ``timing-derate-3``'s tables, written with
+the shift file before commit e4738f6, 714 endpoints, exit 1
+(``endpoint-cover-1``). The run record "Shift mode: the always-on clock
+gates and the endpoints that went untimed" gives both.

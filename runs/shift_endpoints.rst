@@ -23,15 +23,17 @@ mode's case value on ``scan_en`` holds their ENA at 0 and their SE at 1. By
 the ``ICGx1`` view's state table (row ``L L H : - : H``) the gate then passes
 the clock.
 
-An own OpenROAD session on release 1.5's final database, with the cell views
-of each corner and the shift constraints as they were (SS; no parasitics,
-since only logic values and arcs were read), showed:
+An own OpenROAD session on release 1.5's final database at SS, with the cell
+views that sign-off's SS session lists (its copies of the sequential views,
+in which the clock gate's conditional CLK to GCLK arc is unconditional) and
+each mode's constraints as they were, without parasitics, since only logic
+values, arcs and the presence of arrivals were read, showed:
 
 - ``sta::pin_sim_logic_value`` gives 0 at the GCLK of each of the 28 gates,
   with ENA 0 and SE 1. In functional mode (ENA 1, SE 0) it gives X, and it
   gives X at every other gate in both modes (ENA unknown, SE 1 in shift).
-  As these values show, OpenSTA takes a clock gate's output as 0 when its enable pin is 0,
-  whatever its test enable.
+  As these values show, OpenSTA takes a clock gate's output as 0 when its
+  enable pin is 0, whatever its test enable.
 - ``report_disabled_edges`` lists, in shift mode only, both unconditioned
   CLK to GCLK arcs of each of the 28 gates, and the clock buffers behind
   them, as disabled by a constant.
@@ -55,8 +57,9 @@ Commit e4738f6 gives the always-on gates' ENA the case value 1 in the shift
 constraints (``set_case_analysis 1`` on ``*icg_always.u_cell*/ENA``). With SE
 at 1 the gate's output is the clock whether ENA is 0 or 1, and the cell has
 no check on ENA that is active with SE at 1, so no path of the mode is added
-or removed; only the timer's constant goes. The timer warns once a gate that
-the propagated value 0 differs from the case value 1 (STA-1521).
+or removed; only the timer's constant goes. The timer warns, once for each
+gate, that the propagated value 0 differs from the case value 1
+(STA-1521).
 
 The functional constraints need no change: there the always-on gates' ENA is
 1 and their SE 0, and the timer passes the clock (below).
@@ -126,3 +129,89 @@ an unconditioned setup and hold check on its data input with SE at 1, so
 it reached none. The same commit bounds it as the functional constraints do
 (``set_max_delay 875 -ignore_clock_latency``, hold dropped, which the
 synchronizer covers).
+
+Release 1.5 signed off with every endpoint timed
+------------------------------------------------
+
+``signoff-28`` (the whole run of ``signoff/rqt_lane_1_5.toml`` on commit
+e4738f6's constraints; the run record of the macro check derate gives its
+verdict and figures) passes every check of the timing group, ``constrained``
+(19 of 19), ``exceptions`` and ``sdc`` among them. It times 75,234
+endpoints, 714 more than ``signoff-26``, with 17 exceptions (15 before: the
+gates' case value and the ``rst_n`` bound).
+
+``endpoint-cover-3`` on its tables: both modes time the same 37,617 of the
+netlist's 56,442 endpoints. Each leaves out only the 18,596 SE pins, the 28
+always-on gates' ENA pins, which each mode holds constant, and the 201 pins
+driven by tie cells. Of the 714, 711 registers' and SRAM inputs and the
+three outputs have setup slack in every corner, and all but the core reset
+synchronizer's data input (hold dropped, as in functional mode) have hold
+slack. The closest, in ps:
+
+======  ==============================  ===================================
+Corner  Setup                           Hold
+======  ==============================  ===================================
+SS      +697.852 (``u_seq.u_regs``      +29.914 (``u_loada.slot_cycle[1]``
+        ``.file_gate_en``, D)           SI)
+TT      +805.475 (``u_rst_core.meta``   +17.831 (the same SI)
+        D, from ``rst_n``)
+FF      +820.091 (the same D)           +5.388 (``u_rb0/ce_in``, from
+                                        ``u_in.ce[0]``)
+======  ==============================  ===================================
+
+The closest hold from a core input among them is ``lvl_ready`` to
+``u_out.lvl_valid``, +38.2 ps at SS and +13.4 ps at FF; the outputs have
+output hold +61.704 ps or more and output setup above 5.7 ns. None is below
+0, so no repair and no ECO was needed, and the block is the one that
+``signoff-26`` judged.
+
+Hand-off and own checks
+-----------------------
+
+The hand-off's characterization does not read the constraint files: it
+sets each mode's clocks and case value itself (``flow/handoff/port_timing.tcl``),
+so its shift-mode sessions had stopped the clock at the always-on gates too,
+and the shift views of the earlier hand-offs lack the arcs of
+``res_ready``, ``dec_valid``, ``lvl_valid``, ``dec_ready`` and ``rst_n``
+(the integration notes gave them as held or blocked in shift mode). Commit
+16af7ef gives those enables 1 there as well. The scan enable's timing
+(``flow/handoff/scan_enable.tcl``) frees them with ``scan_en``, since held
+at 1 they turn off the gates' check on SE, and since commit 11d3cfc it also
+reads them as test pins: ``scan_en`` drives them through an inverter, so
+they change with it between the last shift edge and capture, and no run had
+timed them.
+
+``handoff-18`` (``make HANDOFF_JOBS=4 handoff`` on ``signoff-28`` and
+``signoff-29``): 48 views, each read back, and every model bounds the block
+in both modes at SS, TT and FF. Each mode and corner has 13,464 arcs at 27
+points, and in shift mode, as in functional mode, only ``cfg_wdata[31:12]``
+and ``scan_en`` have no arc. The scan enable reaches 18,624 test pins, the
+28 enables among them, and one of them sets the latest change::
+
+    scan_enable SS: 18624 pins (SE of 18272 scan flip-flops and 324 clock gates, ENA of 28 always-on clock gates; 45 unused spare flip-flops left out), arrival 273.3 to 802.7 ps
+    scan_enable SS: setup slack 9277.3 ps in a 10000 ps period, so scan_en must change 722.7 ps before the capture edge
+    scan_enable FF: hold slack -22.8 ps, so scan_en may change 22.8 ps after the last shift edge at the earliest
+
+The latest is ``u_xform.u_icg_always.u_cell_1/ENA`` (arrival 789.9 ps at
+SS); without the 28 enables the SE pins alone give 673.7 ps, the figure of
+``handoff-17``.
+
+``own-checks-17`` (every own check of release 1.5, beside ``signoff-29``)
+passes, ``check_clock_constants`` among them (``clock-constants-1``'s
+figures). ``macro-checks-5`` gives ``macro-checks-4``'s figures and now finds
+every shift-mode slack of the 608 SRAM pins in sign-off's tables.
+
+What was not done
+-----------------
+
+The functional mode was checked against the netlist's endpoints on release
+1.5's block alone. Releases 1.4.1, 1.4 and 1.3 share the shift constraints
+and the always-on gates (release 1.4's block left out 712 endpoints,
+``timing-derate-1``); they were not signed off again with the change.
+
+``release-9`` (``signoff run --release`` on the same database and
+constraints) fails, as ``release-8`` did, on the general mutant bar (25 of 30
+by the design's own bench, survivors 10, 12, 13, 16 and 18, as in
+``release-6``) and on the goals, since a ``tool:`` row does not stand at a
+release; its 28 other checks pass, ``record`` among them (20 of 20 against
+the figures that ``signoff-28`` wrote).

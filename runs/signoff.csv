@@ -97,15 +97,15 @@ rqt_lane_1_5,bench_power_to_ns,12876
 rqt_lane_1_5,cell_area_um2,17853
 rqt_lane_1_5,core_area_um2,44282.6
 rqt_lane_1_5,die_area_um2,45478.2
-rqt_lane_1_5,excepted_endpoints,2616
-rqt_lane_1_5,exceptions,15
-rqt_lane_1_5,hold_slack_ns,0.007767
+rqt_lane_1_5,excepted_endpoints,2628
+rqt_lane_1_5,exceptions,17
+rqt_lane_1_5,hold_slack_ns,0.004173
 rqt_lane_1_5,max_delays_ns,7.375
 rqt_lane_1_5,period_ns,0.875
 rqt_lane_1_5,power_mw,64.6607
 rqt_lane_1_5,setup_slack_ns,0.007858
 rqt_lane_1_5,synth_cells,123848
-rqt_lane_1_5,timed_endpoints,74520
+rqt_lane_1_5,timed_endpoints,75234
 rqt_lane_1_5,wire_length_um,670684
 rqt_lane_1_5_1000,bench_cu_cycles,2048
 rqt_lane_1_5_1000,bench_cycles,17039
@@ -115,13 +115,13 @@ rqt_lane_1_5_1000,bench_power_to_ns,14699
 rqt_lane_1_5_1000,cell_area_um2,17853
 rqt_lane_1_5_1000,core_area_um2,44282.6
 rqt_lane_1_5_1000,die_area_um2,45478.2
-rqt_lane_1_5_1000,excepted_endpoints,2616
-rqt_lane_1_5_1000,exceptions,15
-rqt_lane_1_5_1000,hold_slack_ns,0.007767
-rqt_lane_1_5_1000,max_delays_ns,7.5
+rqt_lane_1_5_1000,excepted_endpoints,2628
+rqt_lane_1_5_1000,exceptions,17
+rqt_lane_1_5_1000,hold_slack_ns,0.004173
+rqt_lane_1_5_1000,max_delays_ns,8.375
 rqt_lane_1_5_1000,period_ns,1
 rqt_lane_1_5_1000,power_mw,56.7722
 rqt_lane_1_5_1000,setup_slack_ns,0.132858
 rqt_lane_1_5_1000,synth_cells,123848
-rqt_lane_1_5_1000,timed_endpoints,74520
+rqt_lane_1_5_1000,timed_endpoints,75234
 rqt_lane_1_5_1000,wire_length_um,670684

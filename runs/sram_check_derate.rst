@@ -246,3 +246,42 @@ added, by reasoning and not by a run, the worst of the 16 would be about
 +57 ps. The trial is therefore no stand-in, was dropped, and judges nothing;
 whether those paths meet hold in shift mode as sign-off would time them is
 not known.
+
+The rule that left these endpoints out was found afterwards: in shift mode
+the timer stopped the clock at every always-on gate, so no register behind
+one was timed, and the sentence above that other registers behind them were
+timed was wrong. The run record "Shift mode: the always-on clock gates and
+the endpoints that went untimed" gives the cause, the change to the shift
+constraints and the sign-off runs that time every endpoint. Timed there by
+sign-off, the 16 paths of the dropped trial meet hold: the closest is
+``lvl_ready`` to ``u_out.lvl_valid`` at +38.2 ps at SS and +13.4 ps at FF
+(``signoff-28``), about 19 ps below the reasoned +57 ps.
+
+Release 1.5 signed off with the derate
+--------------------------------------
+
+``signoff-28`` (``signoff/rqt_lane_1_5.toml``, ``--record``, 8 threads,
+58 minutes) on release 1.5's database with the repository's constraints, the
+derate and the new shift constraints among them, ends in SIGNOFF OPEN: 28
+checks pass and the goals' two ``tool:`` rows stand, tried again in the same
+run (2 cells added and 2 removed as sign-off counts them, as in
+``goals-retry-1``)::
+
+    figures: ... power_mw=64.661 period_ns=0.875 setup_slack_ns=0.007858 hold_slack_ns=0.004173
+             timed_endpoints=75234 exceptions=17 excepted_endpoints=2628 max_delays_ns=7.375
+    SIGNOFF OPEN rqt_lane_1_5 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Against ``signoff-26`` (50 ps macro checks, old shift constraints): hold
++4.173 ps against +7.767 ps, now at ``u_out.u_ls0.u_macro/wd_in[56]``;
+setup, power and every other figure the same; 714 more timed endpoints and
+two more exceptions (the always-on gates' enable value and the ``rst_n``
+bound in shift mode).
+
+``macro-checks-5`` (``make macro_checks`` on ``signoff-28`` and
+``signoff-29``) gives the figures of ``macro-checks-4`` pin for pin: 608
+pins timed and 57 tied in every file and corner, every pin -5.000 ps
+(-4.998 to -5.001) against the constraints as built, the worst setup
++324.894 ps (SS, 875 ps; required 1025.711 ps) and hold +4.173 ps (FF;
+required 232.257 ps), none below 0. Its slacks now equal sign-off's tables
+to 0.001 ps in shift mode too, with none absent from them (16 were absent
+before the shift constraints changed).

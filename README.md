@@ -30,19 +30,24 @@ own check `scripts/check_metal_only.py` finds 19 nets rewired, all the
 ECO's, on eleven masks, M1 to M6 and V1 to V5 (`metal-only-2`): the ECO is
 routed on M6 and below, so M7 and V6 keep every shape, which `frozen`
 checks as well. Its sign-off
-run `signoff-26` (`signoff/rqt_lane_1_5.toml`) ends in **SIGNOFF OPEN**:
-28 checks pass, and the goals of no cell added and none removed are open
-under a `tool:` row, since sign-off's cell count leaves out a tie cell that
-drives nothing and so counts the revision's flip as 2 cells added and 2
+run `signoff-28` (`signoff/rqt_lane_1_5.toml`, commit e4738f6's
+constraints, which lengthen the SRAM macros' setup and hold checks by 10%
+and let the timer clock every register in shift mode) ends in **SIGNOFF
+OPEN**: 28 checks pass, and the goals of no cell added and none removed are
+open under a `tool:` row, since sign-off's cell count leaves out a tie cell
+that drives nothing and so counts the revision's flip as 2 cells added and 2
 removed; the own check stands in for that count. Setup +7.9 ps at SS, hold
-+7.8 ps at FF, 64.66 mW at TT and full load, as release 1.4.1.
-Under the 1.0 GHz limits the same database ends in SIGNOFF PASS with
-nothing pending (`signoff-27`, setup +132.9 ps). Every own check passes on
-it (`own-checks-16`), among them the four-state check and the second
-testbench on the final netlist with the new rule that no memory is clocked
-with its enable high or unknown at the first edge after a reset, and its
-hand-off (`handoff-17`) wrote 48 views, each read back, with every timing
-model bounding the block. `signoff run --release` (`release-8`) fails on the general mutant bar, one short as in every release (25 of 30 by the design's own bench, the same draw and survivors as `release-6`), and on the goals, since a `tool:` row cannot stand at a release; its 28 other checks pass. The RTL is proved equal to
++4.2 ps at FF (at an SRAM data input, against the lengthened check), 64.66 mW
+at TT and full load. Both modes time every timing endpoint of the netlist
+but the pins that each mode holds constant and those driven by tie cells
+(`endpoint-cover-3`). Under the 1.0 GHz limits the same database ends in
+SIGNOFF PASS with nothing pending (`signoff-29`, setup +132.9 ps). Every own
+check passes on it (`own-checks-17`), among them the four-state check and
+the second testbench on the final netlist with the rule that no memory is
+clocked with its enable high or unknown at the first edge after a reset, and
+the check that no mode's constraints hold a clock pin constant; its
+hand-off (`handoff-18`) wrote 48 views, each read back, with every timing
+model bounding the block. `signoff run --release` (`release-9`) fails on the general mutant bar, one short as in every release (25 of 30 by the design's own bench, the same draw and survivors as `release-6`), and on the goals, since a `tool:` row cannot stand at a release; its 28 other checks pass. The RTL is proved equal to
 release 1.4.1's with the core reset held released (`equiv-15-1`), and the
 proof fails without the hold at exactly the five store clock-gate enables
 (`equiv-15-2`). Release 1.5 is the default block, and the one item that
@@ -218,19 +223,20 @@ transform sizes are in the specification (Transform sizes), from runs
 | Power ratio, quarter to full (cells, TT) | 0.40 | 0.322 (10.50 mW against 32.62) | power-quarter-10 | met |
 | Power ratio, idle to full (cells, TT) | 0.15 | 0.090 (2.93 mW) | power-idle-10 | met |
 
-Release 1.5's targets, from `signoff-26` on `eco-21` (release 1.5's RTL of
+Release 1.5's targets, from `signoff-28` on `eco-21` (release 1.5's RTL of
 commit b5830f1, its ECO stage and metal-only check of commit b7e1d8e, its
-sign-off configuration of commit 75672b4; later commits change records and
-documents) with its power runs `power-quarter-26` and `power-idle-26` and
-the own checks on the same database (`own-checks-16`). These runs timed the
-SRAM macros' input checks at the views' typical 50 ps, with the constraints
-before commit b5c3df7 (see Open in release 1.5):
+sign-off configuration of commit 75672b4 and its constraints of commit
+e4738f6; later commits change the hand-off's scripts, records and documents)
+with its power runs `power-quarter-28` and `power-idle-28` and the own checks
+on the same database (`own-checks-17`):
 
 | Target | Limit | Release 1.5, 875 ps | Status |
 |---|---|---|---|
-| Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-27`) | met |
-| Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | met |
-| SRAM input setup and hold with the macros' checks lengthened by 10% (55 ps) | 0 | setup +324.9 ps (SS), hold +4.17 ps (FF, `u_ls0/wd_in[56]`), every one of the 608 timed pins 5.000 ps closer than with 50 ps checks, in both modes and under both limits (`macro-checks-4`); sign-off's timing group with these constraints passes at 875 ps and under the 1.0 GHz limits (`timing-derate-3`, `timing-derate-4`: setup +7.858 and +132.9 ps, hold +4.173 ps); the whole sign-off with the derate not yet run | met by timing; sign-off open |
+| Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-29`) | met |
+| Hold, every corner, both modes | 0, margins as released | +4.2 ps (FF, `u_ls0/wd_in[56]`, against the 55 ps check) | met |
+| SRAM input setup and hold with the macros' checks lengthened by 10% (55 ps) | 0 | setup +324.9 ps (SS), hold +4.17 ps (FF, `u_ls0/wd_in[56]`), every one of the 608 timed pins 5.000 ps closer than with 50 ps checks, in both modes and under both limits (`macro-checks-5`); sign-off's whole runs with these constraints pass their timing group (`signoff-28`, `signoff-29`) | met |
+| Every timing endpoint timed, both modes | all but pins held constant or tied | 37,617 of the netlist's 56,442 in each mode; the rest are the 18,596 SE pins and the 28 always-on clock gates' ENA pins, which each mode holds constant, and 201 pins driven by tie cells (`endpoint-cover-3`, `endpoint-cover-4`) | met |
+| No clock pin held constant by a mode's constraints (own check) | none | none of 18,974 in the three constraint files; 211 with the shift file's case value on the always-on gates' enables taken out, which fails as it must (`clock-constants-1`) | met |
 | Port budgets, crossings, slew, routing, LVS, DRC | as locked; clean | clean (worst slew 261.9 ps at SS) | met |
 | Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 275.0 / 42.7 ps | met |
 | SLVT share / static IR drop | 25% / 2% | 3.43% / 1.27% | met |
@@ -241,12 +247,12 @@ before commit b5c3df7 (see Open in release 1.5):
 | Cycles a CU / decision latency | 2,048 / 2,560 | 2,048 / 2,519 | met |
 | Scan | eight chains, shift at 100 MHz | all eight shift; `rst_last` on chain 4 (2,603 flip-flops); the 45 unused spare flip-flops on no chain | met |
 | Four-state check with the SRAM checks, reset rule included | RTL and final netlist | both pass; at the first edge after power-up, a core reset and both resets all nine macros judged and none clocked | met |
-| Second testbench on the final netlist | every run passes | 13 of 13 at 875 ps with the reset rule: each store judged 13, 112 and 46 times after power-up, a core reset and both resets, never clocked with its enable high or unknown (`probes-netlist-6`, part of `own-checks-16`; `probes-netlist-5` on `eco-20`'s final netlist, the same file byte for byte) | met |
+| Second testbench on the final netlist | every run passes | 13 of 13 at 875 ps with the reset rule: each store judged 13, 112 and 46 times after power-up, a core reset and both resets, never clocked with its enable high or unknown (`probes-netlist-7`, part of `own-checks-17`; `probes-netlist-5` and `-6` on the same final netlist) | met |
 | Spares | used only as spares; unused ones still tied | 46 clusters; 7 spares used, every unused spare still tied; every cell within 24.98 um | met |
 | RTL against release 1.4.1's | equal with the core reset held; fails at exactly the change without | 43,517 of 43,517 points; 5 unproven without the hold, the five store enables (`equiv-15-1`, `equiv-15-2`) | met |
-| Cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 (`metal-only-2`); 2 / 2 / 0 / 0 as sign-off counts (open, `tool:` row; tried again in `goals-retry-1`) | met by the own check |
+| Cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 (`metal-only-2`); 2 / 2 / 0 / 0 as sign-off counts (open, `tool:` row; tried again in `goals-retry-1` and `signoff-28`) | met by the own check |
 | Nets rerouted | the ECO's count | 19 (sign-off's count and the ECO's) | met |
-| SIGNOFF PASS, nothing pending | | SIGNOFF OPEN: 28 of 28 checks pass, goals open under a `tool:` row (`signoff-26`); SIGNOFF PASS, 28 of 28, nothing pending, under the 1.0 GHz limits (`signoff-27`) | open |
+| SIGNOFF PASS, nothing pending | | SIGNOFF OPEN: 28 of 28 checks pass, goals open under a `tool:` row (`signoff-28`); SIGNOFF PASS, 28 of 28, nothing pending, under the 1.0 GHz limits (`signoff-29`) | open |
 
 Release 1.4.1's targets, from `signoff-20` on `eco-16` (release 1.4.1's RTL
 of commit 09751fd, ECO stage and checks of the commit that adds this table)
@@ -456,7 +462,7 @@ cell within 24.98 um; failing with one cluster left out). Release 1.4's
 sources build release 1.4 byte for byte (`synth-base-2`, `eco-17`), and
 release 1.3's ECO stage rebuilt its database byte for byte (`eco-18`).
 
-Closed in release 1.5 (`eco-21`, runs `signoff-26` and `signoff-27`):
+Closed in release 1.5 (`eco-21`, runs `signoff-28` and `signoff-29`):
 the store reset and revision 0x02 in metal alone, with no cell added,
 removed, resized or moved, on eleven masks (M1 to M6, V1 to V5; `frozen`
 with the base layers, pins, outline and V6, M7, V7, M8, V8, M9;
@@ -467,36 +473,37 @@ release 1.4.1's (`equiv-15-1`, and failing at exactly the five store
 clock-gate enables without the hold, `equiv-15-2`); the reset-window rule,
 failing on release 1.4.1's RTL and release 1.4's netlist for each store in
 each case and passing on release 1.5's RTL and final netlist; and every own
-check on the same database (clock insertion 275.0 ps and skew 42.7 ps, SLVT 3.43%, outline and layers, power ratios 0.320 and 0.087 with 37.27 mW of standard cells, scan shift through all eight chains with `rst_last` on chain 4, the four-state check on the RTL and the final netlist and the second testbench on the final netlist at 875 ps (`probes-netlist-6`), both with the reset rule, the spares' check and the metal-only check; `own-checks-16`). Release 1.3's configuration
+check on the same database (clock insertion 275.0 ps and skew 42.7 ps, SLVT 3.43%, outline and layers, power ratios 0.320 and 0.087 with 37.27 mW of standard cells, scan shift through all eight chains with `rst_last` on chain 4, the four-state check on the RTL and the final netlist and the second testbench on the final netlist at 875 ps (`probes-netlist-7`), both with the reset rule, the spares' check, the metal-only check and the check that no mode's constraints hold a clock pin constant; `own-checks-17`). Release 1.3's configuration
 passed again on this commit with its power runs and own checks
 (`signoff-23`), with no stage of release 1.2 or of its ECO run again, and
 release 1.4.1's copy synthesizes with its stamp unchanged (`synth-141-2`).
 
-Open in release 1.5: the SRAM macros' setup and hold checks. The
-constraints had derated the macros' delay arcs by 10% but not their 50 ps
-setup and hold checks, which `-cell_check` alone scales, so every sign-off
-run of every release judged the macro inputs against the typical 50 ps. Since
-commit b5c3df7 the three constraint files lengthen those checks by 10%,
-early and late (55 ps), and `make macro_checks_probe` holds each file to it.
-The implementation stages of every release read the constraints as they were
-built (below), so no released block changes by it. Release 1.5's block,
-rebuilt from committed files on this machine (`rebuild-2`: synthesis byte
-for byte, detailed route and the three ECO stages pass for pass as
-`route-8`, `eco-14`, `eco-16` and `eco-21`, the final netlist byte for
-byte), meets the derate with no repair: sign-off's timing group passes at
-875 ps and under the 1.0 GHz limits with the repository's constraints
-(`timing-derate-3`, `timing-derate-4`: setup +7.858 and +132.9 ps, hold
-+4.173 ps, now at a macro pin), and `make macro_checks` finds every macro
-pin 5.000 ps closer than with 50 ps checks and none below 0
-(`macro-checks-4`, figures in the table above; release 1.4's block gave
-the same within 0.3 ps, `macro-checks-3`). What is still open is the
-whole sign-off of release 1.5 with the derate under both limits, with its
-power runs, own checks and hand-off views made again: the other figures
-in the table are those of `signoff-26` and `signoff-27`, whose macro
-checks were 50 ps. Releases 1.4.1, 1.4 and 1.3 are not signed off again
-with the derate.
+Closed in release 1.5 as well, in the same two whole sign-off runs with no
+change to the layout (on release 1.5's block rebuilt from committed files on
+this machine, `rebuild-2`, its final netlist byte for byte `eco-21`'s; the
+implementation stages read the constraints as built, below, and `make
+macro_checks_probe` holds each constraint file to the 55 ps checks): the SRAM macros' setup and hold checks lengthened by
+10% (55 ps), which the constraints claimed for the typical-only views but
+had not set before commit b5c3df7 (only `-cell_check` scales a check, and
+every earlier sign-off run judged the macro inputs against the typical
+50 ps), met with no repair (`macro-checks-5`: every macro pin 5.000 ps
+closer, none below 0; hold +4.17 ps at FF); and every timing endpoint timed
+in shift mode. OpenSTA takes a clock gate's output as 0 when its enable is
+0, whatever its test enable, and the shift mode held the 28 always-on
+clock gates' enables at 0 while their test enables opened them, so the timer
+stopped the clock there and gave 714 endpoints behind them no check, which
+no check reported. The shift constraints now give those enables 1 (commit
+e4738f6), and sign-off times all 714, none below 0 (hold +5.4 ps at FF at
+the closest, an SRAM chip enable). `make check_clock_constants` (an own
+check, and in CI on the placed database) fails when a mode's constraints
+hold a clock pin constant, and `make endpoint_cover` lists every endpoint of
+the netlist that a sign-off run leaves untimed, with its cause. The
+functional mode had no such gap. The run records "The SRAM macros' setup
+and hold checks derated" and "Shift mode: the always-on clock gates and the
+endpoints that went untimed" give each run. Releases 1.4.1, 1.4 and 1.3 are
+not signed off again with these constraints.
 
-Also open in release 1.5: its sign-off verdict is SIGNOFF OPEN, not PASS. The
+Open in release 1.5: its sign-off verdict is SIGNOFF OPEN, not PASS. The
 goals of 0 cells added and 0 removed fail as sign-off counts them (2 and
 2), and stand under two `tool:` rows in `signoff/pending`: sign-off's cell
 count leaves out a cell with no signal connection, so the two revision
@@ -504,7 +511,7 @@ pairs that change count as cells added and removed, although `frozen` finds
 every cell in its place in the same run; `make check_metal_only` stands in.
 Giving each unconnected revision cell a net of its own in release 1.4.1
 would let sign-off count 0, at the cost of a new release 1.4.1; not done.
-`signoff run --release` (`release-8`) fails on the general mutant bar as listed (25 of 30 by the design's own bench) and on those goals. The ECO's masks reach M6: ID bit 0's old wiring lies on M6 and V5 and goes whenever that net is routed again, so routing on M5 and below would not keep more masks; keeping M6 would need the ECO to keep part of a changed net's old wiring, which the flow does not do.
+`signoff run --release` (`release-9`) fails on the general mutant bar as listed (25 of 30 by the design's own bench) and on those goals. The ECO's masks reach M6: ID bit 0's old wiring lies on M6 and V5 and goes whenever that net is routed again, so routing on M5 and below would not keep more masks; keeping M6 would need the ECO to keep part of a changed net's old wiring, which the flow does not do.
 Release 1.4.1's release bars (`release-141-1`, run after release 1.5's)
 fail on the general mutant bar alone, one short with the same survivors
 (25 of 30); its 29 other checks pass, the goals and `record` among them.
@@ -554,7 +561,7 @@ Open in both releases (the same items as in release 1.1):
 
 Known weaknesses, not failing any check: the SRAMs are the kit's abstract views with
 typical timing only, so every SRAM path, the SRAM power and LVS at the macros
-are estimates. Hold at FF is met by 7.8 ps in release 1.4 and by 1.6 ps in release 1.3 (1.8 ps in release 1.2, 2.9 ps in release 1.1.1).
+are estimates. Hold at FF is met by 4.2 ps in release 1.5, at an SRAM data input against the lengthened 55 ps check (7.8 ps in releases 1.4 and 1.4.1 and 1.6 ps in release 1.3 against the typical 50 ps; 1.8 ps in release 1.2, 2.9 ps in release 1.1.1).
 Detailed routing needs 41.2 to 42.4 GB of the machine's 47. Sign-off runs the second testbench on the RTL only, and
 its gate checker binds to the RTL's clock-gate cell, which the netlists
 replace with its SLVT twin; the project's own run on the final netlists
@@ -573,20 +580,15 @@ the wire of each input net out of its capacitance, which makes hold behind a
 driver up to 14.6 ps pessimistic (`rst_n`, SS, release 1.1.1) and 11.4 ps
 (release 1.2).
 
-Open as a `tool:` row (`rqt_lane*:shift_endpoints` in `signoff/pending`),
-not failing any check: sign-off's shift tables give no slack for 714
-endpoints that its functional tables time, on release 1.5's block
-(`timing-derate-3`; 712 on release 1.4's, `timing-derate-1`): the data and
-scan inputs of 229 registers (`rst_last`'s among them), most of
-them behind the always-on clock gates of the transform and the sequencer,
-291 clock-gate enables, the chip and write enables of `u_rb0`, `u_rb1`,
-`u_tb0` and `u_tb1`, and the outputs `dec_valid`, `lvl_valid` and
-`res_ready`, while its `constrained` check finds no unclocked register and
-no unconstrained endpoint in shift mode. `make macro_checks` times the
-eight SRAM enables in shift mode (hold +5.388 ps at FF at the closest, as
-in the functional mode); no own check stands in for the other 706, so
-their hold in shift mode is not judged (see the run record of the macro
-check derate).
+The shift constraints give the always-on clock gates' enables the case
+value 1, where the logic holds them at 0, because OpenSTA would otherwise
+stop the clock at those gates (above); with the test enable at 1 the gate
+passes the clock either way. A chip that times the lane's netlist in shift
+mode with its own constraints needs the same value, or the registers behind
+those gates go untimed without a warning; the resolved shift constraints of
+the hand-off carry it. The check derate on the SRAMs rests on the
+views' typical 50 ps: 10% more is a margin chosen for the missing corners,
+not a measured figure.
 
 ## Hand-off views
 
@@ -655,6 +657,8 @@ the four-state reset check with its SRAM check on the RTL, the grade's flow
 through global placement with `scripts/check_floorplan.py` (synthesis of
 release 1.4's RTL from its copy with the grade's constraints), `signoff run
 --early` on the placed database with release 1.4's configuration, the
+check that no mode's constraints hold a clock pin constant on that database
+with its fault run (`make clock_constants_early`), the
 equivalence of release 1.3's RTL with release 1.2's (`make equiv_eco`),
 that of release 1.4.1's RTL with release 1.4's, with its fault run (`make
 equiv_1_4_1`), and that of release 1.5's RTL with release 1.4.1's, which
@@ -680,8 +684,11 @@ macro_checks` (after a sign-off run of the grade's block) times every SRAM
 input pin in each mode and under both limits at SS, TT and FF, with the
 constraints as built and with the repository's (inputs tied to a constant
 listed as such; the shift enable's case value moved to the scan
-flip-flops, since OpenSTA passes no edge through the always-on clock gates
-under it), and `make
+flip-flops and the always-on gates' enables freed, since with the kit's
+cell views OpenSTA passes no rising edge through a clock gate whose enable
+or test enable is held at 1), `make endpoint_cover` (after both whole
+sign-off runs) lists every timing endpoint of the netlist that their tables
+leave out, by mode and cause, and `make
 macro_checks_probe` (one of release 1.5's own checks) shows on a small
 design that each constraint file gives the macros 55 ps checks. The default
 block is release 1.5 (`BLOCK=1.5`): `make eco_synth_1_5` synthesizes the
@@ -692,7 +699,9 @@ eco_1_5_timing` times the rewired paths in the flow's timer), and sign-off
 reads `signoff/rqt_lane_1_5.toml` (`make signoff_1000`:
 `signoff/rqt_lane_1_5_1000.toml`), with folders `build/signoff-1.5`,
 `build/handoff-1.5` and `build/checks-1.5`; `make check_metal_only` is its
-own check of a change in metal alone. With `BLOCK=1.4.1`, `make
+own check of a change in metal alone, and `make check_clock_constants` its
+check that no mode's constraints hold a clock pin constant (shown failing on
+the shift constraints without the always-on gates' enable value). With `BLOCK=1.4.1`, `make
 eco_synth_1_4_1` synthesizes release 1.4.1's RTL from its copy in
 `build/eco-1.4.1/synth`, `make eco_1_4_1` runs `flow/eco_1_4_1.tcl` on
 release 1.4's final database into `build/eco-1.4.1/flow`, and sign-off
