@@ -16,12 +16,17 @@ the five level and decision stores are no longer read at the first edge
 after a core reset, and ID reads 0x52515402 (see Spare cells and metal
 revisions). Release 1.4.1 is the 1.143 GHz grade of release 1.4 with spare
 cells and metal-settable revision bits added in its fill. Ports, outline,
-pins, placement and supply grid of both are release 1.4's, and their timing,
-clock arrivals and power are those of the grade section below (runs
-``signoff-20`` and ``signoff-26`` repeat them; see the README for each
-figure). Release 1.5's views are in ``build/handoff-1.5``
-(``handoff-17``), release 1.4.1's in ``build/handoff-1.4.1``
-(``handoff-15``); both have ``rqt_lane.spares.tsv`` added.
+pins, placement and supply grid of both are release 1.4's, and their clock
+arrivals and power are those of the grade section below. Release 1.5 is
+signed off in runs ``signoff-28`` (875 ps) and ``signoff-29`` (the 1.0 GHz
+limits), with every endpoint timed in both modes and its hold judged against
+the lengthened 55 ps SRAM check, and its views are in ``build/handoff-1.5``
+(``handoff-18``): the release 1.5 paragraph at the end of the grade section
+gives its figures and scan-enable window. Release 1.4.1's timing is the
+grade's (``signoff-20``), and its views are in ``build/handoff-1.4.1``
+(``handoff-15``), made before the shift-mode repair (see Scan). Both
+releases' views have ``rqt_lane.spares.tsv`` added; the README gives each
+figure.
 
 Figures measured on the layout name their run. The 1.0 GHz block is release 1.3's:
 release 1.2's routed block (run ``route-7`` after its ECO stage ``eco-6``,
@@ -397,7 +402,11 @@ Chain  Clock        Length  Inverting
 =====  ===========  ======  =========
 
 Shift-mode hold is met at every corner (``signoff-6``, +1.8 ps at FF in both
-modes, at an SRAM data input). No path from a scan input is among the five
+modes, at an SRAM data input). That run did not time, in shift mode, the
+registers behind the 28 always-on clock gates, since the timer stopped the
+clock at those gates, and no sign-off run before ``signoff-28`` (release
+1.5) timed them: releases 1.2, 1.3, 1.4 and 1.4.1 have the same gates and
+were not signed off again. No path from a scan input is among the five
 closest of either clock in sign-off's shift-mode report at FF, whose fifth
 is +4.4 ps on ``clk``. Each scan port is on a net of its own name,
 and the core side of its buffer is ``scan_in_N_core`` or ``scan_out_N_core``.
@@ -406,8 +415,8 @@ The tester changes ``scan_en`` between the last shift edge and the capture
 edge. Sign-off holds the enable constant in each mode, so ``make handoff``
 times its change on its own: it reads the shift constraints with ``scan_en``
 free, launches the enable from the edge of each clock at the lane's pin, and
-reads every test pin, the SE pins of the 18,269 scan flip-flops and the 333
-clock gates. The derates and the 30 ps setup and 8 ps hold uncertainty of
+reads the SE pins of the 18,269 scan flip-flops and the 333 clock gates, but
+not the always-on clock gates' enables (below). The derates and the 30 ps setup and 8 ps hold uncertainty of
 the shift constraints are included (run ``handoff-8`` on the database of
 ``signoff-6``).
 
@@ -419,10 +428,14 @@ SS      243.0 to 709.0 ps            616.9 ps                        29.3 ps
 FF      146.9 to 452.8 ps            395.0 ps                        38.0 ps
 ======  ===========================  ==============================  ==============================
 
-So the tester must change ``scan_en`` at the lane's pin no earlier than
-38.0 ps after the last shift edge and no later than 616.9 ps before the
-capture edge, which leaves about 9.3 ns of the 10 ns shift period for the
-change. The latest arrivals and the least setup slack are at clock gates,
+This window is incomplete: ``handoff-8`` did not read the enables of the 28
+always-on clock gates, which ``scan_en`` drives through an inverter and
+which change with it, and no hand-off before ``handoff-18`` (release 1.5)
+read them. On release 1.5 one of those enables is the latest test pin (see
+the release 1.5 paragraph of The 1.143 GHz grade). Without those enables,
+the tester must change ``scan_en`` at the lane's pin no earlier than 38.0 ps
+after the last shift edge and no later than 616.9 ps before the capture
+edge, which leaves about 9.3 ns of the 10 ns shift period for the change. The latest arrivals and the least setup slack are at clock gates,
 those of the output port (``u_out.u_icg_port``) and of the quantizer's pipes
 among them, at 706 to 709 ps at SS. The least hold slack is at flip-flops of
 the transform's load stage (``u_xform.u_loada``), which the enable reaches
@@ -569,7 +582,10 @@ outputs falls as the load grows (by 2.5 ps at 8 fF on ``cfg_rdata[6]``, run
 ``handoff-11``): below such a step the late view is up to 3.3 ps later than
 the block at SS, and the early view can be earlier. The scan enable may
 change 22.8 ps after the last shift edge at FF and must be stable 673.6 ps
-before capture at SS.
+before capture at SS, without the always-on clock gates' enables, which
+``handoff-12`` did not read; ``signoff-16`` did not time the registers
+behind those gates in shift mode either (see Scan). Release 1.5's window,
+with those enables, follows.
 
 Release 1.5's views (``build/handoff-1.5``, ``handoff-18``, after its
 sign-off runs ``signoff-28`` and ``signoff-29``) are the same 48, each read

@@ -740,7 +740,9 @@ What changed:
   clock-gate test pin at SS and FF, and the integration notes give the tester
   its window: ``scan_en`` must change no earlier than 47.1 ps after the last
   shift edge and no later than 650.1 ps before the capture edge (run
-  ``handoff-4``).
+  ``handoff-4``). That window leaves out the enables of the always-on clock
+  gates, which ``scan_en`` drives through an inverter and which that run did
+  not read; hand-offs read them from ``handoff-18`` (release 1.5) on.
 * Run ``rebuild-1`` built the release 1.0 commit (a170ce1) from a clean clone
   with an empty build folder, and reproduced every figure of the README's
   table of targets with SIGNOFF PASS.

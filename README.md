@@ -205,11 +205,11 @@ transform sizes are in the specification (Transform sizes), from runs
 | Outline | frozen die, 3:2 | 261.144 x 174.150 um, 1.4995 | signoff-10 | met |
 | Cells | about 125,000 (sign-off bar 144,000) | 125,285 synthesized, 127,612 placed | signoff-10 | met |
 | Setup, worst corner and mode | 0 | +28.9 ps (func, SS) | signoff-10 | met |
-| Hold, worst corner and mode | 0 | +1.6 ps (FF; +1.8 ps in release 1.2) | signoff-10 | met |
+| Hold, worst corner and mode | 0 | +1.6 ps (FF; +1.8 ps in release 1.2); in shift mode without the registers behind the 28 always-on clock gates, which that run did not time | signoff-10 | met |
 | Clock insertion, clk, SS, own check | 350 ps | 275.1 ps | signoff-10 | met |
 | Clock skew, clk, SS, own check | 80 ps | 45.0 ps | signoff-10 | met |
 | Port skew, clk | 50 ps | 12.9 ps | signoff-10 | met |
-| Scan enable, shift mode, tester's window | figure only | change 38.1 ps (FF) after the last shift edge to 616.9 ps (SS) before capture | handoff-10 | figure |
+| Scan enable, shift mode, tester's window | figure only | change 38.1 ps (FF) after the last shift edge to 616.9 ps (SS) before capture, without the always-on clock gates' enables, which that run did not read (incomplete) | handoff-10 | figure |
 | Timing models bound the block, both modes, SS, TT, FF | every arc on the safe side | 80,064 arcs at 27 points, every one on the safe side; closest 0.163 ps (hold of `cfg_wdata[10]`) | handoff-10 | met |
 | Check of the models seen failing | fails on a latest-only model as the early view | fails: 5,934 misses | model-check-fault-5 | met |
 | ECO routing | only the changed nets, in minutes | 29 nets in two rounds of about 9 min, each checked against the held wiring (3 markers, then 0); 16.7 GB; 128,208 nets' wiring given back as it was | eco-9 | met |
@@ -262,7 +262,7 @@ on the same database:
 | Target | Limit | Release 1.4.1, 875 ps | Status |
 |---|---|---|---|
 | Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-21`) | met |
-| Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | met |
+| Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF); in shift mode without the registers behind the 28 always-on clock gates, which `signoff-20` did not time | met |
 | Port budgets, crossings, slew, routing, LVS, DRC | as locked; clean | clean | met |
 | Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 274.9 / 42.7 ps | met |
 | SLVT share / static IR drop | 25% / 2% | 3.43% / 1.27% | met |
@@ -286,7 +286,7 @@ of commit 83877f4), beside release 1.3's from `signoff-10`:
 | Target | Limit | Release 1.4, 875 ps | Release 1.3, 1,000 ps | Status |
 |---|---|---|---|---|
 | Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-18`) | +28.9 ps | met |
-| Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | +1.6 ps (FF) | met |
+| Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF) | +1.6 ps (FF) | met; in shift mode without the registers behind the 28 always-on clock gates, which `signoff-16` and `signoff-10` did not time |
 | Port budgets, crossings, slew, LVS, DRC | as locked; clean | clean | clean | met |
 | Routing | clean | 0 violations (`signoff-14`: 1 at one spot, mended in `eco-14`) | 0 | met |
 | Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 274.9 / 42.7 ps | 275.1 / 45.0 ps | met |
