@@ -573,7 +573,12 @@ of the sign-off command that a revision made this way cannot meet, so the
 item is open under a ``tool:`` row, and ``scripts/check_metal_only.py``
 stands in (``metal-only-2``: 0 added, removed, resized, moved). The rows
 were tried again on ``eco-20`` with ``signoff run --only frozen,goals``
-(``goals-retry-1``): the same 2 and 2. Giving every revision cell that
+(``goals-retry-1``): the same 2 and 2. They were tried once more on
+``eco-21`` with the same sign-off version, 1.6d (``goals-retry-2``, the
+same command, 5 minutes): ``frozen`` 9 of 9 pass, and the goals count 2
+cells added and 2 removed again; the run's other goals read figures that a
+run of ``--only frozen,goals`` does not measure, so they stop with an error
+there, as in ``goals-retry-1``. Giving every revision cell that
 drives nothing a net of its own in release 1.4.1 would let sign-off count 0,
 and would mean a new release 1.4.1; it was not done. ``nets_rerouted`` is
 19, as the ECO counts.

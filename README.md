@@ -250,7 +250,7 @@ on the same database (`own-checks-17`):
 | Second testbench on the final netlist | every run passes | 13 of 13 at 875 ps with the reset rule: each store judged 13, 112 and 46 times after power-up, a core reset and both resets, never clocked with its enable high or unknown (`probes-netlist-7`, part of `own-checks-17`; `probes-netlist-5` and `-6` on the same final netlist) | met |
 | Spares | used only as spares; unused ones still tied | 46 clusters; 7 spares used, every unused spare still tied; every cell within 24.98 um | met |
 | RTL against release 1.4.1's | equal with the core reset held; fails at exactly the change without | 43,517 of 43,517 points; 5 unproven without the hold, the five store enables (`equiv-15-1`, `equiv-15-2`) | met |
-| Cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 (`metal-only-2`); 2 / 2 / 0 / 0 as sign-off counts (open, `tool:` row; tried again in `goals-retry-1` and `signoff-28`) | met by the own check |
+| Cells added / removed / resized / moved | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 (`metal-only-2`); 2 / 2 / 0 / 0 as sign-off counts (open, `tool:` row; tried again in `goals-retry-1`, `signoff-28` and `goals-retry-2`) | met by the own check |
 | Nets rerouted | the ECO's count | 19 (sign-off's count and the ECO's) | met |
 | SIGNOFF PASS, nothing pending | | SIGNOFF OPEN: 28 of 28 checks pass, goals open under a `tool:` row (`signoff-28`); SIGNOFF PASS, 28 of 28, nothing pending, under the 1.0 GHz limits (`signoff-29`) | open |
 
