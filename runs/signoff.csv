@@ -61,15 +61,15 @@ rqt_lane_1_4_1,bench_power_to_ns,12876
 rqt_lane_1_4_1,cell_area_um2,17853
 rqt_lane_1_4_1,core_area_um2,44282.6
 rqt_lane_1_4_1,die_area_um2,45478.2
-rqt_lane_1_4_1,excepted_endpoints,2616
-rqt_lane_1_4_1,exceptions,15
-rqt_lane_1_4_1,hold_slack_ns,0.007764
+rqt_lane_1_4_1,excepted_endpoints,2628
+rqt_lane_1_4_1,exceptions,17
+rqt_lane_1_4_1,hold_slack_ns,0.004159
 rqt_lane_1_4_1,max_delays_ns,7.375
 rqt_lane_1_4_1,period_ns,0.875
 rqt_lane_1_4_1,power_mw,64.6576
 rqt_lane_1_4_1,setup_slack_ns,0.007858
 rqt_lane_1_4_1,synth_cells,124400
-rqt_lane_1_4_1,timed_endpoints,74518
+rqt_lane_1_4_1,timed_endpoints,75230
 rqt_lane_1_4_1,wire_length_um,670229
 rqt_lane_1_4_1_1000,bench_cu_cycles,2048
 rqt_lane_1_4_1_1000,bench_cycles,17039
@@ -79,15 +79,15 @@ rqt_lane_1_4_1_1000,bench_power_to_ns,14699
 rqt_lane_1_4_1_1000,cell_area_um2,17853
 rqt_lane_1_4_1_1000,core_area_um2,44282.6
 rqt_lane_1_4_1_1000,die_area_um2,45478.2
-rqt_lane_1_4_1_1000,excepted_endpoints,2616
-rqt_lane_1_4_1_1000,exceptions,15
-rqt_lane_1_4_1_1000,hold_slack_ns,0.007764
-rqt_lane_1_4_1_1000,max_delays_ns,7.5
+rqt_lane_1_4_1_1000,excepted_endpoints,2628
+rqt_lane_1_4_1_1000,exceptions,17
+rqt_lane_1_4_1_1000,hold_slack_ns,0.004159
+rqt_lane_1_4_1_1000,max_delays_ns,8.375
 rqt_lane_1_4_1_1000,period_ns,1
 rqt_lane_1_4_1_1000,power_mw,56.7695
 rqt_lane_1_4_1_1000,setup_slack_ns,0.132858
 rqt_lane_1_4_1_1000,synth_cells,124400
-rqt_lane_1_4_1_1000,timed_endpoints,74518
+rqt_lane_1_4_1_1000,timed_endpoints,75230
 rqt_lane_1_4_1_1000,wire_length_um,670229
 rqt_lane_1_5,bench_cu_cycles,2048
 rqt_lane_1_5,bench_cycles,17039
