@@ -22,9 +22,13 @@ signed off in runs ``signoff-28`` (875 ps) and ``signoff-29`` (the 1.0 GHz
 limits), with every endpoint timed in both modes and its hold judged against
 the lengthened 55 ps SRAM check, and its views are in ``build/handoff-1.5``
 (``handoff-18``): the release 1.5 paragraph at the end of the grade section
-gives its figures and scan-enable window. Release 1.4.1's timing is the
-grade's (``signoff-20``), and its views are in ``build/handoff-1.4.1``
-(``handoff-15``), made before the shift-mode repair (see Scan). Both
+gives its figures and scan-enable window. Release 1.4.1 is signed off with
+the same constraints in runs ``signoff-30`` (875 ps) and ``signoff-31``
+(the 1.0 GHz limits): hold +4.2 ps at FF, at an SRAM address input against
+the 55 ps check, and setup that of the grade. Its views are in
+``build/handoff-1.4.1`` (``handoff-19``), with the same scan-enable window
+as release 1.5's to 0.1 ps (22.8 ps after the last shift edge at FF, 722.8
+ps before capture at SS). Both
 releases' views have ``rqt_lane.spares.tsv`` added; the README gives each
 figure.
 
@@ -404,9 +408,10 @@ Chain  Clock        Length  Inverting
 Shift-mode hold is met at every corner (``signoff-6``, +1.8 ps at FF in both
 modes, at an SRAM data input). That run did not time, in shift mode, the
 registers behind the 28 always-on clock gates, since the timer stopped the
-clock at those gates, and no sign-off run before ``signoff-28`` (release
-1.5) timed them: releases 1.2, 1.3, 1.4 and 1.4.1 have the same gates and
-were not signed off again. No path from a scan input is among the five
+clock at those gates. No sign-off run before ``signoff-28`` timed them;
+``signoff-28`` (release 1.5) and ``signoff-30`` (release 1.4.1) do.
+Releases 1.2, 1.3 and 1.4 have the same gates and were not signed off
+again. No path from a scan input is among the five
 closest of either clock in sign-off's shift-mode report at FF, whose fifth
 is +4.4 ps on ``clk``. Each scan port is on a net of its own name,
 and the core side of its buffer is ``scan_in_N_core`` or ``scan_out_N_core``.

@@ -257,6 +257,17 @@ each read back, and every timing model bounds the block. Its release bars
 fail on the general mutant bar alone, 25 of 30 with the survivors of
 ``release-6``, as listed; the 29 other checks pass.
 
+Release 1.4.1 is signed off again, with no change to its layout, with the
+constraints that release 1.5 brought (the SRAM macros' setup and hold
+checks lengthened to 55 ps, and the shift mode's case value that lets the
+timer clock the registers behind the always-on clock gates):
+``signoff-30`` and ``signoff-31`` end in SIGNOFF PASS with nothing pending.
+Hold is +4.2 ps at FF (``u_ls3/addr_in[2]``), setup and power are as above,
+and 712 more endpoints are timed. Its views were made again
+(``handoff-19``, with the scan enable's window read at the always-on gates'
+enables too). The run record "Shift mode: the always-on clock gates and
+the endpoints that went untimed" gives each run.
+
 =======================  ==============================================================
 Run                      What it is
 =======================  ==============================================================
@@ -267,6 +278,9 @@ Run                      What it is
 ``eco-16``               release 1.4.1's ECO stage on ``eco-14``
 ``signoff-20``           release 1.4.1's sign-off: SIGNOFF PASS
 ``signoff-21``           the same block under the 1.0 GHz limits: SIGNOFF PASS
+``signoff-30``,          release 1.4.1 signed off again with release 1.5's constraints,
+``signoff-31``           at 875 ps and under the 1.0 GHz limits: SIGNOFF PASS
+``handoff-19``           release 1.4.1's views made again on ``signoff-30``
 ``eco-19``               release 1.5's change wired on ``eco-16`` and timed, not signed
                          off
 =======================  ==============================================================

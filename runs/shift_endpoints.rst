@@ -201,12 +201,89 @@ passes, ``check_clock_constants`` among them (``clock-constants-1``'s
 figures). ``macro-checks-5`` gives ``macro-checks-4``'s figures and now finds
 every shift-mode slack of the 608 SRAM pins in sign-off's tables.
 
+Release 1.4.1 signed off again
+------------------------------
+
+Release 1.4.1 shares the shift constraints, the always-on gates and the
+SRAM check derate, and its last sign-off (``signoff-20``, ``signoff-21``)
+had left the registers behind those gates untimed in shift mode and judged
+the macro inputs against 50 ps checks. Its database (``eco-16``, in the
+build folder since ``rebuild-2``) was signed off again with the
+repository's constraints, with no change to the layout:
+
+- ``signoff-30`` (``signoff run signoff/rqt_lane_1_4_1.toml -j 8 --record``,
+  48 minutes) ends in SIGNOFF PASS, 29 checks, nothing pending. Setup +7.858
+  ps at SS, hold +4.159 ps at FF at ``u_out.u_ls3.u_macro/addr_in[2]``
+  against the 55 ps check (+7.764 ps in ``signoff-20``), 64.66 mW, 17
+  exceptions, 75,230 timed endpoints (74,518 in ``signoff-20``: 712 more,
+  the count that ``timing-derate-1`` found missing on release 1.4's block).
+- ``signoff-31`` (``signoff/rqt_lane_1_4_1_1000.toml``, 49 minutes): SIGNOFF
+  PASS, 28 checks, setup +132.86 ps, hold +4.159 ps, 56.77 mW.
+- Its synthesized netlist, which the size and equiv checks read, was made
+  again first (``make eco_synth_1_4_1``, 4 minutes).
+
+``runs/signoff.csv`` holds the new figures under ``rqt_lane_1_4_1`` and
+``rqt_lane_1_4_1_1000``::
+
+    figures: ... power_mw=64.658 period_ns=0.875 setup_slack_ns=0.007858 hold_slack_ns=0.004159
+             timed_endpoints=75230 exceptions=17 excepted_endpoints=2628 max_delays_ns=7.375
+    SIGNOFF PASS rqt_lane_1_4_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks that read the constraints or the new runs, on the same
+database:
+
+- ``endpoint-cover-5`` (the commands of ``make BLOCK=1.4.1 endpoint_cover``):
+  both modes of both runs time 37,615 of the netlist's 56,442 endpoints and
+  leave out only the 18,595 SE pins, the 28 always-on gates' ENA pins and
+  204 tie-driven pins. PASS.
+- ``clock-constants-3`` (``make BLOCK=1.4.1 FINAL_TARGET= check_clock_constants``):
+  none of 18,974 clock pins held constant by the three constraint files (46
+  constant in the netlist alone, the unused spare flip-flops' tied clocks);
+  the fault run holds 210 and fails as it must.
+- ``macro-checks-6`` (``make BLOCK=1.4.1 macro_checks``, 25 minutes): 608
+  pins timed and 57 tied in every file and corner, every pin 5.000 ps closer
+  (-4.998 to -5.001) than with 50 ps checks, the worst setup +324.885 ps (SS,
+  875 ps) and hold +4.159 ps (FF, ``u_ls3/addr_in[2]``), none below 0; its
+  slacks equal sign-off's tables to 0.001 ps in both modes under both
+  limits, with none absent from them.
+- ``power-quarter-30`` and ``power-idle-30`` (``signoff run --only power``
+  with the quarter and idle workloads; the hand-off reads them): ratios 0.320
+  and 0.087, standard cells 37.27 mW at full load (``make BLOCK=1.4.1
+  check_power_ratio``).
+
+``handoff-19`` (``make BLOCK=1.4.1 HANDOFF_JOBS=4 handoff`` on
+``signoff-30`` and its power runs, 55 minutes beside CI and
+``macro-checks-6``) wrote release 1.4.1's 48 views again into
+``build/handoff-1.4.1``, each read back; every timing model bounds the
+block in both modes at SS, TT and FF (13,464 arcs at 27 points in each
+mode and corner, ``cfg_wdata[31:12]`` and ``scan_en`` without an arc, as
+in release 1.5). The scan enable reaches 18,623 test pins (SE of 18,271
+scan flip-flops and 324 clock gates, ENA of the 28 always-on gates; the 46
+unused spare flip-flops left out)::
+
+    scan_enable SS: setup slack 9277.2 ps in a 10000 ps period, so scan_en must change 722.8 ps before the capture edge
+    scan_enable FF: hold slack -22.8 ps, so scan_en may change 22.8 ps after the last shift edge at the earliest
+
+``handoff-15``'s views, which lacked the shift arcs of ``res_ready``,
+``dec_valid``, ``lvl_valid``, ``dec_ready`` and ``rst_n`` and a scan-enable
+window with the always-on gates' enables, are replaced.
+
+- ``own-checks-18`` (``make -k BLOCK=1.4.1 FINAL_TARGET= check_clock_tree
+  check_vt check_layers check_spares``, 2 minutes): insertion 274.9 ps and
+  skew 42.7 ps on ``clk`` at SS, SLVT 3.427%, routing and supply layers, 46
+  spare clusters with every cell within 24.98 um; all pass.
+
+The outline, scan-shift and four-state checks were not run again: they read
+the floorplan, the final netlist and the RTL, which are those that they
+judged before (``FINAL_TARGET=`` keeps make from revisiting the ECO stage's
+inputs, whose databases are ``rebuild-2``'s).
+
 What was not done
 -----------------
 
-The functional mode was checked against the netlist's endpoints on release
-1.5's block alone. Releases 1.4.1, 1.4 and 1.3 share the shift constraints
-and the always-on gates (release 1.4's block left out 712 endpoints,
+The functional mode was checked against the netlist's endpoints on releases
+1.5 and 1.4.1 alone. Releases 1.4 and 1.3 share the shift constraints and
+the always-on gates (release 1.4's block left out 712 endpoints,
 ``timing-derate-1``); they were not signed off again with the change.
 
 ``release-9`` (``signoff run --release`` on the same database and

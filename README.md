@@ -73,7 +73,11 @@ equivalence with release 1.4.1's own synthesis, gate-level simulation,
 routing, DRC, LVS and timing. Its figures are release 1.4's: setup +7.9 ps
 at SS, hold +7.8 ps at FF, 64.66 mW at TT and full load. The RTL is proved
 equal to release 1.4's (`equiv-141-1`). The same database passes under the
-1.0 GHz limits (`signoff/rqt_lane_1_4_1_1000.toml`, `signoff-21`). A new
+1.0 GHz limits (`signoff/rqt_lane_1_4_1_1000.toml`, `signoff-21`). With
+release 1.5's constraints (the SRAM macros' checks lengthened to 55 ps, and
+shift mode timing the registers behind the always-on clock gates) the same
+database passes again in `signoff-30` and `signoff-31`, with hold +4.2 ps
+at FF. A new
 check of every signal net's wiring (`flow/open_nets.py`) now runs after the
 grade's detailed route and after every ECO routing round; it showed that the
 open net that sign-off's LVS found in release 1.4 (`_002235_`) was made by
@@ -257,12 +261,16 @@ on the same database (`own-checks-17`):
 Release 1.4.1's targets, from `signoff-20` on `eco-16` (release 1.4.1's RTL
 of commit 09751fd, ECO stage and checks of the commit that adds this table)
 with its power runs `power-quarter-20` and `power-idle-20` and the own checks
-on the same database:
+on the same database, and from its sign-off again on the same database with
+the constraints of commit e4738f6 (`signoff-30`, `signoff-31`, with
+`power-quarter-30`, `power-idle-30`, `own-checks-18`, `endpoint-cover-5`,
+`clock-constants-3` and `macro-checks-6`), where a row names those runs:
 
 | Target | Limit | Release 1.4.1, 875 ps | Status |
 |---|---|---|---|
 | Setup, functional, SS with OCV | 0 | +7.9 ps (+132.9 ps under the 1.0 GHz limits, `signoff-21`) | met |
-| Hold, every corner, both modes | 0, margins as released | +7.8 ps (FF); in shift mode without the registers behind the 28 always-on clock gates, which `signoff-20` did not time | met |
+| Hold, every corner, both modes | 0, margins as released | +4.2 ps (FF, `u_ls3/addr_in[2]`, against the 55 ps SRAM check, `signoff-30` and `signoff-31`); +7.8 ps in `signoff-20`, against 50 ps checks and without the registers behind the 28 always-on clock gates in shift mode | met |
+| Every timing endpoint timed, both modes | all but pins held constant or tied | 37,615 of the netlist's 56,442 in each mode; the rest are the 18,595 SE pins, the 28 always-on clock gates' ENA pins and 204 tie-driven pins (`endpoint-cover-5`); 712 more than `signoff-20` timed | met |
 | Port budgets, crossings, slew, routing, LVS, DRC | as locked; clean | clean | met |
 | Clock insertion / skew, clk, SS (own check) | 350 / 80 ps | 274.9 / 42.7 ps | met |
 | SLVT share / static IR drop | 25% / 2% | 3.43% / 1.27% | met |
@@ -276,7 +284,7 @@ on the same database:
 | Spares | every cell within 30 um of a cluster; the mix | 46 clusters; 24.98 um at most; each with the mix | met |
 | RTL against release 1.4's | equal | 43,496 of 43,496 points (`equiv-141-1`) | met |
 | Cells added / removed / resized / moved | figures | 619 / 0 / 0 / 0 as sign-off counts (627 added as the ECO stage counts); 131 nets routed again | figure |
-| SIGNOFF PASS, nothing pending | | 29 of 29 (`signoff-20`); 28 of 28 under the 1.0 GHz limits (`signoff-21`) | met |
+| SIGNOFF PASS, nothing pending | | 29 of 29 (`signoff-30`, as in `signoff-20`); 28 of 28 under the 1.0 GHz limits (`signoff-31`, as in `signoff-21`) | met |
 
 Release 1.4's targets, from `signoff-16` on `eco-14` with its power runs
 `power-quarter-16` and `power-idle-16` and the own checks on the same
@@ -500,8 +508,13 @@ hold a clock pin constant, and `make endpoint_cover` lists every endpoint of
 the netlist that a sign-off run leaves untimed, with its cause. The
 functional mode had no such gap. The run records "The SRAM macros' setup
 and hold checks derated" and "Shift mode: the always-on clock gates and the
-endpoints that went untimed" give each run. Releases 1.4.1, 1.4 and 1.3 are
-not signed off again with these constraints.
+endpoints that went untimed" give each run. Release 1.4.1 is signed off
+again with these constraints on its database (`signoff-30` and `signoff-31`:
+SIGNOFF PASS, nothing pending; hold +4.16 ps at FF at
+`u_ls3/addr_in[2]` against the 55 ps check; 712 more endpoints timed than
+in `signoff-20`, none below 0), with its own checks that read the
+constraints or the clock tree and its views made again (`handoff-19`).
+Releases 1.4 and 1.3 are not signed off again with these constraints.
 
 Open in release 1.5: its sign-off verdict is SIGNOFF OPEN, not PASS. The
 goals of 0 cells added and 0 removed fail as sign-off counts them (2 and
